@@ -1,0 +1,189 @@
+Interface
+=========
+
+Every port is sampled or driven at the rising edge of ``clk``. The field
+layouts of link words, configuration registers, markers, candidates and
+status words are those of the specification (doc/plan.rst), which this
+document completes with the port protocol and the outcome wherever two
+requests meet on one address or resource.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - clock, 120.24 MHz in func mode, 50 MHz in shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, at least 272 cycles
+   * - ``sync``
+     - in
+     - 1
+     - sync pulse, one cycle high per epoch, at least 512 cycles apart
+   * - ``link0_valid``, ``link1_valid``
+     - in
+     - 1
+     - a word is present on the link in this cycle
+   * - ``link0_data``, ``link1_data``
+     - in
+     - 32
+     - link word
+   * - ``cand_valid``
+     - out
+     - 1
+     - a candidate or status word is present in this cycle
+   * - ``cand_data``
+     - out
+     - 48
+     - candidate or status word
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in func mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs, 0 in the RTL
+
+Links and candidates are valid-only: the block never stalls a link, and
+the track combiner takes every word that ``cand_valid`` marks. A word is
+taken at each edge where its valid is high. The link data ports are
+don't care while their valid is low. ``cand_data`` is all zeros in every
+cycle in which ``cand_valid`` is low.
+
+Normal operation
+----------------
+
+Each link delivers, for every sync pulse N, one epoch word with number
+N, after the pulse and before pulse N+1. The hits and configuration
+words that follow it on that link belong to window N. The block merges
+the links into one stream. In one cycle the merged stream takes either
+one marker, made from the two links' epoch words, or up to two words,
+link 0's ahead of link 1's. The hit buffer, the vote generator and the
+peak finder keep that order.
+
+Every hit votes with the working configuration of its window. Every
+window change produces one status word, after every candidate of the
+old window and ahead of every candidate of the new one. The first
+window after reset is window 0 with tag 0, and the first status word
+carries tag 1.
+
+A candidate is sent when a vote raises a beta counter of one slope and
+intercept to ``THRESHOLD`` (a crossing), unless the ghost table of the
+window suppresses every crossing bin of that vote. One vote gives at
+most one candidate, whose beta bin is the lowest bin sent and whose
+bins-sent field lists all the bins that it stands for.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - hit, configuration or type-11 words on both links in one cycle
+     - link 0's word enters the stream ahead of link 1's
+   * - epoch words on both links in one cycle
+     - one marker; no other record is taken from either link in that
+       cycle
+   * - epoch word on one link only
+     - that link waits behind its epoch word in its 16-word skew queue;
+       the other link's words enter the stream until its own epoch
+       word arrives, and the marker follows them
+   * - a word after a link's epoch word, with the other link still in
+       the old epoch
+     - it belongs to the new window, after the marker
+   * - skew queue full
+     - the arriving word of that link is dropped and counted as that
+       link's error
+   * - two configuration words to one register in one cycle
+     - both are written to the shadow register in stream order, so link
+       1's value is the one that the next marker copies
+   * - a configuration word beside a marker
+     - a word ahead of its link's epoch word N is copied at marker N and
+       holds from window N; a word after it holds from window N+1
+   * - a configuration write in mid-window
+     - the working register changes at the next marker; the rest of the
+       window runs on the old value
+   * - sync pulse and epoch word in one cycle
+     - the epoch count increments at that edge, and the epoch word is
+       compared with the old count
+   * - a vote followed in the next cycle by a clear slot on the same
+       word
+     - the clear slot's result stands: zero counts and the new tag
+   * - a clear slot followed in the next cycle, or the one after, by a
+       vote on the same word
+     - the vote adds to the cleared word, so its counters become 0 or 1
+   * - two votes on one word in consecutive cycles, or two cycles
+       apart
+     - each sees the other's result; no update is lost
+   * - crossings in several banks in one cycle
+     - candidates leave in bank order, lowest first, one a cycle, and
+       each is suppressed against the candidates already sent
+   * - two adjacent crossings, same beta, in one cycle
+     - the one in the lower bank is sent; the other is suppressed
+   * - several beta bins of one word crossing in one vote
+     - one candidate, beta bin the lowest, bins-sent lists them all
+   * - adjacent beta bins crossing together (a tie)
+     - one candidate for the lower bin; both are in bins-sent
+   * - a crossing adjacent to an earlier candidate of the window, same
+       beta bin
+     - suppressed; nothing is sent or counted
+   * - a crossing at the same slope and intercept as an earlier
+       candidate, in a bin that the earlier one did not hold
+     - sent as a new candidate
+   * - 33rd candidate of a window
+     - not sent; counted in the status word's drop count
+   * - bank record queue (four crossing records) or order queue full
+     - the crossing record is dropped and counted; window-change
+       records are never dropped
+   * - a marker while the peak finder still works on the previous
+       window change
+     - the vote generator holds the marker until that change is done
+   * - ring with 16 or fewer free entries
+     - hits and configuration words are dropped and counted; markers
+       are written
+   * - a word arriving while the ring is empty but a word is still in
+       its read pipeline
+     - it is queued behind that word, never bypassing it
+   * - counter already at 7
+     - it stays at 7; it crosses only when ``THRESHOLD`` is reached
+       from below
+   * - ``THRESHOLD`` 0
+     - no crossings, no candidates; status words are sent as usual
+
+Counters in the status word saturate at 255 and start from 0 in each
+window. A link's errors are counted in that link's own stream, between
+its epoch words.
+
+Reset
+-----
+
+While ``rst_n`` is sampled low, link words are ignored, ``cand_valid``
+is low, the epoch count and window number return to 0, and the
+configuration registers return to their defaults. Words held in the
+skew queues, the ring, the vote generator and the peak finder are lost.
+After the first four cycles the clear sweep writes zero counts with tag
+0 into every word of every bank.
+
+A reset of at least 272 cycles ends at the first edge at which
+``rst_n`` is sampled high, and a word presented on a link in that cycle
+is taken. If ``rst_n`` rises earlier, the block stays in reset until the
+sweep has ended and ignores link words until then. Taking ``rst_n`` low
+again during the sweep restarts it.
+
+Sync pulses during reset are ignored.

@@ -1,0 +1,655 @@
+Delayed-muon Hough track trigger (htt)
+======================================
+
+The block ``htt`` receives out-of-time muon-chamber hits from two link
+receivers, votes every hit into a Hough space of 48 slope bins by 64
+intercept bins by 8 beta bins, and sends a candidate to the sector track
+combiner when a counter reaches threshold. The trigger processor carries
+four copies, one per chamber sector, all clocked from one root at
+120.24 MHz, three times the 40.08 MHz crossing rate. The block is built on
+IHP SG13G2 with the kit's standard cells and two-port SRAMs, and is
+implemented flat as one level named ``htt``.
+
+This document is the specification. What is seen at the ports, and the
+outcome wherever requests meet on one address or resource, is given in
+the interface specification (doc/interface.rst). The reference model in
+``model/`` follows both.
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - clock
+     - 120.24 MHz (8.3167 ns), slow corner 1.08 V, 125 C
+   * - sustained rate
+     - one hit every four cycles, 30.06 Mhits/s, less one cycle per
+       window for the clear slot and one cycle per configuration word
+   * - burst
+     - 2,048 hits at up to two words a cycle
+   * - latency
+     - 13 cycles for an isolated hit, at most 20 (see Latency)
+   * - sync period
+     - at least 512 cycles
+   * - minimum reset length
+     - 272 cycles of ``rst_n`` low
+
+At the shortest sync period a window holds 512 cycles, of which one is
+the marker's clear slot, so 511 cycles carry votes and the rate is
+30.06 x 511 / 512 = 30.00 Mhits/s.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+     - function
+   * - reset control
+     - ``htt_reset_ctrl``
+     - ``u_reset_ctrl``
+     - samples ``rst_n``, runs the clear sweep, extends the reset until
+       the sweep has ended
+   * - link receiver
+     - ``htt_link_rx``
+     - ``u_link_rx``
+     - link input registers, decode, per-link skew queues, epoch
+       alignment, marker, error counts
+   * - hit buffer
+     - ``htt_hit_buffer``
+     - ``u_hit_buffer``
+     - ring of 2,048 words in four 512x32 macros, bypass when empty
+   * - vote generator
+     - ``htt_vote_gen``
+     - ``u_vote_gen``
+     - shadow and working configuration, beta mask, intercepts, vote
+       bus, clear slots, reset sweep
+   * - accumulator bank
+     - ``htt_accum_bank``
+     - ``g_bank[0..11].u_bank``
+     - one 256x32 macro, read-modify-write with forwarding, crossing
+       records
+   * - peak finder
+     - ``htt_peak_finder``
+     - ``u_peak_finder``
+     - record queues, arbiter, ghost table, candidate and status words
+   * - wrappers
+     - ``htt_sram_2p_512x32``, ``htt_sram_2p_256x32``,
+       ``htt_clock_gate``
+     -
+     - kit macros and the clock-gate cell
+
+The sizing parameter ``NUM_BANKS`` is 12. The RTL also elaborates with 8
+(512x32 bank macros, six phases, two clear slots a marker), which the
+requirements accept. Only 12 is built and verified.
+
+Link words
+----------
+
+Link words are 32 bits, after the event-driven TDC format described in
+"The Front-end Electronic for CBM-ToF", section 2 (The CBM TOF Readout
+Concept): 32-bit data words, epoch words that follow the periodic SYNC
+signal, and hit words with a time stamp and the time over threshold. The
+two top bits give the type.
+
+.. list-table:: Hit word (type 00)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:30
+     - 2'b00
+   * - 29:27
+     - layer ``L``
+   * - 26:20
+     - strip ``S`` (0 to 127)
+   * - 19:8
+     - fine time ``F``
+   * - 7:0
+     - time over threshold ``TOT``
+
+.. list-table:: Epoch word (type 01)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:30
+     - 2'b01
+   * - 29:16
+     - ignored
+   * - 15:0
+     - epoch number
+
+.. list-table:: Configuration word (type 10)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:30
+     - 2'b10
+   * - 29:22
+     - register address
+   * - 21:12
+     - ignored
+   * - 11:0
+     - data
+
+A word of type 11 is dropped and counted as a link error.
+
+Configuration registers
+-----------------------
+
+A configuration word writes a shadow register when the vote generator
+takes it, in stream order. At each marker every shadow register is
+copied into its working register, so every window runs on one setting.
+Writes to other addresses are ignored. Registers return to their
+defaults on reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - default
+     - function
+   * - 0x00
+     - ``THRESHOLD``
+     - 2:0
+     - 4
+     - count at which a beta counter crosses; 0 sends no candidates
+   * - 0x01
+     - ``BETA_TOL``
+     - 11:0
+     - 64
+     - beta tolerance in fine-time units
+   * - 0x02
+     - ``GAIN``
+     - 3:0
+     - 4
+     - intercept gain, unsigned
+   * - 0x03
+     - ``OFFSET``
+     - 11:0
+     - 0
+     - intercept offset, two's complement
+   * - 0x40 + 8L + b
+     - ``DELAY[L][b]``
+     - 11:0
+     - 512 b
+     - expected fine time of layer L in beta bin b
+
+Windows, markers and epochs
+---------------------------
+
+Each link sends an epoch word at every sync period. The window boundary
+in the merged stream is the point where both links have delivered their
+epoch word, so a hit belongs to the window of its own link's epoch. The
+link receiver holds each link in a skew queue of 16 words. A link whose
+queue head is an epoch word waits there until the other link's head is
+an epoch word too. Both are then taken in one cycle and replaced by one
+marker. Epoch words never enter the ring.
+
+The block counts sync pulses in a 16-bit epoch count, which is 0 after
+reset. An epoch word whose number differs from the epoch count in the
+cycle in which it is decoded is a link error. Each link must therefore
+deliver epoch word N after sync pulse N and before sync pulse N+1, with
+no hit of epoch N ahead of it. The two links' epoch words may arrive up
+to 14 cycles apart. A link that sends no epoch word stops the merge of
+the other link, whose words are then dropped and counted once its queue
+is full. Only a reset recovers from that.
+
+The window number counts markers from 0 after reset. The window tag is
+its low 8 bits.
+
+Link errors of each link are counted in the link's own stream order,
+from the word after its epoch word N up to its epoch word N+1, and
+reported in the status word that starts window N+1. The mismatch of
+epoch word N itself counts in window N. An error is a word of type 11, a
+word dropped at a full skew queue, or an epoch word with the wrong
+number.
+
+Hit buffer
+----------
+
+Every word passes through the hit buffer in merged-stream order. Ring
+entry n lies in macro n mod 4, row n / 4, so two consecutive entries are
+written on two macros in one cycle. Each macro's read data is registered
+at its own pins, and a select follows in the next stage.
+
+A record takes the bypass, straight to the vote generator's input
+register, only when the ring is empty, no word is in the ring's write,
+read, data-register or select stages, and the vote generator's input
+register is free. Otherwise it is queued.
+
+Sixteen entries are reserved for markers. Hits and configuration words
+are written only while more than sixteen entries are free; otherwise
+they are dropped and counted. Markers are never dropped. A marker comes
+at most once per 512 cycles, the vote generator holds a marker for at
+most 64 cycles (see Peak finder), and the ring drains an entry at least
+every four cycles otherwise, so the reserve is never used up.
+
+Markers in the ring carry the counts of their window:
+
+.. list-table:: Marker record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:30
+     - 2'b01
+   * - 29:24
+     - 0
+   * - 23:16
+     - words dropped at the ring since the previous marker, saturating
+   * - 15:8
+     - link 0 errors
+   * - 7:0
+     - link 1 errors
+
+Vote generator
+--------------
+
+The vote generator takes at most one record a cycle into its input
+register.
+
+A hit occupies four vote cycles, phases 0 to 3, on the cycles after it
+is taken. Its beta mask and per-bank intercept bases are computed from
+the working registers when it is taken. Beta mask bit b is set when
+``|F - DELAY[L][b]| <= BETA_TOL``.
+
+For slope bin k (0 to 47) the intercept position is
+
+``t = 8 S + OFFSET - (k - 24) L GAIN``
+
+in signed arithmetic. The vote is in range when 0 <= t <= 1023, and its
+intercept bin is ``i = t >> 4``. In phase p, bank b receives the vote for
+slope bin ``k = 4b + p`` at word address ``{p[1:0], i[5:0]}``. A bank
+whose vote is out of range does nothing in that cycle.
+
+A configuration word is taken in one cycle and writes its shadow
+register. A marker is taken in one cycle: the working registers are
+loaded from the shadow registers, the window number increments, and in
+the next cycle one clear slot is issued to every bank at word address
+(new window mod 256) with the new tag. A marker is taken only when the
+peak finder has finished the previous window change (see Peak finder).
+
+The vote bus carries a shared part (``vote_valid``, ``clear``, beta
+mask, window tag, threshold, and the hit's TOT) and a part for each bank
+(word address and in-range bit). ``vote_valid`` and ``clear`` are
+separate nets. The TOT field has no function in the base revision and
+is kept, with its register, up to the stage that drives ``vote_valid``.
+
+Accumulator bank
+----------------
+
+Each 32-bit word holds eight 3-bit saturating beta counters and an 8-bit
+window tag. The tag sits in the middle of the word, next to the macro's
+address and control pins.
+
+.. list-table:: Bank word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:20
+     - counters 7 to 4, 3 bits each, counter 7 highest
+   * - 19:12
+     - window tag
+   * - 11:0
+     - counters 3 to 0, 3 bits each, counter 3 highest
+
+A word whose tag differs from the slot's tag is read as all counters
+zero. A vote adds one to every counter whose beta mask bit is set,
+saturating at 7, and writes the slot's tag. A clear slot writes zero
+counts and the slot's tag.
+
+The vote bus register drives port A's address. Port A reads at the next
+edge, the read data is registered at the macro pins one edge later, and
+the update stage writes port B at the following edge, from the update
+logic directly. The update takes its source word in this order: the
+result of the previous cycle if its address matches, else the result of
+two cycles before if its address matches (its write and this read met
+on one edge, where the macro gives no defined data), else the
+registered read data. Address compares are made one stage early and
+registered. Every vote and clear slot is therefore seen by the next slot
+to the same word, in any cycle.
+
+A crossing is a beta bin whose count before the update is below
+``THRESHOLD`` and after it equals ``THRESHOLD``. The profile is the set
+of bins at or over ``THRESHOLD`` after the update. With ``THRESHOLD`` 0
+there is no crossing and the profile is empty. A vote with at least one
+crossing sends the peak finder a crossing record (window tag, word
+address, crossing mask, profile). A clear slot from a marker sends a
+window-change record with the new tag in the same cycle from every
+bank.
+
+A counter crosses at most once per window, because counts only rise
+within a window and the threshold does not change until the next
+marker.
+
+Tag alias and scrub
+~~~~~~~~~~~~~~~~~~~
+
+Word address a of every bank is cleared at each window whose number is
+a mod 256, by that marker's clear slot and ahead of the window's first
+vote. A word last written in window w is therefore rewritten before
+window w + 256 votes, and a stale tag cannot alias.
+
+Peak finder
+-----------
+
+Each bank has a queue of four crossing records and one further entry
+kept for a window-change record. An order queue of 16 entries records,
+for each cycle in which any bank sent a record, the set of banks that
+did; one entry is kept for a window change. The arbiter serves the
+banks of the oldest order entry, lowest bank first, one record a cycle,
+so records are served in vote order and, within one vote cycle, in bank
+order. A crossing record that finds its bank queue full, or the order
+queue holding 15 entries, is dropped and counted.
+
+For a crossing record of slope k = 4b + p and intercept i, with
+crossing mask C and profile P, the suppression stage forms the mask S
+of beta bins held by ghost table entries within one slope bin and one
+intercept bin of (k, i), itself included. R = C and not S. If R is zero
+the record is suppressed. Otherwise a candidate is sent with the lowest
+beta bin of R, and (k, i, R) is entered into the ghost table. The ghost
+table holds 32 entries and is cleared at each window change, so at most
+32 candidates are sent in a window. A crossing that would be sent while
+the table is full is dropped and counted.
+
+When the oldest order entry is a window change, every bank queue has a
+window-change record at its head. They are popped together, the ghost
+table is cleared, the window tag moves on, and a status word is sent.
+The vote generator is then free to take the next marker. A window change
+waits for at most 16 x 4 crossing records ahead of it, which bounds the
+marker hold at 64 cycles.
+
+Candidate words
+---------------
+
+.. list-table:: Track candidate (type 01)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:46
+     - 2'b01
+   * - 45:38
+     - window tag
+   * - 37:32
+     - slope bin k
+   * - 31:26
+     - intercept bin i
+   * - 25:23
+     - beta bin, the lowest bit of R
+   * - 22:15
+     - beta profile P
+   * - 14:7
+     - bins sent, R
+   * - 6:0
+     - 0
+
+.. list-table:: Status word (type 10)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:46
+     - 2'b10
+   * - 45:38
+     - tag of the new window
+   * - 37:30
+     - words dropped at the ring in the old window
+   * - 29:22
+     - crossing records dropped and crossings not sent at a full ghost
+       table, in the old window, saturating
+   * - 21:14
+     - link 0 errors of the old window
+   * - 13:6
+     - link 1 errors of the old window
+   * - 5:0
+     - 0
+
+Latency
+-------
+
+The latency of a hit is counted from the edge at which the link input
+register takes it (edge 0) to the edge at which the candidate output
+register loads its candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - link input register
+   * - 1
+     - decode, merge, marker (record register)
+   * - 2
+     - vote generator input register (bypass), beta mask and bases
+   * - 3 to 6
+     - vote bus, phases 0 to 3
+   * - 4 to 7
+     - SRAM read
+   * - 5 to 8
+     - read data register at the macro pins
+   * - 6 to 9
+     - update, write on port B, crossing record
+   * - 7 to 10
+     - peak finder queues
+   * - 8 to 11
+     - arbitration
+   * - 9 to 12
+     - suppression
+   * - 10 to 13
+     - candidate output register
+
+One candidate leaves per cycle and one record is arbitrated per cycle.
+A hit that finds the vote generator idle, the ring empty and the peak
+finder empty, and that raises N crossing records, has its last
+candidate out by edge max(13, 9 + N). A hit that arrives while the vote
+generator still issues the phases of the hit before it waits up to three
+cycles; if the two hits raise N records together, the last candidate is
+out by edge max(16, 9 + N). The 20-cycle bound therefore holds for up
+to 8 crossing records behind another hit and 11 alone. One hit can in
+principle raise a record in each of its 48 slope bins; beyond these
+counts the bound is not met, and that case is listed as open.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - source
+     - period
+     - ``scan_en``
+   * - func
+     - ``clk``
+     - port ``clk``
+     - 8.3167 ns
+     - 0
+   * - shift
+     - ``scan_clk``
+     - port ``clk``
+     - 20.0 ns
+     - 1
+
+There is one clock domain. The scan clock is applied at the ``clk`` pin
+by the tester. Capture runs at the functional clock and is covered by
+the func mode.
+
+``rst_n`` is synchronous and active low. It is sampled in one register
+and distributed by a replicated register stage. While it is low:
+
+#. For the first four cycles every register with a reset is reset.
+#. The vote generator then sends clear slots with tag 0 to every bank at
+   word addresses 0 to 255, one a cycle, followed by four cycles of
+   pipeline drain. Only the sweep counter, the vote bus and the bank
+   pipelines run; the link receiver, hit buffer, peak finder and
+   configuration stay in reset.
+#. The block leaves reset at the first edge at which ``rst_n`` is
+   sampled high after the sweep has ended.
+
+The sweep covers every word of every bank, because the macros power up
+with random contents. The minimum reset length is 272 cycles: four reset
+cycles, 256 sweep cycles, four drain cycles and eight cycles of margin
+for the reset pipeline. If ``rst_n`` rises earlier, the block extends
+its reset until the sweep has ended and ignores link words until then.
+A link word presented in the first cycle after a reset of the minimum
+length is accepted. No port accepts a word while the logic behind it is
+in reset, and ``cand_valid`` is low throughout the reset.
+
+Clock gates (``htt_clock_gate`` on ``sg13g2_slgcp_1``, test enable on
+``scan_en``) gate the configuration registers and each bank's pipeline
+registers. Each gate's enable is its load condition ORed with the local
+reset, so that a gated register sees an edge while the synchronous reset
+is held.
+
+Kept registers
+--------------
+
+Synthesis keeps every register of the RTL under its own name (register
+policy keep), so that the sign-off comparison with the RTL can match
+them. In particular the TOT field and its registers up to the stage that
+drives ``vote_valid`` are read by no output in the base revision and
+would otherwise be removed; the respin's TOT cut needs them there. The
+beta profile is carried into the suppression stage for the respin's
+adjacent-beta rule.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - side
+     - budget
+   * - clock
+     - ``clk``
+     - south, centre
+     -
+   * - reset
+     - ``rst_n``
+     - south
+     - input 3.3 ns
+   * - sync
+     - ``sync``
+     - south
+     - input 3.3 ns
+   * - hit links
+     - ``link0_valid``, ``link0_data[31:0]``, ``link1_valid``,
+       ``link1_data[31:0]``
+     - west
+     - input 3.7 ns
+   * - candidates
+     - ``cand_valid``, ``cand_data[47:0]``
+     - east
+     - output 4.2 ns
+   * - scan
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - 3.3 ns in, 4.2 ns out in func; 5.0 ns in shift
+
+The scan ports stand in the RTL with outputs tied low; the flow
+replaces the flip-flops with ``sg13g2_sdfrbpq`` cells after the
+floorplan and stitches eight chains by location after global placement.
+
+Unit interfaces
+---------------
+
+``ADDR_W`` is the bank word address width, 8 for 12 banks and 9 for 8.
+Flattened per-bank buses put bank b at bits ``[b*W +: W]``.
+
+.. list-table:: Reset control outputs
+   :header-rows: 1
+
+   * - signal
+     - function
+   * - ``rst_link``, ``rst_ring``, ``rst_vote``, ``rst_peak``
+     - block reset, one registered copy for each unit
+   * - ``rst_pipe``, ``rst_bank[NUM_BANKS-1:0]``
+     - reset of the vote bus and bank pipelines, the first four cycles
+       of a reset only
+   * - ``sweep_valid``, ``sweep_addr[ADDR_W-1:0]``
+     - one clear-slot request a cycle during the sweep
+
+.. list-table:: Link receiver to hit buffer (registered, edge 1)
+   :header-rows: 1
+
+   * - signal
+     - function
+   * - ``rec0_valid``, ``rec0_data[31:0]``
+     - first record of the cycle (a marker is always here)
+   * - ``rec1_valid``, ``rec1_data[31:0]``
+     - second record, only with ``rec0_valid``
+
+.. list-table:: Hit buffer to vote generator
+   :header-rows: 1
+
+   * - signal
+     - function
+   * - ``rec_valid``, ``rec_data[31:0]``
+     - next record of the stream
+   * - ``rec_ready``
+     - from the vote generator, from its registers only; the record is
+       taken at an edge where both are high
+
+.. list-table:: Vote bus (registered in the vote generator)
+   :header-rows: 1
+
+   * - signal
+     - function
+   * - ``vb_vote``
+     - a hit's vote (``vote_valid``)
+   * - ``vb_clear``
+     - a clear slot
+   * - ``vb_change``
+     - the clear slot of a marker, which sends window-change records
+   * - ``vb_mask[7:0]``
+     - beta mask
+   * - ``vb_tag[7:0]``
+     - window tag
+   * - ``vb_thr[2:0]``
+     - threshold
+   * - ``vb_tot[7:0]``
+     - the hit's TOT, unused in the base revision
+   * - ``vb_addr[NUM_BANKS*ADDR_W-1:0]``
+     - word address for each bank
+   * - ``vb_in_range[NUM_BANKS-1:0]``
+     - the vote is in range in that bank (high on clear slots)
+
+.. list-table:: Bank to peak finder (registered at the update edge)
+   :header-rows: 1
+
+   * - signal
+     - function
+   * - ``xr_valid``
+     - a crossing record
+   * - ``xr_change``
+     - a window-change record, with the new tag
+   * - ``xr_tag[7:0]``, ``xr_addr[ADDR_W-1:0]``, ``xr_cross[7:0]``,
+       ``xr_profile[7:0]``
+     - record fields
+
+.. list-table:: Between the vote generator and the peak finder
+   :header-rows: 1
+
+   * - signal
+     - function
+   * - ``marker_counts[23:0]``
+     - bits 23:0 of the last marker taken, held until the next marker
+   * - ``window_done``
+     - one-cycle pulse when the peak finder pops a window change
