@@ -68,7 +68,9 @@ Normal operation
 ----------------
 
 Each link delivers, for every sync pulse N, one epoch word with number
-N, after the pulse and before pulse N+1. The hits and configuration
+N, within 64 cycles after the pulse, and the two links' epoch words N
+arrive within 8 cycles of each other. A window carries at most eight
+configuration words. The hits and configuration
 words that follow it on that link belong to window N. The block merges
 the links into one stream. In one cycle the merged stream takes either
 one marker, made from the two links' epoch words, or up to two words,
@@ -101,15 +103,20 @@ Requests that meet
      - one marker; no other record is taken from either link in that
        cycle
    * - epoch word on one link only
-     - that link waits behind its epoch word in its 16-word skew queue;
+     - that link waits behind its epoch word in its 32-word skew queue;
        the other link's words enter the stream until its own epoch
        word arrives, and the marker follows them
    * - a word after a link's epoch word, with the other link still in
        the old epoch
      - it belongs to the new window, after the marker
-   * - skew queue full
-     - the arriving word of that link is dropped and counted as that
-       link's error
+   * - skew queue with one free entry
+     - an arriving hit or configuration word of that link is dropped
+       and counted as that link's error; an epoch word is written
+   * - epoch words with different numbers at both queue heads
+     - the lower number is discarded and counted as an error of its
+       link; the other waits for its match
+   * - first epoch word after reset
+     - loads the epoch count; no error is counted for it
    * - two configuration words to one register in one cycle
      - both are written to the shadow register in stream order, so link
        1's value is the one that the next marker copies
@@ -119,9 +126,9 @@ Requests that meet
    * - a configuration write in mid-window
      - the working register changes at the next marker; the rest of the
        window runs on the old value
-   * - sync pulse and epoch word in one cycle
-     - the epoch count increments at that edge, and the epoch word is
-       compared with the old count
+   * - sync pulse and epoch word presented in one cycle
+     - the epoch word is compared with the count before that pulse, and
+       the count then increments; the compare never stops a marker
    * - a vote followed in the next cycle by a clear slot on the same
        word
      - the clear slot's result stands: zero counts and the new tag
@@ -134,8 +141,9 @@ Requests that meet
    * - crossings in several banks in one cycle
      - candidates leave in bank order, lowest first, one a cycle, and
        each is suppressed against the candidates already sent
-   * - two adjacent crossings, same beta, in one cycle
-     - the one in the lower bank is sent; the other is suppressed
+   * - a hit crossing in adjacent slope bins 4b+3 and 4b+4, same beta
+     - slope 4b+4 (bank b+1, phase 0) is voted three cycles earlier, so
+       it is sent and slope 4b+3 is suppressed
    * - several beta bins of one word crossing in one vote
      - one candidate, beta bin the lowest, bins-sent lists them all
    * - adjacent beta bins crossing together (a tie)
@@ -155,11 +163,19 @@ Requests that meet
        window change
      - the vote generator holds the marker until that change is done
    * - ring with 16 or fewer free entries
-     - hits and configuration words are dropped and counted; markers
-       are written
+     - hits are dropped and counted; configuration words are written
+       while more than 8 entries are free; markers are always written
+   * - two hits that find 17 free ring entries in one cycle
+     - link 0's hit is written and link 1's is dropped
    * - a word arriving while the ring is empty but a word is still in
-       its read pipeline
+       its read pipeline or output queue
      - it is queued behind that word, never bypassing it
+   * - a crossing record dropped while a window change is queued
+       ahead of it
+     - it counts in the status word of the new window
+   * - the status word and a candidate of the new window
+     - the status word leaves first; the ghost table is cleared at the
+       edge at which the status word is loaded
    * - counter already at 7
      - it stays at 7; it crosses only when ``THRESHOLD`` is reached
        from below
@@ -177,6 +193,9 @@ While ``rst_n`` is sampled low, link words are ignored, ``cand_valid``
 is low, the epoch count and window number return to 0, and the
 configuration registers return to their defaults. Words held in the
 skew queues, the ring, the vote generator and the peak finder are lost.
+The epoch count is loaded again from the first epoch word after the
+reset, so the block takes up a running link stream without losing its
+window alignment.
 After the first four cycles the clear sweep writes zero counts with tag
 0 into every word of every bank.
 

@@ -191,29 +191,47 @@ Windows, markers and epochs
 Each link sends an epoch word at every sync period. The window boundary
 in the merged stream is the point where both links have delivered their
 epoch word, so a hit belongs to the window of its own link's epoch. The
-link receiver holds each link in a skew queue of 16 words. A link whose
+link receiver holds each link in a skew queue of 32 words. A link whose
 queue head is an epoch word waits there until the other link's head is
-an epoch word too. Both are then taken in one cycle and replaced by one
-marker. Epoch words never enter the ring.
+an epoch word too. If both carry the same number, both are taken in one
+cycle and replaced by one marker. If the numbers differ, the lower one
+(in 16-bit modular order) is discarded and counted as an error of its
+link, and the other waits on. Epoch words never enter the ring. A word
+of type 11 is dropped when it is taken from the link and takes no queue
+entry.
 
-The block counts sync pulses in a 16-bit epoch count, which is 0 after
-reset. An epoch word whose number differs from the epoch count in the
-cycle in which it is decoded is a link error. Each link must therefore
-deliver epoch word N after sync pulse N and before sync pulse N+1, with
-no hit of epoch N ahead of it. The two links' epoch words may arrive up
-to 14 cycles apart. A link that sends no epoch word stops the merge of
-the other link, whose words are then dropped and counted once its queue
-is full. Only a reset recovers from that.
+One entry of each skew queue is kept for an epoch word, so an epoch word
+is never dropped. A hit or configuration word that finds only that
+entry free is dropped and counted as an error of its link. A link's
+backlog grows by one word for each cycle in which it sends a word while
+its head waits, and shrinks by one for each cycle in which it sends
+none. Each link must deliver epoch word N within 64 cycles after sync
+pulse N, and the two links' epoch words N must arrive within 8 cycles of
+each other. A burst of 1,024 cycles at one word a cycle on both links
+then spans at most three epoch pairs and builds at most 24 words of
+backlog on either link, so no word is dropped. A link that stops
+sending epoch words stops the merge of the other link until the next
+pair of matching numbers, and words dropped meanwhile are counted.
+
+The block counts sync pulses in a 16-bit epoch count. After reset the
+count is loaded from the number of the first epoch word taken on either
+link, so that a reset in mid-traffic needs no realignment. Every later
+epoch word is compared with the epoch count in the cycle in which it is
+taken from the link, before it enters its skew queue. A sync pulse
+sampled in that same cycle increments the count after the compare. A
+mismatch is a link error and does not stop the word from forming a
+marker.
 
 The window number counts markers from 0 after reset. The window tag is
-its low 8 bits.
+its low 8 bits. The first window after reset takes the words of both
+links up to the first matching pair of epoch words.
 
 Link errors of each link are counted in the link's own stream order,
 from the word after its epoch word N up to its epoch word N+1, and
 reported in the status word that starts window N+1. The mismatch of
-epoch word N itself counts in window N. An error is a word of type 11, a
-word dropped at a full skew queue, or an epoch word with the wrong
-number.
+epoch word N itself counts in window N. An error is a word of type 11,
+a word dropped at a full skew queue, an epoch word with the wrong
+number, or an epoch word discarded at the merge.
 
 Hit buffer
 ----------
@@ -228,12 +246,23 @@ register, only when the ring is empty, no word is in the ring's write,
 read, data-register or select stages, and the vote generator's input
 register is free. Otherwise it is queued.
 
-Sixteen entries are reserved for markers. Hits and configuration words
-are written only while more than sixteen entries are free; otherwise
-they are dropped and counted. Markers are never dropped. A marker comes
-at most once per 512 cycles, the vote generator holds a marker for at
-most 64 cycles (see Peak finder), and the ring drains an entry at least
-every four cycles otherwise, so the reserve is never used up.
+Sixteen entries are kept back from hits. Hits are written only while
+more than sixteen entries are free, configuration words while more than
+eight are free, and markers always; a word that is not written is
+dropped and counted. Markers come at least 448 cycles apart (each epoch
+pair lies within 64 cycles after its sync pulse), the vote generator
+holds a marker for at most 54 cycles (see Peak finder), and otherwise
+the ring drains an entry at least every four cycles. With at most eight
+configuration words a window, a configuration word or marker is
+therefore never dropped. Each record is checked in stream order, so of
+two hits that find 17 free entries the first is written and the second
+dropped.
+
+A queued record passes four edges before the vote generator can take
+it: the ring write, the read, the read data register at the macro pins,
+and the select into the output queue. The output queue holds four
+records, which keeps the read pipeline full, so that queued
+configuration words and markers can be taken one a cycle.
 
 Markers in the ring carry the counts of their window:
 
@@ -274,10 +303,11 @@ slope bin ``k = 4b + p`` at word address ``{p[1:0], i[5:0]}``. A bank
 whose vote is out of range does nothing in that cycle.
 
 A configuration word is taken in one cycle and writes its shadow
-register. A marker is taken in one cycle: the working registers are
-loaded from the shadow registers, the window number increments, and in
-the next cycle one clear slot is issued to every bank at word address
-(new window mod 256) with the new tag. A marker is taken only when the
+register. A marker is taken in one cycle: at the edge at which it is
+taken the working registers are loaded from the shadow registers and
+the window number increments, so a hit taken at the next edge already
+uses the new setting. In the next cycle one clear slot is issued to
+every bank at word address (new window mod 256) with the new tag. A marker is taken only when the
 peak finder has finished the previous window change (see Peak finder).
 
 The vote bus carries a shared part (``vote_valid``, ``clear``, beta
@@ -305,8 +335,8 @@ address and control pins.
    * - 11:0
      - counters 3 to 0, 3 bits each, counter 3 highest
 
-A word whose tag differs from the slot's tag is read as all counters
-zero. A vote adds one to every counter whose beta mask bit is set,
+A source word whose tag differs from the slot's tag is read as all
+counters zero, whether it was forwarded or read from the macro. A vote adds one to every counter whose beta mask bit is set,
 saturating at 7, and writes the slot's tag. A clear slot writes zero
 counts and the slot's tag.
 
@@ -365,11 +395,19 @@ table holds 32 entries and is cleared at each window change, so at most
 the table is full is dropped and counted.
 
 When the oldest order entry is a window change, every bank queue has a
-window-change record at its head. They are popped together, the ghost
-table is cleared, the window tag moves on, and a status word is sent.
-The vote generator is then free to take the next marker. A window change
-waits for at most 16 x 4 crossing records ahead of it, which bounds the
-marker hold at 64 cycles.
+window-change record at its head. They are popped together, and when
+the change reaches the suppression stage the ghost table is cleared,
+the window tag moves on and the status word is loaded into the output
+register, behind every candidate of the old window. The vote generator
+is then free to take the next marker. A window change waits for at most
+12 x 4 crossing records ahead of it, and the clear slot takes about six
+edges to reach the arbiter, which bounds the marker hold at 54 cycles.
+Markers come at least 448 cycles apart, so in operation within the link
+timing rules a marker is never held.
+
+A drop counts in the window of the dropped record. A crossing record
+that arrives after a window-change record has entered the queues, and
+is dropped before that change is popped, counts in the new window.
 
 Candidate words
 ---------------
@@ -455,13 +493,21 @@ register loads its candidate.
 One candidate leaves per cycle and one record is arbitrated per cycle.
 A hit that finds the vote generator idle, the ring empty and the peak
 finder empty, and that raises N crossing records, has its last
-candidate out by edge max(13, 9 + N). A hit that arrives while the vote
-generator still issues the phases of the hit before it waits up to three
-cycles; if the two hits raise N records together, the last candidate is
-out by edge max(16, 9 + N). The 20-cycle bound therefore holds for up
-to 8 crossing records behind another hit and 11 alone. One hit can in
-principle raise a record in each of its 48 slope bins; beyond these
-counts the bound is not met, and that case is listed as open.
+candidate out by edge max(13, 9 + N). A hit B that arrives while the
+vote generator still issues the phases of the hit A before it waits up
+to four cycles (four when both arrive in one cycle on the two links).
+If they raise N_A and N_B records, B's last candidate is out by edge
+max(17, 13 + N_B, 9 + N_A + N_B) of B's own count. The 20-cycle bound
+therefore holds for a lone hit with up to 11 crossing records, and for
+a hit behind another with up to 7 records of its own and 11 of both.
+A hit that waits behind its own link's epoch word for the other link
+has that word queued ahead of it, and its latency counts from the
+marker.
+
+One hit can in principle raise a record in each of its 48 slope bins,
+for example when four hits arrive on one layer and one strip. Its
+candidates then leave one a cycle, and the later ones miss the bound.
+This case is listed as open.
 
 Clocks, modes and resets
 ------------------------
@@ -515,6 +561,22 @@ Clock gates (``htt_clock_gate`` on ``sg13g2_slgcp_1``, test enable on
 registers. Each gate's enable is its load condition ORed with the local
 reset, so that a gated register sees an edge while the synchronous reset
 is held.
+
+Respin changes
+--------------
+
+Two changes are designed in and left out of the base revision. Each is
+made later from spare cells by a metal-only change.
+
+#. Adjacent-beta suppression, in the peak finder's suppression stage: a
+   crossing bin b is also suppressed when bin b-1 or b+1 is in the
+   profile P, that is, when the adjacent bin holds a count equal to or
+   higher than the crossing count. S gains ``(P << 1) | (P >> 1)``. Two
+   adjacent bins that cross together suppress each other, and if no
+   other bin remains no candidate is sent.
+#. TOT cut, in the vote generator: a hit whose TOT field is below 2
+   (one TOT bin is one unit of the field) sets no ``vote_valid``.
+   Clear slots are not gated.
 
 Kept registers
 --------------
