@@ -1,0 +1,252 @@
+module htt_hit_buffer (
+  input  logic        clk,
+  input  logic        rst_ring,
+  input  logic        rec0_valid,
+  input  logic [31:0] rec0_data,
+  input  logic        rec1_valid,
+  input  logic [31:0] rec1_data,
+  output logic        rec_valid,
+  output logic [31:0] rec_data,
+  input  logic        rec_ready
+);
+
+  localparam int ENTRIES = 2048;
+  localparam int RESERVE = 16;
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [10:0] write_pointer;
+  logic [10:0] write_next;
+  logic [10:0] read_pointer;
+  logic [11:0] used;
+  logic        ring_stored;
+  logic        reserve_only;
+  logic        reserve_near;
+  logic        ring_stored_next;
+  logic        reserve_only_next;
+  logic        reserve_near_next;
+  logic [1:0]  grow;
+  logic [7:0]  drop_count;
+
+  logic        read_valid;
+  logic [1:0]  read_macro;
+  logic        select_valid;
+  logic [1:0]  select_macro;
+  logic [31:0] pin_data [4];
+
+  logic [31:0] queue [QUEUE_DEPTH];
+  logic [2:0]  queue_fill;
+  logic [2:0]  queue_fill_next;
+  logic        queue_held;
+
+  logic        first_valid;
+  logic        second_valid;
+  logic        first_marker;
+  logic [31:0] first_word;
+  logic        idle;
+  logic        write_first;
+  logic        write_second;
+  logic [1:0]  drops;
+  logic        fetch;
+  logic        push_one;
+  logic        push_two;
+  logic [31:0] push_one_word;
+  logic        pop;
+
+  logic        macro_read [4];
+  logic        macro_write [4];
+  logic [8:0]  macro_write_row [4];
+  logic [31:0] macro_write_word [4];
+  logic [31:0] macro_read_word [4];
+
+  // incoming records
+  assign first_valid = rec0_valid & ~rst_ring;
+  assign second_valid = rec1_valid & ~rst_ring;
+  assign first_marker = rec0_data[31:30] == 2'b01;
+  assign first_word = first_marker ? {rec0_data[31:24], drop_count, rec0_data[15:0]} : rec0_data;
+
+  // bypass when nothing is stored or in flight
+  assign idle = ~ring_stored & ~read_valid & ~select_valid & ~queue_held;
+
+  // ring admission, the reserve flags set at 16 and 17 free entries or fewer
+  assign write_first = ~idle & first_valid & (first_marker | ~reserve_only);
+  assign write_second = ~idle & second_valid & ~(write_first ? reserve_near : reserve_only);
+  assign drops = {1'b0, ~idle & first_valid & ~write_first} + {1'b0, ~idle & second_valid & ~write_second};
+  assign write_next = write_pointer + 11'd1;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      macro_write[m] = (write_first & (write_pointer[1:0] == 2'(m))) | (write_second & (write_next[1:0] == 2'(m)));
+      macro_write_row[m] = (write_pointer[1:0] == 2'(m)) ? write_pointer[10:2] : write_next[10:2];
+      macro_write_word[m] = (write_pointer[1:0] == 2'(m)) ? first_word : rec1_data;
+    end
+  end
+
+  // ring reads, issued while the output queue has room for every word in flight
+  assign fetch = ring_stored & ((queue_fill + 3'(read_valid) + 3'(select_valid)) < 3'(QUEUE_DEPTH));
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      macro_read[m] = fetch & (read_pointer[1:0] == 2'(m));
+    end
+  end
+
+  // ring macros
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    htt_sram_2p_512x32 u_sram (
+      .clk          (clk),
+      .read_enable  (macro_read[m]),
+      .read_addr    (read_pointer[10:2]),
+      .read_data    (macro_read_word[m]),
+      .write_enable (macro_write[m]),
+      .write_addr   (macro_write_row[m]),
+      .write_data   (macro_write_word[m])
+    );
+  end
+
+  // ring flags for the next cycle, compared on the present count and chosen by its change
+  assign grow = 2'(write_first) + 2'(write_second);
+
+  always_comb begin
+    if (grow == 2'd0 && fetch) begin
+      ring_stored_next = used != 12'd1;
+      reserve_only_next = used >= 12'(ENTRIES - RESERVE + 1);
+      reserve_near_next = used >= 12'(ENTRIES - RESERVE);
+    end else if (grow == 2'(fetch)) begin
+      ring_stored_next = used != 12'd0;
+      reserve_only_next = used >= 12'(ENTRIES - RESERVE);
+      reserve_near_next = used >= 12'(ENTRIES - RESERVE - 1);
+    end else if (grow == 2'd1 || fetch) begin
+      ring_stored_next = 1'b1;
+      reserve_only_next = used >= 12'(ENTRIES - RESERVE - 1);
+      reserve_near_next = used >= 12'(ENTRIES - RESERVE - 2);
+    end else begin
+      ring_stored_next = 1'b1;
+      reserve_only_next = used >= 12'(ENTRIES - RESERVE - 2);
+      reserve_near_next = used >= 12'(ENTRIES - RESERVE - 3);
+    end
+  end
+
+  // ring pointers
+  always_ff @(posedge clk) begin
+    if (rst_ring) begin
+      write_pointer <= 11'd0;
+      read_pointer <= 11'd0;
+      used <= 12'd0;
+      ring_stored <= 1'b0;
+      reserve_only <= 1'b0;
+      reserve_near <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 11'(grow);
+      read_pointer <= read_pointer + 11'(fetch);
+      used <= used + 12'(grow) - 12'(fetch);
+      ring_stored <= ring_stored_next;
+      reserve_only <= reserve_only_next;
+      reserve_near <= reserve_near_next;
+    end
+  end
+
+  // drop count, handed on with each marker
+  always_ff @(posedge clk) begin
+    if (rst_ring) begin
+      drop_count <= 8'd0;
+    end else if (first_valid && first_marker) begin
+      drop_count <= 8'd0;
+    end else if ({1'b0, drop_count} + {7'd0, drops} > 9'd255) begin
+      drop_count <= 8'hff;
+    end else begin
+      drop_count <= drop_count + {6'd0, drops};
+    end
+  end
+
+  // read pipeline
+  always_ff @(posedge clk) begin
+    if (rst_ring) begin
+      read_valid <= 1'b0;
+      select_valid <= 1'b0;
+    end else begin
+      read_valid <= fetch;
+      select_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_macro <= read_pointer[1:0];
+    select_macro <= read_macro;
+  end
+
+  // read data registered at the macro pins
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (read_valid && read_macro == 2'(m)) begin
+        pin_data[m] <= macro_read_word[m];
+      end
+    end
+  end
+
+  // output queue, head at slot 0
+  // the head flag has a register of its own to keep the path into the vote generator short
+  assign push_one = idle ? first_valid & ~rec_ready : select_valid;
+  assign push_two = idle & second_valid;
+  assign push_one_word = idle ? first_word : pin_data[select_macro];
+  assign pop = queue_held & rec_ready;
+  assign queue_fill_next = queue_fill + 3'(push_one) + 3'(push_two) - 3'(pop);
+
+  always_comb begin
+    rec_valid = queue_held | (idle & first_valid);
+    rec_data = queue_held ? queue[0] : first_word;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (push_one && (pop ? queue_fill == 3'(e + 1) : queue_fill == 3'(e))) begin
+        queue[e] <= push_one_word;
+      end else if (push_two && e == (push_one ? 1 : 0)) begin
+        queue[e] <= rec1_data;
+      end else if (pop && e < QUEUE_DEPTH - 1) begin
+        queue[e] <= queue[e + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_ring) begin
+      queue_fill <= 3'd0;
+      queue_held <= 1'b0;
+    end else begin
+      queue_fill <= queue_fill_next;
+      queue_held <= queue_fill_next != 3'd0;
+    end
+  end
+
+  // assertions
+  a_ring_no_overwrite : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    used + 12'(write_first) + 12'(write_second) <= 12'(ENTRIES));
+
+  a_marker_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (first_valid && first_marker && !idle) |-> used < 12'(ENTRIES));
+
+  a_marker_written : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (first_valid && first_marker) |-> write_first || idle);
+
+  a_read_after_write : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    fetch |-> used != 12'd0);
+
+  a_ring_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    ring_stored == (used != 12'd0) && reserve_only == (used >= 12'(ENTRIES - RESERVE)) && reserve_near == (used >= 12'(ENTRIES - RESERVE - 1)));
+
+  a_queue_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    queue_fill + 3'(push_one) + 3'(push_two) <= 3'(QUEUE_DEPTH) + 3'(pop));
+
+  a_direct_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (idle && first_valid) |-> queue_fill == 3'd0 && push_one == !rec_ready);
+
+  a_held_flag : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    queue_held == (queue_fill != 3'd0));
+
+  a_second_after_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    rec1_valid |-> rec0_valid);
+
+  a_marker_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (rec0_valid && first_marker) |-> !rec1_valid);
+
+endmodule
