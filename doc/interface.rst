@@ -189,8 +189,11 @@ its epoch words.
 Reset
 -----
 
-While ``rst_n`` is sampled low, link words are ignored, ``cand_valid``
-is low, the epoch count and window number return to 0, and the
+A reset starts at the first edge at which ``rst_n`` is sampled low
+after it was sampled high, so at power-up ``rst_n`` must be high for at
+least one cycle before the reset that initializes the block. While
+``rst_n`` is sampled low, link words are ignored, ``cand_valid`` is low
+from the fourth cycle of the reset on, the epoch count and window number return to 0, and the
 configuration registers return to their defaults. Words held in the
 skew queues, the ring, the vote generator and the peak finder are lost.
 The epoch count is loaded again from the first epoch word after the
@@ -201,8 +204,10 @@ After the first four cycles the clear sweep writes zero counts with tag
 
 A reset of at least 272 cycles ends at the first edge at which
 ``rst_n`` is sampled high, and a word presented on a link in that cycle
-is taken. If ``rst_n`` rises earlier, the block stays in reset until the
-sweep has ended and ignores link words until then. Taking ``rst_n`` low
+is taken. If ``rst_n`` rises earlier, the block stays in reset and ignores link
+words until 272 cycles after the first low sample, exactly as if the
+reset had had the minimum length. A queue counts as full at the start
+of a cycle; a pop in the same cycle does not make room. Taking ``rst_n`` low
 again during the sweep restarts it.
 
 Sync pulses during reset are ignored.

@@ -554,7 +554,8 @@ for the reset pipeline. If ``rst_n`` rises earlier, the block extends
 its reset until the sweep has ended and ignores link words until then.
 A link word presented in the first cycle after a reset of the minimum
 length is accepted. No port accepts a word while the logic behind it is
-in reset, and ``cand_valid`` is low throughout the reset.
+in reset, and ``cand_valid`` is low from the fourth cycle of the reset
+to its end.
 
 Clock gates (``htt_clock_gate`` on ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) gate the configuration registers and each bank's pipeline
