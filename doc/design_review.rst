@@ -1,0 +1,277 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and who reported faults with a failing case.
+The findings R1 to R13 led to the plan that the specification
+(doc/plan.rst) starts from. A second reading of the plan gave the cases
+S1 to S6. The specification then changed the window markers, the peak
+finder's service order and the ghost table, and that changed
+specification was reviewed again in the same way (C1 to C11).
+
+Each row names the bench run (``+test=NAME`` of the testbench, see
+doc/verification.rst) or the layout run that covers it.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A sync pulse in a cycle with both links valid made three records,
+       and the ring took two writes a cycle, so a marker or a hit was
+       lost in every two-link burst.
+     - high
+     - Ring entry n lies in macro n mod 4. Markers are now made from the
+       two links' epoch words, which they replace, so the merged stream
+       takes at most two records a cycle (a marker alone, or link 0's
+       word then link 1's).
+     - burst, links
+   * - R2
+     - A sync pulse into a full ring lost its marker, so the window count
+       fell behind for good, or a scrub was skipped and a word aliased
+       256 windows later.
+     - high
+     - Sixteen ring entries are kept from hits and eight of them from
+       configuration words; markers are always written.
+     - burst (overflow into the next window), alias
+   * - R3
+     - Crossing records had no window tag, and a window change could
+       overtake the last records of the old window in the peak finder.
+     - high
+     - Records carry the tag. The clear slot sends a window-change
+       record from every bank in one cycle, and the order queue makes it
+       a barrier behind every older record.
+     - alias (track completed by the last hit of a window)
+   * - R4
+     - A hit behind the previous hit's phases reached edge 19 or 20.
+     - high
+     - Ring bypass when nothing is queued, one candidate per crossing
+       word, and the bounds of the specification section Latency.
+     - latency (FIGURE latency_cycles)
+   * - R5
+     - The respin's TOT gate on vote-valid also gated clear slots, so the
+       reset sweep and the scrub could be suppressed.
+     - high
+     - ``vb_vote`` and ``vb_clear`` are separate nets; the TOT cut lands
+       on ``vb_vote`` only.
+     - not yet run; the respin's own bench
+   * - R6
+     - The 512x32 macro's read takes 6.62 ns at the slow corner, and one
+       read data register for all four ring macros could not close.
+     - medium
+     - Each ring macro's read data is registered at its own pins and the
+       select follows in the next stage.
+     - placement timing run (runs/)
+   * - R7
+     - A sweep after reset broke the 20-cycle bound, and with 8 banks
+       half of each macro was never cleared.
+     - medium
+     - The sweep runs inside the reset over every address; the minimum
+       reset length covers it.
+     - reset
+   * - R8
+     - Clock-gated configuration registers saw no edge during a
+       synchronous reset while idle.
+     - medium
+     - Each gate's enable is its load condition ORed with the reset.
+     - reset (defaults after a reset while idle), config
+   * - R9
+     - A threshold written in mid-window let a count pass the threshold
+       without a crossing, or cross twice.
+     - medium
+     - Shadow registers, copied into the working registers at the
+       marker.
+     - config (write in mid-window 14 holds from window 15)
+   * - R10
+     - Two banks' logic did not fit a 110 um channel.
+     - medium
+     - Bank channels of about 180 um, core sized from synthesis.
+     - placement run (runs/), density picture
+   * - R11
+     - The unit estimates fell short of 31,000 cells.
+     - medium
+     - Count taken at the first synthesis; the planned size is corrected
+       in the documents and nothing is added.
+     - first synthesis (runs/)
+   * - R12
+     - SRAM input hold (1.03 ns on data at the slow corner) needed up to
+       840 padding buffers.
+     - medium
+     - Macro clock pins 0.6 to 1.0 ns ahead of the mean register
+       arrival; remaining padding budgeted.
+     - not yet run; clock tree run
+   * - R13
+     - The respin's adjacent-beta rule suppresses both bins of a tie, so
+       a clean track can give no candidate.
+     - medium
+     - None: the requirement fixes the rule (equal or higher). The
+       outcome is specified in the section Respin changes.
+     - not yet run; the respin's own bench
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - With a sync period of 512, 2,048 hits in 1,024 cycles leave about
+       14 markers back to back behind the last hit; their window-change
+       records overflow the peak finder's queues and break the barrier.
+     - high
+     - Every bank queue and the order queue keep one entry for a window
+       change, and the vote generator holds a marker until the previous
+       window change has been popped.
+     - burst (2,048 hits, then epoch words alone)
+   * - S2
+     - The clear sweep ran through bank registers that were held in
+       reset, so no clear slot reached the macros and stale counts gave
+       false candidates.
+     - high
+     - Only the first four cycles of a reset reset the vote bus and bank
+       pipelines; the sweep then runs through them while the rest of the
+       block stays in reset.
+     - reset (every word at count 3 in eight windows, then a reset of
+       the minimum length), alias
+   * - S3
+     - Hits were assigned to windows by the sync pulse's arrival, so a
+       muon split around the pulse was lost although the links' epochs
+       agreed.
+     - high
+     - The window boundary is where both links have delivered their
+       epoch word; the link timing is specified.
+     - links (links lag sync by 10 cycles)
+   * - S4
+     - A bypassing hit could overtake a marker still in the ring's read
+       pipeline.
+     - medium
+     - Bypass only when the ring, its read pipeline and its output queue
+       are empty.
+     - order
+   * - S5
+     - The latency budget counted records but the arbiter served one
+       beta bin a cycle, so a hit crossing in four banks with three bins
+       each left its last candidate at edge 24.
+     - high
+     - One candidate per crossing word, with the bins folded into a
+       mask; bounds derived in the section Latency. A hit that raises
+       more than 11 records (for example four hits on one layer and
+       strip) still misses the bound; listed as open.
+     - latency
+   * - S6
+     - The 8-entry ghost table overflowed after eight candidates, so a
+       neighbour of an early candidate was sent as a new track.
+     - medium
+     - 32 entries, and at most 32 candidates a window; a crossing that
+       would be sent while the table is full is dropped and counted.
+     - peak (more than eight candidates, neighbour of the first; 33rd
+       candidate)
+
+Review of the changed specification
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Legal traffic at one word a cycle with skewed epoch words filled
+       a 16-word skew queue; an epoch word was dropped and the links
+       stayed one window apart for good.
+     - high
+     - 32-word queues, one entry kept for an epoch word, and a stated
+       link timing rule (within 64 cycles of sync, 8 cycles between the
+       links) that bounds the backlog at 24 words.
+     - links (skew queue overflow)
+   * - C2
+     - A reset in mid-traffic took one link's epoch word and not the
+       other's, and paired the links one window apart for good.
+     - high
+     - Epoch words pair by number, the lower one is discarded and
+       counted, and the epoch count is loaded from the first epoch word
+       after reset.
+     - links (missing epoch word), reset (reset in mid-traffic)
+   * - C3
+     - Four hits on one layer and strip cross in all 48 slope bins and
+       send 24 candidates, 13 after edge 20.
+     - high
+     - None in the design: the output takes one word a cycle. The
+       bounds are stated with their record counts, and this case is
+       listed as open.
+     - latency (bounds checked per hit)
+   * - C4
+     - Epoch words at the two ends of their allowed interval put two
+       markers two cycles apart, and the marker hold cost vote cycles.
+     - medium
+     - Epoch word N must arrive within 64 cycles after sync pulse N, so
+       markers are at least 448 cycles apart and never held in
+       operation.
+     - workload (rate), burst
+   * - C5
+     - Two hits in one cycle: the second waits four cycles, not three,
+       and the stated bound for it was too loose.
+     - medium
+     - Bound restated as max(17, 13 + N_B, 9 + N_A + N_B).
+     - latency
+   * - C6
+     - The first link word after reset appeared to be cleared by the
+       replicated reset copies.
+     - medium
+     - The reset stages are arranged so that a word in the first cycle
+       after a minimum-length reset is taken.
+     - reset (word in the first cycle after reset)
+   * - C7
+     - An on-time epoch word behind a backlog was compared with the
+       count after the next sync pulse and counted as an error.
+     - medium
+     - The epoch number is compared when the word is taken from the
+       link, before it enters its skew queue.
+     - links (epoch words with their own sync pulse)
+   * - C8
+     - The marker hold and ring reserve derivations were wrong, though
+       the figures held.
+     - low
+     - Rewritten: hold at most 54 cycles, markers at least 448 cycles
+       apart.
+     - review of the text only
+   * - C9
+     - The interface listed two adjacent crossings in one cycle, which
+       cannot happen since one cycle's records share a phase.
+     - low
+     - Replaced by the real case (slopes 4b+3 and 4b+4, three cycles
+       apart).
+     - peak
+   * - C10
+     - A hit behind its own link's waiting epoch word took up to 27
+       cycles.
+     - low
+     - Its latency counts from the marker, which is queued ahead of it;
+       stated in the section Latency.
+     - review of the text only
+   * - C11
+     - A configuration word dropped at a full ring left no trace apart
+       from the shared drop count.
+     - low
+     - Configuration words may use half of the ring's reserve, and a
+       window carries at most eight, so within the rules none is
+       dropped.
+     - config, burst
