@@ -1,0 +1,23 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+# reference for equivalence: top, Liberty files, output, findings, sources
+SYNTH_REF = $(SYNTH) ref --threads 4 --top $(1) $(addprefix --lib ,$(2)) --remove-port scan_out \
+	-o $(3) --findings $(4) $(5)
+
+# place and route
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
+
+# layout pictures
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_JOB := tools/equiv.yaml
+EQUIV_RUN = $(EQUIV) --config
+
+# versions, for the stamps
+TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
