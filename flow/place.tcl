@@ -1,0 +1,169 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/stage.tcl
+
+load_stage pdn $func_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# ties, one a load
+repair_tie_fanout -separation $tie_separation $tie_high
+repair_tie_fanout -separation $tie_separation $tie_low
+
+# first placement, for the chain order
+global_placement -density $place_density
+estimate_parasitics -placement
+
+# scan chains by location
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc feeds_macro {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
+set scan_masters [dict values $scan_swap]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    lappend flops [list {*}[centre $inst] $inst]
+  }
+}
+set flops [lsort -real -index 0 $flops]
+set per_chain [expr {int(ceil([llength $flops] / double($scan_chains)))}]
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set middle [lindex $strip [expr {[llength $strip] / 2}] 0]
+
+  # up the west half and down the east half, snaking across bands
+  set order {}
+  foreach half {up down} {
+    set members {}
+    foreach flop $strip {
+      lassign $flop x y inst
+      if {($half eq "up") == ($x < $middle)} {
+        set band [expr {int($y / $scan_band)}]
+        if {$half eq "down"} { set band [expr {-$band}] }
+        set sweep [expr {($band % 2) ? -$x : $x}]
+        lappend members [list $band $sweep $inst]
+      }
+    }
+    lappend order {*}[lmap member [lsort -integer -index 0 [lsort -real -index 1 $members]] { lindex $member 2 }]
+  }
+
+  # no chain ends on a register that drives a macro
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    if {![feeds_macro [[[lindex $order $last] findITerm Q] getNet]]} break
+  }
+  if {$last < 0} { error "chain $chain has no register that may end it" }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set previous [[$block findBTerm $scan_in\[$chain\]] getNet]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_q]
+      $q connect $previous
+    }
+  }
+
+  # The tie cell that held the port low gives way to a buffer from the last register.
+  set out_net [[$block findBTerm $scan_out\[$chain\]] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out_net
+  $buffer setLocation {*}[lmap value [centre [lindex $order end]] { expr {round($value * $dbu)} }]
+  $buffer setPlacementStatus PLACED
+  puts "scan chain $chain: [llength $order] registers, ends at [[lindex $order end] getName]"
+}
+global_connect
+
+# Timing-driven placement would buffer the enable in long strings, so it is
+# held until its own tree is built.
+set_dont_touch [get_nets $scan_enable]
+
+# placement with the chains
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+save_stage global_place
+
+# scan enable tree
+proc split_sinks {sinks parts} {
+  if {$parts <= 1} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -real -index [expr {$wide ? 0 : 1}] $sinks]
+  set first [expr {$parts / 2}]
+  set cut [expr {[llength $sinks] * $first / $parts}]
+  concat [split_sinks [lrange $sinks 0 [expr {$cut - 1}]] $first] \
+    [split_sinks [lrange $sinks $cut end] [expr {$parts - $first}]]
+}
+
+# Buffers are added from the registers up, one for every group of nearby
+# pins, so that each level of the tree is as wide as the fanout allows.
+unset_dont_touch [get_nets $scan_enable]
+set enable_net [[$block findBTerm $scan_enable] getNet]
+set level {}
+foreach iterm [$enable_net getITerms] {
+  lappend level [list {*}[centre [$iterm getInst]] $iterm]
+}
+set enable_pins [llength $level]
+set enable_nets {}
+while {[llength $level] > $scan_enable_fanout} {
+  set groups [split_sinks $level [expr {int(ceil([llength $level] / double($scan_enable_fanout)))}]]
+  set level {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+    set name scan_enable_[llength $enable_nets]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $net
+    }
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend enable_nets ${name}_net
+    lappend level [list $x $y [$buffer findITerm A]]
+  }
+}
+foreach sink $level {
+  [lindex $sink 2] connect $enable_net
+}
+puts "scan enable: [llength $enable_nets] buffers for $enable_pins pins"
+global_connect
+
+# Repair leaves nets of ports under case analysis alone, so the enable is
+# freed for this step and its tree is sized with the rest.
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+set_case_analysis 0 [get_ports $scan_enable]
+global_connect
+
+detailed_placement
+check_placement -verbose
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+estimate_parasitics -placement
+
+report_stage place
+save_stage place
+write_verilog $build_dir/place.v
