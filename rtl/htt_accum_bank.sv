@@ -197,27 +197,27 @@ module htt_accum_bank #(
   end
 
   // assertions
-  a_vote_or_clear : assert property (@(posedge clk) disable iff (rst_pipe)
+  a_vote_or_clear : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
     !(vb_vote && vb_clear));
 
-  a_one_source : assert property (@(posedge clk) disable iff (rst_pipe)
+  a_one_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
     !(take_recent && take_older) && !(take_recent && take_memory) && !(take_older && take_memory));
 
-  a_source_in_flight : assert property (@(posedge clk) disable iff (rst_pipe)
+  a_source_in_flight : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
     !(take_recent || take_older || take_memory) || update_valid);
 
-  a_recent_source : assert property (@(posedge clk) disable iff (rst_pipe)
+  a_recent_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
     !take_recent || (result_valid && result_addr == update_addr && result_tag == update_tag));
 
-  a_older_source : assert property (@(posedge clk) disable iff (rst_pipe)
+  a_older_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
     !take_older || ($past(result_valid) && $past(result_addr) == update_addr && $past(result_tag) == update_tag
                     && !(result_valid && result_addr == update_addr)));
 
-  a_memory_fresh : assert property (@(posedge clk) disable iff (rst_pipe)
+  a_memory_fresh : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
     !take_memory || (!(result_valid && result_addr == update_addr)
                      && !($past(result_valid) && $past(result_addr) == update_addr)));
 
-  a_record_kind : assert property (@(posedge clk) disable iff (rst_pipe)
+  a_record_kind : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
     !(xr_valid && xr_change));
 
 endmodule

@@ -12,18 +12,25 @@ module htt_hit_buffer (
 
   localparam int ENTRIES = 2048;
   localparam int RESERVE = 16;
+  localparam int CONFIG_RESERVE = 8;
   localparam int QUEUE_DEPTH = 4;
 
   logic [10:0] write_pointer;
   logic [10:0] write_next;
+  logic [1:0]  second_macro;
   logic [10:0] read_pointer;
   logic [11:0] used;
+  logic [11:0] used_next;
   logic        ring_stored;
   logic        reserve_only;
   logic        reserve_near;
+  logic        config_only;
+  logic        config_near;
   logic        ring_stored_next;
   logic        reserve_only_next;
   logic        reserve_near_next;
+  logic        config_only_next;
+  logic        config_near_next;
   logic [1:0]  grow;
   logic [7:0]  drop_count;
 
@@ -41,6 +48,10 @@ module htt_hit_buffer (
   logic        first_valid;
   logic        second_valid;
   logic        first_marker;
+  logic        first_config;
+  logic        second_config;
+  logic        first_room;
+  logic        second_room;
   logic [31:0] first_word;
   logic        idle;
   logic        write_first;
@@ -62,22 +73,31 @@ module htt_hit_buffer (
   assign first_valid = rec0_valid & ~rst_ring;
   assign second_valid = rec1_valid & ~rst_ring;
   assign first_marker = rec0_data[31:30] == 2'b01;
+  assign first_config = rec0_data[31:30] == 2'b10;
+  assign second_config = rec1_data[31:30] == 2'b10;
   assign first_word = first_marker ? {rec0_data[31:24], drop_count, rec0_data[15:0]} : rec0_data;
 
   // bypass when nothing is stored or in flight
   assign idle = ~ring_stored & ~read_valid & ~select_valid & ~queue_held;
 
-  // ring admission, the reserve flags set at 16 and 17 free entries or fewer
-  assign write_first = ~idle & first_valid & (first_marker | ~reserve_only);
-  assign write_second = ~idle & second_valid & ~(write_first ? reserve_near : reserve_only);
+  // ring admission, hits held off at 16 free entries and configuration words at 8
+  // the near flags are one entry earlier and apply to a second record behind a written first
+  assign first_room = first_config ? ~config_only : ~reserve_only;
+  assign second_room = second_config ? ~(write_first ? config_near : config_only)
+                                     : ~(write_first ? reserve_near : reserve_only);
+  assign write_first = ~idle & first_valid & (first_marker | first_room);
+  assign write_second = ~idle & second_valid & second_room;
   assign drops = {1'b0, ~idle & first_valid & ~write_first} + {1'b0, ~idle & second_valid & ~write_second};
   assign write_next = write_pointer + 11'd1;
 
+  // a second record behind a dropped first takes the first one's entry
+  assign second_macro = write_first ? write_next[1:0] : write_pointer[1:0];
+
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      macro_write[m] = (write_first & (write_pointer[1:0] == 2'(m))) | (write_second & (write_next[1:0] == 2'(m)));
+      macro_write[m] = (write_first & (write_pointer[1:0] == 2'(m))) | (write_second & (second_macro == 2'(m)));
       macro_write_row[m] = (write_pointer[1:0] == 2'(m)) ? write_pointer[10:2] : write_next[10:2];
-      macro_write_word[m] = (write_pointer[1:0] == 2'(m)) ? first_word : rec1_data;
+      macro_write_word[m] = (write_first & (write_pointer[1:0] == 2'(m))) ? first_word : rec1_data;
     end
   end
 
@@ -103,26 +123,38 @@ module htt_hit_buffer (
     );
   end
 
-  // ring flags for the next cycle, compared on the present count and chosen by its change
+  // ring count and flags for the next cycle, formed from the present count and chosen by its change
   assign grow = 2'(write_first) + 2'(write_second);
 
   always_comb begin
     if (grow == 2'd0 && fetch) begin
+      used_next = used - 12'd1;
       ring_stored_next = used != 12'd1;
       reserve_only_next = used >= 12'(ENTRIES - RESERVE + 1);
       reserve_near_next = used >= 12'(ENTRIES - RESERVE);
+      config_only_next = used >= 12'(ENTRIES - CONFIG_RESERVE + 1);
+      config_near_next = used >= 12'(ENTRIES - CONFIG_RESERVE);
     end else if (grow == 2'(fetch)) begin
+      used_next = used;
       ring_stored_next = used != 12'd0;
       reserve_only_next = used >= 12'(ENTRIES - RESERVE);
       reserve_near_next = used >= 12'(ENTRIES - RESERVE - 1);
+      config_only_next = used >= 12'(ENTRIES - CONFIG_RESERVE);
+      config_near_next = used >= 12'(ENTRIES - CONFIG_RESERVE - 1);
     end else if (grow == 2'd1 || fetch) begin
+      used_next = used + 12'd1;
       ring_stored_next = 1'b1;
       reserve_only_next = used >= 12'(ENTRIES - RESERVE - 1);
       reserve_near_next = used >= 12'(ENTRIES - RESERVE - 2);
+      config_only_next = used >= 12'(ENTRIES - CONFIG_RESERVE - 1);
+      config_near_next = used >= 12'(ENTRIES - CONFIG_RESERVE - 2);
     end else begin
+      used_next = used + 12'd2;
       ring_stored_next = 1'b1;
       reserve_only_next = used >= 12'(ENTRIES - RESERVE - 2);
       reserve_near_next = used >= 12'(ENTRIES - RESERVE - 3);
+      config_only_next = used >= 12'(ENTRIES - CONFIG_RESERVE - 2);
+      config_near_next = used >= 12'(ENTRIES - CONFIG_RESERVE - 3);
     end
   end
 
@@ -135,13 +167,17 @@ module htt_hit_buffer (
       ring_stored <= 1'b0;
       reserve_only <= 1'b0;
       reserve_near <= 1'b0;
+      config_only <= 1'b0;
+      config_near <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 11'(grow);
       read_pointer <= read_pointer + 11'(fetch);
-      used <= used + 12'(grow) - 12'(fetch);
+      used <= used_next;
       ring_stored <= ring_stored_next;
       reserve_only <= reserve_only_next;
       reserve_near <= reserve_near_next;
+      config_only <= config_only_next;
+      config_near <= config_near_next;
     end
   end
 
@@ -234,6 +270,28 @@ module htt_hit_buffer (
   a_ring_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
     ring_stored == (used != 12'd0) && reserve_only == (used >= 12'(ENTRIES - RESERVE)) && reserve_near == (used >= 12'(ENTRIES - RESERVE - 1)));
 
+  a_config_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    config_only == (used >= 12'(ENTRIES - CONFIG_RESERVE)) && config_near == (used >= 12'(ENTRIES - CONFIG_RESERVE - 1)));
+
+  a_hit_room_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (write_first && rec0_data[31:30] == 2'b00) |-> used < 12'(ENTRIES - RESERVE));
+
+  a_hit_room_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (write_second && rec1_data[31:30] == 2'b00) |-> used + 12'(write_first) < 12'(ENTRIES - RESERVE));
+
+  a_config_room_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (write_first && first_config) |-> used < 12'(ENTRIES - CONFIG_RESERVE));
+
+  a_config_room_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (write_second && second_config) |-> used + 12'(write_first) < 12'(ENTRIES - CONFIG_RESERVE));
+
+  a_drop_at_limit_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (!idle && first_valid && !write_first) |-> used >= 12'(ENTRIES - (first_config ? CONFIG_RESERVE : RESERVE)));
+
+  a_drop_at_limit_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    (!idle && second_valid && !write_second)
+    |-> used + 12'(write_first) >= 12'(ENTRIES - (second_config ? CONFIG_RESERVE : RESERVE)));
+
   a_queue_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
     queue_fill + 3'(push_one) + 3'(push_two) <= 3'(QUEUE_DEPTH) + 3'(pop));
 
@@ -248,5 +306,10 @@ module htt_hit_buffer (
 
   a_marker_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
     (rec0_valid && first_marker) |-> !rec1_valid);
+
+  for (genvar m = 0; m < 4; m++) begin : g_write_place
+    a_write_place : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+      macro_write[m] == ((grow != 2'd0 && write_pointer[1:0] == 2'(m)) || (grow == 2'd2 && write_next[1:0] == 2'(m))));
+  end
 
 endmodule

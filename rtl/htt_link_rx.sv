@@ -12,31 +12,45 @@ module htt_link_rx (
   output logic [31:0] rec1_data
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 32;
 
   logic        word_valid [2];
   logic [31:0] word [2];
   logic        sync_seen;
 
   logic [15:0] epoch_count;
+  logic        epoch_loaded;
   logic [15:0] epoch_now;
+  logic        loaded_now;
+  logic        epoch_taken;
   logic [31:0] queue [2][DEPTH];
-  logic [3:0]  queue_head [2];
-  logic [3:0]  queue_tail [2];
-  logic [4:0]  queue_fill [2];
+  logic [4:0]  queue_head [2];
+  logic [4:0]  queue_tail [2];
+  logic [5:0]  queue_fill [2];
   logic        queue_stored [2];
+  logic        queue_reserve [2];
   logic        queue_full [2];
+  logic        queue_epoch [2];
+  logic [15:0] queue_number [2];
+  logic [7:0]  queue_errors [2];
   logic [7:0]  errors [2];
+  logic [7:0]  carried [2];
 
-  logic [3:0]  head_now [2];
-  logic [3:0]  tail_now [2];
-  logic [4:0]  fill_now [2];
-  logic [4:0]  fill_next [2];
+  logic [4:0]  head_now [2];
+  logic [4:0]  tail_now [2];
+  logic [5:0]  fill_now [2];
+  logic [5:0]  fill_next [2];
+  logic        stored_next [2];
+  logic        reserve_next [2];
+  logic        full_next [2];
   logic [7:0]  errors_now [2];
+  logic [7:0]  carried_now [2];
 
   logic        epoch [2];
+  logic [15:0] number [2];
   logic        mismatch [2];
   logic        arrive [2];
+  logic        blocked [2];
   logic        accept [2];
   logic        bad [2];
   logic [31:0] entry [2];
@@ -44,10 +58,27 @@ module htt_link_rx (
   logic        head_valid [2];
   logic [31:0] head_entry [2];
   logic        head_epoch [2];
+  logic [7:0]  head_errors [2];
+  logic        epoch_after [2];
+  logic [15:0] number_after [2];
+  logic [7:0]  errors_after [2];
   logic        plain [2];
   logic        pop [2];
   logic        push [2];
+  logic        drain [2];
+  logic [15:0] link0_number [2];
+  logic [15:0] link1_number [2];
+  logic        same_from [2][2];
+  logic        lower_from [2][2];
+  logic        pair;
+  logic        same;
+  logic        link1_lower;
   logic        marker;
+  logic        discard [2];
+  logic [8:0]  total [2];
+  logic [8:0]  total_discard [2];
+  logic [7:0]  marker_errors [2];
+  logic [7:0]  carried_next [2];
 
   // link input registers
   always_ff @(posedge clk) begin
@@ -61,13 +92,15 @@ module htt_link_rx (
   // the reset copy falls one cycle after the first word that must be taken, so reset clears the
   // state read in this cycle and the next state is still computed from the inputs
   assign epoch_now = rst_link ? 16'd0 : epoch_count;
+  assign loaded_now = ~rst_link & epoch_loaded;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      head_now[l] = rst_link ? 4'd0 : queue_head[l];
-      tail_now[l] = rst_link ? 4'd0 : queue_tail[l];
-      fill_now[l] = rst_link ? 5'd0 : queue_fill[l];
+      head_now[l] = rst_link ? 5'd0 : queue_head[l];
+      tail_now[l] = rst_link ? 5'd0 : queue_tail[l];
+      fill_now[l] = rst_link ? 6'd0 : queue_fill[l];
       errors_now[l] = rst_link ? 8'd0 : errors[l];
+      carried_now[l] = rst_link ? 8'd0 : carried[l];
     end
   end
 
@@ -75,13 +108,20 @@ module htt_link_rx (
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       epoch[l] = word[l][31:30] == 2'b01;
+      number[l] = word[l][15:0];
       bad[l] = word_valid[l] & (word[l][31:30] == 2'b11);
       arrive[l] = word_valid[l] & (word[l][31:30] != 2'b11);
-      accept[l] = arrive[l] & ~(queue_full[l] & ~rst_link);
-      mismatch[l] = word[l][15:0] != epoch_now;
-      entry[l] = epoch[l] ? {2'b01, 22'd0, errors_now[l]} : word[l];
+      blocked[l] = epoch[l] ? queue_full[l] : queue_reserve[l];
+      accept[l] = arrive[l] & ~(blocked[l] & ~rst_link);
+      entry[l] = epoch[l] ? {2'b01, 6'd0, number[l], errors_now[l]} : word[l];
     end
   end
+
+  // epoch number check, the first epoch word after reset loads the count instead
+  assign epoch_taken = (word_valid[0] & epoch[0]) | (word_valid[1] & epoch[1]);
+
+  assign mismatch[0] = loaded_now & (number[0] != epoch_now);
+  assign mismatch[1] = loaded_now ? number[1] != epoch_now : word_valid[0] & epoch[0] & (number[1] != number[0]);
 
   // queue heads
   always_comb begin
@@ -89,19 +129,78 @@ module htt_link_rx (
       stored[l] = queue_stored[l] & ~rst_link;
       head_valid[l] = stored[l] | accept[l];
       head_entry[l] = stored[l] ? queue[l][queue_head[l]] : entry[l];
-      head_epoch[l] = head_entry[l][31:30] == 2'b01;
+      head_epoch[l] = stored[l] ? queue_epoch[l] : epoch[l];
+      head_errors[l] = stored[l] ? queue_errors[l] : errors_now[l];
+      epoch_after[l] = queue[l][queue_head[l] + 5'd1][31:30] == 2'b01;
+      number_after[l] = queue[l][queue_head[l] + 5'd1][23:8];
+      errors_after[l] = queue[l][queue_head[l] + 5'd1][7:0];
       plain[l] = head_valid[l] & ~head_epoch[l];
     end
   end
 
-  // merge
-  assign marker = head_valid[0] & head_epoch[0] & head_valid[1] & head_epoch[1];
+  // number compare for the arriving and the stored head of each link, indexed by the stored flags
+  // so that they select late
+  assign link0_number[0] = number[0];
+  assign link0_number[1] = queue_number[0];
+  assign link1_number[0] = number[1];
+  assign link1_number[1] = queue_number[1];
+
+  always_comb begin
+    for (int s0 = 0; s0 < 2; s0++) begin
+      for (int s1 = 0; s1 < 2; s1++) begin
+        same_from[s0][s1] = link0_number[s0] == link1_number[s1];
+        lower_from[s0][s1] = $signed(link1_number[s1] - link0_number[s0]) < 16'sd0;
+      end
+    end
+  end
+
+  // merge, the lower of two different epoch numbers is discarded, and link 1's when they lie half
+  // the range apart, where neither is lower
+  assign pair = head_valid[0] & head_epoch[0] & head_valid[1] & head_epoch[1];
+  assign same = same_from[stored[0]][stored[1]];
+  assign link1_lower = lower_from[stored[0]][stored[1]];
+  assign marker = pair & same;
+  assign discard[0] = pair & ~same & ~link1_lower;
+  assign discard[1] = pair & ~same & link1_lower;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      pop[l] = plain[l] | marker;
+      pop[l] = plain[l] | marker | discard[l];
       push[l] = accept[l] & (stored[l] | ~pop[l]);
-      fill_next[l] = fill_now[l] + 5'(push[l]) - 5'(pop[l] & stored[l]);
+      drain[l] = pop[l] & stored[l];
+    end
+  end
+
+  // queue flags for the next cycle, compared on the present fill and chosen by its change
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      if (push[l] && !drain[l]) begin
+        fill_next[l] = fill_now[l] + 6'd1;
+        stored_next[l] = 1'b1;
+        reserve_next[l] = fill_now[l] >= 6'(DEPTH - 2);
+        full_next[l] = fill_now[l] == 6'(DEPTH - 1);
+      end else if (drain[l] && !push[l]) begin
+        fill_next[l] = fill_now[l] - 6'd1;
+        stored_next[l] = fill_now[l] != 6'd1;
+        reserve_next[l] = fill_now[l] == 6'(DEPTH);
+        full_next[l] = 1'b0;
+      end else begin
+        fill_next[l] = fill_now[l];
+        stored_next[l] = fill_now[l] != 6'd0;
+        reserve_next[l] = fill_now[l] >= 6'(DEPTH - 1);
+        full_next[l] = fill_now[l] == 6'(DEPTH);
+      end
+    end
+  end
+
+  // a discarded epoch word passes its error count, plus one for the discard itself, on to the next
+  // marker of its link, so no error is lost and each still reports in the link's stream order
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      total[l] = {1'b0, carried_now[l]} + {1'b0, head_errors[l]};
+      total_discard[l] = {1'b0, carried_now[l]} + {1'b0, head_errors[l]} + 9'd1;
+      marker_errors[l] = total[l][8] ? 8'hff : total[l][7:0];
+      carried_next[l] = total_discard[l][8] ? 8'hff : total_discard[l][7:0];
     end
   end
 
@@ -110,7 +209,7 @@ module htt_link_rx (
     rec1_valid <= plain[0] & plain[1];
     rec1_data <= head_entry[1];
     if (marker) begin
-      rec0_data <= {2'b01, 6'd0, 8'd0, head_entry[0][7:0], head_entry[1][7:0]};
+      rec0_data <= {2'b01, 6'd0, 8'd0, marker_errors[0], marker_errors[1]};
     end else if (plain[0]) begin
       rec0_data <= head_entry[0];
     end else begin
@@ -119,16 +218,35 @@ module htt_link_rx (
   end
 
   // skew queues
+  // every accepted word is written, so that the write waits for no merge decision, and a word that
+  // leaves at once only fills a free entry because its queue is empty then
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (push[l]) begin
+      if (accept[l]) begin
         queue[l][tail_now[l]] <= entry[l];
       end
-      queue_tail[l] <= tail_now[l] + 4'(push[l]);
-      queue_head[l] <= head_now[l] + 4'(pop[l] & stored[l]);
+      queue_tail[l] <= tail_now[l] + 5'(push[l]);
+      queue_head[l] <= head_now[l] + 5'(drain[l]);
       queue_fill[l] <= fill_next[l];
-      queue_stored[l] <= fill_next[l] != 5'd0;
-      queue_full[l] <= fill_next[l] == 5'(DEPTH);
+      queue_stored[l] <= stored_next[l];
+      queue_reserve[l] <= reserve_next[l];
+      queue_full[l] <= full_next[l];
+    end
+  end
+
+  // the head's type, number and error count have registers of their own, so that the merge
+  // never waits for the queue read
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (!stored[l] || (drain[l] && fill_now[l] == 6'd1)) begin
+        queue_epoch[l] <= epoch[l];
+        queue_number[l] <= number[l];
+        queue_errors[l] <= errors_now[l];
+      end else if (drain[l]) begin
+        queue_epoch[l] <= epoch_after[l];
+        queue_number[l] <= number_after[l];
+        queue_errors[l] <= errors_after[l];
+      end
     end
   end
 
@@ -142,8 +260,25 @@ module htt_link_rx (
       end else begin
         errors[l] <= errors_now[l];
       end
+
+      if (discard[l]) begin
+        carried[l] <= carried_next[l];
+      end else if (marker) begin
+        carried[l] <= 8'd0;
+      end else begin
+        carried[l] <= carried_now[l];
+      end
     end
-    epoch_count <= epoch_now + 16'(sync_seen);
+    epoch_loaded <= loaded_now | epoch_taken;
+    if (loaded_now) begin
+      epoch_count <= epoch_now + 16'(sync_seen);
+    end else if (word_valid[0] && epoch[0]) begin
+      epoch_count <= number[0] + 16'(sync_seen);
+    end else if (word_valid[1] && epoch[1]) begin
+      epoch_count <= number[1] + 16'(sync_seen);
+    end else begin
+      epoch_count <= epoch_now;
+    end
   end
 
   // assertions
@@ -152,17 +287,52 @@ module htt_link_rx (
   a_marker_alone : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
     (rec0_valid && rec0_data[31:30] == 2'b01) |-> !rec1_valid);
 
-  a_fill_bound_0 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0) queue_fill[0] <= 5'(DEPTH));
+  a_fill_bound_0 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0) queue_fill[0] <= 6'(DEPTH));
 
-  a_fill_bound_1 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0) queue_fill[1] <= 5'(DEPTH));
+  a_fill_bound_1 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0) queue_fill[1] <= 6'(DEPTH));
 
   a_flags_0 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
-    queue_stored[0] == (queue_fill[0] != 5'd0) && queue_full[0] == (queue_fill[0] == 5'(DEPTH)));
+    queue_stored[0] == (queue_fill[0] != 6'd0) && queue_reserve[0] == (queue_fill[0] >= 6'(DEPTH - 1))
+    && queue_full[0] == (queue_fill[0] == 6'(DEPTH)));
 
   a_flags_1 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
-    queue_stored[1] == (queue_fill[1] != 5'd0) && queue_full[1] == (queue_fill[1] == 5'(DEPTH)));
+    queue_stored[1] == (queue_fill[1] != 6'd0) && queue_reserve[1] == (queue_fill[1] >= 6'(DEPTH - 1))
+    && queue_full[1] == (queue_fill[1] == 6'(DEPTH)));
 
   a_epoch_waits : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
-    (head_valid[0] && head_epoch[0] && !marker) |-> !pop[0]);
+    (head_valid[0] && head_epoch[0] && !marker && !discard[0]) |-> !pop[0]);
+
+  a_one_outcome : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+    $onehot0({marker, discard[0], discard[1]}));
+
+  a_marker_same : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+    marker |-> head_entry[0][23:8] == head_entry[1][23:8]);
+
+  a_discard_lower_0 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+    discard[0] |-> $signed(head_entry[1][23:8] - head_entry[0][23:8]) > 16'sd0);
+
+  a_discard_lower_1 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+    discard[1] |-> $signed(head_entry[1][23:8] - head_entry[0][23:8]) < 16'sd0);
+
+  a_count_stays_loaded : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+    epoch_loaded |=> epoch_loaded);
+
+  a_count_load : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+    (!epoch_loaded && epoch_taken) |=> epoch_count == $past(epoch[0] && word_valid[0] ? number[0] : number[1]) + 16'($past(sync_seen)));
+
+  for (genvar l = 0; l < 2; l++) begin : g_link
+    a_epoch_kept : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+      (word_valid[l] && epoch[l]) |-> accept[l]);
+
+    a_reserve_kept : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+      (accept[l] && !epoch[l]) |-> queue_fill[l] < 6'(DEPTH - 1));
+
+    a_first_clean : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+      (!epoch_loaded && word_valid[l] && epoch[l] && !(l == 1 && word_valid[0] && epoch[0])) |-> !mismatch[l]);
+
+    a_head_copy : assert property (@(posedge clk) disable iff (rst_link !== 1'b0)
+      queue_stored[l] |-> queue_epoch[l] == (queue[l][queue_head[l]][31:30] == 2'b01)
+      && (!queue_epoch[l] || queue[l][queue_head[l]][23:0] == {queue_number[l], queue_errors[l]}));
+  end
 
 endmodule

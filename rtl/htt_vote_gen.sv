@@ -325,16 +325,16 @@ module htt_vote_gen #(
   end
 
   // assertions
-  a_bus_free : assert property (@(posedge clk) disable iff (rst_vote)
+  a_bus_free : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0)
     !(hit_active && clear_left != '0));
 
-  a_hold_blocks : assert property (@(posedge clk) disable iff (rst_vote)
+  a_hold_blocks : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0)
     !(hold_valid && rec_ready));
 
-  a_held_marker_alone : assert property (@(posedge clk) disable iff (rst_vote)
+  a_held_marker_alone : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0)
     !(hold_valid && marker_run) || (clear_left == '0 && !hit_active));
 
-  a_done_when_pending : assert property (@(posedge clk) disable iff (rst_vote)
+  a_done_when_pending : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0)
     !window_done || change_pending);
 
 endmodule
