@@ -73,6 +73,8 @@ module htt_link_rx (
   logic        pair;
   logic        same;
   logic        link1_lower;
+  logic        unequal_seen;
+  logic        unequal_lower;
   logic        marker;
   logic        discard [2];
   logic [8:0]  total [2];
@@ -160,8 +162,16 @@ module htt_link_rx (
   assign same = same_from[stored[0]][stored[1]];
   assign link1_lower = lower_from[stored[0]][stored[1]];
   assign marker = pair & same;
-  assign discard[0] = pair & ~same & ~link1_lower;
-  assign discard[1] = pair & ~same & link1_lower;
+
+  // an unequal pair waits one cycle, so that the modular compare comes from a register; both heads
+  // are epoch words then and stay where they are until one is discarded
+  assign discard[0] = unequal_seen & pair & ~same & ~unequal_lower;
+  assign discard[1] = unequal_seen & pair & ~same & unequal_lower;
+
+  always_ff @(posedge clk) begin
+    unequal_seen <= ~rst_link & pair & ~same & ~discard[0] & ~discard[1];
+    unequal_lower <= link1_lower;
+  end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
