@@ -145,8 +145,8 @@ Second reading of the plan
      - Only the first four cycles of a reset reset the vote bus and bank
        pipelines; the sweep then runs through them while the rest of the
        block stays in reset.
-     - reset (every word at count 3 in eight windows, then a reset of
-       the minimum length), alias
+     - alias (every word at count 3 in eight windows, then a reset of
+       the minimum length), reset
    * - S3
      - Hits were assigned to windows by the sync pulse's arrival, so a
        muon split around the pulse was lost although the links' epochs
@@ -168,9 +168,9 @@ Second reading of the plan
        each left its last candidate at edge 24.
      - high
      - One candidate per crossing word, with the bins folded into a
-       mask; bounds derived in the section Latency. A hit that raises
-       more than 11 records (for example four hits on one layer and
-       strip) still misses the bound; listed as open.
+       mask; bounds derived in the section Latency. A lone hit that
+       raises more than 8 records (for example the fourth of four hits
+       on one layer and strip) still misses the bound; listed as open.
      - latency
    * - S6
      - The 8-entry ghost table overflowed after eight candidates, so a
@@ -230,7 +230,9 @@ Review of the changed specification
      - Two hits in one cycle: the second waits four cycles, not three,
        and the stated bound for it was too loose.
      - medium
-     - Bound restated as max(17, 13 + N_B, 9 + N_A + N_B).
+     - Bounds restated from the edge at which phase 3's records reach
+       the peak finder: 12 + N for a lone hit, max(16 + N_B, 12 + N_A +
+       N_B) behind another.
      - latency
    * - C6
      - The first link word after reset appeared to be cleared by the

@@ -68,7 +68,7 @@ Normal operation
 ----------------
 
 Each link delivers, for every sync pulse N, one epoch word with number
-N, within 64 cycles after the pulse, and the two links' epoch words N
+N, between 2 and 64 cycles after the pulse, and the two links' epoch words N
 arrive within 8 cycles of each other. A window carries at most eight
 configuration words. The hits and configuration
 words that follow it on that link belong to window N. The block merges
@@ -135,9 +135,9 @@ Requests that meet
    * - a clear slot followed in the next cycle, or the one after, by a
        vote on the same word
      - the vote adds to the cleared word, so its counters become 0 or 1
-   * - two votes on one word in consecutive cycles, or two cycles
-       apart
-     - each sees the other's result; no update is lost
+   * - votes of two hits on one word
+     - they are at least four cycles apart, because the word address
+       holds the phase; each sees the other's result
    * - crossings in several banks in one cycle
      - candidates leave in bank order, lowest first, one a cycle, and
        each is suppressed against the candidates already sent

@@ -205,7 +205,7 @@ is never dropped. A hit or configuration word that finds only that
 entry free is dropped and counted as an error of its link. A link's
 backlog grows by one word for each cycle in which it sends a word while
 its head waits, and shrinks by one for each cycle in which it sends
-none. Each link must deliver epoch word N within 64 cycles after sync
+none. Each link must deliver epoch word N between 2 and 64 cycles after sync
 pulse N, and the two links' epoch words N must arrive within 8 cycles of
 each other. A burst of 1,024 cycles at one word a cycle on both links
 then spans at most three epoch pairs and builds at most 24 words of
@@ -229,7 +229,11 @@ links up to the first matching pair of epoch words.
 Link errors of each link are counted in the link's own stream order,
 from the word after its epoch word N up to its epoch word N+1, and
 reported in the status word that starts window N+1. The mismatch of
-epoch word N itself counts in window N. An error is a word of type 11,
+epoch word N itself counts in window N. An epoch word discarded at the
+merge passes its count, plus one for the discard, on to the next marker
+of its link. When both links deliver their first epoch words after
+reset in one cycle, link 0's loads the epoch count and link 1's is
+compared with it. An error is a word of type 11,
 a word dropped at a full skew queue, an epoch word with the wrong
 number, or an epoch word discarded at the merge.
 
@@ -491,15 +495,19 @@ register loads its candidate.
      - candidate output register
 
 One candidate leaves per cycle and one record is arbitrated per cycle.
-A hit that finds the vote generator idle, the ring empty and the peak
-finder empty, and that raises N crossing records, has its last
-candidate out by edge max(13, 9 + N). A hit B that arrives while the
-vote generator still issues the phases of the hit A before it waits up
-to four cycles (four when both arrive in one cycle on the two links).
-If they raise N_A and N_B records, B's last candidate is out by edge
-max(17, 13 + N_B, 9 + N_A + N_B) of B's own count. The 20-cycle bound
-therefore holds for a lone hit with up to 11 crossing records, and for
-a hit behind another with up to 7 records of its own and 11 of both.
+The records of phase p reach the peak finder's queues at edge 7 + p,
+so the last records of a hit to be served are those of phase 3. A hit
+that finds the vote generator idle, the ring empty and the peak finder
+empty, and that raises N crossing records, has its last candidate out
+by edge 12 + N at the latest (all N in phase 3), and by edge 13 when N
+is at most 1 in each phase. A hit B that arrives while the vote
+generator still issues the phases of the hit A before it waits up to
+four cycles (four when both arrive in one cycle on the two links). If
+they raise N_A and N_B records, B's last candidate is out by edge
+max(16 + N_B, 12 + N_A + N_B) of A's count, which is also B's when both
+arrive in one cycle. The 20-cycle bound therefore holds for a lone hit
+with up to 8 crossing records, and for a hit behind another with up to
+4 records of its own and 8 of both.
 A hit that waits behind its own link's epoch word for the other link
 has that word queued ahead of it, and its latency counts from the
 marker.
