@@ -1,0 +1,572 @@
+from collections import deque, namedtuple
+from dataclasses import dataclass
+
+NUM_BANKS = 12
+NUM_PHASES = 4
+WORDS = 256
+RING_ENTRIES = 2048
+RING_RESERVE = 16
+RING_CONFIG_RESERVE = 8
+SKEW_DEPTH = 32
+BANK_QUEUE = 4
+ORDER_QUEUE = 16
+GHOST_ENTRIES = 32
+MIN_RESET = 272
+
+THRESHOLD = 0x00
+BETA_TOL = 0x01
+GAIN = 0x02
+OFFSET = 0x03
+DELAY = 0x40
+
+HIT, EPOCH, CONFIG, BAD = 0, 1, 2, 3
+
+Output = namedtuple("Output", "edge word cause kind source")
+
+
+@dataclass(frozen=True)
+class Timing:
+    # pipeline choices that the specification leaves to the RTL
+    name: str = "nominal"
+    skew_depth: int = SKEW_DEPTH
+    ring_path: int = 4
+    ring_read_free: int = 0
+    marker_gap: int = 1
+    peak_pop_credit: bool = True
+
+
+NOMINAL = Timing()
+VARIANTS = [
+    NOMINAL,
+    Timing("slow", skew_depth=31, ring_path=5, marker_gap=3, peak_pop_credit=False),
+    Timing("roomy", skew_depth=33, ring_read_free=4, marker_gap=2),
+    Timing("mixed", ring_read_free=2, marker_gap=2, peak_pop_credit=False),
+]
+
+
+class TimingHazard(Exception):
+    pass
+
+
+def hit_word(layer, strip, fine, tot=0):
+    return (layer & 7) << 27 | (strip & 0x7F) << 20 | (fine & 0xFFF) << 8 | (tot & 0xFF)
+
+
+def epoch_word(number, filler=0):
+    return 1 << 30 | (filler & 0x3FFF) << 16 | (number & 0xFFFF)
+
+
+def config_word(address, data, filler=0):
+    return 2 << 30 | (address & 0xFF) << 22 | (filler & 0x3FF) << 12 | (data & 0xFFF)
+
+
+def bad_word(payload=0):
+    return 3 << 30 | (payload & 0x3FFFFFFF)
+
+
+def delay_address(layer, beta):
+    return DELAY + 8 * layer + beta
+
+
+def default_registers():
+    regs = {THRESHOLD: 4, BETA_TOL: 64, GAIN: 4, OFFSET: 0}
+    for layer in range(8):
+        for beta in range(8):
+            regs[delay_address(layer, beta)] = 512 * beta
+    return regs
+
+
+REGISTER_WIDTH = {THRESHOLD: 0x7, BETA_TOL: 0xFFF, GAIN: 0xF, OFFSET: 0xFFF}
+
+
+def register_mask(address):
+    if address in REGISTER_WIDTH:
+        return REGISTER_WIDTH[address]
+    if DELAY <= address < DELAY + 64:
+        return 0xFFF
+    return None
+
+
+def signed12(value):
+    return value - 4096 if value & 0x800 else value
+
+
+def beta_mask(regs, layer, fine):
+    mask = 0
+    for beta in range(8):
+        if abs(fine - regs[delay_address(layer, beta)]) <= regs[BETA_TOL]:
+            mask |= 1 << beta
+    return mask
+
+
+def intercept(regs, layer, strip, slope):
+    t = 8 * strip + signed12(regs[OFFSET]) - (slope - 24) * layer * regs[GAIN]
+    if 0 <= t <= 1023:
+        return t >> 4
+    return None
+
+
+def lowest_bit(value):
+    return (value & -value).bit_length() - 1
+
+
+def candidate_word(tag, slope, icpt, sent, profile):
+    return (1 << 46 | (tag & 0xFF) << 38 | slope << 32 | icpt << 26
+            | lowest_bit(sent) << 23 | profile << 15 | sent << 7)
+
+
+def status_word(tag, ring_drops, peak_drops, link0_errors, link1_errors):
+    return (2 << 46 | (tag & 0xFF) << 38 | min(ring_drops, 255) << 30
+            | min(peak_drops, 255) << 22 | min(link0_errors, 255) << 14
+            | min(link1_errors, 255) << 6)
+
+
+def decode_output(word):
+    kind = word >> 46
+    if kind == 1:
+        return dict(kind="candidate", tag=word >> 38 & 0xFF, slope=word >> 32 & 0x3F,
+                    icpt=word >> 26 & 0x3F, beta=word >> 23 & 7,
+                    profile=word >> 15 & 0xFF, sent=word >> 7 & 0xFF)
+    return dict(kind="status", tag=word >> 38 & 0xFF, ring_drops=word >> 30 & 0xFF,
+                peak_drops=word >> 22 & 0xFF, link0_errors=word >> 14 & 0xFF,
+                link1_errors=word >> 6 & 0xFF)
+
+
+class LinkWord:
+    __slots__ = ("kind", "word", "edge", "segment", "link")
+
+    def __init__(self, kind, word, edge, segment, link):
+        self.kind = kind
+        self.word = word
+        self.edge = edge
+        self.segment = segment
+        self.link = link
+
+
+class Record:
+    __slots__ = ("kind", "word", "cause", "link", "ring_drops", "link_errors")
+
+    def __init__(self, kind, word, cause, link=0):
+        self.kind = kind
+        self.word = word
+        self.cause = cause
+        self.link = link
+        self.ring_drops = 0
+        self.link_errors = (0, 0)
+
+
+class Model:
+    def __init__(self, timing=NOMINAL, guard=True):
+        self.timing = timing
+        self.guard = guard
+        self.outputs = []
+        self.records_by_hit = {}
+        self.hit_take_edge = {}
+        self.ring_peak = 0
+        self.ring_dropped = []
+        self.skew_dropped = []
+        self.discarded = []
+        self.peak_queue_drops = 0
+        self.order_full_drops = 0
+        self.marker_holds = 0
+        self.hold_edges = []
+        self.config_room = []
+        self.window_configs = []
+        self.in_reset = True
+        self.reset_start = 0
+        self.reset_rose = False
+        self.clear_state()
+
+    # state
+
+    def clear_state(self):
+        self.epoch_count = None
+        self.queues = [[], []]
+        self.arrivals = [None, None]
+        self.segment = [0, 0]
+        self.errors = [{}, {}]
+        self.markers_formed = 0
+        self.marked_segment = [0, 0]
+        self.record_reg = []
+
+        self.ring = deque()
+        self.ring_drops = 0
+
+        self.next_free = 0
+        self.shadow = default_registers()
+        self.working = default_registers()
+        self.window = 0
+        self.change_pending = False
+        self.change_done_edge = -1000
+
+        self.pushes = {}
+        self.order = deque()
+        self.bank_queue = [deque() for _ in range(NUM_BANKS)]
+        self.ghost = []
+        self.peak_drops = 0
+        self.peak_drops_next = 0
+        self.peak_tag = 0
+
+        self.memory = [[(0, (0,) * 8) for _ in range(WORDS)] for _ in range(NUM_BANKS)]
+
+    def busy(self):
+        return (any(self.queues) or any(a is not None for a in self.arrivals)
+                or self.record_reg or self.ring or self.pushes or self.order)
+
+    # link receiver
+
+    def add_error(self, link, segment):
+        self.errors[link][segment] = self.errors[link].get(segment, 0) + 1
+
+    def link_step(self, edge, sync, links):
+        usable = self.timing.skew_depth - 1
+        for link in (0, 1):
+            if self.arrivals[link] is not None:
+                self.queues[link].append(self.arrivals[link])
+
+        records = []
+        q0, q1 = self.queues
+        if q0 and q1 and q0[0].kind == EPOCH and q1[0].kind == EPOCH:
+            number0 = q0[0].word & 0xFFFF
+            number1 = q1[0].word & 0xFFFF
+            if number0 == number1:
+                self.markers_formed += 1
+                heads = (q0.pop(0), q1.pop(0))
+                marker = Record(EPOCH, 0, max(heads[0].edge, heads[1].edge))
+                counts = []
+                for link in (0, 1):
+                    first = self.marked_segment[link]
+                    last = heads[link].segment
+                    counts.append(sum(self.errors[link].get(s, 0) for s in range(first, last)))
+                    self.marked_segment[link] = last
+                marker.link_errors = tuple(counts)
+                records.append(marker)
+            else:
+                lower = 0 if (number1 - number0) & 0xFFFF < 0x8000 else 1
+                word = self.queues[lower].pop(0)
+                self.add_error(lower, word.segment)
+                self.discarded.append((lower, word.edge))
+        else:
+            for queue in (q0, q1):
+                if queue and queue[0].kind != EPOCH:
+                    word = queue.pop(0)
+                    records.append(Record(word.kind, word.word, word.edge, word.link))
+
+        for link in (0, 1):
+            arrival = self.arrivals[link]
+            queue = self.queues[link]
+            if arrival is None or not queue or queue[-1] is not arrival:
+                continue
+            if arrival.kind == EPOCH:
+                if len(queue) > self.timing.skew_depth:
+                    raise TimingHazard(f"epoch word lost at edge {edge}")
+                continue
+            if len(queue) > usable:
+                queue.pop()
+                self.add_error(link, arrival.segment)
+                self.skew_dropped.append((link, arrival.edge))
+        self.record_reg = records
+
+        for link in (0, 1):
+            self.arrivals[link] = None
+            word = links[link]
+            if word is None:
+                continue
+            kind = word >> 30
+            if kind == BAD:
+                self.add_error(link, self.segment[link])
+                continue
+            if kind == EPOCH:
+                self.segment[link] += 1
+                number = word & 0xFFFF
+                if self.epoch_count is None:
+                    self.epoch_count = number
+                elif number != self.epoch_count:
+                    self.add_error(link, self.segment[link])
+            self.arrivals[link] = LinkWord(kind, word, edge, self.segment[link], link)
+
+        if sync and self.epoch_count is not None:
+            self.epoch_count = (self.epoch_count + 1) & 0xFFFF
+
+    # hit buffer and vote generator
+
+    def can_take(self, record, edge):
+        if edge < self.next_free:
+            return False
+        if record.kind == EPOCH:
+            if self.change_pending:
+                return False
+            return edge >= self.change_done_edge + self.timing.marker_gap
+        return True
+
+    def ring_occupancy(self, edge):
+        count = len(self.ring)
+        read = 0
+        for _, avail in self.ring:
+            if read >= self.timing.ring_read_free or avail > edge:
+                break
+            read += 1
+        return count - read
+
+    def vote_step(self, edge):
+        records = self.record_reg
+        self.record_reg = []
+        taken = None
+        if self.ring:
+            head, avail = self.ring[0]
+            if avail <= edge and self.can_take(head, edge):
+                self.ring.popleft()
+                taken = head
+            elif head.kind == EPOCH and avail <= edge and edge >= self.next_free:
+                self.marker_holds += 1
+                self.hold_edges.append(edge)
+        elif records and self.can_take(records[0], edge):
+            taken = records.pop(0)
+            if taken.kind == EPOCH:
+                taken.ring_drops = self.ring_drops
+                self.ring_drops = 0
+
+        for record in records:
+            if record.kind == CONFIG:
+                self.config_room.append((record.cause, record.link,
+                                         RING_ENTRIES - self.ring_occupancy(edge)))
+            if record.kind == EPOCH:
+                record.ring_drops = self.ring_drops
+                self.ring_drops = 0
+            elif RING_ENTRIES - self.ring_occupancy(edge) <= (
+                    RING_RESERVE if record.kind == HIT else RING_CONFIG_RESERVE):
+                self.ring_drops += 1
+                self.ring_dropped.append((record.cause, record.link))
+                continue
+            self.ring.append((record, edge + self.timing.ring_path))
+            if len(self.ring) > RING_ENTRIES:
+                raise TimingHazard(f"ring overrun at edge {edge}")
+        self.ring_peak = max(self.ring_peak, len(self.ring))
+
+        if taken is not None:
+            self.take(taken, edge)
+
+    def take(self, record, edge):
+        if record.kind == CONFIG:
+            self.next_free = edge + 1
+            address = record.word >> 22 & 0xFF
+            mask = register_mask(address)
+            if mask is not None:
+                self.shadow[address] = record.word & mask
+            return
+
+        if record.kind == EPOCH:
+            self.next_free = edge + 1
+            self.working = dict(self.shadow)
+            self.window_configs.append(dict(self.working))
+            self.window += 1
+            tag = self.window & 0xFF
+            address = self.window % WORDS
+            for bank in range(NUM_BANKS):
+                self.memory[bank][address] = (tag, (0,) * 8)
+            counts = (record.ring_drops, record.link_errors[0], record.link_errors[1])
+            self.pushes[edge + 5] = ("change", tag, counts, record.cause)
+            self.change_pending = True
+            return
+
+        self.next_free = edge + 4
+        source = (record.cause, record.link)
+        self.hit_take_edge[source] = edge
+        regs = self.working
+        word = record.word
+        layer = word >> 27 & 7
+        strip = word >> 20 & 0x7F
+        fine = word >> 8 & 0xFFF
+        mask = beta_mask(regs, layer, fine)
+        threshold = regs[THRESHOLD]
+        tag = self.window & 0xFF
+        bins = [b for b in range(8) if mask >> b & 1]
+        zero = (0,) * 8
+        base = 8 * strip + signed12(regs[OFFSET])
+        step = layer * regs[GAIN]
+        raised = 0
+        for phase in range(NUM_PHASES):
+            crossings = []
+            for bank in range(NUM_BANKS):
+                slope = NUM_PHASES * bank + phase
+                position = base - (slope - 24) * step
+                if position < 0 or position > 1023:
+                    continue
+                icpt = position >> 4
+                address = phase << 6 | icpt
+                old_tag, old = self.memory[bank][address]
+                if old_tag != tag:
+                    old = zero
+                new = list(old)
+                for b in bins:
+                    if new[b] < 7:
+                        new[b] += 1
+                new = tuple(new)
+                self.memory[bank][address] = (tag, new)
+                if not threshold:
+                    continue
+                cross = 0
+                for b in bins:
+                    if old[b] < threshold and new[b] == threshold:
+                        cross |= 1 << b
+                if cross:
+                    profile = 0
+                    for b in range(8):
+                        if new[b] >= threshold:
+                            profile |= 1 << b
+                    crossings.append((bank, slope, icpt, cross, profile, tag, source))
+            if crossings:
+                raised += len(crossings)
+                self.pushes[edge + 1 + phase + 4] = ("cross", crossings)
+        self.records_by_hit[source] = raised
+
+    # peak finder
+
+    def emit(self, edge, word, source, kind):
+        self.outputs.append(Output(edge, word, source[0], kind, source))
+
+    def suppress(self, record, edge):
+        bank, slope, icpt, cross, profile, tag, source = record
+        held = 0
+        for k, i, bins in self.ghost:
+            if abs(k - slope) <= 1 and abs(i - icpt) <= 1:
+                held |= bins
+        sent = cross & ~held
+        if not sent:
+            return
+        if len(self.ghost) >= GHOST_ENTRIES:
+            self.peak_drops += 1
+            return
+        self.ghost.append((slope, icpt, sent))
+        self.emit(edge + 2, candidate_word(tag, slope, icpt, sent, profile), source, "candidate")
+
+    def peak_step(self, edge):
+        order_before = len(self.order)
+        bank_before = [len(q) for q in self.bank_queue]
+
+        if self.order and self.order[0][0] < edge:
+            entry = self.order[0]
+            if entry[1] == "change":
+                self.order.popleft()
+                _, _, tag, counts, cause = entry
+                ring_drops, link0, link1 = counts
+                self.emit(edge + 2, status_word(tag, ring_drops, self.peak_drops, link0, link1),
+                          (cause, -1), "status")
+                self.ghost = []
+                self.peak_drops = self.peak_drops_next
+                self.peak_drops_next = 0
+                self.peak_tag = tag
+                self.change_pending = False
+                self.change_done_edge = edge
+            else:
+                banks = entry[2]
+                bank = banks.pop(0)
+                record = self.bank_queue[bank].popleft()
+                if not banks:
+                    self.order.popleft()
+                self.suppress(record, edge)
+
+        item = self.pushes.pop(edge, None)
+        if item is None:
+            return
+        if item[0] == "change":
+            self.order.append((edge, "change", item[1], item[2], item[3]))
+            return
+
+        if self.timing.peak_pop_credit:
+            order_len = len(self.order)
+            bank_len = [len(q) for q in self.bank_queue]
+        else:
+            order_len = order_before
+            bank_len = bank_before
+        accepted = []
+        for record in item[1]:
+            bank = record[0]
+            if order_len >= ORDER_QUEUE - 1 or bank_len[bank] >= BANK_QUEUE:
+                self.peak_queue_drops += 1
+                if order_len >= ORDER_QUEUE - 1:
+                    self.order_full_drops += 1
+                if record[5] == self.peak_tag:
+                    self.peak_drops += 1
+                else:
+                    self.peak_drops_next += 1
+                continue
+            self.bank_queue[bank].append(record)
+            accepted.append(bank)
+        if accepted:
+            self.order.append((edge, "cross", accepted))
+
+    # reset
+
+    def start_reset(self, edge):
+        if self.guard:
+            for out in self.outputs:
+                if edge - 6 <= out.edge < edge + 10:
+                    raise TimingHazard(f"output at edge {out.edge} beside reset at {edge}")
+        self.outputs = [out for out in self.outputs if out.edge < edge]
+        self.in_reset = True
+        self.reset_start = edge
+        self.reset_rose = False
+        self.clear_state()
+
+    # main loop
+
+    def run(self, events, end=None):
+        # events are (cycle, rst_n, sync, link0_valid, link0_data, link1_valid, link1_data), one
+        # for each cycle with activity; rst_n holds between events
+        events = sorted(events, key=lambda e: e[0])
+        if end is None:
+            end = events[-1][0] + 1
+        index = 0
+        level = 0
+        edge = 0
+        while edge < end or self.busy():
+            if index < len(events) and events[index][0] == edge:
+                _, level, sync, v0, d0, v1, d1 = events[index]
+                index += 1
+            else:
+                sync, v0, v1, d0, d1 = 0, 0, 0, 0, 0
+            active = sync or v0 or v1
+
+            if not level:
+                if not self.in_reset:
+                    self.start_reset(edge)
+                elif self.reset_rose:
+                    self.reset_start = edge
+                    self.reset_rose = False
+            elif self.in_reset:
+                if edge >= self.reset_start + MIN_RESET:
+                    self.in_reset = False
+                    self.window_configs.append(dict(self.working))
+                else:
+                    self.reset_rose = True
+                    if active and edge >= self.reset_start + MIN_RESET - 16:
+                        raise TimingHazard(f"link activity at edge {edge} near the end of the sweep")
+
+            if self.in_reset:
+                edge = self.next_edge(edge, events, index)
+                continue
+
+            self.peak_step(edge)
+            self.vote_step(edge)
+            self.link_step(edge, sync, (d0 if v0 else None, d1 if v1 else None))
+            edge = self.next_edge(edge, events, index) if not self.busy() else edge + 1
+        self.outputs.sort(key=lambda out: out.edge)
+        edges = [out.edge for out in self.outputs]
+        if len(set(edges)) != len(edges):
+            raise TimingHazard("two words in one cycle")
+        return self.outputs
+
+    def next_edge(self, edge, events, index):
+        if index < len(events):
+            return max(edge + 1, events[index][0])
+        return edge + 1
+
+
+def run_variants(events, variants=VARIANTS):
+    results = []
+    for timing in variants:
+        model = Model(timing)
+        model.run(events)
+        results.append(model)
+    return results

@@ -1,0 +1,27 @@
+include = "signoff/htt.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/htt.v"
+def = "build/flow/final/htt.def"
+gds = "build/flow/final/htt.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/htt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/htt_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"

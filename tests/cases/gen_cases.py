@@ -1,0 +1,1076 @@
+#!/usr/bin/env python3
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import htt_model as hm
+from htt_model import (BETA_TOL, GAIN, OFFSET, THRESHOLD, bad_word, config_word,
+                       delay_address, epoch_word, hit_word, signed12)
+
+GENERATOR = "tests/cases/gen_cases.py"
+POWER_UP = 300
+STATUS_FIELDS = {"ring_drops": 30, "peak_drops": 22, "link0_errors": 14, "link1_errors": 6}
+FLAG_LATENCY = 1
+FLAG_THROUGHPUT = 2
+END_CYCLE = 0xFFFFFF
+
+
+class Random:
+    # splitmix64, so that the files do not depend on the Python version
+    def __init__(self, seed):
+        self.state = seed & 0xFFFFFFFFFFFFFFFF
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & 0xFFFFFFFFFFFFFFFF
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & 0xFFFFFFFFFFFFFFFF
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & 0xFFFFFFFFFFFFFFFF
+        return z ^ (z >> 31)
+
+    def below(self, n):
+        return self.next() % n
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+
+class Stimulus:
+    def __init__(self, first_epoch=1):
+        self.words = {}
+        self.syncs = set()
+        self.lows = []
+        self.next_epoch = first_epoch
+        self.bounds = {}
+
+    def put(self, cycle, link, word):
+        key = (cycle, link)
+        if key in self.words:
+            raise ValueError(f"link {link} busy at cycle {cycle}")
+        self.words[key] = word
+        return cycle
+
+    def free(self, cycle, link):
+        return (cycle, link) not in self.words
+
+    def place(self, cycle, link, word):
+        while not self.free(cycle, link):
+            cycle += 1
+        return self.put(cycle, link, word)
+
+    def sync(self, cycle):
+        self.syncs.add(cycle)
+
+    def reset(self, start, length):
+        self.lows.append((start, start + length))
+
+    def power_up(self):
+        self.reset(0, POWER_UP)
+
+    def boundary(self, cycle, delay0=4, delay1=4, number=None):
+        if number is None:
+            number = self.next_epoch
+        self.next_epoch = number + 1
+        self.sync(cycle)
+        if delay0 is not None:
+            self.put(cycle + delay0, 0, epoch_word(number))
+        if delay1 is not None:
+            self.put(cycle + delay1, 1, epoch_word(number))
+        return number
+
+    def level(self, cycle):
+        return 0 if any(start <= cycle < end for start, end in self.lows) else 1
+
+    def events(self):
+        cycles = {c for c, _ in self.words} | self.syncs
+        for start, end in self.lows:
+            cycles |= {start, end}
+        events = []
+        for cycle in sorted(cycles):
+            w0 = self.words.get((cycle, 0))
+            w1 = self.words.get((cycle, 1))
+            events.append((cycle, self.level(cycle), int(cycle in self.syncs),
+                           int(w0 is not None), w0 or 0, int(w1 is not None), w1 or 0))
+        return events
+
+
+def stream(stim, cycle, words, links=(0, 1), step=1):
+    placed = []
+    index = 0
+    while index < len(words):
+        for link in links:
+            if index < len(words) and stim.free(cycle, link):
+                stim.put(cycle, link, words[index])
+                placed.append((cycle, link))
+                index += 1
+        cycle += step
+    return placed, cycle
+
+
+def track(regs, slope, position, beta, layers, rng, jitter=None, centre=True):
+    hits = []
+    tol = regs[BETA_TOL]
+    if centre:
+        position = position // 16 * 16 + 8
+    if jitter is None:
+        jitter = tol // 2
+    for layer in layers:
+        strip = round((position - signed12(regs[OFFSET]) + (slope - 24) * layer * regs[GAIN]) / 8)
+        if not 0 <= strip <= 127:
+            continue
+        fine = regs[delay_address(layer, beta)] + rng.between(-jitter, jitter)
+        fine = min(max(fine, 0), 4095)
+        hits.append(hit_word(layer, strip, fine, rng.below(256)))
+    return hits
+
+
+def noise(rng, count, silent_fine=None):
+    hits = []
+    for _ in range(count):
+        fine = rng.below(4096) if silent_fine is None else silent_fine
+        hits.append(hit_word(rng.below(8), rng.below(128), fine, rng.below(256)))
+    return hits
+
+
+def traffic(regs, rng, count, tracks):
+    hits = noise(rng, count)
+    for _ in range(tracks):
+        found = track(regs, rng.between(4, 43), rng.between(64, 960), rng.below(8), range(8), rng,
+                      centre=False)
+        for hit in found:
+            hits.insert(rng.below(len(hits) + 1), hit)
+    return hits[:count] if len(hits) > count else hits
+
+
+def silent(rng, count):
+    # fine time 256 lies 256 away from every default delay, so the beta mask is empty
+    return noise(rng, count, silent_fine=256)
+
+
+def primed_pair(slope, strip=64, fine=1024):
+    # hit on layer 4 and primer on layer 0 meet in exactly one slope bin (GAIN 4, OFFSET 0)
+    primer = hit_word(0, strip - 2 * (slope - 24), fine, 0x11)
+    return primer, hit_word(4, strip, fine, 0x22)
+
+
+def status_ranges(models):
+    outputs = [model.outputs for model in models]
+    nominal = outputs[0]
+    for other, model in zip(outputs[1:], models[1:]):
+        if len(other) != len(nominal):
+            raise SystemExit(f"timing variant {model.timing.name} gives {len(other)} words, "
+                             f"nominal {len(nominal)}")
+    ranges = {}
+    for index, out in enumerate(nominal):
+        words = [o[index].word for o in outputs]
+        if out.kind == "candidate":
+            if any(w != out.word for w in words):
+                raise SystemExit(f"timing variants disagree on candidate {index}")
+            continue
+        if any(w >> 38 != out.word >> 38 for w in words):
+            raise SystemExit(f"timing variants disagree on status word {index}")
+        for field, lsb in STATUS_FIELDS.items():
+            values = [w >> lsb & 0xFF for w in words]
+            if min(values) != max(values):
+                low = max(0, min(values) - 5)
+                high = min(255, max(values) + 5)
+                ranges[(index, lsb)] = [low, high, 0]
+    return ranges
+
+
+def write_run(name, stim, latency=False, throughput=False, loose=None, groups=None, check=None):
+    # loose maps a status word ordinal to {field: (low, high, group)}
+    events = stim.events()
+    models = hm.run_variants(events)
+    nominal = models[0]
+    outputs = nominal.outputs
+    ranges = status_ranges(models)
+
+    statuses = [i for i, out in enumerate(outputs) if out.kind == "status"]
+    for ordinal, rules in (loose or {}).items():
+        for field, rule in rules.items():
+            ranges[(statuses[ordinal], STATUS_FIELDS[field])] = list(rule)
+
+    if check is not None:
+        check(nominal)
+
+    last_event = events[-1][0]
+    last_output = max([o.edge for model in models for o in model.outputs] + [last_event])
+    drain = last_output - last_event + 2000
+
+    lines = [f"// generated by {GENERATOR}"]
+    for cycle, level, sync, v0, d0, v1, d1 in events:
+        lines.append(f"{cycle:06x}{(level << 3 | sync << 2 | v0 << 1 | v1) << 4:02x}{d0:08x}{d1:08x}")
+    lines.append(f"{END_CYCLE:06x}{0:018x}")
+    write(f"{name}.stim.hex", lines)
+
+    flags = (FLAG_LATENCY if latency else 0) | (FLAG_THROUGHPUT if throughput else 0)
+    lines = [f"// generated by {GENERATOR}",
+             entry(0x1, (drain & 0xFFFFFF) << 96 | flags << 64)]
+    worst = 0
+    for index, out in enumerate(outputs):
+        flag = 0
+        bound = 0
+        if latency and out.kind == "candidate":
+            flag |= FLAG_LATENCY
+            bound = stim.bounds.get(out.source, 0)
+            if bound and out.edge - out.cause > bound:
+                raise SystemExit(f"{name}: candidate {index} at {out.edge - out.cause} cycles "
+                                 f"exceeds its bound {bound}")
+            worst = max(worst, out.edge - out.cause)
+        if throughput and index == statuses[-1]:
+            flag |= FLAG_THROUGHPUT
+        lines.append(entry(0x2, flag << 120 | out.word << 72 | (out.cause & 0xFFFFFF) << 48
+                           | bound << 40))
+        for lsb in STATUS_FIELDS.values():
+            rule = ranges.get((index, lsb))
+            if rule is not None:
+                low, high, group = rule
+                lines.append(entry(0x3, lsb << 66 | low << 58 | high << 50 | group << 42))
+    for group, (low, high) in (groups or {}).items():
+        lines.append(entry(0x4, group << 32 | low << 16 | high))
+    lines.append(entry(0xF, 0))
+    write(f"{name}.exp.hex", lines)
+
+    candidates = sum(1 for o in outputs if o.kind == "candidate")
+    summary = (f"{name}: {len(events)} events, {candidates} candidates, {len(statuses)} status "
+               f"words, {len(ranges)} ranges, last edge {last_output}")
+    if latency:
+        summary += f", worst latency {worst}"
+    print(summary)
+    return nominal
+
+
+def entry(kind, body):
+    return f"{kind << 124 | body:032x}"
+
+
+def write(name, lines):
+    with open(os.path.join(HERE, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def bound_alone(model, source):
+    records = model.records_by_hit[source]
+    return max(13, 9 + records)
+
+
+def bound_behind(model, first, second):
+    n_first = model.records_by_hit[first]
+    n_second = model.records_by_hit[second]
+    return max(17, 13 + n_second, 9 + n_first + n_second)
+
+
+# latency
+
+def run_latency():
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(11)
+    regs = hm.default_registers()
+    period = 512
+    first_sync = 1000
+
+    sources = []
+    cycle = 330
+    for hit in track(regs, 21, 610, 3, [1, 3, 5, 7], rng):
+        stim.put(cycle, 0, hit)
+        sources.append(("alone", (cycle, 0)))
+        cycle += 40
+    stim.put(cycle, 1, config_word(THRESHOLD, 2))
+    stim.put(cycle + 1, 1, config_word(BETA_TOL, 600))
+    stim.boundary(first_sync)
+
+    plans = []
+    plans.append(("alone", [0]))
+    plans.append(("alone", [47]))
+    plans.append(("alone", [4, 17, 30, 43]))
+    plans.append(("alone", [0, 4, 8, 12, 16, 20, 24, 28]))
+    plans.append(("alone", list(range(20, 28))))
+    plans.append(("alone", list(range(18, 29))))
+    plans.append(("late", [3, 7, 11, 15, 19, 23, 27, 31]))
+    plans.append(("behind", 1, [0], [47]))
+    plans.append(("behind", 2, [8], [33]))
+    plans.append(("behind", 3, [12, 13], [8, 21, 32]))
+    plans.append(("behind", 0, [5, 9, 14], [20, 24, 28, 32]))
+    plans.append(("behind", 1, [4, 9, 20, 33], [0, 4, 8, 12, 16, 20, 24]))
+    plans.append(("behind", 4, [30], [10, 35]))
+
+    boundary = first_sync
+    for plan in plans:
+        start = boundary + 30
+        if plan[0] in ("alone", "late"):
+            slopes = plan[1]
+            cycle = start
+            for slope in slopes:
+                primer, hit = primed_pair(slope)
+                stim.put(cycle, 0, primer)
+                cycle += 12
+            cycle += 60
+            stim.put(cycle, 1, hit)
+            sources.append((plan[0], (cycle, 1)))
+        else:
+            _, gap, slopes_a, slopes_b = plan
+            cycle = start
+            for slope in slopes_a:
+                primer, hit_a = primed_pair(slope, strip=64, fine=1024)
+                stim.put(cycle, 0, primer)
+                cycle += 12
+            for slope in slopes_b:
+                primer, hit_b = primed_pair(slope, strip=70, fine=3000)
+                stim.put(cycle, 0, primer)
+                cycle += 12
+            cycle += 60
+            stim.put(cycle, 0, hit_a)
+            link_b = 1 if gap == 0 else 0
+            stim.put(cycle + gap, link_b, hit_b)
+            sources.append(("behind", (cycle, 0), (cycle + gap, link_b)))
+        boundary += period
+        stim.boundary(boundary)
+
+    probe = hm.Model()
+    probe.run(stim.events())
+    for item in sources:
+        if item[0] == "alone":
+            if probe.records_by_hit.get(item[1]):
+                stim.bounds[item[1]] = bound_alone(probe, item[1])
+        elif item[0] == "late":
+            # records all in phase 3 come out at 12 + N, past the max(13, 9 + N) rule
+            stim.bounds[item[1]] = 20
+        else:
+            _, first, second = item
+            stim.bounds[first] = bound_alone(probe, first)
+            stim.bounds[second] = bound_behind(probe, first, second)
+    return write_run("latency", stim, latency=True)
+
+
+# peak finder
+
+def run_peak():
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(23)
+    regs = hm.default_registers()
+    edges = [1000]
+
+    def next_window(length=512):
+        edges.append(edges[-1] + length)
+        stim.boundary(edges[-2])
+        return edges[-2] + 20
+
+    cycle = 330
+    for hit in track(regs, 30, 400, 2, range(8), rng):
+        stim.put(cycle, 0, hit)
+        cycle += 9
+    stim.put(cycle + 20, 1, config_word(THRESHOLD, 0))
+
+    cycle = next_window()
+    for hit in track(regs, 30, 400, 2, range(8), rng) + [hit_word(0, 50, 1030, 9)] * 6:
+        stim.put(cycle, 0, hit)
+        cycle += 9
+    stim.put(cycle + 20, 1, config_word(THRESHOLD, 7))
+
+    # a second bin crossing later shows the first one held at 7 in its profile
+    cycle = next_window()
+    for _ in range(9):
+        stim.put(cycle, 0, hit_word(7, 64, regs[delay_address(7, 3)] + 5, 0x77))
+        cycle += 25
+    for _ in range(7):
+        stim.put(cycle, 0, hit_word(7, 64, regs[delay_address(7, 4)] + 5, 0x78))
+        cycle += 25
+    stim.put(cycle, 1, config_word(THRESHOLD, 2))
+    stim.put(cycle + 1, 1, config_word(BETA_TOL, 600))
+
+    cycle = next_window()
+    for slope in (3, 4, 8, 12):
+        primer, hit_several = primed_pair(slope, strip=64, fine=1024)
+        stim.put(cycle, 0, primer)
+        cycle += 6
+    primer, hit_tie = primed_pair(30, strip=70, fine=2816)
+    stim.put(cycle, 0, primer)
+    stim.put(cycle + 40, 1, hit_several)
+    stim.put(cycle + 100, 1, hit_tie)
+    cycle += 150
+    for address, data in ((THRESHOLD, 1), (GAIN, 15), (OFFSET, 2047), (BETA_TOL, 64)):
+        stim.put(cycle, 0, config_word(address, data))
+        cycle += 1
+
+    cycle = next_window()
+    stim.put(cycle, 0, hit_word(4, 41, 3, 1))
+    cycle += 30
+    for strip, beta in ((127, 3), (120, 4), (110, 5)):
+        stim.put(cycle, 0, hit_word(7, strip, 512 * beta + 7, 2))
+        cycle += 30
+    for layer, strip, beta in ((5, 80, 6), (6, 121, 7), (5, 86, 6)):
+        stim.put(cycle, 0, hit_word(layer, strip, 512 * beta - 9, 3))
+        cycle += 30
+    stim.put(cycle, 1, hit_word(4, 43, 10, 4))
+    stim.put(cycle + 30, 1, hit_word(4, 35, 20, 5))
+    stim.put(cycle + 60, 1, hit_word(4, 41, 1024 + 30, 6))
+    cycle += 90
+    stim.put(cycle, 0, config_word(GAIN, 0))
+    stim.put(cycle + 1, 0, config_word(OFFSET, 0))
+
+    cycle = next_window(1024)
+    for strip in (20, 80, 4, 8, 12, 28, 36, 44, 52, 60, 68, 92, 100):
+        stim.put(cycle, 0, hit_word(3, strip, 6, 7))
+        cycle += 60
+
+    cycle = next_window()
+    stim.put(cycle, 0, hit_word(2, 40, 12, 8))
+    stim.put(cycle + 1, 0, hit_word(2, 42, 12, 8))
+    stim.put(cycle + 2, 0, hit_word(2, 42, 12, 8))
+    stim.put(cycle + 80, 1, config_word(GAIN, 4))
+    stim.put(cycle + 81, 1, config_word(THRESHOLD, 2))
+
+    # the ghost table is filled first, so every record of the burst counts as a drop
+    cycle = next_window(1024)
+    for strip in (2, 2, 120, 120):
+        stim.put(cycle, 0, hit_word(0, strip, 4, 10))
+        cycle += 60
+    for row in range(10, 50, 5):
+        stim.put(cycle, 0, hit_word(0, 2 * row, 3584 + 3, 11))
+        cycle += 6
+    cycle += 20
+    for index in range(8):
+        stim.put(cycle + index // 2, index & 1, hit_word(4, 44 + 2 * index, 3584 - 3, 12))
+    next_window()
+    return write_run("peak", stim)
+
+
+# links, epochs and status words
+
+def run_links():
+    stim = Stimulus(first_epoch=65530)
+    stim.power_up()
+    rng = Random(37)
+    regs = hm.default_registers()
+    period = 512
+    edges = [1000 + period * j for j in range(14)]
+
+    cycle = 320
+    for hit in track(regs, 12, 700, 1, range(8), rng):
+        cycle = stim.place(cycle, rng.below(2), hit) + 7
+    stim.put(500, 0, bad_word(0x123))
+    stim.put(501, 0, bad_word(0x456))
+    stim.put(600, 1, bad_word(0x789))
+    stim.put(1003, 0, bad_word(0x1))
+    stim.boundary(edges[0])
+    stim.put(1005, 1, bad_word(0x2))
+
+    # skewed epoch words, 8 cycles apart
+    base = edges[1]
+    late_track = track(regs, 35, 300, 4, range(7), rng)
+    early_track = track(regs, 5, 800, 6, range(8), rng)
+    for index, hit in enumerate(late_track[:4]):
+        stim.put(base - 200 + 20 * index, 1, hit)
+    stim.boundary(base, 4, 12)
+    for index in range(7):
+        stim.put(base + 5 + index, 0, early_track[index] if index != 3 else bad_word(0x3))
+        stim.put(base + 5 + index, 1, late_track[4:][index % 3] if index < 3 else
+                 (bad_word(0x4) if index == 4 else hit_word(index, 10 + index, 256, 0)))
+    stim.put(base + 60, 0, early_track[7])
+
+    # links lag sync by 10 cycles, muon split around the sync pulse
+    base = edges[2]
+    muon = track(regs, 40, 200, 5, range(6), rng)
+    for cycle, hit in zip((base - 3, base - 2, base - 1, base + 5, base + 6, base + 7), muon):
+        stim.put(cycle, cycle & 1, hit)
+    stim.boundary(base, 10, 10)
+
+    # both links carry the same wrong epoch number
+    base = edges[3]
+    stim.sync(base)
+    stim.put(base + 4, 0, epoch_word(stim.next_epoch + 3))
+    stim.put(base + 4, 1, epoch_word(stim.next_epoch + 3))
+    stim.next_epoch += 1
+    for hit in track(regs, 20, 500, 2, range(8), rng):
+        stim.place(base + 30, 0, hit)
+
+    # epoch words presented with their own sync pulse
+    base = edges[4]
+    stim.boundary(base, 0, 0)
+    for hit in track(regs, 25, 600, 3, range(8), rng):
+        stim.place(base + 30, 1, hit)
+
+    # a spurious lower epoch number on link 1 is discarded
+    base = edges[5]
+    stim.sync(base)
+    stim.put(base + 2, 1, epoch_word(stim.next_epoch - 1))
+    stim.put(base + 4, 0, epoch_word(stim.next_epoch))
+    stim.put(base + 6, 1, epoch_word(stim.next_epoch))
+    stim.next_epoch += 1
+    for hit in track(regs, 30, 350, 0, range(8), rng):
+        stim.place(base + 40, 0, hit)
+
+    # skew queue overflow, link 1 epoch word 44 cycles late
+    base = edges[6]
+    stim.boundary(base, 4, 48)
+    new_window = track(regs, 15, 450, 7, range(8), rng) * 2
+    words = new_window[:16] + silent(rng, 24)
+    for index, word in enumerate(words):
+        stim.put(base + 5 + index, 0, word)
+    for index, hit in enumerate(track(regs, 44, 100, 1, range(8), rng)):
+        stim.put(base + 10 + 4 * index, 1, hit)
+    for index in range(300):
+        stim.put(base + 150 + index, 1, bad_word(index))
+
+    # link 1 misses an epoch word, link 0 epoch word is discarded at the next pair
+    base = edges[7]
+    stim.boundary(base)
+    base = edges[8]
+    stim.boundary(base, 4, None)
+    for index, word in enumerate(silent(rng, 5)):
+        stim.put(base + 5 + index, 0, word)
+    for hit in track(regs, 28, 640, 4, range(8), rng):
+        stim.place(base + 40, 1, hit)
+    base = edges[9]
+    stim.boundary(base)
+    for hit in track(regs, 22, 520, 6, range(8), rng):
+        stim.place(base + 40, 0, hit)
+    stim.boundary(edges[10])
+    stim.boundary(edges[11])
+
+    loose = {5: {"link1_errors": (1, 3, 1)}, 6: {"link1_errors": (0, 2, 1)},
+             7: {"link0_errors": (10, 10, 0)},
+             8: {"link0_errors": (0, 1, 2)}, 9: {"link0_errors": (0, 1, 2)}}
+    groups = {1: (3, 3), 2: (1, 1)}
+    return write_run("links", stim, loose=loose, groups=groups)
+
+
+# ring order
+
+def run_order():
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(41)
+    period = 512
+    boundary = 1000
+    stim.put(900, 1, config_word(THRESHOLD, 4))
+    stim.boundary(boundary)
+
+    for gap in range(1, 8):
+        strip = 10 + 14 * gap
+        cycle = boundary + 30
+        for _ in range(3):
+            stim.put(cycle, 0, hit_word(0, strip, 3, gap))
+            cycle += 20
+        stim.put(cycle, 1, config_word(THRESHOLD, 1))
+        boundary += period
+        stim.put(boundary + 3, 0, silent(rng, 1)[0])
+        stim.boundary(boundary, 4, 4)
+        stim.put(boundary + 4 + gap, 1, hit_word(0, strip, 3, gap))
+        stim.put(boundary + 100, 1, config_word(THRESHOLD, 4))
+        boundary += period
+        stim.boundary(boundary)
+
+    # a hit behind a queued hit must not overtake it
+    stim.put(boundary + 20, 1, config_word(THRESHOLD, 2))
+    boundary += period
+    stim.boundary(boundary)
+    for gap in range(1, 7):
+        row = 4 + 9 * gap
+        cycle = boundary + 30
+        stim.put(cycle, 0, hit_word(0, 2 * row, 1030, 0))
+        stim.put(cycle + 10, 0, hit_word(0, 2 * row + 2, 1030, 0))
+        stim.put(cycle + 60, 0, silent(rng, 1)[0])
+        stim.put(cycle + 61, 1, hit_word(0, 2 * row, 1030, 1))
+        stim.put(cycle + 61 + gap, 0, hit_word(0, 2 * row + 2, 1030, 2))
+        boundary += period
+        stim.boundary(boundary)
+
+    # hits on both links in one cycle, adjacent rows
+    stim.put(boundary + 30, 0, hit_word(0, 40, 2000, 0))
+    stim.put(boundary + 31, 0, hit_word(0, 42, 2000, 0))
+    stim.put(boundary + 90, 1, hit_word(0, 42, 2000, 1))
+    stim.put(boundary + 90, 0, hit_word(0, 40, 2000, 1))
+    boundary += period
+    stim.boundary(boundary)
+    boundary += period
+    stim.boundary(boundary)
+    return write_run("order", stim)
+
+
+# configuration registers
+
+def window_configs(stim):
+    model = hm.Model(guard=False)
+    model.run(stim.events())
+    return model.window_configs
+
+
+def run_config():
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(53)
+    period = 512
+    edges = [1000 + period * j for j in range(24)]
+
+    def configure(cycle, writes, link=1):
+        for address, data in writes:
+            cycle = stim.place(cycle, link, config_word(address, data, rng.below(1024))) + 1
+        return cycle
+
+    # configuration words and window boundaries first
+    configure(900, [(THRESHOLD, 1), (BETA_TOL, 20), (GAIN, 15), (OFFSET, 0)])
+    even = [1000 - 15, 1000 - 5, 1000 + 5, 1000 + 15]
+    odd = [3000 - 15, 3000 - 5, 3000 + 5, 3000 + 15]
+    for layer in range(8):
+        writes = []
+        for beta in range(8):
+            writes.append((delay_address(layer, beta), even[beta // 2] if beta % 2 == 0
+                           else odd[beta // 2]))
+        configure(edges[layer] + 300, writes)
+    configure(edges[8] + 300, [(BETA_TOL, 0), (THRESHOLD, 3), (GAIN, 0), (OFFSET, 0xED4)])
+    configure(edges[9] + 300, [(BETA_TOL, 4095), (GAIN, 7), (OFFSET, 2047), (THRESHOLD, 5)])
+    configure(edges[10] + 300, [(BETA_TOL, 64), (GAIN, 15), (OFFSET, 0x800), (THRESHOLD, 6)])
+    configure(edges[11] + 300, [(GAIN, 1), (OFFSET, 0), (THRESHOLD, 2)]
+              + [(delay_address(0, beta), 512 * beta) for beta in range(4)])
+    configure(edges[12] + 300, [(0x80, 5), (0x04, 2), (0x3F, 3), (0xC1, 4095), (0x81, 4095),
+                                (0xFF, 0), (0x84, 7), (0xC0, 3)], link=0)
+    configure(edges[13] + 250, [(THRESHOLD, 4)])
+    stim.put(edges[14] + 400, 0, config_word(THRESHOLD, 1))
+    stim.put(edges[14] + 400, 1, config_word(THRESHOLD, 3))
+    for index in range(16):
+        stim.boundary(edges[index])
+
+    # configuration words on each side of the epoch words
+    boundary = edges[16]
+    stim.sync(boundary)
+    number = stim.next_epoch
+    stim.next_epoch += 1
+    stim.put(boundary + 3, 0, config_word(GAIN, 6))
+    stim.put(boundary + 4, 0, epoch_word(number))
+    stim.put(boundary + 4, 1, epoch_word(number))
+    stim.put(boundary + 5, 1, config_word(OFFSET, 200))
+
+    boundary = edges[17]
+    stim.sync(boundary)
+    number = stim.next_epoch
+    stim.next_epoch += 1
+    stim.put(boundary + 4, 0, epoch_word(number))
+    stim.put(boundary + 5, 0, config_word(GAIN, 2))
+    stim.put(boundary + 7, 1, config_word(OFFSET, 0xF00))
+    stim.put(boundary + 9, 1, epoch_word(number))
+    # intercept positions 1023, 1024, 0 and below 0
+    configure(edges[18] + 300, [(THRESHOLD, 1), (GAIN, 0), (OFFSET, 7)])
+    configure(edges[19] + 300, [(OFFSET, 8)])
+    configure(edges[20] + 300, [(OFFSET, 0xFF8)])
+    for index in range(18, 23):
+        stim.boundary(edges[index])
+
+    configs = window_configs(stim)
+    expected = {16: (1, 0), 17: (6, 0), 18: (6, 0xF00), 19: (2, 0xF00)}
+    for window, (gain, offset) in expected.items():
+        assert (configs[window][GAIN], configs[window][OFFSET]) == (gain, offset), window
+    assert configs[16][THRESHOLD] == 3 and configs[14][BETA_TOL] == 64
+
+    def begin(window):
+        return (edges[window - 1] if window else 300) + 20
+
+    # hits, placed with the working setting of their window
+    cycle = begin(0) + 10
+    for hit in track(configs[0], 18, 520, 5, range(8), rng):
+        cycle = stim.place(cycle, 0, hit) + 11
+
+    for layer in range(8):
+        cycle = begin(layer + 2)
+        strip = 60 if layer < 3 else 100
+        stim.put(cycle, 0, hit_word(layer, strip, 1000, 1))
+        stim.put(cycle + 70, 0, hit_word(layer, strip + 3, 3000, 2))
+
+    cycle = begin(10)
+    for strip, fine in ((60, 985), (60, 985), (60, 986), (100, 985), (100, 985), (100, 985)):
+        stim.put(cycle, 0, hit_word(3, strip, fine, 3))
+        cycle += 40
+
+    cycle = begin(11)
+    for _ in range(6):
+        stim.put(cycle, 0, hit_word(7, 0, rng.below(4096), 4))
+        cycle += 40
+
+    cycle = begin(12)
+    for index in range(7):
+        stim.put(cycle, 0, hit_word(7, 127, configs[12][delay_address(7, 2)] + index, 5))
+        cycle += 40
+
+    for window in (13, 14):
+        cycle = begin(window)
+        for hit in (track(configs[window], 26, 480, 1, [0, 3], rng)
+                    + track(configs[window], 11, 760, 0, [0, 6], rng)
+                    + track(configs[window], 40, 220, 6, [2, 7], rng)):
+            cycle = stim.place(cycle, 1, hit) + 20
+
+    # the write in mid-window 14 holds from window 15
+    cycle = begin(14) + 300
+    for hit in track(configs[14], 33, 620, 2, [1, 3], rng):
+        cycle = stim.place(cycle, 0, hit) + 10
+    cycle = begin(15)
+    for hit in track(configs[15], 33, 620, 2, [1, 3, 5], rng):
+        cycle = stim.place(cycle, 0, hit) + 10
+
+    cycle = begin(16)
+    for hit in track(configs[16], 38, 250, 6, [0, 1, 2, 4, 5], rng):
+        cycle = stim.place(cycle, 0, hit) + 25
+    for window in (17, 18, 19):
+        cycle = begin(window) + 20
+        for hit in (track(configs[window], 14, 560, 0, [1, 2, 3, 5, 6], rng)
+                    + track(configs[window], 30, 700, 4, [0, 3, 4, 7], rng)):
+            cycle = stim.place(cycle, 1, hit) + 25
+    for window, strips in ((20, (127, 0)), (21, (127, 126)), (22, (0, 1))):
+        cycle = begin(window) + 20
+        for strip in strips:
+            fine = configs[window][delay_address(0, 2)] + 1
+            stim.put(cycle, 0, hit_word(0, strip, fine, 0x70))
+            cycle += 70
+    return write_run("config", stim)
+
+
+# resets
+
+def fill(stim, cycle, beta, strips, repeat=3, link=0, step=4):
+    for _ in range(repeat):
+        for strip in strips:
+            cycle = stim.place(cycle, link, hit_word(0, strip, 512 * beta + 5, 0x40 + strip)) + step
+    return cycle
+
+
+def run_reset():
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(61)
+    regs = hm.default_registers()
+
+    # window 0 fills every bank word to count 3, then a burst is cut by a reset
+    cycle = 310
+    for hit in track(regs, 17, 640, 4, range(8), rng):
+        cycle = stim.place(cycle, 1, hit) + 7
+    cycle = fill(stim, cycle, 0, range(0, 128, 2))
+    burst = 1100
+    stream(stim, burst, noise(rng, 40, silent_fine=256) + silent(rng, 160))
+    first = 1150 + hm.MIN_RESET
+    stim.reset(1150, hm.MIN_RESET)
+
+    # a word in the first cycle after reset, then the sweep is checked in window 0
+    opening = track(regs, 21, 505, 2, [1, 3, 5, 7], rng)
+    stim.put(first, 0, opening[0])
+    stim.put(first, 1, config_word(THRESHOLD, 3))
+    cycle = fill(stim, first + 4, 0, range(0, 128, 2), repeat=1, link=1)
+    for hit in opening[1:]:
+        cycle = stim.place(cycle, 0, hit) + 9
+    edges = [2000 + 512 * j for j in range(9)]
+    stim.boundary(edges[0])
+
+    regs3 = dict(regs)
+    regs3[THRESHOLD] = 3
+    cycle = edges[0] + 30
+    for hit in track(regs3, 9, 300, 6, [0, 2, 4], rng):
+        cycle = stim.place(cycle, 0, hit) + 9
+    writes = [(THRESHOLD, 2), (GAIN, 7), (OFFSET, 100), (BETA_TOL, 30)]
+    for address, data in writes:
+        cycle = stim.place(cycle + 1, 1, config_word(address, data))
+    stim.boundary(edges[1])
+
+    changed = dict(regs)
+    changed.update(writes)
+    cycle = edges[1] + 30
+    for hit in track(changed, 27, 450, 1, [2, 6], rng):
+        cycle = stim.place(cycle, 0, hit) + 9
+    stim.put(cycle + 10, 1, config_word(THRESHOLD, 6))
+    stim.put(cycle + 11, 1, config_word(GAIN, 2))
+
+    # reset while idle, after configuration writes
+    second = edges[1] + 300
+    stim.reset(second, hm.MIN_RESET)
+    cycle = second + hm.MIN_RESET + 20
+    for hit in track(regs, 31, 580, 3, [0, 2, 4, 6], rng):
+        cycle = stim.place(cycle, 0, hit) + 9
+    stim.boundary(edges[2] + 300, 7, 4)
+    cycle = edges[2] + 340
+    for hit in track(regs, 12, 380, 5, [1, 3, 5, 7], rng):
+        cycle = stim.place(cycle, 1, hit) + 9
+
+    # a short reset: words until the end of the sweep are ignored
+    third = edges[3] + 300
+    stim.reset(third, 100)
+    ignored = track(regs, 36, 150, 0, range(8), rng)
+    cycle = third + 120
+    for hit in ignored[:4] + track(regs, 6, 900, 7, [1, 3, 5, 7], rng):
+        cycle = stim.place(cycle, 0, hit) + 5
+    stim.put(third + 150, 1, config_word(THRESHOLD, 1))
+    stim.put(third + 170, 0, epoch_word(stim.next_epoch))
+    stim.put(third + 170, 1, epoch_word(stim.next_epoch))
+    stim.sync(third + 166)
+    cycle = third + hm.MIN_RESET + 5
+    for hit in ignored[4:7]:
+        cycle = stim.place(cycle, 0, hit) + 5
+    stim.boundary(edges[4] + 400)
+
+    # a reset taken low again during the sweep starts it over
+    fourth = edges[5] + 300
+    stim.reset(fourth, 60)
+    stim.reset(fourth + 100, hm.MIN_RESET)
+    cycle = fourth + 70
+    for hit in track(regs, 44, 330, 2, [0, 2, 4, 6], rng):
+        cycle = stim.place(cycle, 1, hit) + 5
+    cycle = fourth + 100 + hm.MIN_RESET
+    for hit in track(regs, 2, 810, 5, [1, 3, 5, 7], rng):
+        cycle = stim.place(cycle, 1, hit) + 5
+    stim.boundary(edges[6] + 500)
+
+    # a reset while a window change waits behind silent records, with errors, shadow
+    # writes and ghost entries held
+    busy = edges[7] + 500
+    stim.put(busy - 200, 1, config_word(THRESHOLD, 1))
+    stim.boundary(busy)
+    stim.put(busy + 30, 0, hit_word(0, 40, 6, 0x21))
+    stim.put(busy + 100, 0, bad_word(1))
+    stim.put(busy + 101, 1, bad_word(2))
+    stim.put(busy + 102, 1, config_word(GAIN, 7))
+    stim.put(busy + 103, 1, config_word(THRESHOLD, 6))
+    edge = busy + 512
+    stim.put(edge + 2, 0, hit_word(0, 42, 6, 0x22))
+    stim.boundary(edge, 4, 4)
+    stim.put(edge + 5, 0, bad_word(3))
+    fourth = edge + 30
+    stim.reset(fourth, hm.MIN_RESET)
+
+    cycle = fourth + hm.MIN_RESET + 10
+    for _ in range(4):
+        cycle = stim.place(cycle, 1, hit_word(0, 40, 6, 0x23)) + 9
+    stim.boundary(edge + 512 * 2)
+    stim.boundary(edge + 512 * 3)
+    return write_run("reset", stim)
+
+
+# ring bursts
+
+def build_burst(config_cycle):
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(71)
+    regs = hm.default_registers()
+    syncs = [400 + 512 * j for j in range(43)]
+    for index, sync in enumerate(syncs):
+        if index != 20:
+            stim.boundary(sync)
+
+    # 2,048 hits in 1,024 cycles, then epoch words alone
+    row = [hit_word(0, 90, 1024 + 9, 0x5A)] * 4
+    hits = traffic(regs, rng, 2048 - 4, 30)
+    hits[-300:-300] = row[:3]
+    hits.append(row[3])
+    stream(stim, 300, hits)
+
+    # a row of 48 records ends window 19, window 20 is empty, and its marker waits for the
+    # change of window 19 while a burst keeps the ring full
+    words = traffic(regs, rng, 596, 8)
+    words[-200:-200] = row[:3]
+    words.append(row[3])
+    stream(stim, syncs[19] + 4 - 300, words)
+    stim.boundary(syncs[20], 4, 4)
+    if config_cycle is not None:
+        stim.put(config_cycle, 0, config_word(THRESHOLD, 3))
+        stim.put(config_cycle, 1, config_word(GAIN, 6))
+    placed, cycle = stream(stim, syncs[20] + 5, traffic(regs, rng, 1200, 12) + silent(rng, 2400))
+
+    late = dict(regs)
+    late[THRESHOLD] = 3
+    late[GAIN] = 6
+    cycle = syncs[41] + 100
+    for hit in track(late, 19, 333, 6, [1, 4, 6], rng):
+        cycle = stim.place(cycle, 0, hit) + 12
+    return stim
+
+
+def run_burst():
+    probe = hm.Model()
+    probe.run(build_burst(None).events())
+    held = [edge for edge in probe.hold_edges if edge > 11000]
+    start = end = held[0]
+    while end + 1 in held:
+        end += 1
+    assert end - start > 30
+    config_cycle = (start + end) // 2 - 2
+    stim = build_burst(config_cycle)
+
+    for model in hm.run_variants(stim.events()):
+        room = [free for cause, _, free in model.config_room if cause == config_cycle]
+        assert len(room) == 2 and max(room) <= 16, (model.timing.name, room)
+
+    def check(model):
+        assert model.ring_dropped and model.marker_holds > 0
+
+    return write_run("burst", stim, check=check)
+
+
+# tag alias, scrub and back-to-back updates of one word
+
+def queued_ahead(stim, rng, cycle, count=6):
+    # silent hits that keep the vote generator busy, so what follows is taken back to back;
+    # layer 7 at strip 127 reaches only intercept bins 23 and up
+    for index in range(count):
+        stim.put(cycle + index // 2, index & 1, hit_word(7, 127, 256, rng.below(256)))
+    return cycle + (count + 1) // 2
+
+
+def touches_address_zero(regs, word):
+    layer = word >> 27 & 7
+    strip = word >> 20 & 0x7F
+    return any(hm.intercept(regs, layer, strip, 4 * bank) == 0 for bank in range(12))
+
+
+def run_alias():
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(83)
+    regs = hm.default_registers()
+    period = 512
+
+    starts = [POWER_UP]
+    sync = 1000
+    lengths = {4: 1024}
+    while len(starts) < 274:
+        stim.boundary(sync)
+        starts.append(sync + 4)
+        sync += lengths.get(len(starts) - 1, period)
+
+    def at(window, offset=20):
+        return starts[window] + offset
+
+    # window t leaves intercepts t mod 4 at count 3; stale words from power-up would cross
+    for window in range(4):
+        cycle = fill(stim, at(window), window, range(2 * window + 8 * (window == 0), 128, 8))
+        for hit in track(regs, 10 + 9 * window, 300 + 150 * window, 7, [0, 1, 3, 4, 6], rng):
+            if not touches_address_zero(regs, hit):
+                cycle = stim.place(cycle + 3, 1, hit)
+
+    cycle = fill(stim, at(4), 4, range(2, 128, 2))
+    for window in range(5, 9):
+        fill(stim, at(window), 5, [2 * window])
+
+    # tracks completed by the last hits of window 10, with records pending in every bank
+    hits = track(regs, 21, 700, 2, [0, 1, 2, 3, 5, 6, 7], rng)
+    row = hit_word(0, 100, 1536 + 3, 0x33)
+    cycle = at(10)
+    for hit in hits[:3]:
+        stim.put(cycle, 0, hit)
+        stim.put(cycle, 1, row)
+        cycle += 30
+    edge = starts[11] - 4
+    cycle = queued_ahead(stim, rng, edge - 6)
+    stim.put(cycle, 0, hits[3])
+    stim.put(cycle, 1, row)
+    for hit in hits[4:]:
+        cycle = stim.place(edge + 1, 1, hit)
+
+    # a vote two cycles, then one cycle, ahead of the clear slot at its address
+    for window in (145, 209):
+        fill(stim, at(window), 6, [36], repeat=2)
+        edge = starts[window + 1] - 4
+        cycle = queued_ahead(stim, rng, edge - 8)
+        stim.put(cycle, 0, hit_word(0, 36, 3072 + 5, 0x36))
+        stim.put(at(window + 1, 60), 0, hit_word(0, 36, 3072 + 5, 0x36))
+
+    # word address 0 keeps its power-up tag until window 256 unless the sweep cleared it
+    fill(stim, at(255), 1, [0], repeat=4, step=30)
+
+    # window 260 has tag 4: every word filled in window 4 must have been scrubbed
+    cycle = at(260)
+    for strip in range(2, 128, 2):
+        if strip // 2 not in (5, 6, 7, 8):
+            cycle = stim.place(cycle, 0, hit_word(0, strip, 2048 + 5, 0x44)) + 4
+
+    # a clear slot followed by a vote one, two and three cycles later
+    for window, spacing in ((261, 0), (262, 1), (263, 2), (264, 0)):
+        edge = starts[window] - 4
+        queued_ahead(stim, rng, edge - 5)
+        for index in range(spacing):
+            stim.put(edge + 1 + index, 1, config_word(THRESHOLD, 4))
+        stim.put(edge + 1 + spacing, 1, hit_word(0, 2 * (window - 256), 2560 + 5, 0x55))
+
+    untouched = [word for (cycle, _), word in stim.words.items()
+                 if cycle < starts[255] and word >> 30 == 0 and touches_address_zero(regs, word)]
+    assert not untouched, [hex(w) for w in untouched]
+
+    # every word at count 3, in eight windows with tags 9 to 16, then a reset of the minimum length
+    for index in range(8):
+        fill(stim, at(265 + index), 6, range(2 * index, 128, 16))
+    second = sync - 200
+    stim.reset(second, hm.MIN_RESET)
+
+    starts = [second + hm.MIN_RESET]
+    sync += period
+    while len(starts) < 262:
+        stim.boundary(sync)
+        starts.append(sync + 4)
+        sync += period
+    for index in range(8):
+        cycle = at(9 + index)
+        for strip in range(2 * index, 128, 16):
+            cycle = stim.place(cycle, 0, hit_word(0, strip, 3072 + 5, 0x66)) + 4
+    for window in range(22, 262, 10):
+        stim.put(at(window), window & 1, hit_word(0, 2 * (window % 64), 3072 + 5, 0x67))
+    return write_run("alias", stim)
+
+
+# sustained workload
+
+def run_workload():
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(97)
+    regs = hm.default_registers()
+    period = 1024
+    windows = 40
+    syncs = [1000 + period * j for j in range(windows + 1)]
+    for sync in syncs:
+        stim.boundary(sync)
+
+    # a burst fills the ring, then one hit every four cycles keeps it from draining
+    cycle = 300
+    for window, end in enumerate(syncs):
+        if window == 0:
+            chunk = traffic(regs, rng, 1200 + 20, 40)
+            _, cycle = stream(stim, cycle, chunk[:1200])
+            chunk = chunk[1200:]
+        else:
+            cycle = syncs[window - 1] + 8
+            chunk = traffic(regs, rng, 254, 14)
+        for hit in chunk:
+            slot = cycle + rng.below(4)
+            link = rng.below(2)
+            if not stim.free(slot, link):
+                link ^= 1
+            stim.place(slot, link, hit)
+            cycle += 4
+        if cycle > end:
+            raise SystemExit(f"window {window} overruns its sync pulse")
+
+    def check(model):
+        assert not model.ring_dropped and model.ring_peak > 1000
+
+    return write_run("workload", stim, throughput=True, check=check)
+
+
+RUNS = {
+    "latency": run_latency,
+    "peak": run_peak,
+    "links": run_links,
+    "order": run_order,
+    "config": run_config,
+    "reset": run_reset,
+    "burst": run_burst,
+    "alias": run_alias,
+    "workload": run_workload,
+}
+
+
+def main(names):
+    for name in names or RUNS:
+        RUNS[name]()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
