@@ -131,7 +131,8 @@ $(STAMPS)/check_floorplan.done: $(STAMPS)/check_floorplan.sum
 test_floorplan_check:
 	$(PYTHON) -m unittest discover -s tests -p 'test_check_floorplan.py' -v
 
-ci: gate equiv equiv_place check_floorplan test_floorplan_check report
+ci:
+	scripts/ci_checks.sh
 
 clean:
 	rm -rf $(BUILD)

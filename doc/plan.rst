@@ -571,6 +571,121 @@ registers. Each gate's enable is its load condition ORed with the local
 reset, so that a gated register sees an edge while the synchronous reset
 is held.
 
+Size
+----
+
+The first synthesis of the full design (run S1 in runs/) gave 35,815
+cells, 33,204 without synthesis buffers, against the planned 31,000.
+The 32-word skew queues and the epoch pairing raised the link receiver
+from 5,288 to 12,704 cells, and the design now synthesizes to 43,577
+cells, 39,665 without synthesis buffers, with 9,510 registers and
+778,668 um2 of standard cells (run P3). This is the design's planned
+size from here on. ``NUM_BANKS`` stays at 12: a trial at 8 banks (run
+S2) lay as far below 31,000 as 12 banks lay above it, and would run at
+20 Mhits/s.
+
+Floorplan
+---------
+
+The core is sized for 52% utilization, (standard-cell area + macro
+area) / core area on the synthesized netlist, at 1.5:1. With 778,668
+um2 of cells and 1,757,800 um2 of macros that is 4.877 mm2, a core of
+2,704.80 x 1,803.06 um inside a die of 2,724.96 x 1,825.74 um (run P3).
+Macros block Metal1 to Metal4, Metal5 above them carries the grid, and
+every macro pin is on its bottom edge, so the macros stand in three
+columns of horizontal strips in facing pairs, the lower one of each
+pair mirrored (MX) so that both pin edges face a shared logic channel.
+Data flows west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um, core)
+     - contents
+   * - west strip
+     - 0 to 134
+     - link pins, link receiver
+   * - hit buffer column
+     - 134 to 850
+     - four 512x32 macros in two facing pairs, channels of 120 um
+   * - vote channel
+     - 850 to 1,000
+     - vote generator, vote bus spine, clock trunk
+   * - bank column 1
+     - 1,000 to 1,733
+     - banks 0 to 5 in three facing pairs, channels of 180 um
+   * - peak channel
+     - 1,733 to 1,883
+     - peak finder, candidate output register, clock trunk
+   * - bank column 2
+     - 1,883 to 2,616
+     - banks 6 to 11 in three facing pairs
+   * - east strip
+     - 2,616 to 2,705
+     - candidate pins
+
+Each column is its macro's width plus a 15 um halo on each side, and the
+halos are hard placement blockages. A bank channel holds two banks'
+pipelines, their spare cells and hold buffers, each placed along its
+macro's pin edge. Soft blockages 40 um deep keep the mouths of the
+channels free for routing. The pins of the links are on the west edge,
+those of the candidates on the east edge, and ``sync``, ``rst_n``, the
+scan ports and ``clk`` (at the centre) on the south edge, on Metal2 and
+Metal3. Signals route on Metal1 to Metal5 only.
+
+Clock structure
+---------------
+
+The clock enters at the south centre. A trunk on Metal4 and Metal5 with
+a double-width, double-spacing rule runs north up the vote and peak
+channels, and the tree builder drives the leaves from taps in each
+channel, at most eight loads a buffer. The mission caps insertion at
+3.0 ns, and the tree is built to 2.6 ns or less at the slow corner. The
+macro clock pins hang on a shallower point of the tree, 0.6 to 1.0 ns
+ahead of the mean register arrival at the slow corner. That widens the
+SRAM read path and covers most of the SRAM input hold (data hold up to
+1.03 ns and address hold up to 0.85 ns at the slow corner, about 0.4 ns
+at the fast corner, against about 0.35 ns of clock-to-output), so few
+hold buffers are needed.
+
+Power
+-----
+
+The grid is Metal1 followpins, Metal5 horizontal straps (2.0 um on a
+20 um pitch) that cross the macros' Metal4 supply pins, and TopMetal1
+vertical straps (2.2 um on a 75.6 um pitch), which are the block's
+supply pins. TopMetal2 belongs to the chip. The macros' array supply
+joins VDD. The chip is expected to run its TopMetal2 straps east to
+west on a 150 um pitch, and static drop is judged with the supply fed
+where those straps would cross the block's TopMetal1 straps. The limit
+is 3% per rail.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget (slow corner)
+   * - 256x32 read to register
+     - 5.32 ns clock-to-output x 1.05 = 5.59 ns, plus 0.25 ns
+       uncertainty and 0.32 ns setup, leaves 2.16 ns for wire and skew,
+       plus the early macro clock
+   * - 512x32 read to register
+     - 6.62 ns x 1.05 = 6.95 ns, which leaves 0.80 ns plus the early
+       macro clock, so each ring macro's read data is registered at its
+       own pins
+   * - bank update loop
+     - one cycle, register to register, beside the macro pins
+   * - link input
+     - 8.3167 - 3.7 - 0.25 = 4.37 ns to the input register
+   * - candidate output
+     - 8.3167 - 4.2 - 0.25 = 3.87 ns from the output register
+   * - scan shift
+     - 20 ns
+
 Respin changes
 --------------
 

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# runs every check of a landing and ends on the count of passed and failed steps
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name"
+    fi
+}
+
+# function checks of the sign-off command
+step function signoff run signoff/htt.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+# flow through placement, gate after global placement, equivalence
+step flow make place report
+step gate make gate
+step equivalence make equiv equiv_place
+
+# constraints and taps on the placed layout
+step early signoff run signoff/htt.toml --early build/flow/place.def --out build/signoff/ci-early
+
+# floorplan and scan targets, and the check's own failing case
+step floorplan make check_floorplan test_floorplan_check
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
