@@ -136,3 +136,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+include flow/checks.mk

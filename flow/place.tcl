@@ -78,13 +78,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # The tie cell that held the port low gives way to a buffer from the last register.
+  # The tie cell that held the port low gives way to a gate from the last register. The
+  # gate holds the port at 0 while scan_en is low, as the RTL does, since the last register
+  # of a chain has no reset and would show an unknown value after reset.
   set out_net [[$block findBTerm $scan_out\[$chain\]] getNet]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_$chain]
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
   [$buffer findITerm A] connect $previous
+  [$buffer findITerm B] connect [[$block findBTerm $scan_enable] getNet]
   [$buffer findITerm X] connect $out_net
   $buffer setLocation {*}[lmap value [centre [lindex $order end]] { expr {round($value * $dbu)} }]
   $buffer setPlacementStatus PLACED

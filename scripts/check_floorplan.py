@@ -256,6 +256,9 @@ class Checker:
         macros = set(self.macros(self.placed))
         passing = {name for name, component in self.placed.components.items()
                    if re.match(r"sg13g2_(buf|inv)_\d+$", component[0])}
+        # the gate that holds a scan output at 0 outside shift mode passes the chain on pin A
+        passing |= {name for name, component in self.placed.components.items()
+                    if component[0] == self.setting("scan_out_gate")}
 
         def reach(net):
             """Scan inputs, ports and macro pins behind a net, through buffers."""

@@ -35,6 +35,9 @@ step early signoff run signoff/htt.toml --early build/flow/place.def --out build
 # floorplan and scan targets, and the check's own failing case
 step floorplan make check_floorplan test_floorplan_check
 
+# scan shift through every chain and the four-state reset check, with their failing cases
+step scan make scan_shift xcheck test_dft_checks
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"
