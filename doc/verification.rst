@@ -21,6 +21,14 @@ n, which matches edge 0 of the latency table. While a link's valid is
 low its data port carries a pseudo-random pattern, because the
 interface leaves it don't care.
 
+A reset starts at the first entry with ``rst_n`` low after one with
+``rst_n`` high, and ends at the first entry with ``rst_n`` high that
+lies at least 272 cycles after its start. A low entry after a high one
+inside a reset starts it again. Cycle k of a reset is the clock period
+that ends at the edge sampling entry R + k - 1, where R is the first low
+entry, so the output shown in the fourth cycle is the one loaded at
+edge R + 2.
+
 .. list-table::
    :header-rows: 1
 
@@ -34,25 +42,25 @@ interface leaves it don't care.
    * - ``cand_data`` while ``cand_valid`` is low
      - all zeros
    * - ``cand_valid`` during reset
-     - low from the eighth cycle of each reset to its end
+     - low from the fourth cycle of each reset to its end
    * - unknown ``cand_valid``
-     - an error once the power-up reset has acted
+     - an error from the fourth cycle of the power-up reset on
    * - latency
      - output cycle minus the input cycle of the hit or epoch word that
        caused the word, at most the entry's bound where one is given
    * - watchdog
      - every expected word must be seen within the drain time that the
        expected file gives after the last stimulus entry
-   * - sums
-     - the values of grouped fields must add up to the group's total
 
-Outputs are not judged in the first eight cycles of the power-up reset,
-so that a random or unknown start state is not mistaken for a fault.
-After the last expected word the run continues for 300 cycles to catch
-extra words, then prints ``BENCH PASS``. A mismatch prints the cycle,
-the word seen and the word expected. After eight errors, or at the end
-of a run with errors, the testbench prints ``BENCH FAIL`` and raises
-``$error``.
+Every run holds ``rst_n`` high in cycles 0 and 1 and low from cycle 2
+to cycle 299, because the reset control starts its sequence only on a
+low sample that follows a high one. Outputs are not judged before the
+fourth cycle of this power-up reset, so that a random or unknown start
+state is not mistaken for a fault. After the last expected word the run
+continues for 300 cycles to catch extra words, then prints
+``BENCH PASS``. A mismatch prints the cycle, the word seen and the word
+expected. After eight errors, or at the end of a run with errors, the
+testbench prints ``BENCH FAIL`` and raises ``$error``.
 
 The latency run prints ``FIGURE latency_cycles N``, the largest
 latency of its candidates. The workload run prints
@@ -68,6 +76,7 @@ Vector files
 a comment line that names the generator and are read with
 ``$readmemh``. Running the generator again rewrites them byte for byte,
 because it uses its own seeded generator and no library randomness.
+``python3 tests/cases/gen_cases.py NAME`` writes one run.
 
 .. list-table:: Stimulus entry (96 bits, one for each cycle with activity)
    :header-rows: 1
@@ -101,9 +110,7 @@ Cycles without an entry have ``sync`` and both valids low.
        0 for none)
    * - 3, field range
      - applies to the word before it: field position (71:66), lowest
-       (65:58) and highest (57:50) value, sum group (49:42, 0 for none)
-   * - 4, group total
-     - group (39:32), lowest (31:16) and highest (15:0) sum
+       (65:58) and highest (57:50) value
    * - F
      - end of file
 
@@ -119,61 +126,57 @@ with its bypass rule and free-entry limits, the vote generator with
 four vote cycles a hit, one cycle a configuration word or marker and
 the marker hold, the banks as sequential read-modify-write on each word,
 and the peak finder's bank and order queues, arbiter, ghost table and
-output pipeline, with the edges of the latency table.
+output pipeline, with the edges of the latency table. The skew queues
+and the peak finder's queues count as full at the start of a cycle, as
+the interface specification states.
 
 Content follows from stream order and is the same whatever the
-pipeline timing. The exact moment of a drop at a full ring or
-peak-finder queue is not fixed by the specification, because it depends
-on how the RTL counts entries in its read pipeline and output queue and
-on the cycle in which a queue frees an entry. For those outcomes the
-generator runs the model with four timing variants (skew queue of 31,
-32 or 33 words, ring path of four or five edges, output queue entries
-counted or not, marker taken one to three cycles after the window
-change, queue space freed before or after a push). Every candidate must
-be identical in all variants, or the generator stops, so the runs are
-built to make the candidates independent of drop timing: hits that
+pipeline timing. Some outcomes depend on timing that the specification
+leaves to the RTL, so the generator runs the model with four timing
+variants. Between them they combine a ring path of four or five edges,
+output queue entries counted or not, a record that finds the ring idle
+waiting in the output queue instead of passing the ring, the marker
+taken one to three cycles after the window change, and an unequal epoch
+pair discarded in the cycle in which it forms or in the next. Every candidate must be
+identical in all variants, or the generator stops, so the runs are
+built to make the candidates independent of this timing: hits that
 could be dropped are silent (empty beta mask), records that could be
 dropped would be suppressed anyway, or the ghost table is already full.
-A status field that differs between the variants is checked against
-the range of the variants' values widened by 5. The margin is narrow
-enough to catch a queue one entry deeper (a bank queue of five entries
-changes a drop count by 12), and wide enough for a pipeline one or two
-cycles slower than the model's. Three outcomes have rules of their own:
+A status field on which the variants agree is checked exactly. A field
+that differs is checked against the range of the variants' values
+widened by 5, which is narrow enough to catch a queue one entry deeper
+and wide enough for a pipeline one or two cycles slower than the
+model's. Ranges remain for the ring drops of one window in the burst
+run and for the peak-finder drops of one window in the peak run and
+three in the order run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - outcome
-     - rule
-   * - peak
-     - records dropped at the order queue while the ghost table is full
-     - exact, because every record of the burst is dropped in one of the
-       two places
-   * - links
-     - words dropped when the other link's epoch word is 44 cycles late
-     - exactly 10, because 30 words fit behind a waiting epoch word
-   * - links
-     - errors of a spurious lower epoch number and of an epoch word
-       discarded at the merge
-     - summed over the two status words around the change, because the
-       specification does not say in which window they count
+At a reset, the model drops every word loaded from two edges after the
+first low sample on. Words loaded in the two edges before that are
+shown in the second and third cycles of the reset, which the
+specification leaves open, and the generator refuses a run that has
+one. Near a reset whose timing the run does not pin, it also keeps the
+six cycles before and the ten after free of words, because the RTL's
+pipeline may be a cycle or two off the model's.
 
 The latency run gives each hit the bound of the specification's
-latency section: max(13, 9 + N) for a hit that finds the block idle and
-raises N records, and max(17, 13 + N_B, 9 + N_A + N_B) for a hit B
-behind a hit A. One hit raises eight records all in phase 3, which the
-latency table brings out at edge 20, and is held to the 20-cycle bound.
-The generator checks that the model meets each bound before it writes
-the file.
+latency section: 12 + N for a hit that finds the block idle and raises
+N records, 13 when no phase raises more than one, and
+max(16 + N_B, 12 + N_A + N_B) from the input cycle of hit A for a hit B
+behind a hit A. The generator checks that some timing variant meets
+each bound. The two sections of the specification disagree for a hit
+one cycle behind another on the same link: the hit buffer section
+queues it through the ring, where it passes four edges, so it is taken
+at edge 7 of hit A and its last candidate comes out at edge 18, above
+the bound of 17 (the hit at cycle 4,699 of the latency run). The
+variant in which such a hit waits in the output queue meets the bound,
+and so does the RTL.
 
 Test plan
 ---------
 
-The sync period is 512 cycles unless stated. Every run starts with a
-power-up reset of 300 cycles. Review cases are those of the design
-review (R1 to R13, S1 to S6 and C1 to C11). Six directed cases are
-placed in the runs:
+The sync period is 512 cycles unless stated. Review cases are those of
+the design review (R1 to R13, S1 to S6 and C1 to C11). Directed cases
+are placed in the runs:
 
 D1
    At a sync period of 512, 2,048 hits arrive in 1,024 cycles and
@@ -200,6 +203,30 @@ D5
 D6
    More than eight candidates are sent in one window, and then a
    neighbour of the first crosses. It is suppressed.
+D7
+   A vote one, two and three cycles after the clear slot of its word,
+   with every beta bin voted, at thresholds 2, 3 and 5 in all twelve
+   banks. Any wrong bit of the forwarded, the older or the read word
+   gives a crossing.
+D8
+   A crossing record arrives in the cycle in which its bank queue pops,
+   with one, two, three and four entries in the queue (the fourth a
+   window change), in every bank, and is sent as a candidate.
+D9
+   The order queue holds 15 entries while banks 0 to 10 have room. The
+   ghost table holds every bin around the rows of the burst, so every
+   record that passes the queues is suppressed and every record dropped
+   is counted, exactly.
+D10
+   A counter at 7 takes another vote in every bank and bin, and a later
+   crossing in the same word shows it in its profile.
+D11
+   One link misses an epoch word while the other queues 40 words behind
+   its own and then its next epoch word, so that its skew queue holds 32
+   entries for several cycles, on each link.
+D12
+   A candidate is in flight when a reset starts. It would be shown in
+   the fourth cycle of the reset, so it must not appear.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +254,11 @@ D6
        epoch words alone, so that 14 markers come back to back behind a
        last hit with 48 records (D1). A window that ends
        with 48 records and an empty window, whose marker is then held
-       while a burst of 3,600 words keeps the ring full. Configuration
-       words on both links during that hold, with 16 or fewer entries
-       free. Epoch pairs inside the burst and into the full ring, ring
-       drops counted and saturated at 255.
+       while a burst of 3,600 words keeps the ring full. During that
+       hold, with 10 to 16 entries free, a hit on link 0 that is dropped
+       beside a configuration word on link 1 that is written, and then
+       configuration words on both links. Epoch pairs inside the burst
+       and into the full ring, ring drops counted and saturated at 255.
      - Hit buffer, marker hold, R1, R2, S1, C11
    * - alias
      - 273 windows after power-up. Words filled in window 4 are checked
@@ -243,7 +271,8 @@ D6
        that holds the new tag from 256 windows before. Then every word
        at count 3 with eight different tags, a reset of the minimum
        length, a check of each word in the window with its tag, and
-       261 more windows (D2).
+       261 more windows (D2), among them windows 17 to 28 with the
+       forwarding data of D7.
      - Tag alias and scrub, forwarding rule, R2, R3, R7, S2
    * - reset
      - A reset of the minimum length in mid-traffic, with words queued
@@ -253,12 +282,18 @@ D6
        writes and a reset while idle, after which the defaults hold in
        window 0 and after the next marker. A reset of 100 cycles with
        hits, epoch words, a configuration word and a sync pulse before
-       the sweep ends, all ignored. A reset taken low again after 60
+       the sweep ends, all ignored, including hits in the last two
+       cycles before the reset ends 272 cycles after its start, and a
+       hit taken in the cycle after. A reset taken low again after 60
        cycles, which starts the sweep over. A reset while a window
        change waits behind 48 suppressed records, with link errors
        counted, shadow registers written and ghost entries held, after
        which the same rows give candidates again and the first status
-       word carries tag 1 and no errors.
+       word carries tag 1 and no errors. A reset with a candidate in
+       flight (D12), after which the first epoch words arrive on both
+       links in one cycle with numbers N and N+2. Link 0's loads the
+       epoch count, link 1's counts a mismatch, and link 0's epoch words
+       N and N+1 are discarded before the numbers meet.
      - Clocks, modes and resets, interface Reset section, R7, R8,
        C2, C6
    * - config
@@ -281,7 +316,12 @@ D6
        and a tie of adjacent bins. More than eight candidates followed
        by a neighbour of the first (D6). A new bin at the
        slope and intercept of an earlier candidate. The 33rd candidate
-       and drop saturation. A bank queue and the order queue full.
+       and drop saturation. A bank queue and the order queue full with
+       the ghost table full. Then D8 in 13 windows, D9 in three windows
+       followed by a window with a candidate from every bank, D10 in two
+       windows, and rows of 48 records behind the marker of a window
+       that ends with a row, so that the drops counted in the new window
+       saturate at 255.
      - Peak finder, candidate words, interface rows on crossings, S6,
        C9
    * - links
@@ -290,9 +330,12 @@ D6
        cycles apart. Links 10 cycles behind sync with a muon split
        around the sync pulse (D3). Both epoch words with
        the same wrong number, epoch words presented with their own sync
-       pulse, and a spurious lower epoch number. A skew queue overflow,
-       link-error saturation, and a link that misses one epoch word.
-       Epoch numbers wrap at 65,535.
+       pulse, and a spurious lower epoch number. A skew queue overflow
+       with exactly 10 words dropped, link-error saturation, and a link
+       that misses one epoch word. D11 on each link, the second time
+       with a discarded epoch word that carries 200 errors and 110 more
+       behind it, which saturate in the next marker. Epoch numbers wrap
+       at 65,535. Every status word is exact.
      - Windows, markers and epochs, interface rows on epoch words and
        skew queues, S3, C1, C2, C7
    * - order
@@ -306,7 +349,7 @@ D6
 Run times
 ---------
 
-.. list-table:: Run times with Verilator 5.046 (``--binary --timing``), 3.1 s together
+.. list-table:: Run times with Verilator 5.046 (``--binary --timing``), 3.8 s together
    :header-rows: 1
 
    * - run
@@ -316,7 +359,7 @@ Run times
    * - workload
      - 41,964
      - 664
-     - 0.3
+     - 0.5
    * - latency
      - 7,660
      - 76
@@ -328,22 +371,22 @@ Run times
    * - alias
      - 274,924
      - 586
-     - 1.9
+     - 2.4
    * - reset
-     - 8,136
-     - 63
+     - 10,634
+     - 69
      - 0.1
    * - config
      - 12,268
      - 401
      - 0.1
    * - peak
-     - 5,612
-     - 153
-     - 0.1
+     - 17,388
+     - 667
+     - 0.2
    * - links
-     - 6,636
-     - 27
+     - 9,196
+     - 34
      - 0.1
    * - order
      - 12,780
@@ -362,13 +405,28 @@ for the clock-gate cell::
 In a four-state simulator, define ``FUNCTIONAL`` so that the SRAM models
 run without their timing checks, which fire on zero-delay edges.
 
+Random starts
+-------------
+
 Gate simulation starts the netlist from random values and from all
-ones. Two checks are aimed at a power-up reset that leaves stale bank
-words: the three-vote fills of windows 0 to 3 in the alias and reset
-runs cross on any stale word with the window's tag, and the vote at
-word address 0 in window 255 of the alias run finds words that still
-hold tag 255 from an all-ones start, because that address is not
-scrubbed before window 256.
+ones. With ``rst_n`` low from cycle 0, a start state in which the
+register holding the previous ``rst_n`` sample is one never starts the
+reset sequence, so the sweep does not run, and from all ones the alias
+run fails at window 255, where word address 0 still holds tag 255. With the two high cycles
+first, every run passes from random and all-ones starts, in the RTL, in
+the synthesized netlist and in the routed netlist.
+
+The RTL's concurrent assertion ``a_sweep_in_reset`` in the reset
+control has no disable condition and fails at the first edge of a
+random start, before ``rst_n`` has been sampled. Random-start runs of
+the RTL are therefore made with assertions off.
+
+Two checks are aimed at a power-up reset that leaves stale bank words:
+the three-vote fills of windows 0 to 3 in the alias and reset runs
+cross on any stale word with the window's tag, and the vote at word
+address 0 in window 255 of the alias run finds words that still hold
+tag 255 from an all-ones start, because that address is not scrubbed
+before window 256.
 
 Not covered
 -----------
@@ -380,15 +438,25 @@ Not covered
 * A hit that raises more records than the latency bound allows, which
   the specification lists as open.
 * ``NUM_BANKS`` 8.
-* Two votes from hits on one word one or two cycles apart. The word
-  address holds the phase, so votes of hits on one word are at least
-  four cycles apart, and the forwarding paths are exercised by clear
-  slots next to votes instead.
-* The exact cycle of drops at full queues, which is checked by ranges
-  and sums as described above. A ring reserve or an order queue one
-  entry off moves a drop count by about one, inside those ranges.
-* First epoch words after a reset that arrive on both links in one
-  cycle with different numbers. The specification does not say which
-  of them loads the epoch count.
+* Forwarding from one vote to another. Votes of two hits on one word
+  are at least four cycles apart, because the word address holds the
+  phase, so the forwarding paths carry data only from clear slots (D7).
+* The exact cycle of drops where the timing variants disagree, which is
+  checked by ranges as described above.
+* A full order queue while bank 11 has room. Bank 11 is served last in
+  every entry, and no stimulus was found in which it has room while the
+  order queue holds 15 entries, so its part of the order-queue check
+  is not exercised.
 * Epoch words outside the link timing rules other than the cases in the
-  links run.
+  links and reset runs.
+* The branch of the shadow configuration registers in which neither a
+  reset nor a configuration word is present. Their clock gate opens only
+  for those two, so the branch is reached in scan mode alone.
+* Faults that cannot be seen at the ports, which a mutant check leaves
+  as survivors: a sweep address offset by one (the sweep still clears
+  every word, in another order), the memory source chosen for a bank
+  slot that carries no vote (its update writes nothing), the reset term
+  in the link receiver's accept condition (the skew queue flags are
+  cleared in the first cycle of every reset), the mask of order queue
+  entry 15 (that entry only ever holds a window change, which ignores
+  its mask).

@@ -28,20 +28,23 @@ Output = namedtuple("Output", "edge word cause kind source")
 class Timing:
     # pipeline choices that the specification leaves to the RTL
     name: str = "nominal"
-    skew_depth: int = SKEW_DEPTH
     ring_path: int = 4
     ring_read_free: int = 0
     marker_gap: int = 1
-    peak_pop_credit: bool = True
+    discard_wait: int = 0
+    idle_queue: bool = False
 
 
 NOMINAL = Timing()
 VARIANTS = [
     NOMINAL,
-    Timing("slow", skew_depth=31, ring_path=5, marker_gap=3, peak_pop_credit=False),
-    Timing("roomy", skew_depth=33, ring_read_free=4, marker_gap=2),
-    Timing("mixed", ring_read_free=2, marker_gap=2, peak_pop_credit=False),
+    Timing("slow", ring_path=5, marker_gap=3, discard_wait=1),
+    Timing("roomy", ring_read_free=4, marker_gap=2, idle_queue=True),
+    Timing("mixed", ring_read_free=2, marker_gap=2, discard_wait=1, idle_queue=True),
 ]
+
+# outputs loaded from this many edges after the first low sample of a reset are never sent
+RESET_SILENT = 2
 
 
 class TimingHazard(Exception):
@@ -156,11 +159,13 @@ class Record:
 
 
 class Model:
-    def __init__(self, timing=NOMINAL, guard=True):
+    def __init__(self, timing=NOMINAL, guard=True, exact_resets=()):
         self.timing = timing
         self.guard = guard
+        self.exact_resets = set(exact_resets)
         self.outputs = []
         self.records_by_hit = {}
+        self.phase_records_by_hit = {}
         self.hit_take_edge = {}
         self.ring_peak = 0
         self.ring_dropped = []
@@ -168,6 +173,9 @@ class Model:
         self.discarded = []
         self.peak_queue_drops = 0
         self.order_full_drops = 0
+        self.order_only_drops = []
+        self.pushed_at_pop = []
+        self.sent_records = set()
         self.marker_holds = 0
         self.hold_edges = []
         self.config_room = []
@@ -187,6 +195,7 @@ class Model:
         self.errors = [{}, {}]
         self.markers_formed = 0
         self.marked_segment = [0, 0]
+        self.unequal_for = 0
         self.record_reg = []
 
         self.ring = deque()
@@ -219,10 +228,20 @@ class Model:
         self.errors[link][segment] = self.errors[link].get(segment, 0) + 1
 
     def link_step(self, edge, sync, links):
-        usable = self.timing.skew_depth - 1
+        # a queue counts as full at the start of the cycle, before this cycle's merge
         for link in (0, 1):
-            if self.arrivals[link] is not None:
-                self.queues[link].append(self.arrivals[link])
+            arrival = self.arrivals[link]
+            if arrival is None:
+                continue
+            queue = self.queues[link]
+            if arrival.kind == EPOCH:
+                if len(queue) >= SKEW_DEPTH:
+                    raise TimingHazard(f"epoch word lost at edge {edge}")
+            elif len(queue) >= SKEW_DEPTH - 1:
+                self.add_error(link, arrival.segment)
+                self.skew_dropped.append((link, arrival.edge))
+                continue
+            queue.append(arrival)
 
         records = []
         q0, q1 = self.queues
@@ -230,6 +249,7 @@ class Model:
             number0 = q0[0].word & 0xFFFF
             number1 = q1[0].word & 0xFFFF
             if number0 == number1:
+                self.unequal_for = 0
                 self.markers_formed += 1
                 heads = (q0.pop(0), q1.pop(0))
                 marker = Record(EPOCH, 0, max(heads[0].edge, heads[1].edge))
@@ -241,30 +261,20 @@ class Model:
                     self.marked_segment[link] = last
                 marker.link_errors = tuple(counts)
                 records.append(marker)
+            elif self.unequal_for < self.timing.discard_wait:
+                self.unequal_for += 1
             else:
+                self.unequal_for = 0
                 lower = 0 if (number1 - number0) & 0xFFFF < 0x8000 else 1
                 word = self.queues[lower].pop(0)
                 self.add_error(lower, word.segment)
                 self.discarded.append((lower, word.edge))
         else:
+            self.unequal_for = 0
             for queue in (q0, q1):
                 if queue and queue[0].kind != EPOCH:
                     word = queue.pop(0)
                     records.append(Record(word.kind, word.word, word.edge, word.link))
-
-        for link in (0, 1):
-            arrival = self.arrivals[link]
-            queue = self.queues[link]
-            if arrival is None or not queue or queue[-1] is not arrival:
-                continue
-            if arrival.kind == EPOCH:
-                if len(queue) > self.timing.skew_depth:
-                    raise TimingHazard(f"epoch word lost at edge {edge}")
-                continue
-            if len(queue) > usable:
-                queue.pop()
-                self.add_error(link, arrival.segment)
-                self.skew_dropped.append((link, arrival.edge))
         self.record_reg = records
 
         for link in (0, 1):
@@ -312,6 +322,8 @@ class Model:
         records = self.record_reg
         self.record_reg = []
         taken = None
+        # a variant lets records that find the ring idle wait in the output queue, skipping the ring
+        path = 1 if self.timing.idle_queue and not self.ring else self.timing.ring_path
         if self.ring:
             head, avail = self.ring[0]
             if avail <= edge and self.can_take(head, edge):
@@ -338,7 +350,7 @@ class Model:
                 self.ring_drops += 1
                 self.ring_dropped.append((record.cause, record.link))
                 continue
-            self.ring.append((record, edge + self.timing.ring_path))
+            self.ring.append((record, edge + path))
             if len(self.ring) > RING_ENTRIES:
                 raise TimingHazard(f"ring overrun at edge {edge}")
         self.ring_peak = max(self.ring_peak, len(self.ring))
@@ -385,6 +397,7 @@ class Model:
         base = 8 * strip + signed12(regs[OFFSET])
         step = layer * regs[GAIN]
         raised = 0
+        by_phase = []
         for phase in range(NUM_PHASES):
             crossings = []
             for bank in range(NUM_BANKS):
@@ -415,10 +428,12 @@ class Model:
                         if new[b] >= threshold:
                             profile |= 1 << b
                     crossings.append((bank, slope, icpt, cross, profile, tag, source))
+            by_phase.append(len(crossings))
             if crossings:
                 raised += len(crossings)
                 self.pushes[edge + 1 + phase + 4] = ("cross", crossings)
         self.records_by_hit[source] = raised
+        self.phase_records_by_hit[source] = by_phase
 
     # peak finder
 
@@ -438,15 +453,19 @@ class Model:
             self.peak_drops += 1
             return
         self.ghost.append((slope, icpt, sent))
+        self.sent_records.add(id(record))
         self.emit(edge + 2, candidate_word(tag, slope, icpt, sent, profile), source, "candidate")
 
     def peak_step(self, edge):
         order_before = len(self.order)
         bank_before = [len(q) for q in self.bank_queue]
+        change_queued = any(entry[1] == "change" for entry in self.order)
+        popped = set()
 
         if self.order and self.order[0][0] < edge:
             entry = self.order[0]
             if entry[1] == "change":
+                popped = set(range(NUM_BANKS))
                 self.order.popleft()
                 _, _, tag, counts, cause = entry
                 ring_drops, link0, link1 = counts
@@ -461,6 +480,7 @@ class Model:
             else:
                 banks = entry[2]
                 bank = banks.pop(0)
+                popped = {bank}
                 record = self.bank_queue[bank].popleft()
                 if not banks:
                     self.order.popleft()
@@ -473,19 +493,16 @@ class Model:
             self.order.append((edge, "change", item[1], item[2], item[3]))
             return
 
-        if self.timing.peak_pop_credit:
-            order_len = len(self.order)
-            bank_len = [len(q) for q in self.bank_queue]
-        else:
-            order_len = order_before
-            bank_len = bank_before
+        # queues count as full at the start of the cycle, so this edge's pop makes no room
         accepted = []
         for record in item[1]:
             bank = record[0]
-            if order_len >= ORDER_QUEUE - 1 or bank_len[bank] >= BANK_QUEUE:
+            if order_before >= ORDER_QUEUE - 1 or bank_before[bank] >= BANK_QUEUE:
                 self.peak_queue_drops += 1
-                if order_len >= ORDER_QUEUE - 1:
+                if order_before >= ORDER_QUEUE - 1:
                     self.order_full_drops += 1
+                    if bank_before[bank] < BANK_QUEUE:
+                        self.order_only_drops.append(bank)
                 if record[5] == self.peak_tag:
                     self.peak_drops += 1
                 else:
@@ -493,17 +510,23 @@ class Model:
                 continue
             self.bank_queue[bank].append(record)
             accepted.append(bank)
+            if bank in popped:
+                self.pushed_at_pop.append((bank, bank_before[bank] + change_queued, record))
         if accepted:
             self.order.append((edge, "cross", accepted))
 
     # reset
 
     def start_reset(self, edge):
+        # words loaded in the first cycles of a reset may or may not be sent, and the RTL's
+        # pipeline timing can differ from the model's near a reset unless the test pins it
+        silent = edge + RESET_SILENT
+        near = (edge, silent) if edge in self.exact_resets else (edge - 6, edge + 10)
         if self.guard:
             for out in self.outputs:
-                if edge - 6 <= out.edge < edge + 10:
+                if edge <= out.edge < silent or near[0] <= out.edge < near[1]:
                     raise TimingHazard(f"output at edge {out.edge} beside reset at {edge}")
-        self.outputs = [out for out in self.outputs if out.edge < edge]
+        self.outputs = [out for out in self.outputs if out.edge < silent]
         self.in_reset = True
         self.reset_start = edge
         self.reset_rose = False
@@ -526,7 +549,6 @@ class Model:
                 index += 1
             else:
                 sync, v0, v1, d0, d1 = 0, 0, 0, 0, 0
-            active = sync or v0 or v1
 
             if not level:
                 if not self.in_reset:
@@ -540,8 +562,6 @@ class Model:
                     self.window_configs.append(dict(self.working))
                 else:
                     self.reset_rose = True
-                    if active and edge >= self.reset_start + MIN_RESET - 16:
-                        raise TimingHazard(f"link activity at edge {edge} near the end of the sweep")
 
             if self.in_reset:
                 edge = self.next_edge(edge, events, index)
@@ -563,10 +583,10 @@ class Model:
         return edge + 1
 
 
-def run_variants(events, variants=VARIANTS):
+def run_variants(events, variants=VARIANTS, exact_resets=()):
     results = []
     for timing in variants:
-        model = Model(timing)
+        model = Model(timing, exact_resets=exact_resets)
         model.run(events)
         results.append(model)
     return results

@@ -4,15 +4,15 @@ module htt_tb;
 
   localparam int STIM_DEPTH = 65536;
   localparam int EXPECT_DEPTH = 16384;
-  localparam int GROUPS = 256;
   localparam int MAX_ERRORS = 8;
   localparam int TAIL_CYCLES = 300;
-  // outputs are judged once the power-up reset has reached every register
-  localparam int RESET_SETTLE = 8;
+  localparam int MIN_RESET = 272;
+  // the word loaded two edges after the first low sample is shown in the reset's fourth cycle
+  localparam int RESET_QUIET = 2;
   localparam logic [23:0] END_CYCLE = 24'hFFFFFF;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic sync = 1'b0;
   logic link0_valid = 1'b0;
   logic [31:0] link0_data = '0;
@@ -53,13 +53,14 @@ module htt_tb;
   logic throughput_figure = 1'b0;
   int errors = 0;
   int matched = 0;
-  int reset_since = 0;
+  int reset_since = -1;
+  int first_reset = -1;
+  logic rst_n_before = 1'b1;
   int done_at = -1;
   int hits = 0;
   int first_hit = -1;
   int throughput_end = -1;
   int worst_latency = 0;
-  int group_sum [GROUPS];
   logic [31:0] filler = 32'h5EED_1234;
 
   // clock
@@ -109,9 +110,6 @@ module htt_tb;
     logic ok;
     int index;
 
-    for (int g = 0; g < GROUPS; g++) begin
-      group_sum[g] = 0;
-    end
     if (!$value$plusargs("test=%s", test)) begin
       fail_now("no +test=NAME given");
     end
@@ -145,7 +143,7 @@ module htt_tb;
     throughput_figure = expected[0][65];
     index = 1;
     while (index < EXPECT_DEPTH && kind_of(index) !== 4'hF) begin
-      if (!(kind_of(index) inside {4'h2, 4'h3, 4'h4})) begin
+      if (!(kind_of(index) inside {4'h2, 4'h3})) begin
         fail_now($sformatf("bad expected entry %0d", index));
       end
       index++;
@@ -170,13 +168,6 @@ module htt_tb;
       link0_data = item[69] ? item[63:32] : filler;
       link1_data = item[68] ? item[31:0] : ~filler;
       stim_index++;
-      if (!rst_n) begin
-        if (next == 0 || reset_since < 0) begin
-          reset_since = next;
-        end
-      end else begin
-        reset_since = -1;
-      end
       if (rst_n && link0_valid && link0_data[31:30] == 2'b00) begin
         count_hit(next);
       end
@@ -190,6 +181,19 @@ module htt_tb;
       link0_data = filler;
       link1_data = ~filler;
     end
+
+    // a low sample after a high one starts or restarts a reset, which lasts at least MIN_RESET cycles
+    if (!rst_n) begin
+      if (rst_n_before) begin
+        reset_since = next;
+        if (first_reset < 0) begin
+          first_reset = next;
+        end
+      end
+    end else if (reset_since >= 0 && next >= reset_since + MIN_RESET) begin
+      reset_since = -1;
+    end
+    rst_n_before = rst_n;
   endtask
 
   task automatic count_hit(input int at);
@@ -230,7 +234,6 @@ module htt_tb;
         mismatch($sformatf("word %0d field at bit %0d is %0d, outside %0d..%0d", matched, lsb,
                            value, expected[next][65:58], expected[next][57:50]));
       end
-      group_sum[expected[next][49:42]] += value;
       next++;
     end
     if ((seen & care) !== (want & care)) begin
@@ -253,7 +256,7 @@ module htt_tb;
   endtask
 
   task automatic observe();
-    if (cycle < RESET_SETTLE) begin
+    if (first_reset < 0 || cycle < first_reset + RESET_QUIET) begin
       return;
     end
     if ($isunknown(cand_valid)) begin
@@ -261,8 +264,9 @@ module htt_tb;
       return;
     end
     if (cand_valid) begin
-      if (!rst_n && reset_since >= 0 && cycle >= reset_since + RESET_SETTLE) begin
-        mismatch($sformatf("cand_valid high during reset, word %012h", cand_data));
+      if (reset_since >= 0 && cycle >= reset_since + RESET_QUIET) begin
+        mismatch($sformatf("cand_valid high in cycle %0d of a reset, word %012h", cycle - reset_since + 2,
+                           cand_data));
       end
       compare(cand_data);
     end else if (cand_data !== '0) begin
@@ -273,19 +277,8 @@ module htt_tb;
   // end of run
 
   task automatic finish_run();
-    int index;
-    int total;
     real mhits;
 
-    index = expect_index;
-    while (kind_of(index) === 4'h4) begin
-      total = group_sum[expected[index][39:32]];
-      if (total < int'(expected[index][31:16]) || total > int'(expected[index][15:0])) begin
-        mismatch($sformatf("group %0d sums to %0d, outside %0d..%0d", expected[index][39:32], total,
-                           expected[index][31:16], expected[index][15:0]));
-      end
-      index++;
-    end
     if (errors != 0) begin
       fail_now($sformatf("%0d errors", errors));
     end
