@@ -193,7 +193,7 @@ A reset starts at the first edge at which ``rst_n`` is sampled low
 after it was sampled high, so at power-up ``rst_n`` must be high for at
 least one cycle before the reset that initializes the block. While
 ``rst_n`` is sampled low, link words are ignored, ``cand_valid`` is low
-from the fourth cycle of the reset on, the epoch count and window number return to 0, and the
+after the second edge that follows the first low sample, the epoch count and window number return to 0, and the
 configuration registers return to their defaults. Words held in the
 skew queues, the ring, the vote generator and the peak finder are lost.
 The epoch count is loaded again from the first epoch word after the

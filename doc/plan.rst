@@ -247,8 +247,10 @@ at its own pins, and a select follows in the next stage.
 
 A record takes the bypass, straight to the vote generator's input
 register, only when the ring is empty, no word is in the ring's write,
-read, data-register or select stages, and the vote generator's input
-register is free. Otherwise it is queued.
+read, data-register or select stages or its output queue, and the vote
+generator takes a record in that cycle. If the vote generator is busy
+then, the record is loaded straight into the empty output queue instead
+of the ring. Otherwise it is queued in the ring.
 
 Sixteen entries are kept back from hits. Hits are written only while
 more than sixteen entries are free, configuration words while more than
@@ -562,8 +564,9 @@ for the reset pipeline. If ``rst_n`` rises earlier, the block extends
 its reset until the sweep has ended and ignores link words until then.
 A link word presented in the first cycle after a reset of the minimum
 length is accepted. No port accepts a word while the logic behind it is
-in reset, and ``cand_valid`` is low from the fourth cycle of the reset
-to its end.
+in reset, and ``cand_valid`` is low after the second edge that follows
+the first edge at which ``rst_n`` is sampled low, to the end of the
+reset.
 
 Clock gates (``htt_clock_gate`` on ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) gate the configuration registers and each bank's pipeline
