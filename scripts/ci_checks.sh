@@ -22,7 +22,7 @@ step() {
 }
 
 # function checks of the sign-off command
-step function signoff run signoff/htt.toml --only lock,design,bench,mutants --out build/signoff/ci
+step function signoff run signoff/htt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # flow through placement, gate after global placement, equivalence
 step flow make place report
