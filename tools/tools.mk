@@ -21,3 +21,7 @@ EQUIV_RUN = $(EQUIV) --config
 
 # versions, for the stamps
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
+
+# GDS merge
+STREAM := klayout
+STREAM_RUN = $(STREAM) -zz -r
