@@ -136,4 +136,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+include flow/backend.mk
 include flow/checks.mk

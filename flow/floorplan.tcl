@@ -78,7 +78,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 # macros in facing pairs, lower one mirrored
 proc snap {value step} { expr {$step * round($value / $step)} }
-proc place_column {insts x height channel pairs} {
+proc place_column {insts x height channel pairs {edge -1}} {
   global core_y core_height row_height
   set pair_height [expr {2 * $height + $channel}]
   set gap [expr {($core_height - $pairs * $pair_height) / ($pairs + 1)}]
@@ -86,6 +86,10 @@ proc place_column {insts x height channel pairs} {
   for {set pair 0} {$pair < $pairs} {incr pair} {
     lassign [lrange $insts [expr {2 * $pair}] [expr {2 * $pair + 1}]] lower upper
     set y [expr {$gap * ($pair + 1) + $pair * $pair_height}]
+    # pairs held to the core's edges leave the whole remainder as one gap in the middle
+    if {$edge >= 0} {
+      set y [expr {$edge + $pair * ($core_height - 2 * $edge - $pair_height) / ($pairs - 1)}]
+    }
     set y_lower [expr {$core_y + [snap $y $row_height]}]
     set y_upper [expr {$core_y + [snap [expr {$y + $height + $channel}] $row_height]}]
     place_macro -macro_name [$lower getName] -location [list $x $y_lower] -orientation MX
@@ -128,7 +132,7 @@ set bank1_x [snap $bank1_x $site_width]
 set bank2_x [snap $bank2_x $site_width]
 set half [expr {[llength $banks] / 2}]
 set corridors [concat \
-  [place_column $rings $ring_x $ring_height $ring_channel $ring_pairs] \
+  [place_column $rings $ring_x $ring_height $ring_channel $ring_pairs $ring_edge_gap] \
   [place_column [lrange $banks 0 [expr {$half - 1}]] $bank1_x $bank_height $bank_channel $bank_pairs] \
   [place_column [lrange $banks $half end] $bank2_x $bank_height $bank_channel $bank_pairs]]
 foreach inst [concat $rings $banks] {

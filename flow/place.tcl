@@ -154,12 +154,21 @@ foreach sink $level {
 puts "scan enable: [llength $enable_nets] buffers for $enable_pins pins"
 global_connect
 
+# port buffers
+# A port driven by a register that also feeds a scan input, such as
+# cand_valid, would otherwise meet logic with no buffer between.
+buffer_ports -inputs -outputs
+global_connect
+
 # Repair leaves nets of ports under case analysis alone, so the enable is
 # freed for this step and its tree is sized with the rest.
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 global_connect
+
+# spare cells, before legalization
+source $flow_dir/spares.tcl
 
 detailed_placement
 check_placement -verbose

@@ -39,11 +39,14 @@ set core_margin 10.0
 set macro_halo 15.0
 set ring_pairs 2
 set ring_channel 120.0
+# The link receiver sits in the middle of the ring column, between its two
+# pairs, next to the link pins; the pairs go to the core's edges to widen it.
+set ring_edge_gap 20.0
 set vote_channel 150.0
 set bank_pairs 3
 set bank_channel 180.0
 set peak_channel 150.0
-set west_share 0.6
+set west_share 0.9
 set min_strip 40.0
 set mouth_depth 40.0
 set track_pitch_x 0.48

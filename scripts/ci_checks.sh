@@ -38,6 +38,9 @@ step floorplan make check_floorplan test_floorplan_check
 # scan shift through every chain and the four-state reset check, with their failing cases
 step scan make scan_shift xcheck test_dft_checks
 
+# the failing cases of the clock, utilization and spare-cell checks
+step layout-checks make test_backend_checks
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"

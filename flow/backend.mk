@@ -1,0 +1,99 @@
+BACKEND := build/backend
+BACKEND_STAMPS := $(BACKEND)/stamps
+BACKEND_LOGS := $(BACKEND)/logs
+BACKEND_SETTINGS := flow/settings.tcl flow/stage.tcl flow/backend.tcl tools/tools.mk $(STAMPS)/tools.txt
+BACKEND_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+CASES := tests/cases
+
+# The final layout holds cells, repair buffers and the tree over a core that
+# the floorplan sized for 52% of cells and macros.
+UTILIZATION_BAND := --min 45 --max 65
+
+.PHONY: cts route finish gds layout_picture check_clock check_utilization check_spares \
+	check_backend test_backend_checks
+
+cts: $(BACKEND)/cts.odb
+route: $(BACKEND)/route.odb
+finish: $(BACKEND)/final.gds $(BACKEND)/final.png
+gds: $(BACKEND)/final.gds
+layout_picture: $(BACKEND)/final.png
+check_clock: $(BACKEND_STAMPS)/check_clock.done
+check_utilization: $(BACKEND_STAMPS)/check_utilization.done
+check_spares: $(BACKEND_STAMPS)/check_spares.done
+check_backend: check_clock check_utilization check_spares
+
+$(BACKEND_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# placed database from the front of the flow
+$(BACKEND_STAMPS)/place.sum: $(BUILD)/place.odb
+$(BACKEND)/place.odb: $(BACKEND_STAMPS)/place.sum
+	cp $(BUILD)/place.odb $@
+
+# layout stages, each from the database of the one before
+SUMMARY := ^(cts|global_route|route|finish|spares)[: ]
+define backend_stage
+$(BACKEND_STAMPS)/$(1).sum: $(BACKEND)/$(2).odb flow/$(1).tcl $(BACKEND_SETTINGS) $(FUNC_SDC)
+$(BACKEND)/$(3).odb: $(BACKEND_STAMPS)/$(1).sum
+	@mkdir -p $(BACKEND_LOGS)
+	FLOW_BUILD=$(BACKEND) $(PNR_RUN) flow/$(1).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 \
+		|| { grep -h -E '$(SUMMARY)|Error' $(BACKEND_LOGS)/$(1).log | tail -20; exit 1; }
+	grep -h -E '$(SUMMARY)' $(BACKEND_LOGS)/$(1).log
+endef
+$(eval $(call backend_stage,cts,place,cts))
+$(eval $(call backend_stage,route,cts,route))
+$(eval $(call backend_stage,finish,route,final))
+$(BACKEND)/final.def $(BACKEND)/final.v: $(BACKEND)/final.odb
+
+# GDS merge with the kit's cell and SRAM layouts
+$(BACKEND_STAMPS)/gds.sum: $(BACKEND)/final.def flow/gds.py tools/tools.mk
+$(BACKEND)/final.gds: $(BACKEND_STAMPS)/gds.sum
+	@test -n "$(STREAM_RUN)" || { echo "gds: tools/tools.mk names no STREAM_RUN for the GDS merge"; exit 1; }
+	$(STREAM_RUN) flow/gds.py -rd def_file=$(BACKEND)/final.def -rd gds_file=$@ -rd top=$(DESIGN) \
+		> $(BACKEND_LOGS)/gds.log 2>&1 || { grep -v '^Warning' $(BACKEND_LOGS)/gds.log | tail -20; exit 1; }
+	grep '^gds' $(BACKEND_LOGS)/gds.log
+
+$(BACKEND_STAMPS)/image.sum: $(BACKEND)/final.def flow/image.tcl $(BACKEND_SETTINGS)
+$(BACKEND)/final.png: $(BACKEND_STAMPS)/image.sum
+	IMAGE_STAGE=final FLOW_BUILD=$(BACKEND) $(VIEWER_RUN) flow/image.tcl > $(BACKEND_LOGS)/image.log 2>&1 \
+		|| { tail -20 $(BACKEND_LOGS)/image.log; exit 1; }
+	test -s $@
+
+# checks on the final layout
+$(BACKEND_STAMPS)/check_clock.sum: $(BACKEND)/final.def scripts/clock_insertion.tcl $(BACKEND_SETTINGS) \
+	$(FUNC_SDC) $(SHIFT_SDC)
+$(BACKEND_STAMPS)/check_clock.done: $(BACKEND_STAMPS)/check_clock.sum
+	CLOCK_DEF=$(BACKEND)/final.def FLOW_BUILD=$(BACKEND) $(VIEWER_RUN) scripts/clock_insertion.tcl \
+		> $(BACKEND_LOGS)/check_clock.log 2>&1 || { grep '^clock' $(BACKEND_LOGS)/check_clock.log; exit 1; }
+	grep '^clock' $(BACKEND_LOGS)/check_clock.log
+	touch $@
+
+$(BACKEND_STAMPS)/check_utilization.sum: $(BACKEND)/final.def scripts/utilization.py
+$(BACKEND_STAMPS)/check_utilization.done: $(BACKEND_STAMPS)/check_utilization.sum
+	$(PYTHON) scripts/utilization.py $(BACKEND)/final.def $(addprefix --lef ,$(BACKEND_LEFS)) $(UTILIZATION_BAND)
+	touch $@
+
+# The spare-cell map is committed beside its generator.
+$(BACKEND_STAMPS)/check_spares.sum: $(BACKEND)/final.def scripts/spares.py scripts/utilization.py
+$(BACKEND_STAMPS)/check_spares.done: $(BACKEND_STAMPS)/check_spares.sum
+	$(PYTHON) scripts/spares.py $(BACKEND)/final.def $(addprefix --lef ,$(BACKEND_LEFS)) \
+		--table runs/spare_map.rst --picture runs/spare_map.png
+	touch $@
+
+# each check fails, with its own message, on a bad input
+test_backend_checks:
+	@mkdir -p $(BACKEND_LOGS)
+	! $(PYTHON) scripts/utilization.py $(CASES)/utilization_full.def $(addprefix --lef ,$(BACKEND_LEFS)) \
+		$(UTILIZATION_BAND) > $(BACKEND_LOGS)/case_utilization.log 2>&1
+	grep 'FAIL, 90.4% lies outside' $(BACKEND_LOGS)/case_utilization.log
+	! $(PYTHON) scripts/spares.py $(CASES)/spares_far.def $(addprefix --lef ,$(BACKEND_LEFS)) \
+		> $(BACKEND_LOGS)/case_spares.log 2>&1
+	grep 'FAIL, spare area 0.60% is under 2.5%; bank0 is 162.8 um' $(BACKEND_LOGS)/case_spares.log
+	! CLOCK_DEF=$(CASES)/clock_chain.def CLOCK_MODES="func $(CASES)/clock_chain.sdc" FLOW_BUILD=$(BACKEND) \
+		$(VIEWER_RUN) scripts/clock_insertion.tcl > $(BACKEND_LOGS)/case_clock.log 2>&1
+	grep 'clock func slow: FAIL, 1 arrivals over 3.0 ns' $(BACKEND_LOGS)/case_clock.log
