@@ -138,3 +138,13 @@ clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include flow/checks.mk
+
+# whole sign-off from the committed files: every stage to GDS, the project's
+# own checks on the final layout, then the sign-off command
+.PHONY: signoff power_sources
+power_sources: $(BACKEND)/final.def
+	$(PYTHON) scripts/power_sources.py $< > signoff/power_sources.toml
+
+signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan power_sources
+	$(MAKE) scan_shift xcheck NETLIST=$(BACKEND)/final.v
+	signoff run signoff/htt.toml -j 8

@@ -1,10 +1,13 @@
-include = "signoff/htt.limits.toml"
+include = ["signoff/htt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+[vars]
+layout = "build/backend"
 
 [files]
 synth = "build/flow/synth/htt.v"
-def = "build/flow/final/htt.def"
-gds = "build/flow/final/htt.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
