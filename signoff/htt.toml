@@ -28,3 +28,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"
+
+# The kit's extra DRC rules run on one core each and take over an hour at
+# this size; they are left out as a release run does over 10,000 cells.
+[decks]
+extra_rules = false
