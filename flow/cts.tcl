@@ -206,6 +206,29 @@ clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets $gated_nets] { $net g
   -sink_clustering_size $max_fanout -buf_list $tree_buffers -apply_ndr none
 report_cts
 
+# The tree builder can give a root more first-level buffers than the kit's
+# fanout limit; those are split under buffers of their own, which the
+# balancing below evens out with the other branches.
+set split 0
+foreach net [concat $tap_nets $gated_nets] {
+  set first_level {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend first_level [list {*}[iterm_xy $iterm] $iterm] }
+  }
+  if {[llength $first_level] <= $max_fanout} { continue }
+  set parts [expr {int(ceil([llength $first_level] / double($max_fanout)))}]
+  foreach group [bisect $first_level $parts] {
+    lassign [centroid $group] x y
+    set inst [add_buffer split_$split sg13g2_buf_8 $x $y $net]
+    foreach item $group {
+      [lindex $item 2] disconnect
+      [lindex $item 2] connect [output_net $inst]
+    }
+    incr split
+  }
+  puts "cts: [$net getName] drove [llength $first_level] buffers, now split under $parts"
+}
+
 # macro branch, one buffer to each facing pair of macros
 set macro_buffer sg13g2_buf_8
 set pairs {}

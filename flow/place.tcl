@@ -85,14 +85,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm B] connect [[$block findBTerm $scan_enable] getNet]
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm $scan_enable] getNet]
+  [$gate findITerm X] connect $gated
+  set location [lmap value [centre [lindex $order end]] { expr {round($value * $dbu)} }]
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+
+  # the port gets a buffer of its own, which the sign-off rules ask of every switching port
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm X] connect $out_net
-  $buffer setLocation {*}[lmap value [centre [lindex $order end]] { expr {round($value * $dbu)} }]
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   puts "scan chain $chain: [llength $order] registers, ends at [[lindex $order end] getName]"
 }
+# timing repair would take the port buffers out again, since the gates can drive the ports
+set_dont_touch [get_cells scan_out_buffer_*]
 global_connect
 
 # Timing-driven placement would buffer the enable in long strings, so it is

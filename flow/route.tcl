@@ -12,9 +12,9 @@ kit_via_resistance
 # a little more than the usual 0.65 because the wires between the link
 # receiver and the ring channels turn at the ring macros' west corners.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.1
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
 
 
 # global route, stopped by any overflow

@@ -71,6 +71,7 @@ set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 set scan_band 40.0
 set scan_pin_gap 20.0
 set scan_out_gate sg13g2_and2_1
+set scan_out_buffer sg13g2_buf_2
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 
