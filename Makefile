@@ -138,6 +138,7 @@ clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 
 # whole sign-off from the committed files: every stage to GDS, the project's
 # own checks on the final layout, then the sign-off command

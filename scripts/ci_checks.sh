@@ -39,7 +39,7 @@ step floorplan make check_floorplan test_floorplan_check
 step scan make scan_shift xcheck test_dft_checks
 
 # the failing cases of the clock, utilization and spare-cell checks
-step layout-checks make test_backend_checks
+step layout-checks make test_backend_checks test_views_check
 
 echo
 if [ "$failed" -ne 0 ]; then
