@@ -71,6 +71,56 @@ something follows the table.
      -
      - 60,861 placed
      -
+   * - R1
+     - 1095b72
+     - detailed route, GDS (global routing left 21 edges over)
+     - +1.307
+     - 0
+     - +0.078
+     - 21 edges
+     - 0
+     -
+     -
+   * - P4
+     - e3ee694 (before the floorplan change)
+     - global route
+     -
+     -
+     -
+     - 536 edges
+     -
+     -
+     -
+   * - R2
+     - e3ee694
+     - detailed route, fill, GDS
+     - +1.308
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 66,319 placed
+     - 1,126,131
+   * - W2
+     - a4d4778 (layout R2)
+     - whole sign-off: 28 checks pass, electrical and record fail
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (main rules)
+     -
+     -
+   * - R3
+     - bced627
+     - detailed route, fill, GDS
+     - +1.328
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 66,178 placed
+     - 1,122,602
 
 Records
 -------
@@ -173,3 +223,108 @@ P2 and P3: the link receiver's epoch compare
     The bypass path into the beta mask is the next to watch; the bench's
     latency figure is already at the 20-cycle bound, so it takes no
     extra register stage.
+
+R1: first routed layout
+    The clock tree, routing, fill and GDS merge ran on the placement of
+    P3 with the scan outputs gated (commit 1095b72). By the stage logs
+    of that run, setup slack after
+    routing was +1.307 ns at the slow corner and hold +0.078 ns at the
+    fast corner, with no router violation and no antenna violation.
+    Insertion delay was 1.93 ns at most at the slow corner with the
+    macro clock pins 0.70 to 0.90 ns ahead of the mean register arrival.
+    Global routing had left 21 gcell edges over their derated capacity
+    in the west strip, at the west corners of the ring macros, so the
+    route stage stopped before detailed routing, and the layout was
+    routed from a copy of the stage without that stop. A partial
+    sign-off run on this layout (W1) passed every check it reached but
+    one:
+
+    ::
+
+        FAIL  electrical   18 of 19 items passed
+                fail port_buffers: 1 ports meet logic with no buffer or pad
+                between: cand_valid
+        PASS  slack        30 of 30 items passed
+        PASS  ir           2 of 2 items passed
+        PASS  lvs          11 of 11 items passed
+
+    The candidate-valid register drove both the port and the next
+    register's scan input. The placement stage now buffers every port.
+    W1 was stopped in the DRC's extra rules, which had run 13 minutes on
+    one core each, so DRC was not judged on R1.
+
+P4 and R2: global routing overflow at the ring's west corners
+    With the spare cells and port buffers in, global routing overflowed
+    on 536 gcell edges, all around the ring macros' west corners, where
+    the link receiver's 12,700 cells, squeezed into a west strip of
+    134 um and the 230 um gap between the ring's pairs, met the wires
+    that turn into the ring channels. Each change below was judged at
+    global route.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - change
+         - congested edges
+       * - P4, spares and port buffers in
+         - 536
+       * - ring pairs at the core's top and bottom edges, one middle gap
+           of 640 um for the link receiver
+         - 81
+       * - west strip from 60% to 90% of the spare width (134 to 200 um)
+         - 30
+       * - Metal2 adjustment 0.65 to 0.55
+         - 12
+       * - Metal2 adjustment 0.40
+         - 2
+       * - Metal2 0.35, Metal4 and Metal5 0.15 to 0.10 (R2)
+         - 0
+
+    A region adjustment along the west strip was tried first and made it
+    worse, because the command cuts capacity in the region on top of the
+    layer's adjustment. Detailed routing of R2 took about four minutes on
+    eight threads and left no violation:
+
+    ::
+
+        route: 0 violations left by the router
+        route: 0 nets over the antenna rules
+        route slow: setup WNS 1.308 TNS 0.000, hold WNS 0.267 TNS 0.000 ns
+        route fast: setup WNS 3.487 TNS 0.000, hold WNS 0.090 TNS 0.000 ns
+        clock func slow: 9738 registers, max 1.798 mean 1.702 skew 0.170 ns,
+              32 macro pins 0.716 to 0.845 ns ahead of the mean
+
+    Utilization after routing is 59.1%, and the 114 spare groups take
+    2.98% of the cell area, each bank's nearest group within 34 um of
+    its pipeline (runs/spare_map.rst).
+
+W2 and R3: the first whole sign-off run
+    The sign-off command ran every check on layout R2 in 24 minutes on
+    eight cores, with the kit's extra DRC rules left out as a release
+    run does over 10,000 cells. 28 checks passed, among them slack in
+    both modes at all three corners, clocks, DRC, LVS, IR drop, power,
+    equivalence, gate simulation, coverage and mutants. Two failed:
+
+    ::
+
+        FAIL  electrical   12 of 19 items passed
+                fail fanout/func/slow_1p08V_125C: 2 pins over; worst
+                     clock_tap_0/X 10 (at most 8), clock_tap_9/X 9 (at most 8)
+                fail port_buffers: 5 ports meet logic with no buffer or pad
+                     between: scan_out[0], scan_out[2], scan_out[3], ...
+        ERROR record       0 of 1 items passed
+
+    The tree builder had given two register taps more first-level
+    buffers than the kit's fanout of 8, and timing repair had removed
+    the port buffers behind five scan-enable gates, which can drive a
+    port themselves. The clock tree stage now splits any root over the
+    limit before the branches are balanced, and each chain ends in the
+    gate and a buffer that repair may not touch (commit 5164231). The
+    record check needs the figures file that a run with ``--record``
+    writes. The new tree left two gcells one track over at a ring
+    macro's corner, and Metal2, Metal4 and Metal5 keep a little more
+    capacity at global routing. R3 routed with no overflow, no router
+    violation and no antenna violation; insertion delay is at most
+    1.76 ns at the slow corner with the macro clock pins 0.66 to
+    0.84 ns ahead, and the scan shift and four-state checks pass on its
+    netlist.

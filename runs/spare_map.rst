@@ -2,7 +2,7 @@ Spare cells
 ===========
 
 The 114 spare groups take 2.98% of the standard-cell area. The nearest
-group lies at most 38.2 um from the centre of each bank's pipeline cells.
+group lies at most 37.7 um from the centre of each bank's pipeline cells.
 In the map the macros are grey, the cells pale blue, the spare groups red and
 the bank pipelines blue, each joined to its nearest group.
 
@@ -17,65 +17,65 @@ the bank pipelines blue, each joined to its nearest group.
      - nearest group
      - distance (um)
    * - bank0
-     - 1518.2
-     - 303.8
+     - 1515.7
+     - 304.4
      - bank0_0
      - 2.4
    * - bank1
-     - 1475.2
-     - 396.5
+     - 1472.7
+     - 396.8
      - bank1_0
-     - 2.1
-   * - bank2
-     - 1444.2
-     - 866.5
-     - bank2_0
-     - 4.5
-   * - bank3
-     - 1477.5
-     - 965.6
-     - bank3_0
-     - 6.1
-   * - bank4
-     - 1526.4
-     - 1375.5
-     - bank4_0
-     - 38.2
-   * - bank5
-     - 1613.0
-     - 1537.2
-     - bank5_0
-     - 3.9
-   * - bank6
-     - 2339.1
-     - 303.2
-     - bank6_0
      - 4.4
+   * - bank2
+     - 1443.4
+     - 866.7
+     - bank2_0
+     - 2.7
+   * - bank3
+     - 1475.5
+     - 965.4
+     - bank3_0
+     - 4.1
+   * - bank4
+     - 1526.9
+     - 1375.0
+     - bank4_0
+     - 37.7
+   * - bank5
+     - 1613.8
+     - 1536.0
+     - bank5_0
+     - 3.5
+   * - bank6
+     - 2340.4
+     - 303.3
+     - bank6_0
+     - 5.2
    * - bank7
-     - 2358.4
-     - 406.2
+     - 2358.6
+     - 406.5
      - bank7_0
-     - 4.7
+     - 3.3
    * - bank8
-     - 2362.0
+     - 2364.1
      - 864.6
      - bank8_0
-     - 3.5
+     - 2.6
    * - bank9
-     - 2411.4
-     - 956.1
+     - 2412.0
+     - 956.5
      - bank9_0
-     - 3.1
+     - 2.1
    * - bank10
-     - 2356.4
-     - 1432.7
+     - 2357.2
+     - 1433.1
      - bank10_0
-     - 4.5
+     - 0.9
    * - bank11
-     - 2334.1
-     - 1529.1
+     - 2334.4
+     - 1529.3
      - bank11_0
-     - 4.1
+     - 3.3
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -85,458 +85,458 @@ the bank pipelines blue, each joined to its nearest group.
      - y (um)
      - area (um2)
    * - bank0_0
-     - 1520.6
-     - 304.3
+     - 1513.4
+     - 304.8
      - 293.9
    * - bank0_1
-     - 1383.3
-     - 302.8
+     - 1380.7
+     - 301.2
      - 293.9
    * - bank0_2
-     - 1650.9
-     - 306.6
+     - 1647.2
+     - 307.9
      - 293.9
    * - bank10_0
-     - 2354.0
-     - 1428.9
+     - 2358.0
+     - 1432.9
      - 293.9
    * - bank10_1
-     - 2233.5
-     - 1434.5
+     - 2232.8
+     - 1434.2
      - 293.9
    * - bank10_2
-     - 2481.8
-     - 1432.4
+     - 2482.9
+     - 1436.6
      - 293.9
    * - bank11_0
-     - 2338.1
-     - 1528.4
+     - 2334.5
+     - 1526.1
      - 293.9
    * - bank11_1
-     - 2204.8
-     - 1527.0
-     - 293.9
-   * - bank11_2
-     - 2462.1
+     - 2205.5
      - 1529.5
      - 293.9
+   * - bank11_2
+     - 2465.8
+     - 1529.8
+     - 293.9
    * - bank1_0
-     - 1476.5
-     - 394.8
+     - 1468.4
+     - 396.2
      - 293.9
    * - bank1_1
-     - 1349.8
-     - 402.4
+     - 1347.8
+     - 396.0
      - 293.9
    * - bank1_2
-     - 1602.7
-     - 395.3
+     - 1599.9
+     - 401.4
      - 293.9
    * - bank2_0
-     - 1439.9
-     - 867.7
+     - 1443.0
+     - 864.1
      - 293.9
    * - bank2_1
-     - 1320.1
-     - 863.6
+     - 1321.1
+     - 863.9
      - 293.9
    * - bank2_2
-     - 1566.8
-     - 868.0
+     - 1565.4
+     - 869.0
      - 293.9
    * - bank3_0
-     - 1477.4
-     - 971.7
+     - 1475.7
+     - 969.6
      - 293.9
    * - bank3_1
-     - 1328.6
-     - 968.4
+     - 1326.9
+     - 966.9
      - 293.9
    * - bank3_2
-     - 1633.1
-     - 971.0
+     - 1629.0
+     - 968.1
      - 293.9
    * - bank4_0
-     - 1524.6
-     - 1413.6
+     - 1524.3
+     - 1412.7
      - 293.9
    * - bank4_1
-     - 1402.6
-     - 1410.4
+     - 1401.2
+     - 1410.0
      - 293.9
    * - bank4_2
-     - 1638.3
-     - 1415.6
+     - 1639.4
+     - 1414.0
      - 293.9
    * - bank5_0
-     - 1609.7
-     - 1539.2
+     - 1611.3
+     - 1538.4
      - 293.9
    * - bank5_1
-     - 1474.8
-     - 1531.6
+     - 1477.6
+     - 1540.0
      - 293.9
    * - bank5_2
-     - 1755.3
-     - 1538.9
+     - 1752.8
+     - 1535.6
      - 293.9
    * - bank6_0
-     - 2342.8
-     - 300.8
+     - 2343.5
+     - 307.4
      - 293.9
    * - bank6_1
-     - 2209.5
-     - 302.5
+     - 2209.0
+     - 303.5
      - 293.9
    * - bank6_2
-     - 2464.9
-     - 306.1
+     - 2468.0
+     - 305.3
      - 293.9
    * - bank7_0
-     - 2363.0
-     - 406.5
+     - 2361.6
+     - 408.0
      - 293.9
    * - bank7_1
-     - 2224.6
-     - 406.8
+     - 2226.7
+     - 406.7
      - 293.9
    * - bank7_2
-     - 2497.0
-     - 403.4
+     - 2491.9
+     - 404.4
      - 293.9
    * - bank8_0
-     - 2358.4
-     - 864.2
+     - 2365.7
+     - 862.6
      - 293.9
    * - bank8_1
-     - 2229.5
-     - 870.0
+     - 2231.6
+     - 866.4
      - 293.9
    * - bank8_2
-     - 2497.0
-     - 865.5
+     - 2492.4
+     - 863.9
      - 293.9
    * - bank9_0
-     - 2410.3
-     - 959.1
+     - 2414.0
+     - 956.1
      - 293.9
    * - bank9_1
-     - 2295.6
-     - 956.3
+     - 2296.5
+     - 958.2
      - 293.9
    * - bank9_2
-     - 2524.8
-     - 955.3
+     - 2527.0
+     - 954.9
      - 293.9
    * - peak_0
-     - 1558.4
-     - 631.0
+     - 1482.5
+     - 664.2
      - 293.9
    * - peak_1
-     - 1722.1
-     - 637.9
+     - 1216.3
+     - 1223.7
      - 293.9
    * - peak_2
-     - 1614.2
-     - 951.8
+     - 961.2
+     - 1373.7
      - 293.9
    * - peak_3
-     - 1757.4
-     - 859.5
+     - 1030.8
+     - 1371.9
      - 293.9
    * - peak_4
-     - 1817.7
-     - 1036.1
+     - 1240.0
+     - 1423.2
      - 293.9
    * - peak_5
-     - 957.7
-     - 1364.2
+     - 1679.5
+     - 635.9
      - 293.9
    * - peak_6
-     - 1015.9
-     - 1347.9
+     - 1731.5
+     - 846.8
      - 293.9
    * - peak_7
-     - 1065.6
-     - 1368.4
+     - 1697.4
+     - 908.4
      - 293.9
    * - peak_8
-     - 1411.5
-     - 1428.8
+     - 1819.5
+     - 1053.4
      - 293.9
    * - peak_9
-     - 1727.0
-     - 1189.5
+     - 1726.0
+     - 1189.3
      - 293.9
    * - peak_10
-     - 1817.8
-     - 1284.8
+     - 1818.4
+     - 1283.5
      - 293.9
    * - peak_11
-     - 867.7
-     - 1517.2
+     - 876.4
+     - 1517.3
      - 293.9
    * - peak_12
-     - 974.1
-     - 1518.2
+     - 1005.2
+     - 1470.5
      - 293.9
    * - peak_13
-     - 1041.1
-     - 1519.8
+     - 1011.1
+     - 1556.1
      - 293.9
    * - peak_14
-     - 1001.2
-     - 1632.1
+     - 997.8
+     - 1628.9
      - 293.9
    * - peak_15
-     - 983.9
-     - 1724.7
+     - 979.5
+     - 1721.5
      - 293.9
    * - peak_16
-     - 1057.3
-     - 1744.5
+     - 1057.1
+     - 1741.3
      - 293.9
    * - peak_17
-     - 1206.1
-     - 1471.7
+     - 1203.9
+     - 1469.0
      - 293.9
    * - peak_18
-     - 1210.3
-     - 1547.4
+     - 1214.6
+     - 1547.1
      - 293.9
    * - peak_19
-     - 1202.5
-     - 1777.7
+     - 1198.8
+     - 1777.2
      - 293.9
    * - peak_20
-     - 1293.6
-     - 1543.5
+     - 1295.3
+     - 1546.9
      - 293.9
    * - peak_21
      - 1334.1
-     - 1545.3
+     - 1547.9
      - 293.9
    * - peak_22
-     - 1428.2
-     - 1521.4
+     - 1429.9
+     - 1528.4
      - 293.9
    * - peak_23
-     - 2004.5
-     - 377.6
+     - 1997.5
+     - 381.4
      - 293.9
    * - peak_24
-     - 1895.0
-     - 728.1
+     - 1894.2
+     - 725.5
      - 293.9
    * - peak_25
-     - 2075.0
-     - 340.9
+     - 2080.9
+     - 341.4
      - 293.9
    * - peak_26
-     - 2258.4
-     - 616.6
+     - 2260.2
+     - 611.0
      - 293.9
    * - peak_27
-     - 2419.4
-     - 636.1
+     - 2418.1
+     - 636.3
      - 293.9
    * - peak_28
-     - 1898.2
-     - 865.7
+     - 1898.4
+     - 855.5
      - 293.9
    * - peak_29
-     - 1886.5
-     - 999.3
+     - 1890.9
+     - 999.2
      - 293.9
    * - peak_30
-     - 1895.6
-     - 1104.5
+     - 1885.9
+     - 1103.5
      - 293.9
    * - peak_31
-     - 2052.4
-     - 949.0
+     - 2054.5
+     - 949.5
      - 293.9
    * - peak_32
-     - 2145.1
-     - 918.0
+     - 2149.9
+     - 927.3
      - 293.9
    * - peak_33
-     - 2633.5
-     - 951.0
+     - 2630.9
+     - 955.1
      - 293.9
    * - peak_34
-     - 1907.9
-     - 1199.7
+     - 1908.5
+     - 1197.0
      - 293.9
    * - peak_35
-     - 1905.1
-     - 1283.6
+     - 1897.9
+     - 1286.4
      - 293.9
    * - peak_36
-     - 1901.8
-     - 1372.7
+     - 1898.7
+     - 1375.8
      - 293.9
    * - peak_37
-     - 1904.0
-     - 1461.3
+     - 1899.6
+     - 1463.9
      - 293.9
    * - peak_38
-     - 1907.9
-     - 1577.0
+     - 1906.5
+     - 1575.5
      - 293.9
    * - peak_39
-     - 1895.0
-     - 1684.0
+     - 1897.5
+     - 1672.6
      - 293.9
    * - peak_40
-     - 2145.5
-     - 1195.1
+     - 2139.6
+     - 1202.9
      - 293.9
    * - peak_41
-     - 2089.0
-     - 1423.2
+     - 2080.8
+     - 1428.8
      - 293.9
    * - peak_42
-     - 2073.4
-     - 1503.5
+     - 2074.0
+     - 1510.4
      - 293.9
    * - peak_43
-     - 2302.6
-     - 1196.0
+     - 2299.8
+     - 1196.2
      - 293.9
    * - peak_44
-     - 2456.5
+     - 2451.0
      - 1200.0
      - 293.9
    * - peak_45
-     - 2594.2
-     - 1194.6
+     - 2589.2
+     - 1199.7
      - 293.9
    * - vote_0
-     - 974.8
-     - 98.4
+     - 975.0
+     - 95.6
      - 293.9
    * - vote_1
-     - 973.7
-     - 230.5
+     - 973.4
+     - 229.7
      - 293.9
    * - vote_2
-     - 970.6
-     - 377.9
+     - 971.4
+     - 368.6
      - 293.9
    * - vote_3
-     - 972.4
-     - 500.7
+     - 974.4
+     - 501.8
      - 293.9
    * - vote_4
-     - 763.3
-     - 689.8
+     - 764.1
+     - 691.3
      - 293.9
    * - vote_5
-     - 856.8
-     - 677.4
+     - 851.9
+     - 677.0
      - 293.9
    * - vote_6
-     - 968.1
-     - 630.4
+     - 963.6
+     - 616.7
      - 293.9
    * - vote_7
-     - 965.4
-     - 709.2
+     - 962.4
+     - 712.4
      - 293.9
    * - vote_8
-     - 768.3
-     - 813.9
+     - 764.2
+     - 813.1
      - 293.9
    * - vote_9
-     - 778.9
-     - 968.7
+     - 781.0
+     - 951.8
      - 293.9
    * - vote_10
-     - 856.2
-     - 833.7
+     - 854.2
+     - 824.8
      - 293.9
    * - vote_11
-     - 854.2
-     - 991.9
+     - 856.4
+     - 991.3
      - 293.9
    * - vote_12
-     - 949.6
-     - 781.1
+     - 948.8
+     - 777.0
      - 293.9
    * - vote_13
-     - 951.2
-     - 866.9
+     - 954.5
+     - 868.3
      - 293.9
    * - vote_14
-     - 953.8
-     - 956.1
+     - 952.8
+     - 954.8
      - 293.9
    * - vote_15
-     - 956.8
-     - 1045.3
+     - 954.2
+     - 1047.3
      - 293.9
    * - vote_16
-     - 1082.6
-     - 63.4
+     - 1076.7
+     - 58.4
      - 293.9
    * - vote_17
-     - 1054.2
-     - 181.9
+     - 1043.5
+     - 196.0
      - 293.9
    * - vote_18
-     - 1073.4
-     - 322.4
+     - 1068.8
+     - 320.9
      - 293.9
    * - vote_19
-     - 1066.2
-     - 423.3
+     - 1065.6
+     - 424.4
      - 293.9
    * - vote_20
-     - 1738.9
-     - 395.7
+     - 1760.0
+     - 403.1
      - 293.9
    * - vote_21
-     - 1850.9
-     - 397.5
+     - 1855.7
+     - 407.8
      - 293.9
    * - vote_22
-     - 1884.4
-     - 400.6
+     - 1887.4
+     - 402.9
      - 293.9
    * - vote_23
-     - 1936.1
-     - 411.6
+     - 1939.0
+     - 414.4
      - 293.9
    * - vote_24
-     - 1054.9
-     - 588.4
+     - 1051.2
+     - 596.2
      - 293.9
    * - vote_25
-     - 1187.9
-     - 627.1
+     - 1173.0
+     - 630.0
      - 293.9
    * - vote_26
-     - 1045.6
-     - 708.3
+     - 1045.4
+     - 713.2
      - 293.9
    * - vote_27
-     - 1038.3
-     - 912.5
+     - 1035.2
+     - 923.1
      - 293.9
    * - vote_28
-     - 1818.8
-     - 554.9
+     - 1818.7
+     - 561.8
      - 293.9
    * - vote_29
-     - 1687.7
-     - 603.1
+     - 1683.5
+     - 613.9
      - 293.9
    * - vote_30
-     - 1912.4
-     - 549.7
+     - 1911.6
+     - 558.4
      - 293.9
    * - vote_31
-     - 1958.6
-     - 664.2
+     - 1958.8
+     - 661.3
      - 293.9
