@@ -121,6 +121,16 @@ something follows the table.
      - 0
      - 66,178 placed
      - 1,122,602
+   * - W3
+     - bced627 (layout R3)
+     - whole sign-off: SIGNOFF PASS, 29 checks
+     - +1.349
+     - 0
+     - +0.066
+     - 0
+     - 0 (main rules)
+     - 66,162 placed
+     - 1,122,602
 
 Records
 -------
@@ -328,3 +338,55 @@ W2 and R3: the first whole sign-off run
     1.76 ns at the slow corner with the macro clock pins 0.66 to
     0.84 ns ahead, and the scan shift and four-state checks pass on its
     netlist.
+
+W3: SIGNOFF PASS on layout R3
+    The whole run on layout R3 took 24 minutes on eight cores and passed
+    every check, with the figures written to runs/signoff.csv. From its
+    report:
+
+    ::
+
+        PASS  electrical   19 of 19 items passed
+        PASS  slack        30 of 30 items passed
+        PASS  clocks       10 of 10 items passed
+        PASS  ir           2 of 2 items passed
+        PASS  lvs          11 of 11 items passed
+        PASS  drc          3 of 3 items passed
+                note: the kit's extra rules were not run: decks.extra_rules is
+                false in a design of over 10,000 cells
+                note: density was not checked
+        PASS  mutants      2 of 2 items passed
+        figures: setup_slack_ns=1.3491 hold_slack_ns=0.066249 power_mw=134.27
+        SIGNOFF PASS htt: 29 passed; not applicable: frozen, rebuilt, levels,
+        faults, record
+
+    .. list-table::
+       :header-rows: 1
+
+       * - figure
+         - W3
+       * - setup slack, slow corner, func (ns)
+         - +1.349
+       * - hold slack, fast corner (ns)
+         - +0.066
+       * - clock latency, slow corner (ns)
+         - 1.641
+       * - clock skew (ns)
+         - 0.206
+       * - port skew (ns)
+         - 0.087
+       * - clock slew at typical (ps)
+         - 52
+       * - power, workload run (mW)
+         - 134.3 (macros 62.2, clock 24.0)
+       * - static drop (%)
+         - 0.15
+       * - wire length (m)
+         - 3.75
+       * - router violations, DRC markers
+         - 0, 0
+
+    The drop is small because the supply is fed at 872 points, where
+    the chip's TopMetal2 straps are assumed to cross; a coarser chip
+    grid needs a new analysis. The kit's extra DRC rules and the density
+    rules were not run.
