@@ -69,7 +69,9 @@ Review of the plan
      - medium
      - Each ring macro's read data is registered at its own pins and the
        select follows in the next stage.
-     - placement timing run (runs/)
+     - P3 (placed, +0.50 ns on these paths) and W3 (routed and
+       extracted): the worst setup path of the block, ring macro 1 to
+       its pin register, has +1.349 ns at the slow corner
    * - R7
      - A sweep after reset broke the 20-cycle bound, and with 8 banks
        half of each macro was never cleared.
@@ -94,7 +96,9 @@ Review of the plan
      - Two banks' logic did not fit a 110 um channel.
      - medium
      - Bank channels of about 180 um, core sized from synthesis.
-     - placement run (runs/), density picture
+     - P3 placement; R3 routed the bank channels with no global-route
+       overflow and no router violation (the overflow that P4 met was at
+       the ring, see runs/)
    * - R11
      - The unit estimates fell short of 31,000 cells.
      - medium
@@ -107,7 +111,10 @@ Review of the plan
      - medium
      - Macro clock pins 0.6 to 1.0 ns ahead of the mean register
        arrival; remaining padding budgeted.
-     - not yet run; clock tree run
+     - R3 and W3: macro pins 0.66 to 0.84 ns ahead at the slow corner;
+       hold +0.277 ns at the slow and +0.066 ns at the fast corner,
+       with 477 hold buffers in all (106 after the tree, 371 after
+       routing)
    * - R13
      - The respin's adjacent-beta rule suppresses both bins of a tie, so
        a clean track can give no candidate.
