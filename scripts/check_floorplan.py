@@ -243,7 +243,9 @@ class Checker:
                     self.fault("pairs", f"channel of {gap:.1f} um between {lower[2]} and {upper[2]}, {want:g} wanted")
 
     def chains(self):
-        flops = {name for name, component in self.placed.components.items() if component[0] in self.setting("scan_swap")[1::2]}
+        # spare flip-flops stand apart from the chains until a metal-only change uses them
+        flops = {name for name, component in self.placed.components.items()
+                 if component[0] in self.setting("scan_swap")[1::2] and not name.startswith("spare_")}
         plain = [name for name, component in self.placed.components.items() if component[0] in self.setting("scan_swap")[0::2]]
         if plain:
             self.fault("chains", f"{len(plain)} flip-flops without scan, such as {plain[0]}")
