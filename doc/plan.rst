@@ -607,29 +607,36 @@ Data flows west to east.
      - x (um, core)
      - contents
    * - west strip
-     - 0 to 134
-     - link pins, link receiver
+     - 0 to 201
+     - link pins
    * - hit buffer column
-     - 134 to 850
-     - four 512x32 macros in two facing pairs, channels of 120 um
+     - 201 to 917
+     - four 512x32 macros in two facing pairs at the core's bottom and
+       top edges, channels of 120 um; the link receiver in the 646 um
+       gap between the pairs
    * - vote channel
-     - 850 to 1,000
+     - 917 to 1,067
      - vote generator, vote bus spine, clock trunk
    * - bank column 1
-     - 1,000 to 1,733
+     - 1,067 to 1,799
      - banks 0 to 5 in three facing pairs, channels of 180 um
    * - peak channel
-     - 1,733 to 1,883
+     - 1,799 to 1,950
      - peak finder, candidate output register, clock trunk
    * - bank column 2
-     - 1,883 to 2,616
+     - 1,950 to 2,683
      - banks 6 to 11 in three facing pairs
    * - east strip
-     - 2,616 to 2,705
+     - 2,683 to 2,705
      - candidate pins
 
 Each column is its macro's width plus a 15 um halo on each side, and the
-halos are hard placement blockages. A bank channel holds two banks'
+halos are hard placement blockages. The 223 um of core width that the
+columns and channels leave go 90% to the west strip and 10% to the east
+strip, and the ring's pairs stand at the core's edges, because the link
+receiver (12,700 cells) and its wires into the ring channels crowded
+the ring's west corners when the strip was 134 um and the gap between
+the pairs 230 um (runs P4 and R2). A bank channel holds two banks'
 pipelines, their spare cells and hold buffers, each placed along its
 macro's pin edge. Soft blockages 40 um deep keep the mouths of the
 channels free for routing. The pins of the links are on the west edge,
