@@ -131,6 +131,16 @@ something follows the table.
      - 0 (main rules)
      - 66,162 placed
      - 1,122,602
+   * - W4
+     - dfab7c5, clean checkout
+     - make signoff: every stage, own checks, SIGNOFF PASS, 30 checks
+     - +1.349
+     - 0
+     - +0.066
+     - 0
+     - 0 (main rules)
+     - 66,162 placed
+     - 1,122,602
 
 Records
 -------
@@ -390,3 +400,32 @@ W3: SIGNOFF PASS on layout R3
     the chip's TopMetal2 straps are assumed to cross; a coarser chip
     grid needs a new analysis. The kit's extra DRC rules and the density
     rules were not run.
+
+W4: make signoff from a clean checkout
+    ``make signoff`` in a fresh clone of commit dfab7c5 synthesized,
+    placed, built the clock tree, routed, filled and streamed the
+    layout, ran the project's own checks on it and then the sign-off
+    command, in 32 minutes. The first attempt stopped in the floorplan
+    check, which counted the 228 spare flip-flops as scan flip-flops
+    left out of the chains; the check now leaves spares out. The own
+    checks of the second attempt:
+
+    ::
+
+        clock insertion: pass, every arrival within 3.0 ns
+        utilization: pass, within 45 to 65%
+        spares: pass
+        7 passed, 0 failed: none
+        scan_shift: PASSED, 8 chains of 1189, 1189, 1189, 1189, 1189, 1189,
+              1189, 1187 registers
+        xcheck: PASSED (RTL, synthesized netlist, final netlist)
+
+    The sign-off command then gave the same figures as W3, so the flow
+    rebuilds the layout exactly:
+
+    ::
+
+        PASS  record       16 of 16 items passed
+        figures: ... setup_slack_ns=1.3491 hold_slack_ns=0.066249 ...
+        SIGNOFF PASS htt: 30 passed; not applicable: frozen, rebuilt,
+        levels, faults
