@@ -159,6 +159,16 @@ Requests that meet
    * - bank record queue (four crossing records) or order queue full
      - the crossing record is dropped and counted; window-change
        records are never dropped
+   * - a hit whose crossing records cannot all be arbitrated by the
+       11th edge after its phase-0 records reached the queues (more
+       than 8 records of a lone hit in phase 3, more than 11 in all)
+     - records are sent in phase and bank order while their deadline
+       holds; the rest are dropped together and counted, and no
+       candidate of a lone hit loads the output register after edge 20
+   * - a record of the new window that passes its deadline while a
+       window change is queued ahead of it
+     - dropped once the change has been popped, and counted in the
+       status word of the new window
    * - a marker while the peak finder still works on the previous
        window change
      - the vote generator holds the marker until that change is done

@@ -388,7 +388,10 @@ did; one entry is kept for a window change. The arbiter serves the
 banks of the oldest order entry, lowest bank first, one record a cycle,
 so records are served in vote order and, within one vote cycle, in bank
 order. A crossing record that finds its bank queue full, or the order
-queue holding 15 entries, is dropped and counted.
+queue holding 15 entries, is dropped and counted. Each order entry also
+keeps its deadline (section Latency). When the oldest entry is past it,
+its remaining records are popped together in one cycle, dropped and
+counted.
 
 For a crossing record of slope k = 4b + p and intercept i, with
 crossing mask C and profile P, the suppression stage forms the mask S
@@ -452,8 +455,9 @@ Candidate words
    * - 37:30
      - words dropped at the ring in the old window
    * - 29:22
-     - crossing records dropped and crossings not sent at a full ghost
-       table, in the old window, saturating
+     - crossing records dropped at a full queue or past their
+       deadline, and crossings not sent at a full ghost table, in the
+       old window, saturating
    * - 21:14
      - link 0 errors of the old window
    * - 13:6
@@ -498,26 +502,40 @@ register loads its candidate.
 
 One candidate leaves per cycle and one record is arbitrated per cycle.
 The records of phase p reach the peak finder's queues at edge 7 + p,
-so the last records of a hit to be served are those of phase 3. A hit
-that finds the vote generator idle, the ring empty and the peak finder
-empty, and that raises N crossing records, has its last candidate out
-by edge 12 + N at the latest (all N in phase 3), and by edge 13 when N
-is at most 1 in each phase. A hit B that arrives while the vote
-generator still issues the phases of the hit A before it waits up to
-four cycles (four when both arrive in one cycle on the two links). If
-they raise N_A and N_B records, B's last candidate is out by edge
-max(16 + N_B, 12 + N_A + N_B) of A's count, which is also B's when both
-arrive in one cycle. The 20-cycle bound therefore holds for a lone hit
-with up to 8 crossing records, and for a hit behind another with up to
-4 records of its own and 8 of both.
+and a record arbitrated at edge a loads the candidate output register
+at edge a + 2.
+
+Every candidate of a hit must load the output register by the 18th edge
+after the vote generator takes the hit, which is edge 20 for a hit that
+finds nothing queued ahead of it. The peak finder enforces this as a
+service deadline. Each order entry holds the records of one phase of
+one hit, and keeps the cycle count at which its hit's phase-0 records
+reached (or would have reached) the queues. A record may be arbitrated
+at most 11 edges after that point. When the oldest order entry is past
+its deadline, all of its records that are still queued are popped in
+one cycle, are not sent, and are counted in the status word's drop
+field. That cycle sends nothing, and the next order entry is served
+from the next cycle. A window-change entry has no deadline.
+
+A lone hit therefore has 11 arbitration slots, at edges 8 to 18, of
+which phase 0 can use all 11 and phase 3 the last 8. Its records are
+served in phase and bank order, one a cycle, whether they are then sent
+or suppressed. A hit raising N crossing records has every record
+served, and every candidate sent, when N is at most 8, or when its
+records fit the slots in order. Beyond that the last records of the hit
+are dropped and counted. No candidate leaves after edge 20 of a lone
+hit.
+
+A hit B that arrives while the vote generator still issues the phases of
+a hit A before it waits up to four cycles, and its deadline counts from
+its own take. Records of A still queued take slots from B, so B can lose
+records to A's. Hits further behind, which wait in the ring, have no
+latency bound, but their candidates leave by the 18th edge after their
+own take or are dropped and counted.
+
 A hit that waits behind its own link's epoch word for the other link
 has that word queued ahead of it, and its latency counts from the
 marker.
-
-One hit can in principle raise a record in each of its 48 slope bins,
-for example when four hits arrive on one layer and one strip. Its
-candidates then leave one a cycle, and the later ones miss the bound.
-This case is listed as open.
 
 Clocks, modes and resets
 ------------------------
