@@ -159,16 +159,20 @@ Requests that meet
    * - bank record queue (four crossing records) or order queue full
      - the crossing record is dropped and counted; window-change
        records are never dropped
-   * - a hit whose crossing records cannot all be arbitrated by the
-       11th edge after its phase-0 records reached the queues (more
-       than 8 records of a lone hit in phase 3, more than 11 in all)
-     - records are sent in phase and bank order while their deadline
-       holds; the rest are dropped together and counted, and no
-       candidate of a lone hit loads the output register after edge 20
-   * - a record of the new window that passes its deadline while a
-       window change is queued ahead of it
-     - dropped once the change has been popped, and counted in the
-       status word of the new window
+   * - a lone hit whose records in phases p to 3 number more than
+       11 - p for some phase p
+     - its records are kept in phase and bank order while their
+       arbitration edge stays within edge 18; the rest are dropped when
+       they arrive and counted, and no candidate loads the output
+       register after edge 20
+   * - a hit taken while records of an earlier hit are still queued
+     - its records are kept only while they can be arbitrated by the
+       16th edge after its take; the rest are dropped on arrival and
+       counted
+   * - a record of the new window dropped while a window change is
+       queued ahead of it
+     - it counts in the status word that closes its own window, the
+       one sent at the next window change
    * - a marker while the peak finder still works on the previous
        window change
      - the vote generator holds the marker until that change is done
@@ -180,9 +184,10 @@ Requests that meet
    * - a word arriving while the ring is empty but a word is still in
        its read pipeline or output queue
      - it is queued behind that word, never bypassing it
-   * - a crossing record dropped while a window change is queued
-       ahead of it
-     - it counts in the status word of the new window
+   * - a crossing record dropped at a full queue while a window change
+       is queued ahead of it
+     - it counts in the status word that closes its own window, the
+       one sent at the next window change
    * - the status word and a candidate of the new window
      - the status word leaves first; the ghost table is cleared at the
        edge at which the status word is loaded

@@ -388,10 +388,8 @@ did; one entry is kept for a window change. The arbiter serves the
 banks of the oldest order entry, lowest bank first, one record a cycle,
 so records are served in vote order and, within one vote cycle, in bank
 order. A crossing record that finds its bank queue full, or the order
-queue holding 15 entries, is dropped and counted. Each order entry also
-keeps its deadline (section Latency). When the oldest entry is past it,
-its remaining records are popped together in one cycle, dropped and
-counted.
+queue holding 15 entries, is dropped and counted, and so is a record
+that could not be arbitrated by its hit's deadline (section Latency).
 
 For a crossing record of slope k = 4b + p and intercept i, with
 crossing mask C and profile P, the suppression stage forms the mask S
@@ -506,36 +504,45 @@ and a record arbitrated at edge a loads the candidate output register
 at edge a + 2.
 
 Every candidate of a hit must load the output register by the 18th edge
-after the vote generator takes the hit, which is edge 20 for a hit that
-finds nothing queued ahead of it. The peak finder enforces this as a
-service deadline. Each order entry holds the records of one phase of
-one hit, and keeps the cycle count at which its hit's phase-0 records
-reached (or would have reached) the queues. A record may be arbitrated
-at most 11 edges after that point. When the oldest order entry is past
-its deadline, all of its records that are still queued are popped in
-one cycle, are not sent, and are counted in the status word's drop
-field. That cycle sends nothing, and the next order entry is served
-from the next cycle. A window-change entry has no deadline.
+after the vote generator takes the hit, which is edge 20 for a lone hit.
+A hit is lone when, at the edge at which the link input register takes
+it, the ring and its read pipeline are empty, the vote generator is idle
+and the peak finder's queues are empty. In a stream in which both links
+send each pair of epoch words in one cycle, and every other word comes
+at least 20 cycles after the previous word on either link, every hit is
+lone.
 
-A lone hit therefore has 11 arbitration slots, at edges 8 to 18, of
-which phase 0 can use all 11 and phase 3 the last 8. Its records are
-served in phase and bank order, one a cycle, whether they are then sent
-or suppressed. A hit raising N crossing records has every record
-served, and every candidate sent, when N is at most 8, or when its
-records fit the slots in order. Beyond that the last records of the hit
-are dropped and counted. No candidate leaves after edge 20 of a lone
-hit.
+The peak finder enforces the bound when records arrive. The arbiter
+takes one record or one window change every cycle in which its order
+queue is not empty, so the edge at which an arriving record will be
+arbitrated is known on arrival. A count of the records and window
+changes waiting in the queues gives the backlog W, after this cycle's
+take. The records of one cycle belong to one phase p of one hit, and
+they are ranked in bank order, counting only those that find room in
+their queues. A record of rank r is kept when r < 11 - p - W and is
+otherwise dropped at once and counted in the status word's drop field,
+in the window of the record. A dropped record takes no slot and no
+queue entry, so the records behind it are not delayed.
 
-A hit B that arrives while the vote generator still issues the phases of
-a hit A before it waits up to four cycles, and its deadline counts from
-its own take. Records of A still queued take slots from B, so B can lose
-records to A's. Hits further behind, which wait in the ring, have no
-latency bound, but their candidates leave by the 18th edge after their
-own take or are dropped and counted.
+A lone hit has 11 arbitration slots, at edges 8 to 18, of which phase p
+can use those from edge 8 + p. Its records are served in phase and bank
+order, one a cycle, whether they are then sent or suppressed. A lone
+hit loses no record when, for each phase p, its records in phases p to
+3 number at most 11 - p, that is at most 11 in all, 10 from phase 1 on,
+9 from phase 2 on and 8 in phase 3. Otherwise its last records in that
+order are dropped. Each kept record is then sent, suppressed, or
+dropped at a full ghost table. No candidate of a lone hit loads the
+output register after edge 20.
+
+A hit B that the vote generator takes while the records of a hit A are
+still queued keeps only the slots that A's kept records leave before
+B's own deadline. Its candidates leave by the 18th edge after its take
+or are dropped and counted. Hits that wait in the ring have no latency
+bound of their own and follow the same rule from their take.
 
 A hit that waits behind its own link's epoch word for the other link
-has that word queued ahead of it, and its latency counts from the
-marker.
+has that word queued ahead of it, so it is not lone. Its candidates
+leave by the 18th edge after the vote generator takes it.
 
 Clocks, modes and resets
 ------------------------

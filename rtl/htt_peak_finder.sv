@@ -23,7 +23,7 @@ module htt_peak_finder #(
   localparam int GHOSTS = 32;
   localparam int RECORD_W = ADDR_W + 16;
   localparam int PHASE_W = ADDR_W - 6;
-  localparam int DEADLINE = 11;
+  localparam int SLOTS = 11;
 
   // bank queues, head at slot 0
   logic                 slot_change [NUM_BANKS][BANK_DEPTH];
@@ -38,19 +38,17 @@ module htt_peak_finder #(
   logic [NUM_BANKS-1:0] served;
 
   // service deadline
-  logic [4:0]           order_stamp [ORDER_DEPTH];
-  logic [4:0]           cycle_count;
+  logic [5:0]           waiting;
+  logic [5:0]           backlog;
   logic [PHASE_W-1:0]   arrival_phase;
-  logic [4:0]           arrival_stamp;
-  logic [4:0]           head_age;
-  logic                 head_record;
-  logic                 head_late;
-  logic [NUM_BANKS-1:0] late;
-  logic [3:0]           late_count;
-  logic [3:0]           late_last;
+  logic [5:0]           slots_left;
+  logic [3:0]           slots;
 
   logic                 change_in;
+  logic [NUM_BANKS-1:0] room;
   logic [NUM_BANKS-1:0] keep;
+  logic [3:0]           ranked;
+  logic [3:0]           kept_count;
   logic [NUM_BANKS-1:0] lost;
   logic [3:0]           lost_count;
   logic [3:0]           lost_last;
@@ -115,9 +113,29 @@ module htt_peak_finder #(
   // queue write
   assign change_in = xr_change[0];
 
+  // every record of one cycle belongs to one phase of one hit
   always_comb begin
+    arrival_phase = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      keep[b] = xr_valid[b] & (bank_crossings[b] < 3'(CROSSINGS)) & (order_fill < 5'(ORDER_DEPTH - 1));
+      arrival_phase = arrival_phase | (xr_valid[b] ? xr_addr[b*ADDR_W + ADDR_W - 1 -: PHASE_W] : '0);
+    end
+  end
+
+  // The arbiter takes one order entry's record or one window change every
+  // cycle, so a record's arbitration edge is known when it arrives. Records
+  // past their hit's deadline are dropped here and never take a slot.
+  assign backlog = waiting - 6'(head_valid);
+  assign slots_left = 6'(SLOTS) - 6'(arrival_phase) - backlog;
+  assign slots = (backlog > 6'(SLOTS) - 6'(arrival_phase)) ? 4'd0 : slots_left[3:0];
+
+  always_comb begin
+    ranked = 4'd0;
+    kept_count = 4'd0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      room[b] = xr_valid[b] & (bank_crossings[b] < 3'(CROSSINGS)) & (order_fill < 5'(ORDER_DEPTH - 1));
+      keep[b] = room[b] & (ranked < slots);
+      ranked = ranked + 4'(room[b]);
+      kept_count = kept_count + 4'(keep[b]);
       lost[b] = xr_valid[b] & ~keep[b];
       arrival[b] = {xr_addr[b*ADDR_W +: ADDR_W], xr_cross[b*8 +: 8], xr_profile[b*8 +: 8]};
     end
@@ -125,32 +143,12 @@ module htt_peak_finder #(
 
   always_comb begin
     lost_count = 4'd0;
-    late_count = 4'd0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       lost_count = lost_count + 4'(lost[b]);
-      late_count = late_count + 4'(late[b]);
     end
   end
 
   assign order_push = change_in | (|keep);
-
-  // every record of one push belongs to one phase of one hit
-  always_comb begin
-    arrival_phase = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      arrival_phase = arrival_phase | (keep[b] ? xr_addr[b*ADDR_W + ADDR_W - 1 -: PHASE_W] : '0);
-    end
-  end
-
-  assign arrival_stamp = cycle_count - 5'(arrival_phase);
-
-  always_ff @(posedge clk) begin
-    if (rst_peak) begin
-      cycle_count <= 5'd0;
-    end else begin
-      cycle_count <= cycle_count + 5'd1;
-    end
-  end
 
   // arbiter
   assign head_valid = order_fill != 5'd0;
@@ -159,18 +157,14 @@ module htt_peak_finder #(
   assign pick = remaining & (~remaining + NUM_BANKS'(1));
   assign pick_last = (remaining & ~pick) == '0;
   assign take_change = head_valid & head_change;
-  assign head_record = head_valid & ~head_change;
-  assign head_age = cycle_count - order_stamp[0];
-  assign head_late = head_record & (head_age > 5'(DEADLINE));
-  assign take_record = head_record & ~head_late;
-  assign late = {NUM_BANKS{head_late}} & remaining;
-  assign order_pop = take_change | (take_record & pick_last) | head_late;
+  assign take_record = head_valid & ~head_change;
+  assign order_pop = take_change | (take_record & pick_last);
 
   always_comb begin
     pick_index = 4'd0;
     picked = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_pop[b] = take_change | (take_record & pick[b]) | late[b];
+      bank_pop[b] = take_change | (take_record & pick[b]);
       if (pick[b]) begin
         pick_index = pick_index | 4'(b);
         picked = picked | slot_record[b][0];
@@ -200,7 +194,7 @@ module htt_peak_finder #(
         bank_crossings[b] <= 3'd0;
       end else begin
         bank_fill[b] <= bank_fill[b] + 3'(change_in | keep[b]) - 3'(bank_pop[b]);
-        bank_crossings[b] <= bank_crossings[b] + 3'(keep[b]) - 3'((take_record & pick[b]) | late[b]);
+        bank_crossings[b] <= bank_crossings[b] + 3'(keep[b]) - 3'(take_record & pick[b]);
       end
     end
   end
@@ -211,11 +205,9 @@ module htt_peak_finder #(
       if (order_push && (order_pop ? order_fill == 5'(e + 1) : order_fill == 5'(e))) begin
         order_mask[e] <= change_in ? '1 : keep;
         order_change[e] <= change_in;
-        order_stamp[e] <= arrival_stamp;
       end else if (order_pop && e < ORDER_DEPTH - 1) begin
         order_mask[e] <= order_mask[e+1];
         order_change[e] <= order_change[e+1];
-        order_stamp[e] <= order_stamp[e+1];
       end
     end
   end
@@ -224,11 +216,11 @@ module htt_peak_finder #(
     if (rst_peak) begin
       order_fill <= 5'd0;
       served <= '0;
+      waiting <= 6'd0;
     end else begin
       order_fill <= order_fill + 5'(order_push) - 5'(order_pop);
-      if (head_late) begin
-        served <= '0;
-      end else if (take_record) begin
+      waiting <= waiting + 6'(kept_count) + 6'(change_in) - 6'(head_valid);
+      if (take_record) begin
         served <= pick_last ? '0 : served | pick;
       end
     end
@@ -308,10 +300,10 @@ module htt_peak_finder #(
       drops_old_sum = {1'b0, drops_new} + 9'(lost_last);
       drops_new_sum = 9'd0;
     end else if (change_pending) begin
-      drops_old_sum = {1'b0, drops_old} + 9'(ghost_lost_last) + 9'(late_last);
+      drops_old_sum = {1'b0, drops_old} + 9'(ghost_lost_last);
       drops_new_sum = {1'b0, drops_new} + 9'(lost_last);
     end else begin
-      drops_old_sum = {1'b0, drops_old} + 9'(ghost_lost_last) + 9'(lost_last) + 9'(late_last);
+      drops_old_sum = {1'b0, drops_old} + 9'(ghost_lost_last) + 9'(lost_last);
       drops_new_sum = 9'd0;
     end
   end
@@ -321,14 +313,12 @@ module htt_peak_finder #(
       change_pending <= 1'b0;
       ghost_lost_last <= 1'b0;
       lost_last <= 4'd0;
-      late_last <= 4'd0;
       drops_old <= 8'd0;
       drops_new <= 8'd0;
       window_tag <= 8'd0;
     end else begin
       ghost_lost_last <= ghost_lost;
       lost_last <= lost_count;
-      late_last <= late_count;
       change_pending <= change_in | (change_pending & ~window_end);
       drops_old <= drops_old_sum[8] ? 8'hff : drops_old_sum[7:0];
       drops_new <= drops_new_sum[8] ? 8'hff : drops_new_sum[7:0];
@@ -392,13 +382,8 @@ module htt_peak_finder #(
   a_barrier : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
     take_change |-> remaining == '1 && served == '0);
 
-  // the four entries of one hit share a stamp and leave one a cycle when late, and the next hit's
-  // stamp is at least four cycles later, so the head's age stays far from a wrap of the count
-  a_late_range : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
-    head_record |-> head_age <= 5'(DEADLINE + 4));
-
-  a_late_window : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
-    window_end |-> late_last == 4'd0);
+  a_waiting : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+    waiting <= 6'(SLOTS + 1) && (waiting == 6'd0) == (order_fill == 5'd0));
 
   a_pick_exists : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
     take_record |-> remaining != '0);
