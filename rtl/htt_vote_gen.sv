@@ -64,7 +64,7 @@ module htt_vote_gen #(
   logic [7:0]                hit_mask;
   logic signed [15:0]        hit_base [NUM_BANKS];
   logic [6:0]                hit_step;
-  logic [7:0]                hit_tot;
+  (* keep *) logic [7:0]     hit_tot;
   logic                      hit_active;
   logic [PHASE_W-1:0]        hit_phase;
   logic [9:0]                hit_offset;
