@@ -8,13 +8,14 @@ set_thread_count 8
 kit_via_resistance
 
 # Metal2 is kept for pin access and Metal3 half free, so the router's first
-# passes finish at this size; the upper layers are nearly whole. Metal2 keeps
+# passes finish at this size; the upper layers are whole, since even a 5%
+# cut left a Metal4 gcell over in the channel east of the peak finder. Metal2 keeps
 # a little more than the usual 0.65 because the wires between the link
 # receiver and the ring channels turn at the ring macros' west corners.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.05
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
 
 
 # global route, stopped by any overflow
