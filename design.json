@@ -37,6 +37,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=latency",
+      "+test=beyond",
       "+test=peak",
       "+test=links",
       "+test=order",

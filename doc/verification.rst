@@ -125,8 +125,9 @@ receiver's skew queues, epoch pairing and error attribution, the ring
 with its bypass rule and free-entry limits, the vote generator with
 four vote cycles a hit, one cycle a configuration word or marker and
 the marker hold, the banks as sequential read-modify-write on each word,
-and the peak finder's bank and order queues, arbiter, ghost table and
-output pipeline, with the edges of the latency table. The skew queues
+and the peak finder's bank and order queues, the drop of records that
+would miss their hit's deadline, the arbiter, ghost table and output
+pipeline, with the edges of the latency table. The skew queues
 and the peak finder's queues count as full at the start of a cycle, as
 the interface specification states.
 
@@ -142,12 +143,17 @@ identical in all variants, or the generator stops, so the runs are
 built to make the candidates independent of this timing: hits that
 could be dropped are silent (empty beta mask), records that could be
 dropped would be suppressed anyway, or the ghost table is already full.
+Which records a hit keeps under its deadline depends on how far the
+hits ahead of it have been served, so a hit whose records are cut is
+lone, is taken by the bypass four cycles after a lone hit, or waits in
+the ring behind silent hits together with the hit ahead of it, which
+keeps the takes of the two in step in every variant.
 A status field on which the variants agree is checked exactly. A field
 that differs is checked against the range of the variants' values
 widened by 5, which is narrow enough to catch a queue one entry deeper
 and wide enough for a pipeline one or two cycles slower than the
 model's. Ranges remain for the ring drops of one window in the burst
-run and for the peak-finder drops of one window in the peak run and
+run and for the peak-finder drops of two windows in the peak run and
 three in the order run.
 
 At a reset, the model drops every word loaded from two edges after the
@@ -158,18 +164,28 @@ one. Near a reset whose timing the run does not pin, it also keeps the
 six cycles before and the ten after free of words, because the RTL's
 pipeline may be a cycle or two off the model's.
 
-The latency run gives each hit the bound of the specification's
-latency section: 12 + N for a hit that finds the block idle and raises
-N records, 13 when no phase raises more than one, and
-max(16 + N_B, 12 + N_A + N_B) from the input cycle of hit A for a hit B
-behind a hit A. The generator checks that some timing variant meets
-each bound. The two sections of the specification disagree for a hit
-one cycle behind another on the same link: the hit buffer section
-queues it through the ring, where it passes four edges, so it is taken
-at edge 7 of hit A and its last candidate comes out at edge 18, above
-the bound of 17 (the hit at cycle 4,699 of the latency run). The
-variant in which such a hit waits in the output queue meets the bound,
-and so does the RTL.
+Every candidate of the latency run is held to 20 cycles from the input
+cycle of its hit, which is the requirement for a lone hit. The run
+also holds hits behind others, and each of them meets the same bound.
+The beyond run holds each candidate to 18 cycles from the edge at which
+the vote generator takes its hit in the nominal model, the deadline
+that the specification gives every hit. The generator checks that some
+timing variant meets each bound, because the hit buffer section queues
+a hit that finds the vote generator busy through the ring, while the
+variant in which it waits in the output queue, like the RTL, takes it
+a cycle earlier.
+
+The worst lone hits come from ``model/latency_study.py``, which runs
+every hit of a window through a copy of the model's vote and
+peak-finder rules for a hit alone in the peak finder. It first checks
+that copy against the model on 300 windows with random beta bins, then
+covers one track at every slope bin and intercept position, two tracks
+in one beta bin at the centres of every pair of slope and intercept
+bins, both with layers in ascending and in descending order, and
+repeated hits on every layer and strip, at thresholds 1 to 7 with the
+default configuration otherwise. The beta bin only selects the counter,
+so the enumeration uses bin 0. A run takes about 20 minutes on four
+processes.
 
 Test plan
 ---------
@@ -198,8 +214,13 @@ D4
    pipeline when a hit arrives on an otherwise empty ring. The hit
    votes after it, in the new window with the new configuration.
 D5
-   An isolated hit raises up to 8 crossing records, and its
-   latency is held to the specification's bound.
+   Lone hits that the latency study found worst: the first hit of a
+   track at threshold 1 that would send the most candidates (36
+   records, 28 candidates without the deadline), the hit of two tracks
+   on neighbouring strips with the most records at threshold 2 (25),
+   and the fourth of four hits on one layer and strip at threshold 4
+   (48). Each keeps 11 records, and every candidate loads the output
+   register within 20 cycles of the hit.
 D6
    More than eight candidates are sent in one window, and then a
    neighbour of the first crosses. It is suppressed.
@@ -213,10 +234,10 @@ D8
    with one, two, three and four entries in the queue (the fourth a
    window change), in every bank, and is sent as a candidate.
 D9
-   The order queue holds 15 entries while banks 0 to 10 have room. The
-   ghost table holds every bin around the rows of the burst, so every
-   record that passes the queues is suppressed and every record dropped
-   is counted, exactly.
+   Rows of 48 records follow one another through the ring while the
+   ghost table holds every bin around them, so every record that passes
+   the queues is suppressed and every record dropped at its deadline is
+   counted, exactly.
 D10
    A counter at 7 takes another vote in every bank and bin, and a later
    crossing in the same word shows it in its profile.
@@ -227,6 +248,18 @@ D11
 D12
    A candidate is in flight when a reset starts. It would be shown in
    the fourth cycle of the reset, so it must not appear.
+D13
+   Lone hits raise more records than their slots take: 12 in phase 0,
+   12 over all phases, 10 in phase 3, 11 from phase 1 on, 10 from phase
+   2 on, and 8 in phase 1 behind 3 in phase 0. Exactly the records past
+   the deadline are dropped, in phase and bank order, and the status
+   word counts them.
+D14
+   A hit is taken right behind one that fills its slots, by the bypass
+   four cycles later, through the ring behind silent hits, and as the
+   first hit after a marker. It keeps only the slots that the hit ahead
+   leaves before its own deadline, and its drops count in its own
+   window.
 
 .. list-table::
    :header-rows: 1
@@ -243,12 +276,21 @@ D12
        figure and the activity for power.
      - Performance (sustained rate), R4, C4
    * - latency
-     - Isolated hits raising 1, 4, 8 and 11 records, among them the hit
+     - Lone hits raising 1, 4, 8 and 11 records, among them the hit
        that crosses in four banks with three beta bins each, eight
-       records in phase 0 (D5) and eight in phase 3. Hits
-       one, two, three and four cycles behind another, and on both
-       links in one cycle. The run gives the latency figure.
+       records in phase 0 and eight in phase 3. Hits one, two, three
+       and four cycles behind another, and on both links in one cycle.
+       Then the worst lone hits of the latency study, each with its
+       track or its repeats (D5). Every candidate is held to 20 cycles.
+       The run gives the latency figure.
      - Latency, R4, S5, C5
+   * - beyond
+     - Lone hits whose records overrun their slots in each phase
+       (D13), a hit right behind one that fills its slots, by the
+       bypass and through the ring, and two hits at threshold 1 around
+       a marker (D14). Every candidate is held to 18 cycles from the
+       take of its hit, and every status word is exact.
+     - Latency, Peak finder, interface rows on the deadline
    * - burst
      - 2,048 hits at two words a cycle in 1,026 cycles, followed by
        epoch words alone, so that 14 markers come back to back behind a
@@ -286,7 +328,7 @@ D12
        cycles before the reset ends 272 cycles after its start, and a
        hit taken in the cycle after. A reset taken low again after 60
        cycles, which starts the sweep over. A reset while a window
-       change waits behind 48 suppressed records, with link errors
+       change waits behind suppressed records, with link errors
        counted, shadow registers written and ghost entries held, after
        which the same rows give candidates again and the first status
        word carries tag 1 and no errors. A reset with a candidate in
@@ -316,8 +358,8 @@ D12
        and a tie of adjacent bins. More than eight candidates followed
        by a neighbour of the first (D6). A new bin at the
        slope and intercept of an earlier candidate. The 33rd candidate
-       and drop saturation. A bank queue and the order queue full with
-       the ghost table full. Then D8 in 13 windows, D9 in three windows
+       and drop saturation. Records dropped at their deadline with the
+       ghost table full. Then D8 in 27 windows, D9 in three windows
        followed by a window with a candidate from every bank, D10 in two
        windows, and rows of 48 records behind the marker of a window
        that ends with a row, so that the drops counted in the new window
@@ -361,28 +403,32 @@ Run times
      - 664
      - 0.5
    * - latency
-     - 7,660
-     - 76
+     - 10,732
+     - 149
+     - 0.1
+   * - beyond
+     - 6,636
+     - 114
      - 0.1
    * - burst
      - 21,908
-     - 172
-     - 0.2
+     - 170
+     - 0.3
    * - alias
      - 274,924
-     - 586
-     - 2.4
+     - 560
+     - 2.2
    * - reset
      - 10,634
-     - 69
+     - 43
      - 0.1
    * - config
      - 12,268
-     - 401
+     - 297
      - 0.1
    * - peak
-     - 17,388
-     - 667
+     - 24,556
+     - 618
      - 0.2
    * - links
      - 9,196
@@ -390,7 +436,7 @@ Run times
      - 0.1
    * - order
      - 12,780
-     - 360
+     - 178
      - 0.1
 
 The testbench is built with the RTL, the kit's two-port SRAM models
@@ -435,18 +481,16 @@ Not covered
   not in the base revision and have no run.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is
   not checked, because the netlist drives it from the stitched chains.
-* A hit that raises more records than the latency bound allows, which
-  the specification lists as open.
 * ``NUM_BANKS`` 8.
 * Forwarding from one vote to another. Votes of two hits on one word
   are at least four cycles apart, because the word address holds the
   phase, so the forwarding paths carry data only from clear slots (D7).
 * The exact cycle of drops where the timing variants disagree, which is
   checked by ranges as described above.
-* A full order queue while bank 11 has room. Bank 11 is served last in
-  every entry, and no stimulus was found in which it has room while the
-  order queue holds 15 entries, so its part of the order-queue check
-  is not exercised.
+* A full order queue. Under the service deadline at most 12 records
+  and window changes wait in the peak finder, so the order queue never
+  holds more than 12 entries, and the drop at a full order queue, which
+  the rows of D9 were built to reach, cannot occur.
 * Epoch words outside the link timing rules other than the cases in the
   links and reset runs.
 * The branch of the shadow configuration registers in which neither a
@@ -457,6 +501,14 @@ Not covered
   every word, in another order), the memory source chosen for a bank
   slot that carries no vote (its update writes nothing), the reset term
   in the link receiver's accept condition (the skew queue flags are
-  cleared in the first cycle of every reset), the mask of order queue
-  entry 15 (that entry only ever holds a window change, which ignores
-  its mask).
+  cleared in the first cycle of every reset), the masks of order queue
+  entries 12 to 15 (at most 12 records and window changes wait in the
+  peak finder, so those entries are never filled).
+* Two branches of the peak finder that the service deadline leaves
+  unreachable. The arm of the slot count that gives no slots when the
+  backlog exceeds 11 - p is never taken, because every record and
+  window change that waits when a record arrives is due for arbitration
+  before that record's deadline. The saturation of the drop
+  count of the new window while a window change waits is never reached,
+  because the change waits at most 12 cycles, in which at most 144
+  records of the new window can arrive.

@@ -12,6 +12,8 @@ BANK_QUEUE = 4
 ORDER_QUEUE = 16
 GHOST_ENTRIES = 32
 MIN_RESET = 272
+# arbitration slots of a hit, from the edge after its phase-0 records reach the queues
+SLOTS = 11
 
 THRESHOLD = 0x00
 BETA_TOL = 0x01
@@ -174,6 +176,8 @@ class Model:
         self.peak_queue_drops = 0
         self.order_full_drops = 0
         self.order_only_drops = []
+        self.deadline_drops = {}
+        self.order_peak = 0
         self.pushed_at_pop = []
         self.sent_records = set()
         self.marker_holds = 0
@@ -431,7 +435,7 @@ class Model:
             by_phase.append(len(crossings))
             if crossings:
                 raised += len(crossings)
-                self.pushes[edge + 1 + phase + 4] = ("cross", crossings)
+                self.pushes[edge + 1 + phase + 4] = ("cross", crossings, phase)
         self.records_by_hit[source] = raised
         self.phase_records_by_hit[source] = by_phase
 
@@ -456,8 +460,15 @@ class Model:
         self.sent_records.add(id(record))
         self.emit(edge + 2, candidate_word(tag, slope, icpt, sent, profile), source, "candidate")
 
+    def count_drop(self, record):
+        if record[5] == self.peak_tag:
+            self.peak_drops += 1
+        else:
+            self.peak_drops_next += 1
+
     def peak_step(self, edge):
         order_before = len(self.order)
+        self.order_peak = max(self.order_peak, order_before)
         bank_before = [len(q) for q in self.bank_queue]
         change_queued = any(entry[1] == "change" for entry in self.order)
         popped = set()
@@ -493,8 +504,16 @@ class Model:
             self.order.append((edge, "change", item[1], item[2], item[3]))
             return
 
+        # one item leaves every cycle, so the records and changes still waiting after this edge's
+        # pop fix the edge at which an arriving record would be arbitrated
+        phase = item[2]
+        backlog = (sum(len(queue) for queue in self.bank_queue)
+                   + sum(1 for entry in self.order if entry[1] == "change"))
+        slots = max(0, SLOTS - phase - backlog)
+
         # queues count as full at the start of the cycle, so this edge's pop makes no room
         accepted = []
+        ranked = 0
         for record in item[1]:
             bank = record[0]
             if order_before >= ORDER_QUEUE - 1 or bank_before[bank] >= BANK_QUEUE:
@@ -503,10 +522,13 @@ class Model:
                     self.order_full_drops += 1
                     if bank_before[bank] < BANK_QUEUE:
                         self.order_only_drops.append(bank)
-                if record[5] == self.peak_tag:
-                    self.peak_drops += 1
-                else:
-                    self.peak_drops_next += 1
+                self.count_drop(record)
+                continue
+            ranked += 1
+            if ranked > slots:
+                source = record[6]
+                self.deadline_drops[source] = self.deadline_drops.get(source, 0) + 1
+                self.count_drop(record)
                 continue
             self.bank_queue[bank].append(record)
             accepted.append(bank)

@@ -6,6 +6,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import htt_model as hm
+import latency_study
 from htt_model import (BETA_TOL, GAIN, OFFSET, THRESHOLD, bad_word, config_word,
                        delay_address, epoch_word, hit_word, signed12)
 
@@ -17,6 +18,11 @@ STATUS_FIELDS = {"ring_drops": 30, "peak_drops": 22, "link0_errors": 14, "link1_
 FLAG_LATENCY = 1
 FLAG_THROUGHPUT = 2
 END_CYCLE = 0xFFFFFF
+# every candidate of a lone hit loads the output register within this many cycles of its input
+LATENCY_BOUND = 20
+# edges from the vote generator's take to the last candidate load that the deadline allows
+TAKE_BOUND = 18
+LONE_SPACING = 40
 
 
 class Random:
@@ -208,16 +214,17 @@ def write_run(name, stim, latency=False, throughput=False, check=None):
     for index, out in enumerate(outputs):
         flag = 0
         bound = 0
-        if latency and out.kind == "candidate":
-            flag |= FLAG_LATENCY
+        if out.kind == "candidate":
             bound = stim.bounds.get(out.source, 0)
             # the hit buffer section queues a hit that finds the vote generator busy through the
-            # ring, which misses the latency section's bound one cycle behind another hit; the
-            # bound holds when such a hit waits in the output queue instead, as one variant has it
+            # ring, where the nominal timing takes it a cycle later than the output queue path of
+            # another variant, which the RTL follows; the bound must hold in the fastest variant
             fastest = min(model.outputs[index].edge - out.cause for model in models)
             if bound and fastest > bound:
                 raise SystemExit(f"{name}: candidate {index} at {fastest} cycles "
                                  f"exceeds its bound {bound}")
+        if latency and out.kind == "candidate":
+            flag |= FLAG_LATENCY
             worst = max(worst, out.edge - out.cause)
         if throughput and index == statuses[-1]:
             flag |= FLAG_THROUGHPUT
@@ -254,20 +261,6 @@ def entry(kind, body):
 def write(name, lines):
     with open(os.path.join(HERE, name), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-
-
-def bound_alone(model, source):
-    # 12 + N, and 13 when no phase raises more than one record
-    if max(model.phase_records_by_hit[source]) <= 1:
-        return 13
-    return 12 + model.records_by_hit[source]
-
-
-def bound_behind(model, first, second):
-    # max(16 + N_B, 12 + N_A + N_B) from the edge of hit A, so the gap comes off hit B's bound
-    n_first = model.records_by_hit[first]
-    n_second = model.records_by_hit[second]
-    return max(16 + n_second, 12 + n_first + n_second) - (second[0] - first[0])
 
 
 # latency
@@ -337,19 +330,129 @@ def run_latency():
         boundary += period
         stim.boundary(boundary)
 
+    # the worst lone hits of the latency study, each in a window of its own
+    configure(stim, boundary - 100, [(THRESHOLD, LONE_WORST[0][0]), (BETA_TOL, 64)])
+    lone = []
+    worst = []
+    for index, (threshold, hits, number, records) in enumerate(LONE_WORST):
+        cycle = boundary + 30
+        placed = []
+        for layer, strip, fine in hits:
+            placed.append((stim.put(cycle, 0, hit_word(layer, strip, fine)), 0))
+            cycle += LONE_SPACING
+        lone += placed
+        worst.append((placed[number], records))
+        if index + 1 < len(LONE_WORST):
+            stim.put(cycle + 20, 1, config_word(THRESHOLD, LONE_WORST[index + 1][0]))
+        boundary += 2 * period
+        stim.boundary(boundary)
+
+    for (cycle, link), word in stim.words.items():
+        if word >> 30 == hm.HIT:
+            stim.bounds[(cycle, link)] = LATENCY_BOUND
+
+    def check(model):
+        for source in lone:
+            assert model.hit_take_edge[source] == source[0] + 2, source
+        for source, records in worst:
+            assert model.records_by_hit[source] == records, (source, records)
+            assert model.deadline_drops[source] == records - hm.SLOTS, source
+
+    return write_run("latency", stim, latency=True, check=check)
+
+
+# worst lone hits of model/latency_study.py: the threshold, the window's hits (layer, strip, fine
+# time) in order, the hit with the most records and their number. The first hit of a track with
+# layers descending sends the most candidates at threshold 1, two tracks on neighbouring strips give
+# the most records at threshold 2 short of a shared strip, and four hits on one strip end with 48
+LONE_WORST = [
+    (1, latency_study.track_hits(0, 988, range(7, -1, -1)), 0, 36),
+    (2, latency_study.two_track_hits(600, 3, 424, 45, range(8)), 3, 25),
+    (4, [(5, 58, 0)] * 4, 3, 48),
+]
+
+
+# beyond the deadline
+
+def primed(stim, cycle, slopes, strip=64, fine=1024):
+    # primers that make a layer-4 hit at this strip cross in exactly these slope bins
+    hit = None
+    for slope in slopes:
+        primer, hit = primed_pair(slope, strip, fine)
+        cycle = stim.place(cycle, 0, primer) + 12
+    return cycle, hit
+
+
+def run_beyond():
+    stim = Stimulus()
+    stim.power_up()
+    rng = Random(101)
+    period = 512
+    boundary = 1000
+    configure(stim, 400, [(THRESHOLD, 2), (BETA_TOL, 600)])
+    stim.boundary(boundary)
+
+    # lone hits whose records overrun the slots: 12 in phase 0, 12 over all phases, 10 in phase 3,
+    # 11 from phase 1 on, 10 from phase 2 on, and 8 in phase 1 behind 3 in phase 0
+    alone = [list(range(0, 48, 4)), list(range(18, 30)), list(range(3, 43, 4)),
+             [1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11], [2, 6, 10, 14, 18, 3, 7, 11, 15, 19],
+             [0, 4, 8] + list(range(1, 33, 4)) + [3, 7, 11, 15, 19]]
+    for slopes in alone:
+        cycle, hit = primed(stim, boundary + 30, slopes)
+        stim.put(cycle + 60, 1, hit)
+        boundary += period
+        stim.boundary(boundary)
+
+    # a hit taken right behind one that fills its slots, by the bypass four cycles later, and
+    # both through the ring behind silent hits; the second keeps what its own deadline leaves.
+    # BETA_TOL 64 keeps the queued hits silent and the two hits in beta bins 2 and 6
+    configure(stim, boundary - 100, [(BETA_TOL, 64)])
+    behind = [(list(range(0, 48, 4)), [1, 5, 9, 2, 6, 10], False),
+              (list(range(0, 44, 4)), [4, 8, 12, 16, 20, 24, 3], True)]
+    for slopes_a, slopes_b, queued in behind:
+        cycle, hit_a = primed(stim, boundary + 30, slopes_a)
+        cycle, hit_b = primed(stim, cycle, slopes_b, strip=70, fine=3072)
+        cycle += 60
+        if queued:
+            cycle = queued_ahead(stim, rng, cycle)
+            stim.put(cycle, 0, hit_a)
+            stim.put(cycle, 1, hit_b)
+        else:
+            stim.put(cycle, 0, hit_a)
+            stim.put(cycle + 4, 1, hit_b)
+        boundary += period
+        stim.boundary(boundary)
+    configure(stim, boundary - 100, [(THRESHOLD, 1)])
+
+    # threshold 1: a hit raising 48 records with another four cycles behind it, then a window
+    # change between two such hits, whose drops count in the window of each
+    cycle = boundary + 30
+    stim.put(cycle, 0, hit_word(3, 60, 1024, 0x71))
+    stim.put(cycle + 4, 1, hit_word(6, 90, 1024, 0x72))
+    boundary += period
+    queued_ahead(stim, rng, boundary)
+    stim.put(boundary + 3, 0, hit_word(5, 40, 1024, 0x73))
+    stim.boundary(boundary)
+    stim.put(boundary + 5, 0, hit_word(2, 70, 1024, 0x74))
+    boundary += period
+    stim.boundary(boundary)
+    boundary += period
+    stim.boundary(boundary)
+
     probe = hm.Model()
     probe.run(stim.events())
-    for item in sources:
-        if item[0] == "alone":
-            if probe.records_by_hit.get(item[1]):
-                stim.bounds[item[1]] = bound_alone(probe, item[1])
-        elif item[0] == "late":
-            stim.bounds[item[1]] = bound_alone(probe, item[1])
-        else:
-            _, first, second = item
-            stim.bounds[first] = bound_alone(probe, first)
-            stim.bounds[second] = bound_behind(probe, first, second)
-    return write_run("latency", stim, latency=True)
+    for source, take in probe.hit_take_edge.items():
+        stim.bounds[source] = take - source[0] + TAKE_BOUND
+
+    def check(model):
+        takes = model.hit_take_edge
+        cut = {source for source, count in model.deadline_drops.items() if count}
+        behind = [source for source in cut
+                  if any(takes[other] == takes[source] - 4 and model.records_by_hit[other]
+                         for other in takes)]
+        assert len(cut) >= 12 and len(behind) >= 3, (sorted(cut), behind)
+
+    return write_run("beyond", stim, check=check)
 
 
 # peak finder
@@ -453,26 +556,36 @@ def run_peak():
             for link, (layer, strip) in enumerate(places):
                 stim.put(cycle, link, hit_word(layer, strip, 1024 * number + 512 * link, number))
             cycle += 150
-        writes = QUEUE_WINDOWS[index + 1][0] if index + 1 < len(QUEUE_WINDOWS) else [(OFFSET, 1000)]
+        writes = QUEUE_WINDOWS[index + 1][0] if index + 1 < len(QUEUE_WINDOWS) else PRIMED_SETTING
         configure(stim, cycle, writes)
 
-    # the same with the window change in the queue: seven records ahead of the marker keep the
-    # change queued until the last phase of the next hit arrives. The layer 0 delays of the order
-    # queue windows are written here too, because a window carries at most eight configuration words
-    ahead = [[(OFFSET, 0)], [(OFFSET, 0)] + [(delay_address(0, beta), 2048) for beta in range(4, 8)]]
-    behind = [[(OFFSET, 1000)] + [(delay_address(0, beta), 2048) for beta in range(4)], [(GAIN, 0)]]
-    for strip, before, after in zip((30, 94), ahead, behind):
+    # a lone hit queues records in bank b in phases 0 to 2, behind records in banks 0 and 1, and its
+    # phase-3 record arrives as the phase-0 one leaves; the last primer shares only beta bin 3 with
+    # the hit, so that candidate is not suppressed by the one of slope 4b + 2, which holds bin 1
+    for bank in range(2, 12):
         cycle = next_window()
-        configure(stim, cycle, before)
+        for slope in (0, 4, 4 * bank, 4 * bank + 1, 4 * bank + 2, 4 * bank + 3):
+            primer, _ = primed_pair(slope, fine=2048 if slope == 4 * bank + 3 else 0)
+            stim.put(cycle, 0, primer)
+            cycle += 20
+        stim.put(cycle + 20, 1, primed_pair(0)[1])
+        if bank == 11:
+            configure(stim, cycle + 100, [(THRESHOLD, 1), (BETA_TOL, 64)] + FILL_SETTING)
+
+    # the same with the window change in the queue: the records of the hit ahead of the marker hold
+    # the change until the hit behind it has queued three records in the bank. The two hits vote in
+    # beta bins of their own, so each pair works alone
+    next_window()
+    for ahead, behind, writes in FILL_CHAIN:
         sync = edges[-1]
         queued_ahead(stim, rng, sync)
-        stim.put(sync + 3, 0, hit_word(7, 118, 1024, 0x31))
-        stim.put(sync + 5, 0, hit_word(4, strip, 1024, 0x32))
+        stim.put(sync + 3, 0, hit_word(*ahead, 3072, 0x31))
+        stim.put(sync + 5, 0, hit_word(*behind, 1024, 0x32))
         cycle = next_window()
-        configure(stim, cycle + 100, after)
+        configure(stim, cycle + 100, writes)
 
-    # the order queue fills behind rows of 48 records; the ghost table holds every bin of the
-    # neighbouring rows, so a record that passes the queues is suppressed and one dropped counts
+    # rows of 48 records behind one another; the ghost table holds every bin of the neighbouring
+    # rows, so a record that passes the queues is suppressed and one dropped counts
     later = [[(GAIN, 1), (OFFSET, -8)],
              [(OFFSET, 22)] + [(delay_address(4, beta), 1000) for beta in range(7)],
              [(delay_address(0, beta), 1000) for beta in range(7)] + [(delay_address(0, 7), 3584)]]
@@ -524,7 +637,8 @@ def run_peak():
         missing = [(bank, fill) for bank in range(12) for fill in range(1, 5)
                    if (bank, fill) not in covered]
         assert not missing, missing
-        assert set(model.order_only_drops) >= set(range(11)), sorted(set(model.order_only_drops))
+        # the service deadline keeps the order queue below 15 entries
+        assert model.order_peak < hm.ORDER_QUEUE - 1 and not model.order_full_drops, model.order_peak
 
     return write_run("peak", stim, check=check)
 
@@ -534,6 +648,22 @@ def configure(stim, cycle, writes, link=1):
         cycle = stim.place(cycle, link, config_word(address, data & 0xFFF)) + 1
     return cycle
 
+
+# hits of the primed pairs cross in slopes of their own (GAIN 4, OFFSET 0)
+PRIMED_SETTING = [(THRESHOLD, 2), (BETA_TOL, 600), (GAIN, 4), (OFFSET, 0)]
+
+# full bank queues behind a window change: layer and strip of the hit ahead of the marker and of the
+# hit behind it, and the writes made in the window that the marker opens
+FILL_SETTING = [(GAIN, 15), (OFFSET, -500)]
+FILL_CHAIN = [
+    ((2, 6), (4, 9), []),
+    ((6, 16), (6, 10), []),
+    ((6, 56), (7, 16), []),
+    ((7, 116), (6, 102), [(OFFSET, 1200)]),
+    ((1, 30), (4, 98), [(delay_address(0, beta), 2048) for beta in range(4)]),
+    ((7, 20), (6, 12), [(delay_address(0, beta), 2048) for beta in range(4, 8)]),
+    ((7, 120), (4, 54), [(GAIN, 0), (OFFSET, 0)]),
+]
 
 # order queue bursts: strip of the covering row, strip of the burst and its number of hits
 ORDER_BURSTS = [(80, 82, 5), (4, 3, 7), (0, 0, 8)]
@@ -969,7 +1099,7 @@ def run_reset():
     stim.put(edge + 2, 0, hit_word(0, 42, 6, 0x22))
     stim.boundary(edge, 4, 4)
     stim.put(edge + 5, 0, bad_word(3))
-    fourth = edge + 30
+    fourth = edge + 12
     stim.reset(fourth, hm.MIN_RESET)
 
     cycle = fourth + hm.MIN_RESET + 10
@@ -1063,7 +1193,7 @@ def run_burst():
     start = end = held[0]
     while end + 1 in held:
         end += 1
-    assert end - start > 30
+    assert end - start > 8
     config_cycle = (start + end) // 2 - 2
     stim = build_burst(config_cycle)
 
@@ -1245,6 +1375,7 @@ def run_workload():
 
 RUNS = {
     "latency": run_latency,
+    "beyond": run_beyond,
     "peak": run_peak,
     "links": run_links,
     "order": run_order,
