@@ -18,6 +18,8 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 EQUIV := eqcheck
 EQUIV_JOB := tools/equiv.yaml
 EQUIV_RUN = $(EQUIV) --config
+# its verdict on designs that differ
+EQUIV_UNEQUAL := NOT-EQUIVALENT
 
 # versions, for the stamps
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
