@@ -149,3 +149,4 @@ power_sources: $(BACKEND)/final.def
 signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan power_sources
 	$(MAKE) scan_shift xcheck NETLIST=$(BACKEND)/final.v
 	signoff run signoff/htt.toml -j 8
+include flow/respin.mk
