@@ -7,7 +7,10 @@ The findings R1 to R13 led to the plan that the specification
 (doc/plan.rst) starts from. A second reading of the plan gave the cases
 S1 to S6. The specification then changed the window markers, the peak
 finder's service order and the ghost table, and that changed
-specification was reviewed again in the same way (C1 to C11).
+specification was reviewed again in the same way (C1 to C11). A reading
+of the signed-off base revision gave the findings V1 to V4, and the
+change that V1 made to the section Latency was reviewed once more in the
+same way (D1 to D7).
 
 Each row names the bench run (``+test=NAME`` of the testbench, see
 doc/verification.rst) or the layout run that covers it.
@@ -284,3 +287,117 @@ Review of the changed specification
        window carries at most eight, so within the rules none is
        dropped.
      - config, burst
+
+Findings on the base revision
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The latency bound of 12 + N edges held for a lone hit only while
+       it raised at most 8 crossing records. Four hits on one layer and
+       strip raise a record in up to 48 slope bins, and the last
+       candidate left near edge 60. The latency run graded each hit
+       against 12 + N, not against 20.
+     - high
+     - A service deadline in the peak finder (section Latency): records
+       that cannot be arbitrated by the 16th edge after their hit's take
+       are dropped on arrival and counted, so no candidate of a lone hit
+       leaves after edge 20. The largest counts of records and
+       candidates of one lone hit are stated there.
+     - latency (graded against 20), beyond, model/latency_study.py
+   * - V2
+     - No run had applied the kit's extra DRC rules to the layout.
+     - medium
+     - DRC with the extra rules run once on the final base GDS.
+     - @V2RUN@
+   * - V3
+     - The static drop of 0.15% rested on feed points at an assumed
+       150 um pitch of the chip's TopMetal2 straps, and integration had
+       no figure for a coarser grid.
+     - medium
+     - Drop computed for a 300 um pitch and for feeds at the north and
+       south ends of the TopMetal1 straps only; the integration notes
+       give the figures and the coarsest pattern within 3%.
+     - @V3RUN@
+   * - V4
+     - Fast-corner hold on the base is +0.066 ns, so a respin that
+       lengthens or loads a short path could break hold.
+     - medium
+     - The respin's run record gives setup and hold before and after on
+       every path through a touched net, at the slow and fast corners.
+     - @V4RUN@
+
+Review of the service deadline
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - With late order entries popped one a cycle at the head, a hit B
+       taken at its own edge 2 right behind a hit A with 12 phase-0
+       records lost its only record: A's four late entries took edges
+       19 to 22, and B's entry was past its deadline when it reached the
+       head, though it had time to go. "Lone" was not defined.
+     - high
+     - The deadline is decided when records arrive, from the backlog of
+       waiting records, so a dropped record takes no slot; B's record
+       is then arbitrated at edge 19 and sent at B's edge 17. A lone hit
+       is defined by the block's state, with a rule for streams.
+     - beyond (hit behind a hit with 12 phase-0 records)
+   * - D2
+     - The interface said a lone hit loses records only above 8 in
+       phase 3 or 11 in all; 2 records in phase 2 and 8 in phase 3 lose
+       one.
+     - high
+     - Exact condition stated in both documents: for each phase p, at
+       most 11 - p records in phases p to 3.
+     - beyond
+   * - D3
+     - The interface dropped a hit's late records together, the plan
+       one entry a cycle, which differ at the ports.
+     - medium
+     - One rule, decided on arrival, in both documents.
+     - beyond
+   * - D4
+     - "Counted in the status word of the new window" could mean the
+       status word that opens the new window or the one that closes it.
+     - medium
+     - Both rows now say the drop counts in the status word that closes
+       the record's own window.
+     - beyond (drop behind a window change)
+   * - D5
+     - "Its latency counts from the marker" gave no edge, and the hit
+       behind its own link's epoch word has a word queued ahead of it.
+     - medium
+     - Such a hit is not lone; its candidates leave by the 18th edge
+       after its take, like every hit.
+     - review of the text only
+   * - D6
+     - The width and range of the deadline count were not given, and a
+       4-bit count would wrap.
+     - low
+     - Moot with the deadline decided on arrival: the backlog count
+       never exceeds 12 (assertion a_waiting in the peak finder).
+     - every run (assertion)
+   * - D7
+     - "Every candidate sent when N is at most 8" ignored a full ghost
+       table.
+     - low
+     - Reworded: each kept record is then sent, suppressed, or dropped
+       at a full ghost table.
+     - peak

@@ -534,6 +534,88 @@ order are dropped. Each kept record is then sent, suppressed, or
 dropped at a full ghost table. No candidate of a lone hit loads the
 output register after edge 20.
 
+The largest load that one lone hit puts on the peak finder was found
+with ``model/latency_study.py``, which applies the reference model's vote
+and peak-finder rules to each hit alone in the peak finder and is checked
+against the model on 300 windows. It covers ``THRESHOLD`` 1 to 7 with the
+configuration otherwise at reset values, one track at every slope bin
+and intercept position, two tracks in one beta bin at the centres of
+every pair of slope and intercept bins, each with the layers crossed in
+ascending and in descending order, and repeated hits on every layer and
+strip. Each figure is the largest over its cases.
+
+.. list-table:: Records and candidates of one lone hit
+   :header-rows: 1
+
+   * - hits of the window
+     - ``THRESHOLD``
+     - records
+     - candidates without the deadline
+     - records dropped
+     - candidates lost
+   * - one track
+     - 1
+     - 48
+     - 28
+     - 37
+     - 17
+   * - one track
+     - 2
+     - 5
+     - 4
+     - 0
+     - 0
+   * - one track
+     - 3 to 7
+     - 3
+     - 2
+     - 0
+     - 0
+   * - two tracks, different strips
+     - 1
+     - 48
+     - 28
+     - 37
+     - 17
+   * - two tracks, different strips
+     - 2
+     - 25
+     - 21
+     - 14
+     - 12
+   * - two tracks, different strips
+     - 3 to 7
+     - 6
+     - 4
+     - 0
+     - 0
+   * - two tracks sharing a strip
+     - 1 and 2
+     - 48
+     - 28
+     - 37
+     - 17
+   * - two tracks sharing a strip
+     - 3 to 7
+     - 8
+     - 8
+     - 0
+     - 0
+   * - n hits on one layer and strip, the n-th at threshold n
+     - 1 to 7
+     - 48
+     - 28
+     - 37
+     - 17
+
+Under the deadline a lone hit keeps at most 11 records and sends at most
+11 candidates. One track loses records only at ``THRESHOLD`` 1, and two
+tracks only at 1 and 2. Above that only several hits on one strip fill
+the slots, because the hit that brings a strip to the threshold crosses
+in every slope bin in range. The study covers only the two layer orders,
+two tracks at bin centres and in one beta bin, and beta bin 0 in its
+enumeration.
+
 A hit B that the vote generator takes while the records of a hit A are
 still queued keeps only the slots that A's kept records leave before
 B's own deadline. Its candidates leave by the 18th edge after its take
