@@ -140,13 +140,27 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
 
-# whole sign-off from the committed files: every stage to GDS, the project's
-# own checks on the final layout, then the sign-off command
+include flow/respin.mk
+include flow/xor.mk
+include flow/drop.mk
+include flow/drc.mk
+
+# whole sign-off of both revisions from the committed files: every stage to
+# GDS, the respin on the routed base, the project's own checks on both final
+# layouts, then the sign-off command on each; both run before the result
 .PHONY: signoff power_sources
+SIGNOFF_FLAGS ?= -j 8
 power_sources: $(BACKEND)/final.def
 	$(PYTHON) scripts/power_sources.py $< > signoff/power_sources.toml
 
-signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan power_sources
+signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan power_sources \
+	respin equiv_respin respin_timing respin_map xor views
 	$(MAKE) scan_shift xcheck NETLIST=$(BACKEND)/final.v
-	signoff run signoff/htt.toml -j 8
-include flow/respin.mk
+	$(MAKE) scan_shift xcheck NETLIST=$(RESPIN)/final.v DFT=build/dft-respin
+	@mkdir -p build/signoff
+	status=0; \
+	for config in htt htt_respin; do \
+		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$config.log; \
+		grep -q '^SIGNOFF PASS' build/signoff/$$config.log || status=1; \
+	done; \
+	exit $$status
