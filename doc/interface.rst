@@ -226,3 +226,45 @@ of a cycle; a pop in the same cycle does not make room. Taking ``rst_n`` low
 again during the sweep restarts it.
 
 Sync pulses during reset are ignored.
+
+Respin revision
+---------------
+
+The respin revision (section Respin changes of the specification)
+differs from the base at the candidate port only, and in two ways. The
+ports, their timing, the reset and the status word's layout are the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - base revision
+     - respin revision
+   * - a crossing bin b whose neighbour b-1 or b+1 is in the word's
+       profile P (a count at or above ``THRESHOLD``)
+     - bin b is sent unless the ghost table holds it
+     - bin b is suppressed; it is not in bins-sent and not entered into
+       the ghost table
+   * - two adjacent bins crossing together, no other bin left
+     - one candidate for the lower bin, both in bins-sent
+     - no candidate
+   * - a crossing bin with no neighbour in P (bins 0 and 7 have one
+       neighbour each)
+     - sent
+     - sent, as in the base
+   * - a hit whose TOT field (bits 7:0) is 0 or 1
+     - votes like any hit
+     - votes in no bank: it raises no crossing and changes no count,
+       but still takes its four vote cycles
+   * - a hit whose TOT field is 2 or more
+     - votes
+     - votes, as in the base
+   * - clear slots of a window change and the clear sweep of a reset
+     - clear their words
+     - clear their words, as in the base
+
+A candidate's beta bin is the lowest bin of bins-sent in both
+revisions, so under the adjacent-beta rule it can differ from the
+lowest crossing bin. The peak-drop count of the status word counts no
+suppressed crossing in either revision.

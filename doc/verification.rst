@@ -13,7 +13,10 @@ Testbench
 ---------
 
 The clock period is taken from the plusarg ``+period_ns`` (8.3167 ns by
-default) and the run from ``+test=NAME``. Inputs are applied at the
+default) and the run from ``+test=NAME``. The plusarg ``+revision``
+selects the folder of the vector files: ``base`` (the default) reads
+``tests/cases/`` and ``respin`` reads ``tests/cases/respin/``. Any other
+value fails the run. Inputs are applied at the
 falling edge, half a cycle ahead of the rising edge that samples them,
 and outputs are read at the falling edge that follows the edge that
 loaded them. Cycle n is the rising edge that takes the inputs of entry
@@ -76,7 +79,9 @@ Vector files
 a comment line that names the generator and are read with
 ``$readmemh``. Running the generator again rewrites them byte for byte,
 because it uses its own seeded generator and no library randomness.
-``python3 tests/cases/gen_cases.py NAME`` writes one run.
+``python3 tests/cases/gen_cases.py NAME`` writes one run, and
+``--revision respin`` writes the respin's files into
+``tests/cases/respin/`` (see Respin revision).
 
 .. list-table:: Stimulus entry (96 bits, one for each cycle with activity)
    :header-rows: 1
@@ -120,7 +125,9 @@ Expected values
 ``model/htt_model.py`` is a cycle model of the block in Python with the
 standard library only. It takes the per-cycle port stimulus and returns
 the ordered candidate and status words, each with the input cycle of
-the hit or of the later epoch word that caused it. It models the link
+the hit or of the later epoch word that caused it. The revision is an
+option (``revision="respin"`` adds the two respin changes), and the
+base is the default. It models the link
 receiver's skew queues, epoch pairing and error attribution, the ring
 with its bypass rule and free-entry limits, the vote generator with
 four vote cycles a hit, one cycle a configuration word or marker and
@@ -388,6 +395,133 @@ D14
        Hits on both links in one cycle.
      - Hit buffer bypass rule, interface rows on stream order, S4
 
+Respin revision
+---------------
+
+The respin's RTL is the base RTL with the two changes of the
+specification's section Respin changes, which ``make respin_rtl`` writes
+into ``build/respin/rtl``. It is verified by the same testbench.
+``design_respin.json`` names those files and twelve runs, each with
+``+revision=respin``: the ten runs of the base and the runs adjacent and
+tot. Their expected words come from the model with the respin revision.
+
+The respin's copy of a base run keeps the base stimulus, except that
+every hit with a TOT below 2 has bit 1 of its TOT set, so 0 becomes 2
+and 1 becomes 3. Every hit then votes as in the base, the runs keep
+their purpose, and their expected words change only where adjacent-beta
+suppression removes a crossing. The TOT cut is tested by the tot run.
+The workload draws its TOT uniformly from 0 to 255, so 91 of its 11,380
+hits are raised in the respin's copy. A hit below the cut still takes
+its four vote cycles, so the throughput figure measures the same
+pipeline in both revisions.
+
+A vote whose beta mask holds neighbouring bins crosses in neighbouring
+bins, which the respin suppresses, so runs with a wide ``BETA_TOL`` send
+fewer candidates in the respin. Both figures hold on the respin:
+``FIGURE latency_cycles 20`` and ``FIGURE throughput_mhits 30.03``.
+
+.. list-table:: Candidates sent by the base and the respin
+   :header-rows: 1
+
+   * - run
+     - base
+     - respin
+   * - latency
+     - 132
+     - 71
+   * - beyond
+     - 102
+     - 58
+   * - peak
+     - 575
+     - 451
+   * - config
+     - 274
+     - 271
+   * - adjacent
+     - 228
+     - 148
+   * - tot
+     - 346
+     - 134
+   * - links, order, reset, burst, alias, workload
+     - 20, 154, 32, 127, 26, 623
+     - the same
+
+D10 is lost in the respin's copy of the peak run, because the last bin
+to cross has a neighbour at 7, and is repeated in the adjacent run
+(D17). The directed cases of the respin are these:
+
+D15
+   A crossing bin whose neighbour is below the threshold, at it and
+   above it (up to 7), with the neighbour below the crossing bin for
+   every bin from 1 to 7 and above it for every bin from 0 to 6. Bins 0
+   and 7 with their one neighbour below the threshold, and bin 0
+   crossing with bin 7 in the profile and the reverse, which must not
+   suppress each other.
+D16
+   Two neighbouring bins crossing together (bins 3 and 4, and bins 6
+   and 7). Neither is sent, and no ghost entry is made, so the same bin
+   crossing one intercept bin away is sent in the respin and suppressed
+   in the base. Bins 0 and 1 crossing together with bin 5, of which
+   only bin 5 is sent and entered. Bins 0 and 5 crossing one intercept
+   bin away then send bin 0 alone. With the ghost table full, a
+   crossing that would be sent is dropped and counted, and a crossing
+   that its neighbour suppresses is not counted.
+D17
+   Counters held at 7 in every bank and bin are seen in the profile of
+   a later crossing whose one neighbour stays low: bins 0 to 5 with bin
+   7 crossing, then bins 2 to 7 with bin 0 crossing. The last bin
+   crosses at its seventh vote, which is the ninth of the others, so a
+   counter that wraps from 7 to 0 leaves the profile.
+D18
+   Layer-0 hits, which vote in all 48 slope bins and so in every bank
+   and phase, with TOT 0, 1, 2 and 255 on each link, and 3 and every
+   power of two up to 128, at threshold 1. A hit at or above the cut
+   sends its 11 candidates, and one below it sends nothing. Each pair
+   is sent alone, then back to back in both orders, so that the TOT of
+   each hit is seen to be its own.
+D19
+   Every word of every bank at count 3, then a reset of the minimum
+   length while hits below the cut queue in the ring, so that the sweep
+   runs behind one of them. Every word then takes three more votes and
+   must not cross. Two hits below the cut that would complete two rows
+   come first, and a fourth vote completes a third row. A hit below the
+   cut is also taken just ahead of each marker that ends a window of
+   D18, and the marker's clear slot and status word must follow as
+   usual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it covers
+     - rule or case
+   * - adjacent
+     - Layer 7 at strip 127 with ``GAIN`` 15 and ``OFFSET`` 2047 votes
+       slope bins 44 to 47 only, so every hit of a window adds to the
+       same four words of bank 11, and strip 125 to the word one
+       intercept bin below each. ``THRESHOLD`` 3 and ``BETA_TOL`` 300,
+       so that fine time 512 b votes bin b alone and 512 b + 256 bins b
+       and b+1. D15 and D16 in twelve windows of 1,024 cycles, then D17
+       at ``THRESHOLD`` 7 in two more. Every hit is lone.
+     - Respin changes (adjacent-beta suppression), Peak finder
+   * - tot
+     - D19 in window 0, then a window of traffic in which a quarter of
+       the hits fall below the cut, then D18 in eleven windows.
+     - Respin changes (TOT cut), Vote generator, Clocks, modes and
+       resets
+
+Both runs are also written with the base model's expected words, as
+``adjacent_base`` and ``tot_base`` in the same folder. These pass on the
+base RTL and fail on the respin's, and the respin's runs fail on the
+base RTL, so every case is seen to tell the two revisions apart. The
+respin's bench is run as::
+
+   make respin_rtl
+   signoff run signoff/htt_respin.toml --only lock,design,bench,mutants,coverage
+
 Run times
 ---------
 
@@ -438,6 +572,16 @@ Run times
      - 12,780
      - 178
      - 0.1
+   * - adjacent (respin)
+     - 15,340
+     - 163
+     - 0.1
+   * - tot (respin)
+     - 8,898
+     - 147
+     - 0.1
+
+The respin's twelve runs take 3.9 s together.
 
 The testbench is built with the RTL, the kit's two-port SRAM models
 (``RM_IHPSG13_2P_256x32_c2_bm_bist``, ``RM_IHPSG13_2P_512x32_c2_bm_bist``
@@ -477,8 +621,11 @@ before window 256.
 Not covered
 -----------
 
-* The respin changes (adjacent-beta suppression and the TOT cut) are
-  not in the base revision and have no run.
+* The respin's scrub behind a hit below the TOT cut. A marker's clear
+  slot is read back 256 windows later, and the tot run has 13 windows,
+  so a clear slot taken behind such a hit is checked only through the
+  status word of its window change. The respin's copy of the alias run
+  checks the scrub with hits at or above the cut.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is
   not checked, because the netlist drives it from the stitched chains.
 * ``NUM_BANKS`` 8.

@@ -48,6 +48,10 @@ VARIANTS = [
 # outputs loaded from this many edges after the first low sample of a reset are never sent
 RESET_SILENT = 2
 
+# the respin adds adjacent-beta suppression and the TOT cut
+REVISIONS = ("base", "respin")
+TOT_CUT = 2
+
 
 class TimingHazard(Exception):
     pass
@@ -161,8 +165,11 @@ class Record:
 
 
 class Model:
-    def __init__(self, timing=NOMINAL, guard=True, exact_resets=()):
+    def __init__(self, timing=NOMINAL, guard=True, exact_resets=(), revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
         self.timing = timing
+        self.revision = revision
         self.guard = guard
         self.exact_resets = set(exact_resets)
         self.outputs = []
@@ -390,6 +397,11 @@ class Model:
         self.hit_take_edge[source] = edge
         regs = self.working
         word = record.word
+        # a hit below the cut still takes its four vote cycles
+        if self.revision == "respin" and word & 0xFF < TOT_CUT:
+            self.records_by_hit[source] = 0
+            self.phase_records_by_hit[source] = [0] * NUM_PHASES
+            return
         layer = word >> 27 & 7
         strip = word >> 20 & 0x7F
         fine = word >> 8 & 0xFFF
@@ -450,6 +462,8 @@ class Model:
         for k, i, bins in self.ghost:
             if abs(k - slope) <= 1 and abs(i - icpt) <= 1:
                 held |= bins
+        if self.revision == "respin":
+            held |= (profile << 1 | profile >> 1) & 0xFF
         sent = cross & ~held
         if not sent:
             return
@@ -605,10 +619,10 @@ class Model:
         return edge + 1
 
 
-def run_variants(events, variants=VARIANTS, exact_resets=()):
+def run_variants(events, variants=VARIANTS, exact_resets=(), revision="base"):
     results = []
     for timing in variants:
-        model = Model(timing, exact_resets=exact_resets)
+        model = Model(timing, exact_resets=exact_resets, revision=revision)
         model.run(events)
         results.append(model)
     return results

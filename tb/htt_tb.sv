@@ -43,6 +43,7 @@ module htt_tb;
   logic [127:0] expected [EXPECT_DEPTH];
 
   string test = "";
+  string revision = "base";
   real period_ns = 8.3167;
   int cycle = -1;
   int stim_index = 0;
@@ -105,6 +106,7 @@ module htt_tb;
   endtask
 
   task automatic setup();
+    string folder;
     string stim_file;
     string expect_file;
     logic ok;
@@ -113,8 +115,16 @@ module htt_tb;
     if (!$value$plusargs("test=%s", test)) begin
       fail_now("no +test=NAME given");
     end
-    stim_file = {"tests/cases/", test, ".stim.hex"};
-    expect_file = {"tests/cases/", test, ".exp.hex"};
+    void'($value$plusargs("revision=%s", revision));
+    if (revision == "base") begin
+      folder = "tests/cases/";
+    end else if (revision == "respin") begin
+      folder = "tests/cases/respin/";
+    end else begin
+      fail_now({"unknown revision ", revision});
+    end
+    stim_file = {folder, test, ".stim.hex"};
+    expect_file = {folder, test, ".exp.hex"};
     file_exists(stim_file, ok);
     if (!ok) begin
       fail_now({"cannot read ", stim_file});
@@ -151,7 +161,8 @@ module htt_tb;
     if (index == EXPECT_DEPTH) begin
       fail_now("expected file has no end entry");
     end
-    $display("run %s: stimulus to cycle %0d, period %0.4f ns", test, stim_last, period_ns);
+    $display("run %s, revision %s: stimulus to cycle %0d, period %0.4f ns", test, revision, stim_last,
+             period_ns);
   endtask
 
   // stimulus, applied half a cycle ahead of the edge that samples it
