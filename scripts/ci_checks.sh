@@ -24,6 +24,9 @@ step() {
 # function checks of the sign-off command
 step function signoff run signoff/htt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# the same on the respin's RTL, patched from the frozen one
+step respin-function bash -c 'make respin_rtl && signoff run signoff/htt_respin.toml --only design,bench,mutants,coverage --out build/signoff/ci-respin'
+
 # flow through placement, gate after global placement, equivalence
 step flow make place report
 step gate make gate
@@ -38,8 +41,8 @@ step floorplan make check_floorplan test_floorplan_check
 # scan shift through every chain and the four-state reset check, with their failing cases
 step scan make scan_shift xcheck test_dft_checks
 
-# the failing cases of the clock, utilization and spare-cell checks
-step layout-checks make test_backend_checks test_views_check
+# the failing cases of the clock, utilization, spare-cell and respin gate-count checks
+step layout-checks make test_backend_checks test_views_check test_respin_gates
 
 echo
 if [ "$failed" -ne 0 ]; then
