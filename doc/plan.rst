@@ -745,7 +745,10 @@ receiver (12,700 cells) and its wires into the ring channels crowded
 the ring's west corners when the strip was 134 um and the gap between
 the pairs 230 um (runs P4 and R2). A bank channel holds two banks'
 pipelines, their spare cells and hold buffers, each placed along its
-macro's pin edge. Soft blockages 40 um deep keep the mouths of the
+macro's pin edge. The placement stage moves any bank cell that global
+placement leaves outside its channel to the channel's nearest edge,
+after both global placements, because the placer once put a bank's
+pipeline into the gap behind its macro (run R5). Soft blockages 40 um deep keep the mouths of the
 channels free for routing. The pins of the links are on the west edge,
 those of the candidates on the east edge, and ``sync``, ``rst_n``, the
 scan ports and ``clk`` (at the centre) on the south edge, on Metal2 and

@@ -12,8 +12,69 @@ set dbu [$block getDbUnitsPerMicron]
 repair_tie_fanout -separation $tie_separation $tie_high
 repair_tie_fanout -separation $tie_separation $tie_low
 
+# Each bank's pipeline belongs in the channel at its macro's pin edge,
+# which it shares with the facing bank. Left free, the placer once put a
+# bank's logic into the gap behind its macro, across the SRAM from its pins.
+set halo [expr {round($macro_halo * $dbu)}]
+set bank_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} { error "bank macro [$inst getName] has no index" }
+  lappend bank_macros [list $bank $inst]
+}
+set corridors {}
+foreach lower $bank_macros {
+  lassign $lower lower_bank lower_inst
+  if {[$lower_inst getOrient] ne "MX"} continue
+  set box [$lower_inst getBBox]
+  set partner {}
+  foreach upper $bank_macros {
+    lassign $upper upper_bank upper_inst
+    set other [$upper_inst getBBox]
+    if {[$upper_inst getOrient] ne "R0" || [$other xMin] != [$box xMin] || [$other yMin] <= [$box yMax]} continue
+    if {$partner eq "" || [$other yMin] < [[[lindex $partner 1] getBBox] yMin]} { set partner $upper }
+  }
+  if {$partner eq ""} { error "bank macro [$lower_inst getName] faces no other" }
+  set top [[[lindex $partner 1] getBBox] yMin]
+  dict set corridors [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {$top - $halo}]] \
+    [list $lower_bank [lindex $partner 0]]
+}
+# Bank cells that a placement left outside their channel are moved to its
+# nearest edge, after the first placement so that the chains follow, and
+# after the timing-driven one, which pulled one bank back behind its macro.
+proc hold_banks_to_channels {} {
+  global corridors block
+  set bank_cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank[./]} [string map {\\ {}} [$inst getName]] -> bank]
+        && ![[$inst getMaster] isBlock]} {
+      dict lappend bank_cells $bank $inst
+    }
+  }
+  dict for {corridor members} $corridors {
+    lassign $corridor x_low y_low x_high y_high
+    set moved 0
+    set count 0
+    foreach bank $members {
+      foreach inst [dict get $bank_cells $bank] {
+        incr count
+        set box [$inst getBBox]
+        set x [expr {min(max([$box xMin], $x_low), $x_high - [$box getDX])}]
+        set y [expr {min(max([$box yMin], $y_low), $y_high - [$box getDY])}]
+        if {$x != [$box xMin] || $y != [$box yMin]} {
+          $inst setLocation $x $y
+          incr moved
+        }
+      }
+    }
+    puts "place: banks [join $members { and }], $moved of $count cells moved into their channel"
+  }
+}
+
 # first placement, for the chain order
 global_placement -density $place_density
+
+hold_banks_to_channels
 estimate_parasitics -placement
 
 # scan chains by location
@@ -112,6 +173,7 @@ set_dont_touch [get_nets $scan_enable]
 
 # placement with the chains
 global_placement -density $place_density -timing_driven -incremental
+hold_banks_to_channels
 estimate_parasitics -placement
 save_stage global_place
 
