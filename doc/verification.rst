@@ -202,11 +202,12 @@ the design review (R1 to R13, S1 to S6 and C1 to C11). Directed cases
 are placed in the runs:
 
 D1
-   At a sync period of 512, 2,048 hits arrive in 1,024 cycles and
-   the links then carry epoch words only, so that about 14 markers come
-   back to back behind the last hit, which crosses in many banks. Every
-   window change gives exactly one status word, in order and with
-   consecutive tags, and no candidate lands in the wrong window.
+   At a sync period of 512, 2,048 hits and 16 configuration words
+   arrive in 1,034 cycles and the links then carry epoch words only, so
+   that about 14 markers come back to back behind the last hit, which
+   crosses in many banks. Every window change gives exactly one status
+   word, in order and with consecutive tags, and no candidate lands in
+   the wrong window.
 D2
    The bank memories hold counts from earlier traffic when a reset
    of the minimum length is applied. No false candidate appears in the
@@ -267,6 +268,42 @@ D14
    first hit after a marker. It keeps only the slots that the hit ahead
    leaves before its own deadline, and its drops count in its own
    window.
+D20
+   A vote one, two and three cycles after the clear slot of its word,
+   which still holds count 3 with the new tag from 256 windows before,
+   in all twelve banks. The marker and the hit wait in the ring behind
+   silent hits and are taken back to back. A vote that takes the macro
+   word instead of the forwarded clear slot crosses.
+D21
+   A crossing record is written to the fifth entry of its bank queue,
+   behind three records of the old window and the window change, in
+   every bank, and is sent as a candidate. The hit ahead of the marker
+   crosses in phase 0 in five other banks and in phases 1 to 3 in bank
+   b, so that its records in bank b still wait when the first hit of
+   the new window crosses there.
+D22
+   Every ``DELAY`` register is read back exactly. With ``BETA_TOL`` 0 a
+   hit votes only the bins whose register holds its fine time, and the
+   profile of its candidate shows them. In each of four sets the
+   registers of a layer hold a value or its complement by the parity
+   of the layer, the set and the bits of b. Every bit is then read as 0
+   and as 1, and every register differs from each register one address
+   bit away.
+D23
+   Configuration words meet the ring's room check as the first and as
+   the second word of a cycle: in pairs right after cycles that write
+   two hits, with more than 1,500 entries in use, and in pairs 9 to 11
+   cycles apart while the ring drains through 1,024 entries in use.
+   While the ring is held full, configuration words beside dropped hits
+   follow until the eighth after the hits stopped, which finds nine
+   entries free and is the last one written. A configuration word
+   dropped, or one more written, shows in a status word or in the
+   candidates of a later track.
+D24
+   A hit that fills its slots is queued behind eight configuration
+   words. The output queue hands them on one a cycle, so the hit is
+   taken right behind them and its candidates meet the deadline counted
+   from that take.
 
 .. list-table::
    :header-rows: 1
@@ -295,19 +332,23 @@ D14
      - Lone hits whose records overrun their slots in each phase
        (D13), a hit right behind one that fills its slots, by the
        bypass and through the ring, and two hits at threshold 1 around
-       a marker (D14). Every candidate is held to 18 cycles from the
-       take of its hit, and every status word is exact.
+       a marker (D14). A hit behind eight queued configuration words
+       (D24). Every candidate is held to 18 cycles from the take of its
+       hit, and every status word is exact.
      - Latency, Peak finder, interface rows on the deadline
    * - burst
-     - 2,048 hits at two words a cycle in 1,026 cycles, followed by
-       epoch words alone, so that 14 markers come back to back behind a
-       last hit with 48 records (D1). A window that ends
-       with 48 records and an empty window, whose marker is then held
-       while a burst of 3,600 words keeps the ring full. During that
-       hold, with 10 to 16 entries free, a hit on link 0 that is dropped
-       beside a configuration word on link 1 that is written, and then
-       configuration words on both links. Epoch pairs inside the burst
-       and into the full ring, ring drops counted and saturated at 255.
+     - 2,048 hits and eight pairs of configuration words at two words a
+       cycle in 1,034 cycles, followed by epoch words alone, so that 14
+       markers come back to back behind a last hit with 48 records (D1).
+       A window that ends with 48 records and an empty window, whose
+       marker is then held while a burst of 3,600 words keeps the ring
+       full. During that hold, with 16 entries free, a hit on link 0
+       that is dropped beside a configuration word on link 1 that is
+       written, configuration words on both links, and then dropped hits
+       beside configuration words up to the eighth. Pairs of
+       configuration words while the ring drains (D23). Epoch pairs
+       inside the burst and into the full ring, ring drops counted and
+       saturated at 255.
      - Hit buffer, marker hold, R1, R2, S1, C11
    * - alias
      - 273 windows after power-up. Words filled in window 4 are checked
@@ -317,11 +358,11 @@ D14
        10 with records pending in every bank. Votes two cycles and one
        cycle ahead of the clear slot at their address, and clear slots
        followed by a vote one, two and three cycles later on a word
-       that holds the new tag from 256 windows before. Then every word
-       at count 3 with eight different tags, a reset of the minimum
-       length, a check of each word in the window with its tag, and
-       261 more windows (D2), among them windows 17 to 28 with the
-       forwarding data of D7.
+       that holds the new tag from 256 windows before (D20). Then every
+       word at count 3 with eight different tags, a reset of the minimum
+       length, a check of each word in the window with its tag, and 261
+       more windows (D2), among them windows 17 to 28 with the forwarding
+       data of D7.
      - Tag alias and scrub, forwarding rule, R2, R3, R7, S2
    * - reset
      - A reset of the minimum length in mid-traffic, with words queued
@@ -354,7 +395,8 @@ D14
        0x04, 0x3F, 0x80, 0x81, 0x84, 0xC0, 0xC1 and 0xFF. A write in
        mid-window, two writes to one register in one cycle, and
        configuration words on each side of the epoch words, with the
-       epoch words in one cycle and 5 cycles apart.
+       epoch words in one cycle and 5 cycles apart. Then every ``DELAY``
+       register read back exactly in eight windows (D22).
      - Configuration registers, interface rows on configuration words,
        R8, R9
    * - peak
@@ -370,7 +412,7 @@ D14
        followed by a window with a candidate from every bank, D10 in two
        windows, and rows of 48 records behind the marker of a window
        that ends with a row, so that the drops counted in the new window
-       saturate at 255.
+       saturate at 255. Then D21 in 24 windows.
      - Peak finder, candidate words, interface rows on crossings, S6,
        C9
    * - links
@@ -430,14 +472,14 @@ fewer candidates in the respin. Both figures hold on the respin:
      - 132
      - 71
    * - beyond
-     - 102
-     - 58
+     - 113
+     - 69
    * - peak
-     - 575
-     - 451
+     - 734
+     - 610
    * - config
-     - 274
-     - 271
+     - 346
+     - 343
    * - adjacent
      - 228
      - 148
@@ -525,7 +567,7 @@ respin's bench is run as::
 Run times
 ---------
 
-.. list-table:: Run times with Verilator 5.046 (``--binary --timing``), 3.8 s together
+.. list-table:: Run times with Verilator 5.046 (``--binary --timing``), 4.1 s together
    :header-rows: 1
 
    * - run
@@ -535,14 +577,14 @@ Run times
    * - workload
      - 41,964
      - 664
-     - 0.5
+     - 0.6
    * - latency
      - 10,732
      - 149
      - 0.1
    * - beyond
      - 6,636
-     - 114
+     - 125
      - 0.1
    * - burst
      - 21,908
@@ -557,13 +599,13 @@ Run times
      - 43
      - 0.1
    * - config
-     - 12,268
-     - 297
-     - 0.1
-   * - peak
-     - 24,556
-     - 618
+     - 16,876
+     - 378
      - 0.2
+   * - peak
+     - 37,356
+     - 802
+     - 0.3
    * - links
      - 9,196
      - 34
@@ -575,13 +617,13 @@ Run times
    * - adjacent (respin)
      - 15,340
      - 163
-     - 0.1
+     - 0.2
    * - tot (respin)
      - 8,898
      - 147
      - 0.1
 
-The respin's twelve runs take 3.9 s together.
+The respin's twelve runs take 4.4 s together.
 
 The testbench is built with the RTL, the kit's two-port SRAM models
 (``RM_IHPSG13_2P_256x32_c2_bm_bist``, ``RM_IHPSG13_2P_512x32_c2_bm_bist``
@@ -631,7 +673,8 @@ Not covered
 * ``NUM_BANKS`` 8.
 * Forwarding from one vote to another. Votes of two hits on one word
   are at least four cycles apart, because the word address holds the
-  phase, so the forwarding paths carry data only from clear slots (D7).
+  phase, so the forwarding paths carry data only from clear slots (D7,
+  D20).
 * The exact cycle of drops where the timing variants disagree, which is
   checked by ranges as described above.
 * A full order queue. Under the service deadline at most 12 records
@@ -651,6 +694,27 @@ Not covered
   cleared in the first cycle of every reset), the masks of order queue
   entries 12 to 15 (at most 12 records and window changes wait in the
   peak finder, so those entries are never filled).
+* A bank macro written on the falling clock edge. The write then lands
+  half a cycle early, and only a read of the same word at the next
+  edge can see it, but the update takes that word from the forwarding
+  path instead.
+* A bank's pipeline clock gate held open. Its registers then also load
+  in idle cycles, but the gate is open whenever a stage holds a slot,
+  and what the registers take in idle cycles reaches no output before
+  a slot loads them again.
+* A clear slot that takes the result of two cycles before as its
+  source. That needs the slot two cycles ahead with the same address
+  and tag, but the sweep's clear slots go to consecutive addresses, and
+  a marker's clear slot is the first slot with the new tag.
+* One bit of a bank's update-stage tag inverted. The tag is then
+  stored and compared inverted alike, so every compare gives the same
+  result, and the tag of a crossing record is read only by assertions.
+* The link receiver's discard of an unequal epoch pair once the pair
+  has become equal. The heads of an unequal pair stay in place until
+  one of them is discarded, so the pair never becomes equal. Only in
+  the first cycle of a reset can the heads change while the wait flag
+  is set, and the later cycles of the reset clear what a discard
+  changed then.
 * Two branches of the peak finder that the service deadline leaves
   unreachable. The arm of the slot count that gives no slots when the
   backlog exceeds 11 - p is never taken, because every record and

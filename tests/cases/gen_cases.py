@@ -454,6 +454,13 @@ def run_beyond():
     stim.put(boundary + 5, 0, hit_word(2, 70, 1024, 0x74))
     boundary += period
     stim.boundary(boundary)
+
+    # a hit that fills its slots behind eight configuration words, all queued behind silent hits;
+    # the output queue hands the words on one a cycle, so the hit is taken right behind them
+    cycle = queued_ahead(stim, rng, boundary + 30)
+    for index in range(8):
+        stim.put(cycle + index // 2, index & 1, config_word(0x04, index))
+    stim.put(cycle + 4, 0, hit_word(4, 70, 1024, 0x75))
     boundary += period
     stim.boundary(boundary)
 
@@ -647,7 +654,32 @@ def run_peak():
     for index in range(12):
         stim.put(sync + 5 + index // 2, index & 1, hit_word(0, 2 * (20 + 3 * index), 1000, 0x61))
     next_window()
+    cycle = next_window()
+
+    # a crossing record written to the fifth entry of its bank queue, behind three records of the
+    # old window and the window change, in every bank. The hit ahead of the marker crosses in phase 0
+    # in five other banks and in phases 1 to 3 in bank b, so its records in bank b wait while the
+    # five leave, and the first hit of the new window crosses in bank b first
+    configure(stim, cycle + 100, FIFTH_SETTING)
+    for bank in range(12):
+        cycle = next_window()
+        others = [other for other in range(12) if other != bank][:5]
+        slopes = [4 * other for other in others] + [4 * bank + phase for phase in (1, 2, 3)]
+        cycle, hit_ahead = primed(stim, cycle + 10, slopes)
+        strip, offset = fifth_entry_position(bank)
+        configure(stim, cycle + 20, [(THRESHOLD, 1), (GAIN, 15), (OFFSET, offset)])
+        sync = edges[-1]
+        queued_ahead(stim, rng, sync)
+        stim.put(sync + 3, 0, hit_ahead)
+        stim.put(sync + 5, 0, hit_word(7, strip, 512 * (bank % 8), 0x70 + bank))
+        cycle = next_window()
+        configure(stim, cycle + 100, FIFTH_SETTING)
     next_window()
+
+    fifth = FifthEntryProbe(revision=revision)
+    fifth.run(stim.events())
+    sent = {bank for bank, record in fifth.fifth if id(record) in fifth.sent_records}
+    assert sent == set(range(12)), sorted(sent)
 
     def check(model):
         covered = {(bank, fill) for bank, fill, record in model.pushed_at_pop
@@ -669,6 +701,40 @@ def configure(stim, cycle, writes, link=1):
 
 # hits of the primed pairs cross in slopes of their own (GAIN 4, OFFSET 0)
 PRIMED_SETTING = [(THRESHOLD, 2), (BETA_TOL, 600), (GAIN, 4), (OFFSET, 0)]
+
+# primed pairs in beta bin 2 alone, with the hits that keep the vote generator busy silent
+FIFTH_SETTING = ([(THRESHOLD, 2), (BETA_TOL, 64), (GAIN, 4), (OFFSET, 0)]
+                 + [(delay_address(layer, beta), 512 * beta) for layer in (0, 4, 7)
+                    for beta in range(8)])
+
+
+class FifthEntryProbe(hm.Model):
+    # records written behind four entries of their bank queue, a window change among them, in a
+    # cycle in which the bank does not pop
+    def __init__(self, **options):
+        super().__init__(**options)
+        self.fifth = []
+
+    def peak_step(self, edge):
+        before = [list(queue) for queue in self.bank_queue]
+        changes = sum(1 for entry in self.order if entry[1] == "change")
+        super().peak_step(edge)
+        if not changes or changes != sum(1 for entry in self.order if entry[1] == "change"):
+            return
+        for bank, queue in enumerate(self.bank_queue):
+            if len(before[bank]) == 3 and len(queue) == 4 and list(queue)[:3] == before[bank]:
+                self.fifth.append((bank, queue[-1]))
+
+
+def fifth_entry_position(bank):
+    # strip and OFFSET that put a layer-7 hit at position 944 in slope bin 4b (GAIN 15), so that
+    # slope bins 4b to 4b + 8 are in range and bank b ranks first
+    position = 944 + (4 * bank - 24) * 7 * 15
+    for strip in sorted(range(128), key=lambda s: abs(s - 64)):
+        offset = position - 8 * strip
+        if -2048 <= offset <= 2047:
+            return strip, offset
+    raise ValueError(bank)
 
 # full bank queues behind a window change: layer and strip of the hit ahead of the marker and of the
 # hit behind it, and the writes made in the window that the marker opens
@@ -884,7 +950,7 @@ def run_config():
     stim.power_up()
     rng = Random(53)
     period = 512
-    edges = [1000 + period * j for j in range(24)]
+    edges = [1000 + period * j for j in range(32)]
 
     def configure(cycle, writes, link=1):
         for address, data in writes:
@@ -1003,7 +1069,82 @@ def run_config():
             fine = configs[window][delay_address(0, 2)] + 1
             stim.put(cycle, 0, hit_word(0, strip, fine, 0x70))
             cycle += 70
-    return write_run("config", stim)
+
+    # every DELAY register read back exactly, with BETA_TOL 0, in four sets of two windows
+    configure(begin(23), [(BETA_TOL, 0), (THRESHOLD, 1)] + DELAY_READOUT[0][0] + delay_set(0))
+    readouts = {}
+    for number in range(4):
+        for half, (setting, layers) in enumerate(DELAY_READOUT):
+            window = 24 + 2 * number + half
+            cycle = begin(window)
+            for layer, icpt in layers:
+                fine, mask = delay_readout(layer, number)
+                strip = lone_strip(dict(setting), layer, icpt)
+                source = (stim.put(cycle, 0, hit_word(layer, strip, fine, 0x80 + layer)), 0)
+                readouts[source] = mask
+                cycle += 60
+            writes = DELAY_READOUT[1 - half][0]
+            if half and number < 3:
+                writes = writes + delay_set(number + 1)
+            configure(begin(window) + 300, writes)
+    for index in range(23, 32):
+        stim.boundary(edges[index])
+
+    def check(model):
+        profiles = {}
+        for out in model.outputs:
+            if out.kind == "candidate":
+                profiles.setdefault(out.source, set()).add(hm.decode_output(out.word)["profile"])
+        for source, mask in readouts.items():
+            assert profiles.get(source) == {mask}, (source, mask, profiles.get(source))
+
+    return write_run("config", stim, check=check)
+
+
+# DELAY read-back: the setting of each of the two windows of a set, and the layers read in it with
+# the intercept bin of their hit. Layer 0 votes one intercept bin in every slope bin, and the hit on
+# every other layer is in range in slope bin 47 alone. The hits of a window vote words of their own,
+# and two hits of one parity lie two intercept bins apart, so that no ghost entry suppresses one
+DELAY_READOUT = [
+    ([(GAIN, 12), (OFFSET, 880)], [(0, 55), (1, 63), (2, 62), (3, 61)]),
+    ([(GAIN, 12), (OFFSET, 2047)], [(4, 63), (5, 62), (6, 61), (7, 60)]),
+]
+# a value for each layer; its complement and the other layers' values all differ from it
+DELAY_VALUES = [0x5A3, 0x2C6, 0x719, 0x1E4, 0x6B8, 0x35D, 0x0F2, 0x48B]
+
+
+def delay_inside(layer, beta, number):
+    # bins whose register holds the set's read value; a bin one address bit away always differs
+    return (bin(beta).count("1") + layer + number) % 2 == 0
+
+
+def delay_set(number):
+    # sets 0 and 1 read the value, sets 2 and 3 its complement, so every bit is read as 0 and as 1
+    writes = []
+    for layer in range(8):
+        for beta in range(8):
+            value = DELAY_VALUES[layer]
+            if delay_inside(layer, beta, number) != (number < 2):
+                value ^= 0xFFF
+            writes.append((delay_address(layer, beta), value))
+    return writes
+
+
+def delay_readout(layer, number):
+    fine = DELAY_VALUES[layer] if number < 2 else DELAY_VALUES[layer] ^ 0xFFF
+    mask = sum(1 << beta for beta in range(8) if delay_inside(layer, beta, number))
+    return fine, mask
+
+
+def lone_strip(regs, layer, icpt):
+    if layer == 0:
+        strips = [s for s in range(128) if hm.intercept(regs, 0, s, 0) == icpt]
+    else:
+        strips = [s for s in range(128) if hm.intercept(regs, layer, s, 47) == icpt
+                  and all(hm.intercept(regs, layer, s, slope) is None for slope in range(47))]
+    if not strips:
+        raise ValueError(f"no strip for layer {layer} at intercept bin {icpt}")
+    return strips[0]
 
 
 # resets
@@ -1163,6 +1304,18 @@ def run_reset():
 
 # ring bursts
 
+# word index in the first burst of the first configuration pair, and the cycle of each pair after it
+FULL_PAIR_START = 1890
+FULL_PAIRS = [0, 5, 11, 18, 23, 29, 36, 41]
+# the late track's OFFSET, written as the second word of a pair while the ring is full
+LATE_OFFSET = 40
+# THRESHOLD writes behind dropped hits in the held ring: the fourth to seventh configuration words
+# write 5, and the eighth, which finds nine entries free, writes back 3
+RESERVE_THRESHOLDS = [5, 5, 5, 5, 3]
+DRAIN_PAIRS_START = 16420
+DRAIN_PAIRS = 85
+
+
 def build_burst(config_cycle):
     stim = Stimulus()
     stim.power_up()
@@ -1173,11 +1326,15 @@ def build_burst(config_cycle):
         if index != 20:
             stim.boundary(sync)
 
-    # 2,048 hits in 1,024 cycles, then epoch words alone
+    # 2,048 hits in 1,024 cycles, then epoch words alone. Pairs of configuration words to an unused
+    # address follow cycles in which two hits are written, with more than 1,500 entries in use
     row = [hit_word(0, 90, 1024 + 9, 0x5A)] * 4
     hits = traffic(regs, rng, 2048 - 4, 30)
     hits[-300:-300] = row[:3]
     hits.append(row[3])
+    for index, offset in enumerate(FULL_PAIRS):
+        at = FULL_PAIR_START + 2 * offset
+        hits[at:at] = [config_word(0x04, 2 * index), config_word(0x04, 2 * index + 1)]
     stream(stim, 300, hits)
 
     # a row of 48 records ends window 19, window 20 is empty, and its marker waits for the
@@ -1188,16 +1345,29 @@ def build_burst(config_cycle):
     stream(stim, syncs[19] + 4 - 300, words)
     stim.boundary(syncs[20], 4, 4)
     if config_cycle is not None:
-        # a hit dropped ahead of a configuration word that is written, then two written words
+        # a hit dropped ahead of a configuration word that is written, then two written words, and
+        # then dropped hits beside configuration words until the eighth, the last one written
         stim.put(config_cycle, 0, hit_word(2, 50, 256, 0x5B))
         stim.put(config_cycle, 1, config_word(THRESHOLD, 3))
         stim.put(config_cycle + 1, 0, config_word(GAIN, 6))
-        stim.put(config_cycle + 1, 1, config_word(OFFSET, 0))
+        stim.put(config_cycle + 1, 1, config_word(OFFSET, LATE_OFFSET))
+        for index, threshold in enumerate(RESERVE_THRESHOLDS):
+            stim.put(config_cycle + 2 + index, 0, hit_word(2, 52 + 2 * index, 256, 0x5C))
+            stim.put(config_cycle + 2 + index, 1, config_word(THRESHOLD, threshold))
     placed, cycle = stream(stim, syncs[20] + 5, traffic(regs, rng, 1200, 12) + silent(rng, 2400))
+
+    # while the ring drains through 1,024 entries, pairs of configuration words to an unused
+    # address at spacings of 9 to 11 cycles, so that some pair follows a cycle with a read alone
+    cycle = DRAIN_PAIRS_START
+    for index in range(DRAIN_PAIRS):
+        stim.put(cycle, 0, config_word(0x04, index))
+        stim.put(cycle, 1, config_word(0x04, index))
+        cycle += 9 + index % 3
 
     late = dict(regs)
     late[THRESHOLD] = 3
     late[GAIN] = 6
+    late[OFFSET] = LATE_OFFSET
     cycle = syncs[41] + 100
     for hit in track(late, 19, 333, 6, [1, 4, 6], rng):
         cycle = stim.place(cycle, 0, hit) + 12
@@ -1215,10 +1385,17 @@ def run_burst():
     config_cycle = (start + end) // 2 - 2
     stim = build_burst(config_cycle)
 
+    held = range(config_cycle, config_cycle + 2 + len(RESERVE_THRESHOLDS))
     for model in hm.run_variants(stim.events()):
-        room = [free for cause, _, free in model.config_room if cause in (config_cycle, config_cycle + 1)]
-        assert len(room) == 3 and max(room) <= 16 and min(room) > 9, (model.timing.name, room)
+        room = [free for cause, _, free in model.config_room if cause in held]
+        assert room == list(range(16, 8, -1)), (model.timing.name, room)
         assert (config_cycle, 0) in model.ring_dropped, model.timing.name
+        used = [hm.RING_ENTRIES - free for cause, _, free in model.config_room
+                if cause >= DRAIN_PAIRS_START]
+        assert max(used) > 1040 and min(used) < 1010, (model.timing.name, max(used), min(used))
+        used = [hm.RING_ENTRIES - free for cause, _, free in model.config_room
+                if cause < config_cycle]
+        assert min(used) > 1526, (model.timing.name, used)
 
     def check(model):
         assert model.ring_dropped and model.marker_holds > 0
@@ -1303,13 +1480,15 @@ def run_alias():
         if strip // 2 not in (5, 6, 7, 8):
             cycle = stim.place(cycle, 0, hit_word(0, strip, 2048 + 5, 0x44)) + 4
 
-    # a clear slot followed by a vote one, two and three cycles later
+    # a clear slot followed by a vote one, two and three cycles later. The vote follows the epoch
+    # word on its link, so the marker and the vote wait in the ring behind silent hits and are
+    # taken back to back; a source other than the clear slot shows the count 3 of window w - 256
     for window, spacing in ((261, 0), (262, 1), (263, 2), (264, 0)):
         edge = starts[window] - 4
         queued_ahead(stim, rng, edge - 5)
         for index in range(spacing):
-            stim.put(edge + 1 + index, 1, config_word(THRESHOLD, 4))
-        stim.put(edge + 1 + spacing, 1, hit_word(0, 2 * (window - 256), 2560 + 5, 0x55))
+            stim.put(starts[window] + 1 + index, 1, config_word(THRESHOLD, 4))
+        stim.put(starts[window] + 1 + spacing, 1, hit_word(0, 2 * (window - 256), 2560 + 5, 0x55))
 
     untouched = [word for (cycle, _), word in stim.words.items()
                  if cycle < starts[255] and word >> 30 == 0 and touches_address_zero(regs, word)]
