@@ -317,7 +317,7 @@ Findings on the base revision
      - No run had applied the kit's extra DRC rules to the layout.
      - medium
      - DRC with the extra rules run once on the final base GDS.
-     - @V2RUN@
+     - E1 on layout R3 and E2 on the final base layout R5 (runs/runs.rst)
    * - V3
      - The static drop of 0.15% rested on feed points at an assumed
        150 um pitch of the chip's TopMetal2 straps, and integration had
@@ -326,14 +326,14 @@ Findings on the base revision
      - Drop computed for a 300 um pitch and for feeds at the north and
        south ends of the TopMetal1 straps only; the integration notes
        give the figures and the coarsest pattern within 3%.
-     - @V3RUN@
+     - make drop_sensitivity on layout R5; figures in doc/integration.rst, section Power
    * - V4
      - Fast-corner hold on the base is +0.066 ns, so a respin that
        lengthens or loads a short path could break hold.
      - medium
      - The respin's run record gives setup and hold before and after on
        every path through a touched net, at the slow and fast corners.
-     - @V4RUN@
+     - RS2 (make respin_timing on layout R5) and the respin's sign-off W7
 
 Review of the service deadline
 ------------------------------

@@ -1,24 +1,61 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro of 2,724.96 x 1,825.74 um with
-its signal pins on Metal2 and Metal3 at the die edge and its supply pins
-on TopMetal1. ``make views`` writes the views that the chip needs into
-``build/views``: GDS, abstract LEF, Liberty for the slow, typical and
-fast corners, the final netlist, SPEF for each corner and the func-mode
-SDC. The port budgets that the block was closed to are those of the
-specification's Ports table, counted from the mean clock arrival at the
-block's registers.
+The block is delivered as a hard macro of 2,724.96 x 1,825.74 um in two
+revisions, the base and the metal-only respin, with the same outline,
+pins, placement and layers below Metal1. Its signal pins are on Metal2
+and Metal3 at the die edge and its supply pins on TopMetal1. ``make
+views`` writes the views that the chip needs for each revision into
+``build/views/base`` and ``build/views/respin``: GDS, abstract LEF,
+Liberty for the slow, typical and fast corners (each written in a
+session of its own), the final netlist, SPEF for each corner, and the
+SDC of the func and shift modes. The port budgets that the block was
+closed to are those of the specification's Ports table, counted from
+the mean clock arrival at the block's registers. The figures below come
+from the whole sign-off run W6 on the base (runs/runs.rst), and the
+respin's from run W7 where they differ.
 
-Clock
------
+Clock and port timing
+---------------------
 
-``clk`` is the only clock pin. The block's own tree gives an insertion
-delay of at most 1.76 ns at the slow corner (run R3), against the 3.0 ns
-that the receivers and the combiner on the same root allow. Macro clock
-pins are clocked 0.66 to 0.84 ns ahead of the registers on purpose; the
-chip sees only the register arrival at the ports. In shift mode the
-tester drives the scan clock on ``clk``.
+``clk`` is the only clock pin. The block's own tree gives the register
+arrivals below, against the 3.0 ns that the receivers and the combiner
+on the same root allow. Macro clock pins are clocked 0.74 to 0.86 ns
+ahead of the registers on purpose (slow corner); the chip sees only the
+register arrival at the ports. In shift mode the tester drives the scan
+clock on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean register arrival (ns)
+     - skew at the port registers (ns)
+     - output setup slack, ``cand_*`` (ns)
+     - output hold slack, ``cand_*`` (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.554
+     - 0.059
+     - 3.071
+     - 0.399
+   * - typical, 1.20 V, 25 C
+     - 1.006
+     - 0.039
+     - 3.392
+     - 0.238
+   * - fast, 1.32 V, -40 C
+     - 0.694
+     - 0.033
+     - 3.569
+     - 0.143
+
+The inputs were closed to 3.7 ns of external delay on the links and
+3.3 ns on ``sync`` and ``rst_n``, and the outputs to 4.2 ns on the
+candidates, all against the port clock. The worst internal setup slack
+is +1.145 ns at the slow corner and the worst hold slack +0.066 ns at the
+fast corner. The Liberty views carry the port arcs at each corner, and
+were written from an SDC without the driving cell, so they count no
+driver delay into the clock pin.
 
 Reset
 -----
@@ -37,31 +74,75 @@ Each link must deliver epoch word N between 2 and 64 cycles after sync
 pulse N, the two links' epoch words N within 8 cycles of each other, and
 at most eight configuration words a window. Within these rules no word
 is dropped at the link receiver, and markers are at least 448 cycles
-apart. The sync period must be at least 512 cycles.
+apart. The sync period must be at least 512 cycles. A hit that finds the
+block idle has all of its candidates out within 20 cycles; candidates
+that cannot leave by then are dropped and counted in the status word
+(specification, section Latency).
 
 Power
 -----
 
 TopMetal1 carries the supply straps, 2.2 um wide on a 75.6 um pitch,
 VSS first at x = 23.68 um and VDD 37.8 um to its east. TopMetal2 belongs
-to the chip. The block's static drop was judged with the supply fed
-where chip straps on TopMetal2, running east to west on a 150 um pitch
-from y = 75 um, would cross the TopMetal1 straps; a coarser chip grid
-needs a new analysis. The macros' array supply is joined to VDD inside
-the block.
+to the chip. The macros' array supply is joined to VDD inside the block.
+Sign-off judges the static drop with the supply fed where chip straps on
+TopMetal2, running east to west on a 150 um pitch from y = 75 um, would
+cross the TopMetal1 straps (872 feed points). The drop was also computed
+for coarser chip grids with the same workload (135 mW), by ``make
+drop_sensitivity``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed pattern
+     - feed points (VDD / VSS)
+     - VDD drop
+     - VSS drop
+   * - TopMetal2 straps at 150 um from y = 75 um (sign-off)
+     - 432 / 440
+     - 0.143% (1.72 mV)
+     - 0.081% (0.97 mV)
+   * - TopMetal2 straps at 300 um from y = 150 um
+     - 216 / 222
+     - 0.146% (1.75 mV)
+     - 0.100% (1.20 mV)
+   * - north and south ends of the TopMetal1 straps only
+     - 72 / 72
+     - 0.824% (9.89 mV)
+     - 1.073% (12.90 mV)
+
+Every pattern tested keeps the block within the 3% limit, so the
+coarsest one, a chip ring along the north and south edges that reaches
+both ends of every strap, is enough for the block alone. Its worst drop
+is on VSS at the east edge near mid-height. The chip's own drop adds to
+these figures, so the chip's share of the 3% is what remains after the
+block's drop for the feed pattern that the chip uses. The runs are
+build/signoff/drop-pitch150, drop-pitch300 and drop-ends on layout R5,
+the layout that W6 signed off.
 
 Test
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with
 ``scan_en`` high, about 1,190 flip-flops each. Outside shift mode the
-scan outputs read 0. The clock gates' test enable is ``scan_en``.
+scan outputs read 0. The clock gates' test enable is ``scan_en``. The
+spare flip-flops are in no chain. The respin adds no flip-flop and
+changes no chain.
 
-Metal-only changes
-------------------
+Spare cells and the respin
+--------------------------
 
 Spare cell groups (flip-flops, NAND, NOR, multiplexers, inverters and
 ties, 2.98% of the cell area) lie in every bank channel and through the
-vote generator and peak finder; runs/spare_map.rst lists them. A
-metal-only change reconnects these and leaves every base layer as it
-is.
+vote generator and peak finder; runs/spare_map.rst lists them. The
+respin takes 30 of them (runs/respin_spare_map.rst): 22 in four peak
+finder groups for the adjacent-beta suppression and 8 in one vote
+generator group for the TOT cut. The other 2,270 spare gates and all 228
+spare flip-flops are free for a later metal-only change.
+
+The respin differs at the ports only in which candidates it sends: a
+crossing bin whose neighbouring beta bin holds an equal or higher count
+is suppressed, and a hit with a TOT field below 2 votes in no bank. The
+ports, their timing within the figures above, the reset, the status
+word and the scan chains are the same. doc/interface.rst, section
+Respin revision, lists the cases.

@@ -141,6 +141,57 @@ something follows the table.
      - 0 (main rules)
      - 66,162 placed
      - 1,122,602
+   * - R4
+     - 4762901
+     - detailed route, fill, GDS (the first global route stopped with one
+       Metal4 gcell over)
+     - +1.283
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 66,487 placed
+     - 1,131,841
+   * - W5
+     - 4762901 (layout R4)
+     - whole sign-off: 29 checks pass, record fails (figures moved)
+     - +1.145
+     - 0
+     - +0.066
+     - 0
+     - 0 (main rules)
+     - 66,487 placed
+     - 1,131,841
+   * - R5
+     - 00794de
+     - detailed route, fill, GDS, own layout checks
+     - +0.978
+     - 0
+     - +0.081
+     - 0
+     - 0
+     -
+     - 1,130,057
+   * - E1
+     - bced627 (layout R3)
+     - DRC with the kit's extra rules
+     -
+     -
+     -
+     -
+     - 0 (all rules)
+     -
+     -
+   * - RS1
+     - 730fc48 (respin on layout R4)
+     - respin: spares connected, touched nets routed, GDS, XOR
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - 66,487 placed
+     - 1,131,841
 
 Records
 -------
@@ -429,3 +480,198 @@ W4: make signoff from a clean checkout
         figures: ... setup_slack_ns=1.3491 hold_slack_ns=0.066249 ...
         SIGNOFF PASS htt: 30 passed; not applicable: frozen, rebuilt,
         levels, faults
+
+R4: the service deadline and the kept TOT register
+    Two RTL changes followed finding V1 of the design review (a lone hit
+    could send candidates long after the 20-cycle bound) and the
+    respin's needs. The peak finder now drops, when they arrive, the
+    crossing records that could not be arbitrated by the 16th edge after
+    their hit's take (commit 79c8f06, after a first version that popped
+    late entries at the arbiter, 66166e9, was shown by review to waste
+    cycles). The TOT register that the respin's cut reads had been
+    removed by synthesis as unread, so it now carries a keep attribute
+    (40d7685). Synthesis gave 43,777 cells (40,301 without buffers), 200
+    more than the frozen design. Global routing then left one gcell
+    over:
+
+    ::
+
+        violation type: Vertical congestion
+            comment: capacity:5 usage:6 congestion:1
+            bbox = (1972.8000, 813.6000) - (1980.0000, 820.8000)
+        Metal4  801009  140582  17.55%  0 / 1 / 1
+
+    The gcell lies in the channel east of the peak finder, where bank 8's
+    nets cross the peak finder's bank queues. Metal4 and Metal5 were
+    used to 18% and 12% and kept a 5% reserve, so the reserve was
+    dropped (4762901). The layout then routed with no overflow, no
+    router violation and no antenna violation:
+
+    ::
+
+        route slow: setup WNS 1.283 TNS 0.000, hold WNS 0.262 TNS 0.000 ns
+        route fast: setup WNS 3.473 TNS 0.000, hold WNS 0.074 TNS 0.000 ns
+        route insertion slow: registers max 1.645 mean 1.523 min 1.443
+              skew 0.202 ns, macro offset 0.739 to 0.856 ns
+
+    Two separate builds of this commit gave byte-identical final DEF
+    files, so the flow repeats exactly.
+
+W5: whole sign-off on layout R4
+    Every check passed but record, whose figures were those of R3:
+
+    ::
+
+        FAIL  record       14 of 16 items passed
+                fail setup_slack_ns: 1.1445, recorded as 1.3491
+                fail wire_length_um: 3.877e+06, recorded as 3.7546e+06
+        PASS  goals        3 of 3 items passed
+        figures: ... die_area_um2=4.9751e+06 ... setup_slack_ns=1.1445
+                 hold_slack_ns=0.066239 power_mw=134.73
+        SIGNOFF FAIL htt (not signed off): 29 passed; failed: record
+
+    The worst setup path moved from the ring's read data to the peak
+    finder's arbiter (u_peak_finder.served to granted_slope_down), which
+    the deadline's backlog count lengthens. The outline goal (die area
+    at most 4,976,000 um2) holds at 4,975,068 um2. Three compare points
+    of the rtl check (the backlog count's middle bits) rest on 20,000
+    random cycles rather than a proof, as the check notes.
+
+E1: DRC with the kit's extra rules
+    The extra rules ran once on the GDS of layout R3, with the main rules,
+    from a copy of the sign-off configuration that differs only in
+    ``decks.extra_rules`` (``make drc_extra`` now writes that copy). The
+    extra rules are split into six decks that run one core each; the
+    longest took 2,753 s and the whole check 5,415 s on a machine shared
+    with other runs. No rule was broken:
+
+    ::
+
+        PASS  drc          3 of 3 items passed, 5415 s
+                note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist,
+                      RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+                note: density was not checked
+
+    ``make signoff`` leaves the extra rules out, as the sign-off command
+    does at a release of over 10,000 cells, because they would add an
+    hour and a half to every run. The density rules were not run.
+
+Drop sensitivity on layouts R4 and R5
+    ``make drop_sensitivity`` ran the static drop on layout R4 for three
+    feed patterns, each from a copy of the sign-off configuration with
+    its own feed points (out folders build/signoff/drop-pitch150,
+    drop-pitch300 and drop-ends, 640 s side by side):
+
+    .. list-table::
+       :header-rows: 1
+
+       * - feed pattern
+         - feed points (VDD / VSS)
+         - VDD drop
+         - VSS drop
+       * - TopMetal2 straps at 150 um (sign-off)
+         - 432 / 440
+         - 0.144%
+         - 0.102%
+       * - TopMetal2 straps at 300 um
+         - 216 / 222
+         - 0.147%
+         - 0.117%
+       * - north and south strap ends only
+         - 72 / 72
+         - 0.830%
+         - 1.137%
+
+    The TopMetal1 straps carry the current along the block, so a coarser
+    chip grid changes little until the feed is only at the strap ends.
+    The same runs on layout R5 gave 0.143% and 0.081%, 0.146% and
+    0.100%, and 0.824% and 1.073% (VDD and VSS), the figures that the
+    integration notes give.
+
+R5: bank 8's pipeline behind its macro
+    The first ``make signoff`` of layout R4's commit from a clean
+    checkout stopped in the spare check:
+
+    ::
+
+        spares: bank8 pipeline at (2383.5, 714.7) um, group bank8_0 51.7 um away
+        spares: FAIL, bank8 is 51.7 um from its nearest group, over 40 um
+
+    Global placement had put 432 of bank 8's 491 cells into the gap
+    below its macro, behind the SRAM from its pins, and 59 in its own
+    channel above, so the bank's centre fell inside the macro and no
+    group could lie within 40 um of it. W5 had not run the project's own
+    checks. A fence region over each bank channel, tried first, pushed
+    the vote generator and peak finder out of the channels and left 785
+    gcells congested with 40% more wire. The placement stage now moves
+    any bank cell outside its channel to the channel's nearest edge
+    after each global placement (commit 00794de); after the first
+    placement 673 cells of banks 8 and 9 moved, and the timing-driven
+    placement pulled 680 back, which the second move corrects. Layout
+    R5 routed with no overflow and no violation:
+
+    ::
+
+        route slow: setup WNS 0.978 TNS 0.000, hold WNS 0.285 TNS 0.000 ns
+        route fast: setup WNS 3.420 TNS 0.000, hold WNS 0.081 TNS 0.000 ns
+        spares: bank8 pipeline at (2384.9, 860.1) um, group bank8_0 13.6 um away
+        utilization: 59.2% = (1130057 um2 of cells + 1757800 um2 of macros)
+
+    Setup slack is 0.3 ns less than on R4, since the moved cells reach
+    the peak finder's queues over longer wires.
+
+RS1: the respin on layout R4
+    ``make respin`` took the nearest free spares of each change on the
+    routed layout R4, connected them and routed the 71 touched nets, in
+    under a minute for the layout stage:
+
+    ::
+
+        respin_plan: adjacent takes 22 spare gates in 4 groups
+        respin_plan: tot takes 8 spare gates in 1 groups
+        respin: 71 nets touched
+        respin: 0 violations left by the router
+        respin: 0 nets over the antenna rules
+        respin: 0 cells added, removed, resized or moved
+        respin: 73 nets rerouted, 2 of them untouched, 0 clock nets
+        respin_gates: adjacent-beta suppression  22  8 inv, 6 nand, 8 nor
+        respin_gates: TOT cut                     8  1 inv, 1 mux, 2 nand, 4 nor
+        Verdict: EQUIVALENT (exit 0)
+
+    The router moved two nets that the respin does not touch, on metal
+    only. The XOR of the two GDS files took 609 s on four threads:
+
+    ::
+
+        Metal2.drawing  10/0  metal   207.305 um2  195 polygons
+        Via1.drawing    19/0  metal     1.773 um2   80 polygons
+        ...
+        Metal5.drawing  67/0  metal   373.919 um2   55 polygons
+        PASS, base layers identical, 8 metal and via layers differ
+
+    Worst slack of the paths through the touched nets (finding V4),
+    from ``make respin_timing`` with parasitics extracted from each
+    layout:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - change
+         - slow setup, base / respin (ns)
+         - slow hold
+         - fast setup
+         - fast hold
+       * - adjacent-beta suppression
+         - 3.820 / 3.242
+         - 0.456 / 0.692
+         - 6.347 / 6.118
+         - 0.151 / 0.233
+       * - TOT cut
+         - 6.393 / 6.115
+         - 0.392 / 0.617
+         - 7.375 / 7.247
+         - 0.131 / 0.212
+
+    The new gates add delay to the touched paths, so their hold slack
+    grows, and no touched path comes near the block's worst hold path
+    (+0.066 ns at the fast corner, between the peak finder and bank 2).
