@@ -190,8 +190,18 @@ something follows the table.
      -
      -
      - 0 (router)
-     - 66,487 placed
-     - 1,131,841
+     -
+     -
+   * - RS2
+     - 00794de (respin on layout R5)
+     - respin, within the build of W6 and W7
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
 
 Records
 -------
@@ -620,38 +630,45 @@ R5: bank 8's pipeline behind its macro
     Setup slack is 0.3 ns less than on R4, since the moved cells reach
     the peak finder's queues over longer wires.
 
-RS1: the respin on layout R4
+RS1 and RS2: the respin on layouts R4 and R5
     ``make respin`` took the nearest free spares of each change on the
-    routed layout R4, connected them and routed the 71 touched nets, in
-    under a minute for the layout stage:
+    routed layout, connected them and routed the touched nets, in under
+    a minute for the layout stage. RS1 ran on layout R4 and RS2, within
+    the clean-checkout build of W6 and W7, on layout R5; both used 22
+    and 8 spare gates with no router or antenna violation. From RS2:
 
     ::
 
-        respin_plan: adjacent takes 22 spare gates in 4 groups
+        respin_plan: adjacent takes 22 spare gates in 5 groups
         respin_plan: tot takes 8 spare gates in 1 groups
-        respin: 71 nets touched
+        respin: 72 nets touched
         respin: 0 violations left by the router
         respin: 0 nets over the antenna rules
         respin: 0 cells added, removed, resized or moved
-        respin: 73 nets rerouted, 2 of them untouched, 0 clock nets
+        respin: 74 nets rerouted, 2 of them untouched, 0 clock nets
         respin_gates: adjacent-beta suppression  22  8 inv, 6 nand, 8 nor
         respin_gates: TOT cut                     8  1 inv, 1 mux, 2 nand, 4 nor
         Verdict: EQUIVALENT (exit 0)
 
     The router moved two nets that the respin does not touch, on metal
-    only. The XOR of the two GDS files took 609 s on four threads:
+    only. The XOR of the two GDS files took 555 s on four threads:
 
     ::
 
-        Metal2.drawing  10/0  metal   207.305 um2  195 polygons
-        Via1.drawing    19/0  metal     1.773 um2   80 polygons
-        ...
-        Metal5.drawing  67/0  metal   373.919 um2   55 polygons
+        layer            gds   class  xor area (um2)  polygons
+        Metal2.drawing   10/0  metal         255.201       248
+        Via1.drawing     19/0  metal           1.815        89
+        Via2.drawing     29/0  metal           9.829       278
+        Metal3.drawing   30/0  metal         301.642       207
+        Via3.drawing     49/0  metal           4.982       138
+        Metal4.drawing   50/0  metal        1695.828       122
+        Via4.drawing     66/0  metal           3.863       107
+        Metal5.drawing   67/0  metal         313.644        53
         PASS, base layers identical, 8 metal and via layers differ
 
     Worst slack of the paths through the touched nets (finding V4),
-    from ``make respin_timing`` with parasitics extracted from each
-    layout:
+    from ``make respin_timing`` on RS2 with parasitics extracted from
+    each layout:
 
     .. list-table::
        :header-rows: 1
@@ -662,16 +679,16 @@ RS1: the respin on layout R4
          - fast setup
          - fast hold
        * - adjacent-beta suppression
-         - 3.820 / 3.242
-         - 0.456 / 0.692
-         - 6.347 / 6.118
-         - 0.151 / 0.233
+         - 3.727 / 3.155
+         - 0.489 / 0.594
+         - 6.312 / 6.086
+         - 0.170 / 0.210
        * - TOT cut
-         - 6.393 / 6.115
-         - 0.392 / 0.617
-         - 7.375 / 7.247
-         - 0.131 / 0.212
+         - 6.451 / 6.139
+         - 0.340 / 0.563
+         - 7.425 / 7.298
+         - 0.121 / 0.201
 
     The new gates add delay to the touched paths, so their hold slack
-    grows, and no touched path comes near the block's worst hold path
-    (+0.066 ns at the fast corner, between the peak finder and bank 2).
+    grows, and no touched path comes near the block's worst hold path at
+    the fast corner.
