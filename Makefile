@@ -147,9 +147,10 @@ include flow/drc.mk
 
 # whole sign-off of both revisions from the committed files: every stage to
 # GDS, the respin on the routed base, the project's own checks on both final
-# layouts, then the sign-off command on each; both run before the result
+# layouts, then the sign-off command on both side by side; --record must
+# run apart from --release, which compares with the record
 .PHONY: signoff power_sources
-SIGNOFF_FLAGS ?= -j 8
+SIGNOFF_FLAGS ?= -j 4
 power_sources: $(BACKEND)/final.def
 	$(PYTHON) scripts/power_sources.py $< > signoff/power_sources.toml
 
@@ -158,9 +159,13 @@ signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan
 	$(MAKE) scan_shift xcheck NETLIST=$(BACKEND)/final.v
 	$(MAKE) scan_shift xcheck NETLIST=$(RESPIN)/final.v DFT=build/dft-respin
 	@mkdir -p build/signoff
+	for config in htt htt_respin; do \
+		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
+	done; \
+	wait; \
 	status=0; \
 	for config in htt htt_respin; do \
-		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$config.log; \
+		cat build/signoff/$$config.log; \
 		grep -q '^SIGNOFF PASS' build/signoff/$$config.log || status=1; \
 	done; \
 	exit $$status
