@@ -12,15 +12,15 @@ session of its own), the final netlist, SPEF for each corner, and the
 SDC of the func and shift modes. The port budgets that the block was
 closed to are those of the specification's Ports table, counted from
 the mean clock arrival at the block's registers. The figures below come
-from the whole sign-off run W6 on the base (runs/runs.rst), and the
-respin's from run W7 where they differ.
+from the whole sign-off run W6 on the base (runs/runs.rst); the respin's
+run W7 gave the same figures within 3 ps.
 
 Clock and port timing
 ---------------------
 
 ``clk`` is the only clock pin. The block's own tree gives the register
 arrivals below, against the 3.0 ns that the receivers and the combiner
-on the same root allow. Macro clock pins are clocked 0.74 to 0.86 ns
+on the same root allow. Macro clock pins are clocked 0.65 to 0.86 ns
 ahead of the registers on purpose (slow corner); the chip sees only the
 register arrival at the ports. In shift mode the tester drives the scan
 clock on ``clk``.
@@ -34,25 +34,25 @@ clock on ``clk``.
      - output setup slack, ``cand_*`` (ns)
      - output hold slack, ``cand_*`` (ns)
    * - slow, 1.08 V, 125 C
-     - 1.554
-     - 0.059
-     - 3.071
-     - 0.399
+     - 1.513
+     - 0.088
+     - 2.984
+     - 0.513
    * - typical, 1.20 V, 25 C
-     - 1.006
-     - 0.039
-     - 3.392
-     - 0.238
+     - 0.978
+     - 0.069
+     - 3.311
+     - 0.308
    * - fast, 1.32 V, -40 C
-     - 0.694
-     - 0.033
-     - 3.569
-     - 0.143
+     - 0.675
+     - 0.067
+     - 3.493
+     - 0.189
 
 The inputs were closed to 3.7 ns of external delay on the links and
 3.3 ns on ``sync`` and ``rst_n``, and the outputs to 4.2 ns on the
 candidates, all against the port clock. The worst internal setup slack
-is +1.145 ns at the slow corner and the worst hold slack +0.066 ns at the
+is +0.862 ns at the slow corner and the worst hold slack +0.076 ns at the
 fast corner. The Liberty views carry the port arcs at each corner, and
 were written from an SDC without the driving cell, so they count no
 driver delay into the clock pin.
@@ -88,7 +88,7 @@ to the chip. The macros' array supply is joined to VDD inside the block.
 Sign-off judges the static drop with the supply fed where chip straps on
 TopMetal2, running east to west on a 150 um pitch from y = 75 um, would
 cross the TopMetal1 straps (872 feed points). The drop was also computed
-for coarser chip grids with the same workload (135 mW), by ``make
+for coarser chip grids with the same workload (134 mW), by ``make
 drop_sensitivity``:
 
 .. list-table::
@@ -133,11 +133,11 @@ Spare cells and the respin
 --------------------------
 
 Spare cell groups (flip-flops, NAND, NOR, multiplexers, inverters and
-ties, 2.98% of the cell area) lie in every bank channel and through the
+ties, 115 groups and 2.99% of the cell area) lie in every bank channel and through the
 vote generator and peak finder; runs/spare_map.rst lists them. The
 respin takes 30 of them (runs/respin_spare_map.rst): 22 in four peak
 finder groups for the adjacent-beta suppression and 8 in one vote
-generator group for the TOT cut. The other 2,270 spare gates and all 228
+generator group for the TOT cut. The other 1,580 spare gates and all 230
 spare flip-flops are free for a later metal-only change.
 
 The respin differs at the ports only in which candidates it sends: a

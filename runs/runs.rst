@@ -172,6 +172,27 @@ something follows the table.
      - 0
      -
      - 1,130,057
+   * - W6
+     - d416f39, clean checkout (layout R5)
+     - make signoff to the sign-off step; whole sign-off of the base with
+       --record: SIGNOFF PASS, 29 checks
+     - +0.862
+     - 0
+     - +0.076
+     - 0
+     - 0 (main rules)
+     - 66,322 placed
+     - 1,130,057
+   * - W7
+     - d416f39, clean checkout (respin RS2 on R5)
+     - whole sign-off of the respin with --record: SIGNOFF PASS, 30 checks
+     - +0.859
+     - 0
+     - +0.076
+     - 0
+     - 0 (main rules)
+     - 66,322 placed
+     - 1,130,057
    * - E1
      - bced627 (layout R3)
      - DRC with the kit's extra rules
@@ -692,3 +713,75 @@ RS1 and RS2: the respin on layouts R4 and R5
     The new gates add delay to the touched paths, so their hold slack
     grows, and no touched path comes near the block's worst hold path at
     the fast corner.
+
+W6 and W7: both revisions from a clean checkout
+    ``make signoff`` in a fresh clone built both revisions and ran every
+    own check: clock insertion, utilization, spares, floorplan (7 rules),
+    views of both revisions (6 rules each), the respin's gate count and
+    equivalence, the XOR, and on both final netlists the scan shift
+    through every chain (8 chains of 1,191 and 1,187 registers) and the
+    four-state check. The sign-off command then refused ``--release``
+    together with ``--record``, since a release compares with the
+    record:
+
+    ::
+
+        SIGNOFF ERROR: CI and releases compare figures with the record;
+        write it in a run of your own
+
+    The two configurations were then run with ``--record`` in the same
+    clone, side by side on four threads each, which wrote
+    runs/signoff.csv (commit 7d51a01). From their reports:
+
+    ::
+
+        W6: SIGNOFF PASS htt: 29 passed; not applicable: frozen, rebuilt,
+            levels, faults, record
+            setup_slack_ns=0.86155 hold_slack_ns=0.075815 power_mw=133.88
+        W7: SIGNOFF PASS htt-respin: 30 passed; not applicable: rebuilt,
+            levels, faults, record
+            setup_slack_ns=0.85928 hold_slack_ns=0.076146 power_mw=133.88
+            frozen: ports, placement, base_layers, clock_tree, pins,
+            pin_order, outline, TopVia1, TopMetal1: 0 changes
+            goals: cells_added, cells_removed, cells_resized, cells_moved 0
+
+    .. list-table::
+       :header-rows: 1
+
+       * - figure
+         - W6 (base)
+         - W7 (respin)
+       * - setup slack, slow corner, func (ns)
+         - +0.862
+         - +0.859
+       * - hold slack, fast corner (ns)
+         - +0.076
+         - +0.076
+       * - mean register clock arrival, slow corner (ns)
+         - 1.513
+         - 1.513
+       * - clock skew, port skew (ns)
+         - 0.209, 0.097
+         - 0.209, 0.097
+       * - power, workload run (mW)
+         - 133.9
+         - 133.9
+       * - static drop (%)
+         - 0.143
+         - 0.143
+       * - wire length (m)
+         - 3.834
+         - 3.843
+       * - bench: rate, worst latency
+         - 30.03 Mhits/s, 20 cycles
+         - 30.03 Mhits/s, 20 cycles
+       * - mutants, coverage
+         - 27/30, 19/20; 100% lines, 98.46% branches
+         - 27/30, 19/20; 100% lines, 98.46% branches
+
+    The worst setup path is now the link receiver's record register to
+    the vote generator's bases (+0.862 ns), and the worst hold path lies
+    in the peak finder's order queue (+0.076 ns at the fast corner). The
+    rtl check notes that three compare points, the middle bits of the
+    peak finder's backlog count, rest on 20,000 random cycles rather
+    than a proof.
