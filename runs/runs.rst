@@ -172,6 +172,16 @@ something follows the table.
      - 0
      -
      - 1,130,057
+   * - E2
+     - 00794de (layout R5)
+     - DRC with the kit's extra rules
+     -
+     -
+     -
+     -
+     - 0 (all rules)
+     -
+     -
    * - W6
      - d416f39, clean checkout (layout R5)
      - make signoff to the sign-off step; whole sign-off of the base with
@@ -586,6 +596,21 @@ E1: DRC with the kit's extra rules
     ``make signoff`` leaves the extra rules out, as the sign-off command
     does at a release of over 10,000 cells, because they would add an
     hour and a half to every run. The density rules were not run.
+
+E2: DRC with the kit's extra rules on the final base
+    ``make drc_extra`` ran the main and extra rules on the GDS of layout
+    R5, built from commit 00794de in a build folder of its own; that
+    GDS has the same size as the clean checkout's of W6 and differs from
+    it only in the cells' time stamps (1,376 bytes), and the two DEF
+    files are identical. No rule was broken; the longest extra deck took
+    2,903 s and the whole check 5,805 s beside other runs:
+
+    ::
+
+        PASS  drc          3 of 3 items passed, 5805 s
+                note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist,
+                      RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+                note: density was not checked
 
 Drop sensitivity on layouts R4 and R5
     ``make drop_sensitivity`` ran the static drop on layout R4 for three
