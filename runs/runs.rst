@@ -203,6 +203,28 @@ something follows the table.
      - 0 (main rules)
      - 66,322 placed
      - 1,130,057
+   * - W8
+     - 7d51a01, clean checkout (layout R5)
+     - release 1.0: make signoff with --release, base: SIGNOFF PASS,
+       30 checks
+     - +0.862
+     - 0
+     - +0.076
+     - 0
+     - 0 (main rules)
+     - 66,322 placed
+     - 1,130,057
+   * - W9
+     - 7d51a01, clean checkout (respin RS2)
+     - release 1.0: make signoff with --release, respin: SIGNOFF PASS,
+       31 checks
+     - +0.859
+     - 0
+     - +0.076
+     - 0
+     - 0 (main rules)
+     - 66,322 placed
+     - 1,130,057
    * - E1
      - bced627 (layout R3)
      - DRC with the kit's extra rules
@@ -810,3 +832,25 @@ W6 and W7: both revisions from a clean checkout
     rtl check notes that three compare points, the middle bits of the
     peak finder's backlog count, rest on 20,000 random cycles rather
     than a proof.
+
+W8 and W9: release 1.0
+    With the record committed (7d51a01), ``make signoff
+    SIGNOFF_FLAGS="-j 4 --release"`` ran in the same clean checkout,
+    pulled to that commit. Every stage and own check was up to date by
+    content except the XOR, which always runs (PASS, base layers
+    identical), the views and the scan and four-state checks, which
+    passed again. The two release runs then ran side by side in 50
+    minutes, and the record check passed in both:
+
+    ::
+
+        W8: SIGNOFF PASS htt: 30 passed; not applicable: frozen, rebuilt,
+            levels, faults
+        W9: SIGNOFF PASS htt-respin: 31 passed; not applicable: rebuilt,
+            levels, faults
+            note: the kit's extra rules were not run: this is a release of
+            over 10,000 cells
+            note: density was not checked
+
+    The figures equal those of W6 and W7. The extra rules passed on the
+    same base layout in E2; the density rules were not run.
