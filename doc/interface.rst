@@ -204,26 +204,31 @@ its epoch words.
 Reset
 -----
 
-A reset starts at the first edge at which ``rst_n`` is sampled low
-after it was sampled high, so at power-up ``rst_n`` must be high for at
-least one cycle before the reset that initializes the block. While
+A reset starts at the first edge at which ``rst_n`` is sampled low. At
+power-up ``rst_n`` may be low from the first clock edge on: a reset of
+at least 272 cycles initializes the block from any state of its
+registers and memories, with no high sample needed before it, and a
+shorter one from power-up leaves the block's state undefined. While
 ``rst_n`` is sampled low, link words are ignored, ``cand_valid`` is low
-after the second edge that follows the first low sample, the epoch count and window number return to 0, and the
-configuration registers return to their defaults. Words held in the
-skew queues, the ring, the vote generator and the peak finder are lost.
-The epoch count is loaded again from the first epoch word after the
-reset, so the block takes up a running link stream without losing its
-window alignment.
-After the first four cycles the clear sweep writes zero counts with tag
-0 into every word of every bank.
+after the second edge that follows the first low sample, the epoch
+count and window number return to 0, and the configuration registers
+return to their defaults. Words held in the skew queues, the ring, the
+vote generator and the peak finder are lost. The epoch count is loaded
+again from the first epoch word after the reset, so the block takes up
+a running link stream without losing its window alignment. After the
+first four cycles the clear sweep writes zero counts with tag 0 into
+every word of every bank; while ``rst_n`` stays low beyond 272 cycles
+the sweep is repeated.
 
 A reset of at least 272 cycles ends at the first edge at which
 ``rst_n`` is sampled high, and a word presented on a link in that cycle
-is taken. If ``rst_n`` rises earlier, the block stays in reset and ignores link
-words until 272 cycles after the first low sample, exactly as if the
-reset had had the minimum length. A queue counts as full at the start
-of a cycle; a pop in the same cycle does not make room. Taking ``rst_n`` low
-again during the sweep restarts it.
+is taken. If ``rst_n`` rises earlier, the block stays in reset and
+ignores link words until 272 cycles after the first low sample that
+followed a high one, exactly as if the reset had had the minimum
+length. A queue counts as full at the start of a cycle; a pop in the
+same cycle does not make room. Taking ``rst_n`` low again during that
+time starts the reset over, and a reset that starts one cycle after
+another ends is a new reset of its own.
 
 Sync pulses during reset are ignored.
 

@@ -653,22 +653,60 @@ by the tester. Capture runs at the functional clock and is covered by
 the func mode.
 
 ``rst_n`` is synchronous and active low. It is sampled in one register
-and distributed by a replicated register stage. While it is low:
+and distributed by a replicated register stage. The reset control runs
+a sequence of 272 steps, one a cycle:
 
-#. For the first four cycles every register with a reset is reset.
-#. The vote generator then sends clear slots with tag 0 to every bank at
-   word addresses 0 to 255, one a cycle, followed by four cycles of
-   pipeline drain. Only the sweep counter, the vote bus and the bank
-   pipelines run; the link receiver, hit buffer, peak finder and
-   configuration stay in reset.
-#. The block leaves reset at the first edge at which ``rst_n`` is
-   sampled high after the sweep has ended.
+#. Steps 0 to 3: every register with a reset is reset, the vote bus
+   and the bank pipelines included.
+#. Steps 4 to 259: the vote generator sends clear slots with tag 0 to
+   every bank at word addresses 0 to 255, one a step.
+#. Steps 260 to 271: four cycles of pipeline drain and eight cycles of
+   margin for the reset pipeline.
+
+Through every step the link receiver, hit buffer, vote generator, peak
+finder and configuration are held in reset; only the sweep counter, the
+vote bus and the bank pipelines run.
+
+The sequence starts at step 0 in the cycle after the first edge at
+which ``rst_n`` is sampled low following a high sample. While ``rst_n``
+stays low, the sequence starts again at step 0 in the cycle after it
+reaches step 271, so a long reset repeats it; a repeat rewrites words
+that are already clear. The block leaves reset at the first edge at
+which ``rst_n`` is sampled high, once the sequence has reached step 271
+since the first low sample of the reset; a repeat under way then is
+dropped, and the slots that it has sent land ahead of any vote. If
+``rst_n`` rises before the sequence has reached step 271, the sequence
+runs on to step 271 and the block leaves reset after it, ignoring link
+words until then. A low sample in that time starts the sequence again
+at step 0, as at the start of a reset.
 
 The sweep covers every word of every bank, because the macros power up
-with random contents. The minimum reset length is 272 cycles: four reset
-cycles, 256 sweep cycles, four drain cycles and eight cycles of margin
-for the reset pipeline. If ``rst_n`` rises earlier, the block extends
-its reset until the sweep has ended and ignores link words until then.
+with random contents. The minimum reset length is 272 cycles from any
+state of the registers and macros, at power-up too, with or without a
+high sample before the reset:
+
+* After a high sample, the 272 low samples run steps 0 to 271 once, and
+  the first high sample finds the sequence complete.
+* At power-up the first low sample is taken at the first edge. If the
+  sample register powered up high, that sample follows a high one and
+  the case above applies. If it powered up low, a counter that has
+  ended, or that holds a value beyond 271, ends at once and step 0
+  follows at the next low sample, so steps 0 to 271 run inside the 272
+  low samples; a counter inside steps 0 to 271 runs on to step 271 and
+  starts again at step 0, so the 272 low samples pass every step at
+  least once and reach step 271. In that last case the vote generator's
+  reset copy is set at the first edge, so the generator is reset by the
+  second edge: its last vote is sent no later than the first clear slot,
+  and one sent in the same cycle loses the vote bus to it. A clear slot sent before the pipeline
+  reset of steps 0 to 3 still writes its word, because the twelve drain
+  and margin steps before step 0 let it land; and the vote bus and the
+  bank pipelines keep their order, so a slot in flight at power-up
+  lands ahead of every clear slot.
+
+A reset shorter than 272 cycles after a high sample ends where the
+minimum one does. From power-up, only a reset of at least 272 cycles
+initializes the block.
+
 A link word presented in the first cycle after a reset of the minimum
 length is accepted. No port accepts a word while the logic behind it is
 in reset, and ``cand_valid`` is low after the second edge that follows

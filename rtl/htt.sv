@@ -19,6 +19,7 @@ module htt #(
 
   localparam int ADDR_W = (NUM_BANKS == 12) ? 8 : 9;
 
+  logic                        rst_req;
   logic                        rst_link;
   logic                        rst_ring;
   logic                        rst_vote;
@@ -59,6 +60,9 @@ module htt #(
   logic [23:0]                 marker_counts;
   logic                        window_done;
 
+  // the port's level, read only by the units' assertions
+  assign rst_req = ~rst_n;
+
   // scan chains are stitched in the layout
   assign scan_out = 8'd0;
 
@@ -81,6 +85,7 @@ module htt #(
   htt_link_rx u_link_rx (
     .clk         (clk),
     .rst_link    (rst_link),
+    .rst_req     (rst_req),
     .sync        (sync),
     .link0_valid (link0_valid),
     .link0_data  (link0_data),
@@ -95,6 +100,7 @@ module htt #(
   htt_hit_buffer u_hit_buffer (
     .clk        (clk),
     .rst_ring   (rst_ring),
+    .rst_req    (rst_req),
     .rec0_valid (rec0_valid),
     .rec0_data  (rec0_data),
     .rec1_valid (rec1_valid),
@@ -111,6 +117,7 @@ module htt #(
     .clk           (clk),
     .scan_en       (scan_en),
     .rst_vote      (rst_vote),
+    .rst_req       (rst_req),
     .rst_pipe      (rst_pipe),
     .sweep_valid   (sweep_valid),
     .sweep_addr    (sweep_addr),
@@ -138,6 +145,7 @@ module htt #(
       .clk         (clk),
       .scan_en     (scan_en),
       .rst_pipe    (rst_bank[b]),
+      .rst_req     (rst_req),
       .vb_vote     (vb_vote),
       .vb_clear    (vb_clear),
       .vb_change   (vb_change),
@@ -161,6 +169,7 @@ module htt #(
   ) u_peak_finder (
     .clk           (clk),
     .rst_peak      (rst_peak),
+    .rst_req       (rst_req),
     .xr_valid      (xr_valid),
     .xr_change     (xr_change),
     .xr_tag        (xr_tag),

@@ -5,6 +5,7 @@ module htt_accum_bank #(
   input  logic              clk,
   input  logic              scan_en,
   input  logic              rst_pipe,
+  input  logic              rst_req,
   input  logic              vb_vote,
   input  logic              vb_clear,
   input  logic              vb_change,
@@ -197,27 +198,28 @@ module htt_accum_bank #(
   end
 
   // assertions
-  a_vote_or_clear : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
+  // rst_req holds the checks off until the reset copy is defined after power-up
+  a_vote_or_clear : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !(vb_vote && vb_clear));
 
-  a_one_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
+  a_one_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !(take_recent && take_older) && !(take_recent && take_memory) && !(take_older && take_memory));
 
-  a_source_in_flight : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
+  a_source_in_flight : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !(take_recent || take_older || take_memory) || update_valid);
 
-  a_recent_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
+  a_recent_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !take_recent || (result_valid && result_addr == update_addr && result_tag == update_tag));
 
-  a_older_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
+  a_older_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !take_older || ($past(result_valid) && $past(result_addr) == update_addr && $past(result_tag) == update_tag
                     && !(result_valid && result_addr == update_addr)));
 
-  a_memory_fresh : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
+  a_memory_fresh : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !take_memory || (!(result_valid && result_addr == update_addr)
                      && !($past(result_valid) && $past(result_addr) == update_addr)));
 
-  a_record_kind : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0)
+  a_record_kind : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !(xr_valid && xr_change));
 
 endmodule

@@ -1,6 +1,7 @@
 module htt_hit_buffer (
   input  logic        clk,
   input  logic        rst_ring,
+  input  logic        rst_req,
   input  logic        rec0_valid,
   input  logic [31:0] rec0_data,
   input  logic        rec1_valid,
@@ -255,60 +256,61 @@ module htt_hit_buffer (
   end
 
   // assertions
-  a_ring_no_overwrite : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  // rst_req holds the checks off until the reset copy is defined after power-up
+  a_ring_no_overwrite : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     used + 12'(write_first) + 12'(write_second) <= 12'(ENTRIES));
 
-  a_marker_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_marker_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (first_valid && first_marker && !idle) |-> used < 12'(ENTRIES));
 
-  a_marker_written : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_marker_written : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (first_valid && first_marker) |-> write_first || idle);
 
-  a_read_after_write : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_read_after_write : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     fetch |-> used != 12'd0);
 
-  a_ring_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_ring_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     ring_stored == (used != 12'd0) && reserve_only == (used >= 12'(ENTRIES - RESERVE)) && reserve_near == (used >= 12'(ENTRIES - RESERVE - 1)));
 
-  a_config_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_config_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     config_only == (used >= 12'(ENTRIES - CONFIG_RESERVE)) && config_near == (used >= 12'(ENTRIES - CONFIG_RESERVE - 1)));
 
-  a_hit_room_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_hit_room_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (write_first && rec0_data[31:30] == 2'b00) |-> used < 12'(ENTRIES - RESERVE));
 
-  a_hit_room_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_hit_room_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (write_second && rec1_data[31:30] == 2'b00) |-> used + 12'(write_first) < 12'(ENTRIES - RESERVE));
 
-  a_config_room_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_config_room_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (write_first && first_config) |-> used < 12'(ENTRIES - CONFIG_RESERVE));
 
-  a_config_room_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_config_room_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (write_second && second_config) |-> used + 12'(write_first) < 12'(ENTRIES - CONFIG_RESERVE));
 
-  a_drop_at_limit_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_drop_at_limit_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (!idle && first_valid && !write_first) |-> used >= 12'(ENTRIES - (first_config ? CONFIG_RESERVE : RESERVE)));
 
-  a_drop_at_limit_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_drop_at_limit_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (!idle && second_valid && !write_second)
     |-> used + 12'(write_first) >= 12'(ENTRIES - (second_config ? CONFIG_RESERVE : RESERVE)));
 
-  a_queue_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_queue_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     queue_fill + 3'(push_one) + 3'(push_two) <= 3'(QUEUE_DEPTH) + 3'(pop));
 
-  a_direct_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_direct_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (idle && first_valid) |-> queue_fill == 3'd0 && push_one == !rec_ready);
 
-  a_held_flag : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_held_flag : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     queue_held == (queue_fill != 3'd0));
 
-  a_second_after_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_second_after_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     rec1_valid |-> rec0_valid);
 
-  a_marker_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+  a_marker_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
     (rec0_valid && first_marker) |-> !rec1_valid);
 
   for (genvar m = 0; m < 4; m++) begin : g_write_place
-    a_write_place : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0)
+    a_write_place : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
       macro_write[m] == ((grow != 2'd0 && write_pointer[1:0] == 2'(m)) || (grow == 2'd2 && write_next[1:0] == 2'(m))));
   end
 

@@ -4,6 +4,7 @@ module htt_peak_finder #(
 ) (
   input  logic                        clk,
   input  logic                        rst_peak,
+  input  logic                        rst_req,
   input  logic [NUM_BANKS-1:0]        xr_valid,
   input  logic [NUM_BANKS-1:0]        xr_change,
   input  logic [NUM_BANKS*8-1:0]      xr_tag,
@@ -370,49 +371,50 @@ module htt_peak_finder #(
   end
 
   // assertions
-  a_change_everywhere : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+  // rst_req holds the checks off until the reset copy is defined after power-up
+  a_change_everywhere : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     (|xr_change) |-> (&xr_change) && xr_valid == '0);
 
-  a_one_change : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+  a_one_change : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     change_in |-> !change_pending);
 
-  a_change_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+  a_change_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     change_in |-> order_fill < 5'(ORDER_DEPTH));
 
-  a_barrier : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+  a_barrier : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     take_change |-> remaining == '1 && served == '0);
 
-  a_waiting : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+  a_waiting : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     waiting <= 6'(SLOTS + 1) && (waiting == 6'd0) == (order_fill == 5'd0));
 
-  a_pick_exists : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+  a_pick_exists : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     take_record |-> remaining != '0);
 
-  a_order_bound : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+  a_order_bound : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     order_fill <= 5'(ORDER_DEPTH));
 
-  a_ghost_order : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+  a_ghost_order : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     (ghost_valid & (ghost_valid + GHOSTS'(1))) == '0);
 
-  a_idle_zero : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0) !cand_valid |-> cand_data == 48'd0);
+  a_idle_zero : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0) !cand_valid |-> cand_data == 48'd0);
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
-    a_bank_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+    a_bank_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
       bank_fill[b] <= 3'(BANK_DEPTH) && bank_crossings[b] <= 3'(CROSSINGS) && bank_crossings[b] <= bank_fill[b]);
 
-    a_change_kept : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+    a_change_kept : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
       change_in |-> bank_fill[b] < 3'(BANK_DEPTH));
 
-    a_barrier_head : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+    a_barrier_head : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
       take_change |-> bank_fill[b] != 3'd0 && slot_change[b][0]);
 
-    a_record_head : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+    a_record_head : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
       (take_record && pick[b]) |-> bank_fill[b] != 3'd0 && !slot_change[b][0]);
 
-    a_record_tag : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+    a_record_tag : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
       xr_valid[b] |-> xr_tag[b*8 +: 8] == window_tag + 8'(change_pending));
 
-    a_change_tag : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0)
+    a_change_tag : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
       xr_change[b] |-> xr_tag[b*8 +: 8] == window_tag + 8'd1);
   end
 

@@ -22,10 +22,11 @@ module htt_reset_ctrl #(
 
   logic              rst_low;
   logic              rst_low_last;
-  logic              fresh;
+  logic              first_low;
   logic              restart;
-  logic              active;
+  logic              held;
   logic              ended;
+  logic              swept;
   logic [STEP_W-1:0] step;
   logic [STEP_W-1:0] position;
   logic              pipe_reset;
@@ -37,16 +38,13 @@ module htt_reset_ctrl #(
     rst_low_last <= rst_low;
   end
 
-  // an unknown earlier sample counts as high, so the first low sample after power-up starts the sequence
-  always_comb begin
-    fresh = 1'b1;
-    if (rst_low_last) begin
-      fresh = 1'b0;
-    end
-  end
-
-  assign restart = rst_low & fresh;
-  assign active = restart | ~ended;
+  // the sequence also starts again whenever it ends under a low sample, so that a reset held
+  // low from power-up passes every step within the minimum length from any counter state
+  assign first_low = rst_low & ~rst_low_last;
+  assign restart = rst_low & (~rst_low_last | ended);
+  // after rst_n rises the block stays in reset until one whole sequence has run since the
+  // first low sample, and a repeat under way is dropped
+  assign held = rst_low | (~ended & ~swept);
   assign position = restart ? '0 : step;
 
   // sequence counter
@@ -54,21 +52,29 @@ module htt_reset_ctrl #(
     if (restart) begin
       step <= STEP_W'(1);
       ended <= 1'b0;
-    end else if (!ended) begin
+      if (first_low) begin
+        swept <= 1'b0;
+      end
+    end else if (held) begin
       step <= step + STEP_W'(1);
-      ended <= step == STEP_W'(LAST_STEP);
+      ended <= step >= STEP_W'(LAST_STEP);
+      if (step >= STEP_W'(LAST_STEP)) begin
+        swept <= 1'b1;
+      end
+    end else begin
+      ended <= 1'b1;
     end
   end
 
-  assign pipe_reset = active & (position < STEP_W'(SWEEP_FIRST));
-  assign sweep_step = active & (position >= STEP_W'(SWEEP_FIRST)) & (position < STEP_W'(DRAIN_FIRST));
+  assign pipe_reset = held & (position < STEP_W'(SWEEP_FIRST));
+  assign sweep_step = held & (position >= STEP_W'(SWEEP_FIRST)) & (position < STEP_W'(DRAIN_FIRST));
 
   // reset copies
   always_ff @(posedge clk) begin
-    rst_link <= rst_low | ~ended;
-    rst_ring <= rst_low | ~ended;
-    rst_vote <= rst_low | ~ended;
-    rst_peak <= rst_low | ~ended;
+    rst_link <= held;
+    rst_ring <= held;
+    rst_vote <= held;
+    rst_peak <= held;
     rst_pipe <= pipe_reset;
     rst_bank <= {NUM_BANKS{pipe_reset}};
   end
@@ -80,10 +86,15 @@ module htt_reset_ctrl #(
   end
 
   // assertions
-  // the order of the pipeline reset and the sweep is left to the testbench, because from a random
-  // power-up state the copies disagree until the first reset and an assertion here would fire then
+  // each relates the registers after an edge to the state before it, so they hold from any start
   a_low_holds_reset : assert property (@(posedge clk) rst_low |=> rst_link && rst_ring && rst_vote && rst_peak);
 
-  a_end_after_sweep : assert property (@(posedge clk) disable iff (rst_low) $fell(rst_vote) |-> !sweep_valid && !rst_pipe);
+  a_sweep_in_reset : assert property (@(posedge clk) sweep_step |=> sweep_valid && rst_vote && rst_link && rst_peak);
+
+  a_pipe_reset_in_reset : assert property (@(posedge clk) pipe_reset |=> rst_pipe && rst_vote && rst_link && rst_peak);
+
+  a_leave_clean : assert property (@(posedge clk) !held |=> !rst_vote && !sweep_valid && !rst_pipe && rst_bank == '0);
+
+  a_first_low_starts : assert property (@(posedge clk) first_low |=> !ended && !swept && step == STEP_W'(1));
 
 endmodule

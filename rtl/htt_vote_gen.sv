@@ -5,6 +5,7 @@ module htt_vote_gen #(
   input  logic                        clk,
   input  logic                        scan_en,
   input  logic                        rst_vote,
+  input  logic                        rst_req,
   input  logic                        rst_pipe,
   input  logic                        sweep_valid,
   input  logic [ADDR_W-1:0]           sweep_addr,
@@ -325,16 +326,17 @@ module htt_vote_gen #(
   end
 
   // assertions
-  a_bus_free : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0)
+  // rst_req holds the checks off until the reset copy is defined after power-up
+  a_bus_free : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0 || rst_req !== 1'b0)
     !(hit_active && clear_left != '0));
 
-  a_hold_blocks : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0)
+  a_hold_blocks : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0 || rst_req !== 1'b0)
     !(hold_valid && rec_ready));
 
-  a_held_marker_alone : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0)
+  a_held_marker_alone : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0 || rst_req !== 1'b0)
     !(hold_valid && marker_run) || (clear_left == '0 && !hit_active));
 
-  a_done_when_pending : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0)
+  a_done_when_pending : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0 || rst_req !== 1'b0)
     !window_done || change_pending);
 
 endmodule
