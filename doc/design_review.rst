@@ -10,7 +10,8 @@ finder's service order and the ghost table, and that changed
 specification was reviewed again in the same way (C1 to C11). A reading
 of the signed-off base revision gave the findings V1 to V4, and the
 change that V1 made to the section Latency was reviewed once more in the
-same way (D1 to D7).
+same way (D1 to D7), as was the reset from power-up after release 1.0
+(U1 to U8).
 
 Each row names the bench run (``+test=NAME`` of the testbench, see
 doc/verification.rst) or the layout run that covers it.
@@ -65,7 +66,9 @@ Review of the plan
      - high
      - ``vb_vote`` and ``vb_clear`` are separate nets; the TOT cut lands
        on ``vb_vote`` only.
-     - not yet run; the respin's own bench
+     - the respin's runs tot (the cut), reset (the sweep) and alias
+       (the scrub with hits at or above the cut), in the respin's
+       sign-off runs
    * - R6
      - The 512x32 macro's read takes 6.62 ns at the slow corner, and one
        read data register for all four ring macros could not close.
@@ -124,7 +127,8 @@ Review of the plan
      - medium
      - None: the requirement fixes the rule (equal or higher). The
        outcome is specified in the section Respin changes.
-     - not yet run; the respin's own bench
+     - the respin's run adjacent (two neighbouring bins crossing
+       together, case D16), in the respin's sign-off runs
 
 Second reading of the plan
 --------------------------
@@ -401,3 +405,106 @@ Review of the service deadline
      - Reworded: each kept record is then sent, suppressed, or dropped
        at a full ghost table.
      - peak
+
+Review of the reset from power-up
+---------------------------------
+
+After release 1.0 the reset was changed so that a reset of the minimum
+length initializes the block from any state, with no high sample before
+it. The changed text of the specification and the interface
+specification (sections Clocks, modes and resets, and Reset) was
+reviewed from those two documents and the requirements alone. The
+review worked power-up with the sequence counter, its two flags and the
+two ``rst_n`` sample registers at every kind of value, a reset that
+ends during the sweep, one that starts during it, a second reset one
+cycle after the first ends, a long reset that rises at every step of a
+repeat, and the respin's scrub. The short reset, the reset during the
+sweep, the second reset and the scrub held as written. The findings,
+all acted on in the text:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - With the copies loaded from the sample register, the reset copy
+       of the link receiver is still set when the word sampled with the
+       first high sample reaches it, so the word promised by the
+       interface would be lost, and the edge of "the first cycle after
+       a reset" was not named.
+     - high
+     - None in the design, which already takes the word: the link
+       receiver reads its queues and counters as empty while its copy
+       is set and stores a word that arrives in the last such cycle.
+       The specification now says so and gives the edges of a reset of
+       exactly 272 cycles, and the interface names the cycle.
+     - reset (a word in the first high cycle after resets of 272 and of
+       422 cycles)
+   * - U2
+     - A reset that rises after 50 cycles appeared to end one edge
+       before a reset of exactly 272, against "ends where the minimum
+       one does".
+     - medium
+     - Both end when the sequence has passed step 271 and the sample is
+       high, at one edge; the register table and edge table state it.
+     - reset (short reset, then a word in its first cycle)
+   * - U3
+     - At power-up with the sample register low and the counter ended
+       or beyond 271, the start rule stood only in the derivation, "the
+       next low sample" could be read as edge 2, which would need 273
+       cycles, and nothing said when the flag of a completed sequence is
+       cleared without a high sample.
+     - medium
+     - The restart rule is stated for every cycle (a low sample after a
+       high one, or an ended sequence), a counter beyond 271 ends at the
+       next edge, and the derivation shows each power-up class reaching
+       step 271 within the 272 low samples, with both flags set at the
+       first high sample whatever their power-up values.
+     - random starts (reset run from random, all-ones and all-zeros
+       starts, RTL and both netlists of both revisions)
+   * - U4
+     - The end flag and the completed-sequence flag had no defined
+       encoding, so a start with the end flag set and the counter
+       inside the sweep matched both "restarts" and "runs on".
+     - medium
+     - A table of the reset control's registers gives each one's next
+       value; an ended sequence restarts under a low sample.
+     - random starts
+   * - U5
+     - The register depths from the step counter to the vote bus were
+       not given, so the pipeline reset of step 3 could wipe the slot of
+       step 4, and at power-up a vote could follow the first clear slot.
+     - medium
+     - The specification gives the depths (the pipeline reset acts one
+       edge before the bus takes step 4's slot) and bounds the votes at
+       power-up to edges 1 and 2, where a clear slot takes the bus.
+     - reset; random starts
+   * - U6
+     - "A low sample in that time starts the sequence again" restarted
+       on every low sample, holding the sequence at step 0.
+     - low
+     - Only a low sample that follows a high one starts a new reset.
+     - reset (a reset that starts during the sweep of a short one)
+   * - U7
+     - With ``NUM_BANKS`` 8 the 256-step sweep would leave words 256 to
+       511 uncleared.
+     - low
+     - The specification gives 512 sweep steps and 528 for the sequence
+       with 8 banks, as the reset control derives both from the bank
+       depth.
+     - not run: the 8-bank build is not verified (verification plan,
+       section Not covered)
+   * - U8
+     - The interface pointed a restarted short reset at the first low
+       sample, held a queue rule in the wrong section, and required
+       ``cand_data`` to be zero before the reset could act.
+     - low
+     - Reworded: the last low sample after a high one, the queue rule
+       moved to Requests that meet, and the zero rule holds from the
+       third edge of the initializing reset.
+     - reset

@@ -62,7 +62,8 @@ Links and candidates are valid-only: the block never stalls a link, and
 the track combiner takes every word that ``cand_valid`` marks. A word is
 taken at each edge where its valid is high. The link data ports are
 don't care while their valid is low. ``cand_data`` is all zeros in every
-cycle in which ``cand_valid`` is low.
+cycle in which ``cand_valid`` is low, from the third edge of the reset
+that initializes the block.
 
 Normal operation
 ----------------
@@ -91,6 +92,9 @@ bins-sent field lists all the bins that it stands for.
 
 Requests that meet
 ------------------
+
+A queue counts as full at the start of a cycle; a pop in the same
+cycle does not make room.
 
 .. list-table::
    :header-rows: 1
@@ -221,14 +225,13 @@ every word of every bank; while ``rst_n`` stays low beyond 272 cycles
 the sweep is repeated.
 
 A reset of at least 272 cycles ends at the first edge at which
-``rst_n`` is sampled high, and a word presented on a link in that cycle
-is taken. If ``rst_n`` rises earlier, the block stays in reset and
-ignores link words until 272 cycles after the first low sample that
-followed a high one, exactly as if the reset had had the minimum
-length. A queue counts as full at the start of a cycle; a pop in the
-same cycle does not make room. Taking ``rst_n`` low again during that
-time starts the reset over, and a reset that starts one cycle after
-another ends is a new reset of its own.
+``rst_n`` is sampled high, and a word presented on a link in the cycle
+that ends at that edge, with ``rst_n`` high, is taken. If ``rst_n``
+rises earlier, the block stays in reset and ignores link words until
+272 cycles after the last low sample that followed a high one, exactly
+as if the reset had had the minimum length. Taking ``rst_n`` low again
+during that time starts the reset over at that low sample, and a reset
+that starts one cycle after another ends is a new reset of its own.
 
 Sync pulses during reset are ignored.
 

@@ -665,20 +665,80 @@ a sequence of 272 steps, one a cycle:
 
 Through every step the link receiver, hit buffer, vote generator, peak
 finder and configuration are held in reset; only the sweep counter, the
-vote bus and the bank pipelines run.
+vote bus and the bank pipelines run. With ``NUM_BANKS`` 8 the sweep has
+512 steps, to word address 511, and the sequence 528.
 
-The sequence starts at step 0 in the cycle after the first edge at
-which ``rst_n`` is sampled low following a high sample. While ``rst_n``
-stays low, the sequence starts again at step 0 in the cycle after it
-reaches step 271, so a long reset repeats it; a repeat rewrites words
-that are already clear. The block leaves reset at the first edge at
-which ``rst_n`` is sampled high, once the sequence has reached step 271
-since the first low sample of the reset; a repeat under way then is
-dropped, and the slots that it has sent land ahead of any vote. If
-``rst_n`` rises before the sequence has reached step 271, the sequence
-runs on to step 271 and the block leaves reset after it, ignoring link
-words until then. A low sample in that time starts the sequence again
-at step 0, as at the start of a reset.
+.. list-table:: Reset control registers
+   :header-rows: 1
+
+   * - register
+     - loaded at each edge with
+   * - ``rst_low``
+     - the inverted ``rst_n``, so it holds the last sample
+   * - ``rst_low_last``
+     - ``rst_low``, the sample before
+   * - ``step``
+     - 1 in a restart cycle, else the step plus one while the block is
+       held
+   * - ``ended``
+     - 0 in a restart cycle, else set when the step is 271 or more, or
+       when the block is not held
+   * - ``swept``
+     - 0 in a restart cycle that follows a high sample, set when the
+       step is 271 or more while the block is held
+   * - ``rst_link``, ``rst_ring``, ``rst_vote``, ``rst_peak``
+     - held
+   * - ``rst_pipe``, ``rst_bank``
+     - held and at step 0 to 3
+   * - ``sweep_valid``, ``sweep_addr``
+     - held and at step 4 to 259, and the step less 4
+
+A cycle is a restart cycle, at step 0, when ``rst_low`` is set and
+either ``rst_low_last`` is clear (a low sample after a high one) or
+``ended`` is set (the sequence had ended). Otherwise the cycle is at
+the step that ``step`` holds. The block is held in a cycle in which
+``rst_low`` is set, or neither ``ended`` nor ``swept`` is. So a reset
+starts at the first low sample after a high one, and while ``rst_n``
+stays low the sequence starts again in the cycle after step 271; a
+repeat rewrites words that are already clear. Once a whole sequence has
+run since the last low sample that followed a high one, the first high
+sample ends the reset, and a repeat under way is dropped. A reset that
+rises earlier runs on to step 271 and ends at the same edge as one of
+the minimum length. A low sample after a high one in that time starts
+a new reset at step 0.
+
+The vote bus and the bank pipelines are reset at the edge after
+``rst_pipe`` is set, and the vote bus takes a clear slot at the edge
+after ``sweep_valid`` is set, so the pipeline reset of step 3 acts one
+edge before the bus takes the slot of step 4. A clear slot takes the
+vote bus from a vote in the same cycle. The edges of a reset of exactly
+272 cycles whose first low sample is taken at edge e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - e
+     - first low sample; the next cycle is step 0
+   * - e + 1
+     - reset copies set, ``rst_pipe`` set
+   * - e + 2
+     - units and vote bus reset; ``cand_valid`` low from here
+   * - e + 6 to e + 261
+     - vote bus takes the clear slots of word addresses 0 to 255
+   * - e + 272
+     - first high sample, which samples a link word presented in the
+       cycle before it; ``ended`` and ``swept`` set
+   * - e + 273
+     - reset copies clear; the link receiver has stored that word
+
+The link receiver reads its queues and counters as empty while
+``rst_link`` is set and stores a word that arrives in the last such
+cycle, so the word sampled with the first high sample is taken. A
+dropped repeat's last clear slot reaches the vote bus at the edge at
+which the copies clear, and the first vote after a reset two edges
+later at the earliest, so every clear slot lands ahead of it.
 
 The sweep covers every word of every bank, because the macros power up
 with random contents. The minimum reset length is 272 cycles from any
@@ -687,31 +747,31 @@ high sample before the reset:
 
 * After a high sample, the 272 low samples run steps 0 to 271 once, and
   the first high sample finds the sequence complete.
-* At power-up the first low sample is taken at the first edge. If the
-  sample register powered up high, that sample follows a high one and
-  the case above applies. If it powered up low, a counter that has
-  ended, or that holds a value beyond 271, ends at once and step 0
-  follows at the next low sample, so steps 0 to 271 run inside the 272
-  low samples; a counter inside steps 0 to 271 runs on to step 271 and
-  starts again at step 0, so the 272 low samples pass every step at
-  least once and reach step 271. In that last case the vote generator's
-  reset copy is set at the first edge, so the generator is reset by the
-  second edge: its last vote is sent no later than the first clear slot,
-  and one sent in the same cycle loses the vote bus to it. A clear slot sent before the pipeline
-  reset of steps 0 to 3 still writes its word, because the twelve drain
-  and margin steps before step 0 let it land; and the vote bus and the
-  bank pipelines keep their order, so a slot in flight at power-up
-  lands ahead of every clear slot.
+* At power-up edge 1 takes the first sample of ``rst_n``. If
+  ``rst_low`` powered up clear, that sample follows a high one and the
+  case above applies. If it powered up set, the copies are set at edge
+  1. A sequence that had ended, or a clear ``rst_low_last``, restarts
+  in cycle 0, before edge 1; a
+  counter beyond 271 sets ``ended`` at edge 1 and cycle 1 restarts; so
+  steps 0 to 271 run before the first high sample. A counter inside
+  steps 0 to 271 runs on to step 271 and starts again at step 0, so the
+  272 low samples pass every step at least once. Either way ``ended``
+  and ``swept`` are set when the first high sample is taken, whatever
+  their power-up values. In the last case the vote generator is reset
+  at edge 2 at the latest, so a vote can reach the bus at edges 1 and 2
+  only, and at edge 2 a clear slot of that cycle takes the bus from it.
+  A clear slot sent before the pipeline reset of steps 0 to 3 still
+  writes its word, because the twelve drain and margin steps before
+  step 0 let it land, and the vote bus and bank pipelines keep their
+  order, so a slot in flight at power-up lands ahead of every clear
+  slot.
 
 A reset shorter than 272 cycles after a high sample ends where the
 minimum one does. From power-up, only a reset of at least 272 cycles
-initializes the block.
-
-A link word presented in the first cycle after a reset of the minimum
-length is accepted. No port accepts a word while the logic behind it is
-in reset, and ``cand_valid`` is low after the second edge that follows
-the first edge at which ``rst_n`` is sampled low, to the end of the
-reset.
+initializes the block. No port accepts a word while the logic behind it
+is in reset, and ``cand_valid`` is low after the second edge that
+follows the first edge at which ``rst_n`` is sampled low, to the end of
+the reset.
 
 Clock gates (``htt_clock_gate`` on ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) gate the configuration registers and each bank's pipeline
