@@ -61,11 +61,17 @@ Reset
 -----
 
 ``rst_n`` is synchronous and must be low for at least 272 cycles of
-``clk``. A reset is recognized at a low sample that follows a high one,
-so at power-up ``rst_n`` must be sampled high at least once before the
-reset that initializes the block; otherwise the bank memories keep their
-power-up contents. The first link word may be presented in the first
-cycle with ``rst_n`` high after a reset of at least the minimum length.
+``clk`` with the clock running. A power-on reset may hold it low from
+the first clock edge: 272 low samples initialize the block from any
+state of its registers and memories, with no high sample needed first.
+The sequence resets every register for four cycles, clears every word
+of the twelve bank memories in 256 cycles, and drains the pipelines in
+twelve more. A reset held longer repeats the clear, which is harmless.
+The block leaves reset at the first edge that samples ``rst_n`` high,
+and a link word presented in that cycle is taken. A later reset that is
+released early still ends 272 cycles after its first low sample. A
+reset from power-up shorter than 272 cycles leaves the block
+uninitialized.
 
 Links
 -----
