@@ -24,13 +24,13 @@ n, which matches edge 0 of the latency table. While a link's valid is
 low its data port carries a pseudo-random pattern, because the
 interface leaves it don't care.
 
-A reset starts at the first entry with ``rst_n`` low after one with
-``rst_n`` high, and ends at the first entry with ``rst_n`` high that
-lies at least 272 cycles after its start. A low entry after a high one
-inside a reset starts it again. Cycle k of a reset is the clock period
-that ends at the edge sampling entry R + k - 1, where R is the first low
-entry, so the output shown in the fourth cycle is the one loaded at
-edge R + 2.
+A reset starts at entry 0, whose ``rst_n`` is low, and at every later
+entry with ``rst_n`` low that follows one with ``rst_n`` high. It ends
+at the first entry with ``rst_n`` high that lies at least 272 cycles
+after its start. A low entry after a high one inside a reset starts it
+again. Cycle k of a reset is the clock period that ends at the edge
+sampling entry R + k - 1, where R is the first low entry, so the output
+shown in the fourth cycle is the one loaded at edge R + 2.
 
 .. list-table::
    :header-rows: 1
@@ -55,15 +55,16 @@ edge R + 2.
      - every expected word must be seen within the drain time that the
        expected file gives after the last stimulus entry
 
-Every run holds ``rst_n`` high in cycles 0 and 1 and low from cycle 2
-to cycle 299, because the reset control starts its sequence only on a
-low sample that follows a high one. Outputs are not judged before the
-fourth cycle of this power-up reset, so that a random or unknown start
-state is not mistaken for a fault. After the last expected word the run
-continues for 300 cycles to catch extra words, then prints
-``BENCH PASS``. A mismatch prints the cycle, the word seen and the word
-expected. After eight errors, or at the end of a run with errors, the
-testbench prints ``BENCH FAIL`` and raises ``$error``.
+Every run holds ``rst_n`` low from cycle 0 to cycle 299 (to cycle 271
+in the reset run), with no high sample before it, as at power-up. The
+testbench fails a run whose stimulus does not begin with a low entry at
+cycle 0. Outputs are not judged before the fourth cycle of this
+power-up reset, so that a random or unknown start state is not mistaken
+for a fault. After the last expected word the run continues for 300
+cycles to catch extra words, then prints ``BENCH PASS``. A mismatch
+prints the cycle, the word seen and the word expected. After eight
+errors, or at the end of a run with errors, the testbench prints
+``BENCH FAIL`` and raises ``$error``.
 
 The latency run prints ``FIGURE latency_cycles N``, the largest
 latency of its candidates. The workload run prints
@@ -163,13 +164,17 @@ model's. Ranges remain for the ring drops of one window in the burst
 run and for the peak-finder drops of two windows in the peak run and
 three in the order run.
 
-At a reset, the model drops every word loaded from two edges after the
-first low sample on. Words loaded in the two edges before that are
-shown in the second and third cycles of the reset, which the
-specification leaves open, and the generator refuses a run that has
-one. Near a reset whose timing the run does not pin, it also keeps the
-six cycles before and the ten after free of words, because the RTL's
-pipeline may be a cycle or two off the model's.
+The model starts in reset at cycle 0. It leaves a reset at the first
+high sample that lies at least 272 cycles after the first low sample of
+the reset, so a longer reset ends at its first high sample and a
+shorter one 272 cycles after it started. A low sample before then
+starts the count again. At a reset, the model drops every word loaded
+from two edges after the first low sample on. Words loaded in the two
+edges before that are shown in the second and third cycles of the
+reset, which the specification leaves open, and the generator refuses a
+run that has one. Near a reset whose timing the run does not pin, it
+also keeps the six cycles before and the ten after free of words,
+because the RTL's pipeline may be a cycle or two off the model's.
 
 Every candidate of the latency run is held to 20 cycles from the input
 cycle of its hit, which is the requirement for a lone hit. The run
@@ -304,6 +309,16 @@ D24
    words. The output queue hands them on one a cycle, so the hit is
    taken right behind them and its candidates meet the deadline counted
    from that take.
+D25
+   ``rst_n`` is low from cycle 0 for exactly 272 cycles. Window 0 sets
+   ``BETA_TOL`` to 4095, and windows 1 to 4 then vote every word of
+   every bank three times in every beta bin, window w taking the
+   intercept bins equal to w - 1 modulo 4, so each word is voted in one
+   window only. A word that powered up with the tag of that window
+   crosses if any of its bins holds 1 to 3. About one word in 256 has
+   such a tag, so a missing sweep from a random start shows in some 12
+   words, while from all ones it does not show here (the alias run
+   covers that start).
 
 .. list-table::
    :header-rows: 1
@@ -365,25 +380,37 @@ D24
        data of D7.
      - Tag alias and scrub, forwarding rule, R2, R3, R7, S2
    * - reset
-     - A reset of the minimum length in mid-traffic, with words queued
-       in the ring and every bank word at count 3. A hit and a
-       configuration word in the first cycle after it, and every word
-       voted once in window 0. Configuration writes, a marker, shadow
-       writes and a reset while idle, after which the defaults hold in
-       window 0 and after the next marker. A reset of 100 cycles with
-       hits, epoch words, a configuration word and a sync pulse before
-       the sweep ends, all ignored, including hits in the last two
-       cycles before the reset ends 272 cycles after its start, and a
-       hit taken in the cycle after. A reset taken low again after 60
-       cycles, which starts the sweep over. A reset while a window
-       change waits behind suppressed records, with link errors
-       counted, shadow registers written and ghost entries held, after
-       which the same rows give candidates again and the first status
-       word carries tag 1 and no errors. A reset with a candidate in
-       flight (D12), after which the first epoch words arrive on both
-       links in one cycle with numbers N and N+2. Link 0's loads the
-       epoch count, link 1's counts a mismatch, and link 0's epoch words
-       N and N+1 are discarded before the numbers meet.
+     - A power-up reset of exactly 272 cycles with the first hit of a
+       track in the first high cycle, then D25. A reset of 422 cycles,
+       which repeats the sequence, with a hit in the first high cycle
+       that starts a track in a word at address 232, which a repeat
+       left running would clear before the track completes. Every bank
+       word at count 3, then a reset of the minimum length in
+       mid-traffic, with silent hits and a marker queued in the ring. A
+       hit and a configuration word in the first cycle after it, and
+       every word voted once in window 0. Configuration writes, a
+       marker, shadow writes and a reset while idle, after which the
+       defaults hold in window 0 and after the next marker. A reset of
+       100 cycles with hits, epoch words, a configuration word and a
+       sync pulse before the sweep ends, all ignored, including hits in
+       the last two cycles before the reset ends 272 cycles after its
+       start. In the cycle after, a hit on each link is taken, one of
+       them the first of a track. A reset of 60 cycles taken low again
+       for 50 cycles during its sweep, after which hits are ignored up
+       to the last cycle before 272 cycles from the second low sample
+       and taken from then on. A reset while a window change waits
+       behind suppressed records, with link errors counted, shadow
+       registers written and ghost entries held, after which the same
+       rows give candidates again and the first status word carries tag
+       1 and no errors. A reset with a
+       candidate in flight (D12), after which the first epoch words
+       arrive on both links in one cycle with numbers N and N+2. Link
+       0's loads the epoch count, link 1's counts a mismatch, and link
+       0's epoch words N and N+1 are discarded before the numbers meet.
+       Two resets of the minimum length with one high cycle between
+       them. A hit taken in that cycle is lost in the second reset, so
+       three more votes on its words do not cross, and a track starts
+       in the first cycle after the second reset.
      - Clocks, modes and resets, interface Reset section, R7, R8,
        C2, C6
    * - config
@@ -487,7 +514,7 @@ fewer candidates in the respin. Both figures hold on the respin:
      - 346
      - 134
    * - links, order, reset, burst, alias, workload
-     - 20, 154, 32, 127, 26, 623
+     - 20, 154, 35, 127, 26, 623
      - the same
 
 D10 is lost in the respin's copy of the peak run, because the last bin
@@ -595,8 +622,8 @@ Run times
      - 560
      - 2.2
    * - reset
-     - 10,634
-     - 43
+     - 13,609
+     - 51
      - 0.1
    * - config
      - 16,876

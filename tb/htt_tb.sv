@@ -12,7 +12,7 @@ module htt_tb;
   localparam logic [23:0] END_CYCLE = 24'hFFFFFF;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic sync = 1'b0;
   logic link0_valid = 1'b0;
   logic [31:0] link0_data = '0;
@@ -55,8 +55,7 @@ module htt_tb;
   int errors = 0;
   int matched = 0;
   int reset_since = -1;
-  int first_reset = -1;
-  logic rst_n_before = 1'b1;
+  logic rst_n_before = 1'b0;
   int done_at = -1;
   int hits = 0;
   int first_hit = -1;
@@ -144,6 +143,9 @@ module htt_tb;
     if (index == STIM_DEPTH) begin
       fail_now("stimulus has no end entry");
     end
+    if (stim[0][95:72] !== 24'd0 || stim[0][71] !== 1'b0) begin
+      fail_now("stimulus does not hold rst_n low from cycle 0");
+    end
 
     if (kind_of(0) !== 4'h1) begin
       fail_now("expected file has no header");
@@ -193,13 +195,10 @@ module htt_tb;
       link1_data = ~filler;
     end
 
-    // a low sample after a high one starts or restarts a reset, which lasts at least MIN_RESET cycles
+    // a low entry at cycle 0 or after a high one starts or restarts a reset of at least MIN_RESET cycles
     if (!rst_n) begin
-      if (rst_n_before) begin
+      if (next == 0 || rst_n_before) begin
         reset_since = next;
-        if (first_reset < 0) begin
-          first_reset = next;
-        end
       end
     end else if (reset_since >= 0 && next >= reset_since + MIN_RESET) begin
       reset_since = -1;
@@ -267,7 +266,8 @@ module htt_tb;
   endtask
 
   task automatic observe();
-    if (first_reset < 0 || cycle < first_reset + RESET_QUIET) begin
+    // the start state is random until the power-up reset has acted
+    if (cycle < RESET_QUIET) begin
       return;
     end
     if ($isunknown(cand_valid)) begin

@@ -12,8 +12,7 @@ from htt_model import (BETA_TOL, GAIN, OFFSET, THRESHOLD, bad_word, config_word,
                        delay_address, epoch_word, hit_word, signed12)
 
 GENERATOR = "tests/cases/gen_cases.py"
-# rst_n is high for two cycles, so that the reset control sees a high sample before the low ones
-POWER_UP_HIGH = 2
+# rst_n is low from cycle 0, with no high sample before it
 POWER_UP = 300
 STATUS_FIELDS = {"ring_drops": 30, "peak_drops": 22, "link0_errors": 14, "link1_errors": 6}
 FLAG_LATENCY = 1
@@ -81,8 +80,8 @@ class Stimulus:
         if exact:
             self.exact_resets.add(start)
 
-    def power_up(self):
-        self.reset(POWER_UP_HIGH, POWER_UP - POWER_UP_HIGH)
+    def power_up(self, length=POWER_UP):
+        self.reset(0, length)
 
     def boundary(self, cycle, delay0=4, delay1=4, number=None):
         if number is None:
@@ -1156,21 +1155,83 @@ def fill(stim, cycle, beta, strips, repeat=3, link=0, step=4):
     return cycle
 
 
+def bank_votes(regs, words):
+    # votes of each bank word in each beta bin
+    votes = {}
+    for word in words:
+        layer = word >> 27 & 7
+        strip = word >> 20 & 0x7F
+        mask = hm.beta_mask(regs, layer, word >> 8 & 0xFFF)
+        for slope in range(hm.NUM_BANKS * hm.NUM_PHASES):
+            icpt = hm.intercept(regs, layer, strip, slope)
+            if icpt is None:
+                continue
+            bank, phase = divmod(slope, hm.NUM_PHASES)
+            for beta in range(8):
+                if mask >> beta & 1:
+                    key = (bank, phase << 6 | icpt, beta)
+                    votes[key] = votes.get(key, 0) + 1
+    return votes
+
+
+def power_up_fills(stim, regs, cycle, window_length=320):
+    # window w fills the word addresses of intercepts w - 1 mod 4 with three votes in every bin, so
+    # that each word takes its votes in one window only; the fills keep the vote generator busy
+    voted = {}
+    for window in range(1, 5):
+        stim.boundary(cycle)
+        start = cycle + 30
+        done = fill(stim, start, 0, range(2 * (window - 1), 128, 8))
+        assert done < cycle + window_length
+        words = [word for (at, _), word in stim.words.items() if start <= at < done]
+        for (bank, address, beta), count in bank_votes(regs, words).items():
+            voted.setdefault((bank, address), []).append((window, beta, count))
+        cycle += window_length
+    for bank in range(hm.NUM_BANKS):
+        for address in range(hm.WORDS):
+            votes = voted.get((bank, address), [])
+            assert sorted(beta for _, beta, _ in votes) == list(range(8)), (bank, address)
+            assert len({(window, count) for window, _, count in votes}) == 1, (bank, address)
+            assert votes[0][2] == 3, (bank, address)
+    return cycle
+
+
 def run_reset():
     stim = Stimulus()
-    stim.power_up()
+    stim.power_up(hm.MIN_RESET)
     rng = Random(61)
     regs = hm.default_registers()
 
-    # window 0 fills every bank word to count 3, then a burst is cut by a reset
-    cycle = 310
-    for hit in track(regs, 17, 640, 4, range(8), rng):
+    # a power-up reset of the minimum length, then a track from its first high cycle. Windows 1 to 4
+    # vote every bank word three times in every bin, so that a word left from power-up with the tag
+    # of its window crosses
+    cycle = hm.MIN_RESET
+    for hit in track(regs, 17, 640, 4, [0, 2, 4, 6], rng):
         cycle = stim.place(cycle, 1, hit) + 7
-    cycle = fill(stim, cycle, 0, range(0, 128, 2))
-    burst = 1100
+    stim.put(cycle + 10, 1, config_word(BETA_TOL, 4095))
+    wide = dict(regs)
+    wide[BETA_TOL] = 4095
+    cycle = power_up_fills(stim, wide, cycle + 50)
+
+    # a reset of 150 cycles more than the minimum repeats the sequence; the hit in its first high
+    # cycle starts a track whose word at address 232 a repeat left running would clear
+    extended = cycle + 50
+    stim.reset(extended, hm.MIN_RESET + 150)
+    cycle = extended + hm.MIN_RESET + 150
+    late = track(regs, 27, 648, 6, [1, 3, 5, 7], rng)
+    stim.put(cycle, 0, late[0])
+    for index, hit in enumerate(late[1:]):
+        stim.put(cycle + 100 + 10 * index, 0, hit)
+
+    # window 0 fills every bank word to count 3, then a burst with a window change in it is cut by a
+    # reset
+    cycle = fill(stim, cycle + 140, 0, range(0, 128, 2))
+    burst = cycle + 20
+    stim.boundary(burst + 20)
     stream(stim, burst, noise(rng, 40, silent_fine=256) + silent(rng, 160))
-    first = 1150 + hm.MIN_RESET
-    stim.reset(1150, hm.MIN_RESET)
+    cut = burst + 50
+    stim.reset(cut, hm.MIN_RESET)
+    first = cut + hm.MIN_RESET
 
     # a word in the first cycle after reset, then the sweep is checked in window 0
     opening = track(regs, 21, 505, 2, [1, 3, 5, 7], rng)
@@ -1179,7 +1240,7 @@ def run_reset():
     cycle = fill(stim, first + 4, 0, range(0, 128, 2), repeat=1, link=1)
     for hit in opening[1:]:
         cycle = stim.place(cycle, 0, hit) + 9
-    edges = [2000 + 512 * j for j in range(9)]
+    edges = [first + 578 + 512 * j for j in range(9)]
     stim.boundary(edges[0])
 
     regs3 = dict(regs)
@@ -1224,21 +1285,33 @@ def run_reset():
     stim.sync(third + 166)
 
     # the last two cycles of the reset ignore a hit each; the hit in the next cycle is the first
-    # of three taken, and one more would complete the track
+    # of three taken, and one more would complete the track. The other link starts a track that
+    # crosses only if its first hit is taken
     stim.put(third + hm.MIN_RESET - 2, 0, ignored[2])
     stim.put(third + hm.MIN_RESET - 1, 0, ignored[3])
     cycle = third + hm.MIN_RESET
     for hit in ignored[4:7]:
         cycle = stim.place(cycle, 0, hit) + 5
+    other = track(regs, 30, 700, 3, [0, 2, 4, 6], rng)
+    stim.put(third + hm.MIN_RESET, 1, other[0])
+    for index, hit in enumerate(other[1:]):
+        stim.put(third + hm.MIN_RESET + 30 + 10 * index, 1, hit)
     stim.boundary(edges[4] + 400)
 
-    # a reset taken low again during the sweep starts it over
+    # a short reset taken low again during the sweep starts it over, so words are ignored until 272
+    # cycles after the second low sample
     fourth = edges[5] + 300
     stim.reset(fourth, 60)
-    stim.reset(fourth + 100, hm.MIN_RESET)
+    stim.reset(fourth + 100, 50)
     cycle = fourth + 70
     for hit in track(regs, 44, 330, 2, [0, 2, 4, 6], rng):
         cycle = stim.place(cycle, 1, hit) + 5
+    restarted = track(regs, 33, 560, 4, range(8), rng)
+    for hit, at in zip(restarted, (272, 300, 370, 371)):
+        stim.put(fourth + at, 0, hit)
+    cycle = fourth + 100 + hm.MIN_RESET + 20
+    for hit in restarted[4:7]:
+        cycle = stim.place(cycle, 0, hit) + 5
     cycle = fourth + 100 + hm.MIN_RESET
     for hit in track(regs, 2, 810, 5, [1, 3, 5, 7], rng):
         cycle = stim.place(cycle, 1, hit) + 5
@@ -1299,6 +1372,21 @@ def run_reset():
     for hit in track(regs, 9, 700, 4, range(8), rng)[:5]:
         stim.place(sync + 512 * 3 + 40, 0, hit)
     stim.boundary(sync + 512 * 4)
+
+    # two resets of the minimum length with one high cycle between them. The hit taken in that cycle
+    # is lost in the second reset, so three more votes on its words must not cross
+    double = sync + 512 * 4 + 300
+    stim.reset(double, hm.MIN_RESET)
+    stim.reset(double + hm.MIN_RESET + 1, hm.MIN_RESET)
+    between = hit_word(0, 60, 512 * 2 + 5, 0x70)
+    stim.put(double + hm.MIN_RESET, 0, between)
+    cycle = double + 2 * hm.MIN_RESET + 1
+    closing = track(regs, 19, 760, 5, [1, 3, 5, 7], rng)
+    stim.put(cycle, 1, closing[0])
+    for index in range(3):
+        stim.put(cycle + 20 + 10 * index, 0, between)
+        stim.put(cycle + 25 + 10 * index, 1, closing[index + 1])
+    stim.boundary(cycle + 200)
     return write_run("reset", stim)
 
 
