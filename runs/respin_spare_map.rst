@@ -1,13 +1,13 @@
 Spare cells of the respin
 =========================
 
-The respin takes 22 spare gates for the adjacent-beta suppression, from groups peak_10,
-peak_14, peak_15, peak_16 and peak_20, and 8 spare gates for the TOT cut, from group
-vote_26. The first table lists every spare group with the spares that each change uses in
-it, and the second each used spare with the nets that its pins join in the respin. In the
-map the macros are grey, the cells pale blue and the spare groups dark grey. The used
-spares are larger dots, those of the adjacent-beta suppression red and those of the TOT
-cut green, each joined to the cells whose inputs it now drives.
+The respin takes 22 spare gates for the adjacent-beta suppression, from groups peak_28,
+peak_32, peak_33 and peak_38, and 8 spare gates for the TOT cut, from group bank2_2. The
+first table lists every spare group with the spares that each change uses in it, and the
+second each used spare with the nets that its pins join in the respin. In the map the
+macros are grey, the cells pale blue and the spare groups dark grey. The used spares are
+larger dots, those of the adjacent-beta suppression red and those of the TOT cut green,
+each joined to the cells whose inputs it now drives.
 
 .. image:: respin_spare_map.png
 
@@ -20,578 +20,578 @@ cut green, each joined to the cells whose inputs it now drives.
      - adjacent-beta suppression
      - TOT cut
    * - bank0_0
-     - 1452.7
-     - 301.0
+     - 1456.9
+     - 309.2
      -
      -
    * - bank0_1
-     - 1326.2
-     - 307.6
+     - 1336.9
+     - 305.3
      -
      -
    * - bank0_2
-     - 1579.6
-     - 305.1
+     - 1573.8
+     - 301.7
      -
      -
    * - bank1_0
-     - 1448.5
-     - 396.0
+     - 1467.3
+     - 402.2
      -
      -
    * - bank1_1
-     - 1307.4
-     - 389.8
+     - 1322.1
+     - 399.4
      -
      -
    * - bank1_2
-     - 1589.6
-     - 393.4
+     - 1604.5
+     - 404.5
      -
      -
    * - bank10_0
-     - 2429.7
-     - 1437.0
+     - 2410.0
+     - 1436.5
      -
      -
    * - bank10_1
-     - 2304.8
-     - 1428.3
+     - 2295.6
+     - 1429.4
      -
      -
    * - bank10_2
-     - 2549.2
-     - 1440.4
+     - 2526.3
+     - 1437.8
      -
      -
    * - bank11_0
-     - 2372.9
-     - 1528.2
+     - 2331.8
+     - 1527.7
      -
      -
    * - bank11_1
-     - 2256.0
-     - 1517.8
+     - 2203.4
+     - 1521.0
      -
      -
    * - bank11_2
-     - 2503.8
+     - 2463.6
      - 1529.2
      -
      -
    * - bank2_0
-     - 1471.1
-     - 863.6
+     - 1432.7
+     - 863.2
      -
      -
    * - bank2_1
-     - 1317.2
-     - 860.1
+     - 1300.8
+     - 857.8
      -
      -
    * - bank2_2
-     - 1627.2
-     - 857.5
+     - 1577.6
+     - 864.2
      -
-     -
+     - inv0, mux1, nand1, nand3, nor0, nor1, nor2, nor3
    * - bank3_0
-     - 1403.5
-     - 962.0
+     - 1561.2
+     - 953.6
      -
      -
    * - bank3_1
-     - 1281.6
-     - 956.4
+     - 1431.0
+     - 975.5
      -
      -
    * - bank3_2
-     - 1521.2
-     - 950.8
+     - 1690.0
+     - 940.3
      -
      -
    * - bank4_0
-     - 1365.7
-     - 1437.8
+     - 1410.2
+     - 1437.1
      -
      -
    * - bank4_1
-     - 1238.4
-     - 1437.0
+     - 1282.4
+     - 1432.5
      -
      -
    * - bank4_2
-     - 1495.9
-     - 1425.3
+     - 1525.0
+     - 1426.8
      -
      -
    * - bank5_0
-     - 1392.5
-     - 1526.4
+     - 1418.1
+     - 1522.8
      -
      -
    * - bank5_1
-     - 1272.1
-     - 1521.8
+     - 1298.9
+     - 1521.6
      -
      -
    * - bank5_2
-     - 1518.7
-     - 1526.4
+     - 1527.4
+     - 1521.3
      -
      -
    * - bank6_0
-     - 2321.4
-     - 305.3
+     - 2335.8
+     - 306.9
      -
      -
    * - bank6_1
-     - 2201.8
-     - 307.2
+     - 2203.3
+     - 307.9
      -
      -
    * - bank6_2
-     - 2444.6
-     - 301.8
+     - 2467.0
+     - 300.7
      -
      -
    * - bank7_0
-     - 2346.6
-     - 398.0
+     - 2367.1
+     - 396.5
      -
      -
    * - bank7_1
-     - 2217.1
-     - 403.1
+     - 2246.0
+     - 403.6
      -
      -
    * - bank7_2
-     - 2477.2
-     - 395.7
+     - 2492.5
+     - 395.2
      -
      -
    * - bank8_0
-     - 2375.4
-     - 869.8
+     - 2438.5
+     - 870.0
      -
      -
    * - bank8_1
-     - 2255.9
-     - 858.1
+     - 2293.4
+     - 851.6
      -
      -
    * - bank8_2
-     - 2505.6
-     - 864.2
+     - 2575.0
+     - 866.2
      -
      -
    * - bank9_0
-     - 2410.6
-     - 962.2
+     - 2454.6
+     - 960.2
      -
      -
    * - bank9_1
-     - 2263.7
-     - 957.9
+     - 2311.9
+     - 971.5
      -
      -
    * - bank9_2
-     - 2547.6
-     - 965.0
+     - 2585.7
+     - 947.9
      -
      -
    * - peak_0
-     - 1749.0
-     - 314.5
+     - 1877.0
+     - 103.5
      -
      -
    * - peak_1
-     - 1861.4
-     - 283.1
+     - 1868.7
+     - 199.6
      -
      -
    * - peak_2
-     - 1824.7
-     - 425.1
+     - 1712.1
+     - 328.3
      -
      -
    * - peak_3
-     - 1862.7
-     - 674.9
+     - 1858.7
+     - 299.2
      -
      -
    * - peak_4
-     - 1849.1
-     - 829.4
+     - 1860.9
+     - 388.1
      -
      -
    * - peak_5
-     - 1448.7
-     - 1163.0
+     - 1740.0
+     - 611.9
      -
      -
    * - peak_6
-     - 1666.1
-     - 912.5
+     - 1870.4
+     - 490.0
      -
      -
    * - peak_7
-     - 1658.5
-     - 1162.8
+     - 1869.1
+     - 599.1
      -
      -
    * - peak_8
-     - 1832.5
-     - 922.9
+     - 1830.5
+     - 804.1
      -
      -
    * - peak_9
-     - 1861.7
-     - 1025.0
+     - 1868.5
+     - 917.0
      -
      -
    * - peak_10
-     - 1834.7
-     - 1159.6
-     - inv0, nand2, nor0
+     - 1874.3
+     - 1030.1
+     -
      -
    * - peak_11
-     - 1457.3
-     - 1232.2
+     - 1933.4
+     - 169.0
      -
      -
    * - peak_12
-     - 1714.2
-     - 1231.9
+     - 1941.0
+     - 399.9
      -
      -
    * - peak_13
-     - 1689.8
-     - 1483.7
+     - 1955.8
+     - 596.8
      -
      -
    * - peak_14
-     - 1842.8
-     - 1261.5
-     - inv0, nand2, nor0
+     - 2048.0
+     - 387.3
+     -
      -
    * - peak_15
-     - 1857.4
-     - 1375.0
-     - inv1, nor0
+     - 2140.3
+     - 398.5
+     -
      -
    * - peak_16
-     - 1861.9
-     - 1465.6
-     - inv0, inv1, inv2, nand1, nand2, nand3, nor0, nor1, nor2
+     - 2382.9
+     - 617.7
+     -
      -
    * - peak_17
-     - 1674.3
-     - 1547.7
+     - 2029.0
+     - 849.3
      -
      -
    * - peak_18
-     - 1595.5
-     - 1767.5
+     - 1953.0
+     - 958.1
      -
      -
    * - peak_19
-     - 1713.7
-     - 1770.8
+     - 2091.9
+     - 926.0
      -
      -
    * - peak_20
-     - 1850.9
-     - 1559.1
-     - inv0, inv1, nand2, nor0, nor1
+     - 2204.9
+     - 890.0
+     -
      -
    * - peak_21
-     - 1847.6
-     - 1686.8
+     - 2344.2
+     - 852.2
      -
      -
    * - peak_22
-     - 1827.0
-     - 1771.6
+     - 2368.7
+     - 929.6
      -
      -
    * - peak_23
-     - 1950.6
-     - 275.4
+     - 1469.5
+     - 1195.5
      -
      -
    * - peak_24
-     - 2002.3
-     - 356.1
+     - 1659.3
+     - 1184.2
      -
      -
    * - peak_25
-     - 1936.7
-     - 571.2
+     - 1698.1
+     - 1450.6
      -
      -
    * - peak_26
-     - 1958.8
-     - 667.8
+     - 1855.3
+     - 1163.8
      -
      -
    * - peak_27
-     - 1939.7
-     - 802.4
+     - 1856.6
+     - 1373.7
      -
      -
    * - peak_28
-     - 2000.9
-     - 888.7
-     -
+     - 1858.3
+     - 1452.4
+     - inv0, inv3, nor1, nor2
      -
    * - peak_29
-     - 2112.1
-     - 405.7
+     - 1688.2
+     - 1546.4
      -
      -
    * - peak_30
-     - 2167.8
-     - 615.2
+     - 1640.2
+     - 1766.7
      -
      -
    * - peak_31
-     - 2511.1
-     - 889.2
+     - 1760.8
+     - 1767.3
      -
      -
    * - peak_32
-     - 2135.4
-     - 890.4
-     -
+     - 1856.4
+     - 1550.7
+     - inv0, inv1, inv2, inv3, nand0, nand1, nand2, nand3, nor0, nor1, nor2, nor3
      -
    * - peak_33
-     - 2400.1
-     - 913.4
-     -
+     - 1853.1
+     - 1661.0
+     - inv0, nand2, nor0
      -
    * - peak_34
-     - 2592.8
-     - 904.3
+     - 1853.2
+     - 1762.1
      -
      -
    * - peak_35
-     - 1946.3
-     - 979.9
+     - 1973.7
+     - 1165.8
      -
      -
    * - peak_36
-     - 1937.2
-     - 1144.3
+     - 1947.7
+     - 1261.3
      -
      -
    * - peak_37
-     - 1942.6
-     - 1311.7
+     - 2005.9
+     - 1457.5
      -
      -
    * - peak_38
-     - 2369.6
-     - 1169.9
-     -
+     - 1952.0
+     - 1525.1
+     - inv0, nand2, nor0
      -
    * - peak_39
-     - 2571.8
-     - 1164.7
+     - 1951.3
+     - 1702.4
      -
      -
    * - peak_40
-     - 2548.6
-     - 1208.2
+     - 1983.8
+     - 1778.5
      -
      -
    * - peak_41
-     - 1922.2
-     - 1470.3
+     - 2161.3
+     - 1186.7
      -
      -
    * - peak_42
-     - 2039.7
-     - 1464.6
+     - 2389.8
+     - 1190.6
      -
      -
    * - peak_43
-     - 2146.6
-     - 1457.0
+     - 2584.1
+     - 1182.9
      -
      -
    * - peak_44
-     - 1950.2
-     - 1569.6
+     - 2081.9
+     - 1546.8
      -
      -
    * - peak_45
-     - 1949.1
-     - 1714.2
+     - 2119.4
+     - 1549.9
      -
      -
    * - peak_46
-     - 1963.5
-     - 1780.3
+     - 2332.7
+     - 1232.4
      -
      -
    * - vote_0
-     - 950.1
-     - 451.1
+     - 953.8
+     - 462.2
      -
      -
    * - vote_1
-     - 901.9
-     - 625.8
+     - 895.2
+     - 632.2
      -
      -
    * - vote_2
-     - 791.6
-     - 715.8
+     - 790.0
+     - 705.6
      -
      -
    * - vote_3
-     - 921.9
-     - 705.0
+     - 919.3
+     - 706.6
      -
      -
    * - vote_4
-     - 743.8
-     - 818.5
+     - 791.8
+     - 784.7
      -
      -
    * - vote_5
-     - 828.9
-     - 835.1
+     - 798.4
+     - 882.8
      -
      -
    * - vote_6
-     - 917.0
+     - 921.0
      - 797.8
      -
      -
    * - vote_7
-     - 929.4
-     - 883.5
+     - 922.9
+     - 896.1
      -
      -
    * - vote_8
-     - 781.2
-     - 963.3
+     - 733.9
+     - 1002.8
      -
      -
    * - vote_9
-     - 771.2
-     - 1041.9
+     - 819.4
+     - 1000.0
      -
      -
    * - vote_10
-     - 915.0
-     - 956.4
+     - 928.1
+     - 962.7
      -
      -
    * - vote_11
-     - 905.5
-     - 1032.2
+     - 921.5
+     - 1032.5
      -
      -
    * - vote_12
-     - 780.9
-     - 1112.7
+     - 777.6
+     - 1111.6
      -
      -
    * - vote_13
-     - 911.9
-     - 1118.0
+     - 910.1
+     - 1112.7
      -
      -
    * - vote_14
-     - 840.0
-     - 1189.6
+     - 866.9
+     - 1188.8
      -
      -
    * - vote_15
-     - 953.0
-     - 1276.9
+     - 946.5
+     - 1298.9
      -
      -
    * - vote_16
-     - 1013.1
-     - 398.5
+     - 1014.6
+     - 451.4
      -
      -
    * - vote_17
-     - 1009.3
-     - 541.8
+     - 1017.1
+     - 586.3
      -
      -
    * - vote_18
-     - 1014.3
-     - 684.8
+     - 1018.9
+     - 718.3
      -
      -
    * - vote_19
-     - 1019.8
-     - 820.8
+     - 1020.9
+     - 863.1
      -
      -
    * - vote_20
-     - 1008.9
-     - 922.7
+     - 1009.1
+     - 968.9
      -
      -
    * - vote_21
-     - 1016.4
-     - 1045.5
+     - 1019.0
+     - 1097.4
      -
      -
    * - vote_22
-     - 1019.6
-     - 1173.9
+     - 1020.4
+     - 1219.2
      -
      -
    * - vote_23
-     - 1011.1
-     - 1304.2
+     - 1022.2
+     - 1352.3
      -
      -
    * - vote_24
-     - 1158.6
-     - 602.3
+     - 1104.0
+     - 663.1
      -
      -
    * - vote_25
-     - 1352.6
-     - 599.1
+     - 1181.9
+     - 893.8
      -
      -
    * - vote_26
-     - 1237.0
-     - 648.1
+     - 1177.0
+     - 924.0
      -
-     - inv0, mux0, nand2, nand3, nor0, nor1, nor2, nor3
+     -
    * - vote_27
-     - 1189.6
-     - 878.7
+     - 1066.2
+     - 1078.9
      -
      -
    * - vote_28
-     - 1492.3
-     - 598.8
+     - 1305.8
+     - 883.9
      -
      -
    * - vote_29
-     - 1712.5
-     - 606.2
+     - 1488.2
+     - 884.6
      -
      -
    * - vote_30
-     - 1512.4
-     - 661.7
+     - 1317.5
+     - 944.8
      -
      -
    * - vote_31
-     - 1735.5
-     - 663.6
+     - 1484.7
+     - 966.9
      -
      -
 
@@ -601,93 +601,93 @@ cut green, each joined to the cells whose inputs it now drives.
    * - spare
      - change
      - pins and nets
-   * - spare_peak_10_inv0
-     - adjacent-beta suppression
-     - A respin_adjacent_b4_kept_n, Y respin_adjacent_b4_kept
-   * - spare_peak_10_nand2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[4], B respin_adjacent_b4_clear, Y respin_adjacent_b4_kept_n
-   * - spare_peak_10_nor0
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[3], B u_peak_finder.granted_profile[5], Y respin_adjacent_b4_clear
-   * - spare_peak_14_inv0
-     - adjacent-beta suppression
-     - A respin_adjacent_b6_kept_n, Y respin_adjacent_b6_kept
-   * - spare_peak_14_nand2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[6], B respin_adjacent_b6_clear, Y respin_adjacent_b6_kept_n
-   * - spare_peak_14_nor0
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[5], B u_peak_finder.granted_profile[7], Y respin_adjacent_b6_clear
-   * - spare_peak_15_inv1
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[0], Y respin_adjacent_b0_cross_n
-   * - spare_peak_15_nor0
-     - adjacent-beta suppression
-     - A respin_adjacent_b0_cross_n, B u_peak_finder.granted_profile[1], Y respin_adjacent_b0_kept
-   * - spare_peak_16_inv0
-     - adjacent-beta suppression
-     - A respin_adjacent_b2_kept_n, Y respin_adjacent_b2_kept
-   * - spare_peak_16_inv1
-     - adjacent-beta suppression
-     - A respin_adjacent_b3_kept_n, Y respin_adjacent_b3_kept
-   * - spare_peak_16_inv2
-     - adjacent-beta suppression
-     - A respin_adjacent_b5_kept_n, Y respin_adjacent_b5_kept
-   * - spare_peak_16_nand1
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[5], B respin_adjacent_b5_clear, Y respin_adjacent_b5_kept_n
-   * - spare_peak_16_nand2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[2], B respin_adjacent_b2_clear, Y respin_adjacent_b2_kept_n
-   * - spare_peak_16_nand3
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[3], B respin_adjacent_b3_clear, Y respin_adjacent_b3_kept_n
-   * - spare_peak_16_nor0
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[1], B u_peak_finder.granted_profile[3], Y respin_adjacent_b2_clear
-   * - spare_peak_16_nor1
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[2], B u_peak_finder.granted_profile[4], Y respin_adjacent_b3_clear
-   * - spare_peak_16_nor2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[4], B u_peak_finder.granted_profile[6], Y respin_adjacent_b5_clear
-   * - spare_peak_20_inv0
-     - adjacent-beta suppression
-     - A respin_adjacent_b1_kept_n, Y respin_adjacent_b1_kept
-   * - spare_peak_20_inv1
+   * - spare_peak_28_inv0
      - adjacent-beta suppression
      - A u_peak_finder.granted_cross[7], Y respin_adjacent_b7_cross_n
-   * - spare_peak_20_nand2
+   * - spare_peak_28_inv3
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[0], Y respin_adjacent_b0_cross_n
+   * - spare_peak_28_nor1
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[2], B u_peak_finder.granted_profile[4], Y respin_adjacent_b3_clear
+   * - spare_peak_28_nor2
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[3], B u_peak_finder.granted_profile[5], Y respin_adjacent_b4_clear
+   * - spare_peak_32_inv0
+     - adjacent-beta suppression
+     - A respin_adjacent_b4_kept_n, Y respin_adjacent_b4_kept
+   * - spare_peak_32_inv1
+     - adjacent-beta suppression
+     - A respin_adjacent_b3_kept_n, Y respin_adjacent_b3_kept
+   * - spare_peak_32_inv2
+     - adjacent-beta suppression
+     - A respin_adjacent_b2_kept_n, Y respin_adjacent_b2_kept
+   * - spare_peak_32_inv3
+     - adjacent-beta suppression
+     - A respin_adjacent_b1_kept_n, Y respin_adjacent_b1_kept
+   * - spare_peak_32_nand0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[4], B respin_adjacent_b4_clear, Y respin_adjacent_b4_kept_n
+   * - spare_peak_32_nand1
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[3], B respin_adjacent_b3_clear, Y respin_adjacent_b3_kept_n
+   * - spare_peak_32_nand2
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[2], B respin_adjacent_b2_clear, Y respin_adjacent_b2_kept_n
+   * - spare_peak_32_nand3
      - adjacent-beta suppression
      - A u_peak_finder.granted_cross[1], B respin_adjacent_b1_clear, Y respin_adjacent_b1_kept_n
-   * - spare_peak_20_nor0
+   * - spare_peak_32_nor0
      - adjacent-beta suppression
      - A respin_adjacent_b7_cross_n, B u_peak_finder.granted_profile[6], Y respin_adjacent_b7_kept
-   * - spare_peak_20_nor1
+   * - spare_peak_32_nor1
      - adjacent-beta suppression
      - A u_peak_finder.granted_profile[0], B u_peak_finder.granted_profile[2], Y respin_adjacent_b1_clear
-   * - spare_vote_26_inv0
+   * - spare_peak_32_nor2
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[1], B u_peak_finder.granted_profile[3], Y respin_adjacent_b2_clear
+   * - spare_peak_32_nor3
+     - adjacent-beta suppression
+     - A respin_adjacent_b0_cross_n, B u_peak_finder.granted_profile[1], Y respin_adjacent_b0_kept
+   * - spare_peak_33_inv0
+     - adjacent-beta suppression
+     - A respin_adjacent_b6_kept_n, Y respin_adjacent_b6_kept
+   * - spare_peak_33_nand2
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[6], B respin_adjacent_b6_clear, Y respin_adjacent_b6_kept_n
+   * - spare_peak_33_nor0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[5], B u_peak_finder.granted_profile[7], Y respin_adjacent_b6_clear
+   * - spare_peak_38_inv0
+     - adjacent-beta suppression
+     - A respin_adjacent_b5_kept_n, Y respin_adjacent_b5_kept
+   * - spare_peak_38_nand2
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[5], B respin_adjacent_b5_clear, Y respin_adjacent_b5_kept_n
+   * - spare_peak_38_nor0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[4], B u_peak_finder.granted_profile[6], Y respin_adjacent_b5_clear
+   * - spare_bank2_2_inv0
      - TOT cut
      - A u_vote_gen.hit_tot[7], Y respin_tot_low_7
-   * - spare_vote_26_mux0
+   * - spare_bank2_2_mux1
      - TOT cut
-     - A0 u_vote_gen._06241_, S respin_tot_below_two, X respin_tot_vote
-   * - spare_vote_26_nand2
+     - A0 u_vote_gen._06238_, S respin_tot_below_two, X respin_tot_vote
+   * - spare_bank2_2_nand1
      - TOT cut
      - A respin_tot_low_56, B respin_tot_low_7, Y respin_tot_high_5to7
-   * - spare_vote_26_nand3
+   * - spare_bank2_2_nand3
      - TOT cut
      - A respin_tot_low_12, B respin_tot_low_34, Y respin_tot_high_1to4
-   * - spare_vote_26_nor0
-     - TOT cut
-     - A u_vote_gen.hit_tot[1], B u_vote_gen.hit_tot[2], Y respin_tot_low_12
-   * - spare_vote_26_nor1
-     - TOT cut
-     - A u_vote_gen.hit_tot[3], B u_vote_gen.hit_tot[4], Y respin_tot_low_34
-   * - spare_vote_26_nor2
-     - TOT cut
-     - A u_vote_gen.hit_tot[5], B u_vote_gen.hit_tot[6], Y respin_tot_low_56
-   * - spare_vote_26_nor3
+   * - spare_bank2_2_nor0
      - TOT cut
      - A respin_tot_high_1to4, B respin_tot_high_5to7, Y respin_tot_below_two
+   * - spare_bank2_2_nor1
+     - TOT cut
+     - A u_vote_gen.hit_tot[1], B u_vote_gen.hit_tot[2], Y respin_tot_low_12
+   * - spare_bank2_2_nor2
+     - TOT cut
+     - A u_vote_gen.hit_tot[3], B u_vote_gen.hit_tot[4], Y respin_tot_low_34
+   * - spare_bank2_2_nor3
+     - TOT cut
+     - A u_vote_gen.hit_tot[5], B u_vote_gen.hit_tot[6], Y respin_tot_low_56
