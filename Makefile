@@ -147,8 +147,9 @@ include flow/drc.mk
 
 # whole sign-off of both revisions from the committed files: every stage to
 # GDS, the respin on the routed base, the project's own checks on both final
-# layouts, then the sign-off command on both side by side; --record must
-# run apart from --release, which compares with the record
+# layouts, then the sign-off command on both side by side, with the random
+# starts of both revisions beside them; --record must run apart from
+# --release, which compares with the record
 .PHONY: signoff power_sources
 SIGNOFF_FLAGS ?= -j 4
 power_sources: $(BACKEND)/final.def
@@ -157,13 +158,17 @@ power_sources: $(BACKEND)/final.def
 signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan power_sources \
 	respin equiv_respin respin_timing respin_map xor views
 	$(MAKE) scan_shift xcheck NETLIST=$(BACKEND)/final.v
-	$(MAKE) scan_shift xcheck NETLIST=$(RESPIN)/final.v DFT=build/dft-respin
+	$(MAKE) scan_shift xcheck NETLIST=$(RESPIN)/final.v SYNTH_NETLIST=$(RESPIN)/synth/$(DESIGN).v \
+		XCHECK_PATCH=$(RESPIN_PATCH) DFT=build/dft-respin
 	@mkdir -p build/signoff
+	$(MAKE) random_starts > build/signoff/random_starts.log 2>&1 & starts=$$!; \
 	for config in htt htt_respin; do \
 		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
 	done; \
-	wait; \
 	status=0; \
+	wait $$starts || status=1; \
+	wait; \
+	cat build/signoff/random_starts.log; \
 	for config in htt htt_respin; do \
 		cat build/signoff/$$config.log; \
 		grep -q '^SIGNOFF PASS' build/signoff/$$config.log || status=1; \

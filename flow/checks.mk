@@ -2,6 +2,7 @@ include tools/checks.mk
 
 DFT := build/dft
 NETLIST ?= $(BUILD)/place.v
+SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -9,20 +10,49 @@ SIM_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VIEWS)/
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_GATE_RUN)'
 XCHECK_RTL = $(PYTHON) scripts/xcheck.py $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_RTL_RUN)'
 XCHECK_GATE = $(PYTHON) scripts/xcheck.py $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_GATE_RUN)'
+XCHECK_SEQUENCE = --sequence-start='$(SIM_SEQUENCE_START)' --sequence-scope='$(SIM_SEQUENCE_SCOPE)'
 
-.PHONY: scan_shift xcheck test_scan_shift test_xcheck test_dft_checks
+.PHONY: scan_shift xcheck random_starts random_starts_early test_scan_shift test_xcheck test_random_starts test_dft_checks
 
 # scan shift through every chain
 scan_shift: $(NETLIST)
 	$(SCAN_SHIFT) $(NETLIST) --work $(DFT)/scan_shift
 
-# unknown outputs after reset, in the RTL, the synthesized netlist and the layout's netlist
-xcheck: $(BUILD)/synth/$(DESIGN).v $(NETLIST)
+# Unknown outputs after a reset held low from power-up, in the RTL, the
+# synthesized netlist and the layout's netlist. The reset control's sequence
+# registers start from random binary values and all else from unknown. The RTL
+# also runs wholly unknown. The respin is checked with its own sources:
+# XCHECK_PATCH=$(RESPIN_PATCH) SYNTH_NETLIST=$(RESPIN)/synth/$(DESIGN).v.
+XCHECK_PATCH ?=
+XCHECK_SOURCE = $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH))
+xcheck: $(SYNTH_NETLIST) $(NETLIST)
 	status=0; \
-	$(XCHECK_RTL) --work $(DFT)/xcheck/rtl || status=1; \
-	$(XCHECK_GATE) --netlist $< --work $(DFT)/xcheck/synth || status=1; \
-	$(XCHECK_GATE) --netlist $(NETLIST) --work $(DFT)/xcheck/layout || status=1; \
+	$(XCHECK_RTL) $(XCHECK_SOURCE) --work $(DFT)/xcheck/rtl || status=1; \
+	$(XCHECK_RTL) $(XCHECK_SOURCE) $(XCHECK_SEQUENCE) --work $(DFT)/xcheck/rtl_sequence || status=1; \
+	$(XCHECK_GATE) $(XCHECK_SEQUENCE) --netlist $(SYNTH_NETLIST) --work $(DFT)/xcheck/synth || status=1; \
+	$(XCHECK_GATE) $(XCHECK_SEQUENCE) --netlist $(NETLIST) --work $(DFT)/xcheck/layout || status=1; \
 	exit $$status
+
+# the bench's reset run from random, all-ones and all-zeros starts of the design
+BASE_SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+BASE_FINAL_NETLIST ?= $(BACKEND)/final.v
+RESPIN_SYNTH_NETLIST ?= $(RESPIN)/synth/$(DESIGN).v
+RESPIN_FINAL_NETLIST ?= $(RESPIN)/final.v
+START_SEEDS := 6 12 15
+RANDOM_STARTS = $(PYTHON) scripts/random_starts.py $(addprefix --model ,$(SIM_MODELS)) \
+	--rtl-simulator '$(SIM_START_RTL_RUN)' --gate-simulator '$(SIM_START_GATE_RUN)' \
+	$(addprefix --start random:,$(START_SEEDS)) --start 1 --start 0 --jobs $(SIM_START_JOBS)
+random_starts:
+	$(RANDOM_STARTS) --work $(DFT)/random_starts \
+		--rtl rtl:base --rtl rtl:respin:$(RESPIN_PATCH) \
+		--netlist synth:base:$(BASE_SYNTH_NETLIST) --netlist synth:respin:$(RESPIN_SYNTH_NETLIST) \
+		--netlist final:base:$(BASE_FINAL_NETLIST) --netlist final:respin:$(RESPIN_FINAL_NETLIST)
+
+# the same before routing, on the RTL of both revisions and the base's synthesized and placed netlists
+random_starts_early: $(BASE_SYNTH_NETLIST) $(NETLIST)
+	$(RANDOM_STARTS) --work $(DFT)/random_starts_early \
+		--rtl rtl:base --rtl rtl:respin:$(RESPIN_PATCH) \
+		--netlist synth:base:$(BASE_SYNTH_NETLIST) --netlist place:base:$(NETLIST)
 
 # A test passes only when its check fails on the bad input with exit code 1
 # and the expected message. The arguments are the command, the log and the
@@ -43,4 +73,13 @@ test_xcheck:
 	mkdir -p $(DFT)/cases
 	@$(call expect_failure,$(XCHECK_RTL) --patch tests/cases/xcheck_window_tag.patch --work $(DFT)/cases/xcheck_window_tag,$(DFT)/cases/xcheck_window_tag.log,ERROR cand_data with cand_valid high)
 
-test_dft_checks: test_scan_shift test_xcheck
+# Release 1.0's reset control never starts its sequence from a start in which
+# the previous rst_n sample is held low, so the sweep does not run. The patch
+# was made with
+#   git show 7d51a01:rtl/htt_reset_ctrl.sv > old.sv
+#   diff -u --label a/rtl/htt_reset_ctrl.sv --label b/rtl/htt_reset_ctrl.sv rtl/htt_reset_ctrl.sv old.sv
+test_random_starts:
+	mkdir -p $(DFT)/cases
+	@$(call expect_failure,$(RANDOM_STARTS) --rtl release-1.0:base:tests/cases/random_starts_release_1_0.patch --work $(DFT)/cases/random_starts,$(DFT)/cases/random_starts.log,FAIL base release-1.0 from random:12)
+
+test_dft_checks: test_scan_shift test_xcheck test_random_starts

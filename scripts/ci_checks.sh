@@ -41,6 +41,9 @@ step floorplan make check_floorplan test_floorplan_check
 # scan shift through every chain and the four-state reset check, with their failing cases
 step scan make scan_shift xcheck test_dft_checks
 
+# the reset run from random, all-ones and all-zeros starts, before routing
+step random-starts make random_starts_early
+
 # the failing cases of the clock, utilization, spare-cell and respin gate-count checks
 step layout-checks make test_backend_checks test_views_check test_respin_gates
 

@@ -15,6 +15,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "xcheck_tb.sv")
 BENCH_TOP = "xcheck_tb"
+RESET_CONTROL = "u_reset_ctrl"
+SEQUENCE_REGISTERS = ["rst_low", "rst_low_last", "ended", "swept"] + [f"step[{bit}]" for bit in range(9)]
 
 
 class CannotRun(Exception):
@@ -40,6 +42,27 @@ def patched_copy(files, patch, work):
     return [os.path.join(source, name) for name in files]
 
 
+def sequence_flops(netlist):
+    """Instances of the reset control's sequence registers, found by name among the netlist's flip-flops."""
+    text = open(netlist, encoding="utf-8", errors="replace").read()
+    instance = re.compile(r"^\s*\w+\s+\\?(" + RESET_CONTROL + r"\.\S+)\s*\(", re.M)
+    register = re.compile(RESET_CONTROL + r"\.(rst_low_last|rst_low|ended|swept|step)(?:_reg)?(\[\d+\])?(?=$|[^\w\[])")
+    found = {name: [] for name in SEQUENCE_REGISTERS}
+    for match in instance.finditer(text):
+        name = register.match(match.group(1))
+        key = name.group(1) + (name.group(2) or "") if name else None
+        if key not in found:
+            continue
+        # a flip-flop has a clock and a data pin, which a tie cell named after it has not
+        pins = text[match.end():text.find(";", match.end())]
+        if re.search(r"\.CLK\s*\(", pins) and re.search(r"\.D\s*\(", pins):
+            found[key].append(match.group(1))
+    missing = [RESET_CONTROL + "." + name for name, instances in found.items() if not instances]
+    if missing:
+        raise CannotRun(f"{netlist} has no flip-flop for {', '.join(missing)}")
+    return [name for instances in found.values() for name in instances]
+
+
 def run(command, log, timeout, work):
     """The simulation in a process group of its own, so that a time-out ends every process it started."""
     try:
@@ -63,9 +86,17 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="cell or SRAM model")
     parser.add_argument("--simulator", required=True, help="simulation command, with {files}, {top} and {seed} filled in")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "dft", "xcheck"), help="folder for generated files")
+    parser.add_argument("--sequence-start", metavar="OPTIONS",
+                        help="simulator options that start the reset control's sequence registers from random binary "
+                             "values, with {seed} filled in")
+    parser.add_argument("--sequence-scope", metavar="OPTION",
+                        help="simulator option naming one of those registers, or the reset control in the RTL, "
+                             "with {scope} filled in")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds the simulation may take")
     args = parser.parse_args()
+    if bool(args.sequence_start) != bool(args.sequence_scope):
+        parser.error("--sequence-start and --sequence-scope go together")
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -89,6 +120,17 @@ def main():
             for path in [BENCH] + sources + [os.path.abspath(model) for model in args.model]:
                 handle.write(path + "\n")
         command = [word.format(files=files, top=BENCH_TOP, seed=args.seed) for word in shlex.split(args.simulator)]
+
+        # With rst_n low from the first edge, the reset control's counters
+        # never become known from an unknown start, because their only input
+        # is constant. Those registers alone start from random binary values.
+        if args.sequence_start:
+            scopes = sequence_flops(args.netlist) if args.netlist else [RESET_CONTROL]
+            command += [word.format(seed=args.seed) for word in shlex.split(args.sequence_start)]
+            for scope in scopes:
+                command += [word.format(scope=f"{BENCH_TOP}.dut.{scope}") for word in shlex.split(args.sequence_scope)]
+            held = f"{len(scopes)} sequence flip-flops" if args.netlist else "the reset control"
+            what += f", {held} from a random binary start (seed {args.seed})"
         started = time.time()
         returncode = run(command, log, args.timeout, work)
         seconds = time.time() - started

@@ -3,7 +3,6 @@
 module xcheck_tb;
 
   localparam real PERIOD_NS = 8.3167;
-  localparam int HIGH_CYCLES = 2;
   localparam int RESET_CYCLES = 272;
   // outputs are judged from this cycle of the reset on
   localparam int KNOWN_FROM = 4;
@@ -11,7 +10,7 @@ module xcheck_tb;
   localparam int DRAIN_CYCLES = 300;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic sync = 1'b0;
   logic link0_valid = 1'b0;
   logic [31:0] link0_data = 'x;
@@ -103,9 +102,9 @@ module xcheck_tb;
   endtask
 
   // Outputs are read at the falling edge after the rising edge that loaded
-  // them, and cycle k of the reset follows rising edge HIGH_CYCLES + k.
+  // them, and cycle k of the reset follows rising edge k.
   always @(negedge clk) begin
-    if (edges >= HIGH_CYCLES + KNOWN_FROM) begin
+    if (edges >= KNOWN_FROM) begin
       if ($isunknown(cand_valid)) begin
         note(0, $sformatf("%b", cand_valid));
       end
@@ -122,14 +121,11 @@ module xcheck_tb;
   end
 
   initial begin
-    // power-up, then the minimum reset
-    idle(HIGH_CYCLES - 1);
-    @(negedge clk);
-    rst_n = 1'b0;
+    // minimum reset from power-up, with no high sample before it
     idle(RESET_CYCLES - 1);
     @(negedge clk);
     rst_n = 1'b1;
-    $display("xcheck_tb: rst_n low from edge %0d to edge %0d", HIGH_CYCLES + 1, edges);
+    $display("xcheck_tb: rst_n low from edge 1 to edge %0d", edges);
 
     // idle, then two epoch pairs around a few hits and a configuration word
     idle(IDLE_CYCLES);
