@@ -667,25 +667,46 @@ run without their timing checks, which fire on zero-delay edges.
 Random starts
 -------------
 
-Gate simulation starts the netlist from random values and from all
-ones. With ``rst_n`` low from cycle 0, a start state in which the
-register holding the previous ``rst_n`` sample is one never starts the
-reset sequence, so the sweep does not run, and from all ones the alias
-run fails at window 255, where word address 0 still holds tag 255. With the two high cycles
-first, every run passes from random and all-ones starts, in the RTL, in
-the synthesized netlist and in the routed netlist.
+``make random_starts`` runs the reset run from three random start states
+of the design (seeds 6, 12 and 15), from all ones and from all zeros, on
+six sources: the RTL, the synthesized netlist and the routed netlist of
+the base and of the respin. Every register, cell and memory word of the
+design starts from the drawn state, and ``rst_n`` is low from cycle 0.
+The RTL runs with its assertions on. A run passes only with ``BENCH
+PASS``, no assertion fired and a clean exit. All 30 runs pass. The
+reset run's fills of windows 1 to 4 put three votes on every word of
+every bank, so a word left from power-up with the tag of the window that
+first votes it crosses. ``make signoff`` runs the check beside the
+sign-off command, and CI runs it on the RTL of both revisions and the
+base's synthesized and placed netlists. Gate simulation in the sign-off
+command also runs every run of both revisions from random and all-ones
+starts on both netlists.
 
-The RTL's concurrent assertion ``a_sweep_in_reset`` in the reset
-control has no disable condition and fails at the first edge of a
-random start, before ``rst_n`` has been sampled. Random-start runs of
-the RTL are therefore made with assertions off.
+Release 1.0's reset control fails the check (``make
+test_random_starts``): it starts the sequence only at a low sample after
+a high one, so from a start in which both ``rst_n`` sample registers
+hold a low sample the sweep never runs. From seeds 12 and 15 the reset
+run gets wrong candidates, and from seed 6 and all ones a bank
+assertion fires on the unreset pipeline. From all ones its alias run
+also fails at window 255, where word address 0 still holds tag 255.
 
-Two checks are aimed at a power-up reset that leaves stale bank words:
-the three-vote fills of windows 0 to 3 in the alias and reset runs
-cross on any stale word with the window's tag, and the vote at word
-address 0 in window 255 of the alias run finds words that still hold
-tag 255 from an all-ones start, because that address is not scrubbed
-before window 256.
+The four-state check (``make xcheck``) holds ``rst_n`` low from cycle 0
+for exactly 272 cycles, then sends a few hits and checks that no control
+output is unknown from the fourth cycle of the reset on. From an
+all-unknown start with ``rst_n`` constant, no counter in the reset
+control can become known, so a netlist would stay unknown for good. The
+reset control's 13 sequence registers (``rst_low``, ``rst_low_last``,
+``ended``, ``swept`` and ``step``) therefore start from random binary
+values, as they do in hardware, and every other register and memory
+word from unknown. The RTL also runs wholly unknown, where it passes
+only because an ``if`` on an unknown condition takes its else branch.
+Each revision is checked on its own RTL, synthesized netlist and routed
+netlist.
+
+The units' assertions are held off while ``rst_n`` is low at the port,
+because a unit's reset copy is undefined in the first two cycles after
+power-up; the reset control's assertions relate each edge to the state
+before it and hold from the first edge of any start.
 
 Not covered
 -----------
