@@ -161,7 +161,7 @@ signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan
 	$(MAKE) scan_shift xcheck NETLIST=$(RESPIN)/final.v SYNTH_NETLIST=$(RESPIN)/synth/$(DESIGN).v \
 		XCHECK_PATCH=$(RESPIN_PATCH) DFT=build/dft-respin
 	@mkdir -p build/signoff
-	$(MAKE) random_starts > build/signoff/random_starts.log 2>&1 & starts=$$!; \
+	$(RANDOM_STARTS_SIGNOFF) > build/signoff/random_starts.log 2>&1 & starts=$$!; \
 	for config in htt htt_respin; do \
 		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
 	done; \

@@ -680,7 +680,12 @@ first votes it crosses. ``make signoff`` runs the check beside the
 sign-off command, and CI runs it on the RTL of both revisions and the
 base's synthesized and placed netlists. Gate simulation in the sign-off
 command also runs every run of both revisions from random and all-ones
-starts on both netlists.
+starts on both netlists. A seed draws another state in a netlist than
+in the RTL, and it is not known which netlist seeds put both ``rst_n``
+sample registers low, the start that broke release 1.0 (in release
+1.0's synthesized netlist seeds 16, 19, 20, 24 and 28 did, seeds 1 to
+12 did not); the all-ones start, with both registers low and the
+sequence ended, is run on every netlist.
 
 Release 1.0's reset control fails the check (``make
 test_random_starts``): it starts the sequence only at a low sample after

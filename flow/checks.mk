@@ -42,11 +42,12 @@ START_SEEDS := 6 12 15
 RANDOM_STARTS = $(PYTHON) scripts/random_starts.py $(addprefix --model ,$(SIM_MODELS)) \
 	--rtl-simulator '$(SIM_START_RTL_RUN)' --gate-simulator '$(SIM_START_GATE_RUN)' \
 	$(addprefix --start random:,$(START_SEEDS)) --start 1 --start 0 --jobs $(SIM_START_JOBS)
+RANDOM_STARTS_SIGNOFF = $(RANDOM_STARTS) --work $(DFT)/random_starts \
+	--rtl rtl:base --rtl rtl:respin:$(RESPIN_PATCH) \
+	--netlist synth:base:$(BASE_SYNTH_NETLIST) --netlist synth:respin:$(RESPIN_SYNTH_NETLIST) \
+	--netlist final:base:$(BASE_FINAL_NETLIST) --netlist final:respin:$(RESPIN_FINAL_NETLIST)
 random_starts:
-	$(RANDOM_STARTS) --work $(DFT)/random_starts \
-		--rtl rtl:base --rtl rtl:respin:$(RESPIN_PATCH) \
-		--netlist synth:base:$(BASE_SYNTH_NETLIST) --netlist synth:respin:$(RESPIN_SYNTH_NETLIST) \
-		--netlist final:base:$(BASE_FINAL_NETLIST) --netlist final:respin:$(RESPIN_FINAL_NETLIST)
+	$(RANDOM_STARTS_SIGNOFF)
 
 # the same before routing, on the RTL of both revisions and the base's synthesized and placed netlists
 random_starts_early: $(BASE_SYNTH_NETLIST) $(NETLIST)

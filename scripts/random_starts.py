@@ -205,6 +205,7 @@ def main():
             files = file_list(source, setup, args.model, work)
         except CannotRun as error:
             missing.append(f"{source.label}: {error}")
+            print(f"random_starts: cannot run {missing[-1]}", flush=True)
             continue
         template = args.gate_simulator if source.netlist else args.rtl_simulator
         for start in args.start:
