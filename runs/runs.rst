@@ -255,6 +255,69 @@ something follows the table.
      - 0 (router)
      -
      -
+   * - R6
+     - d3df8a8
+     - synthesis to GDS on the reset control that starts from any
+       state, own layout checks
+     - +1.058
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 43,647 synthesized
+     - 1,128,234
+   * - RS3
+     - d3df8a8 (respin on layout R6)
+     - respin: spares connected, touched nets routed, GDS, XOR
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+   * - W10
+     - bdc4e2d, clean checkout (layout R6)
+     - make signoff with --record, base: SIGNOFF PASS, 29 checks
+     - +0.984
+     - 0
+     - +0.065
+     - 0
+     - 0 (main rules)
+     - 66,548 placed
+     - 1,128,234
+   * - W11
+     - bdc4e2d, clean checkout (respin RS3 on R6)
+     - make signoff with --record, respin: SIGNOFF PASS, 30 checks
+     - +0.984
+     - 0
+     - +0.066
+     - 0
+     - 0 (main rules)
+     - 66,548 placed
+     - 1,128,234
+   * - W12
+     - fad6619, clean checkout (layout R6)
+     - release 1.1: make signoff with --release, base: SIGNOFF PASS,
+       30 checks
+     - +0.984
+     - 0
+     - +0.065
+     - 0
+     - 0 (main rules)
+     - 66,548 placed
+     - 1,128,234
+   * - W13
+     - fad6619, clean checkout (respin RS3 on R6)
+     - release 1.1: make signoff with --release, respin: SIGNOFF PASS,
+       31 checks
+     - +0.984
+     - 0
+     - +0.066
+     - 0
+     - 0 (main rules)
+     - 66,548 placed
+     - 1,128,234
 
 Records
 -------
@@ -854,3 +917,202 @@ W8 and W9: release 1.0
 
     The figures equal those of W6 and W7. The extra rules passed on the
     same base layout in E2; the density rules were not run.
+
+R6 and RS3: both revisions on the changed reset control
+    The reset control now starts its sequence from any state under a
+    reset held low from power-up (commit d3df8a8, cause in the
+    verification plan, section Random starts). The base was rebuilt
+    from synthesis to GDS in 7 minutes: 43,647 cells, 40,354 without
+    synthesis buffers, 0 router violations, 0 antenna nets. From the
+    flow's reports and own checks:
+
+    ::
+
+        route slow: setup WNS 1.058 TNS 0.000, hold WNS 0.299 TNS 0.000 ns
+        route fast: setup WNS 3.442 TNS 0.000, hold WNS 0.087 TNS 0.000 ns
+        clock func slow: 9755 registers, max 1.658 mean 1.509 skew 0.219 ns
+        utilization: 59.2% = (1128234 um2 of cells + 1757800 um2 of macros) / 4876917 um2 of core
+        spares: 115 groups, 33802 um2, 3.00% of 1128234 um2 of cells
+        spares: pass (nearest group at most 10.7 um from each bank)
+
+    ``make respin`` on R6 (RS3) took 2 minutes:
+
+    ::
+
+        respin_plan: adjacent takes 22 spare gates in 4 groups
+        respin_plan: tot takes 8 spare gates in 1 groups
+        respin: 70 nets touched
+        respin: 0 violations left by the router
+        respin: 0 nets over the antenna rules
+        respin: 0 cells added, removed, resized or moved
+        respin: 72 nets rerouted, 2 of them untouched, 0 clock nets
+        respin_gates: adjacent-beta suppression  22  8 inv, 6 nand, 8 nor
+        respin_gates: TOT cut                     8  1 inv, 1 mux, 2 nand, 4 nor
+        Verdict: EQUIVALENT (exit 0)
+
+    The XOR took 610 s on four threads and found every base layer
+    identical:
+
+    ::
+
+        layer            gds   class  xor area (um2)  polygons
+        Metal2.drawing   10/0  metal         130.876       222
+        Via1.drawing     19/0  metal           2.067        96
+        Via2.drawing     29/0  metal           8.985       257
+        Metal3.drawing   30/0  metal         526.906       192
+        Via3.drawing     49/0  metal           5.415       150
+        Metal4.drawing   50/0  metal        1808.219       135
+        Via4.drawing     66/0  metal           4.368       121
+        Metal5.drawing   67/0  metal         711.883        60
+        PASS, base layers identical, 8 metal and via layers differ
+
+    Worst slack of the paths through the touched nets (finding V4),
+    from ``make respin_timing`` on RS3:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - change
+         - slow setup, base / respin (ns)
+         - slow hold
+         - fast setup
+         - fast hold
+       * - adjacent-beta suppression
+         - 4.245 / 3.253
+         - 0.537 / 0.686
+         - 6.515 / 6.076
+         - 0.190 / 0.243
+       * - TOT cut
+         - 6.128 / 5.721
+         - 0.324 / 0.817
+         - 7.306 / 7.107
+         - 0.119 / 0.287
+
+    As on RS2, the new gates only add delay to the touched paths.
+
+B1: bench, mutants and coverage with rst_n low from cycle 0
+    Every run of both revisions now starts with ``rst_n`` low from cycle
+    0, and the reset run tests each reset at the minimum length (commit
+    172062c). The sign-off command's bench, mutant and coverage checks on
+    that tree: bench 10 of 10 runs (respin 12 of 12), 28 of 30 general
+    and 19 of 20 control mutants caught, 100% of lines and 98.48% of
+    branches (194 of 197). Every mutant drawn in the reset control was
+    caught, also in a second draw (``--seed 2``: 28 of 30, 19 of 20).
+    On release 1.0's RTL the new reset run failed from 3 of 16 random
+    starts (seeds 6, 12 and 15, those in which both ``rst_n`` sample
+    registers power up low) and the alias run from all ones at window
+    255; the current RTL passed from 16 seeds, all ones and all zeros,
+    assertions on.
+
+F1: random starts and the four-state check
+    ``make random_starts`` on the sources of R6 and RS3 (commit
+    0fccc8d): 30 of 30 runs passed in 224 s, two at a time. ``make
+    test_random_starts`` on release 1.0's reset control failed 4 of 5
+    starts as expected. ``make xcheck`` with ``rst_n`` low from cycle 0
+    passed on the RTL (wholly unknown, and with the reset control from a
+    random binary start), the synthesized and the routed netlist of both
+    revisions. Without the random binary start of the 13 sequence
+    registers the synthesized netlist gives an unknown ``cand_valid``
+    from edge 278, as the verification plan explains.
+
+W10 and W11: the record of release 1.1
+    ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` in a clean checkout
+    of bdc4e2d built both revisions in 60 minutes (layout R6, respin
+    RS3, identical to the runs above), passed every own check (clock
+    insertion, utilization, spares, floorplan, views, gate count,
+    equivalence, XOR, scan shift through 8 chains and the four-state
+    check on both final netlists, 30 of 30 random starts), and wrote
+    runs/signoff.csv:
+
+    ::
+
+        W10: SIGNOFF PASS htt: 29 passed; not applicable: frozen, rebuilt,
+             levels, faults, record
+             setup_slack_ns=0.98415 hold_slack_ns=0.064898 power_mw=134.34
+        W11: SIGNOFF PASS htt-respin: 30 passed; not applicable: rebuilt,
+             levels, faults, record
+             setup_slack_ns=0.98409 hold_slack_ns=0.066323 power_mw=134.36
+
+    The rtl check again notes three compare points of the peak finder's
+    backlog count that rest on 20,000 random cycles.
+
+    .. list-table:: Release 1.1 against release 1.0
+       :header-rows: 1
+
+       * - figure
+         - release 1.0, base (W6)
+         - release 1.1, base (W10)
+         - release 1.0, respin (W7)
+         - release 1.1, respin (W11)
+       * - setup slack, slow corner, func (ns)
+         - +0.862
+         - +0.984
+         - +0.859
+         - +0.984
+       * - hold slack, fast corner (ns)
+         - +0.076
+         - +0.065
+         - +0.076
+         - +0.066
+       * - mean register clock arrival, slow corner (ns)
+         - 1.513
+         - 1.497
+         - 1.513
+         - 1.497
+       * - clock skew, port skew (ns)
+         - 0.209, 0.097
+         - 0.215, 0.079
+         - 0.209, 0.097
+         - 0.215, 0.079
+       * - power, workload run (mW)
+         - 133.9
+         - 134.3
+         - 133.9
+         - 134.4
+       * - static drop (%)
+         - 0.143
+         - 0.144
+         - 0.143
+         - 0.144
+       * - cells, synthesized (without buffers)
+         - 43,777 (40,301)
+         - 43,647 (40,354)
+         - 43,777
+         - 43,648
+       * - spare gates used, adjacent-beta / TOT cut
+         -
+         -
+         - 22 / 8
+         - 22 / 8
+       * - bench: worst latency, rate
+         - 20 cycles, 30.03 Mhits/s
+         - 20 cycles, 30.03 Mhits/s
+         - 20 cycles, 30.03 Mhits/s
+         - 20 cycles, 30.03 Mhits/s
+       * - mutants, coverage
+         - 27/30, 19/20; 100% lines, 98.46% branches
+         - 28/30, 19/20; 100% lines, 98.48% branches
+         - 27/30, 19/20; 100% lines, 98.46% branches
+         - 28/30, 19/20; 100% lines, 98.48% branches
+
+    Setup slack grew by 0.12 ns and hold slack shrank by 11 ps with the
+    new placement. One more general mutant is caught than in release
+    1.0, and the branch count changed with the reset control's new
+    logic.
+
+W12 and W13: release 1.1
+    With the record committed (fad6619), ``make signoff
+    SIGNOFF_FLAGS="-j 4 --release"`` ran in a new clean checkout of that
+    commit and rebuilt both revisions from the committed files. Every
+    own check passed again (30 of 30 random starts), the layout and the
+    figures equal those of W10 and W11, and the record check passed in
+    both release runs:
+
+    ::
+
+        W12: SIGNOFF PASS htt: 30 passed; not applicable: frozen, rebuilt,
+             levels, faults
+        W13: SIGNOFF PASS htt-respin: 31 passed; not applicable: rebuilt,
+             levels, faults
+
+    The kit's extra DRC rules and the density rules were not run.
