@@ -9,6 +9,11 @@ synth = "build/flow/synth/htt.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# power recovery of release 1.2: 20% below release 1.1's 134.3 mW at the workload
+[[goal]]
+figure = "power_mw"
+max = 107.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/htt_func.sdc"]
