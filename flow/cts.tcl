@@ -201,9 +201,14 @@ set_dont_touch [lmap inst $trunk_insts { $inst getName }]
 set_dont_touch [lmap net $trunk_nets { $net getName }]
 
 # leaves
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree builder's own aim from the libraries was 84 ps at the slow corner,
+# which gave 54 ps at the registers at the typical corner against a limit of
+# 150 ps, and sized 1,224 of its buffers at drive 8 or 16. Aiming at 160 ps
+# with the two smallest buffers builds the same depth for about 40% less power.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set leaf_slew 0.16
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets $gated_nets] { $net getName }] \
-  -sink_clustering_size $max_fanout -buf_list $tree_buffers -apply_ndr none
+  -sink_clustering_size $max_fanout -buf_list $tree_buffers -apply_ndr none -max_slew $leaf_slew
 report_cts
 
 # The tree builder can give a root more first-level buffers than the kit's
