@@ -318,6 +318,17 @@ something follows the table.
      - 0 (main rules)
      - 66,548 placed
      - 1,128,234
+   * - PA1
+     - fad6619 (run W10's reports)
+     - power of release 1.1 by unit, register group and clock-tree
+       level: 134.34 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1116,3 +1127,260 @@ W12 and W13: release 1.1
              levels, faults
 
     The kit's extra DRC rules and the density rules were not run.
+
+PA1: power of release 1.1 at the workload
+    ``scripts/power_groups.py`` splits the power of run W10 (layout R6,
+    typical corner, func mode, the workload's activity, routed
+    parasitics) by unit, register group and clock-tree level, and finds
+    each register's enable duty in the routed netlist. Its tables are
+    in the document Power of htt, run W10, and its columns add up to
+    the report's groups of W10:
+
+    ::
+
+        report group    report   here
+        sequential       43.16  43.16   9,755 flip-flops
+        clock            23.67  23.67
+        combinational     5.25   5.25
+        macro            62.26  62.26
+        total           134.34 134.34   66,564 instances
+
+    The macros take 46% of W10's power. The flip-flops take 32%, almost
+    all of it for the clock. A flip-flop of the link receiver's skew
+    queues, clocked every cycle and loaded in 0.39% of them, draws
+    5.19 uW, and one of the vote generator's delays behind its shut gate
+    draws 0.04 uW. The link receiver's 2,320 flip-flops draw 12.70 mW and the
+    peak finder's 2,602 draw 13.12 mW, neither behind a gate. The taps'
+    tree draws 17.76 mW, 11.23 mW of it in the 837 leaf buffers below
+    the taps, and the 14 gates with their trees 5.91 mW. The 230 spare
+    flip-flops are clocked too (1.16 mW).
+
+    .. list-table:: W10 by unit (mW)
+       :header-rows: 1
+
+       * - unit
+         - flip-flops
+         - clock tree
+         - logic
+         - macros
+         - total
+       * - link receiver
+         - 12.70
+         -
+         - 1.75
+         -
+         - 14.45
+       * - hit buffer
+         - 1.52
+         -
+         - 1.35
+         - 0.82
+         - 3.69
+       * - vote generator
+         - 2.62
+         - 0.03
+         - 1.12
+         -
+         - 3.77
+       * - 12 banks
+         - 11.83
+         - 5.88
+         - 0.82
+         - 61.44
+         - 79.96
+       * - peak finder
+         - 13.12
+         -
+         - 0.13
+         -
+         - 13.25
+       * - reset control, spares, ports
+         - 1.37
+         -
+         - 0.08
+         -
+         - 1.45
+       * - taps' tree
+         -
+         - 17.76
+         -
+         -
+         - 17.76
+       * - total
+         - 43.16
+         - 23.67
+         - 5.25
+         - 62.26
+         - 134.34
+
+    The duty of a register is the share of cycles in which it may load.
+    In the logic in front of its D pin (four levels and 16 inputs at
+    most) the script looks for the net at whose one level D equals Q in
+    every input state, and takes that net's static probability from
+    W10's activity. Synthesis built the hold multiplexers from a22oi
+    and an inverter, a21o or o21ai, and none from mux2. Copies of one
+    select that synthesis built apart for fanout are joined by their
+    truth table. The large enabled groups hold almost always:
+
+    .. list-table:: Register groups that hold, W10
+       :header-rows: 1
+
+       * - registers
+         - flip-flops
+         - power (mW)
+         - enable duty
+       * - link receiver, skew queues (64 entries)
+         - 2,048
+         - 10.62
+         - 0.39%
+       * - peak finder, bank-queue slot records (60 slots)
+         - 1,440
+         - 7.49
+         - 0.33%
+       * - peak finder, ghost table (32 entries)
+         - 640
+         - 2.95
+         - 0.04%
+       * - peak finder, order queue (16 slots)
+         - 208
+         - 1.08
+         - 2.82%
+       * - hit buffer, pin registers
+         - 128
+         - 0.57
+         - 6.18%
+       * - hit buffer, queue
+         - 128
+         - 0.65
+         - 24.74% (125 found)
+       * - vote generator, enabled registers
+         - 275
+         - 1.44
+         - 21.58% (273 found)
+       * - link receiver, queue numbers and epochs
+         - 34
+         - 0.31
+         - 100%
+
+    A clock gate through the clock-gate wrapper (sg13g2_slgcp_1, test
+    enable on ``scan_en``) per hold condition saves the gated
+    flip-flops' power and their share of the leaf buffers, each times
+    one minus the duty. A leaf's share is its power divided among the
+    flip-flops it clocks. A gate costs 1.83 uW plus 4.30 uW times its
+    GCLK duty, the straight line through W10's 14 gates (1.78 to
+    7.57 uW, GCLK duty 0.007 to 0.993). The tree builder gave the tree
+    below the taps and gates 1,011 buf_8 (two of them the split
+    buffers) and 215 buf_16. The leaves among them, which clock at most
+    8 flip-flops each, are 890 buf_8 and 29 buf_16, beside 415 buf_4
+    and 30 buf_2. In W10 a buffer at the full clock rate draws 8.86 uW
+    of internal power as buf_8, 4.43 uW as buf_4 and 2.33 uW as buf_2.
+    A smaller leaf keeps the switching power of its net.
+
+    .. list-table:: Expected savings at the workload, from W10
+       :header-rows: 1
+
+       * - measure
+         - arithmetic (mW)
+         - saving (mW)
+       * - gates, link receiver skew queues, 68 gates
+         - (10.62 + 3.96) x (1 - 0.0039) - 68 x 0.00184
+         - 14.40
+       * - gates, link receiver queue errors, numbers and epochs
+         - numbers and epochs load every cycle, no hold found for the
+           errors
+         - 0
+       * - gates, hit buffer queue, 4 gates
+         - (0.64 + 0.24) x (1 - 0.2474) - 4 x 0.00289
+         - 0.65
+       * - gates, hit buffer pin registers, 4 gates
+         - (0.57 + 0.31) x (1 - 0.0618) - 4 x 0.00210
+         - 0.82
+       * - gates, peak finder slot records, 61 gates
+         - (7.49 + 2.54) x (1 - 0.0033) - 61 x 0.00184
+         - 9.88
+       * - gates, peak finder ghost table, 32 gates
+         - (2.95 + 1.15) x (1 - 0.0004) - 32 x 0.00183
+         - 4.04
+       * - gates, peak finder order queue, 18 gates
+         - (1.08 + 0.33) x (1 - 0.0282) - 18 x 0.00195
+         - 1.34
+       * - gates, vote generator enabled registers, 8 gates
+         - (1.44 + 0.53) x (1 - 0.2158) - 8 x 0.00236
+         - 1.52
+       * - leaves below the taps to buf_4 (565 buf_8, 27 buf_16)
+         - 11.23 - 8.38 = 2.84, of which the gates leave 0.63
+         - 0.63
+       * - leaves below the gates to buf_4 (325 buf_8, 2 buf_16)
+         - 4.04 - 2.82
+         - 1.22
+       * - total with buf_4 leaves
+         - 32.65 + 0.63 + 1.22
+         - 34.50
+       * - total with buf_2 leaves
+         - 32.65 + 0.97 + 1.80
+         - 35.42
+
+    The script sums each gate on its own duty, so the vote generator's
+    row comes out 0.01 mW below the arithmetic on the group's mean.
+    The netlist gives 68 hold conditions for the skew queues' 64
+    entries, 61 for the 60 slots and 18 for the 16 order slots, where
+    an entry's select was built twice in forms that the truth tables
+    do not join. Each counts as a gate, so the cost is a little high.
+
+    .. list-table:: Expected power at the workload against W10 (mW)
+       :header-rows: 1
+
+       * - part
+         - W10
+         - expected, buf_4 leaves
+       * - macros
+         - 62.26
+         - 62.26
+       * - flip-flops
+         - 43.16
+         - 18.98
+       * - clock tree, with 195 new gates
+         - 23.67
+         - 13.35
+       * - logic
+         - 5.25
+         - 5.25
+       * - total
+         - 134.34
+         - 99.84 (98.92 with buf_2 leaves)
+
+    Both measures together are expected to give 99.84 mW, against the
+    target of at most 107 mW (20% below W10's 134.3 mW). The macros
+    stay at 62.26 mW, since every bank's macro reads and writes once a
+    cycle at the sustained rate, and so do the bank pipelines behind
+    their gates (GCLK duty 0.86 to 0.99), the trunk, spines and taps
+    and the logic.
+
+    These are estimates on W10's power table. No design with the gates
+    or the smaller leaves was synthesized, laid out or analysed. Not
+    checked: the timing of each select into its gate, which must settle
+    before a clock edge that reaches the gate earlier than the
+    flip-flops, the slew and skew of buf_2 and buf_4 leaves, scan shift
+    and equivalence with the new gates. The saving counts the data
+    power of the loading cycles as saved too, which is small at these
+    duties. Two gains are left out, so the estimate is low on them: the
+    upper tree levels that will drive fewer loads, and the smaller input
+    load of the smaller leaves. W10's activity comes from a run without cell
+    delays, so glitch power is not in it. No hold net was found for the
+    link receiver's 16 queue error counts, whose synchronous reset comes
+    ahead of their enable, and for counters and accumulators the net found can be a
+    carry rather than the load enable (the vote generator's hit offset
+    reads 74%).
+
+    The script stops with one line and exit 1 on a bad input. It did
+    so on copies of W10's build with a cut power table, a cut netlist,
+    an activity line without its braces, the activity missing, and one
+    macro's power raised by 1 mW:
+
+    ::
+
+        power_groups: FAIL, .../instances.tsv:131896: cannot parse 'FILLER'
+        power_groups: FAIL, .../final.v:138894: cannot parse 'sg13g2_nand2_1 \\u_l'
+        power_groups: FAIL, .../activity.tcl:1000: cannot parse 'set "::so::activity(clkbuf_leaf_...'
+        power_groups: FAIL, missing file .../activity.tcl
+        power_groups: FAIL, the instances add up to 135.337 mW and the report gives 134.337 mW
