@@ -146,10 +146,11 @@ include flow/drop.mk
 include flow/drc.mk
 
 # whole sign-off of both revisions from the committed files: every stage to
-# GDS, the respin on the routed base, the project's own checks on both final
-# layouts, then the sign-off command on both side by side, with the random
-# starts of both revisions beside them; --record must run apart from
-# --release, which compares with the record
+# GDS, the respin on the routed base, the reset control from every start
+# state, the project's own checks on both final layouts, then the sign-off
+# command on both side by side, with the random starts of both revisions
+# beside them; --record must run apart from --release, which compares with
+# the record
 .PHONY: signoff power_sources
 SIGNOFF_FLAGS ?= -j 4
 power_sources: $(BACKEND)/final.def
@@ -157,6 +158,7 @@ power_sources: $(BACKEND)/final.def
 
 signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan power_sources \
 	respin equiv_respin respin_timing respin_map xor views
+	$(MAKE) reset_starts
 	$(MAKE) scan_shift xcheck NETLIST=$(BACKEND)/final.v
 	$(MAKE) scan_shift xcheck NETLIST=$(RESPIN)/final.v SYNTH_NETLIST=$(RESPIN)/synth/$(DESIGN).v \
 		XCHECK_PATCH=$(RESPIN_PATCH) DFT=build/dft-respin

@@ -660,8 +660,9 @@ a sequence of 272 steps, one a cycle:
    and the bank pipelines included.
 #. Steps 4 to 259: the vote generator sends clear slots with tag 0 to
    every bank at word addresses 0 to 255, one a step.
-#. Steps 260 to 271: four cycles of pipeline drain and eight cycles of
-   margin for the reset pipeline.
+#. Steps 260 to 271: no slot. The first two keep a pipeline reset that
+   follows (step 0 of a repeat) from dropping the clear slot of step
+   259, and the others make the sequence as long as the minimum reset.
 
 Through every step the link receiver, hit buffer, vote generator, peak
 finder and configuration are held in reset; only the sweep counter, the
@@ -699,10 +700,11 @@ either ``rst_low_last`` is clear (a low sample after a high one) or
 the step that ``step`` holds. The block is held in a cycle in which
 ``rst_low`` is set, or neither ``ended`` nor ``swept`` is. So a reset
 starts at the first low sample after a high one, and while ``rst_n``
-stays low the sequence starts again in the cycle after step 271; a
-repeat rewrites words that are already clear. Once a whole sequence has
-run since the last low sample that followed a high one, the first high
-sample ends the reset, and a repeat under way is dropped. A reset that
+stays low the sequence starts again in the cycle after step 271. After
+a whole sequence a repeat rewrites words that are already clear. Once
+a whole sequence has run since the last low sample that followed a high
+one, the first high sample ends the reset, and a repeat under way is
+dropped. A reset that
 rises earlier runs on to step 271 and ends at the same edge as one of
 the minimum length. A low sample after a high one in that time starts
 a new reset at step 0.
@@ -727,44 +729,157 @@ vote bus from a vote in the same cycle. The edges of a reset of exactly
      - units and vote bus reset; ``cand_valid`` low from here
    * - e + 6 to e + 261
      - vote bus takes the clear slots of word addresses 0 to 255
+   * - e + 9 to e + 264
+     - the banks write those clear slots
    * - e + 272
      - first high sample, which samples a link word presented in the
        cycle before it; ``ended`` and ``swept`` set
    * - e + 273
      - reset copies clear; the link receiver has stored that word
+   * - e + 276
+     - earliest first vote taken by the vote bus, which reads its word
+       at e + 277
 
 The link receiver reads its queues and counters as empty while
 ``rst_link`` is set and stores a word that arrives in the last such
 cycle, so the word sampled with the first high sample is taken. A
 dropped repeat's last clear slot reaches the vote bus at the edge at
-which the copies clear, and the first vote after a reset two edges
-later at the earliest, so every clear slot lands ahead of it.
+which the copies clear and is written three edges later, one edge
+before the first vote can read.
 
 The sweep covers every word of every bank, because the macros power up
-with random contents. The minimum reset length is 272 cycles from any
-state of the registers and macros, at power-up too, with or without a
-high sample before the reset:
+with random contents. What the block needs from the sequence follows
+from the bank pipeline. A slot that the vote bus takes at edge v enters
+the read stage at v + 1 and the update stage at v + 2, and is written
+to its macro at v + 3, four edges after ``sweep_valid`` is set for it.
+``rst_pipe`` set in the cycle before edge v keeps the slot off the vote
+bus, and the bank's bit of ``rst_bank`` set in the cycle before v + 1
+or v + 2 drops it from the read or the update stage. A slot in the
+update stage is always written. The stages keep their order, and of two
+slots on one word the later one is written last. Until ``rst_vote``
+has reset it, the vote generator can put a vote on the bus at every
+edge that follows a cycle without ``rst_pipe`` and ``sweep_valid``,
+and at power-up the bus and both stages may hold votes already. After a
+reset ``rec_ready`` rises one edge after the copies clear. The first
+vote then reaches the bus three edges after them and reads its word at
+the fourth.
 
-* After a high sample, the 272 low samples run steps 0 to 271 once, and
-  the first high sample finds the sequence complete.
-* At power-up edge 1 takes the first sample of ``rst_n``. If
-  ``rst_low`` powered up clear, that sample follows a high one and the
-  case above applies. If it powered up set, the copies are set at edge
-  1. A sequence that had ended, or a clear ``rst_low_last``, restarts
-  in cycle 0, before edge 1; a
-  counter beyond 271 sets ``ended`` at edge 1 and cycle 1 restarts; so
-  steps 0 to 271 run before the first high sample. A counter inside
-  steps 0 to 271 runs on to step 271 and starts again at step 0, so the
-  272 low samples pass every step at least once. Either way ``ended``
-  and ``swept`` are set when the first high sample is taken, whatever
-  their power-up values. In the last case the vote generator is reset
-  at edge 2 at the latest, so a vote can reach the bus at edges 1 and 2
-  only, and at edge 2 a clear slot of that cycle takes the bus from it.
-  A clear slot sent before the pipeline reset of steps 0 to 3 still
-  writes its word, because the twelve drain and margin steps before
-  step 0 let it land, and the vote bus and bank pipelines keep their
-  order, so a slot in flight at power-up lands ahead of every clear
-  slot.
+For a reset of exactly 272 low samples whose first low sample is taken
+at edge e, the reset control must meet the rules below from any state
+of its registers. At power-up e is 1, and the outputs before edge 1 are
+unknown.
+
+.. list-table:: Requirements on the reset sequence
+   :header-rows: 1
+
+   * - rule
+     - requirement
+   * - held
+     - ``rst_link``, ``rst_ring``, ``rst_vote`` and ``rst_peak`` are
+       set at edges e + 1 to e + 272 and clear from edge e + 273 on.
+   * - quiet
+     - ``sweep_valid``, ``rst_pipe`` and every bit of ``rst_bank`` are
+       clear in every cycle in which ``rst_vote`` is clear, because a
+       clear slot takes the vote bus from a vote and a pipeline reset
+       drops the votes in flight.
+   * - cleared
+     - Every word address 0 to 255 of every bank gets a clear slot
+       that no pipeline reset drops, that follows on the vote bus every
+       vote that can still be written from before the vote generator
+       was reset, and that is written before edge e + 277, at which the
+       first vote after the reset can read.
+
+These rules settle the order of pipeline reset and sweep. A pipeline
+reset is needed only to drop votes that would be written after a clear
+slot of their word. A sweep that runs before any pipeline reset is
+therefore harmless once ``rst_vote`` has stopped the vote generator,
+because the votes ahead of its first slot are written first. A
+pipeline reset must not come in the cycle of the last clear slot of a
+word that is not cleared again, nor in the two cycles after it. No
+drain is needed before
+the copies clear, since a clear slot sent while they are set is taken
+by the vote bus at edge e + 273 at the latest and written at e + 276.
+
+At power-up edge 1 takes the first sample of ``rst_n``, and the 13
+sequence registers (``rst_low``, ``rst_low_last``, ``ended``,
+``swept`` and the 9-bit ``step``) start in one of 8,192 states. Under
+272 low samples they fall into the classes below, each with either
+value of ``swept``. Cycle n lies between edges n and n + 1, and s is
+the power-up value of ``step``.
+
+.. list-table:: Power-up classes of the reset control
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - start
+     - states
+     - the 272 low samples
+   * - ``rst_low`` clear
+     - 4,096
+     - Edge 1 takes a low sample after a high one, so cycle 1 restarts
+       and steps 0 to 271 run in cycles 1 to 272, as after a high
+       sample.
+   * - ``rst_low`` set, ``rst_low_last`` clear
+     - 2,048
+     - Cycle 0 restarts and steps 0 to 271 run in cycles 0 to 271. A
+       repeat starts in cycle 272 and is dropped after its step 0.
+   * - both set, ``ended`` set
+     - 1,024
+     - The same, the restart in cycle 0 being a repeat.
+   * - both set, ``ended`` clear, s 0
+     - 2
+     - The same without a restart in cycle 0.
+   * - both set, ``ended`` clear, s 1 to 3
+     - 6
+     - Steps s to 271 run in cycles 0 to 271 - s, the pipeline reset
+       first. A repeat starts in cycle 272 - s and is dropped after
+       its step s.
+   * - both set, ``ended`` clear, s 4 to 259
+     - 512
+     - The sweep runs from word address s - 4 in cycle 0, before any
+       pipeline reset, and the drain follows. A repeat starts in cycle
+       272 - s with its pipeline reset and sweeps word addresses 0 to
+       s - 4 before it is dropped after its step s.
+   * - both set, ``ended`` clear, s 260 to 270
+     - 22
+     - Drain steps s to 271 run in cycles 0 to 271 - s. A repeat starts
+       in cycle 272 - s and runs steps 0 to s, the whole sweep among
+       them, before it is dropped.
+   * - both set, ``ended`` clear, s 271 or more
+     - 482
+     - Edge 1 sets ``ended``, cycle 1 restarts, and steps 0 to 271 run
+       in cycles 1 to 272.
+
+In every class step 271 runs by cycle 272 while the block is held, and
+``swept`` is therefore set when the first high sample is taken at edge
+273. The
+copies are set from edge 2 at the latest and clear at edge 274, as the
+held rule asks. In the classes whose cycle 0 or 1 restarts or is at
+step 0 to 3, ``rst_vote`` is set from cycle 2 at the latest and stops
+the vote generator at edge 3, and ``rst_pipe`` set in cycle 1 or 2
+drops the votes that it puts on the bus before then. Only votes of the
+power-up state can be written, at edge 3 at the latest. The sweep then
+runs in one piece, its first slot taken by the vote bus at edge 3 to 7
+and its last written at edge 265 at the latest.
+
+From a start at step 1 to 270 with both samples low and ``ended``
+clear (540 states), the sequence under way at power-up runs to its end,
+and the first high sample drops the repeat behind it after its step s.
+Steps 0 to 271 then do not run in one piece, which the rules do not
+ask. For a start at step 4 to 270, ``rst_vote`` is set from cycle 1.
+The vote generator puts no vote on the bus after edge 2, and a vote
+taken at edge 2 or before is written at edge 5 at the latest. A sweep
+from word address s - 4 in cycle 0 takes the vote bus at edge 2 in
+place of a vote, and its slots are written from edge 5 on, in order
+behind those votes. After a start in the drain the repeat's first slot
+reaches the bus at edge 8 or later. The repeat's pipeline reset comes
+13 cycles after the last clear slot of a partial sweep and drops none
+of them. The repeat clears the word addresses that the partial sweep
+left (0 to s - 5), or all of them after a start in the drain, and its
+slots of those addresses are sent by cycle 272 and written at edge 276
+at the latest, before the first vote reads at edge 278. Its slot of
+word address s - 4, sent in cycle 273, repeats a clear that the
+partial sweep made.
 
 A reset shorter than 272 cycles after a high sample ends where the
 minimum one does. From power-up, only a reset of at least 272 cycles

@@ -706,12 +706,94 @@ values, as they do in hardware, and every other register and memory
 word from unknown. The RTL also runs wholly unknown, where it passes
 only because an ``if`` on an unknown condition takes its else branch.
 Each revision is checked on its own RTL, synthesized netlist and routed
-netlist.
+netlist. Which of the 8,192 values of those registers a seed draws is
+left to the simulator. The reset control is run from every one of them
+by the check of the next section.
 
 The units' assertions are held off while ``rst_n`` is low at the port,
 because a unit's reset copy is undefined in the first two cycles after
 power-up; the reset control's assertions relate each edge to the state
 before it and hold from the first edge of any start.
+
+Reset control start states
+--------------------------
+
+``make reset_starts`` runs the reset control alone, the unchanged
+``rtl/htt_reset_ctrl.sv`` in the testbench
+``tests/reset_ctrl/reset_starts_tb.sv``, from each of the 8,192 states
+of its 13 sequence registers. The testbench forces and releases the
+registers before edge 1, holds ``rst_n`` low for exactly 272 samples
+and high after them, and records every output of cycles 1 to 560. The
+starts follow one another in one simulation, with the assertions of
+the reset control on. ``scripts/reset_starts.py`` judges each start
+against the requirements on the reset sequence in the specification's
+section Clocks, modes and resets, with the bank pipeline's timing taken
+from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - judged on the recorded outputs
+   * - known
+     - every output known from cycle 1 on, ``sweep_addr`` while
+       ``sweep_valid`` is set
+   * - held
+     - ``rst_link``, ``rst_ring``, ``rst_vote`` and ``rst_peak`` set in
+       cycles 2 to 273 and clear in cycles 274 to 560
+   * - quiet
+     - ``sweep_valid``, ``rst_pipe`` and ``rst_bank`` clear in every
+       cycle with ``rst_vote`` clear
+   * - cleared
+     - each word address of each bank has a slot with ``sweep_valid``
+       set in some cycle t, with ``rst_pipe`` clear in cycle t and the
+       bank's bit of ``rst_bank`` clear in cycles t + 1 and t + 2,
+       taken by the vote bus after the last stale vote that the bank
+       can write, and written at edge t + 4, before edge 278
+
+A stale vote is one that the vote bus or a bank's read or update stage
+can hold in cycle 0, or that the vote bus can take at an edge that
+follows a cycle with neither ``rst_pipe`` nor ``sweep_valid`` set, up
+to the edge after the first cycle with ``rst_vote`` set. A stale vote
+on the bus in cycle v is written unless the bank's bit of ``rst_bank``
+is set in cycle v or v + 1. The outputs of cycle 0 count as unknown,
+so they neither drop a stale vote nor keep one off the bus.
+
+The check prints the number of failing starts and, for the first of
+them, a line such as ``FAIL start rst_low=1 rst_low_last=1 ended=0
+step=5: word 0 of bank 0 and 11 more banks gets no clear slot``, and
+exits with 1. A failed assertion in the simulation also fails it. It
+exits with 2 when the simulation cannot run or its record is
+incomplete.
+
+.. list-table:: Reset control from every start state
+   :header-rows: 1
+
+   * - reset control
+     - start states
+     - failing
+     - time
+   * - present (``make reset_starts``)
+     - 8,192
+     - 0
+     - 17 s, 4 s of it simulation
+   * - release 1.0 (``make test_reset_starts``)
+     - 4,096 (no ``swept``)
+     - 1,018
+     - 8 s
+
+``make test_reset_starts`` takes release 1.0's reset control from
+commit 7d51a01 into ``build/dft/cases`` and passes only when the check
+fails on it with the line above. That control starts its sequence only
+at a low sample after a high one, and with both ``rst_n`` sample
+registers low at power-up it fails in three ways. With ``ended`` set no
+clear slot is sent at all (512 states). With ``ended`` clear and the
+step at 5 to 271 the sequence under way sweeps only the upper word
+addresses, and the others get no clear slot (267 states). With the step
+at 272 to 510 the counter runs on through 511 and holds the copies past
+edge 274 (239 states).
+
+CI runs both targets, and ``make signoff`` runs ``make reset_starts``.
 
 Not covered
 -----------

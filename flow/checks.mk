@@ -12,7 +12,8 @@ XCHECK_RTL = $(PYTHON) scripts/xcheck.py $(addprefix --model ,$(SIM_MODELS)) --s
 XCHECK_GATE = $(PYTHON) scripts/xcheck.py $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_GATE_RUN)'
 XCHECK_SEQUENCE = --sequence-start='$(SIM_SEQUENCE_START)' --sequence-scope='$(SIM_SEQUENCE_SCOPE)'
 
-.PHONY: scan_shift xcheck random_starts random_starts_early test_scan_shift test_xcheck test_random_starts test_dft_checks
+.PHONY: scan_shift xcheck random_starts random_starts_early reset_starts test_scan_shift test_xcheck test_random_starts \
+	test_reset_starts test_dft_checks
 
 # scan shift through every chain
 scan_shift: $(NETLIST)
@@ -55,6 +56,12 @@ random_starts_early: $(BASE_SYNTH_NETLIST) $(NETLIST)
 		--rtl rtl:base --rtl rtl:respin:$(RESPIN_PATCH) \
 		--netlist synth:base:$(BASE_SYNTH_NETLIST) --netlist place:base:$(NETLIST)
 
+# the reset control alone from every start state of its sequence registers,
+# with rst_n low for exactly 272 samples
+RESET_STARTS = $(PYTHON) scripts/reset_starts.py --simulator '$(SIM_RTL_RUN)'
+reset_starts:
+	$(RESET_STARTS) --work $(DFT)/reset_starts
+
 # A test passes only when its check fails on the bad input with exit code 1
 # and the expected message. The arguments are the command, the log and the
 # message.
@@ -83,4 +90,15 @@ test_random_starts:
 	mkdir -p $(DFT)/cases
 	@$(call expect_failure,$(RANDOM_STARTS) --rtl release-1.0:base:tests/cases/random_starts_release_1_0.patch --work $(DFT)/cases/random_starts,$(DFT)/cases/random_starts.log,FAIL base release-1.0 from random:12)
 
-test_dft_checks: test_scan_shift test_xcheck test_random_starts
+# Release 1.0's reset control starts its sequence only at a low rst_n sample
+# after a high one, so from a start with both samples low part or all of the
+# sweep never runs. It has no swept register.
+RELEASE_1_0 := 7d51a01
+RELEASE_1_0_RESET_CTRL := $(DFT)/cases/htt_reset_ctrl_release_1_0.sv
+RELEASE_1_0_REGISTERS := rst_low,rst_low_last,ended,step
+test_reset_starts:
+	mkdir -p $(DFT)/cases
+	git show $(RELEASE_1_0):rtl/htt_reset_ctrl.sv > $(RELEASE_1_0_RESET_CTRL)
+	@$(call expect_failure,$(RESET_STARTS) --source $(RELEASE_1_0_RESET_CTRL) --registers $(RELEASE_1_0_REGISTERS) --work $(DFT)/cases/reset_starts,$(DFT)/cases/reset_starts.log,FAIL start rst_low=1 rst_low_last=1 ended=0 step=5: word 0 of bank 0 .* gets no clear slot)
+
+test_dft_checks: test_scan_shift test_xcheck test_random_starts test_reset_starts

@@ -44,6 +44,9 @@ step scan make scan_shift xcheck test_dft_checks
 # the reset run from random, all-ones and all-zeros starts, before routing
 step random-starts make random_starts_early
 
+# the reset control alone from every start state of its sequence registers
+step reset-starts make reset_starts
+
 # the failing cases of the clock, utilization, spare-cell and respin gate-count checks
 step layout-checks make test_backend_checks test_views_check test_respin_gates
 

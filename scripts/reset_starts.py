@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+"""Run the reset control alone from every start state of its sequence registers through a minimum reset."""
+
+import argparse
+import collections
+import os
+import re
+import shlex
+import signal
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BENCH = os.path.join(ROOT, "tests", "reset_ctrl", "reset_starts_tb.sv")
+BENCH_TOP = "reset_starts_tb"
+REGISTERS = ["rst_low", "rst_low_last", "ended", "swept", "step"]
+STEP_BITS = 9
+BANKS = 12
+WORDS = 256
+COPIES = ["rst_link", "rst_ring", "rst_vote", "rst_peak"]
+HEX = set("0123456789abcdef")
+
+# cycle n is the clock period after edge n; edges 1 to 272 sample rst_n low
+LOW_SAMPLES = 272
+HELD_FROM = 2
+LEAVE = LOW_SAMPLES + 2
+
+# rec_ready rises one edge after rst_vote clears, so the first vote is loaded
+# into the vote bus at edge LEAVE + 3 and reads its word at the edge after
+FIRST_READ = LEAVE + 4
+
+# a slot on the vote bus in cycle v enters the read stage at edge v + 1,
+# the update stage at v + 2 and is written to the macro at v + 3
+BUS_TO_WRITE = 3
+
+
+class CannotRun(Exception):
+    pass
+
+
+def unknown_field(word, banks):
+    """Name of the first output with an unknown bit in a recorded word."""
+    bits = []
+    for digit in reversed(word):
+        known = digit in HEX
+        bits += [known] * 4
+    fields = [(name, [31 - k]) for k, name in enumerate(COPIES)]
+    fields += [("rst_pipe", [25]), ("sweep_valid", [24]), ("rst_bank", range(8, 8 + banks)), ("sweep_addr", range(8))]
+    for name, positions in fields:
+        if not all(bits[position] for position in positions):
+            return name
+    return "an unused bit"
+
+
+def start_state(index, registers):
+    state = {"step": index & ((1 << STEP_BITS) - 1)}
+    flags = [name for name in reversed(registers) if name != "step"]
+    for k, name in enumerate(flags):
+        state[name] = (index >> (STEP_BITS + k)) & 1
+    return " ".join(f"{name}={state[name]}" for name in registers)
+
+
+def judge(words, banks):
+    """Return what the outputs miss, or None when they meet the reset sequence's requirement.
+
+    words[n] is the recorded word of cycle n; cycle 0, the power-up state, is not recorded."""
+    last = len(words) - 1
+    for cycle in range(1, last + 1):
+        if not HEX.issuperset(words[cycle]):
+            name = unknown_field(words[cycle], banks)
+            # the address is read only with sweep_valid
+            if name == "sweep_addr" and (int(words[cycle][1], 16) & 1) == 0:
+                words[cycle] = words[cycle][:-2] + "00"
+            else:
+                return "unknown", f"{name} is unknown in cycle {cycle}"
+    values = [None] + [int(word, 16) for word in words[1:]]
+    copies = [None] + [value >> 28 for value in values[1:]]
+    rst_vote = [None] + [(value >> 29) & 1 for value in values[1:]]
+    rst_pipe = [None] + [(value >> 25) & 1 for value in values[1:]]
+    sweep_valid = [None] + [(value >> 24) & 1 for value in values[1:]]
+    rst_bank = [None] + [(value >> 8) & ((1 << banks) - 1) for value in values[1:]]
+    sweep_addr = [None] + [value & 0xFF for value in values[1:]]
+
+    # units held through the reset and released at its end
+    for cycle in range(HELD_FROM, last + 1):
+        wanted = 0xF if cycle < LEAVE else 0
+        if copies[cycle] != wanted:
+            name = next(name for k, name in enumerate(COPIES) if (copies[cycle] >> (3 - k)) & 1 != (wanted & 1))
+            state = "clear" if wanted else "set"
+            return "held", f"{name} is {state} in cycle {cycle}, held from {HELD_FROM} to {LEAVE - 1} expected"
+
+    # neither clear slots nor pipeline resets while the vote generator runs
+    for cycle in range(1, last + 1):
+        if rst_vote[cycle] == 0 and (rst_pipe[cycle] or sweep_valid[cycle] or rst_bank[cycle]):
+            return "quiet", f"clear slot or pipeline reset in cycle {cycle} with rst_vote clear"
+
+    # Votes that the vote generator may put on the bus until rst_vote has
+    # reset it. Cycle 0 is the power-up state, so the bus and the read and
+    # update stages may hold a vote there (bus cycles 0, -1 and -2).
+    voting = [0, -1, -2]
+    for cycle in range(0, last):
+        if rst_pipe[cycle] != 1 and sweep_valid[cycle] != 1:
+            voting.append(cycle + 1)
+        if rst_vote[cycle] == 1:
+            break
+
+    slots = collections.defaultdict(list)
+    for cycle in range(1, last + 1):
+        if sweep_valid[cycle]:
+            slots[sweep_addr[cycle]].append(cycle)
+
+    # the vote bus takes its reset from rst_pipe, each bank pipeline from its own bit of rst_bank
+    columns = collections.defaultdict(list)
+    for bank in range(banks):
+        column = tuple([None] + [(value >> bank) & 1 for value in rst_bank[1:]] + [None, None])
+        columns[column].append(bank)
+
+    def fault(cycle, column, stale):
+        dropped = [c for c, reset in ((cycle, rst_pipe[cycle]), (cycle + 1, column[cycle + 1]),
+                                      (cycle + 2, column[cycle + 2])) if reset != 0]
+        edge = cycle + 1 + BUS_TO_WRITE
+        if dropped:
+            return f"the slot sent in cycle {cycle} is dropped by the pipeline reset of cycle {dropped[0]}"
+        if cycle + 1 <= stale:
+            return f"the slot sent in cycle {cycle} is ahead of a stale vote on the bus in cycle {stale}"
+        if edge >= FIRST_READ:
+            return f"the slot sent in cycle {cycle} is written at edge {edge}, votes read from edge {FIRST_READ}"
+        return None
+
+    for column, members in columns.items():
+        stale = max(bus for bus in voting if bus < 0 or (column[bus] != 1 and column[bus + 1] != 1))
+        for word in range(WORDS):
+            faults = []
+            for cycle in slots.get(word, []):
+                found = fault(cycle, column, stale)
+                if found is None:
+                    break
+                faults.append(found)
+            else:
+                where = f"word {word} of bank {members[0]}"
+                if len(members) > 1:
+                    where += f" and {len(members) - 1} more banks"
+                if not faults:
+                    return "no slot", f"{where} gets no clear slot"
+                return "slot lost", f"{where} is not cleared: " + "; ".join(faults)
+    return None
+
+
+def read_record(path, count, banks):
+    try:
+        handle = open(path, encoding="ascii", errors="replace")
+    except OSError as error:
+        raise CannotRun(f"no record: {error}")
+    with handle:
+        header = handle.readline().split()
+        if len(header) != 6 or header[0] != "starts":
+            raise CannotRun(f"{path}: the first line is not the bench's header")
+        starts, length, width = int(header[1]), int(header[3]), int(header[5])
+        if starts != count or width != banks:
+            raise CannotRun(f"{path}: {starts} starts of {width} banks recorded, {count} of {banks} expected")
+        if length < FIRST_READ:
+            raise CannotRun(f"{path}: {length} cycles recorded, at least {FIRST_READ} needed")
+        ended = False
+        expected = 0
+        for expected, line in enumerate(handle):
+            words = line.split()
+            if words == ["end"]:
+                ended = True
+                break
+            if not words or words[0] != str(expected) or len(words) != length + 1:
+                raise CannotRun(f"{path}: line of start {expected} is cut short or out of order")
+            yield expected, [None] + words[1:]
+        if not ended or expected != count:
+            raise CannotRun(f"{path}: the record ends before its last start")
+
+
+def simulate(command, log, timeout):
+    """Run the bench and return its exit code."""
+    try:
+        with open(log, "w") as handle:
+            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
+                                       start_new_session=True)
+    except OSError as error:
+        raise CannotRun(f"the simulator did not start: {error}")
+    try:
+        returncode = process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        raise CannotRun(f"no end within {timeout} s, see {log}")
+    if returncode < 0:
+        raise CannotRun(f"the simulator died of signal {-returncode}, see {log}")
+    return returncode
+
+
+def first_error(log):
+    """The first error or failed assertion in the log, and the start under way then."""
+    start = None
+    for line in open(log, errors="replace"):
+        line = line.rstrip()
+        match = re.fullmatch(r"start (\d+)", line)
+        if match:
+            start = int(match.group(1))
+        elif re.match(r"(ERROR|FATAL)\b", line) or re.search(r"assertion\b.*\bfail", line, re.I):
+            return start, line
+    return start, None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--source", default=os.path.join(ROOT, "rtl", "htt_reset_ctrl.sv"),
+                        help="the reset control's RTL")
+    parser.add_argument("--registers", default=",".join(REGISTERS),
+                        help="its sequence registers, of " + ", ".join(REGISTERS) + " (swept may be left out)")
+    parser.add_argument("--simulator", required=True,
+                        help="simulation command, with {files}, {top} and {seed} filled in")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "dft", "reset_starts"))
+    parser.add_argument("--timeout", type=int, default=600, help="seconds the simulation may take")
+    args = parser.parse_args()
+
+    registers = args.registers.split(",")
+    if sorted(registers) not in (sorted(REGISTERS), sorted(name for name in REGISTERS if name != "swept")):
+        parser.error(f"--registers must name {', '.join(REGISTERS)}, with or without swept")
+    registers = [name for name in REGISTERS if name in registers]
+    count = 1 << (STEP_BITS + len(registers) - 1)
+
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    record = os.path.join(work, "record.txt")
+    log = os.path.join(work, "simulation.log")
+    started = time.time()
+    try:
+        for path in (BENCH, args.source):
+            if not os.path.isfile(path):
+                raise CannotRun(f"{path} is missing")
+        if os.path.exists(record):
+            os.remove(record)
+
+        # the bench leaves swept alone where the control has no such register
+        defines = os.path.join(work, "registers.sv")
+        with open(defines, "w") as handle:
+            handle.write("" if "swept" in registers else "`define WITHOUT_SWEPT\n")
+        files = os.path.join(work, "files.f")
+        with open(files, "w") as handle:
+            handle.write("".join(path + "\n" for path in (defines, BENCH, os.path.abspath(args.source))))
+        command = [word.format(files=files, top=BENCH_TOP, seed=1) for word in shlex.split(args.simulator)]
+        command.append(f"+record={record}")
+        with open(os.path.join(work, "command.txt"), "w") as handle:
+            handle.write(shlex.join(command) + "\n")
+        print(f"reset_starts: {count} start states of {', '.join(registers)} in {args.source}", flush=True)
+        returncode = simulate(command, log, args.timeout)
+        simulated = time.time() - started
+
+        # a complete record is judged even when an assertion failed
+        failures = []
+        kinds = collections.Counter()
+        try:
+            for index, words in read_record(record, count, BANKS):
+                verdict = judge(words, BANKS)
+                if verdict:
+                    kinds[verdict[0]] += 1
+                    failures.append((index, verdict[1]))
+        except CannotRun:
+            if returncode != 0:
+                raise CannotRun(f"the simulator exited with {returncode} before the record was complete, see {log}")
+            raise
+    except CannotRun as error:
+        print(f"reset_starts: cannot run: {error}")
+        return 2
+
+    seconds = time.time() - started
+    print(f"reset_starts: {count - len(failures)} of {count} start states pass, {len(failures)} fail "
+          f"({simulated:.1f} s simulation, {seconds:.1f} s in all)")
+    for kind, number in kinds.most_common():
+        print(f"reset_starts: {number} fail on {kind}")
+    if failures:
+        index, reason = failures[0]
+        print(f"FAIL start {start_state(index, registers)}: {reason}")
+    if returncode != 0:
+        index, line = first_error(log)
+        where = f"start {start_state(index, registers)}" if index is not None else "simulation"
+        print(f"FAIL {where}: exit code {returncode}, {line or 'no error printed'} ({log})")
+    if failures or returncode != 0:
+        return 1
+    print("reset_starts: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
