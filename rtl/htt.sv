@@ -168,6 +168,7 @@ module htt #(
     .ADDR_W    (ADDR_W)
   ) u_peak_finder (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_peak      (rst_peak),
     .rst_req       (rst_req),
     .xr_valid      (xr_valid),

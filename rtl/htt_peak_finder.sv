@@ -3,6 +3,7 @@ module htt_peak_finder #(
   parameter int ADDR_W = (NUM_BANKS == 12) ? 8 : 9
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst_peak,
   input  logic                        rst_req,
   input  logic [NUM_BANKS-1:0]        xr_valid,
@@ -37,6 +38,8 @@ module htt_peak_finder #(
   logic                 order_change [ORDER_DEPTH];
   logic [4:0]           order_fill;
   logic [NUM_BANKS-1:0] served;
+  logic                 served_enable;
+  logic                 served_clk;
 
   // service deadline
   logic [5:0]           waiting;
@@ -54,6 +57,7 @@ module htt_peak_finder #(
   logic [3:0]           lost_count;
   logic [3:0]           lost_last;
   logic                 order_push;
+  logic [NUM_BANKS-1:0] order_entry;
   logic [RECORD_W-1:0]  arrival [NUM_BANKS];
 
   logic                 head_valid;
@@ -149,7 +153,9 @@ module htt_peak_finder #(
     end
   end
 
-  assign order_push = change_in | (|keep);
+  // The push comes from room and slots instead of keep, which keeps the rank chain
+  // out of the order gates' enables. The first bank with room is kept whenever a slot is left.
+  assign order_push = change_in | ((|room) & (slots != 4'd0));
 
   // arbiter
   assign head_valid = order_fill != 5'd0;
@@ -174,15 +180,38 @@ module htt_peak_finder #(
   end
 
   // bank queues
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int e = 0; e < BANK_DEPTH; e++) begin
-        if ((change_in || keep[b]) && (bank_pop[b] ? bank_fill[b] == 3'(e + 1) : bank_fill[b] == 3'(e))) begin
-          slot_change[b][e] <= change_in;
-          slot_record[b][e] <= arrival[b];
-        end else if (bank_pop[b] && e < BANK_DEPTH - 1) begin
-          slot_change[b][e] <= slot_change[b][e+1];
-          slot_record[b][e] <= slot_record[b][e+1];
+  // Gated entries are written as one concatenation. Written field by field, the sign-off
+  // RTL reader takes each array as a memory with a write clock per entry, which it cannot map.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_queue
+    for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_slot
+      logic slot_write;
+      logic slot_enable;
+      logic slot_clk;
+
+      assign slot_write = (change_in | keep[b]) & (bank_pop[b] ? bank_fill[b] == 3'(e + 1) : bank_fill[b] == 3'(e));
+
+      htt_clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    (slot_enable),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      if (e < BANK_DEPTH - 1) begin : g_shift
+        assign slot_enable = slot_write | bank_pop[b];
+
+        always_ff @(posedge slot_clk) begin
+          if (slot_write) begin
+            {slot_change[b][e], slot_record[b][e]} <= {change_in, arrival[b]};
+          end else begin
+            {slot_change[b][e], slot_record[b][e]} <= {slot_change[b][e+1], slot_record[b][e+1]};
+          end
+        end
+      end else begin : g_tail
+        assign slot_enable = slot_write;
+
+        always_ff @(posedge slot_clk) begin
+          {slot_change[b][e], slot_record[b][e]} <= {change_in, arrival[b]};
         end
       end
     end
@@ -201,14 +230,37 @@ module htt_peak_finder #(
   end
 
   // order queue
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ORDER_DEPTH; e++) begin
-      if (order_push && (order_pop ? order_fill == 5'(e + 1) : order_fill == 5'(e))) begin
-        order_mask[e] <= change_in ? '1 : keep;
-        order_change[e] <= change_in;
-      end else if (order_pop && e < ORDER_DEPTH - 1) begin
-        order_mask[e] <= order_mask[e+1];
-        order_change[e] <= order_change[e+1];
+  assign order_entry = change_in ? '1 : keep;
+
+  for (genvar e = 0; e < ORDER_DEPTH; e++) begin : g_order
+    logic order_write;
+    logic order_enable;
+    logic order_clk;
+
+    assign order_write = order_push & (order_pop ? order_fill == 5'(e + 1) : order_fill == 5'(e));
+
+    htt_clock_gate u_order_gate (
+      .clk       (clk),
+      .enable    (order_enable),
+      .scan_en   (scan_en),
+      .gated_clk (order_clk)
+    );
+
+    if (e < ORDER_DEPTH - 1) begin : g_shift
+      assign order_enable = order_write | order_pop;
+
+      always_ff @(posedge order_clk) begin
+        if (order_write) begin
+          {order_mask[e], order_change[e]} <= {order_entry, change_in};
+        end else begin
+          {order_mask[e], order_change[e]} <= {order_mask[e+1], order_change[e+1]};
+        end
+      end
+    end else begin : g_tail
+      assign order_enable = order_write;
+
+      always_ff @(posedge order_clk) begin
+        {order_mask[e], order_change[e]} <= {order_entry, change_in};
       end
     end
   end
@@ -216,14 +268,28 @@ module htt_peak_finder #(
   always_ff @(posedge clk) begin
     if (rst_peak) begin
       order_fill <= 5'd0;
-      served <= '0;
       waiting <= 6'd0;
     end else begin
       order_fill <= order_fill + 5'(order_push) - 5'(order_pop);
       waiting <= waiting + 6'(kept_count) + 6'(change_in) - 6'(head_valid);
-      if (take_record) begin
-        served <= pick_last ? '0 : served | pick;
-      end
+    end
+  end
+
+  // service mask
+  assign served_enable = take_record | rst_peak;
+
+  htt_clock_gate u_served_gate (
+    .clk       (clk),
+    .enable    (served_enable),
+    .scan_en   (scan_en),
+    .gated_clk (served_clk)
+  );
+
+  always_ff @(posedge served_clk) begin
+    if (rst_peak) begin
+      served <= '0;
+    end else begin
+      served <= pick_last ? '0 : served | pick;
     end
   end
 
@@ -280,13 +346,18 @@ module htt_peak_finder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GHOSTS; g++) begin
-      if (ghost_insert[g]) begin
-        ghost_slope[g] <= granted_slope;
-        ghost_intercept[g] <= granted_intercept;
-        ghost_bins[g] <= fresh;
-      end
+  for (genvar g = 0; g < GHOSTS; g++) begin : g_ghost
+    logic ghost_clk;
+
+    htt_clock_gate u_ghost_gate (
+      .clk       (clk),
+      .enable    (ghost_insert[g]),
+      .scan_en   (scan_en),
+      .gated_clk (ghost_clk)
+    );
+
+    always_ff @(posedge ghost_clk) begin
+      {ghost_slope[g], ghost_intercept[g], ghost_bins[g]} <= {granted_slope, granted_intercept, fresh};
     end
   end
 
@@ -389,6 +460,9 @@ module htt_peak_finder #(
 
   a_pick_exists : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     take_record |-> remaining != '0);
+
+  a_push_from_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+    order_push == (change_in | (|keep)));
 
   a_order_bound : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     order_fill <= 5'(ORDER_DEPTH));

@@ -62,6 +62,7 @@ module htt_vote_gen #(
   logic signed [15:0]        base [NUM_BANKS];
   logic [7:0]                beta_mask;
 
+  logic                      hit_clk;
   logic [7:0]                hit_mask;
   logic signed [15:0]        hit_base [NUM_BANKS];
   logic [6:0]                hit_step;
@@ -75,8 +76,11 @@ module htt_vote_gen #(
 
   logic                      change_pending;
   logic                      hold_valid;
+  logic                      hold_clk;
   logic [23:0]               hold_counts;
   logic                      marker_run;
+  logic                      window_enable;
+  logic                      window_clk;
   logic [15:0]               window_number;
   logic [CLEAR_W-1:0]        clear_left;
   logic [CLEAR_W-1:0]        clear_left_next;
@@ -191,13 +195,18 @@ module htt_vote_gen #(
   end
 
   // hit registers
-  always_ff @(posedge clk) begin
-    if (take_hit) begin
-      hit_mask <= beta_mask;
-      hit_base <= base;
-      hit_step <= layer_gain;
-      hit_tot <= rec_data[7:0];
-    end
+  htt_clock_gate u_hit_gate (
+    .clk       (clk),
+    .enable    (take_hit),
+    .scan_en   (scan_en),
+    .gated_clk (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    hit_mask <= beta_mask;
+    hit_base <= base;
+    hit_step <= layer_gain;
+    hit_tot <= rec_data[7:0];
   end
 
   // phase sequence
@@ -237,22 +246,42 @@ module htt_vote_gen #(
     if (rst_vote) begin
       change_pending <= 1'b0;
       hold_valid <= 1'b0;
-      window_number <= 16'd0;
-      marker_counts <= 24'd0;
     end else begin
       change_pending <= marker_run | (change_pending & ~window_done);
       hold_valid <= (hold_valid | take_marker) & ~marker_run;
-      if (marker_run) begin
-        window_number <= window_number + 16'd1;
-        marker_counts <= hold_valid ? hold_counts : rec_data[23:0];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_marker) begin
-      hold_counts <= rec_data[23:0];
+  // window number and marker counts
+  assign window_enable = marker_run | rst_vote;
+
+  htt_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (rst_vote) begin
+      window_number <= 16'd0;
+      marker_counts <= 24'd0;
+    end else begin
+      window_number <= window_number + 16'd1;
+      marker_counts <= hold_valid ? hold_counts : rec_data[23:0];
     end
+  end
+
+  // held marker counts
+  htt_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (take_marker),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_counts <= rec_data[23:0];
   end
 
   always_comb begin
