@@ -84,6 +84,7 @@ module htt #(
 
   htt_link_rx u_link_rx (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_link    (rst_link),
     .rst_req     (rst_req),
     .sync        (sync),
@@ -99,6 +100,7 @@ module htt #(
 
   htt_hit_buffer u_hit_buffer (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_ring   (rst_ring),
     .rst_req    (rst_req),
     .rec0_valid (rec0_valid),

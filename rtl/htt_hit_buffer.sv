@@ -1,5 +1,6 @@
 module htt_hit_buffer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_ring,
   input  logic        rst_req,
   input  logic        rec0_valid,
@@ -39,9 +40,19 @@ module htt_hit_buffer (
   logic [1:0]  read_macro;
   logic        select_valid;
   logic [1:0]  select_macro;
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] pin_data [4];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [3:0]  pin_enable;
+  logic [3:0]  pin_clk;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] queue [QUEUE_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [QUEUE_DEPTH-1:0] queue_one;
+  logic [QUEUE_DEPTH-1:0] queue_two;
+  logic [QUEUE_DEPTH-1:0] queue_enable;
+  logic [QUEUE_DEPTH-1:0] queue_clk;
   logic [2:0]  queue_fill;
   logic [2:0]  queue_fill_next;
   logic        queue_held;
@@ -212,11 +223,18 @@ module htt_hit_buffer (
   end
 
   // read data registered at the macro pins
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (read_valid && read_macro == 2'(m)) begin
-        pin_data[m] <= macro_read_word[m];
-      end
+  for (genvar m = 0; m < 4; m++) begin : g_pin
+    assign pin_enable[m] = read_valid & (read_macro == 2'(m));
+
+    htt_clock_gate u_pin_gate (
+      .clk       (clk),
+      .enable    (pin_enable[m]),
+      .scan_en   (scan_en),
+      .gated_clk (pin_clk[m])
+    );
+
+    always_ff @(posedge pin_clk[m]) begin
+      pin_data[m] <= macro_read_word[m];
     end
   end
 
@@ -233,14 +251,36 @@ module htt_hit_buffer (
     rec_data = queue_held ? queue[0] : first_word;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (push_one && (pop ? queue_fill == 3'(e + 1) : queue_fill == 3'(e))) begin
+      queue_one[e] = push_one & (pop ? queue_fill == 3'(e + 1) : queue_fill == 3'(e));
+      queue_two[e] = push_two & (e == (push_one ? 1 : 0));
+      queue_enable[e] = queue_one[e] | queue_two[e] | (pop & (e < QUEUE_DEPTH - 1));
+    end
+  end
+
+  // a slot's clock runs only when it loads, so the last branch below the top slot is the shift on a pop
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    htt_clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (queue_enable[e]),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk[e])
+    );
+
+    if (e < QUEUE_DEPTH - 1) begin : g_shift
+      always_ff @(posedge queue_clk[e]) begin
+        if (queue_one[e]) begin
+          queue[e] <= push_one_word;
+        end else if (queue_two[e]) begin
+          queue[e] <= rec1_data;
+        end else begin
+          queue[e] <= queue[e + 1];
+        end
+      end
+    end else begin : g_top
+      always_ff @(posedge queue_clk[e]) begin
         queue[e] <= push_one_word;
-      end else if (push_two && e == (push_one ? 1 : 0)) begin
-        queue[e] <= rec1_data;
-      end else if (pop && e < QUEUE_DEPTH - 1) begin
-        queue[e] <= queue[e + 1];
       end
     end
   end

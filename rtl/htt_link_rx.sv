@@ -1,5 +1,6 @@
 module htt_link_rx (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_link,
   input  logic        rst_req,
   input  logic        sync,
@@ -24,7 +25,14 @@ module htt_link_rx (
   logic [15:0] epoch_now;
   logic        loaded_now;
   logic        epoch_taken;
-  logic [31:0] queue [2][DEPTH];
+  logic        count_enable;
+  logic        count_clk;
+  // packed, so that the flip-flops keep their netlist names (queue[link][32 * entry + bit])
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][31:0] queue [2];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [DEPTH-1:0] entry_enable [2];
+  logic [DEPTH-1:0] entry_clk [2];
   logic [4:0]  queue_head [2];
   logic [4:0]  queue_tail [2];
   logic [5:0]  queue_fill [2];
@@ -231,11 +239,26 @@ module htt_link_rx (
   // skew queues
   // every accepted word is written, so that the write waits for no merge decision, and a word that
   // leaves at once only fills a free entry because its queue is empty then
+  for (genvar l = 0; l < 2; l++) begin : g_queue
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      assign entry_enable[l][e] = accept[l] & (tail_now[l] == 5'(e));
+
+      htt_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (entry_enable[l][e]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk[l][e])
+      );
+
+      always_ff @(posedge entry_clk[l][e]) begin
+        queue[l][e] <= entry[l];
+      end
+    end
+  end
+
+  // pointers and flags
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (accept[l]) begin
-        queue[l][tail_now[l]] <= entry[l];
-      end
       queue_tail[l] <= tail_now[l] + 5'(push[l]);
       queue_head[l] <= head_now[l] + 5'(drain[l]);
       queue_fill[l] <= fill_next[l];
@@ -261,7 +284,7 @@ module htt_link_rx (
     end
   end
 
-  // error counts and epoch count
+  // error counts
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       if (bad[l] || (arrive[l] && !accept[l])) begin
@@ -280,7 +303,25 @@ module htt_link_rx (
         carried[l] <= carried_now[l];
       end
     end
+  end
+
+  // epoch count
+  always_ff @(posedge clk) begin
     epoch_loaded <= loaded_now | epoch_taken;
+  end
+
+  // once loaded, the count changes only on sync, so its clock runs for reset, epoch words before
+  // the first load and each sync
+  assign count_enable = rst_link | (epoch_loaded ? sync_seen : epoch_taken);
+
+  htt_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (loaded_now) begin
       epoch_count <= epoch_now + 16'(sync_seen);
     end else if (word_valid[0] && epoch[0]) begin
