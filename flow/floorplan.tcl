@@ -32,9 +32,9 @@ foreach lib [[ord::get_db] getLibs] {
     set row_height [microns [$found getHeight]]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+# The outline was sized for the utilization target on the first synthesis and
+# is frozen since; a later netlist only changes the utilization it reports.
+lassign $core_size core_width core_height
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -35,6 +35,7 @@ set tie_low sg13g2_tielo/L_LO
 # floorplan
 set utilization 0.52
 set aspect 1.5
+set core_size {2704.80 1803.06}
 set core_margin 10.0
 set macro_halo 15.0
 set ring_pairs 2
