@@ -156,8 +156,46 @@ foreach group [bisect $registers $tap_count] {
 }
 
 # Each clock gate hangs on the spine beside the taps, so that the gate and its
-# own tree match the depth of an ungated leaf tree.
+# own tree match the depth of an ungated leaf tree. Gates of one kind with few
+# registers share a buffer, up to the fanout limit, so that the delay which
+# brings their short branches to the latest one is built once for the group.
+set group_registers 64
+set group_buffer sg13g2_buf_8
+set kinds {}
+set spine_gates {}
 foreach item $gates {
+  set inst [[lindex $item 2] getInst]
+  set gclk [[$inst findITerm GCLK] getNet]
+  set count [expr {$gclk eq "NULL" ? 0 : [llength [$gclk getITerms]] - 1}]
+  if {$count > $group_registers} {
+    lappend spine_gates $item
+  } else {
+    dict lappend kinds [regsub -all {\[[0-9]+\]} [plain [$inst getName]] {}] $item
+  }
+}
+set gate_groups {}
+dict for {kind items} $kinds {
+  if {[llength $items] == 1} {
+    lappend spine_gates {*}$items
+    continue
+  }
+  foreach group [bisect $items [expr {int(ceil([llength $items] / double($max_fanout)))}]] {
+    lassign [centroid $group] x y
+    set index [llength $gate_groups]
+    set inst [odb::dbInst_create $block [$db findMaster $group_buffer] clock_gates_$index]
+    set net [odb::dbNet_create $block clk_gates_$index]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    $inst setLocation [expr {[dbu $x] - [[$inst getMaster] getWidth] / 2}] [dbu $y]
+    $inst setPlacementStatus PLACED
+    lappend gate_groups [list $x $y [$inst findITerm A]]
+  }
+}
+puts "clock gates: [llength $spine_gates] on the spines, [expr {[llength $gates] - [llength $spine_gates]}] in [llength $gate_groups] groups"
+foreach item [concat $spine_gates $gate_groups] {
   lassign $item x y
   set side [expr {abs($x - $vote_x) <= abs($x - $peak_x) ? "vote" : "peak"}]
   lappend loads($side) $item
@@ -331,9 +369,16 @@ for {set index 0} {$index < $tap} {incr index} {
   lappend roots clock_tap_$index/A register
   dict set root_iterms clock_tap_$index/A [[$block findInst clock_tap_$index] findITerm A]
 }
-foreach item $gates {
+foreach item $spine_gates {
   set iterm [lindex $item 2]
   set root "[plain [[$iterm getInst] getName]]/CLK"
+  lappend roots $root register
+  dict set root_iterms $root $iterm
+  dict set gate_iterms $root $iterm
+}
+for {set index 0} {$index < [llength $gate_groups]} {incr index} {
+  set root clock_gates_$index/A
+  set iterm [lindex $gate_groups $index 2]
   lappend roots $root register
   dict set root_iterms $root $iterm
   dict set gate_iterms $root $iterm
@@ -357,8 +402,9 @@ foreach {root kind} $roots {
 set median [lindex [lsort -real [dict values $times]] [expr {[dict size $times] / 2}]]
 dict for {root iterm} $gate_iterms {
   set behind [expr {[dict get $times $root] - $median}]
-  if {$behind > $promote_beyond} {
-    set side [expr {[string match *vote* [[$iterm getNet] getName]] ? "vote" : "peak"}]
+  set side [expr {[string match *vote* [[$iterm getNet] getName]] ? "vote" : "peak"}]
+  set channel_loads [llength [[output_net $channel_buffer($side)] getITerms]]
+  if {$behind > $promote_beyond && $channel_loads <= $max_fanout} {
     $iterm disconnect
     $iterm connect [output_net $channel_buffer($side)]
     puts [format "cts: %s is %.3f ns behind the median branch and moves up to the %s channel buffer" $root $behind $side]
