@@ -153,12 +153,25 @@ class Checker:
                 return
             width, height = self.sizes[master]
             area += width * height
-        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        width, height = core[2] - core[0], core[3] - core[1]
         target = 100 * self.setting("utilization")
-        value = 100 * area / core_area
-        print(f"utilization: {value:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core")
-        if abs(value - target) > self.tolerance:
-            self.fault("utilization", f"{value:.1f}% at the floorplan, {target:.0f}% wanted")
+        value = 100 * area / (width * height)
+        print(f"utilization: {value:.1f}% of a {width:.2f} x {height:.2f} um core")
+        if "core_size" not in self.settings:
+            if abs(value - target) > self.tolerance:
+                self.fault("utilization", f"{value:.1f}% at the floorplan, {target:.0f}% wanted")
+            return
+        # A frozen outline must be the floorplan's core exactly and hold its
+        # netlist within the target; a netlist that shrank since leaves it
+        # below the target, which is reported.
+        frozen = [float(size) for size in self.setting("core_size")]
+        if abs(width - frozen[0]) > 0.005 or abs(height - frozen[1]) > 0.005:
+            self.fault("utilization", f"core {width:.2f} x {height:.2f} um, the frozen outline is "
+                       f"{frozen[0]:.2f} x {frozen[1]:.2f} um")
+        elif value > target + self.tolerance:
+            self.fault("utilization", f"{value:.1f}% in the frozen outline, over {target:.0f}%")
+        elif value < target - self.tolerance:
+            print(f"utilization: {value:.1f}% is below the {target:.0f}% that sized the frozen outline")
 
     def halos(self):
         halo = self.setting("macro_halo")
