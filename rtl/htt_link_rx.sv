@@ -63,6 +63,7 @@ module htt_link_rx (
   logic        accept [2];
   logic        bad [2];
   logic [31:0] entry [2];
+  logic [31:0] entry_data [2];
   logic        stored [2];
   logic        head_valid [2];
   logic [31:0] head_entry [2];
@@ -240,6 +241,10 @@ module htt_link_rx (
   // every accepted word is written, so that the write waits for no merge decision, and a word that
   // leaves at once only fills a free entry because its queue is empty then
   for (genvar l = 0; l < 2; l++) begin : g_queue
+    // the link's data moves in idle cycles too, so the bus into the 32 entries is held at 0
+    // unless a word is accepted, to keep it from toggling their inputs
+    assign entry_data[l] = entry[l] & {32{accept[l]}};
+
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       assign entry_enable[l][e] = accept[l] & (tail_now[l] == 5'(e));
 
@@ -251,7 +256,7 @@ module htt_link_rx (
       );
 
       always_ff @(posedge entry_clk[l][e]) begin
-        queue[l][e] <= entry[l];
+        queue[l][e] <= entry_data[l];
       end
     end
   end
