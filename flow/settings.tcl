@@ -90,7 +90,10 @@ set macro_strap_pitch 20.0
 set macro_strap_offset 5.0
 
 # placement
-set place_density 0.60
+# With the hold multiplexers gone the netlist fills 50% of the core, and the
+# bank queues' head slots, which all feed the peak finder's pick, packed the
+# peak channel to 117% of routing capacity at a target of 0.60 (run R9).
+set place_density 0.55
 set tie_separation 2.0
 set max_slew_margin 10
 set max_cap_margin 10
