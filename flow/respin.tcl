@@ -142,7 +142,12 @@ if {[llength $neighbours]} { puts "respin: untouched nets rerouted: [join [lrang
 
 set faults {}
 if {[llength $changed]} { lappend faults "cells changed: [join [lrange $changed 0 9] {, }]" }
-if {[llength $clock_rerouted]} { lappend faults "clock nets rerouted: [join [lrange $clock_rerouted 0 9] {, }]" }
+# The frozen clock tree is its cells, places and sinks. The router may move
+# an untouched clock wire while it clears a neighbour, which the respin's own
+# timing then covers, but no edit may reach a clock net.
+if {[llength $clock_rerouted]} { puts "respin: clock nets rerouted by the router: [join [lrange $clock_rerouted 0 9] {, }]" }
+set clock_touched [lmap name $touched { expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]} }]
+if {[llength $clock_touched]} { lappend faults "clock nets edited: [join [lrange $clock_touched 0 9] {, }]" }
 if {$violations || $antennas} {
   lappend faults "$violations router violations and $antennas antenna nets\
     ($report_dir/respin_drc.rpt, $report_dir/respin_antenna.rpt)"

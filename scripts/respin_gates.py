@@ -165,10 +165,12 @@ def attribute(spares, respin):
     unknown = []
     for members in sets.values():
         units = set()
+        # A scan flip-flop's scan data input follows the chain, which crosses
+        # units, so it names no unit of a change.
         for name in members:
             for net in nets_of[name]:
-                for instance, _ in respin["nets"].get(net, []):
-                    if instance != "PIN" and not SPARE.match(unescape(instance)):
+                for instance, pin in respin["nets"].get(net, []):
+                    if instance != "PIN" and pin != "SCD" and not SPARE.match(unescape(instance)):
                         units.add(unit_of(instance))
         found = sorted(unit for unit in units if unit in CHANGES)
         if len(found) != 1:
