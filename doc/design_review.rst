@@ -508,3 +508,138 @@ all acted on in the text:
        moved to Requests that meet, and the zero rule holds from the
        third edge of the initializing reset.
      - reset
+
+Review of the clock gates
+-------------------------
+
+For release 1.2 the register groups that hold their value in most
+cycles were put behind clock gates, and the specification gained the
+table of gates and the section Power. The changed text (sections
+Clocks, modes and resets, and Power, with the units whose registers are
+gated) was reviewed from the specification, the interface specification
+and the requirements alone. The review worked a gate closed in the
+cycle in which its register must load, for every group in the table,
+gate enables during reset and in the cycles after it, scan shift and the
+change to func mode, a queue entry written and read in one cycle, and
+the respin's two changes reaching gated registers. The reviewer's
+report ended part-way through its twelfth finding, so G12 is not
+recorded. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A configuration word to one address appeared to load every
+       shadow register behind the shared gate, and the working
+       registers to share that enable, so the working configuration
+       would change in mid-window.
+     - high
+     - None in the design: the shadow registers keep their hold
+       multiplexers behind their gate, and the working registers have
+       a gate of their own enabled by a marker run or reset. The table
+       now gives the two gates apart and says which registers keep a
+       hold multiplexer.
+     - config (configuration words in mid-window, run on the RTL and
+       both netlists of both revisions)
+   * - G2
+     - A bank's result stage holding ``xr_valid`` with no slot behind it
+       appeared to keep its gate shut, so the record would be queued
+       again in every cycle.
+     - high
+     - None in the design: the gate's enable includes a valid slot in
+       the result stage, which holds ``xr_valid`` and ``xr_change``.
+       The table states the enable in full, with the bank's bit of
+       ``rst_bank`` for the reset.
+     - latency, peak (lone crossings in each bank), workload
+   * - G3
+     - The tree's leaves aimed at 160 ps against a limit taken to be
+       150 ps at the slow corner.
+     - high
+     - None in the design: sign-off's clock-pin slew limit is 150 ps at
+       the typical corner, and Liberty's transition limits hold at every
+       corner. The section Power states the corner of the aim and of
+       the limit.
+     - sign-off check clocks (clock-pin slew at the typical corner) and
+       electrical, runs R10 and the release's record runs
+   * - G4
+     - A ghost entry holding the bins of an earlier window would
+       suppress a candidate after the window change, since the table's
+       enable has no clear.
+     - high
+     - None in the design: the table is emptied by clearing
+       ``ghost_valid``, which stays on ``clk``. The specification now
+       says so.
+     - peak (a candidate, then its neighbour after a window change)
+   * - G5
+     - "A marker run" was not defined, ``hold_counts`` was not
+       described, and the duty figures of gates with like enables
+       disagreed.
+     - medium
+     - The marker run and the held counts are defined beside the table,
+       and every duty is now read from one run (R10's sign-off workload,
+       reset included).
+     - record R10 (duty of each gate from the workload's activity)
+   * - G6
+     - A word reaching an empty skew queue is read in the cycle in which
+       it is written, and "as before gating" referred to a design the
+       documents do not describe.
+     - medium
+     - The text now says that such a word leaves through the bypass and
+       is also written to the tail entry, which the queue does not
+       count, and names the head registers.
+     - links, order, workload
+   * - G7
+     - The first word after a reset, taken in the last cycle of
+       ``rst_link``, appeared to find its entry's gate shut, and an
+       epoch word then appeared to lose against the reset value of
+       ``epoch_count``.
+     - medium
+     - None in the design: in that cycle the tail reads as 0 and the
+       word is written to entry 0, and an epoch word loads the count
+       ahead of its reset value. The table and its notes say so.
+     - reset (a word in the first high cycle after resets of 272 and
+       422 cycles), links
+   * - G8
+     - "A ring read from the macro" left open the cycle of the pin
+       register's enable.
+     - medium
+     - The enable is the cycle after a read of the macro, when its data
+       is at the output.
+     - burst, workload
+   * - G9
+     - The change from shift to func mode needs ``scan_en`` low at every
+       gate before the capture edge, and ``scan_en`` is a constant in
+       both modes.
+     - medium
+     - The text states that ``scan_en`` is not timed across the change
+       of mode and that the tester changes it between the last shift
+       edge and the capture edge, as the scan flip-flops' own enables
+       need.
+     - make scan_shift (every chain shifted with the gates open), run
+       on both final netlists
+   * - G10
+     - The power budget's bank row left little for the banks' gates and
+       trees, and release 1.1's column split the tree differently from
+       release 1.2's.
+     - medium
+     - The budget counts a unit's gates and the trees behind them with
+       the unit, and the tree above the gates and of ungated registers
+       as the clock tree, for both columns, by the rule of the power
+       tables' script.
+     - records PA1 and R10 (power by unit)
+   * - G11
+     - An enable or drop count taken from a copy of the base send
+       decision would still open a ghost gate for a crossing that the
+       respin's suppression removes.
+     - medium
+     - None in the design: the gate enables, the insert position and
+       the drop count come from the same send decision, after the
+       suppression mask. The specification now says so.
+     - respin's adjacent and peak runs, and the respin's equivalence
+       with its RTL

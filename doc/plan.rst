@@ -888,11 +888,160 @@ is in reset, and ``cand_valid`` is low after the second edge that
 follows the first edge at which ``rst_n`` is sampled low, to the end of
 the reset.
 
-Clock gates (``htt_clock_gate`` on ``sg13g2_slgcp_1``, test enable on
-``scan_en``) gate the configuration registers and each bank's pipeline
-registers. Each gate's enable is its load condition ORed with the local
-reset, so that a gated register sees an edge while the synchronous reset
-is held.
+Clock gates
+~~~~~~~~~~~
+
+Registers that hold their value in most cycles are clocked through a
+clock gate (``htt_clock_gate`` on ``sg13g2_slgcp_1``). A gate's enable
+is the load condition of its registers, with their reset ORed in where
+they have one, so a gated register sees an edge in every cycle in which
+it loads or resets, and a register whose value would not change may see
+none. Where one gate serves registers that load apart (the shadow
+configuration registers, each loaded by the write to its own address),
+each keeps its own hold multiplexer behind the gate. The gate's latch
+takes the enable while ``clk`` is low, so the enable is timed as a
+setup check against the gate's own clock, which arrives ahead of the
+registers' clock. Gated clocks are no new clocks, and no generated
+clock, exception or mode is added for them.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gates
+     - flip-flops
+     - enable
+     - duty (run R10)
+   * - link receiver
+     - ``queue``, one gate an entry
+     - 64
+     - 2,048
+     - a word is accepted (``rst_link`` set counts as room) and the tail
+       is at the entry
+     - 0.39% an entry
+   * - link receiver
+     - ``epoch_count``
+     - 1
+     - 16
+     - ``rst_link``, a sync pulse once the count is loaded, or an epoch
+       word taken before
+     - 0.74%
+   * - hit buffer
+     - ``pin_data``, one gate a macro
+     - 4
+     - 128
+     - the cycle after a read of the macro, when its data is at the
+       output
+     - 6.2%
+   * - hit buffer
+     - ``queue``, one gate a slot
+     - 4
+     - 128
+     - a word written to the slot, or a pop that shifts it
+     - 25%
+   * - vote generator
+     - shadow configuration
+     - 1
+     - 806
+     - a configuration word taken, or ``rst_vote``
+     - 0.65%
+   * - vote generator
+     - working configuration
+     - 1
+     - 831
+     - a marker run, or ``rst_vote``
+     - 0.74%
+   * - vote generator
+     - ``hit_mask``, ``hit_base``, ``hit_step``, ``hit_tot``
+     - 1
+     - 215
+     - a hit taken
+     - 24.6%
+   * - vote generator
+     - ``window_number``, ``marker_counts``
+     - 1
+     - 40
+     - a marker run, or ``rst_vote``
+     - 0.74%
+   * - vote generator
+     - ``hold_counts``, the counts of a marker held back
+     - 1
+     - 24
+     - a marker taken
+     - 0.09%
+   * - accumulator bank
+     - pipeline, one gate a bank
+     - 12
+     - 2,235
+     - a slot of the bank on the vote bus, a valid slot in the read,
+       update or result stage, or the bank's bit of ``rst_bank``
+     - 86 to 99%
+   * - peak finder
+     - ``slot_record``, ``slot_change``, one gate a bank and slot
+     - 60
+     - 1,500
+     - a record written to the slot, or a pop of the bank that shifts it
+     - 0.33% a slot
+   * - peak finder
+     - ``order_mask``, ``order_change``, one gate a slot
+     - 16
+     - 208
+     - an order entry written to the slot, or a pop that shifts it
+     - 2.8% a slot
+   * - peak finder
+     - ``ghost_slope``, ``ghost_intercept``, ``ghost_bins``, one gate an
+       entry
+     - 32
+     - 640
+     - a candidate inserted at the entry
+     - 0.04% an entry
+   * - peak finder
+     - ``served``
+     - 1
+     - 12
+     - a record taken, or ``rst_peak``
+     - 3.6%
+
+A marker run is the cycle in which a marker taken, or held back, starts
+its window change, because no earlier window change is pending. The
+duty is the share of cycles of the sign-off workload run, its reset
+included, in which the gate passes an edge. Registers that load in
+almost every cycle stay on ``clk``: the link input registers, the skew
+queues' head registers (``queue_epoch``, ``queue_number`` and
+``queue_errors``, which decode the entry at the head), the hit buffer's
+pointers, the vote bus, the peak finder's arbitration register and the
+valid bits that a clear empties (``ghost_valid``, ``bank_fill``,
+``order_fill``). Groups of fewer than 12 flip-flops stay on ``clk`` too.
+
+These cases follow from the enables:
+
+* The ghost table is emptied by clearing ``ghost_valid`` on ``clk``, so
+  an entry's other registers need no edge at a window change. The
+  enable, the insert position and the drop count of a full table all
+  come from the same send decision, after the suppression mask.
+* A bank's result stage holds ``xr_valid`` and ``xr_change`` beside
+  ``result_valid``, so the gate stays open for the edge that clears
+  them.
+* A word that reaches an empty skew queue leaves through the bypass in
+  the cycle after it is taken, and is also written to the tail entry,
+  which the queue then does not count as filled. A stored entry read
+  and rewritten in one cycle is read before the edge, as a register
+  is.
+* In the last cycle of ``rst_link`` the tail reads as 0, so a word
+  taken then is written to entry 0 of its queue. An epoch word taken
+  then also loads ``epoch_count``, ahead of its reset value.
+* ``scan_en`` is a constant in each mode and is not timed across the
+  change of mode. The test enable of every gate is ``scan_en``, so every
+  gate is open through the shift mode. The tester changes ``scan_en``
+  between the last shift edge and the capture edge, as the scan
+  flip-flops' own scan enables need, and from the first edge with
+  ``scan_en`` low the gates follow their enables.
+* The respin's TOT cut changes only the D input of ``vb_vote``, which is
+  on ``clk``. The bank gates take the vote bus's slot as their enable and
+  follow the cut. The adjacent-beta suppression changes the send
+  decision, and so reaches the 32 ghost gates' enables and the ghost
+  table's data through the same nets.
 
 Size
 ----
@@ -914,6 +1063,10 @@ The core is sized for 52% utilization, (standard-cell area + macro
 area) / core area on the synthesized netlist, at 1.5:1. With 778,668
 um2 of cells and 1,757,800 um2 of macros that is 4.877 mm2, a core of
 2,704.80 x 1,803.06 um inside a die of 2,724.96 x 1,825.74 um (run P3).
+The outline has been frozen since, and the flow takes the core's size
+as a setting. Release 1.2's clock gates replaced the hold multiplexers
+of 4,900 registers, and its netlist of 696,051 um2 fills the frozen
+core to 50.3%, below the 52% that sized it.
 Macros block Metal1 to Metal4, Metal5 above them carries the grid, and
 every macro pin is on its bottom edge, so the macros stand in three
 columns of horizontal strips in facing pairs, the lower one of each
@@ -984,6 +1137,82 @@ hold buffers are needed.
 
 Power
 -----
+
+The block must draw at most 107 mW at the workload, in both revisions:
+the testbench's workload run at 120.24 MHz, typical corner, func mode,
+with routed parasitics, as the sign-off command measures it. Release
+1.1 drew 134.3 mW there (record PA1). The sixteen macros take 62.3 mW of
+it, since each bank reads and writes a word in almost every cycle at
+the sustained rate, and that share is fixed by the workload. The rest
+was mostly clock power of flip-flops that hold their value, and of the
+tree that clocks them. The clock gates above and a tree built from
+small buffers take that away. The budget by unit:
+
+.. list-table:: Power budget at the workload (mW)
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (run W10)
+     - budget
+     - run R10
+   * - accumulator banks, macros included
+     - 79.96
+     - 79.0
+     - 77.72
+   * - link receiver
+     - 14.45
+     - 5.0
+     - 4.25
+   * - hit buffer, ring macros included
+     - 3.69
+     - 3.0
+     - 2.80
+   * - vote generator
+     - 3.77
+     - 3.0
+     - 2.79
+   * - peak finder
+     - 13.25
+     - 2.5
+     - 2.19
+   * - reset control and spare cells
+     - 1.37
+     - 1.5
+     - 1.28
+   * - clock tree above the gates and of ungated registers
+     - 17.76
+     - 5.0
+     - 4.43
+   * - ports and other logic
+     - 0.08
+     - 0.5
+     - 0.09
+   * - total
+     - 134.34
+     - 99.5
+     - 95.53
+
+A unit's figure holds its flip-flops, its clock gates with the trees
+behind them, its logic and its macros, and a repair buffer counts with
+the unit that drives it. The clock tree's row holds the trunk, spines,
+taps, delay and group buffers and the trees of ungated registers, in
+both columns. The budget leaves 7.5 mW to the limit for the respin and
+for the spread between layouts. The link receiver's write bus into the
+skew queues is held at 0 unless a word is accepted, because the link
+data moves in idle cycles and would toggle the inputs of all 2,048
+queue flip-flops. The banks' pipeline gates are open in 86 to 99% of
+cycles, so their registers and macros take 77 to 79 mW whatever is
+gated elsewhere. The clock tree builds its leaves from
+``sg13g2_buf_2`` and ``sg13g2_buf_4`` aimed at a 160 ps slew at the
+slow corner. Sign-off's limit on clock-pin slew, 150 ps, holds at the
+typical corner, where the aim gives 104 ps (run R10), and Liberty's
+transition limits hold at every corner. Gates of one
+kind with at most 64 registers share a buffer on the spine, so the
+delay that brings their short branches to the latest register branch
+is built once for each group.
+
+Power grid
+----------
 
 The grid is Metal1 followpins, Metal5 horizontal straps (2.0 um on a
 20 um pitch) that cross the macros' Metal4 supply pins, and TopMetal1
