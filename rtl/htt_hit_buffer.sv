@@ -233,8 +233,10 @@ module htt_hit_buffer (
       .gated_clk (pin_clk[m])
     );
 
+    // written as a concatenation, so that an RTL reader keeps the registers apart rather than a memory
+    // with a write clock per entry
     always_ff @(posedge pin_clk[m]) begin
-      pin_data[m] <= macro_read_word[m];
+      {pin_data[m]} <= macro_read_word[m];
     end
   end
 
@@ -271,16 +273,16 @@ module htt_hit_buffer (
     if (e < QUEUE_DEPTH - 1) begin : g_shift
       always_ff @(posedge queue_clk[e]) begin
         if (queue_one[e]) begin
-          queue[e] <= push_one_word;
+          {queue[e]} <= push_one_word;
         end else if (queue_two[e]) begin
-          queue[e] <= rec1_data;
+          {queue[e]} <= rec1_data;
         end else begin
-          queue[e] <= queue[e + 1];
+          {queue[e]} <= queue[e + 1];
         end
       end
     end else begin : g_top
       always_ff @(posedge queue_clk[e]) begin
-        queue[e] <= push_one_word;
+        {queue[e]} <= push_one_word;
       end
     end
   end

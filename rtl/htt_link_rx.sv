@@ -255,8 +255,10 @@ module htt_link_rx (
         .gated_clk (entry_clk[l][e])
       );
 
+      // written as a concatenation, so that an RTL reader keeps the entries as registers rather than a
+      // memory with a write clock per entry
       always_ff @(posedge entry_clk[l][e]) begin
-        queue[l][e] <= entry_data[l];
+        {queue[l][e]} <= entry_data[l];
       end
     end
   end
