@@ -1,13 +1,13 @@
 Spare cells of the respin
 =========================
 
-The respin takes 22 spare gates for the adjacent-beta suppression, from groups peak_28,
-peak_32, peak_33 and peak_38, and 8 spare gates for the TOT cut, from group bank2_2. The
-first table lists every spare group with the spares that each change uses in it, and the
-second each used spare with the nets that its pins join in the respin. In the map the
-macros are grey, the cells pale blue and the spare groups dark grey. The used spares are
-larger dots, those of the adjacent-beta suppression red and those of the TOT cut green,
-each joined to the cells whose inputs it now drives.
+The respin takes 22 spare gates for the adjacent-beta suppression, from groups peak_13,
+peak_7 and peak_8, and 8 spare gates for the TOT cut, from group peak_1. The first table
+lists every spare group with the spares that each change uses in it, and the second each
+used spare with the nets that its pins join in the respin. In the map the macros are grey,
+the cells pale blue and the spare groups dark grey. The used spares are larger dots, those
+of the adjacent-beta suppression red and those of the TOT cut green, each joined to the
+cells whose inputs it now drives.
 
 .. image:: respin_spare_map.png
 
@@ -20,578 +20,533 @@ each joined to the cells whose inputs it now drives.
      - adjacent-beta suppression
      - TOT cut
    * - bank0_0
-     - 1456.9
-     - 309.2
+     - 1422.8
+     - 308.9
      -
      -
    * - bank0_1
-     - 1336.9
-     - 305.3
-     -
-     -
-   * - bank0_2
-     - 1573.8
-     - 301.7
-     -
-     -
-   * - bank1_0
-     - 1467.3
-     - 402.2
-     -
-     -
-   * - bank1_1
-     - 1322.1
-     - 399.4
-     -
-     -
-   * - bank1_2
-     - 1604.5
-     - 404.5
-     -
-     -
-   * - bank10_0
-     - 2410.0
-     - 1436.5
-     -
-     -
-   * - bank10_1
-     - 2295.6
-     - 1429.4
-     -
-     -
-   * - bank10_2
-     - 2526.3
-     - 1437.8
-     -
-     -
-   * - bank11_0
-     - 2331.8
-     - 1527.7
-     -
-     -
-   * - bank11_1
-     - 2203.4
-     - 1521.0
-     -
-     -
-   * - bank11_2
-     - 2463.6
-     - 1529.2
-     -
-     -
-   * - bank2_0
-     - 1432.7
-     - 863.2
-     -
-     -
-   * - bank2_1
-     - 1300.8
-     - 857.8
-     -
-     -
-   * - bank2_2
-     - 1577.6
-     - 864.2
-     -
-     - inv0, mux1, nand1, nand3, nor0, nor1, nor2, nor3
-   * - bank3_0
-     - 1561.2
-     - 953.6
-     -
-     -
-   * - bank3_1
-     - 1431.0
-     - 975.5
-     -
-     -
-   * - bank3_2
-     - 1690.0
-     - 940.3
-     -
-     -
-   * - bank4_0
-     - 1410.2
-     - 1437.1
-     -
-     -
-   * - bank4_1
-     - 1282.4
-     - 1432.5
-     -
-     -
-   * - bank4_2
-     - 1525.0
-     - 1426.8
-     -
-     -
-   * - bank5_0
-     - 1418.1
-     - 1522.8
-     -
-     -
-   * - bank5_1
-     - 1298.9
-     - 1521.6
-     -
-     -
-   * - bank5_2
-     - 1527.4
-     - 1521.3
-     -
-     -
-   * - bank6_0
-     - 2335.8
-     - 306.9
-     -
-     -
-   * - bank6_1
-     - 2203.3
-     - 307.9
-     -
-     -
-   * - bank6_2
-     - 2467.0
+     - 1288.2
      - 300.7
      -
      -
-   * - bank7_0
-     - 2367.1
+   * - bank0_2
+     - 1553.3
+     - 310.5
+     -
+     -
+   * - bank1_0
+     - 1410.6
      - 396.5
      -
      -
-   * - bank7_1
-     - 2246.0
-     - 403.6
+   * - bank1_1
+     - 1276.2
+     - 394.8
      -
      -
-   * - bank7_2
-     - 2492.5
-     - 395.2
+   * - bank1_2
+     - 1551.2
+     - 405.2
      -
      -
-   * - bank8_0
-     - 2438.5
-     - 870.0
+   * - bank10_0
+     - 2325.6
+     - 1428.8
      -
      -
-   * - bank8_1
-     - 2293.4
-     - 851.6
+   * - bank10_1
+     - 2186.4
+     - 1427.3
      -
      -
-   * - bank8_2
-     - 2575.0
-     - 866.2
+   * - bank10_2
+     - 2470.2
+     - 1428.6
      -
      -
-   * - bank9_0
-     - 2454.6
-     - 960.2
+   * - bank11_0
+     - 2314.9
+     - 1529.7
      -
      -
-   * - bank9_1
-     - 2311.9
-     - 971.5
+   * - bank11_1
+     - 2192.1
+     - 1528.7
      -
      -
-   * - bank9_2
-     - 2585.7
-     - 947.9
+   * - bank11_2
+     - 2442.2
+     - 1527.4
      -
      -
-   * - peak_0
-     - 1877.0
-     - 103.5
-     -
-     -
-   * - peak_1
-     - 1868.7
-     - 199.6
-     -
-     -
-   * - peak_2
-     - 1712.1
-     - 328.3
-     -
-     -
-   * - peak_3
-     - 1858.7
-     - 299.2
-     -
-     -
-   * - peak_4
-     - 1860.9
-     - 388.1
-     -
-     -
-   * - peak_5
-     - 1740.0
-     - 611.9
-     -
-     -
-   * - peak_6
-     - 1870.4
-     - 490.0
-     -
-     -
-   * - peak_7
-     - 1869.1
-     - 599.1
-     -
-     -
-   * - peak_8
-     - 1830.5
-     - 804.1
-     -
-     -
-   * - peak_9
-     - 1868.5
-     - 917.0
-     -
-     -
-   * - peak_10
-     - 1874.3
-     - 1030.1
-     -
-     -
-   * - peak_11
-     - 1933.4
-     - 169.0
-     -
-     -
-   * - peak_12
-     - 1941.0
-     - 399.9
-     -
-     -
-   * - peak_13
-     - 1955.8
-     - 596.8
-     -
-     -
-   * - peak_14
-     - 2048.0
-     - 387.3
-     -
-     -
-   * - peak_15
-     - 2140.3
-     - 398.5
-     -
-     -
-   * - peak_16
-     - 2382.9
-     - 617.7
-     -
-     -
-   * - peak_17
-     - 2029.0
-     - 849.3
-     -
-     -
-   * - peak_18
-     - 1953.0
-     - 958.1
-     -
-     -
-   * - peak_19
-     - 2091.9
-     - 926.0
-     -
-     -
-   * - peak_20
-     - 2204.9
-     - 890.0
-     -
-     -
-   * - peak_21
-     - 2344.2
-     - 852.2
-     -
-     -
-   * - peak_22
-     - 2368.7
-     - 929.6
-     -
-     -
-   * - peak_23
-     - 1469.5
-     - 1195.5
-     -
-     -
-   * - peak_24
-     - 1659.3
-     - 1184.2
-     -
-     -
-   * - peak_25
-     - 1698.1
-     - 1450.6
-     -
-     -
-   * - peak_26
-     - 1855.3
-     - 1163.8
-     -
-     -
-   * - peak_27
-     - 1856.6
-     - 1373.7
-     -
-     -
-   * - peak_28
-     - 1858.3
-     - 1452.4
-     - inv0, inv3, nor1, nor2
-     -
-   * - peak_29
-     - 1688.2
-     - 1546.4
-     -
-     -
-   * - peak_30
-     - 1640.2
-     - 1766.7
-     -
-     -
-   * - peak_31
-     - 1760.8
-     - 1767.3
-     -
-     -
-   * - peak_32
-     - 1856.4
-     - 1550.7
-     - inv0, inv1, inv2, inv3, nand0, nand1, nand2, nand3, nor0, nor1, nor2, nor3
-     -
-   * - peak_33
-     - 1853.1
-     - 1661.0
-     - inv0, nand2, nor0
-     -
-   * - peak_34
-     - 1853.2
-     - 1762.1
-     -
-     -
-   * - peak_35
-     - 1973.7
-     - 1165.8
-     -
-     -
-   * - peak_36
-     - 1947.7
-     - 1261.3
-     -
-     -
-   * - peak_37
-     - 2005.9
+   * - bank2_0
      - 1457.5
+     - 867.7
      -
      -
-   * - peak_38
-     - 1952.0
-     - 1525.1
-     - inv0, nand2, nor0
-     -
-   * - peak_39
-     - 1951.3
-     - 1702.4
+   * - bank2_1
+     - 1315.8
+     - 882.5
      -
      -
-   * - peak_40
-     - 1983.8
-     - 1778.5
+   * - bank2_2
+     - 1602.6
+     - 876.5
      -
      -
-   * - peak_41
-     - 2161.3
-     - 1186.7
+   * - bank3_0
+     - 1411.5
+     - 970.4
      -
      -
-   * - peak_42
-     - 2389.8
-     - 1190.6
+   * - bank3_1
+     - 1272.3
+     - 963.2
      -
      -
-   * - peak_43
-     - 2584.1
-     - 1182.9
-     -
-     -
-   * - peak_44
-     - 2081.9
-     - 1546.8
-     -
-     -
-   * - peak_45
-     - 2119.4
-     - 1549.9
-     -
-     -
-   * - peak_46
-     - 2332.7
-     - 1232.4
-     -
-     -
-   * - vote_0
-     - 953.8
-     - 462.2
-     -
-     -
-   * - vote_1
-     - 895.2
-     - 632.2
-     -
-     -
-   * - vote_2
-     - 790.0
-     - 705.6
-     -
-     -
-   * - vote_3
-     - 919.3
-     - 706.6
-     -
-     -
-   * - vote_4
-     - 791.8
-     - 784.7
-     -
-     -
-   * - vote_5
-     - 798.4
-     - 882.8
-     -
-     -
-   * - vote_6
-     - 921.0
-     - 797.8
-     -
-     -
-   * - vote_7
-     - 922.9
-     - 896.1
-     -
-     -
-   * - vote_8
-     - 733.9
-     - 1002.8
-     -
-     -
-   * - vote_9
-     - 819.4
-     - 1000.0
-     -
-     -
-   * - vote_10
-     - 928.1
+   * - bank3_2
+     - 1573.9
      - 962.7
      -
      -
+   * - bank4_0
+     - 1459.0
+     - 1436.2
+     -
+     -
+   * - bank4_1
+     - 1326.0
+     - 1430.9
+     -
+     -
+   * - bank4_2
+     - 1591.6
+     - 1441.7
+     -
+     -
+   * - bank5_0
+     - 1486.2
+     - 1526.5
+     -
+     -
+   * - bank5_1
+     - 1351.4
+     - 1527.2
+     -
+     -
+   * - bank5_2
+     - 1622.0
+     - 1529.8
+     -
+     -
+   * - bank6_0
+     - 2328.4
+     - 303.8
+     -
+     -
+   * - bank6_1
+     - 2188.9
+     - 308.2
+     -
+     -
+   * - bank6_2
+     - 2455.8
+     - 301.2
+     -
+     -
+   * - bank7_0
+     - 2385.2
+     - 394.4
+     -
+     -
+   * - bank7_1
+     - 2262.6
+     - 397.1
+     -
+     -
+   * - bank7_2
+     - 2509.1
+     - 391.6
+     -
+     -
+   * - bank8_0
+     - 2451.3
+     - 867.3
+     -
+     -
+   * - bank8_1
+     - 2302.2
+     - 858.8
+     -
+     -
+   * - bank8_2
+     - 2598.5
+     - 892.7
+     -
+     -
+   * - bank9_0
+     - 2374.7
+     - 948.2
+     -
+     -
+   * - bank9_1
+     - 2248.3
+     - 973.5
+     -
+     -
+   * - bank9_2
+     - 2512.3
+     - 972.9
+     -
+     -
+   * - peak_0
+     - 1660.6
+     - 368.1
+     -
+     -
+   * - peak_1
+     - 1520.9
+     - 643.8
+     -
+     - inv0, mux1, nand2, nand3, nor0, nor1, nor2, nor3
+   * - peak_2
+     - 1729.8
+     - 54.8
+     -
+     -
+   * - peak_3
+     - 1727.6
+     - 286.2
+     -
+     -
+   * - peak_4
+     - 1737.1
+     - 600.9
+     -
+     -
+   * - peak_5
+     - 1853.3
+     - 75.5
+     -
+     -
+   * - peak_6
+     - 1847.4
+     - 224.7
+     -
+     -
+   * - peak_7
+     - 1851.1
+     - 340.9
+     - inv0, inv1, inv2, inv3, nand0, nand1, nand2, nand3, nor0, nor1, nor2, nor3
+     -
+   * - peak_8
+     - 1850.4
+     - 439.7
+     - inv3, nor0
+     -
+   * - peak_9
+     - 1850.5
+     - 657.1
+     -
+     -
+   * - peak_10
+     - 1959.0
+     - 50.2
+     -
+     -
+   * - peak_11
+     - 1949.2
+     - 145.5
+     -
+     -
+   * - peak_12
+     - 1943.4
+     - 303.6
+     -
+     -
+   * - peak_13
+     - 1942.7
+     - 396.3
+     - inv0, inv1, inv2, nand2, nand3, nor0, nor1, nor2
+     -
+   * - peak_14
+     - 1963.7
+     - 597.7
+     -
+     -
+   * - peak_15
+     - 2066.9
+     - 282.8
+     -
+     -
+   * - peak_16
+     - 2393.6
+     - 600.0
+     -
+     -
+   * - peak_17
+     - 2143.5
+     - 640.5
+     -
+     -
+   * - peak_18
+     - 2406.8
+     - 642.7
+     -
+     -
+   * - peak_19
+     - 2606.4
+     - 647.4
+     -
+     -
+   * - peak_20
+     - 1711.9
+     - 909.9
+     -
+     -
+   * - peak_21
+     - 1862.5
+     - 873.4
+     -
+     -
+   * - peak_22
+     - 1819.4
+     - 1073.8
+     -
+     -
+   * - peak_23
+     - 1871.8
+     - 1022.0
+     -
+     -
+   * - peak_24
+     - 1877.2
+     - 1145.9
+     -
+     -
+   * - peak_25
+     - 1773.5
+     - 1230.7
+     -
+     -
+   * - peak_26
+     - 1878.0
+     - 1298.8
+     -
+     -
+   * - peak_27
+     - 1813.0
+     - 1439.4
+     -
+     -
+   * - peak_28
+     - 1820.6
+     - 1547.3
+     -
+     -
+   * - peak_29
+     - 1879.7
+     - 1577.2
+     -
+     -
+   * - peak_30
+     - 1944.3
+     - 930.3
+     -
+     -
+   * - peak_31
+     - 1944.4
+     - 1115.2
+     -
+     -
+   * - peak_32
+     - 2071.5
+     - 959.2
+     -
+     -
+   * - peak_33
+     - 2306.4
+     - 926.2
+     -
+     -
+   * - peak_34
+     - 2489.4
+     - 913.2
+     -
+     -
+   * - peak_35
+     - 2015.5
+     - 1193.6
+     -
+     -
+   * - peak_36
+     - 2227.0
+     - 1200.5
+     -
+     -
+   * - peak_37
+     - 1918.2
+     - 1422.8
+     -
+     -
+   * - peak_38
+     - 1951.5
+     - 1437.1
+     -
+     -
+   * - peak_39
+     - 2075.3
+     - 1455.2
+     -
+     -
+   * - vote_0
+     - 741.1
+     - 688.4
+     -
+     -
+   * - vote_1
+     - 899.3
+     - 614.1
+     -
+     -
+   * - vote_2
+     - 875.4
+     - 703.8
+     -
+     -
+   * - vote_3
+     - 687.6
+     - 818.0
+     -
+     -
+   * - vote_4
+     - 773.0
+     - 817.5
+     -
+     -
+   * - vote_5
+     - 884.6
+     - 791.6
+     -
+     -
+   * - vote_6
+     - 890.3
+     - 865.9
+     -
+     -
+   * - vote_7
+     - 717.8
+     - 976.3
+     -
+     -
+   * - vote_8
+     - 803.2
+     - 979.4
+     -
+     -
+   * - vote_9
+     - 904.1
+     - 928.0
+     -
+     -
+   * - vote_10
+     - 892.9
+     - 1006.5
+     -
+     -
    * - vote_11
-     - 921.5
-     - 1032.5
+     - 731.9
+     - 1110.7
      -
      -
    * - vote_12
-     - 777.6
-     - 1111.6
+     - 878.3
+     - 1116.0
      -
      -
    * - vote_13
-     - 910.1
-     - 1112.7
+     - 814.6
+     - 1178.1
      -
      -
    * - vote_14
-     - 866.9
-     - 1188.8
+     - 935.2
+     - 1266.7
      -
      -
    * - vote_15
-     - 946.5
-     - 1298.9
+     - 997.0
+     - 533.6
      -
      -
    * - vote_16
-     - 1014.6
-     - 451.4
+     - 994.4
+     - 674.2
      -
      -
    * - vote_17
-     - 1017.1
-     - 586.3
+     - 992.8
+     - 821.8
      -
      -
    * - vote_18
-     - 1018.9
-     - 718.3
+     - 989.4
+     - 958.1
      -
      -
    * - vote_19
-     - 1020.9
-     - 863.1
+     - 997.0
+     - 1095.8
      -
      -
    * - vote_20
-     - 1009.1
-     - 968.9
+     - 992.3
+     - 1236.5
      -
      -
    * - vote_21
-     - 1019.0
-     - 1097.4
+     - 992.6
+     - 1373.7
      -
      -
    * - vote_22
-     - 1020.4
-     - 1219.2
+     - 1085.7
+     - 628.7
      -
      -
    * - vote_23
-     - 1022.2
-     - 1352.3
+     - 1136.4
+     - 891.8
      -
      -
    * - vote_24
-     - 1104.0
-     - 663.1
+     - 1144.8
+     - 941.0
      -
      -
    * - vote_25
-     - 1181.9
-     - 893.8
+     - 1061.5
+     - 1229.7
      -
      -
    * - vote_26
-     - 1177.0
-     - 924.0
+     - 1272.8
+     - 852.1
      -
      -
    * - vote_27
-     - 1066.2
-     - 1078.9
+     - 1442.9
+     - 854.7
      -
      -
    * - vote_28
-     - 1305.8
-     - 883.9
+     - 1268.3
+     - 983.0
      -
      -
    * - vote_29
-     - 1488.2
-     - 884.6
-     -
-     -
-   * - vote_30
-     - 1317.5
-     - 944.8
-     -
-     -
-   * - vote_31
-     - 1484.7
-     - 966.9
+     - 1436.0
+     - 1175.7
      -
      -
 
@@ -601,93 +556,93 @@ each joined to the cells whose inputs it now drives.
    * - spare
      - change
      - pins and nets
-   * - spare_peak_28_inv0
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[7], Y respin_adjacent_b7_cross_n
-   * - spare_peak_28_inv3
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[0], Y respin_adjacent_b0_cross_n
-   * - spare_peak_28_nor1
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[2], B u_peak_finder.granted_profile[4], Y respin_adjacent_b3_clear
-   * - spare_peak_28_nor2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[3], B u_peak_finder.granted_profile[5], Y respin_adjacent_b4_clear
-   * - spare_peak_32_inv0
-     - adjacent-beta suppression
-     - A respin_adjacent_b4_kept_n, Y respin_adjacent_b4_kept
-   * - spare_peak_32_inv1
-     - adjacent-beta suppression
-     - A respin_adjacent_b3_kept_n, Y respin_adjacent_b3_kept
-   * - spare_peak_32_inv2
+   * - spare_peak_13_inv0
      - adjacent-beta suppression
      - A respin_adjacent_b2_kept_n, Y respin_adjacent_b2_kept
-   * - spare_peak_32_inv3
+   * - spare_peak_13_inv1
      - adjacent-beta suppression
-     - A respin_adjacent_b1_kept_n, Y respin_adjacent_b1_kept
-   * - spare_peak_32_nand0
+     - A respin_adjacent_b3_kept_n, Y respin_adjacent_b3_kept
+   * - spare_peak_13_inv2
      - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[4], B respin_adjacent_b4_clear, Y respin_adjacent_b4_kept_n
-   * - spare_peak_32_nand1
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[3], B respin_adjacent_b3_clear, Y respin_adjacent_b3_kept_n
-   * - spare_peak_32_nand2
+     - A u_peak_finder.granted_cross[0], Y respin_adjacent_b0_cross_n
+   * - spare_peak_13_nand2
      - adjacent-beta suppression
      - A u_peak_finder.granted_cross[2], B respin_adjacent_b2_clear, Y respin_adjacent_b2_kept_n
-   * - spare_peak_32_nand3
+   * - spare_peak_13_nand3
      - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[1], B respin_adjacent_b1_clear, Y respin_adjacent_b1_kept_n
-   * - spare_peak_32_nor0
-     - adjacent-beta suppression
-     - A respin_adjacent_b7_cross_n, B u_peak_finder.granted_profile[6], Y respin_adjacent_b7_kept
-   * - spare_peak_32_nor1
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[0], B u_peak_finder.granted_profile[2], Y respin_adjacent_b1_clear
-   * - spare_peak_32_nor2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[1], B u_peak_finder.granted_profile[3], Y respin_adjacent_b2_clear
-   * - spare_peak_32_nor3
+     - A u_peak_finder.granted_cross[3], B respin_adjacent_b3_clear, Y respin_adjacent_b3_kept_n
+   * - spare_peak_13_nor0
      - adjacent-beta suppression
      - A respin_adjacent_b0_cross_n, B u_peak_finder.granted_profile[1], Y respin_adjacent_b0_kept
-   * - spare_peak_33_inv0
+   * - spare_peak_13_nor1
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[1], B u_peak_finder.granted_profile[3], Y respin_adjacent_b2_clear
+   * - spare_peak_13_nor2
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[2], B u_peak_finder.granted_profile[4], Y respin_adjacent_b3_clear
+   * - spare_peak_7_inv0
      - adjacent-beta suppression
      - A respin_adjacent_b6_kept_n, Y respin_adjacent_b6_kept
-   * - spare_peak_33_nand2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[6], B respin_adjacent_b6_clear, Y respin_adjacent_b6_kept_n
-   * - spare_peak_33_nor0
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[5], B u_peak_finder.granted_profile[7], Y respin_adjacent_b6_clear
-   * - spare_peak_38_inv0
+   * - spare_peak_7_inv1
      - adjacent-beta suppression
      - A respin_adjacent_b5_kept_n, Y respin_adjacent_b5_kept
-   * - spare_peak_38_nand2
+   * - spare_peak_7_inv2
+     - adjacent-beta suppression
+     - A respin_adjacent_b4_kept_n, Y respin_adjacent_b4_kept
+   * - spare_peak_7_inv3
+     - adjacent-beta suppression
+     - A respin_adjacent_b1_kept_n, Y respin_adjacent_b1_kept
+   * - spare_peak_7_nand0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[6], B respin_adjacent_b6_clear, Y respin_adjacent_b6_kept_n
+   * - spare_peak_7_nand1
      - adjacent-beta suppression
      - A u_peak_finder.granted_cross[5], B respin_adjacent_b5_clear, Y respin_adjacent_b5_kept_n
-   * - spare_peak_38_nor0
+   * - spare_peak_7_nand2
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[4], B respin_adjacent_b4_clear, Y respin_adjacent_b4_kept_n
+   * - spare_peak_7_nand3
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[1], B respin_adjacent_b1_clear, Y respin_adjacent_b1_kept_n
+   * - spare_peak_7_nor0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[0], B u_peak_finder.granted_profile[2], Y respin_adjacent_b1_clear
+   * - spare_peak_7_nor1
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[3], B u_peak_finder.granted_profile[5], Y respin_adjacent_b4_clear
+   * - spare_peak_7_nor2
      - adjacent-beta suppression
      - A u_peak_finder.granted_profile[4], B u_peak_finder.granted_profile[6], Y respin_adjacent_b5_clear
-   * - spare_bank2_2_inv0
+   * - spare_peak_7_nor3
+     - adjacent-beta suppression
+     - A respin_adjacent_b7_cross_n, B u_peak_finder.granted_profile[6], Y respin_adjacent_b7_kept
+   * - spare_peak_8_inv3
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[7], Y respin_adjacent_b7_cross_n
+   * - spare_peak_8_nor0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[5], B u_peak_finder.granted_profile[7], Y respin_adjacent_b6_clear
+   * - spare_peak_1_inv0
      - TOT cut
      - A u_vote_gen.hit_tot[7], Y respin_tot_low_7
-   * - spare_bank2_2_mux1
+   * - spare_peak_1_mux1
      - TOT cut
-     - A0 u_vote_gen._06238_, S respin_tot_below_two, X respin_tot_vote
-   * - spare_bank2_2_nand1
+     - A0 u_vote_gen._05623_, S respin_tot_below_two, X respin_tot_vote
+   * - spare_peak_1_nand2
      - TOT cut
      - A respin_tot_low_56, B respin_tot_low_7, Y respin_tot_high_5to7
-   * - spare_bank2_2_nand3
+   * - spare_peak_1_nand3
      - TOT cut
      - A respin_tot_low_12, B respin_tot_low_34, Y respin_tot_high_1to4
-   * - spare_bank2_2_nor0
+   * - spare_peak_1_nor0
      - TOT cut
      - A respin_tot_high_1to4, B respin_tot_high_5to7, Y respin_tot_below_two
-   * - spare_bank2_2_nor1
+   * - spare_peak_1_nor1
      - TOT cut
      - A u_vote_gen.hit_tot[1], B u_vote_gen.hit_tot[2], Y respin_tot_low_12
-   * - spare_bank2_2_nor2
+   * - spare_peak_1_nor2
      - TOT cut
      - A u_vote_gen.hit_tot[3], B u_vote_gen.hit_tot[4], Y respin_tot_low_34
-   * - spare_bank2_2_nor3
+   * - spare_peak_1_nor3
      - TOT cut
      - A u_vote_gen.hit_tot[5], B u_vote_gen.hit_tot[6], Y respin_tot_low_56

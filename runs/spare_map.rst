@@ -1,8 +1,8 @@
 Spare cells
 ===========
 
-The 115 spare groups take 3.00% of the standard-cell area. The nearest
-group lies at most 10.7 um from the centre of each bank's pipeline cells.
+The 106 spare groups take 3.01% of the standard-cell area. The nearest
+group lies at most 20.1 um from the centre of each bank's pipeline cells.
 In the map the macros are grey, the cells pale blue, the spare groups red and
 the bank pipelines blue, each joined to its nearest group.
 
@@ -17,65 +17,65 @@ the bank pipelines blue, each joined to its nearest group.
      - nearest group
      - distance (um)
    * - bank0
-     - 1454.7
-     - 304.5
+     - 1423.0
+     - 305.1
      - bank0_0
-     - 5.1
+     - 3.8
    * - bank1
-     - 1463.8
-     - 399.9
+     - 1411.9
+     - 397.2
      - bank1_0
-     - 4.2
+     - 1.5
    * - bank2
-     - 1442.4
-     - 858.8
+     - 1458.6
+     - 866.2
      - bank2_0
-     - 10.7
+     - 1.8
    * - bank3
-     - 1564.0
-     - 952.7
+     - 1420.0
+     - 967.0
      - bank3_0
-     - 2.9
+     - 9.1
    * - bank4
-     - 1407.1
-     - 1429.4
+     - 1461.3
+     - 1435.6
      - bank4_0
-     - 8.3
+     - 2.3
    * - bank5
-     - 1414.8
-     - 1521.1
+     - 1484.9
+     - 1528.6
      - bank5_0
-     - 3.7
+     - 2.5
    * - bank6
-     - 2334.3
-     - 302.1
+     - 2321.7
+     - 304.9
      - bank6_0
-     - 5.1
+     - 6.9
    * - bank7
-     - 2368.8
-     - 396.6
+     - 2385.7
+     - 394.2
      - bank7_0
-     - 1.7
+     - 0.5
    * - bank8
-     - 2438.9
-     - 861.6
+     - 2449.8
+     - 874.3
      - bank8_0
-     - 8.4
+     - 7.1
    * - bank9
-     - 2446.8
-     - 959.6
+     - 2375.9
+     - 968.3
      - bank9_0
-     - 7.8
+     - 20.1
    * - bank10
-     - 2409.4
-     - 1435.0
+     - 2328.5
+     - 1430.7
      - bank10_0
-     - 1.6
+     - 3.5
    * - bank11
-     - 2333.0
-     - 1523.7
+     - 2316.3
+     - 1525.5
      - bank11_0
-     - 4.2
+     - 4.4
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -85,462 +85,426 @@ the bank pipelines blue, each joined to its nearest group.
      - y (um)
      - area (um2)
    * - bank0_0
-     - 1456.9
-     - 309.2
+     - 1422.8
+     - 308.9
      - 293.9
    * - bank0_1
-     - 1336.9
-     - 305.3
-     - 293.9
-   * - bank0_2
-     - 1573.8
-     - 301.7
-     - 293.9
-   * - bank10_0
-     - 2410.0
-     - 1436.5
-     - 293.9
-   * - bank10_1
-     - 2295.6
-     - 1429.4
-     - 293.9
-   * - bank10_2
-     - 2526.3
-     - 1437.8
-     - 293.9
-   * - bank11_0
-     - 2331.8
-     - 1527.7
-     - 293.9
-   * - bank11_1
-     - 2203.4
-     - 1521.0
-     - 293.9
-   * - bank11_2
-     - 2463.6
-     - 1529.2
-     - 293.9
-   * - bank1_0
-     - 1467.3
-     - 402.2
-     - 293.9
-   * - bank1_1
-     - 1322.1
-     - 399.4
-     - 293.9
-   * - bank1_2
-     - 1604.5
-     - 404.5
-     - 293.9
-   * - bank2_0
-     - 1432.7
-     - 863.2
-     - 293.9
-   * - bank2_1
-     - 1300.8
-     - 857.8
-     - 293.9
-   * - bank2_2
-     - 1577.6
-     - 864.2
-     - 293.9
-   * - bank3_0
-     - 1561.2
-     - 953.6
-     - 293.9
-   * - bank3_1
-     - 1431.0
-     - 975.5
-     - 293.9
-   * - bank3_2
-     - 1690.0
-     - 940.3
-     - 293.9
-   * - bank4_0
-     - 1410.2
-     - 1437.1
-     - 293.9
-   * - bank4_1
-     - 1282.4
-     - 1432.5
-     - 293.9
-   * - bank4_2
-     - 1525.0
-     - 1426.8
-     - 293.9
-   * - bank5_0
-     - 1418.1
-     - 1522.8
-     - 293.9
-   * - bank5_1
-     - 1298.9
-     - 1521.6
-     - 293.9
-   * - bank5_2
-     - 1527.4
-     - 1521.3
-     - 293.9
-   * - bank6_0
-     - 2335.8
-     - 306.9
-     - 293.9
-   * - bank6_1
-     - 2203.3
-     - 307.9
-     - 293.9
-   * - bank6_2
-     - 2467.0
+     - 1288.2
      - 300.7
      - 293.9
-   * - bank7_0
-     - 2367.1
+   * - bank0_2
+     - 1553.3
+     - 310.5
+     - 293.9
+   * - bank10_0
+     - 2325.6
+     - 1428.8
+     - 293.9
+   * - bank10_1
+     - 2186.4
+     - 1427.3
+     - 293.9
+   * - bank10_2
+     - 2470.2
+     - 1428.6
+     - 293.9
+   * - bank11_0
+     - 2314.9
+     - 1529.7
+     - 293.9
+   * - bank11_1
+     - 2192.1
+     - 1528.7
+     - 293.9
+   * - bank11_2
+     - 2442.2
+     - 1527.4
+     - 293.9
+   * - bank1_0
+     - 1410.6
      - 396.5
      - 293.9
-   * - bank7_1
-     - 2246.0
-     - 403.6
+   * - bank1_1
+     - 1276.2
+     - 394.8
      - 293.9
-   * - bank7_2
-     - 2492.5
-     - 395.2
+   * - bank1_2
+     - 1551.2
+     - 405.2
      - 293.9
-   * - bank8_0
-     - 2438.5
-     - 870.0
-     - 293.9
-   * - bank8_1
-     - 2293.4
-     - 851.6
-     - 293.9
-   * - bank8_2
-     - 2575.0
-     - 866.2
-     - 293.9
-   * - bank9_0
-     - 2454.6
-     - 960.2
-     - 293.9
-   * - bank9_1
-     - 2311.9
-     - 971.5
-     - 293.9
-   * - bank9_2
-     - 2585.7
-     - 947.9
-     - 293.9
-   * - peak_0
-     - 1877.0
-     - 103.5
-     - 293.9
-   * - peak_1
-     - 1868.7
-     - 199.6
-     - 293.9
-   * - peak_2
-     - 1712.1
-     - 328.3
-     - 293.9
-   * - peak_3
-     - 1858.7
-     - 299.2
-     - 293.9
-   * - peak_4
-     - 1860.9
-     - 388.1
-     - 293.9
-   * - peak_5
-     - 1740.0
-     - 611.9
-     - 293.9
-   * - peak_6
-     - 1870.4
-     - 490.0
-     - 293.9
-   * - peak_7
-     - 1869.1
-     - 599.1
-     - 293.9
-   * - peak_8
-     - 1830.5
-     - 804.1
-     - 293.9
-   * - peak_9
-     - 1868.5
-     - 917.0
-     - 293.9
-   * - peak_10
-     - 1874.3
-     - 1030.1
-     - 293.9
-   * - peak_11
-     - 1933.4
-     - 169.0
-     - 293.9
-   * - peak_12
-     - 1941.0
-     - 399.9
-     - 293.9
-   * - peak_13
-     - 1955.8
-     - 596.8
-     - 293.9
-   * - peak_14
-     - 2048.0
-     - 387.3
-     - 293.9
-   * - peak_15
-     - 2140.3
-     - 398.5
-     - 293.9
-   * - peak_16
-     - 2382.9
-     - 617.7
-     - 293.9
-   * - peak_17
-     - 2029.0
-     - 849.3
-     - 293.9
-   * - peak_18
-     - 1953.0
-     - 958.1
-     - 293.9
-   * - peak_19
-     - 2091.9
-     - 926.0
-     - 293.9
-   * - peak_20
-     - 2204.9
-     - 890.0
-     - 293.9
-   * - peak_21
-     - 2344.2
-     - 852.2
-     - 293.9
-   * - peak_22
-     - 2368.7
-     - 929.6
-     - 293.9
-   * - peak_23
-     - 1469.5
-     - 1195.5
-     - 293.9
-   * - peak_24
-     - 1659.3
-     - 1184.2
-     - 293.9
-   * - peak_25
-     - 1698.1
-     - 1450.6
-     - 293.9
-   * - peak_26
-     - 1855.3
-     - 1163.8
-     - 293.9
-   * - peak_27
-     - 1856.6
-     - 1373.7
-     - 293.9
-   * - peak_28
-     - 1858.3
-     - 1452.4
-     - 293.9
-   * - peak_29
-     - 1688.2
-     - 1546.4
-     - 293.9
-   * - peak_30
-     - 1640.2
-     - 1766.7
-     - 293.9
-   * - peak_31
-     - 1760.8
-     - 1767.3
-     - 293.9
-   * - peak_32
-     - 1856.4
-     - 1550.7
-     - 293.9
-   * - peak_33
-     - 1853.1
-     - 1661.0
-     - 293.9
-   * - peak_34
-     - 1853.2
-     - 1762.1
-     - 293.9
-   * - peak_35
-     - 1973.7
-     - 1165.8
-     - 293.9
-   * - peak_36
-     - 1947.7
-     - 1261.3
-     - 293.9
-   * - peak_37
-     - 2005.9
+   * - bank2_0
      - 1457.5
+     - 867.7
      - 293.9
-   * - peak_38
-     - 1952.0
-     - 1525.1
+   * - bank2_1
+     - 1315.8
+     - 882.5
      - 293.9
-   * - peak_39
-     - 1951.3
-     - 1702.4
+   * - bank2_2
+     - 1602.6
+     - 876.5
      - 293.9
-   * - peak_40
-     - 1983.8
-     - 1778.5
+   * - bank3_0
+     - 1411.5
+     - 970.4
      - 293.9
-   * - peak_41
-     - 2161.3
-     - 1186.7
+   * - bank3_1
+     - 1272.3
+     - 963.2
      - 293.9
-   * - peak_42
-     - 2389.8
-     - 1190.6
-     - 293.9
-   * - peak_43
-     - 2584.1
-     - 1182.9
-     - 293.9
-   * - peak_44
-     - 2081.9
-     - 1546.8
-     - 293.9
-   * - peak_45
-     - 2119.4
-     - 1549.9
-     - 293.9
-   * - peak_46
-     - 2332.7
-     - 1232.4
-     - 293.9
-   * - vote_0
-     - 953.8
-     - 462.2
-     - 293.9
-   * - vote_1
-     - 895.2
-     - 632.2
-     - 293.9
-   * - vote_2
-     - 790.0
-     - 705.6
-     - 293.9
-   * - vote_3
-     - 919.3
-     - 706.6
-     - 293.9
-   * - vote_4
-     - 791.8
-     - 784.7
-     - 293.9
-   * - vote_5
-     - 798.4
-     - 882.8
-     - 293.9
-   * - vote_6
-     - 921.0
-     - 797.8
-     - 293.9
-   * - vote_7
-     - 922.9
-     - 896.1
-     - 293.9
-   * - vote_8
-     - 733.9
-     - 1002.8
-     - 293.9
-   * - vote_9
-     - 819.4
-     - 1000.0
-     - 293.9
-   * - vote_10
-     - 928.1
+   * - bank3_2
+     - 1573.9
      - 962.7
      - 293.9
+   * - bank4_0
+     - 1459.0
+     - 1436.2
+     - 293.9
+   * - bank4_1
+     - 1326.0
+     - 1430.9
+     - 293.9
+   * - bank4_2
+     - 1591.6
+     - 1441.7
+     - 293.9
+   * - bank5_0
+     - 1486.2
+     - 1526.5
+     - 293.9
+   * - bank5_1
+     - 1351.4
+     - 1527.2
+     - 293.9
+   * - bank5_2
+     - 1622.0
+     - 1529.8
+     - 293.9
+   * - bank6_0
+     - 2328.4
+     - 303.8
+     - 293.9
+   * - bank6_1
+     - 2188.9
+     - 308.2
+     - 293.9
+   * - bank6_2
+     - 2455.8
+     - 301.2
+     - 293.9
+   * - bank7_0
+     - 2385.2
+     - 394.4
+     - 293.9
+   * - bank7_1
+     - 2262.6
+     - 397.1
+     - 293.9
+   * - bank7_2
+     - 2509.1
+     - 391.6
+     - 293.9
+   * - bank8_0
+     - 2451.3
+     - 867.3
+     - 293.9
+   * - bank8_1
+     - 2302.2
+     - 858.8
+     - 293.9
+   * - bank8_2
+     - 2598.5
+     - 892.7
+     - 293.9
+   * - bank9_0
+     - 2374.7
+     - 948.2
+     - 293.9
+   * - bank9_1
+     - 2248.3
+     - 973.5
+     - 293.9
+   * - bank9_2
+     - 2512.3
+     - 972.9
+     - 293.9
+   * - peak_0
+     - 1660.6
+     - 368.1
+     - 293.9
+   * - peak_1
+     - 1520.9
+     - 643.8
+     - 293.9
+   * - peak_2
+     - 1729.8
+     - 54.8
+     - 293.9
+   * - peak_3
+     - 1727.6
+     - 286.2
+     - 293.9
+   * - peak_4
+     - 1737.1
+     - 600.9
+     - 293.9
+   * - peak_5
+     - 1853.3
+     - 75.5
+     - 293.9
+   * - peak_6
+     - 1847.4
+     - 224.7
+     - 293.9
+   * - peak_7
+     - 1851.1
+     - 340.9
+     - 293.9
+   * - peak_8
+     - 1850.4
+     - 439.7
+     - 293.9
+   * - peak_9
+     - 1850.5
+     - 657.1
+     - 293.9
+   * - peak_10
+     - 1959.0
+     - 50.2
+     - 293.9
+   * - peak_11
+     - 1949.2
+     - 145.5
+     - 293.9
+   * - peak_12
+     - 1943.4
+     - 303.6
+     - 293.9
+   * - peak_13
+     - 1942.7
+     - 396.3
+     - 293.9
+   * - peak_14
+     - 1963.7
+     - 597.7
+     - 293.9
+   * - peak_15
+     - 2066.9
+     - 282.8
+     - 293.9
+   * - peak_16
+     - 2393.6
+     - 600.0
+     - 293.9
+   * - peak_17
+     - 2143.5
+     - 640.5
+     - 293.9
+   * - peak_18
+     - 2406.8
+     - 642.7
+     - 293.9
+   * - peak_19
+     - 2606.4
+     - 647.4
+     - 293.9
+   * - peak_20
+     - 1711.9
+     - 909.9
+     - 293.9
+   * - peak_21
+     - 1862.5
+     - 873.4
+     - 293.9
+   * - peak_22
+     - 1819.4
+     - 1073.8
+     - 293.9
+   * - peak_23
+     - 1871.8
+     - 1022.0
+     - 293.9
+   * - peak_24
+     - 1877.2
+     - 1145.9
+     - 293.9
+   * - peak_25
+     - 1773.5
+     - 1230.7
+     - 293.9
+   * - peak_26
+     - 1878.0
+     - 1298.8
+     - 293.9
+   * - peak_27
+     - 1813.0
+     - 1439.4
+     - 293.9
+   * - peak_28
+     - 1820.6
+     - 1547.3
+     - 293.9
+   * - peak_29
+     - 1879.7
+     - 1577.2
+     - 293.9
+   * - peak_30
+     - 1944.3
+     - 930.3
+     - 293.9
+   * - peak_31
+     - 1944.4
+     - 1115.2
+     - 293.9
+   * - peak_32
+     - 2071.5
+     - 959.2
+     - 293.9
+   * - peak_33
+     - 2306.4
+     - 926.2
+     - 293.9
+   * - peak_34
+     - 2489.4
+     - 913.2
+     - 293.9
+   * - peak_35
+     - 2015.5
+     - 1193.6
+     - 293.9
+   * - peak_36
+     - 2227.0
+     - 1200.5
+     - 293.9
+   * - peak_37
+     - 1918.2
+     - 1422.8
+     - 293.9
+   * - peak_38
+     - 1951.5
+     - 1437.1
+     - 293.9
+   * - peak_39
+     - 2075.3
+     - 1455.2
+     - 293.9
+   * - vote_0
+     - 741.1
+     - 688.4
+     - 293.9
+   * - vote_1
+     - 899.3
+     - 614.1
+     - 293.9
+   * - vote_2
+     - 875.4
+     - 703.8
+     - 293.9
+   * - vote_3
+     - 687.6
+     - 818.0
+     - 293.9
+   * - vote_4
+     - 773.0
+     - 817.5
+     - 293.9
+   * - vote_5
+     - 884.6
+     - 791.6
+     - 293.9
+   * - vote_6
+     - 890.3
+     - 865.9
+     - 293.9
+   * - vote_7
+     - 717.8
+     - 976.3
+     - 293.9
+   * - vote_8
+     - 803.2
+     - 979.4
+     - 293.9
+   * - vote_9
+     - 904.1
+     - 928.0
+     - 293.9
+   * - vote_10
+     - 892.9
+     - 1006.5
+     - 293.9
    * - vote_11
-     - 921.5
-     - 1032.5
+     - 731.9
+     - 1110.7
      - 293.9
    * - vote_12
-     - 777.6
-     - 1111.6
+     - 878.3
+     - 1116.0
      - 293.9
    * - vote_13
-     - 910.1
-     - 1112.7
+     - 814.6
+     - 1178.1
      - 293.9
    * - vote_14
-     - 866.9
-     - 1188.8
+     - 935.2
+     - 1266.7
      - 293.9
    * - vote_15
-     - 946.5
-     - 1298.9
+     - 997.0
+     - 533.6
      - 293.9
    * - vote_16
-     - 1014.6
-     - 451.4
+     - 994.4
+     - 674.2
      - 293.9
    * - vote_17
-     - 1017.1
-     - 586.3
+     - 992.8
+     - 821.8
      - 293.9
    * - vote_18
-     - 1018.9
-     - 718.3
+     - 989.4
+     - 958.1
      - 293.9
    * - vote_19
-     - 1020.9
-     - 863.1
+     - 997.0
+     - 1095.8
      - 293.9
    * - vote_20
-     - 1009.1
-     - 968.9
+     - 992.3
+     - 1236.5
      - 293.9
    * - vote_21
-     - 1019.0
-     - 1097.4
+     - 992.6
+     - 1373.7
      - 293.9
    * - vote_22
-     - 1020.4
-     - 1219.2
+     - 1085.7
+     - 628.7
      - 293.9
    * - vote_23
-     - 1022.2
-     - 1352.3
+     - 1136.4
+     - 891.8
      - 293.9
    * - vote_24
-     - 1104.0
-     - 663.1
+     - 1144.8
+     - 941.0
      - 293.9
    * - vote_25
-     - 1181.9
-     - 893.8
+     - 1061.5
+     - 1229.7
      - 293.9
    * - vote_26
-     - 1177.0
-     - 924.0
+     - 1272.8
+     - 852.1
      - 293.9
    * - vote_27
-     - 1066.2
-     - 1078.9
+     - 1442.9
+     - 854.7
      - 293.9
    * - vote_28
-     - 1305.8
-     - 883.9
+     - 1268.3
+     - 983.0
      - 293.9
    * - vote_29
-     - 1488.2
-     - 884.6
-     - 293.9
-   * - vote_30
-     - 1317.5
-     - 944.8
-     - 293.9
-   * - vote_31
-     - 1484.7
-     - 966.9
+     - 1436.0
+     - 1175.7
      - 293.9
