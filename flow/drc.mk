@@ -13,7 +13,8 @@ drc_extra: drc_extra_base drc_extra_respin
 define drc_extra_revision
 $(DRC_EXTRA)/$(1)/extra_drc.toml: $(2)
 	@mkdir -p $$(@D)
-	{ echo 'name = "htt-$(1)-extra-drc"'; echo 'patience = 6'; sed -e '/^name = /d' -e 's/^extra_rules = false$$$$/extra_rules = true/' $$<; } > $$@.new
+	{ echo 'name = "htt-$(1)-extra-drc"'; echo 'patience = 6'; \
+		awk 'BEGIN { top = 1 } /^\[/ { top = 0 } !(top && /^name = /)' $$< | sed 's/^extra_rules = false$$$$/extra_rules = true/'; } > $$@.new
 	grep -q '^extra_rules = true$$$$' $$@.new || { echo "drc_extra: no extra_rules line to turn on in $$<"; exit 1; }
 	mv $$@.new $$@
 
