@@ -795,6 +795,29 @@ edge 274 (239 states).
 
 CI runs both targets, and ``make signoff`` runs ``make reset_starts``.
 
+Clock gates
+-----------
+
+The clock gates of release 1.2 change no cycle of the design's
+behaviour, so they are verified with the testbench and vectors of
+release 1.1 unchanged. The testbench and every vector file are held
+to locked copies, and the sign-off command's lock check fails on any
+change to them. Every run passes on the RTL and on the synthesized and
+routed netlists of both revisions, where the gates are the kit's cell
+models. eqcheck proves the synthesized netlist equal to the RTL with
+``scan_en`` at 0, and the sign-off command's equiv and rtl checks the
+final netlist equal to both, each gate taken as the enable of its
+registers. ``make scan_shift`` shifts a pattern through all eight
+chains of each final netlist with ``scan_en`` high, in which every
+gate is open, so a gate that blocked shift would break its chain.
+Mutants are drawn in the gated RTL as in any other logic, and a
+survivor would get a test of its own in an extra bench under tests/,
+since the locked bench cannot take new cases. The two survivors of
+release 1.2's draw (a bank's read-valid term stuck high in its memory
+source select, and the reset term in the link receiver's accept
+condition) are among the faults below that no port can see, so no
+extra bench was written.
+
 Not covered
 -----------
 
@@ -818,6 +841,10 @@ Not covered
   the rows of D9 were built to reach, cannot occur.
 * Epoch words outside the link timing rules other than the cases in the
   links and reset runs.
+* The register block of the last order queue slot (entry 15). Its
+  clock gate opens only when a sixteenth entry is written, which the
+  deadline prevents (see the full order queue above), so with the hold
+  multiplexers gone the block never runs and its line is not covered.
 * The branch of the shadow configuration registers in which neither a
   reset nor a configuration word is present. Their clock gate opens only
   for those two, so the branch is reached in scan mode alone.
