@@ -12,15 +12,15 @@ session of its own), the final netlist, SPEF for each corner, and the
 SDC of the func and shift modes. The port budgets that the block was
 closed to are those of the specification's Ports table, counted from
 the mean clock arrival at the block's registers. The figures below come
-from the whole sign-off run W6 on the base (runs/runs.rst); the respin's
-run W7 gave the same figures within 3 ps.
+from the record run W14 of release 1.2 on the base (runs/runs.rst);
+the respin's run W15 gave the same figures within 1 ps.
 
 Clock and port timing
 ---------------------
 
 ``clk`` is the only clock pin. The block's own tree gives the register
 arrivals below, against the 3.0 ns that the receivers and the combiner
-on the same root allow. Macro clock pins are clocked 0.65 to 0.86 ns
+on the same root allow. Macro clock pins are clocked 0.64 to 0.87 ns
 ahead of the registers on purpose (slow corner); the chip sees only the
 register arrival at the ports. In shift mode the tester drives the scan
 clock on ``clk``.
@@ -34,25 +34,25 @@ clock on ``clk``.
      - output setup slack, ``cand_*`` (ns)
      - output hold slack, ``cand_*`` (ns)
    * - slow, 1.08 V, 125 C
-     - 1.513
-     - 0.088
-     - 2.984
-     - 0.513
+     - 1.795
+     - 0.172
+     - 2.764
+     - 0.515
    * - typical, 1.20 V, 25 C
-     - 0.978
-     - 0.069
-     - 3.311
-     - 0.308
+     - 1.148
+     - 0.087
+     - 3.227
+     - 0.285
    * - fast, 1.32 V, -40 C
-     - 0.675
-     - 0.067
-     - 3.493
-     - 0.189
+     - 0.777
+     - 0.057
+     - 3.495
+     - 0.152
 
 The inputs were closed to 3.7 ns of external delay on the links and
 3.3 ns on ``sync`` and ``rst_n``, and the outputs to 4.2 ns on the
 candidates, all against the port clock. The worst internal setup slack
-is +0.862 ns at the slow corner and the worst hold slack +0.076 ns at the
+is +0.301 ns at the slow corner and the worst hold slack +0.079 ns at the
 fast corner. The Liberty views carry the port arcs at each corner, and
 were written from an SDC without the driving cell, so they count no
 driver delay into the clock pin.
@@ -88,14 +88,24 @@ that cannot leave by then are dropped and counted in the status word
 Power
 -----
 
+At the workload (the testbench's workload run at 120.24 MHz, typical
+corner, func mode, routed parasitics) the block draws 95.5 mW in both
+revisions (runs W14 and W15): 62.3 mW in the sixteen macros, 20.3 mW in
+the flip-flops, 8.8 mW in the clock tree and 4.2 mW in the other logic.
+Release 1.1 drew 134.3 mW there. The macros' share follows from the
+banks' accesses and moves with the hit rate; most of the rest is the
+clock of the registers that load in the cycle, since the registers that
+hold their value are behind clock gates.
+
 TopMetal1 carries the supply straps, 2.2 um wide on a 75.6 um pitch,
 VSS first at x = 23.68 um and VDD 37.8 um to its east. TopMetal2 belongs
 to the chip. The macros' array supply is joined to VDD inside the block.
 Sign-off judges the static drop with the supply fed where chip straps on
 TopMetal2, running east to west on a 150 um pitch from y = 75 um, would
 cross the TopMetal1 straps (872 feed points). The drop was also computed
-for coarser chip grids with the same workload (134 mW), by ``make
-drop_sensitivity``:
+for coarser chip grids on release 1.0's layout R5 at its workload power
+(134 mW), by ``make drop_sensitivity``, and was not repeated on release
+1.2's layout, whose sign-off drop is 0.150% at 95.5 mW (run W14):
 
 .. list-table::
    :header-rows: 1
