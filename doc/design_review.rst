@@ -11,7 +11,8 @@ specification was reviewed again in the same way (C1 to C11). A reading
 of the signed-off base revision gave the findings V1 to V4, and the
 change that V1 made to the section Latency was reviewed once more in the
 same way (D1 to D7), as was the reset from power-up after release 1.0
-(U1 to U8).
+(U1 to U8). For release 1.2 the clock gates were reviewed (G1 to G11),
+and a reading of release 1.1 gave the findings V6 to V8.
 
 Each row names the bench run (``+test=NAME`` of the testbench, see
 doc/verification.rst) or the layout run that covers it.
@@ -643,3 +644,51 @@ recorded. The findings:
        suppression mask. The specification now says so.
      - respin's adjacent and peak runs, and the respin's equivalence
        with its RTL
+
+Findings on release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V6
+     - With ``rst_n`` low for exactly 272 samples from power-up, 540 of
+       the 8,192 start states of the reset control's 13 sequence
+       registers do not run steps 0 to 271 in one piece (for example
+       both sample registers low, the end flag clear, the
+       completed-sequence flag set and the counter at 270), while every
+       step is passed in all of them. The random starts draw five of
+       the 8,192.
+     - low
+     - The specification states what the block needs from the sequence
+       (section Clocks, modes and resets: registers held, memories
+       quiet, every word cleared before the first vote reads it, from
+       the bank pipeline's drain) and shows for each power-up class
+       that it is met; the control was not changed. The reset control
+       alone runs from all 8,192 start states with exactly 272 low
+       samples and is judged against those rules; the same check fails
+       on release 1.0's control (1,018 of 4,096).
+     - F2 (make reset_starts and make test_reset_starts), and the
+       release runs W14 to W17
+   * - V7
+     - DRC with the kit's extra rules had not run on the layout of
+       release 1.1 (R6) nor on any respin GDS.
+     - medium
+     - ``make drc_extra`` runs the main and extra rules on the final GDS
+       of both revisions, from copies of the sign-off configurations
+       that differ only in the extra rules.
+     - E3 on layout R10 and respin RS4 (runs/runs.rst)
+   * - V8
+     - The README gave 43,777 cells in its known limits and 43,647 in
+       its size row.
+     - low
+     - One figure, with its run: 33,466 cells, 31,098 without synthesis
+       buffers (W14), in both places.
+     - README, W14
+
