@@ -810,13 +810,52 @@ final netlist equal to both, each gate taken as the enable of its
 registers. ``make scan_shift`` shifts a pattern through all eight
 chains of each final netlist with ``scan_en`` high, in which every
 gate is open, so a gate that blocked shift would break its chain.
-Mutants are drawn in the gated RTL as in any other logic, and a
-survivor would get a test of its own in an extra bench under tests/,
-since the locked bench cannot take new cases. The two survivors of
-release 1.2's draw (a bank's read-valid term stuck high in its memory
-source select, and the reset term in the link receiver's accept
-condition) are among the faults below that no port can see, so no
-extra bench was written.
+Mutants are drawn in the gated RTL as in any other logic.
+
+Extra testbench
+---------------
+
+The locked testbench takes no new cases, so the cases aimed at its
+mutant survivors run in a testbench of their own (tests/htt_extra_tb.sv,
+top ``htt_extra_tb``), which both sign-off configurations list as an
+extra bench. It reads vectors of the locked testbench's format from
+tests/extra (tests/extra/respin for the respin, with
+``+revision=respin``), written by tests/extra/gen_extra.py from the
+model, and checks every output word in order, ``cand_data`` at zero
+while ``cand_valid`` is low, and ``cand_valid`` low from the fourth
+cycle of every reset to its end. The sign-off command counts it for
+mutants and coverage, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - aimed at
+     - stimulus
+   * - reset_full
+     - the reset term in the link receiver's accept condition
+     - four resets (272, 1, 100 and 2 cycles), each arriving while one
+       link's skew queue is full or in reserve behind a waiting epoch
+       word, with words on both links from two edges before the first
+       low sample to four after it, then tracks, bad words and epoch
+       boundaries
+   * - bank_gaps
+     - a bank's memory source select on a slot whose read is not valid
+     - bursts and single hits at the strip edges, so that banks clock
+       out-of-range vote slots between valid ones, four copies of one
+       hit, hits in flight at each window change, and ``THRESHOLD`` 0 to
+       3 and 7 with other gains, offsets and beta tolerances
+
+Neither survivor is caught (run M1). Both cases reach the mutants'
+conditions, which an instrumented copy of the RTL counted (the reset
+term in all four resets, the source select in 455 to 565 clocked
+edges a bank), and the candidate outputs of the mutated RTL equal
+the unchanged RTL's in every cycle. The reasons are in the list
+below. The source select's mutant does trip the bank's own assertion
+``a_source_in_flight`` in both runs, but the mutant check reads the
+RTL without its assertions. A run of the base RTL against the respin's
+bank_gaps vectors fails with 8 word errors, as a check of the
+testbench itself.
 
 Not covered
 -----------
@@ -851,11 +890,20 @@ Not covered
 * Faults that cannot be seen at the ports, which a mutant check leaves
   as survivors: a sweep address offset by one (the sweep still clears
   every word, in another order), the memory source chosen for a bank
-  slot that carries no vote (its update writes nothing), the reset term
-  in the link receiver's accept condition (the skew queue flags are
-  cleared in the first cycle of every reset), the masks of order queue
+  slot that carries no vote or whose read is not valid (its update
+  writes nothing, and the result it computes is never selected as a
+  later slot's source), the reset term
+  in the link receiver's accept condition (the skew queue flags still
+  hold their values in the first cycle of the reset copy and are clear
+  from the second, the reset copy lasts at least two cycles, and every
+  state that the one differing accept writes is masked or reloaded by
+  then), the masks of order queue
   entries 12 to 15 (at most 12 records and window changes wait in the
   peak finder, so those entries are never filled).
+* A word sampled at the edge before the first low sample of a reset
+  that the link receiver refuses. The RTL counts it as a link error
+  and the model does not, but the reset clears the count before any
+  status word carries it.
 * A bank macro written on the falling clock edge. The write then lands
   half a cycle early, and only a read of the same word at the next
   edge can see it, but the update takes that word from the forwarding

@@ -39,6 +39,13 @@ registers = ["u_peak_finder.slot_record*", "u_peak_finder.order_mask*",
   "u_peak_finder.bank_crossings*"]
 reason = "the RTL reader flattens the peak finder's gated queues into single vectors and cannot pair their bits by name; eqcheck proves them (make equiv)"
 
+# the locked testbench takes no new cases, so the cases aimed at its
+# mutant survivors run in a bench of their own
+[[extra_bench]]
+top = "htt_extra_tb"
+files = ["tests/htt_extra_tb.sv"]
+plusargs = ["+test=reset_full", "+test=bank_gaps"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
