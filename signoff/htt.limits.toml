@@ -69,3 +69,7 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 max = 4976000
+
+[[goal]]
+figure = "power_mw"
+max = 107.0

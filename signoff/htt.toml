@@ -9,10 +9,10 @@ synth = "build/flow/synth/htt.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# power recovery of release 1.2: 20% below release 1.1's 134.3 mW at the workload
+# setup margin of release 1.3, returned by the balanced gated clock tree
 [[goal]]
-figure = "power_mw"
-max = 107.0
+figure = "setup_slack_ns"
+min = 0.60
 
 [[mode]]
 name = "func"
