@@ -812,6 +812,21 @@ chains of each final netlist with ``scan_en`` high, in which every
 gate is open, so a gate that blocked shift would break its chain.
 Mutants are drawn in the gated RTL as in any other logic.
 
+No register is listed as retimed for the rtl check. The check pairs
+the RTL's registers with the netlist's flip-flops by name and matches
+the rest by their behaviour. Its RTL reader flattens an array that
+several generate blocks write into one vector, whose bits keep no
+netlist name, and the slots of the peak finder's bank and order queues,
+which shift into one another, cannot be matched by behaviour. Each of
+these slots therefore declares its own registers
+(``g_bank_queue[b].g_slot[e].record``, ``g_order[e].mask`` and
+``g_order[e].change``), which keep the same names in the netlist, and
+the arrays ``slot_record``, ``slot_change``, ``order_mask`` and
+``order_change`` only read them. The check leaves the middle bits of
+the peak finder's ``waiting`` count (two in the base, three in the
+respin) undecided within its effort and compares them over its 20,000
+random cycles, as it notes.
+
 Extra testbench
 ---------------
 

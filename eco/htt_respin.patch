@@ -1,6 +1,6 @@
 --- a/rtl/htt_peak_finder.sv
 +++ b/rtl/htt_peak_finder.sv
-@@ -261,8 +261,8 @@
+@@ -337,8 +337,8 @@
      end
    end
  
@@ -13,7 +13,7 @@
    assign ghost_lost = found & ghost_valid[GHOSTS-1];
 --- a/rtl/htt_vote_gen.sv
 +++ b/rtl/htt_vote_gen.sv
-@@ -299,7 +299,7 @@
+@@ -329,7 +329,7 @@
        vb_clear <= 1'b0;
        vb_change <= 1'b0;
      end else begin

@@ -27,13 +27,13 @@ module htt_peak_finder #(
   localparam int PHASE_W = ADDR_W - 6;
   localparam int SLOTS = 11;
 
-  // bank queues, head at slot 0
+  // bank queues, head at slot 0, driven by the slots' registers
   logic                 slot_change [NUM_BANKS][BANK_DEPTH];
   logic [RECORD_W-1:0]  slot_record [NUM_BANKS][BANK_DEPTH];
   logic [2:0]           bank_fill [NUM_BANKS];
   logic [2:0]           bank_crossings [NUM_BANKS];
 
-  // order queue, head at slot 0
+  // order queue, head at slot 0, driven by the slots' registers
   logic [NUM_BANKS-1:0] order_mask [ORDER_DEPTH];
   logic                 order_change [ORDER_DEPTH];
   logic [4:0]           order_fill;
@@ -180,14 +180,19 @@ module htt_peak_finder #(
   end
 
   // bank queues
-  // Gated entries are written as one concatenation. Written field by field, the sign-off
-  // RTL reader takes each array as a memory with a write clock per entry, which it cannot map.
+  // Each slot declares its own registers, and the slot arrays only read them. The sign-off RTL reader
+  // flattens an array written from several generate blocks into one vector, whose bits it cannot pair
+  // by name with the netlist's flip-flops.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_queue
     for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_slot
-      logic slot_write;
-      logic slot_enable;
-      logic slot_clk;
+      logic                change;
+      logic [RECORD_W-1:0] record;
+      logic                slot_write;
+      logic                slot_enable;
+      logic                slot_clk;
 
+      assign slot_change[b][e] = change;
+      assign slot_record[b][e] = record;
       assign slot_write = (change_in | keep[b]) & (bank_pop[b] ? bank_fill[b] == 3'(e + 1) : bank_fill[b] == 3'(e));
 
       htt_clock_gate u_slot_gate (
@@ -202,16 +207,16 @@ module htt_peak_finder #(
 
         always_ff @(posedge slot_clk) begin
           if (slot_write) begin
-            {slot_change[b][e], slot_record[b][e]} <= {change_in, arrival[b]};
+            {change, record} <= {change_in, arrival[b]};
           end else begin
-            {slot_change[b][e], slot_record[b][e]} <= {slot_change[b][e+1], slot_record[b][e+1]};
+            {change, record} <= {slot_change[b][e+1], slot_record[b][e+1]};
           end
         end
       end else begin : g_tail
         assign slot_enable = slot_write;
 
         always_ff @(posedge slot_clk) begin
-          {slot_change[b][e], slot_record[b][e]} <= {change_in, arrival[b]};
+          {change, record} <= {change_in, arrival[b]};
         end
       end
     end
@@ -233,10 +238,14 @@ module htt_peak_finder #(
   assign order_entry = change_in ? '1 : keep;
 
   for (genvar e = 0; e < ORDER_DEPTH; e++) begin : g_order
-    logic order_write;
-    logic order_enable;
-    logic order_clk;
+    logic [NUM_BANKS-1:0] mask;
+    logic                 change;
+    logic                 order_write;
+    logic                 order_enable;
+    logic                 order_clk;
 
+    assign order_mask[e] = mask;
+    assign order_change[e] = change;
     assign order_write = order_push & (order_pop ? order_fill == 5'(e + 1) : order_fill == 5'(e));
 
     htt_clock_gate u_order_gate (
@@ -251,16 +260,16 @@ module htt_peak_finder #(
 
       always_ff @(posedge order_clk) begin
         if (order_write) begin
-          {order_mask[e], order_change[e]} <= {order_entry, change_in};
+          {mask, change} <= {order_entry, change_in};
         end else begin
-          {order_mask[e], order_change[e]} <= {order_mask[e+1], order_change[e+1]};
+          {mask, change} <= {order_mask[e+1], order_change[e+1]};
         end
       end
     end else begin : g_tail
       assign order_enable = order_write;
 
       always_ff @(posedge order_clk) begin
-        {order_mask[e], order_change[e]} <= {order_entry, change_in};
+        {mask, change} <= {order_entry, change_in};
       end
     end
   end

@@ -30,17 +30,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The RTL reader flattens the peak finder's queues, whose entries are written
-# on clocks of their own, into single vectors, so their bits cannot be paired
-# with the netlist's by name. make equiv proves the synthesized netlist equal
-# to the RTL with these registers included, and the equiv check the final
-# netlist equal to that.
-[[retimed]]
-registers = ["u_peak_finder.slot_record*", "u_peak_finder.order_mask*",
-  "u_peak_finder.order_change*", "u_peak_finder.order_fill*", "u_peak_finder.bank_fill*",
-  "u_peak_finder.bank_crossings*"]
-reason = "the RTL reader flattens the peak finder's gated queues into single vectors and cannot pair their bits by name; eqcheck proves them (make equiv)"
-
 # the locked testbench takes no new cases, so the cases aimed at its
 # mutant survivors run in a bench of their own
 [[extra_bench]]
