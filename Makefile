@@ -159,9 +159,10 @@ power_sources: $(BACKEND)/final.def
 signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan power_sources \
 	respin equiv_respin respin_timing respin_map xor views
 	$(MAKE) reset_starts
-	$(MAKE) scan_shift xcheck NETLIST=$(BACKEND)/final.v
-	$(MAKE) scan_shift xcheck NETLIST=$(RESPIN)/final.v SYNTH_NETLIST=$(RESPIN)/synth/$(DESIGN).v \
-		XCHECK_PATCH=$(RESPIN_PATCH) DFT=build/dft-respin
+	$(MAKE) scan_shift xcheck scan_enable_timing test_scan_enable_timing NETLIST=$(BACKEND)/final.v \
+		LAYOUT_DEF=$(BACKEND)/final.def
+	$(MAKE) scan_shift xcheck scan_enable_timing NETLIST=$(RESPIN)/final.v LAYOUT_DEF=$(RESPIN)/final.def \
+		SYNTH_NETLIST=$(RESPIN)/synth/$(DESIGN).v XCHECK_PATCH=$(RESPIN_PATCH) DFT=build/dft-respin
 	@mkdir -p build/signoff
 	$(RANDOM_STARTS_SIGNOFF) > build/signoff/random_starts.log 2>&1 & starts=$$!; \
 	for config in htt htt_respin; do \

@@ -235,6 +235,63 @@ that starts one cycle after another ends is a new reset of its own.
 
 Sync pulses during reset are ignored.
 
+Scan test
+---------
+
+In test the tester drives ``clk`` with the scan clock, in cycles of
+20 ns that start with the rising edge, and changes every input within
+the first 5.0 ns of a cycle. While ``scan_en`` is high the eight chains
+shift one bit at each rising edge and every clock gate is open. Between
+two loads the tester takes ``scan_en`` low for one capture edge, with a
+cycle without a clock pulse on either side of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``clk``
+     - ``scan_en``
+   * - n
+     - last shift edge of a load
+     - 1
+   * - n+1
+     - no pulse
+     - falls within 5.0 ns of the start
+   * - n+2
+     - capture edge
+     - 0
+   * - n+3
+     - no pulse
+     - rises within 5.0 ns of the start
+   * - n+4
+     - first shift edge of the next load
+     - 1
+
+``scan_en`` changes one scan clock period after the last edge, and the
+next edge comes one period after the change, two after the last edge.
+The capture edge is a single pulse in the 20 ns cycle of the scan
+clock, and there is no capture at speed. The functional paths from the
+last shift edge to the capture edge get 40 ns, which the func mode's
+period of 8.3167 ns covers. At the capture edge the gates follow their
+own enables.
+
+The change leaves ``scan_en`` 20 - 5.0 = 15.0 ns to go from the port to
+every scan enable and test enable before the next edge reaches the
+``clk`` port. The allowance at a pin is that time less the pin's setup
+time (at most 0.78 ns in the slow corner's tables) and the 0.25 ns
+setup uncertainty, plus the clock's arrival at the pin, so it is at
+least 13.97 ns. On the hold side the change comes 20 ns after the edge
+before it, and it must not reach a pin before that edge's clock has
+arrived there and the pin's hold time and the 0.05 ns hold uncertainty
+have passed. The cycle without a pulse is needed for that. A change
+from 0 ns after the last shift edge, in that edge's own cycle, would
+reach 4,001 of the base layout's 9,724 scan and test enables too early
+at the fast corner, by up to 0.565 ns (run T1).
+
+On the final layouts of both revisions ``scan_en`` reaches every pin
+within 3.23 ns of the change, at the slow corner with the port drive and
+derates of the shift mode, which leaves at least 12.58 ns (run T1).
+
 Respin revision
 ---------------
 

@@ -1031,12 +1031,13 @@ These cases follow from the enables:
 * In the last cycle of ``rst_link`` the tail reads as 0, so a word
   taken then is written to entry 0 of its queue. An epoch word taken
   then also loads ``epoch_count``, ahead of its reset value.
-* ``scan_en`` is a constant in each mode and is not timed across the
-  change of mode. The test enable of every gate is ``scan_en``, so every
-  gate is open through the shift mode. The tester changes ``scan_en``
-  between the last shift edge and the capture edge, as the scan
-  flip-flops' own scan enables need, and from the first edge with
-  ``scan_en`` low the gates follow their enables.
+* ``scan_en`` is a constant in each mode. The tester changes it one
+  scan clock period after the last shift edge and one period before the
+  capture edge, in a cycle without a clock pulse, and returns it to 1
+  in the same way before the next load (interface specification,
+  section Scan test). The test enable of every gate is ``scan_en``, so
+  every gate is open through the shift mode, and from the first edge
+  with ``scan_en`` low the gates follow their enables.
 * The respin's TOT cut changes only the D input of ``vb_vote``, which is
   on ``clk``. The bank gates take the vote bus's slot as their enable and
   follow the cut. The adjacent-beta suppression changes the send

@@ -12,8 +12,8 @@ XCHECK_RTL = $(PYTHON) scripts/xcheck.py $(addprefix --model ,$(SIM_MODELS)) --s
 XCHECK_GATE = $(PYTHON) scripts/xcheck.py $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_GATE_RUN)'
 XCHECK_SEQUENCE = --sequence-start='$(SIM_SEQUENCE_START)' --sequence-scope='$(SIM_SEQUENCE_SCOPE)'
 
-.PHONY: scan_shift xcheck random_starts random_starts_early reset_starts test_scan_shift test_xcheck test_random_starts \
-	test_reset_starts test_dft_checks
+.PHONY: scan_shift xcheck random_starts random_starts_early reset_starts scan_enable_timing test_scan_shift test_xcheck \
+	test_random_starts test_reset_starts test_scan_enable_timing test_dft_checks
 
 # scan shift through every chain
 scan_shift: $(NETLIST)
@@ -62,6 +62,18 @@ RESET_STARTS = $(PYTHON) scripts/reset_starts.py --simulator '$(SIM_RTL_RUN)'
 reset_starts:
 	$(RESET_STARTS) --work $(DFT)/reset_starts
 
+# scan_en from its port to every scan enable and test enable across the
+# change of mode, on a final layout: LAYOUT_DEF=$(RESPIN)/final.def
+# DFT=build/dft-respin for the respin
+LAYOUT_DEF ?= $(BACKEND)/final.def
+SCAN_ENABLE_TIMING = $(VIEWER_RUN) -threads 4 scripts/scan_enable_timing.tcl
+SCAN_ENABLE_LINES := ^(scan_enable|  (setup|hold) )
+scan_enable_timing: $(LAYOUT_DEF)
+	@mkdir -p $(DFT)
+	SCAN_ENABLE_DEF=$(LAYOUT_DEF) FLOW_BUILD=$(DFT) $(SCAN_ENABLE_TIMING) > $(DFT)/scan_enable_timing.log 2>&1 \
+		|| { grep -E '$(SCAN_ENABLE_LINES)' $(DFT)/scan_enable_timing.log; tail -3 $(DFT)/scan_enable_timing.log; exit 1; }
+	grep -E '$(SCAN_ENABLE_LINES)' $(DFT)/scan_enable_timing.log
+
 # A test passes only when its check fails on the bad input with exit code 1
 # and the expected message. The arguments are the command, the log and the
 # message.
@@ -100,5 +112,27 @@ test_reset_starts:
 	mkdir -p $(DFT)/cases
 	git show $(RELEASE_1_0):rtl/htt_reset_ctrl.sv > $(RELEASE_1_0_RESET_CTRL)
 	@$(call expect_failure,$(RESET_STARTS) --source $(RELEASE_1_0_RESET_CTRL) --registers $(RELEASE_1_0_REGISTERS) --work $(DFT)/cases/reset_starts,$(DFT)/cases/reset_starts.log,FAIL start rst_low=1 rst_low_last=1 ended=0 step=5: word 0 of bank 0 .* gets no clear slot)
+
+# The layout with three pins cut off scan_en, the layout without the scan_en
+# tree, and a protocol that changes scan_en with the last shift edge and
+# captures 2 ns later. The cases are made from a final layout, which the
+# landing checks do not build, so the target stands apart from
+# test_dft_checks.
+SCAN_ENABLE_CASES := $(DFT)/cases/scan_enable
+SCAN_ENABLE_CUT := scan_enable setup slow: FAIL, 3 of [0-9]* pins have no arrival from scan_en
+SCAN_ENABLE_LATE := scan_enable setup slow: FAIL, \([0-9]*\) of \1 pins miss the allowance
+SCAN_ENABLE_SETUP := scan_enable setup slow: FAIL, [0-9]* of [0-9]* pins miss the allowance
+SCAN_ENABLE_HOLD := scan_enable hold fast: FAIL, [0-9]* of [0-9]* pins miss the allowance
+SCAN_ENABLE_CASE = SCAN_ENABLE_DEF=$(SCAN_ENABLE_CASES)/$(1).def FLOW_BUILD=$(SCAN_ENABLE_CASES)/$(1) $(SCAN_ENABLE_TIMING)
+SCAN_ENABLE_WINDOWS = SCAN_ENABLE_DEF=$(LAYOUT_DEF) SCAN_ENABLE_SETUP_WINDOW=2.0 SCAN_ENABLE_HOLD_WINDOW=0 \
+	FLOW_BUILD=$(SCAN_ENABLE_CASES)/windows $(SCAN_ENABLE_TIMING)
+test_scan_enable_timing: $(LAYOUT_DEF)
+	mkdir -p $(SCAN_ENABLE_CASES)
+	SCAN_ENABLE_DEF=$(LAYOUT_DEF) SCAN_ENABLE_CASES=$(SCAN_ENABLE_CASES) $(VIEWER_RUN) scripts/scan_enable_cases.tcl \
+		> $(SCAN_ENABLE_CASES)/cases.log 2>&1 || { tail -5 $(SCAN_ENABLE_CASES)/cases.log; exit 1; }
+	@$(call expect_failure,$(call SCAN_ENABLE_CASE,cut),$(SCAN_ENABLE_CASES)/cut.log,$(SCAN_ENABLE_CUT))
+	@$(call expect_failure,$(call SCAN_ENABLE_CASE,no_tree),$(SCAN_ENABLE_CASES)/no_tree.log,$(SCAN_ENABLE_LATE))
+	@$(call expect_failure,$(SCAN_ENABLE_WINDOWS),$(SCAN_ENABLE_CASES)/windows.log,$(SCAN_ENABLE_HOLD))
+	grep -e '$(SCAN_ENABLE_SETUP)' $(SCAN_ENABLE_CASES)/windows.log
 
 test_dft_checks: test_scan_shift test_xcheck test_random_starts test_reset_starts
