@@ -136,6 +136,103 @@ block's drop for the feed pattern that the chip uses. The runs are
 build/signoff/drop-pitch150, drop-pitch300 and drop-ends on layout R5,
 the layout that W6 signed off.
 
+Fill and density
+----------------
+
+The block carries no metal, Activ or GatPoly fill. Its rows are closed
+with the kit's filler cells, which draw Activ and GatPoly, and the
+sixteen SRAM macros are the kit's layouts as delivered. Fill and the
+kit's density rules belong to the chip. They are checked on the chip's
+GDS after the chip's fill, with this block merged in as a hard block
+that brings no fill of its own.
+
+The chip's fill may use these layers over the block, at the kit's fill
+distances from the block's shapes:
+
+- TopMetal2 over the whole block, which draws nothing there
+- TopMetal1 between the supply straps
+- Metal5 between the grid straps and the signal wires, over the macros
+  as well
+- Metal1 to Metal4, Activ and GatPoly outside the outlines of the
+  sixteen macro instances
+
+Fill must stay out of the macro outlines on Metal1 to Metal4, Activ and
+GatPoly, because the macros are the kit's finished layouts and their
+LEF views block Metal1 to Metal4. The GDS draws no no-fill shapes, so
+the chip's fill must take these outlines from the instances of
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+itself. The block's parasitic and timing views were extracted without
+fill, so the chip should time the block with its fill in. The block's
+worst setup slack is +0.301 ns at the slow corner (run W14).
+
+Alone, the block reaches the densities below (run D1, ``make density``
+on the base, the kit's density deck through the sign-off command). Each
+global density is taken over the whole die of 4,975,068 um2, macros
+included. The windows are 800 x 800 um on a 400 um step, 24 in all. The
+block is below every minimum on Activ and the metals and above no
+maximum, so ``make density`` fails on it. LBE.i and the slit rules
+(Slt.i) pass, since the block draws no LBE and no metal plate that
+needs slits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density of the block
+     - global rule
+     - 800 um windows
+     - window rule
+   * - Activ
+     - 32.54%
+     - 35 to 55% (AFil.g, AFil.g1)
+     - all 24 within
+     - 25 to 65% (AFil.g2, AFil.g3)
+   * - GatPoly
+     - 21.43%
+     - at least 15% (GFil.g)
+     -
+     -
+   * - Metal1
+     - 25.76%
+     - 35 to 60% (M1.j, M1.k)
+     - 22 within, 2 at 24.52% and 24.81%
+     - 25 to 75% (M1Fil.h, M1Fil.k)
+   * - Metal2
+     - 18.04%
+     - 35 to 60% (M2.j, M2.k)
+     - all 24 below, 13.95% to 21.77%
+     - 25 to 75% (M2Fil.h, M2Fil.k)
+   * - Metal3
+     - 20.90%
+     - 35 to 60% (M3.j, M3.k)
+     - 1 within, 23 below, 16.64% to 24.26%
+     - 25 to 75% (M3Fil.h, M3Fil.k)
+   * - Metal4
+     - 20.10%
+     - 35 to 60% (M4.j, M4.k)
+     - all 24 below, 16.12% to 23.52%
+     - 25 to 75% (M4Fil.h, M4Fil.k)
+   * - Metal5
+     - 10.47%
+     - 35 to 60% (M5.j, M5.k)
+     - all 24 below, 8.11% to 14.09%
+     - 25 to 75% (M5Fil.h, M5Fil.k)
+   * - TopMetal1
+     - 5.86%
+     - 25 to 70% (TM1.c, TM1.d)
+     -
+     -
+   * - TopMetal2
+     - 0%
+     - 25 to 70% (TM2.c, TM2.d)
+     -
+     -
+
+The sparsest window, x 0 to 800 um and y 400 to 1,200 um, holds the
+west strip and the link receiver between the hit buffer macros. The
+respin, which differs only in the wires and vias of Metal1 to Metal5,
+was not measured.
+
 Test
 ----
 

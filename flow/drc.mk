@@ -24,3 +24,37 @@ drc_extra_$(1): $(DRC_EXTRA)/$(1)/extra_drc.toml $(3)/final.gds
 endef
 $(eval $(call drc_extra_revision,base,signoff/htt.toml,$(BACKEND)))
 $(eval $(call drc_extra_revision,respin,signoff/htt_respin.toml,$(RESPIN)))
+
+# The kit's density rules, on the final GDS of both revisions
+# The block carries no fill, so the rules fail on it alone, and these runs
+# measure the densities that the chip's fill starts from. DENSITY_BASE and
+# DENSITY_RESPIN can name another folder that holds final.gds and final.def,
+# which is then read without a rebuild.
+DENSITY := build/density
+DENSITY_OUT := build/signoff/density
+DENSITY_JOBS ?= 4
+DENSITY_BASE ?= $(BACKEND)
+DENSITY_RESPIN ?= $(RESPIN)
+
+.PHONY: density density_base density_respin
+
+density: density_base density_respin
+
+define density_revision
+$(DENSITY)/$(1)/density.toml: $(2)
+	@mkdir -p $$(@D)
+	{ echo 'name = "htt-$(1)-density"'; \
+		awk 'BEGIN { top = 1 } /^\[/ { top = 0 } !(top && /^name = /)' $$< | sed '/^\[decks\]$$$$/a density = true'; } > $$@.new
+	test "$$$$(grep -c '^density = ' $$@.new)" = 1 || { echo "density: no single [decks] table to add density to in $$<"; exit 1; }
+	mv $$@.new $$@
+
+density_$(1): $(DENSITY)/$(1)/density.toml $(3)/final.gds
+	signoff run $$< --only drc --out $(DENSITY_OUT)-$(1) -D layout=$(3) -j $(DENSITY_JOBS) -v | tee $(DENSITY)/$(1)/drc.log
+	grep -q '^ *pass deck: ran .*density' $(DENSITY)/$(1)/drc.log || { echo "density: the density deck did not run"; exit 1; }
+	sed -n 's/^.*) : \(Total Area *=.*\|[A-Za-z0-9]* *Density % =.*\)$$$$/\1/p' $(DENSITY_OUT)-$(1)/drc/density.log > $(DENSITY)/$(1)/density.txt
+	test "$$$$(wc -l < $(DENSITY)/$(1)/density.txt)" = 11 || { echo "density: no whole density table in $(DENSITY_OUT)-$(1)/drc/density.log"; exit 1; }
+	cat $(DENSITY)/$(1)/density.txt
+	grep -q '^PASS  drc' $(DENSITY)/$(1)/drc.log
+endef
+$(eval $(call density_revision,base,signoff/htt.toml,$(DENSITY_BASE)))
+$(eval $(call density_revision,respin,signoff/htt_respin.toml,$(DENSITY_RESPIN)))
