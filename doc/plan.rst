@@ -1125,16 +1125,104 @@ Clock structure
 ---------------
 
 The clock enters at the south centre. A trunk on Metal4 and Metal5 with
-a double-width, double-spacing rule runs north up the vote and peak
-channels, and the tree builder drives the leaves from taps in each
-channel, at most eight loads a buffer. The mission caps insertion at
-3.0 ns, and the tree is built to 2.6 ns or less at the slow corner. The
-macro clock pins hang on a shallower point of the tree, 0.6 to 1.0 ns
-ahead of the mean register arrival at the slow corner. That widens the
-SRAM read path and covers most of the SRAM input hold (data hold up to
-1.03 ns and address hold up to 0.85 ns at the slow corner, about 0.4 ns
-at the fast corner, against about 0.35 ns of clock-to-output), so few
-hold buffers are needed.
+a double-width, double-spacing rule runs from the root buffer to one
+channel buffer at the foot of the vote channel and one at the foot of
+the peak channel, and up each channel in spine segments of at most
+eight loads. A spine's loads are the taps, the gate-group buffers and
+the single gates of its half of the block.
+
+.. list-table:: Roots of the register tree
+   :header-rows: 1
+
+   * - root
+     - drives
+     - tree below it
+   * - tap (``sg13g2_buf_8``)
+     - up to 64 ungated flip-flops, grouped by place
+     - built by the tree builder
+   * - clock gate
+     - the flip-flops of its enable
+     - built by the tree builder
+   * - gate-group buffer (``sg13g2_buf_8``)
+     - up to eight gates of one kind with 64 flip-flops or fewer each
+     - none; each gate is a root of its own
+
+The tree builder drives each root's flip-flops with ``sg13g2_buf_2``
+and ``sg13g2_buf_4`` at a slew of 160 ps and eight loads a buffer. It
+balances only inside a root, and the depth of a root's tree follows the
+spread of its flip-flops rather than their number: gates of 24
+flip-flops each had one to three levels, 0.2 ns apart. Each tap and
+each gate is therefore a leaf root, balanced against the others in two
+steps.
+
+#. After the tree is built, the mean arrival of each leaf root's
+   flip-flops at the slow corner is read from placement estimates, and
+   ``sg13g2_buf_2`` stages of about 0.1 ns are added to every root
+   that is early, up to the latest root. A root takes a stage once it is
+   0.065 ns early. A gate whose enable keeps 1.2 ns of slack beyond its
+   stages takes them behind it, on its gated clock, where they toggle
+   only in the cycles in which the gate is enabled. Other gates take
+   them in front of their clock pin, and a gate-group buffer takes the
+   stages that all its gates need. A group or single gate more than
+   0.2 ns behind the median root moves up to its channel buffer first.
+#. After routing, the arrivals are extracted as the layout check reads
+   them, and the clock balance, a placement and metal change, moves
+   each leaf root by whole stages to the target that the fewest stages
+   reach, by adding stages or by removing delay stages of its own. The
+   placement estimates put single roots up to 0.15 ns off, and this
+   step takes that error out.
+
+.. list-table:: Clock targets, slow corner, func mode
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - register skew, latest less earliest arrival over every flip-flop,
+       gated or not
+     - at most 0.30 ns
+   * - insertion delay
+     - at most 3.0 ns
+   * - macro clock pins
+     - 0.6 to 1.0 ns ahead of the mean register arrival
+   * - worst setup slack
+     - at least 0.60 ns
+
+The layout check measures the skew over all flip-flops and also over
+each gate kind of the clock-gate table, and fails above 0.30 ns. The
+macro clock pins hang on a branch of their own from the channel buffers,
+one ``sg13g2_buf_8`` to each facing pair, aimed 0.8 ns ahead of the mean
+register arrival and brought back into the window by the clock balance
+where they leave it. The early macro clock widens the SRAM read path
+and covers most of the SRAM input hold (data hold up to 1.03 ns and
+address hold up to 0.85 ns at the slow corner, about 0.4 ns at the fast
+corner, against about 0.35 ns of clock-to-output).
+
+A gate's clock pin sees each edge earlier than its flip-flops, by the
+delay of the gate and of its own tree. This lead is 0.4 to 1.2 ns at the
+slow corner: short for a gate of a few flip-flops close together, and
+longest for the vote generator's configuration gates, with 799
+flip-flops each. An enable launched by a flip-flop at the common
+arrival therefore has the period less the lead and the latch's setup.
+The enables are timed as ordinary setup checks against the gate's own
+clock pin, with no exception, and the timing repair after the tree and
+at global route works to a margin of 0.75 ns, so that every enable
+path keeps the 0.60 ns of the table. Delay stages behind a gate
+lengthen its lead, so they stand there only where the enable keeps
+1.2 ns of slack beyond them at placement. Stages in front of a gate
+move its clock pin later with its flip-flops and leave the lead as it
+is. At the hold corner the lead works the other way: an enable
+launched at the common arrival reaches a gate whose latch closed before
+it, so the enables have hold margin of their own.
+
+A gated flip-flop feeding an ungated one, or the reverse, sees the same
+clock difference as any two flip-flops, at most the skew, because every
+root ends at the same arrival. Hold is repaired after the tree at both
+corners with ``scan_en`` free, so that shift paths are repaired too, to
+0.1 ns. After the clock balance, an end that falls under 0.08 ns of
+hold margin at either corner gets a delay cell in front of its pin. In
+shift mode every gate is open through its test enable and the tree is
+the same, so the shift paths see the same arrivals at the 20 ns scan
+period.
 
 Power
 -----

@@ -12,11 +12,12 @@ CASES := tests/cases
 # the floorplan sized for 52% of cells and macros.
 UTILIZATION_BAND := --min 45 --max 65
 
-.PHONY: cts route finish gds layout_picture check_clock check_utilization check_spares \
+.PHONY: cts route balance finish gds layout_picture check_clock check_utilization check_spares \
 	check_backend test_backend_checks
 
 cts: $(BACKEND)/cts.odb
 route: $(BACKEND)/route.odb
+balance: $(BACKEND)/balance.odb
 finish: $(BACKEND)/final.gds $(BACKEND)/final.png
 gds: $(BACKEND)/final.gds
 layout_picture: $(BACKEND)/final.png
@@ -36,7 +37,7 @@ $(BACKEND)/place.odb: $(BACKEND_STAMPS)/place.sum
 	cp $(BUILD)/place.odb $@
 
 # layout stages, each from the database of the one before
-SUMMARY := ^(cts|global_route|route|finish|spares)[: ]
+SUMMARY := ^(cts|global_route|route|balance|finish|spares)[: ]
 define backend_stage
 $(BACKEND_STAMPS)/$(1).sum: $(BACKEND)/$(2).odb flow/$(1).tcl $(BACKEND_SETTINGS) $(FUNC_SDC)
 $(BACKEND)/$(3).odb: $(BACKEND_STAMPS)/$(1).sum
@@ -47,7 +48,20 @@ $(BACKEND)/$(3).odb: $(BACKEND_STAMPS)/$(1).sum
 endef
 $(eval $(call backend_stage,cts,place,cts))
 $(eval $(call backend_stage,route,cts,route))
-$(eval $(call backend_stage,finish,route,final))
+
+# The clock balance reads the routed tree's arrivals as the layout check
+# extracts them, and mends them by a metal and placement change.
+$(BACKEND_STAMPS)/balance.sum: $(BACKEND)/route.odb flow/balance.tcl scripts/clock_tree_table.tcl \
+	$(BACKEND_SETTINGS) $(FUNC_SDC)
+$(BACKEND)/balance.odb: $(BACKEND_STAMPS)/balance.sum
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND)/balance
+	CLOCK_DEF=$(BACKEND)/route.def CLOCK_TABLE=$(BACKEND)/balance/route_clock.tsv FLOW_BUILD=$(BACKEND) \
+		$(VIEWER_RUN) scripts/clock_tree_table.tcl > $(BACKEND_LOGS)/balance_table.log 2>&1 \
+		|| { tail -20 $(BACKEND_LOGS)/balance_table.log; exit 1; }
+	BALANCE_TABLE=$(BACKEND)/balance/route_clock.tsv FLOW_BUILD=$(BACKEND) $(PNR_RUN) flow/balance.tcl \
+		> $(BACKEND_LOGS)/balance.log 2>&1 || { grep -h -E '$(SUMMARY)|Error' $(BACKEND_LOGS)/balance.log | tail -20; exit 1; }
+	grep -h -E '$(SUMMARY)' $(BACKEND_LOGS)/balance.log
+$(eval $(call backend_stage,finish,balance,final))
 $(BACKEND)/final.def $(BACKEND)/final.v: $(BACKEND)/final.odb
 
 # GDS merge with the kit's cell and SRAM layouts
@@ -97,3 +111,6 @@ test_backend_checks:
 	! CLOCK_DEF=$(CASES)/clock_chain.def CLOCK_MODES="func $(CASES)/clock_chain.sdc" FLOW_BUILD=$(BACKEND) \
 		$(VIEWER_RUN) scripts/clock_insertion.tcl > $(BACKEND_LOGS)/case_clock.log 2>&1
 	grep 'clock func slow: FAIL, 1 arrivals over 3.0 ns' $(BACKEND_LOGS)/case_clock.log
+	! CLOCK_DEF=tests/layout/clock_skew.def CLOCK_LIMIT=20 CLOCK_MODES="func $(CASES)/clock_chain.sdc" \
+		FLOW_BUILD=$(BACKEND) $(VIEWER_RUN) scripts/clock_insertion.tcl > $(BACKEND_LOGS)/case_skew.log 2>&1
+	grep 'clock func slow: FAIL, register skew 4.480 ns over 0.30 ns' $(BACKEND_LOGS)/case_skew.log

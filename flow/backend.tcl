@@ -90,3 +90,23 @@ proc report_insertion {stage} {
   }
   dict create offsets $slow latest $latest
 }
+
+# clock sinks below a branch root, and their mean arrival at the slow corner
+proc branch_sinks {pin} {
+  set found {}
+  foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      if {[dict exists $::clock_pins [get_full_name $load]]} {
+        lappend found $load
+      } else {
+        lappend found {*}[branch_sinks $load]
+      }
+    }
+  }
+  return $found
+}
+
+proc branch_arrival {root} {
+  set times [lmap pin [dict get $::branches $root] { clock_arrival $pin slow }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}

@@ -131,8 +131,10 @@ lappend trunk_insts $channel_buffer(vote) $channel_buffer(peak)
 lappend trunk_nets [output_net $channel_buffer(vote)] [output_net $channel_buffer(peak)]
 
 # register taps
+# Compact taps keep the spread inside each tap's own tree small; the tree
+# builder balances only inside a tap, and the delays below balance the taps.
 set tap_buffer sg13g2_buf_8
-set sinks_per_tap 400
+set sinks_per_tap 64
 set tap_count [expr {max(2, round([llength $registers] / double($sinks_per_tap)))}]
 set loads(vote) {}
 set loads(peak) {}
@@ -174,6 +176,7 @@ foreach item $gates {
   }
 }
 set gate_groups {}
+set group_members {}
 dict for {kind items} $kinds {
   if {[llength $items] == 1} {
     lappend spine_gates {*}$items
@@ -192,6 +195,7 @@ dict for {kind items} $kinds {
     $inst setLocation [expr {[dbu $x] - [[$inst getMaster] getWidth] / 2}] [dbu $y]
     $inst setPlacementStatus PLACED
     lappend gate_groups [list $x $y [$inst findITerm A]]
+    lappend group_members [lmap item $group { lindex $item 2 }]
   }
 }
 puts "clock gates: [llength $spine_gates] on the spines, [expr {[llength $gates] - [llength $spine_gates]}] in [llength $gate_groups] groups"
@@ -331,28 +335,6 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# Each tap, clock gate and macro pair is the root of a branch. Buffers in front
-# of the early roots bring every register branch to the latest one, and every
-# macro pair to the aim ahead of the mean register arrival.
-proc branch_sinks {pin} {
-  set found {}
-  foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
-    foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
-      if {[dict exists $::clock_pins [get_full_name $load]]} {
-        lappend found $load
-      } else {
-        lappend found {*}[branch_sinks $load]
-      }
-    }
-  }
-  return $found
-}
-
-proc branch_arrival {root} {
-  set times [lmap pin [dict get $::branches $root] { clock_arrival $pin slow }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
 proc hold_trunk {state} {
   foreach net $::trunk_nets { $net setDoNotTouch $state }
   foreach inst $::trunk_insts { $inst setDoNotTouch $state }
@@ -362,9 +344,16 @@ set clock_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set clock_pins [get_full_name $pin] 1
 }
+
+# Every tap and every clock gate is a leaf root, balanced on its own, and each
+# macro pair is a root aimed ahead of the mean register arrival. A gate group's
+# buffer is a shared root above its gates: it takes the delay that all its
+# gates need, and each gate the rest.
 set roots {}
 set root_iterms {}
 set gate_iterms {}
+set group_roots {}
+set parent {}
 for {set index 0} {$index < $tap} {incr index} {
   lappend roots clock_tap_$index/A register
   dict set root_iterms clock_tap_$index/A [[$block findInst clock_tap_$index] findITerm A]
@@ -377,11 +366,18 @@ foreach item $spine_gates {
   dict set gate_iterms $root $iterm
 }
 for {set index 0} {$index < [llength $gate_groups]} {incr index} {
-  set root clock_gates_$index/A
+  set group clock_gates_$index/A
   set iterm [lindex $gate_groups $index 2]
-  lappend roots $root register
-  dict set root_iterms $root $iterm
-  dict set gate_iterms $root $iterm
+  dict set root_iterms $group $iterm
+  dict set gate_iterms $group $iterm
+  dict set group_roots $group {}
+  foreach member [lindex $group_members $index] {
+    set root "[plain [[$member getInst] getName]]/CLK"
+    lappend roots $root register
+    dict set root_iterms $root $member
+    dict lappend group_roots $group $root
+    dict set parent $root $group
+  }
 }
 for {set index 0} {$index < $pair} {incr index} {
   lappend roots clock_macro_$index/A macro
@@ -390,6 +386,9 @@ for {set index 0} {$index < $pair} {incr index} {
 set branches {}
 foreach {root kind} $roots {
   dict set branches $root [branch_sinks [get_pins $root]]
+}
+dict for {group members} $group_roots {
+  dict set branches $group [concat {*}[lmap member $members { dict get $branches $member }]]
 }
 
 # clock gates far behind the other branches move up to the channel buffer
@@ -401,13 +400,13 @@ foreach {root kind} $roots {
 }
 set median [lindex [lsort -real [dict values $times]] [expr {[dict size $times] / 2}]]
 dict for {root iterm} $gate_iterms {
-  set behind [expr {[dict get $times $root] - $median}]
+  set lag [expr {[branch_arrival $root] - $median}]
   set side [expr {[string match *vote* [[$iterm getNet] getName]] ? "vote" : "peak"}]
   set channel_loads [llength [[output_net $channel_buffer($side)] getITerms]]
-  if {$behind > $promote_beyond && $channel_loads <= $max_fanout} {
+  if {$lag > $promote_beyond && $channel_loads <= $max_fanout} {
     $iterm disconnect
     $iterm connect [output_net $channel_buffer($side)]
-    puts [format "cts: %s is %.3f ns behind the median branch and moves up to the %s channel buffer" $root $behind $side]
+    puts [format "cts: %s is %.3f ns behind the median branch and moves up to the %s channel buffer" $root $lag $side]
   }
 }
 estimate_parasitics -placement
@@ -415,12 +414,25 @@ estimate_parasitics -placement
 set macro_offset {0.6 1.0}
 set insertion_limit 3.0
 set delay_buffer sg13g2_buf_2
-set balance_rounds 3
+set balance_rounds 4
 set stage_delay 0.1
 
 # The aim is the middle of the window: placement estimates and both extractions
 # of the routed layout place the macros within about 0.15 ns of it.
 set macro_aim 0.8
+
+# A root takes a stage once it is 0.65 of a stage ahead, so that a branch ends
+# at most that far ahead of the latest and little behind it.
+set stage_round 0.35
+
+# Stages behind a gate take their delay from its enable path, which keeps this
+# much of its slack at placement, for the specification's 0.60 ns and the
+# estimates' error.
+set enable_reserve 1.2
+
+proc stage_count {need} {
+  expr {$need > 0 ? int(floor($need / $::stage_delay + $::stage_round)) : 0}
+}
 
 set added 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -429,32 +441,80 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     dict set times $root [branch_arrival $root]
   }
   set latest 0.0
+  set earliest 1e9
   set weighted 0.0
   set sinks 0
   foreach {root kind} $roots {
     if {$kind ne "register"} continue
     set count [llength [dict get $branches $root]]
     set latest [expr {max($latest, [dict get $times $root])}]
+    set earliest [expr {min($earliest, [dict get $times $root])}]
     set weighted [expr {$weighted + $count * [dict get $times $root]}]
     incr sinks $count
   }
   set macro_target [expr {$weighted / $sinks - $macro_aim}]
+  # A gate whose enable has time to spare takes its stages behind it, on its
+  # gated clock, where they toggle only in the gate's enabled cycles. In a
+  # group with gates of the other kind, the stages that every member needs
+  # stand in front of the group buffer.
   set stages {}
+  set behind {}
+  set shared {}
+  foreach {root kind} $roots {
+    if {$kind ne "register" || ![string match */CLK $root]} continue
+    set need [expr {$latest - [dict get $times $root]}]
+    set enable [get_property [get_pins [string range $root 0 end-4]/GATE] slack_max]
+    if {$enable - $need > $enable_reserve} { dict set behind $root 1 }
+  }
+  dict for {group members} $group_roots {
+    set fronts 0
+    foreach member $members {
+      if {![dict exists $behind $member]} { incr fronts }
+    }
+    set count 0
+    if {$fronts} {
+      set least [tcl::mathfunc::min {*}[lmap member $members { expr {$latest - [dict get $times $member]} }]]
+      set count [expr {$least > 0 ? int(floor($least / $stage_delay)) : 0}]
+    }
+    dict set shared $group $count
+    if {$count > 0} { dict set stages $group $count }
+  }
   foreach {root kind} $roots {
     set target [expr {$kind eq "register" ? $latest : $macro_target}]
-    set count [expr {int(floor(([dict get $times $root] < $target ? $target - [dict get $times $root] : 0) / $stage_delay))}]
+    set need [expr {$target - [dict get $times $root]}]
+    if {[dict exists $parent $root]} {
+      set need [expr {$need - [dict get $shared [dict get $parent $root]] * $stage_delay}]
+    }
+    set count [stage_count $need]
     if {$count > 0} { dict set stages $root $count }
   }
-  puts [format "cts: balance round %d, latest register branch %.3f ns, %d roots take buffers" $round $latest [dict size $stages]]
+  puts [format "cts: balance round %d, register branches %.3f to %.3f ns, %d roots take buffers, %d gates behind" \
+    $round $earliest $latest [dict size $stages] [dict size $behind]]
+  if {$round == 0} {
+    set order [lsort -real -stride 2 -index 1 [concat {*}[lmap {root kind} $roots {
+      if {$kind ne "register"} continue
+      list $root [dict get $times $root]
+    }]]]
+    foreach {root time} [concat [lrange $order 0 9] [lrange $order end-9 end]] {
+      puts [format "cts: branch %s %.3f ns, %d sinks" $root $time [llength [dict get $branches $root]]]
+    }
+  }
   if {![dict size $stages]} break
-  set before $times
+  set before {}
+  dict for {root count} $stages {
+    dict set before $root [branch_arrival $root]
+  }
   # The delays stand beside their root, so that the long wire up to it keeps
   # the trunk's rule.
   dict for {root count} $stages {
-    set pin [get_pins $root]
+    set pins [list [get_pins $root]]
+    if {[dict exists $behind $root]} {
+      set gclk [get_pins [string range $root 0 end-4]/GCLK]
+      set pins [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"]
+    }
     set location [iterm_xy [dict get $root_iterms $root]]
     for {set stage 0} {$stage < $count} {incr stage} {
-      set inst [insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] -location $location \
+      set inst [insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location $location \
         -buffer_name clock_delay_$added -net_name clk_delay_$added]
       lappend trunk_insts [[ord::get_db_block] findInst [get_full_name $inst]]
       incr added
@@ -464,6 +524,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
   set gains {}
   dict for {root count} $stages {
+    if {[dict exists $parent $root] && [dict exists $stages [dict get $parent $root]]} continue
     lappend gains [expr {([branch_arrival $root] - [dict get $before $root]) / $count}]
   }
   set stage_delay [expr {max(0.02, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
@@ -492,7 +553,7 @@ report_corners cts
 # repair with the scan enable free, so that shift paths get hold repair too
 set hold_margin 0.1
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 check_placement -verbose

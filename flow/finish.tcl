@@ -3,7 +3,7 @@ source $flow_dir/stage.tcl
 source $flow_dir/backend.tcl
 
 set ::clock_tree_built 1
-load_stage route $func_sdc
+load_stage balance $func_sdc
 set_thread_count 8
 
 # Fill cells only: the kit's decap cells break rule M1.b.
@@ -32,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "finish: $cells cells and macros, $fill fill cells"
 
-read_spef $build_dir/route.spef
+read_spef $build_dir/balance.spef
 report_stage final
 report_corners final
 save_stage final

@@ -44,7 +44,7 @@ report_corners global_route
 unset_case_analysis [get_ports $scan_enable]
 global_route -start_incremental
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 set_case_analysis 0 [get_ports $scan_enable]

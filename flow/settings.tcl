@@ -98,6 +98,11 @@ set tie_separation 2.0
 set max_slew_margin 10
 set max_cap_margin 10
 
+# clock tree and routing
+# Setup is repaired to this margin after the tree and at global route, so that
+# the routed layout keeps the specification's 0.6 ns.
+set setup_margin 0.75
+
 # report
 set path_count 20
 set image_width 2400

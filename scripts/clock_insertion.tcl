@@ -3,6 +3,8 @@ source $flow_dir/stage.tcl
 
 set def $::env(CLOCK_DEF)
 set limit [expr {[info exists ::env(CLOCK_LIMIT)] ? $::env(CLOCK_LIMIT) : 3.0}]
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW)] ? $::env(CLOCK_SKEW) : 0.30}]
+set macro_window [expr {[info exists ::env(CLOCK_MACRO_WINDOW)] ? $::env(CLOCK_MACRO_WINDOW) : {0.6 1.0}}]
 set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : "func $func_sdc shift $shift_sdc"}]
 
 # Each mode is timed in a session of its own, as sign-off does: without a
@@ -23,7 +25,8 @@ if {![info exists ::env(CLOCK_MODE)]} {
     puts "clock insertion: FAIL in [join $failed {, }]"
     exit 1
   }
-  puts "clock insertion: pass, every arrival within $limit ns"
+  puts "clock insertion: pass, every arrival within $limit ns; at the slow corner, register skew within $skew_limit ns\
+    and macro pins [join $macro_window { to }] ns ahead of the mean"
   exit 0
 }
 set mode $::env(CLOCK_MODE)
@@ -68,6 +71,32 @@ proc arrival {pin corner} {
   expr {($early + $late) / 2.0}
 }
 
+# the clock gate above a register, with its indices taken out, or free
+proc gate_kind {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return free }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return free }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      return [list [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[]}] [$inst getName]]
+    }
+    set iterm ""
+    foreach name {A CLK} {
+      if {[$inst findITerm $name] ne "NULL"} {
+        set iterm [$inst findITerm $name]
+        break
+      }
+    }
+    if {$iterm eq ""} { return free }
+  }
+}
+
 set db [ord::get_db]
 set pins [all_registers -clock_pins]
 if {![llength $pins]} { fail "no register clock pin in $def" }
@@ -77,6 +106,7 @@ foreach corner $corners {
   set macros {}
   set over {}
   set unclocked 0
+  set kinds {}
   foreach pin $pins {
     set time [arrival $pin $corner]
     if {$time eq ""} {
@@ -87,6 +117,11 @@ foreach corner $corners {
       lappend macros $time
     } else {
       lappend registers $time
+      if {$corner eq "slow"} {
+        lassign [gate_kind $pin] kind gate
+        dict lappend kinds $kind $time
+        if {$gate ne ""} { dict set gates($kind) $gate 1 }
+      }
     }
     if {$time > $limit} { lappend over [get_full_name $pin] }
   }
@@ -104,6 +139,33 @@ foreach corner $corners {
     append line ", no macro pins"
   }
   puts $line
+  if {$corner eq "slow"} {
+    set skew [expr {$high - $low}]
+    foreach kind [lsort [dict keys $kinds]] {
+      set times [dict get $kinds $kind]
+      set least [tcl::mathfunc::min {*}$times]
+      set most [tcl::mathfunc::max {*}$times]
+      puts [format "clock %s slow group %s: %d registers%s, %.3f to %.3f ns, spread %.3f ns" $mode $kind \
+        [llength $times] [expr {$kind eq "free" ? "" : ", [dict size $gates($kind)] gates"}] $least $most \
+        [expr {$most - $least}]]
+    }
+    if {[llength $macros]} {
+      lassign $macro_window least most
+      set outside 0
+      foreach offset $offsets {
+        if {$offset < $least || $offset > $most} { incr outside }
+      }
+      if {$outside} {
+        puts [format "clock %s slow: FAIL, %d macro pins outside %.1f to %.1f ns ahead of the mean" $mode \
+          $outside $least $most]
+        set failed 1
+      }
+    }
+    if {$skew > $skew_limit} {
+      puts [format "clock %s slow: FAIL, register skew %.3f ns over %.2f ns" $mode $skew $skew_limit]
+      set failed 1
+    }
+  }
   if {$unclocked} {
     puts "clock $mode $corner: FAIL, $unclocked clock pins have no arrival"
     set failed 1
