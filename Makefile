@@ -156,7 +156,7 @@ SIGNOFF_FLAGS ?= -j 4
 power_sources: $(BACKEND)/final.def
 	$(PYTHON) scripts/power_sources.py $< > signoff/power_sources.toml
 
-signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend check_floorplan power_sources \
+signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend clock_table check_floorplan power_sources \
 	respin equiv_respin respin_timing respin_map xor views
 	$(MAKE) reset_starts
 	$(MAKE) scan_shift xcheck scan_enable_timing test_scan_enable_timing NETLIST=$(BACKEND)/final.v \

@@ -12,7 +12,7 @@ CASES := tests/cases
 # the floorplan sized for 52% of cells and macros.
 UTILIZATION_BAND := --min 45 --max 65
 
-.PHONY: cts route balance finish gds layout_picture check_clock check_utilization check_spares \
+.PHONY: cts route balance finish gds layout_picture check_clock check_utilization check_spares clock_table \
 	check_backend test_backend_checks
 
 cts: $(BACKEND)/cts.odb
@@ -25,6 +25,7 @@ check_clock: $(BACKEND_STAMPS)/check_clock.done
 check_utilization: $(BACKEND_STAMPS)/check_utilization.done
 check_spares: $(BACKEND_STAMPS)/check_spares.done
 check_backend: check_clock check_utilization check_spares
+clock_table: $(BACKEND)/reports/clock_table.rst
 
 $(BACKEND_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -86,6 +87,21 @@ $(BACKEND_STAMPS)/check_clock.done: $(BACKEND_STAMPS)/check_clock.sum
 		> $(BACKEND_LOGS)/check_clock.log 2>&1 || { grep '^clock' $(BACKEND_LOGS)/check_clock.log; exit 1; }
 	grep '^clock' $(BACKEND_LOGS)/check_clock.log
 	touch $@
+
+# Clock arrival by root, gate kind and level, with the worst setup paths,
+# for the run records: CLOCK_TABLE_RUN names the run.
+CLOCK_TABLE_RUN ?= unnamed
+$(BACKEND_STAMPS)/clock_table.sum: $(BACKEND)/final.def scripts/clock_tree_table.tcl scripts/clock_tables.py \
+	$(BACKEND_SETTINGS) $(FUNC_SDC)
+$(BACKEND)/reports/clock_table.rst: $(BACKEND_STAMPS)/clock_table.sum
+	@mkdir -p $(@D)
+	CLOCK_DEF=$(BACKEND)/final.def CLOCK_TABLE=$(BACKEND)/reports/clock_table.tsv FLOW_BUILD=$(BACKEND) \
+		$(VIEWER_RUN) scripts/clock_tree_table.tcl > $(BACKEND_LOGS)/clock_table.log 2>&1 \
+		|| { tail -20 $(BACKEND_LOGS)/clock_table.log; exit 1; }
+	$(PYTHON) scripts/clock_tables.py $(BACKEND)/reports/clock_table.tsv \
+		--paths $(BACKEND)/reports/clock_table.tsv.setup.rpt --run "$(CLOCK_TABLE_RUN)" \
+		--title "Clock tree of the final layout" > $@.new
+	mv $@.new $@
 
 $(BACKEND_STAMPS)/check_utilization.sum: $(BACKEND)/final.def scripts/utilization.py
 $(BACKEND_STAMPS)/check_utilization.done: $(BACKEND_STAMPS)/check_utilization.sum

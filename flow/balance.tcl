@@ -261,6 +261,13 @@ for {set round 0} {$round < 3} {incr round} {
 if {[llength [short_ends]]} {
   error "balance: [llength [short_ends]] ends still under the hold margin after three rounds"
 }
+# The moves can take setup slack from enables and other paths between roots,
+# and nothing repairs setup after them.
+set setup_goal 0.60
+if {[worst_slack -max -scene slow] < $setup_goal} {
+  error [format "balance: setup slack %.3f ns at the slow corner after the clock balance, under %.2f ns" \
+    [worst_slack -max -scene slow] $setup_goal]
+}
 foreach corner {slow fast} {
   if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
     error "balance: timing missed at the $corner corner after the clock balance"

@@ -115,7 +115,7 @@ test_reset_starts:
 
 # The layout with three pins cut off scan_en, the layout without the scan_en
 # tree, and a protocol that changes scan_en with the last shift edge and
-# captures 2 ns later. The cases are made from a final layout, which the
+# captures 0.5 ns later. The cases are made from a final layout, which the
 # landing checks do not build, so the target stands apart from
 # test_dft_checks.
 SCAN_ENABLE_CASES := $(DFT)/cases/scan_enable
@@ -124,7 +124,7 @@ SCAN_ENABLE_LATE := scan_enable setup slow: FAIL, \([0-9]*\) of \1 pins miss the
 SCAN_ENABLE_SETUP := scan_enable setup slow: FAIL, [0-9]* of [0-9]* pins miss the allowance
 SCAN_ENABLE_HOLD := scan_enable hold fast: FAIL, [0-9]* of [0-9]* pins miss the allowance
 SCAN_ENABLE_CASE = SCAN_ENABLE_DEF=$(SCAN_ENABLE_CASES)/$(1).def FLOW_BUILD=$(SCAN_ENABLE_CASES)/$(1) $(SCAN_ENABLE_TIMING)
-SCAN_ENABLE_WINDOWS = SCAN_ENABLE_DEF=$(LAYOUT_DEF) SCAN_ENABLE_SETUP_WINDOW=2.0 SCAN_ENABLE_HOLD_WINDOW=0 \
+SCAN_ENABLE_WINDOWS = SCAN_ENABLE_DEF=$(LAYOUT_DEF) SCAN_ENABLE_SETUP_WINDOW=0.5 SCAN_ENABLE_HOLD_WINDOW=0 \
 	FLOW_BUILD=$(SCAN_ENABLE_CASES)/windows $(SCAN_ENABLE_TIMING)
 test_scan_enable_timing: $(LAYOUT_DEF)
 	mkdir -p $(SCAN_ENABLE_CASES)
