@@ -12,7 +12,10 @@ of the signed-off base revision gave the findings V1 to V4, and the
 change that V1 made to the section Latency was reviewed once more in the
 same way (D1 to D7), as was the reset from power-up after release 1.0
 (U1 to U8). For release 1.2 the clock gates were reviewed (G1 to G11),
-and a reading of release 1.1 gave the findings V6 to V8.
+and a reading of release 1.1 gave the findings V6 to V8. A reading of
+release 1.2 gave the findings V9 to V12, and for release 1.3 the clock
+structure and the clock-gate table were reviewed again (K1 to K13), in
+place of the lost G12.
 
 Each row names the bench run (``+test=NAME`` of the testbench, see
 doc/verification.rst) or the layout run that covers it.
@@ -691,4 +694,224 @@ Findings on release 1.1
      - One figure, with its run: 33,466 cells, 31,098 without synthesis
        buffers (W14), in both places.
      - README, W14
+
+Findings on release 1.2
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V9
+     - Both sign-off configurations listed the peak finder's bank
+       queues, order queue and fills as retimed, though synthesis had
+       not moved them. The entry stood in because the sign-off RTL
+       reader flattened the two-dimensional queues and could not pair
+       their bits by name.
+     - medium
+     - Each bank-queue and order-queue slot declares its own registers
+       in its generate block, so the reader pairs them; the retimed
+       entry is gone from both configurations. Equivalence proves the
+       new RTL equal to release 1.2's netlist, and the cell count and
+       the 199 gates are unchanged. The rtl check proves 33,767 of
+       33,769 compare points of the base and 33,790 of 33,793 of the
+       respin; the middle bits of the peak finder's ``waiting`` count
+       rest on 20,000 random cycles, as they did with the entry.
+     - make equiv, the locked testbench, W18 and W19 (rtl check)
+   * - V10
+     - ``scan_en`` is a case constant in both modes, so its arrival at
+       the scan enables and the gates' test enables was timed nowhere,
+       and the change from shift to capture was left to the tester
+       without numbers (G9).
+     - low
+     - The interface specification (section Scan test) states the
+       protocol: ``scan_en`` changes in a cycle without a clock pulse,
+       one scan period after the last shift edge and one before the
+       capture edge. ``make scan_enable_timing`` times ``scan_en``
+       uncased on each final layout against it, and fails on a missed
+       allowance, a pin without an arrival or a pin count that differs
+       from the netlist; ``make signoff`` runs it on both revisions and
+       its failing cases on the base.
+     - T1 on release 1.2's layouts, T2 in W18 and W19
+   * - V11
+     - The README said that the density rules were not run, without a
+       reason.
+     - low
+     - ``make density`` runs the kit's density rules through the
+       sign-off command. Without fill the block is below every minimum
+       from Activ to TopMetal2 and over no maximum, so fill and density
+       are left to the chip; the integration notes (section Fill and
+       density) give the layers open to the chip's fill and the block's
+       own densities.
+     - D1
+   * - V12
+     - G12 of release 1.2's review was not recorded, since the report
+       broke off.
+     - low
+     - The clock structure and the clock-gate table were reviewed again
+       for release 1.3 (K1 to K13 below).
+     - K1 to K13
+
+Review of the clock tree
+------------------------
+
+For release 1.3 the clock tree was rebuilt so that every tap and every
+gate is balanced on its own, with a clock balance after routing, and
+the specification's section Clock structure was rewritten. That text
+and the clock-gate table were reviewed from the specification, the
+interface specification and the requirements alone. The review worked
+a gate's enable arriving late against its early capture edge, a gated
+flip-flop feeding an ungated one and the reverse at the hold corner,
+scan shift with the gates open and the change of ``scan_en`` around the
+capture edge, and the respin's two changes reaching gated registers.
+The cases that held: an enable's hold at the fast corner, stages in
+front of a gate, both changes of ``scan_en`` with their cycles without
+a pulse, shift with every gate open, the TOT cut against the hit, bank,
+slot, order and served gates, and the adjacent-beta rule against the
+ghost gates. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - The tree aims at a slew of 160 ps at the slow corner, above the
+       150 ps clock-pin limit.
+     - high
+     - None in the design: the sign-off command judges the 150 ps
+       clock-pin limit at the typical corner, the constraints set no
+       transition limit on clock paths, and Liberty's limits hold at
+       every corner. The clock targets now give the corner of each
+       target, with the clock-pin slew at the typical corner.
+     - W18 and W19 (clocks and electrical checks)
+   * - K2
+     - With ``scan_in`` changing at a shift edge, and other inputs just
+       after the capture edge, a short path from the port could miss
+       hold while the clock arrives up to 3.0 ns later.
+     - high
+     - None in the design: the shift and func modes time every data
+       input's hold from a change at the edge itself (minimum input
+       delay 0 ns), and the flow repairs those paths. The interface
+       specification now says so.
+     - W18 and W19 (hold in both modes)
+   * - K3
+     - The clock balance after routing moves roots by whole stages with
+       no setup repair after it, so an enable or a path between roots
+       could lose up to two stages of the 0.75 ns repair margin.
+     - medium
+     - The balance adds stages only in front of a root and removes only
+       a root's own delay stages, and it now fails if setup slack at the
+       slow corner, clock-gating checks included, falls under 0.60 ns on
+       its own extraction. The sign-off goal of 0.60 ns checks the
+       result.
+     - R11 (balance stage), W18 and W19 (goal)
+   * - K4
+     - The stated lead of 0.4 to 1.2 ns is not a bound once stages stand
+       behind a gate, and the enable budget left out the setup
+       uncertainty.
+     - medium
+     - The lead is defined as the common arrival less the arrival at
+       the gate's clock pin, stages included, and the budget as the
+       period less the lead, the latch's setup, the 0.25 ns uncertainty
+       and the enable's own delay; the gates with the tightest enables
+       are named. The lead and each gate kind's worst enable slack on
+       the final layout are tabled with the record.
+     - W18 record (runs/runs.rst)
+   * - K5
+     - A gated flip-flop feeding an ungated one was said to see at most
+       the skew, but the skew target holds at the slow corner only.
+     - medium
+     - The text says that hold is covered by the repair after the tree
+       at both corners, by the delay cells after the balance (0.08 ns
+       beyond the 0.05 ns uncertainty) and by the sign-off hold check,
+       and not by the skew.
+     - W18 and W19 (hold at the fast corner)
+   * - K6
+     - Hold from the early-clocked macros to the flip-flops that take
+       their read data was not addressed.
+     - medium
+     - The text gives the macros' lead at the fast corner (0.24 to
+       0.37 ns) against the SRAM's clock-to-output there (about
+       1.8 ns), which leaves those flip-flops more than 1.3 ns of hold
+       margin; the sign-off hold check covers the paths.
+     - W18 and W19 (hold at the fast corner)
+   * - K7
+     - The TOT cut was placed both at the D input of ``vb_vote`` and,
+       by the vote bus table, on ``vb_tot``; the bank gates' enable was
+       not stated.
+     - medium
+     - The cut reads ``hit_tot`` at the D input of ``vb_vote``;
+       ``vb_tot`` is read by no bank in either revision. The bank
+       gate's enable, from the registered vote bus and the bank's own
+       valid stages, is stated, so it follows the cut a cycle later.
+     - RS5 (equivalence with the changed RTL), W19
+   * - K8
+     - The respin's suppression change drives the 32 ghost gates'
+       enables through spare cells, and a metal-only respin cannot
+       repair timing.
+     - medium
+     - None in the design: the ghost gates' enables keep over 1.4 ns of
+       setup slack on the base layout, the respin's table of touched
+       nets gives their slack after the change, and the respin's
+       sign-off carries the same 0.60 ns goal.
+     - RS5 (runs/respin_timing table), W19
+   * - K9
+     - The vote generator said that a marker is taken only after the
+       previous window change, while the gate table holds the counts of
+       a marker held back.
+     - medium
+     - The text now says that a marker taken while a window change is
+       pending is held back with its counts in ``hold_counts`` and
+       starts its marker run when the peak finder finishes the change;
+       the working configuration loads at the edge that ends the marker
+       run.
+     - case D1, markers back to back behind a burst (``+test=burst``
+       of the locked testbench)
+   * - K10
+     - Nothing in sign-off timed the change of ``scan_en``, and the
+       interface's 12.58 ns margin did not follow from the figures it
+       gave.
+     - medium
+     - ``make signoff`` runs ``make scan_enable_timing`` on both
+       revisions. The interface specification explains that a pin's
+       allowance includes the clock's arrival at it, and gives the
+       worst pin's figures with the floor without that arrival.
+     - T2 in W18 and W19
+   * - K11
+     - Capture was described as running at the functional clock and as
+       a single scan-clock pulse, and the ports table gave a func-mode
+       budget to ``scan_en``.
+     - low
+     - Capture is a single scan-clock pulse whose paths the func mode
+       covers at 8.3167 ns; the ports table gives ``scan_en`` its shift
+       budget only.
+     - text
+   * - K12
+     - Flip-flop counts disagreed (799 against 806 and 831, 2,235 over
+       twelve equal banks, gates of 24 flip-flops in no row), and a
+       per-kind skew check at the same limit can never fail alone.
+     - low
+     - The gate table gives the final layout's counts, with the
+       registers that synthesis joins or drops, bank 0's three extra
+       flip-flops and 24 flip-flops a bank-queue gate. The layout check
+       reports the skew per gate kind and fails on the whole.
+     - R11 (layout check)
+   * - K13
+     - Terms were used undefined or before their definition (common
+       arrival, the layout check, median root, hold corner, marker run),
+       and step 1 of the balancing listed its first action last.
+     - low
+     - The terms are defined where first used, the marker run in
+       section Vote generator, and step 1 lists its actions in order.
+     - text
 

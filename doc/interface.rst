@@ -275,6 +275,11 @@ last shift edge to the capture edge get 40 ns, which the func mode's
 period of 8.3167 ns covers. At the capture edge the gates follow their
 own enables.
 
+The 5.0 ns is the latest change that the setup side allows. The hold
+side allows a change at the edge itself: both modes time every data
+input's hold from a minimum input delay of 0 ns, so ``scan_in`` may
+change at a shift edge and the other inputs at the capture edge.
+
 The change leaves ``scan_en`` 20 - 5.0 = 15.0 ns to go from the port to
 every scan enable and test enable before the next edge reaches the
 ``clk`` port. The allowance at a pin is that time less the pin's setup
@@ -288,9 +293,16 @@ from 0 ns after the last shift edge, in that edge's own cycle, would
 reach 4,001 of the base layout's 9,724 scan and test enables too early
 at the fast corner, by up to 0.565 ns (run T1).
 
-On the final layouts of both revisions ``scan_en`` reaches every pin
-within 3.23 ns of the change, at the slow corner with the port drive and
-derates of the shift mode, which leaves at least 12.58 ns (run T1).
+On the final layouts of release 1.3, in both revisions, ``scan_en``
+reaches every pin within 2.94 ns of the change, at the slow corner with
+the port drive and derates of the shift mode (run T2, part of W18 and
+W19). Counted without any clock arrival, the allowance would still
+leave 15.0 - 0.78 - 0.25 - 2.94 = 11.03 ns. With each pin's own clock
+arrival the worst margin is 13.26 ns, at the test enable of the link
+receiver's epoch-count gate, whose early clock pin gives the smallest
+allowance (15.23 ns).
+The earliest arrival at the fast corner, 0.22 ns, leaves 19.41 ns of
+hold margin.
 
 Respin revision
 ---------------

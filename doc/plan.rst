@@ -309,12 +309,15 @@ slope bin ``k = 4b + p`` at word address ``{p[1:0], i[5:0]}``. A bank
 whose vote is out of range does nothing in that cycle.
 
 A configuration word is taken in one cycle and writes its shadow
-register. A marker is taken in one cycle: at the edge at which it is
-taken the working registers are loaded from the shadow registers and
-the window number increments, so a hit taken at the next edge already
-uses the new setting. In the next cycle one clear slot is issued to
-every bank at word address (new window mod 256) with the new tag. A marker is taken only when the
-peak finder has finished the previous window change (see Peak finder).
+register. A marker is taken in one cycle and starts its window change
+in a marker run: in the cycle in which it is taken when no earlier
+window change is pending, and otherwise, held back with its counts in
+``hold_counts``, in the cycle in which the peak finder finishes the
+earlier change (see Peak finder). At the edge that ends the marker run
+the working registers are loaded from the shadow registers and the
+window number increments, so a hit taken at the next edge already uses
+the new setting. In the next cycle one clear slot is issued to every
+bank at word address (new window mod 256) with the new tag.
 
 The vote bus carries a shared part (``vote_valid``, ``clear``, beta
 mask, window tag, threshold, and the hit's TOT) and a part for each bank
@@ -405,8 +408,8 @@ When the oldest order entry is a window change, every bank queue has a
 window-change record at its head. They are popped together, and when
 the change reaches the suppression stage the ghost table is cleared,
 the window tag moves on and the status word is loaded into the output
-register, behind every candidate of the old window. The vote generator
-is then free to take the next marker. A window change waits for at most
+register, behind every candidate of the old window. A marker held back
+in the vote generator then starts its marker run. A window change waits for at most
 12 x 4 crossing records ahead of it, and the clear slot takes about six
 edges to reach the arbiter, which bounds the marker hold at 54 cycles.
 Markers come at least 448 cycles apart, so in operation within the link
@@ -649,8 +652,10 @@ Clocks, modes and resets
      - 1
 
 There is one clock domain. The scan clock is applied at the ``clk`` pin
-by the tester. Capture runs at the functional clock and is covered by
-the func mode.
+by the tester. Capture is a single pulse of the scan clock with
+``scan_en`` low (interface specification, section Scan test), so its
+paths have 40 ns there, and the func mode's timing at 8.3167 ns covers
+them.
 
 ``rst_n`` is synchronous and active low. It is sampled in one register
 and distributed by a replicated register stage. The reset control runs
@@ -943,13 +948,13 @@ clock, exception or mode is added for them.
    * - vote generator
      - shadow configuration
      - 1
-     - 806
+     - 799
      - a configuration word taken, or ``rst_vote``
      - 0.65%
    * - vote generator
      - working configuration
      - 1
-     - 831
+     - 799
      - a marker run, or ``rst_vote``
      - 0.74%
    * - vote generator
@@ -961,7 +966,7 @@ clock, exception or mode is added for them.
    * - vote generator
      - ``window_number``, ``marker_counts``
      - 1
-     - 40
+     - 32
      - a marker run, or ``rst_vote``
      - 0.74%
    * - vote generator
@@ -980,7 +985,7 @@ clock, exception or mode is added for them.
    * - peak finder
      - ``slot_record``, ``slot_change``, one gate a bank and slot
      - 60
-     - 1,500
+     - 1,440
      - a record written to the slot, or a pop of the bank that shifts it
      - 0.33% a slot
    * - peak finder
@@ -1003,9 +1008,13 @@ clock, exception or mode is added for them.
      - a record taken, or ``rst_peak``
      - 3.6%
 
-A marker run is the cycle in which a marker taken, or held back, starts
-its window change, because no earlier window change is pending. The
-duty is the share of cycles of the sign-off workload run, its reset
+The flip-flops are counted on the final layout (layout check, run W18).
+Synthesis joins registers that are equal from reset on and drops those
+that stay constant, so a group can hold fewer flip-flops than its RTL
+has bits: each bank-queue slot's change bit, for example, and the
+change bits of banks 1 to 11, which share bank 0's (186 flip-flops in
+each bank and three more in bank 0). A marker run is defined in
+section Vote generator. The duty is the share of cycles of the sign-off workload run, its reset
 included, in which the gate passes an edge. Registers that load in
 almost every cycle stay on ``clk``: the link input registers, the skew
 queues' head registers (``queue_epoch``, ``queue_number`` and
@@ -1039,8 +1048,11 @@ These cases follow from the enables:
   every gate is open through the shift mode, and from the first edge
   with ``scan_en`` low the gates follow their enables.
 * The respin's TOT cut changes only the D input of ``vb_vote``, which is
-  on ``clk``. The bank gates take the vote bus's slot as their enable and
-  follow the cut. The adjacent-beta suppression changes the send
+  on ``clk``, and reads ``hit_tot`` there. ``vb_tot`` on the vote bus
+  stays as the RTL froze it and is read by no bank. A bank gate's enable
+  is taken from the registered vote bus (``vb_vote`` or ``vb_clear``,
+  with the bank's ``vb_in_range`` bit) and from the bank's own valid
+  stages, so it follows the cut one cycle after the D input. The adjacent-beta suppression changes the send
   decision, and so reaches the 32 ghost gates' enables and the ghost
   table's data through the same nets.
 
@@ -1148,81 +1160,111 @@ the single gates of its half of the block.
      - none; each gate is a root of its own
 
 The tree builder drives each root's flip-flops with ``sg13g2_buf_2``
-and ``sg13g2_buf_4`` at a slew of 160 ps and eight loads a buffer. It
-balances only inside a root, and the depth of a root's tree follows the
-spread of its flip-flops rather than their number: gates of 24
-flip-flops each had one to three levels, 0.2 ns apart. Each tap and
-each gate is therefore a leaf root, balanced against the others in two
-steps.
+and ``sg13g2_buf_4``, aimed at a slew of 160 ps at the slow corner, at
+most eight loads a buffer. It balances only inside a root, and the
+depth of a root's tree follows the spread of its flip-flops rather than
+their number: in release 1.2 the bank-queue gates, with 24 flip-flops
+each, had one to three levels, 0.2 ns apart. Each tap and each gate is
+therefore a leaf root, balanced against the others in two steps. The
+common arrival is the mean clock arrival over all flip-flops at the
+slow corner, which every leaf root is brought to.
 
 #. After the tree is built, the mean arrival of each leaf root's
-   flip-flops at the slow corner is read from placement estimates, and
-   ``sg13g2_buf_2`` stages of about 0.1 ns are added to every root
-   that is early, up to the latest root. A root takes a stage once it is
-   0.065 ns early. A gate whose enable keeps 1.2 ns of slack beyond its
-   stages takes them behind it, on its gated clock, where they toggle
-   only in the cycles in which the gate is enabled. Other gates take
-   them in front of their clock pin, and a gate-group buffer takes the
-   stages that all its gates need. A group or single gate more than
-   0.2 ns behind the median root moves up to its channel buffer first.
+   flip-flops at the slow corner is read from placement estimates. A
+   gate group, or a single gate, whose mean arrival lies more than
+   0.2 ns after that of the median leaf root first moves up from its
+   spine to its channel buffer. Then ``sg13g2_buf_2`` stages of about
+   0.1 ns are added to every root that is early, up to the latest root,
+   in four rounds. A root takes a stage once it is 0.065 ns early. A
+   gate whose enable keeps 1.2 ns of slack beyond its stages takes them
+   behind it, on its gated clock, where they toggle only in the cycles
+   in which the gate is enabled. Other gates take them in front of
+   their clock pin, and a gate-group buffer takes the stages that all
+   its gates need.
 #. After routing, the arrivals are extracted as the layout check reads
    them, and the clock balance, a placement and metal change, moves
    each leaf root by whole stages to the target that the fewest stages
-   reach, by adding stages or by removing delay stages of its own. The
+   reach. It adds stages only in front of a root, and removes only
+   delay stages of the root's own, in front of it or behind a gate. The
    placement estimates put single roots up to 0.15 ns off, and this
-   step takes that error out.
+   step takes that error out. The stage fails if setup slack at the
+   slow corner, clock-gating checks included, falls below 0.60 ns on
+   its own extraction.
 
-.. list-table:: Clock targets, slow corner, func mode
+.. list-table:: Clock targets
    :header-rows: 1
 
    * - figure
      - target
+     - corner and mode
    * - register skew, latest less earliest arrival over every flip-flop,
        gated or not
      - at most 0.30 ns
+     - slow, func
    * - insertion delay
      - at most 3.0 ns
+     - every corner and mode
    * - macro clock pins
      - 0.6 to 1.0 ns ahead of the mean register arrival
+     - slow, func
+   * - clock-pin slew
+     - at most 150 ps
+     - typical
    * - worst setup slack
      - at least 0.60 ns
+     - slow, func
 
-The layout check measures the skew over all flip-flops and also over
-each gate kind of the clock-gate table, and fails above 0.30 ns. The
-macro clock pins hang on a branch of their own from the channel buffers,
-one ``sg13g2_buf_8`` to each facing pair, aimed 0.8 ns ahead of the mean
-register arrival and brought back into the window by the clock balance
-where they leave it. The early macro clock widens the SRAM read path
-and covers most of the SRAM input hold (data hold up to 1.03 ns and
+The layout check (``make check_clock``, which extracts the final
+layout and scales its wires to each corner) fails on the skew, the
+insertion delay and the macro window, and reports the skew inside each
+gate kind of the clock-gate table besides. The sign-off command judges
+the clock-pin slew at the typical corner and Liberty's transition
+limits at every corner. The constraints set no transition limit on
+clock paths, so the 160 ps aim at the slow corner, which gives 85 ps
+at the typical corner (run W18), is the tree's own.
+
+The macro clock pins hang on a branch of their own from the channel
+buffers, one ``sg13g2_buf_8`` to each facing pair, aimed 0.8 ns ahead of
+the mean register arrival and brought back into the window by the clock
+balance where they leave it. The early macro clock widens the SRAM read
+path and covers most of the SRAM input hold (data hold up to 1.03 ns and
 address hold up to 0.85 ns at the slow corner, about 0.4 ns at the fast
-corner, against about 0.35 ns of clock-to-output).
+corner, against about 0.35 ns of clock-to-output). At the fast corner
+the macros lead the flip-flops by 0.24 to 0.37 ns, and an SRAM's
+clock-to-output there, about 1.8 ns, leaves the flip-flops that take
+its read data more than 1.3 ns of hold margin.
 
-A gate's clock pin sees each edge earlier than its flip-flops, by the
-delay of the gate and of its own tree. This lead is 0.4 to 1.2 ns at the
-slow corner: short for a gate of a few flip-flops close together, and
-longest for the vote generator's configuration gates, with 799
-flip-flops each. An enable launched by a flip-flop at the common
-arrival therefore has the period less the lead and the latch's setup.
-The enables are timed as ordinary setup checks against the gate's own
-clock pin, with no exception, and the timing repair after the tree and
-at global route works to a margin of 0.75 ns, so that every enable
-path keeps the 0.60 ns of the table. Delay stages behind a gate
-lengthen its lead, so they stand there only where the enable keeps
-1.2 ns of slack beyond them at placement. Stages in front of a gate
-move its clock pin later with its flip-flops and leave the lead as it
-is. At the hold corner the lead works the other way: an enable
-launched at the common arrival reaches a gate whose latch closed before
-it, so the enables have hold margin of their own.
+A gate's lead is the common arrival less the arrival at the gate's
+clock pin: the delay of the gate, of any stages behind it and of its
+own tree. An enable launched at the common arrival has the period
+(8.3167 ns) less the lead, the latch's setup, the 0.25 ns setup
+uncertainty and its own clock-to-output and logic delay. The enables
+are timed as ordinary setup checks against the gate's own clock pin,
+with no exception, and the timing repair after the tree and at global
+route works to a margin of 0.75 ns, so that every enable path keeps the
+0.60 ns of the table. Stages behind a gate lengthen its lead, so they
+stand there only where the enable keeps 1.2 ns of slack beyond them at
+placement. Stages in front of a gate move its clock pin later with its
+flip-flops and leave the lead as it is. The bank-queue, order-queue and
+ghost-table gates have the tightest enables, since their enables come
+from the peak finder's pick and send decision. At the fast corner the
+lead works the other way: an enable launched at the common arrival
+reaches a gate whose latch closed before it, so the enables have hold
+margin of their own.
 
 A gated flip-flop feeding an ungated one, or the reverse, sees the same
-clock difference as any two flip-flops, at most the skew, because every
-root ends at the same arrival. Hold is repaired after the tree at both
-corners with ``scan_en`` free, so that shift paths are repaired too, to
-0.1 ns. After the clock balance, an end that falls under 0.08 ns of
-hold margin at either corner gets a delay cell in front of its pin. In
-shift mode every gate is open through its test enable and the tree is
-the same, so the shift paths see the same arrivals at the 20 ns scan
-period.
+clock difference as any two flip-flops, since every root is balanced to
+the common arrival at the slow corner. The skew at the fast corner is
+not balanced for and comes out smaller, and with the derates the
+clock difference between two flip-flops can exceed either skew. Hold
+is therefore covered by repair and by the sign-off check at both
+corners, not by the skew: the repair after the tree works to 0.1 ns at
+both corners with ``scan_en`` free, so that shift paths are repaired
+too, and after the clock balance an end under 0.08 ns of hold margin at
+either corner, in addition to the 0.05 ns hold uncertainty, gets a
+delay cell in front of its pin. In shift mode every gate is open
+through its test enable and the tree is the same, so the shift paths
+see the same arrivals at the 20 ns scan period.
 
 Power
 -----
@@ -1291,14 +1333,10 @@ skew queues is held at 0 unless a word is accepted, because the link
 data moves in idle cycles and would toggle the inputs of all 2,048
 queue flip-flops. The banks' pipeline gates are open in 86 to 99% of
 cycles, so their registers and macros take 77 to 79 mW whatever is
-gated elsewhere. The clock tree builds its leaves from
-``sg13g2_buf_2`` and ``sg13g2_buf_4`` aimed at a 160 ps slew at the
-slow corner. Sign-off's limit on clock-pin slew, 150 ps, holds at the
-typical corner, where the aim gives 104 ps (run R10), and Liberty's
-transition limits hold at every corner. Gates of one
-kind with at most 64 registers share a buffer on the spine, so the
-delay that brings their short branches to the latest register branch
-is built once for each group.
+gated elsewhere. The clock tree builds its leaves from the two
+smallest buffers (section Clock structure), and the delay stages of a
+gate whose enable has slack to spare stand behind it, where they
+toggle only in its enabled cycles.
 
 Power grid
 ----------
@@ -1398,7 +1436,8 @@ Ports
    * - scan
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
-     - 3.3 ns in, 4.2 ns out in func; 5.0 ns in shift
+     - 5.0 ns in and out in shift; ``scan_in`` and ``scan_out`` also
+       3.3 ns in and 4.2 ns out in func, where ``scan_en`` is held at 0
 
 The scan ports stand in the RTL with outputs tied low; the flow
 replaces the flip-flops with ``sg13g2_sdfrbpq`` cells after the
@@ -1462,7 +1501,7 @@ Flattened per-bank buses put bank b at bits ``[b*W +: W]``.
    * - ``vb_thr[2:0]``
      - threshold
    * - ``vb_tot[7:0]``
-     - the hit's TOT, unused in the base revision
+     - the hit's TOT, read by no bank in either revision
    * - ``vb_addr[NUM_BANKS*ADDR_W-1:0]``
      - word address for each bank
    * - ``vb_in_range[NUM_BANKS-1:0]``
