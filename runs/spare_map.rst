@@ -1,8 +1,8 @@
 Spare cells
 ===========
 
-The 106 spare groups take 3.01% of the standard-cell area. The nearest
-group lies at most 20.1 um from the centre of each bank's pipeline cells.
+The 107 spare groups take 2.99% of the standard-cell area. The nearest
+group lies at most 25.7 um from the centre of each bank's pipeline cells.
 In the map the macros are grey, the cells pale blue, the spare groups red and
 the bank pipelines blue, each joined to its nearest group.
 
@@ -17,65 +17,65 @@ the bank pipelines blue, each joined to its nearest group.
      - nearest group
      - distance (um)
    * - bank0
-     - 1423.0
-     - 305.1
+     - 1489.0
+     - 303.3
      - bank0_0
-     - 3.8
+     - 4.8
    * - bank1
-     - 1411.9
-     - 397.2
+     - 1484.6
+     - 397.8
      - bank1_0
-     - 1.5
+     - 5.3
    * - bank2
-     - 1458.6
-     - 866.2
+     - 1476.4
+     - 856.6
      - bank2_0
-     - 1.8
+     - 5.7
    * - bank3
-     - 1420.0
-     - 967.0
+     - 1458.7
+     - 954.7
      - bank3_0
-     - 9.1
+     - 1.2
    * - bank4
-     - 1461.3
-     - 1435.6
+     - 1373.3
+     - 1430.8
      - bank4_0
-     - 2.3
+     - 11.6
    * - bank5
-     - 1484.9
-     - 1528.6
+     - 1374.9
+     - 1524.1
      - bank5_0
-     - 2.5
+     - 2.2
    * - bank6
-     - 2321.7
-     - 304.9
+     - 2301.7
+     - 304.0
      - bank6_0
-     - 6.9
+     - 0.7
    * - bank7
-     - 2385.7
-     - 394.2
+     - 2317.7
+     - 399.4
      - bank7_0
-     - 0.5
+     - 1.7
    * - bank8
-     - 2449.8
-     - 874.3
+     - 2428.2
+     - 857.6
      - bank8_0
-     - 7.1
+     - 25.7
    * - bank9
-     - 2375.9
-     - 968.3
+     - 2450.5
+     - 953.2
      - bank9_0
-     - 20.1
+     - 2.5
    * - bank10
-     - 2328.5
-     - 1430.7
+     - 2401.0
+     - 1432.4
      - bank10_0
-     - 3.5
+     - 0.5
    * - bank11
-     - 2316.3
-     - 1525.5
+     - 2363.0
+     - 1524.2
      - bank11_0
-     - 4.4
+     - 4.7
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -85,426 +85,430 @@ the bank pipelines blue, each joined to its nearest group.
      - y (um)
      - area (um2)
    * - bank0_0
-     - 1422.8
-     - 308.9
+     - 1489.4
+     - 298.5
      - 293.9
    * - bank0_1
-     - 1288.2
-     - 300.7
+     - 1346.9
+     - 301.8
      - 293.9
    * - bank0_2
-     - 1553.3
-     - 310.5
+     - 1630.1
+     - 304.6
      - 293.9
    * - bank10_0
-     - 2325.6
-     - 1428.8
+     - 2401.4
+     - 1432.4
      - 293.9
    * - bank10_1
-     - 2186.4
-     - 1427.3
+     - 2271.2
+     - 1427.8
      - 293.9
    * - bank10_2
-     - 2470.2
-     - 1428.6
+     - 2528.2
+     - 1433.4
      - 293.9
    * - bank11_0
-     - 2314.9
-     - 1529.7
+     - 2358.4
+     - 1525.2
      - 293.9
    * - bank11_1
-     - 2192.1
-     - 1528.7
+     - 2224.8
+     - 1522.9
      - 293.9
    * - bank11_2
-     - 2442.2
-     - 1527.4
+     - 2500.1
+     - 1526.1
      - 293.9
    * - bank1_0
-     - 1410.6
-     - 396.5
+     - 1481.7
+     - 402.2
      - 293.9
    * - bank1_1
-     - 1276.2
-     - 394.8
+     - 1342.9
+     - 405.4
      - 293.9
    * - bank1_2
-     - 1551.2
-     - 405.2
+     - 1626.7
+     - 395.5
      - 293.9
    * - bank2_0
-     - 1457.5
-     - 867.7
+     - 1470.8
+     - 857.5
      - 293.9
    * - bank2_1
-     - 1315.8
-     - 882.5
+     - 1311.4
+     - 854.0
      - 293.9
    * - bank2_2
-     - 1602.6
-     - 876.5
+     - 1640.1
+     - 861.9
      - 293.9
    * - bank3_0
-     - 1411.5
-     - 970.4
+     - 1458.4
+     - 953.5
      - 293.9
    * - bank3_1
-     - 1272.3
-     - 963.2
+     - 1332.6
+     - 964.8
      - 293.9
    * - bank3_2
-     - 1573.9
-     - 962.7
+     - 1593.8
+     - 948.7
      - 293.9
    * - bank4_0
-     - 1459.0
-     - 1436.2
+     - 1373.3
+     - 1442.4
      - 293.9
    * - bank4_1
-     - 1326.0
-     - 1430.9
+     - 1256.3
+     - 1433.5
      - 293.9
    * - bank4_2
-     - 1591.6
-     - 1441.7
+     - 1493.7
+     - 1423.2
      - 293.9
    * - bank5_0
-     - 1486.2
-     - 1526.5
+     - 1372.9
+     - 1524.9
      - 293.9
    * - bank5_1
-     - 1351.4
-     - 1527.2
+     - 1245.1
+     - 1526.7
      - 293.9
    * - bank5_2
-     - 1622.0
-     - 1529.8
+     - 1502.1
+     - 1526.9
      - 293.9
    * - bank6_0
-     - 2328.4
-     - 303.8
+     - 2301.0
+     - 304.0
      - 293.9
    * - bank6_1
-     - 2188.9
+     - 2173.2
      - 308.2
      - 293.9
    * - bank6_2
-     - 2455.8
-     - 301.2
+     - 2428.7
+     - 306.1
      - 293.9
    * - bank7_0
-     - 2385.2
-     - 394.4
+     - 2317.1
+     - 400.9
      - 293.9
    * - bank7_1
-     - 2262.6
-     - 397.1
+     - 2173.8
+     - 404.0
      - 293.9
    * - bank7_2
-     - 2509.1
-     - 391.6
+     - 2461.2
+     - 400.9
      - 293.9
    * - bank8_0
-     - 2451.3
-     - 867.3
+     - 2425.3
+     - 883.1
      - 293.9
    * - bank8_1
-     - 2302.2
-     - 858.8
+     - 2298.6
+     - 852.7
      - 293.9
    * - bank8_2
-     - 2598.5
-     - 892.7
+     - 2561.2
+     - 859.3
      - 293.9
    * - bank9_0
-     - 2374.7
-     - 948.2
+     - 2452.0
+     - 951.2
      - 293.9
    * - bank9_1
-     - 2248.3
-     - 973.5
+     - 2326.6
+     - 965.1
      - 293.9
    * - bank9_2
-     - 2512.3
-     - 972.9
+     - 2580.8
+     - 941.5
      - 293.9
    * - peak_0
-     - 1660.6
-     - 368.1
+     - 1860.9
+     - 255.5
      - 293.9
    * - peak_1
-     - 1520.9
-     - 643.8
+     - 1849.5
+     - 365.4
      - 293.9
    * - peak_2
-     - 1729.8
-     - 54.8
+     - 1856.3
+     - 474.6
      - 293.9
    * - peak_3
-     - 1727.6
-     - 286.2
+     - 1855.5
+     - 594.9
      - 293.9
    * - peak_4
-     - 1737.1
-     - 600.9
+     - 1866.8
+     - 701.2
      - 293.9
    * - peak_5
-     - 1853.3
-     - 75.5
+     - 1719.2
+     - 888.4
      - 293.9
    * - peak_6
-     - 1847.4
-     - 224.7
+     - 1719.5
+     - 962.0
      - 293.9
    * - peak_7
-     - 1851.1
-     - 340.9
+     - 1869.7
+     - 793.4
      - 293.9
    * - peak_8
-     - 1850.4
-     - 439.7
+     - 1867.3
+     - 909.6
      - 293.9
    * - peak_9
-     - 1850.5
-     - 657.1
+     - 1866.3
+     - 1048.9
      - 293.9
    * - peak_10
-     - 1959.0
-     - 50.2
+     - 2004.9
+     - 312.8
      - 293.9
    * - peak_11
-     - 1949.2
-     - 145.5
+     - 1949.4
+     - 418.7
      - 293.9
    * - peak_12
-     - 1943.4
-     - 303.6
+     - 1949.2
+     - 654.5
      - 293.9
    * - peak_13
-     - 1942.7
-     - 396.3
+     - 2096.1
+     - 629.4
      - 293.9
    * - peak_14
-     - 1963.7
-     - 597.7
+     - 2265.4
+     - 620.8
      - 293.9
    * - peak_15
-     - 2066.9
-     - 282.8
+     - 1935.6
+     - 818.7
      - 293.9
    * - peak_16
-     - 2393.6
-     - 600.0
+     - 1933.8
+     - 1002.4
      - 293.9
    * - peak_17
-     - 2143.5
-     - 640.5
+     - 2078.5
+     - 889.2
      - 293.9
    * - peak_18
-     - 2406.8
-     - 642.7
+     - 2231.6
+     - 920.4
      - 293.9
    * - peak_19
-     - 2606.4
-     - 647.4
+     - 2412.3
+     - 934.2
      - 293.9
    * - peak_20
-     - 1711.9
-     - 909.9
+     - 1492.5
+     - 1205.4
      - 293.9
    * - peak_21
-     - 1862.5
-     - 873.4
+     - 1672.3
+     - 1232.4
      - 293.9
    * - peak_22
-     - 1819.4
-     - 1073.8
+     - 1633.5
+     - 1466.4
      - 293.9
    * - peak_23
-     - 1871.8
-     - 1022.0
+     - 1667.7
+     - 1548.4
      - 293.9
    * - peak_24
-     - 1877.2
-     - 1145.9
+     - 1711.3
+     - 1786.2
      - 293.9
    * - peak_25
-     - 1773.5
-     - 1230.7
+     - 1871.4
+     - 1344.0
      - 293.9
    * - peak_26
-     - 1878.0
-     - 1298.8
+     - 1853.7
+     - 1454.4
      - 293.9
    * - peak_27
-     - 1813.0
-     - 1439.4
+     - 1857.5
+     - 1561.2
      - 293.9
    * - peak_28
-     - 1820.6
-     - 1547.3
+     - 1849.6
+     - 1690.1
      - 293.9
    * - peak_29
-     - 1879.7
-     - 1577.2
+     - 1840.5
+     - 1771.1
      - 293.9
    * - peak_30
-     - 1944.3
-     - 930.3
+     - 1973.2
+     - 1199.8
      - 293.9
    * - peak_31
-     - 1944.4
-     - 1115.2
+     - 1952.6
+     - 1399.3
      - 293.9
    * - peak_32
-     - 2071.5
-     - 959.2
+     - 1975.3
+     - 1510.1
      - 293.9
    * - peak_33
-     - 2306.4
-     - 926.2
+     - 1945.6
+     - 1684.2
      - 293.9
    * - peak_34
-     - 2489.4
-     - 913.2
+     - 1982.2
+     - 1781.4
      - 293.9
    * - peak_35
-     - 2015.5
-     - 1193.6
+     - 2100.6
+     - 1230.2
      - 293.9
    * - peak_36
-     - 2227.0
-     - 1200.5
+     - 2088.7
+     - 1545.3
      - 293.9
    * - peak_37
-     - 1918.2
-     - 1422.8
+     - 2406.0
+     - 1175.0
      - 293.9
    * - peak_38
-     - 1951.5
-     - 1437.1
+     - 2410.1
+     - 1196.5
      - 293.9
    * - peak_39
-     - 2075.3
-     - 1455.2
+     - 2392.6
+     - 1230.4
      - 293.9
    * - vote_0
-     - 741.1
-     - 688.4
+     - 935.2
+     - 477.5
      - 293.9
    * - vote_1
-     - 899.3
-     - 614.1
+     - 764.3
+     - 676.0
      - 293.9
    * - vote_2
-     - 875.4
-     - 703.8
+     - 895.8
+     - 662.1
      - 293.9
    * - vote_3
-     - 687.6
-     - 818.0
+     - 724.5
+     - 789.1
      - 293.9
    * - vote_4
-     - 773.0
-     - 817.5
+     - 799.6
+     - 796.8
      - 293.9
    * - vote_5
-     - 884.6
-     - 791.6
+     - 900.9
+     - 764.8
      - 293.9
    * - vote_6
-     - 890.3
-     - 865.9
+     - 903.2
+     - 845.0
      - 293.9
    * - vote_7
-     - 717.8
-     - 976.3
+     - 755.2
+     - 944.6
      - 293.9
    * - vote_8
-     - 803.2
-     - 979.4
+     - 750.6
+     - 1014.8
      - 293.9
    * - vote_9
-     - 904.1
-     - 928.0
+     - 888.8
+     - 919.9
      - 293.9
    * - vote_10
-     - 892.9
-     - 1006.5
+     - 893.4
+     - 1015.6
      - 293.9
    * - vote_11
-     - 731.9
-     - 1110.7
+     - 749.9
+     - 1101.0
      - 293.9
    * - vote_12
-     - 878.3
-     - 1116.0
+     - 892.9
+     - 1093.3
      - 293.9
    * - vote_13
-     - 814.6
-     - 1178.1
+     - 797.6
+     - 1181.6
      - 293.9
    * - vote_14
-     - 935.2
-     - 1266.7
+     - 933.9
+     - 1227.8
      - 293.9
    * - vote_15
-     - 997.0
-     - 533.6
+     - 1000.6
+     - 368.1
      - 293.9
    * - vote_16
-     - 994.4
-     - 674.2
+     - 1007.4
+     - 495.9
      - 293.9
    * - vote_17
-     - 992.8
-     - 821.8
+     - 1003.1
+     - 629.9
      - 293.9
    * - vote_18
-     - 989.4
-     - 958.1
+     - 995.2
+     - 754.8
      - 293.9
    * - vote_19
-     - 997.0
-     - 1095.8
+     - 992.6
+     - 864.4
      - 293.9
    * - vote_20
-     - 992.3
-     - 1236.5
+     - 1002.7
+     - 1028.1
      - 293.9
    * - vote_21
-     - 992.6
-     - 1373.7
+     - 1002.7
+     - 1175.7
      - 293.9
    * - vote_22
-     - 1085.7
-     - 628.7
+     - 1002.1
+     - 1304.7
      - 293.9
    * - vote_23
-     - 1136.4
-     - 891.8
+     - 1064.4
+     - 548.5
      - 293.9
    * - vote_24
-     - 1144.8
-     - 941.0
+     - 1134.8
+     - 870.8
      - 293.9
    * - vote_25
-     - 1061.5
-     - 1229.7
+     - 1147.3
+     - 917.1
      - 293.9
    * - vote_26
-     - 1272.8
-     - 852.1
+     - 1105.2
+     - 1164.3
      - 293.9
    * - vote_27
-     - 1442.9
-     - 854.7
+     - 1309.6
+     - 869.5
      - 293.9
    * - vote_28
-     - 1268.3
-     - 983.0
+     - 1494.0
+     - 665.0
      - 293.9
    * - vote_29
-     - 1436.0
-     - 1175.7
+     - 1293.8
+     - 931.3
+     - 293.9
+   * - vote_30
+     - 1471.2
+     - 961.8
      - 293.9
