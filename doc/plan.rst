@@ -1141,7 +1141,9 @@ a double-width, double-spacing rule runs from the root buffer to one
 channel buffer at the foot of the vote channel and one at the foot of
 the peak channel, and up each channel in spine segments of at most
 eight loads. A spine's loads are the taps, the gate-group buffers and
-the single gates of its half of the block.
+the single gates of its half of the block. A gate stays where placement
+put it, beside the logic of its enable; a tap stands at the centre of
+its flip-flops and a gate-group buffer at the centre of its gates.
 
 .. list-table:: Roots of the register tree
    :header-rows: 1
@@ -1173,7 +1175,8 @@ slow corner, which every leaf root is brought to.
    flip-flops at the slow corner is read from placement estimates. A
    gate group, or a single gate, whose mean arrival lies more than
    0.2 ns after that of the median leaf root first moves up from its
-   spine to its channel buffer. Then ``sg13g2_buf_2`` stages of about
+   spine to its channel buffer, while that buffer stays within eight
+   loads. Then ``sg13g2_buf_2`` stages of about
    0.1 ns are added to every root that is early, up to the latest root,
    in four rounds. A root takes a stage once it is 0.065 ns early. A
    gate whose enable keeps 1.2 ns of slack beyond its stages takes them

@@ -827,6 +827,32 @@ the peak finder's ``waiting`` count (two in the base, three in the
 respin) undecided within its effort and compares them over its 20,000
 random cycles, as it notes.
 
+Layout checks of the clock and of ``scan_en``
+---------------------------------------------
+
+The clock check (``make check_clock``) extracts the final layout,
+scales its wires to each corner and reads the clock arrival at every
+register and macro clock pin in both modes. It fails where an arrival
+exceeds 3.0 ns, where the register skew at the slow corner exceeds
+0.30 ns, or where a macro clock pin lies outside 0.6 to 1.0 ns ahead of
+the mean register arrival, and it reports the skew inside each gate
+kind of the clock-gate table. ``make test_backend_checks`` runs it on
+two small layouts: a chain of eight delay cells in front of one
+flip-flop, which fails the insertion limit, and the same chain with a
+second flip-flop on the clock port, which fails the skew limit
+(4.480 ns) with the insertion limit lifted.
+
+``make scan_enable_timing`` times ``scan_en`` from its port to every
+scan enable and test enable of a final layout against the protocol of
+the interface specification (section Scan test), setup at the slow
+corner and hold at the fast one. ``make test_scan_enable_timing`` makes
+two layouts from a final one, with three scan enables cut off
+``scan_en`` and with its buffer tree removed, and times the final
+layout itself against a protocol with 0.5 ns from the change to the
+capture edge and the change at the last shift edge; each must fail.
+``make signoff`` runs the check on both revisions and the failing
+cases on the base.
+
 Extra testbench
 ---------------
 
