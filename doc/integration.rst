@@ -12,16 +12,17 @@ session of its own), the final netlist, SPEF for each corner, and the
 SDC of the func and shift modes. The port budgets that the block was
 closed to are those of the specification's Ports table, counted from
 the mean clock arrival at the block's registers. The figures below come
-from the record run W14 of release 1.2 on the base (runs/runs.rst);
-the respin's run W15 gave the same figures within 1 ps.
+from the record run W18 of release 1.3 on the base (runs/runs.rst);
+the respin's run W19 gave the same clock and port figures within 1 ps.
 
 Clock and port timing
 ---------------------
 
 ``clk`` is the only clock pin. The block's own tree gives the register
 arrivals below, against the 3.0 ns that the receivers and the combiner
-on the same root allow. Macro clock pins are clocked 0.64 to 0.87 ns
-ahead of the registers on purpose (slow corner); the chip sees only the
+on the same root allow. Macro clock pins are clocked 0.65 to 0.91 ns
+ahead of the registers on purpose (slow corner), and the registers'
+arrivals lie within 0.220 ns of each other there; the chip sees only the
 register arrival at the ports. In shift mode the tester drives the scan
 clock on ``clk``.
 
@@ -34,25 +35,25 @@ clock on ``clk``.
      - output setup slack, ``cand_*`` (ns)
      - output hold slack, ``cand_*`` (ns)
    * - slow, 1.08 V, 125 C
-     - 1.795
-     - 0.172
-     - 2.764
-     - 0.515
+     - 2.053
+     - 0.093
+     - 3.040
+     - 0.481
    * - typical, 1.20 V, 25 C
-     - 1.148
-     - 0.087
-     - 3.227
-     - 0.285
+     - 1.315
+     - 0.048
+     - 3.366
+     - 0.299
    * - fast, 1.32 V, -40 C
-     - 0.777
-     - 0.057
-     - 3.495
-     - 0.152
+     - 0.901
+     - 0.046
+     - 3.530
+     - 0.195
 
 The inputs were closed to 3.7 ns of external delay on the links and
 3.3 ns on ``sync`` and ``rst_n``, and the outputs to 4.2 ns on the
 candidates, all against the port clock. The worst internal setup slack
-is +0.301 ns at the slow corner and the worst hold slack +0.079 ns at the
+is +0.771 ns at the slow corner and the worst hold slack +0.070 ns at the
 fast corner. The Liberty views carry the port arcs at each corner, and
 were written from an SDC without the driving cell, so they count no
 driver delay into the clock pin.
@@ -89,10 +90,10 @@ Power
 -----
 
 At the workload (the testbench's workload run at 120.24 MHz, typical
-corner, func mode, routed parasitics) the block draws 95.5 mW in both
-revisions (runs W14 and W15): 62.3 mW in the sixteen macros, 20.3 mW in
-the flip-flops, 8.8 mW in the clock tree and 4.2 mW in the other logic.
-Release 1.1 drew 134.3 mW there. The macros' share follows from the
+corner, func mode, routed parasitics) the block draws 96.9 mW in both
+revisions (runs W18 and W19): 62.3 mW in the sixteen macros, 20.4 mW in
+the flip-flops, 10.2 mW in the clock tree and 4.1 mW in the other logic.
+Release 1.2 drew 95.5 mW there and release 1.1 134.3 mW. The macros' share follows from the
 banks' accesses and moves with the hit rate; most of the rest is the
 clock of the registers that load in the cycle, since the registers that
 hold their value are behind clock gates.
@@ -104,8 +105,9 @@ Sign-off judges the static drop with the supply fed where chip straps on
 TopMetal2, running east to west on a 150 um pitch from y = 75 um, would
 cross the TopMetal1 straps (872 feed points). The drop was also computed
 for coarser chip grids on release 1.0's layout R5 at its workload power
-(134 mW), by ``make drop_sensitivity``, and was not repeated on release
-1.2's layout, whose sign-off drop is 0.150% at 95.5 mW (run W14):
+(134 mW), by ``make drop_sensitivity``, and was not repeated on the
+layouts of releases 1.2 and 1.3, whose sign-off drop is 0.150% at
+95.5 mW (run W14) and 0.159% at 96.9 mW (run W18):
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +165,11 @@ the chip's fill must take these outlines from the instances of
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 itself. The block's parasitic and timing views were extracted without
 fill, so the chip should time the block with its fill in. The block's
-worst setup slack is +0.301 ns at the slow corner (run W14).
+worst setup slack is +0.771 ns at the slow corner (run W18).
 
 Alone, the block reaches the densities below (run D1, ``make density``
-on the base, the kit's density deck through the sign-off command). Each
+on release 1.2's base, the kit's density deck through the sign-off
+command; it was not repeated on release 1.3's layout). Each
 global density is taken over the whole die of 4,975,068 um2, macros
 included. The windows are 800 x 800 um on a 400 um step, 24 in all. The
 block is below every minimum on Activ and the metals and above no
