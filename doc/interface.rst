@@ -345,3 +345,85 @@ A candidate's beta bin is the lowest bin of bins-sent in both
 revisions, so under the adjacent-beta rule it can differ from the
 lowest crossing bin. The peak-drop count of the status word counts no
 suppressed crossing in either revision.
+
+Eight-bank derivative
+---------------------
+
+The derivative ``htt8`` (specification, section Derivative with eight
+banks) has the ports, port timing, link protocol, word formats,
+configuration registers, scan test and respin changes of ``htt``.
+Everything in this document holds for it except the rows below, where
+it replaces the figure or rule of ``htt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - ``htt``
+     - ``htt8``
+   * - minimum length of a reset, and of the time in reset after a
+       shorter one that follows a high sample
+     - 272 cycles
+     - 528 cycles
+   * - vote cycles of a hit, also of a hit below the respin's TOT cut
+     - 4
+     - 6
+   * - hits taken, with no marker or configuration word
+     - one every 4 cycles, 30.06 Mhits/s
+     - one every 6 cycles, 20.04 Mhits/s
+   * - sustained rate at the shortest sync period (512 cycles), no
+       configuration words
+     - 30.00 Mhits/s
+     - 20.00 Mhits/s
+   * - order of one hit's candidates
+     - phase ``k mod 4`` first, then bank ``k div 4``, lowest first
+     - phase ``k mod 6`` first, then bank ``k div 6``, lowest first
+   * - a hit crossing in adjacent slope bins at one beta bin, across two
+       banks
+     - 4b+4 (bank b+1, phase 0) is voted three cycles earlier and sent,
+       4b+3 is suppressed
+     - 6b+6 (bank b+1, phase 0) is voted five cycles earlier and sent,
+       6b+5 is suppressed
+   * - votes of two hits on one word
+     - at least four cycles apart
+     - at least six cycles apart
+   * - crossing records a bank record queue holds
+     - four
+     - six
+   * - a lone hit loses records when, for some phase p, its records in
+       phases p to the last number more than
+     - 11 - p (last phase 3)
+     - 13 - p (last phase 5)
+   * - arbitration edges of a lone hit's records, kept in phase and bank
+       order
+     - 8 to 18, phase p from edge 8 + p
+     - 7 to 19, phase p from edge 7 + p
+   * - most records kept and candidates sent for one lone hit
+     - 11
+     - 13
+   * - earliest candidate of a lone hit
+     - edge 10
+     - edge 8
+   * - a hit taken while records of an earlier hit are still queued
+     - records kept while they can be arbitrated by the 16th edge after
+       its take
+     - records kept while they can be arbitrated by the 17th edge after
+       its take
+
+The latency bound is the same in both: every candidate of a hit loads
+the output register by the 18th edge after the vote generator takes the
+hit, edge 20 for a lone hit, and records that cannot meet it are dropped
+when they arrive and counted in the status word's drop field. In
+``htt8`` a candidate loads the output register one edge after its
+record is arbitrated, and a record of phase p of a hit taken at edge T
+reaches the peak finder at edge T + 4 + p. Of the records that arrive
+in one cycle, ranked in bank order among those that find room in their
+queues, the one of rank r is kept when r < 13 - p - W, where W counts
+the records and window changes waiting at the start of that cycle.
+
+A reset of ``htt8`` runs the clear sweep over 512 words of each bank,
+so the rules of section Reset hold with 528 in place of 272: the block
+ignores link words until 528 cycles after the last low sample that
+followed a high one, a reset from power-up must last at least 528
+cycles, and the sweep repeats while ``rst_n`` stays low beyond 528
+cycles.

@@ -85,9 +85,10 @@ Units
      -
      - kit macros and the clock-gate cell
 
-The sizing parameter ``NUM_BANKS`` is 12. The RTL also elaborates with 8
-(512x32 bank macros, six phases, two clear slots a marker), which the
-requirements accept. Only 12 is built and verified.
+The sizing parameter ``NUM_BANKS`` is 12 for the block ``htt``. The
+derivative ``htt8`` sets it to 8, which the requirements accept, and is
+built, verified and signed off as a level of its own. Section
+Derivative with eight banks gives what differs from the 12-bank block.
 
 Link words
 ----------
@@ -1532,3 +1533,544 @@ Flattened per-bank buses put bank b at bits ``[b*W +: W]``.
      - bits 23:0 of the last marker taken, held until the next marker
    * - ``window_done``
      - one-cycle pulse when the peak finder pops a window change
+
+Derivative with eight banks
+---------------------------
+
+The derivative ``htt8`` is the block with ``NUM_BANKS`` at 8. Its top,
+``htt8`` in ``rtl/htt8.sv``, has the ports of ``htt`` and holds one
+instance ``u_htt`` of ``htt`` with the parameter set. Each bank is one
+RM_IHPSG13_2P_512x32 macro holding six slope bins, so the block carries
+twelve macros of one type, the four of the ring and the eight banks.
+Everything in the sections above holds for ``htt8`` except what this
+section states. The link words, configuration registers, windows, hit
+buffer, candidate and status words, clock, modes, ports and their
+budgets are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ``htt``
+     - ``htt8``
+   * - banks, bank macro
+     - 12, RM_IHPSG13_2P_256x32
+     - 8, RM_IHPSG13_2P_512x32
+   * - ``ADDR_W``, words a bank
+     - 8, 256
+     - 9, 512
+   * - vote cycles of a hit
+     - 4
+     - 6
+   * - vote bus cycles of a marker, words cleared in each bank
+     - 1, 1
+     - 1, 2
+   * - sustained rate at the shortest sync period
+     - 30.00 Mhits/s
+     - 20.00 Mhits/s
+   * - crossing records a bank queue holds
+     - 4
+     - 6
+   * - arbitration slots of a lone hit
+     - 11, edges 8 to 18
+     - 13, edges 7 to 19
+   * - candidate output register, after arbitration at edge a
+     - a + 2
+     - a + 1
+   * - clear sweep, minimum reset length
+     - 256 steps, 272 cycles
+     - 512 steps, 528 cycles
+
+Vote bus
+~~~~~~~~
+
+A hit occupies six vote cycles, phases 0 to 5, on the cycles after it
+is taken, and the vote generator can take the next record at the edge
+that ends phase 5. In phase p, bank b receives the vote for slope bin
+``k = 6b + p`` at word address ``{p[2:0], i[5:0]}``, with the intercept
+``t`` and the range rule of section Vote generator. Word addresses 384
+to 511 hold no votes. Votes of two hits on one word are at least six
+cycles apart, because the word address holds the phase.
+
+A marker takes one cycle of the vote bus, as in the 12-bank block. In
+the cycle after the marker run one clear slot (``vb_clear`` and
+``vb_change``) goes to every bank with word address w, the new window
+number mod 256, and the new tag. The bank clears two words with it:
+
+.. list-table:: Words cleared by a marker's clear slot taken by the vote bus at edge v
+   :header-rows: 1
+
+   * - word
+     - port
+     - written at edge
+     - order
+   * - w
+     - A, with zero counts and the new tag on its data input
+     - v + 1, where a vote would read
+     - ahead of the pipeline
+   * - w + 256
+     - B, from the update stage, which also sends the window-change
+       records
+     - v + 3
+     - in pipeline order, with forwarding
+
+Only a hit's phases 4 and 5, or no slot, can stand on the vote bus in
+the two cycles before a marker's clear slot, because a marker is taken
+at the edge that ends a hit's last phase or with the vote generator
+idle, and a held marker runs with no hit active. Those phases address
+words 256 to 383, so no write in flight on port B meets word w at or
+after the port A write, and a vote after the clear slot reads word w
+from the macro at edge v + 2 or later. Clearing both words in one cycle
+keeps the marker's cost on the vote bus at one cycle. Two clear slots
+would take two cycles a window and give 20.04 x 510 / 512 =
+19.96 Mhits/s at the shortest sync period, below the specification's
+20.0 Mhits/s.
+
+A word address a below 256 is cleared with a + 256 at each window whose
+number is a mod 256, ahead of the window's first vote, so every word is
+rewritten within 256 windows and a stale tag cannot alias.
+
+Accumulator bank
+~~~~~~~~~~~~~~~~
+
+The bank pipeline and its update loop are those of section Accumulator
+bank with a 512x32 macro. Its read takes 6.62 ns clock-to-output, 6.95
+ns with the 5% derate at the slow corner, which leaves 8.3167 - 6.95 -
+0.25 = 1.12 ns for the register's setup, the wire and the skew, plus the
+early macro clock. The read data is therefore registered at the macro
+pins (``read_word``, in the update stage, placed under the data pins),
+and the update loop closes from that register in one cycle: the source
+select among the previous result, the result before it and
+``read_word``, from the address compares registered one stage early,
+then the tag check, the saturating increment and the threshold compare,
+into the result register and port B's data input.
+
+Port A's data and write enable come from the vote bus registers, as its
+address does. Port A writes only for a marker's clear slot, with
+``A_WEN`` and ``A_MEN`` high and ``A_REN`` low. That slot's pipeline
+address is w + 256, formed from the bus address at the read stage.
+
+After a reset no vote follows a slot on the same word within two
+cycles in the derivative. Votes of hits are six cycles apart on one
+word. Word w of a marker is written ahead of every vote that reads it,
+and word w + 256 lies in phases 4 to 7 while the first hit after the
+marker votes phases 0 and 1 in the two cycles after the clear slot. The
+forwarding select therefore takes ``read_word`` for every vote. The
+forwarding paths stay as the 12-bank bank has them and keep the rule
+that every slot is seen by the next slot to the same word, in any
+cycle.
+
+Vote generator bases
+~~~~~~~~~~~~~~~~~~~~
+
+Bank b's base is ``anchor + (24 - 6b) L GAIN``, with ``anchor = 8 S +
+OFFSET``, and is formed in the cycle in which the hit is taken, from
+the record on the hit buffer's output. The 12-bank block forms the
+product ``L GAIN`` and its multiple by the bank's constant in that
+cycle. A trial synthesis at 8 banks (run S2) missed the clock by
+0.68 ns in these bases, and the synthesis of release 1.3's RTL at 8
+banks (run S3) has its latest path from the hit buffer's
+``queue_held`` to ``hit_base[5]``, 0.03 ns inside the clock by the
+synthesis estimate.
+
+With six phases the multiples of ``GAIN`` are formed from the shadow
+registers when the working registers load, at a marker run and in
+reset, into two registers beside them:
+
+.. list-table:: Gain multiples (working configuration clock)
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loaded with
+     - reset value
+   * - ``gain_six``
+     - 7
+     - 6 ``GAIN``
+     - 24
+   * - ``gain_eighteen``
+     - 9
+     - 18 ``GAIN``
+     - 72
+
+The magnitude of bank b's coefficient is then a shift of one of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - (24 - 6b) ``GAIN``
+     - 4 x ``gain_six``
+     - ``gain_eighteen``
+     - 2 x ``gain_six``
+     - ``gain_six``
+     - 0
+     - -``gain_six``
+     - -2 x ``gain_six``
+     - -``gain_eighteen``
+
+The take cycle multiplies the 3-bit layer by a registered magnitude of
+at most 360 and adds the product to the anchor, or subtracts it for
+banks 5 to 7. ``hit_step`` still takes ``L GAIN`` for the phase steps,
+in parallel. The figures of this path are in section Synthesis of the
+derivative.
+
+Peak finder and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank queue holds six crossing records and one further entry kept
+for a window-change record, because a lone hit can put one record into
+a bank in each of its six phases. Its seven slots have a clock gate
+each, so the peak finder holds 56 slot gates, and the derivative 191
+clock gates in all. The order queue, the ghost table and the
+suppression rule are those of section Peak finder.
+
+When no record or window change waits in the queues at the start of a
+cycle, the arbiter takes the record of the lowest bank straight from the
+banks' record registers, and the other records of that cycle are written
+into their queues behind it. A window-change record always passes
+through the queues. The candidate output register is loaded from the
+suppression stage, at the edge after arbitration, in place of the
+suppression register and the output register behind it.
+
+.. list-table:: Latency of a hit that finds the ring empty, 8 banks
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - link input register
+   * - 1
+     - decode, merge, marker (record register)
+   * - 2
+     - vote generator input register (bypass), beta mask and bases
+   * - 3 to 8
+     - vote bus, phases 0 to 5
+   * - 4 to 9
+     - SRAM read
+   * - 5 to 10
+     - read data register at the macro pins
+   * - 6 to 11
+     - update, write on port B, crossing record
+   * - 7 to 12
+     - arbitration, straight from the record registers when the queues
+       are empty, or the records written into the queues
+   * - 8 to 13
+     - suppression, candidate output register
+
+The records of phase p of a hit taken at edge T are in the record
+registers from edge T + 4 + p. A record arbitrated at edge a loads the
+candidate output register at edge a + 1. Every candidate of a hit must
+load it by edge T + 18, which is edge 20 for a lone hit, as in section
+Latency.
+
+The peak finder enforces the bound when records arrive. W is the number
+of records and window changes waiting in the queues at the start of the
+cycle in which the records of phase p arrive, the one that the arbiter
+takes in that cycle included. The records of the cycle are ranked in
+bank order, counting only those that find room in their queues, and the
+record taken straight has rank 0. A record of rank r is arbitrated at
+edge T + 5 + p + W + r, and it is kept when r < 13 - p - W. Otherwise it
+is dropped at once and counted, as in section Latency. With W at 0 a
+cycle brings at most 8 records and 13 - p is at least 8, so no record is
+dropped then.
+
+A lone hit has 13 arbitration slots, at edges 7 to 19, and phase p can
+use those from edge 7 + p. It loses no record when, for each phase p,
+its records in phases p to 5 number at most 13 - p. Counted from its
+last phases, that is the 12-bank block's rule extended to six phases:
+
+.. list-table:: Most records of a lone hit in its last j phases without a drop
+   :header-rows: 1
+
+   * - j
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - ``htt``
+     - 8
+     - 9
+     - 10
+     - 11
+     -
+     -
+   * - ``htt8``
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+
+A lone hit keeps at most 13 records and sends at most 13 candidates. Its
+kept records are arbitrated in phase and bank order, each at edge 7 + p
+for its phase p or one edge after the record before it, whichever is
+later, and a record that is sent loads the output register one edge
+after its arbitration. The earliest candidate of a lone hit therefore
+leaves at edge 8. Within a hit, candidates leave in phase order and,
+within a phase, in bank order, so a hit that crosses in slope bins 6b +
+5 and 6b + 6 at one beta bin sends 6b + 6 (bank b + 1, phase 0), voted
+five cycles earlier, and suppresses 6b + 5. A hit taken while records of
+an earlier hit wait keeps the records that can be arbitrated by the 17th
+edge after its take.
+
+A window change waits behind at most 8 x 6 crossing records, and a
+marker's clear slot reaches the arbiter six edges after the marker is
+taken, so the marker hold stays within 54 cycles. With the ring
+draining an entry at least every six cycles, the free-entry rules of
+section Hit buffer still never drop a configuration word or a marker.
+
+Rate
+~~~~
+
+A hit takes six cycles of the vote bus, a marker one and a
+configuration word one, so the vote generator takes one hit every six
+cycles, 20.04 Mhits/s at 120.24 MHz, less one cycle per window and per
+configuration word. At the shortest sync period of 512 cycles a window
+without configuration words carries 511 cycles of votes, and the rate is
+20.04 x 511 / 512 = 20.00 Mhits/s, which meets the specification's
+20.0 Mhits/s as the 12-bank block meets 30.0 Mhits/s, with no margin.
+Each configuration word in such a window costs 0.04 Mhits/s.
+
+Reset
+~~~~~
+
+The reset control and its sequence are those of section Clocks, modes
+and resets, with the sweep over 512 word addresses. Its ``step``
+register has 10 bits, and the figures that depend on the sweep become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``htt``
+     - ``htt8``
+   * - clear sweep steps, word addresses
+     - 4 to 259, 0 to 255
+     - 4 to 515, 0 to 511
+   * - steps without a slot
+     - 260 to 271
+     - 516 to 527
+   * - last step, which sets ``ended`` and ``swept``
+     - 271
+     - 527
+   * - minimum reset length, sequence length
+     - 272 cycles
+     - 528 cycles
+   * - vote bus takes the sweep's slots (first low sample at edge e)
+     - edges e + 6 to e + 261
+     - edges e + 6 to e + 517
+   * - banks write them
+     - edges e + 9 to e + 264
+     - edges e + 9 to e + 520
+   * - first high sample of a reset of the minimum length, copies clear
+     - e + 272, e + 273
+     - e + 528, e + 529
+   * - earliest first vote on the vote bus, and its read
+     - e + 276, e + 277
+     - e + 532, e + 533
+
+The sweep's clear slots carry ``vb_clear`` without ``vb_change`` and
+clear one word each, through the pipeline. In every power-up class a
+marker's clear slot from the power-up state reaches the vote bus by edge
+2 at the latest, before ``rst_vote`` has emptied ``clear_left`` or the
+pipeline reset has cleared the bus, so a port A write of the power-up
+state lands by edge 3, ahead of every write of the sweep. A reset of at
+least 528 cycles initializes the derivative from any state, and the
+rules, edges and power-up classes of that section hold with every step,
+cycle and edge number from 259 on increased by 256 (the sweep's last
+step 515, the copies clearing at e + 529, a repeat starting in cycle
+528 - s, for example). Lengths and the numbers below 259 stay. At
+power-up the 14 sequence registers, ``step`` having 10 bits, start in
+one of 16,384 states:
+
+.. list-table:: Power-up classes of the reset control, 8 banks
+   :header-rows: 1
+
+   * - start
+     - states
+   * - ``rst_low`` clear
+     - 8,192
+   * - ``rst_low`` set, ``rst_low_last`` clear
+     - 4,096
+   * - both set, ``ended`` set
+     - 2,048
+   * - both set, ``ended`` clear, s 0
+     - 2
+   * - both set, ``ended`` clear, s 1 to 3
+     - 6
+   * - both set, ``ended`` clear, s 4 to 515
+     - 1,024
+   * - both set, ``ended`` clear, s 516 to 526
+     - 22
+   * - both set, ``ended`` clear, s 527 or more
+     - 994
+
+Size
+~~~~
+
+The derivative's planned size follows from release 1.3's netlist
+(33,466 cells, 31,098 without synthesis buffers and ties, 695,847 um2
+of standard cells, run W18). The link receiver, the hit buffer, the
+reset control and the configuration registers do not depend on the
+bank count. The banks do, and so do the peak finder's bank queues and
+order masks, which hold 66% of its registers, and the vote generator's
+bases and vote addresses, 15% of its registers. Each of these shares is
+taken at 8/12 of its 12-bank size:
+
+.. list-table:: Planned size (cells)
+   :header-rows: 1
+
+   * - unit
+     - release 1.3
+     - share that follows the bank count
+     - ``htt8``, planned
+   * - link receiver
+     - 7,661
+     - none
+     - 7,661
+   * - hit buffer
+     - 1,626
+     - none
+     - 1,626
+   * - reset control and top
+     - 181
+     - none
+     - 181
+   * - vote generator
+     - 7,646
+     - 15%
+     - 7,264
+   * - accumulator banks
+     - 6,489
+     - all
+     - 4,326
+   * - peak finder
+     - 9,863
+     - 66%
+     - 7,693
+   * - total
+     - 33,466
+     -
+     - 28,751
+
+The derivative is planned at about 28,750 cells, 26,720 without
+synthesis buffers and ties, and 598,000 um2 of standard cells, with
+1,807,800 um2 of macros. Nothing is added or removed to reach that
+size, and the locked limit of 56,000 cells is a ceiling against a
+synthesis gone wrong.
+
+Synthesis of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of release 1.3's RTL at 8 banks (run S3) gave
+29,114 cells (29,126 in the synthesis report, which counts the twelve
+macros), 27,033 without synthesis buffers and ties, 8,181 registers and
+601,537 um2 of standard cells, 2,409,339 um2 with the macros. That lies
+1.3% above the plan.
+
+The derivative as specified in this section (run S4) has 31,099 cells
+(31,111 in the synthesis report), 29,026 without synthesis buffers and
+ties, 8,547 registers and 632,908 um2 of standard cells, 2,440,710 um2
+with the macros, 8.2% above the plan. The bank queues of seven slots in
+place of five add 351 registers to the peak finder, and the gain
+multiples 15 to the vote generator.
+
+.. list-table:: Cells by unit, synthesis at the slow corner
+   :header-rows: 1
+
+   * - unit
+     - S3, release 1.3's RTL
+     - S4, the derivative
+     - registers in S4
+   * - link receiver
+     - 7,681
+     - 7,673
+     - 2,320
+   * - hit buffer
+     - 1,623
+     - 1,623
+     - 313
+   * - reset control and top
+     - 151
+     - 191
+     - 37
+   * - vote generator
+     - 7,260
+     - 7,414
+     - 1,941
+   * - accumulator banks
+     - 4,401
+     - 4,436
+     - 1,515
+   * - peak finder
+     - 7,998
+     - 9,762
+     - 2,421
+   * - total
+     - 29,114
+     - 31,099
+     - 8,547
+
+Synthesis builds the netlist for the clock and spends any time to spare
+on area, so its estimate of the layout puts the latest paths just
+inside the clock whatever their depth: S4 meets the clock with 0.05 ns
+to spare, its latest path running from ``queue_held`` to
+``hit_mask[3]``, and release 1.3's netlist met it with 0.008 ns before
+its layout closed at +0.771 ns (run W18). The margin of a path is
+therefore taken from syntheses of the same RTL with a larger setup
+uncertainty (run S5):
+
+.. list-table:: Synthesis of the derivative with a larger setup uncertainty (run S5)
+   :header-rows: 1
+
+   * - setup uncertainty
+     - estimate
+     - latest path
+   * - 0.75 ns, 0.5 ns more
+     - met, 0.04 ns to spare
+     - ``rec0_data`` to ``hit_base[7]``
+   * - 1.25 ns, 1.0 ns more
+     - missed by 0.02 ns
+     - ring macro 0's read data to ``pin_data[0]``
+
+Every path of the derivative, those of this section included, can
+therefore be built with 1.0 ns to spare by the estimate, except the
+ring's read into its pin registers, which keeps 0.98 ns and is the same
+as in the 12-bank block. The vote generator synthesized alone, from
+registered inputs that stand in for the hit buffer's output, at the
+shortest period that synthesis can reach (run S6), has its latest path
+into ``hit_base`` at 3.48 ns with the bases formed in the take cycle and
+at 3.23 ns with the gain multiples.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+This section will give the derivative's core and die, sized for 52%
+starting utilization at 1.5:1 on its synthesized netlist, and the
+columns and channels of its twelve macros, from its first placement.
+
+Spare cells
+~~~~~~~~~~~
+
+This section will give the spare-cell groups of the derivative's layout,
+their share of the cell area and their distance to each of the eight
+banks, and the spares that the respin's two changes use.
+
+Clock figures
+~~~~~~~~~~~~~
+
+This section will give the derivative's clock roots, insertion delay,
+register skew, macro clock window and worst setup slack, measured on its
+layout with the clock structure above.
