@@ -24,6 +24,7 @@ module htt_accum_bank #(
 
   logic              slot_valid;
   logic              read_enable;
+  logic [ADDR_W-1:0] slot_addr;
   logic [31:0]       read_data;
   logic              pipe_enable;
   logic              pipe_clk;
@@ -91,15 +92,26 @@ module htt_accum_bank #(
         .write_addr   (update_addr),
         .write_data   (write_data)
       );
+      assign slot_addr = vb_addr;
     end else begin : g_sram_512
+      logic low_clear;
+
+      // A marker's clear slot clears word w on port A at its read edge and word w + 256 through the
+      // pipeline. The two slots ahead of it on the bus hold phases 4 and 5 at most, which never
+      // address a word below 256, so no write in flight meets the port A write.
+      assign low_clear = vb_clear & vb_change;
+      assign slot_addr = {vb_addr[ADDR_W-1] | low_clear, vb_addr[ADDR_W-2:0]};
+
       htt_sram_2p_512x32 u_sram (
-        .clk          (clk),
-        .read_enable  (read_enable),
-        .read_addr    (vb_addr),
-        .read_data    (read_data),
-        .write_enable (update_valid),
-        .write_addr   (update_addr),
-        .write_data   (write_data)
+        .clk             (clk),
+        .read_enable     (read_enable),
+        .read_addr       (vb_addr),
+        .read_data       (read_data),
+        .write_enable    (update_valid),
+        .write_addr      (update_addr),
+        .write_data      (write_data),
+        .read_port_write (low_clear),
+        .read_port_data  ({12'd0, vb_tag, 12'd0})
       );
     end
   endgenerate
@@ -119,7 +131,7 @@ module htt_accum_bank #(
     read_mask <= vb_mask;
     read_tag <= vb_tag;
     read_thr <= vb_thr;
-    read_addr <= vb_addr;
+    read_addr <= slot_addr;
   end
 
   // forwarding compares

@@ -125,13 +125,15 @@ module htt_hit_buffer (
   // ring macros
   for (genvar m = 0; m < 4; m++) begin : g_macro
     htt_sram_2p_512x32 u_sram (
-      .clk          (clk),
-      .read_enable  (macro_read[m]),
-      .read_addr    (read_pointer[10:2]),
-      .read_data    (macro_read_word[m]),
-      .write_enable (macro_write[m]),
-      .write_addr   (macro_write_row[m]),
-      .write_data   (macro_write_word[m])
+      .clk             (clk),
+      .read_enable     (macro_read[m]),
+      .read_addr       (read_pointer[10:2]),
+      .read_data       (macro_read_word[m]),
+      .write_enable    (macro_write[m]),
+      .write_addr      (macro_write_row[m]),
+      .write_data      (macro_write_word[m]),
+      .read_port_write (1'b0),
+      .read_port_data  (32'd0)
     );
   end
 

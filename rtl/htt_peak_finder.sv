@@ -19,13 +19,14 @@ module htt_peak_finder #(
 );
 
   localparam int PHASES = 48 / NUM_BANKS;
-  localparam int CROSSINGS = 4;
+  localparam int CROSSINGS = PHASES;
   localparam int BANK_DEPTH = CROSSINGS + 1;
   localparam int ORDER_DEPTH = 16;
   localparam int GHOSTS = 32;
   localparam int RECORD_W = ADDR_W + 16;
   localparam int PHASE_W = ADDR_W - 6;
-  localparam int SLOTS = 11;
+  localparam bit DIRECT = NUM_BANKS == 8;
+  localparam int SLOTS = DIRECT ? 13 : 11;
 
   // bank queues, head at slot 0, driven by the slots' registers
   logic                 slot_change [NUM_BANKS][BANK_DEPTH];
@@ -54,6 +55,8 @@ module htt_peak_finder #(
   logic [3:0]           ranked;
   logic [3:0]           kept_count;
   logic [NUM_BANKS-1:0] lost;
+  logic                 direct;
+  logic [NUM_BANKS-1:0] direct_pick;
   logic [3:0]           lost_count;
   logic [3:0]           lost_last;
   logic                 order_push;
@@ -67,6 +70,8 @@ module htt_peak_finder #(
   logic                 pick_last;
   logic [3:0]           pick_index;
   logic [RECORD_W-1:0]  picked;
+  logic [3:0]           chosen_index;
+  logic [RECORD_W-1:0]  chosen;
   logic [5:0]           picked_slope;
   logic                 take_change;
   logic                 take_record;
@@ -110,10 +115,12 @@ module htt_peak_finder #(
   logic [8:0]           drops_new_sum;
   logic [8:0]           drops_closing;
 
-  // suppression register
+  // suppression register, which eight banks load straight into the output register
+  /* verilator lint_off UNUSEDSIGNAL */
   logic                 held_valid;
   logic [47:0]          held_word;
   logic [2:0]           beta;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // queue write
   assign change_in = xr_change[0];
@@ -128,8 +135,10 @@ module htt_peak_finder #(
 
   // The arbiter takes one order entry's record or one window change every
   // cycle, so a record's arbitration edge is known when it arrives. Records
-  // past their hit's deadline are dropped here and never take a slot.
-  assign backlog = waiting - 6'(head_valid);
+  // past their hit's deadline are dropped here and never take a slot. With
+  // the direct take a record can go in its arrival cycle, so the head that
+  // is taken in that cycle counts in the backlog too.
+  assign backlog = DIRECT ? waiting : waiting - 6'(head_valid);
   assign slots_left = 6'(SLOTS) - 6'(arrival_phase) - backlog;
   assign slots = (backlog > 6'(SLOTS) - 6'(arrival_phase)) ? 4'd0 : slots_left[3:0];
 
@@ -138,10 +147,10 @@ module htt_peak_finder #(
     kept_count = 4'd0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       room[b] = xr_valid[b] & (bank_crossings[b] < 3'(CROSSINGS)) & (order_fill < 5'(ORDER_DEPTH - 1));
-      keep[b] = room[b] & (ranked < slots);
+      keep[b] = room[b] & (ranked < slots) & ~direct_pick[b];
       ranked = ranked + 4'(room[b]);
       kept_count = kept_count + 4'(keep[b]);
-      lost[b] = xr_valid[b] & ~keep[b];
+      lost[b] = xr_valid[b] & ~keep[b] & ~direct_pick[b];
       arrival[b] = {xr_addr[b*ADDR_W +: ADDR_W], xr_cross[b*8 +: 8], xr_profile[b*8 +: 8]};
     end
   end
@@ -155,7 +164,7 @@ module htt_peak_finder #(
 
   // The push comes from room and slots instead of keep, which keeps the rank chain
   // out of the order gates' enables. The first bank with room is kept whenever a slot is left.
-  assign order_push = change_in | ((|room) & (slots != 4'd0));
+  assign order_push = change_in | ((|(room & ~direct_pick)) & (slots != 4'd0));
 
   // arbiter
   assign head_valid = order_fill != 5'd0;
@@ -177,6 +186,35 @@ module htt_peak_finder #(
         picked = picked | slot_record[b][0];
       end
     end
+  end
+
+  if (DIRECT) begin : g_direct
+    logic [3:0]          direct_index;
+    logic [RECORD_W-1:0] direct_record;
+
+    // With nothing queued the arbiter takes the lowest bank's record straight from the bank, and the
+    // other records of the cycle are queued behind it. This saves a lone hit the edge of the queue write.
+    assign direct = ~head_valid & (|xr_valid);
+    assign direct_pick = {NUM_BANKS{~head_valid}} & xr_valid & (~xr_valid + NUM_BANKS'(1));
+
+    always_comb begin
+      direct_index = 4'd0;
+      direct_record = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (direct_pick[b]) begin
+          direct_index = direct_index | 4'(b);
+          direct_record = direct_record | arrival[b];
+        end
+      end
+    end
+
+    assign chosen_index = head_valid ? pick_index : direct_index;
+    assign chosen = head_valid ? picked : direct_record;
+  end else begin : g_queued
+    assign direct = 1'b0;
+    assign direct_pick = '0;
+    assign chosen_index = pick_index;
+    assign chosen = picked;
   end
 
   // bank queues
@@ -307,11 +345,11 @@ module htt_peak_finder #(
     if (rst_peak) begin
       granted_valid <= 1'b0;
     end else begin
-      granted_valid <= take_change | take_record;
+      granted_valid <= take_change | take_record | direct;
     end
   end
 
-  assign picked_slope = 6'(pick_index * PHASES) + 6'(picked[RECORD_W-1:22]);
+  assign picked_slope = 6'(chosen_index * PHASES) + 6'(chosen[RECORD_W-1:22]);
 
   // neighbouring bins formed a stage early for the ghost compare
   always_ff @(posedge clk) begin
@@ -319,11 +357,11 @@ module htt_peak_finder #(
     granted_slope <= picked_slope;
     granted_slope_up <= {1'b0, picked_slope} + 7'd1;
     granted_slope_down <= {1'b0, picked_slope} - 7'd1;
-    granted_intercept <= picked[21:16];
-    granted_intercept_up <= {1'b0, picked[21:16]} + 7'd1;
-    granted_intercept_down <= {1'b0, picked[21:16]} - 7'd1;
-    granted_cross <= picked[15:8];
-    granted_profile <= picked[7:0];
+    granted_intercept <= chosen[21:16];
+    granted_intercept_up <= {1'b0, chosen[21:16]} + 7'd1;
+    granted_intercept_down <= {1'b0, chosen[21:16]} - 7'd1;
+    granted_cross <= chosen[15:8];
+    granted_profile <= chosen[7:0];
   end
 
   // ghost compare
@@ -407,45 +445,81 @@ module htt_peak_finder #(
     end
   end
 
-  // suppression register
-  always_ff @(posedge clk) begin
-    if (rst_peak) begin
-      held_valid <= 1'b0;
-      window_done <= 1'b0;
-    end else begin
-      held_valid <= send | window_end;
-      window_done <= window_end;
-    end
-  end
+  if (DIRECT) begin : g_early_output
+    logic [2:0] fresh_beta;
 
-  always_ff @(posedge clk) begin
-    if (window_end) begin
-      held_word <= {2'b10, window_tag + 8'd1, marker_counts[23:16], drops_closing[8] ? 8'hff : drops_closing[7:0],
-                    marker_counts[15:8], marker_counts[7:0], 6'd0};
-    end else begin
-      held_word <= {2'b01, window_tag, granted_slope, granted_intercept, 3'd0, granted_profile, fresh, 7'd0};
-    end
-  end
-
-  // lowest bin sent
-  always_comb begin
-    beta = 3'd0;
-    for (int c = 7; c >= 0; c--) begin
-      if (held_word[7 + c]) begin
-        beta = 3'(c);
+    always_ff @(posedge clk) begin
+      if (rst_peak) begin
+        window_done <= 1'b0;
+      end else begin
+        window_done <= window_end;
       end
     end
-  end
 
-  // candidate output register, loaded with zeros when idle
-  always_ff @(posedge clk) begin
-    cand_valid <= 1'b0;
-    cand_data <= 48'd0;
-    if (!rst_peak && held_valid) begin
-      cand_valid <= 1'b1;
-      cand_data <= held_word;
-      if (held_word[47:46] == 2'b01) begin
-        cand_data[25:23] <= beta;
+    // lowest bin sent
+    always_comb begin
+      fresh_beta = 3'd0;
+      for (int c = 7; c >= 0; c--) begin
+        if (fresh[c]) begin
+          fresh_beta = 3'(c);
+        end
+      end
+    end
+
+    // candidate output register, loaded from the suppression stage, with zeros when idle
+    always_ff @(posedge clk) begin
+      cand_valid <= 1'b0;
+      cand_data <= 48'd0;
+      if (!rst_peak && window_end) begin
+        cand_valid <= 1'b1;
+        cand_data <= {2'b10, window_tag + 8'd1, marker_counts[23:16], drops_closing[8] ? 8'hff : drops_closing[7:0],
+                      marker_counts[15:8], marker_counts[7:0], 6'd0};
+      end else if (!rst_peak && send) begin
+        cand_valid <= 1'b1;
+        cand_data <= {2'b01, window_tag, granted_slope, granted_intercept, fresh_beta, granted_profile, fresh, 7'd0};
+      end
+    end
+  end else begin : g_held_output
+    // suppression register
+    always_ff @(posedge clk) begin
+      if (rst_peak) begin
+        held_valid <= 1'b0;
+        window_done <= 1'b0;
+      end else begin
+        held_valid <= send | window_end;
+        window_done <= window_end;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (window_end) begin
+        held_word <= {2'b10, window_tag + 8'd1, marker_counts[23:16], drops_closing[8] ? 8'hff : drops_closing[7:0],
+                      marker_counts[15:8], marker_counts[7:0], 6'd0};
+      end else begin
+        held_word <= {2'b01, window_tag, granted_slope, granted_intercept, 3'd0, granted_profile, fresh, 7'd0};
+      end
+    end
+
+    // lowest bin sent
+    always_comb begin
+      beta = 3'd0;
+      for (int c = 7; c >= 0; c--) begin
+        if (held_word[7 + c]) begin
+          beta = 3'(c);
+        end
+      end
+    end
+
+    // candidate output register, loaded with zeros when idle
+    always_ff @(posedge clk) begin
+      cand_valid <= 1'b0;
+      cand_data <= 48'd0;
+      if (!rst_peak && held_valid) begin
+        cand_valid <= 1'b1;
+        cand_data <= held_word;
+        if (held_word[47:46] == 2'b01) begin
+          cand_data[25:23] <= beta;
+        end
       end
     end
   end
@@ -472,6 +546,9 @@ module htt_peak_finder #(
 
   a_push_from_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     order_push == (change_in | (|keep)));
+
+  a_direct_keeps_all : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+    direct |-> lost == '0 && (keep | direct_pick) == xr_valid);
 
   a_order_bound : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
     order_fill <= 5'(ORDER_DEPTH));

@@ -5,7 +5,9 @@ module htt_sram_2p_512x32 (
   output logic [31:0] read_data,
   input  logic        write_enable,
   input  logic [8:0]  write_addr,
-  input  logic [31:0] write_data
+  input  logic [31:0] write_data,
+  input  logic        read_port_write,
+  input  logic [31:0] read_port_data
 );
 
   logic [31:0] unused_write_port_data;
@@ -13,11 +15,11 @@ module htt_sram_2p_512x32 (
   // the datasheet requires DLY tied high on both ports
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (read_enable),
-    .A_WEN       (1'b0),
+    .A_MEN       (read_enable | read_port_write),
+    .A_WEN       (read_port_write),
     .A_REN       (read_enable),
     .A_ADDR      (read_addr),
-    .A_DIN       (32'd0),
+    .A_DIN       (read_port_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        ({32{1'b1}}),

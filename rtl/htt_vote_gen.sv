@@ -27,7 +27,7 @@ module htt_vote_gen #(
 
   localparam int PHASES = 48 / NUM_BANKS;
   localparam int PHASE_W = ADDR_W - 6;
-  localparam int CLEAR_SLOTS = 1 << (ADDR_W - 8);
+  localparam int CLEAR_SLOTS = 1;
   localparam int CLEAR_W = $clog2(CLEAR_SLOTS + 1);
 
   logic                      take;
@@ -175,9 +175,48 @@ module htt_vote_gen #(
   assign layer_gain = 7'(layer * working_gain);
   assign anchor = $signed({6'd0, strip, 3'd0}) + $signed({{4{working_offset[11]}}, working_offset});
 
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      base[b] = anchor + 16'(24 - PHASES * b) * $signed({9'd0, layer_gain});
+  if (NUM_BANKS == 8) begin : g_gain_multiples
+    logic [6:0]  gain_six;
+    logic [8:0]  gain_eighteen;
+    logic [8:0]  scale [NUM_BANKS];
+    logic [11:0] scaled [NUM_BANKS];
+
+    // Bank b adds (24 - 6b) x GAIN x layer. The multiples of GAIN load with the working registers, so
+    // that the take cycle only multiplies a registered magnitude by the layer.
+    always_ff @(posedge working_clk) begin
+      if (rst_vote) begin
+        gain_six <= 7'd24;
+        gain_eighteen <= 9'd72;
+      end else begin
+        gain_six <= 7'(6 * shadow_gain);
+        gain_eighteen <= 9'(18 * shadow_gain);
+      end
+    end
+
+    assign scale[0] = {gain_six, 2'd0};
+    assign scale[1] = gain_eighteen;
+    assign scale[2] = {1'd0, gain_six, 1'd0};
+    assign scale[3] = {2'd0, gain_six};
+    assign scale[4] = 9'd0;
+    assign scale[5] = {2'd0, gain_six};
+    assign scale[6] = {1'd0, gain_six, 1'd0};
+    assign scale[7] = gain_eighteen;
+
+    always_comb begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        scaled[b] = layer * scale[b];
+        if (b < 4) begin
+          base[b] = anchor + $signed({4'd0, scaled[b]});
+        end else begin
+          base[b] = anchor - $signed({4'd0, scaled[b]});
+        end
+      end
+    end
+  end else begin : g_gain_product
+    always_comb begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        base[b] = anchor + 16'(24 - PHASES * b) * $signed({9'd0, layer_gain});
+      end
     end
   end
 
@@ -304,8 +343,7 @@ module htt_vote_gen #(
   // record acceptance
   assign ready_next = ~rst_vote
                     & ~((hold_valid | take_marker) & ~marker_run)
-                    & (~hit_active_next | hit_phase_next == PHASE_W'(PHASES - 1))
-                    & (int'(clear_left_next) <= 1);
+                    & (~hit_active_next | hit_phase_next == PHASE_W'(PHASES - 1));
 
   always_ff @(posedge clk) begin
     rec_ready <= ready_next;
@@ -321,7 +359,8 @@ module htt_vote_gen #(
     end
   end
 
-  assign clear_addr = (ADDR_W'(window_number[7:0]) << (ADDR_W - 8)) | ADDR_W'(CLEAR_SLOTS - int'(clear_left));
+  // with eight banks the bank also clears word 256 above this one in the same slot
+  assign clear_addr = ADDR_W'(window_number[7:0]);
 
   always_ff @(posedge clk) begin
     if (rst_pipe) begin
