@@ -1,6 +1,6 @@
-# usage: gatesyn tools/synth.tcl OUT_DIR SDC RTL..
-lassign $argv out_dir sdc
-set rtl_files [lrange $argv 2 end]
+# usage: gatesyn tools/synth.tcl OUT_DIR TOP SDC RTL..
+lassign $argv out_dir top sdc
+set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
@@ -32,12 +32,12 @@ set_design_rules -same_polarity
 # units stay groups of the flat netlist
 set_keep_hierarchy -all -across
 
-read_rtl -top htt {*}$rtl_files
-link_design htt
+read_rtl -top $top {*}$rtl_files
+link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
-write_netlist -flat -paths $out_dir/htt.v
+write_netlist -flat -paths $out_dir/$top.v
 
 report_results
 report_cell_usage

@@ -1,6 +1,7 @@
 # synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
+# output folder, top, constraints, sources
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # reference for equivalence: top, Liberty files, output, findings, sources
 SYNTH_REF = $(SYNTH) ref --threads 4 --top $(1) $(addprefix --lib ,$(2)) --remove-port scan_out \
@@ -16,7 +17,7 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
 # equivalence
 EQUIV := eqcheck
-EQUIV_JOB := tools/equiv.yaml
+EQUIV_JOB := $(if $(filter htt,$(DESIGN)),tools/equiv.yaml,tools/equiv_$(DESIGN).yaml)
 EQUIV_RUN = $(EQUIV) --config
 # its verdict on designs that differ
 EQUIV_UNEQUAL := NOT-EQUIVALENT
