@@ -1,21 +1,57 @@
+# level: the released 12-bank block (htt) or the eight-bank derivative (htt8)
+LEVEL ?= htt
+ifeq ($(LEVEL),htt)
+DESIGN := htt
+DESIGN_JSON := design.json
+NUM_BANKS := 12
+LEVEL_DIR := build
+SIGNOFF_CONFIG := signoff/htt.toml
+SIGNOFF_RESPIN_CONFIG := signoff/htt_respin.toml
+POWER_SOURCES := signoff/power_sources.toml
+LEVEL_SETTINGS :=
+UNIT_PREFIX :=
+SPARE_MAP := runs/spare_map
+else ifeq ($(LEVEL),htt8)
+DESIGN := htt8
+DESIGN_JSON := design8.json
+NUM_BANKS := 8
+LEVEL_DIR := build/htt8
+SIGNOFF_CONFIG := signoff/htt8.toml
+SIGNOFF_RESPIN_CONFIG := signoff/htt8_respin.toml
+POWER_SOURCES := signoff/power_sources_htt8.toml
+LEVEL_SETTINGS := flow/settings_htt8.tcl
+UNIT_PREFIX := u_htt.
+SPARE_MAP := runs/htt8_spare_map
+else
+$(error LEVEL must be htt or htt8, not $(LEVEL))
+endif
+BUILD := $(LEVEL_DIR)/flow
+BACKEND := $(LEVEL_DIR)/backend
+RESPIN := $(LEVEL_DIR)/respin
+DFT := $(LEVEL_DIR)/dft
+VIEWS := $(LEVEL_DIR)/views
+XOR := $(LEVEL_DIR)/xor
+DROP := $(LEVEL_DIR)/drop
+SIGNOFF_OUT := $(LEVEL_DIR)/signoff
+
+# The layout scripts take the level's settings from this variable.
+export FLOW_LEVEL := $(LEVEL)
+
 include tools/tools.mk
 
-DESIGN := htt
-BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 PYTHON ?= python3
 
-ifneq ($(wildcard design.json),)
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-else
-RTL := $(sort $(wildcard rtl/htt*.sv))
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing)
 endif
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 FUNC_SDC := constraints/htt_func.sdc
 SHIFT_SDC := constraints/htt_shift.sdc
-SETTINGS := flow/settings.tcl flow/stage.tcl tools/tools.mk $(STAMPS)/tools.txt
+SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS) flow/stage.tcl tools/tools.mk $(STAMPS)/tools.txt
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -58,8 +94,8 @@ $(STAMPS)/synth.sum: $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(STAMPS)
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D) $(LOGS)
 	rm -rf $(@D)/stages
-	$(SYNTH_RUN) $(@D) $(FUNC_SDC) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
-	$(PYTHON) scripts/netlist_cells.py $@ $(addprefix --lib ,$(SLOW_LIBS)) > $(@D)/cells.txt
+	$(SYNTH_RUN) $(@D) $(DESIGN) $(FUNC_SDC) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	$(PYTHON) scripts/netlist_cells.py $@ $(addprefix --lib ,$(SLOW_LIBS)) $(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX)) > $(@D)/cells.txt
 	cat $(@D)/cells.txt
 
 # layout stages, each from the database of the one before
@@ -73,6 +109,7 @@ $(eval $(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v))
 $(eval $(call stage,scan_swap,$(BUILD)/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan_swap.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb))
+$(STAMPS)/place.sum: flow/spares.tcl flow/backend.tcl
 $(BUILD)/global_place.odb $(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 
@@ -80,7 +117,7 @@ $(STAMPS)/report.sum: $(BUILD)/place.odb flow/report.tcl $(SETTINGS) $(FUNC_SDC)
 $(REPORTS)/place.summary.rpt: $(STAMPS)/report.sum
 	FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/report.tcl > $(LOGS)/report.log 2>&1 || { tail -20 $(LOGS)/report.log; exit 1; }
 	$(PYTHON) scripts/path_summary.py $(REPORTS)/place.paths.rpt > $(REPORTS)/place.worst.txt
-	$(PYTHON) scripts/netlist_cells.py $(BUILD)/place.v $(addprefix --lib ,$(SLOW_LIBS)) > $(REPORTS)/place.cells.txt
+	$(PYTHON) scripts/netlist_cells.py $(BUILD)/place.v $(addprefix --lib ,$(SLOW_LIBS)) $(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX)) > $(REPORTS)/place.cells.txt
 	cat $@ $(REPORTS)/place.worst.txt
 
 $(STAMPS)/picture.sum: $(BUILD)/place.def flow/picture.tcl $(SETTINGS)
@@ -122,9 +159,11 @@ $(eval $(call equivalence,equiv_place,$(BUILD)/place.v))
 # floorplan and scan rules on the placed layout
 LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	$(SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-$(STAMPS)/check_floorplan.sum: $(BUILD)/place.def $(BUILD)/floorplan.def scripts/check_floorplan.py flow/settings.tcl
+$(STAMPS)/check_floorplan.sum: $(BUILD)/place.def $(BUILD)/floorplan.def scripts/check_floorplan.py flow/settings.tcl \
+	$(LEVEL_SETTINGS)
 $(STAMPS)/check_floorplan.done: $(STAMPS)/check_floorplan.sum
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(LEFS)) \
+	$(PYTHON) scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) \
+		$(addprefix --lef ,$(LEFS)) \
 		--floorplan $(BUILD)/floorplan.def $(BUILD)/place.def
 	touch $@
 
@@ -154,7 +193,7 @@ include flow/drc.mk
 .PHONY: signoff power_sources
 SIGNOFF_FLAGS ?= -j 4
 power_sources: $(BACKEND)/final.def
-	$(PYTHON) scripts/power_sources.py $< > signoff/power_sources.toml
+	$(PYTHON) scripts/power_sources.py $< > $(POWER_SOURCES)
 
 signoff: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend clock_table check_floorplan power_sources \
 	respin equiv_respin respin_timing respin_map xor views

@@ -1,7 +1,6 @@
-BACKEND := build/backend
 BACKEND_STAMPS := $(BACKEND)/stamps
 BACKEND_LOGS := $(BACKEND)/logs
-BACKEND_SETTINGS := flow/settings.tcl flow/stage.tcl flow/backend.tcl tools/tools.mk $(STAMPS)/tools.txt
+BACKEND_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS) flow/stage.tcl flow/backend.tcl tools/tools.mk $(STAMPS)/tools.txt
 BACKEND_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
@@ -12,10 +11,11 @@ CASES := tests/cases
 # the floorplan sized for 52% of cells and macros.
 UTILIZATION_BAND := --min 45 --max 65
 
-.PHONY: cts route balance finish gds layout_picture check_clock check_utilization check_spares clock_table \
+.PHONY: cts global_route route balance finish gds layout_picture check_clock check_utilization check_spares clock_table \
 	check_backend test_backend_checks
 
 cts: $(BACKEND)/cts.odb
+global_route: $(BACKEND)/global_route.odb
 route: $(BACKEND)/route.odb
 balance: $(BACKEND)/balance.odb
 finish: $(BACKEND)/final.gds $(BACKEND)/final.png
@@ -49,6 +49,15 @@ $(BACKEND)/$(3).odb: $(BACKEND_STAMPS)/$(1).sum
 endef
 $(eval $(call backend_stage,cts,place,cts))
 $(eval $(call backend_stage,route,cts,route))
+
+# the route stage ended after global routing and its repair, to judge the
+# congestion and timing before a detailed route is started
+$(BACKEND_STAMPS)/global_route.sum: $(BACKEND)/cts.odb flow/route.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)
+$(BACKEND)/global_route.odb: $(BACKEND_STAMPS)/global_route.sum
+	@mkdir -p $(BACKEND_LOGS)
+	ROUTE_STOP=global_route FLOW_BUILD=$(BACKEND) $(PNR_RUN) flow/route.tcl > $(BACKEND_LOGS)/global_route.log 2>&1 \
+		|| { grep -h -E '$(SUMMARY)|Error' $(BACKEND_LOGS)/global_route.log | tail -20; exit 1; }
+	grep -h -E '$(SUMMARY)' $(BACKEND_LOGS)/global_route.log
 
 # The clock balance reads the routed tree's arrivals as the layout check
 # extracts them, and mends them by a metal and placement change.
@@ -112,7 +121,7 @@ $(BACKEND_STAMPS)/check_utilization.done: $(BACKEND_STAMPS)/check_utilization.su
 $(BACKEND_STAMPS)/check_spares.sum: $(BACKEND)/final.def scripts/spares.py scripts/utilization.py
 $(BACKEND_STAMPS)/check_spares.done: $(BACKEND_STAMPS)/check_spares.sum
 	$(PYTHON) scripts/spares.py $(BACKEND)/final.def $(addprefix --lef ,$(BACKEND_LEFS)) \
-		--table runs/spare_map.rst --picture runs/spare_map.png
+		$(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX)) --table $(SPARE_MAP).rst --picture $(SPARE_MAP).png
 	touch $@
 
 # each check fails, with its own message, on a bad input

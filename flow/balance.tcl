@@ -4,7 +4,7 @@ source $flow_dir/backend.tcl
 
 set ::clock_tree_built 1
 load_stage route $func_sdc
-set_thread_count 8
+set_thread_count $threads
 kit_via_resistance
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
@@ -205,6 +205,11 @@ if {[llength $removed] || $added} {
     set pin [get_pins $root]
     set iterm [sta::sta_to_db_pin $pin]
     [$iterm getNet] setDoNotTouch 0
+    # A macro branch's buffer belongs to the trunk and is held, so it is freed
+    # for the insertion in front of it.
+    set owner [$iterm getInst]
+    set held [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
     set box [$iterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     for {set stage 0} {$stage < $count} {incr stage} {
@@ -213,6 +218,7 @@ if {[llength $removed] || $added} {
       [$block findInst [get_full_name $inst]] setDoNotTouch 1
       incr index
     }
+    $owner setDoNotTouch $held
   }
   route_change
 }

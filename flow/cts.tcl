@@ -3,7 +3,7 @@ source $flow_dir/stage.tcl
 source $flow_dir/backend.tcl
 
 load_stage place $func_sdc
-set_thread_count 8
+set_thread_count $threads
 kit_via_resistance
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 

@@ -1,4 +1,3 @@
-DROP := build/drop
 DROP_LAYOUT ?= $(BACKEND)
 DROP_CASES := pitch150 pitch300 ends
 DROP_FEED_pitch150 := --pitch 150
@@ -7,8 +6,8 @@ DROP_FEED_ends := --feed ends
 
 .PHONY: drop_sensitivity drop_configs test_drop_table
 
-drop_configs: $(foreach case,$(DROP_CASES),$(DROP)/htt_drop_$(case).toml)
-.SECONDARY: $(foreach case,$(DROP_CASES),$(DROP)/sources_$(case).toml $(DROP)/htt_drop_$(case).toml)
+drop_configs: $(foreach case,$(DROP_CASES),$(DROP)/$(LEVEL)_drop_$(case).toml)
+.SECONDARY: $(foreach case,$(DROP_CASES),$(DROP)/sources_$(case).toml $(DROP)/$(LEVEL)_drop_$(case).toml)
 
 # feed points of each chip grid
 $(DROP)/sources_%.toml: $(DROP_LAYOUT)/final.def scripts/power_sources.py FORCE
@@ -18,25 +17,25 @@ $(DROP)/sources_%.toml: $(DROP_LAYOUT)/final.def scripts/power_sources.py FORCE
 
 # The sign-off configuration with the case's feed points in place of the
 # plan's, and a name of its own.
-$(DROP)/htt_drop_%.toml: signoff/htt.toml $(DROP)/sources_%.toml
-	grep -q '"signoff/power_sources.toml"' $<
-	{ echo 'name = "htt-drop-$*"'; sed 's#"signoff/power_sources.toml"#"$(DROP)/sources_$*.toml"#' $<; } > $@
-	! grep -n 'signoff/power_sources.toml' $@
+$(DROP)/$(LEVEL)_drop_%.toml: $(SIGNOFF_CONFIG) $(DROP)/sources_%.toml
+	grep -q '"$(POWER_SOURCES)"' $<
+	{ echo 'name = "$(LEVEL)-drop-$*"'; sed 's#"$(POWER_SOURCES)"#"$(DROP)/sources_$*.toml"#' $<; } > $@
+	! grep -n '$(POWER_SOURCES)' $@
 	signoff validate $@ > $(DROP)/validate_$*.log 2>&1 || { cat $(DROP)/validate_$*.log; exit 1; }
 
 # A run that stops early can leave no report, so each starts from an empty
 # folder, and the table counts a missing report as a failure.
 DROP_RUNS := $(addprefix drop_run_,$(DROP_CASES))
 .PHONY: $(DROP_RUNS)
-$(DROP_RUNS): drop_run_%: $(DROP)/htt_drop_%.toml
-	rm -rf build/signoff/drop-$*
-	signoff run $< --only ir --out build/signoff/drop-$* -j 4 -D layout=$(DROP_LAYOUT) \
+$(DROP_RUNS): drop_run_%: $(DROP)/$(LEVEL)_drop_%.toml
+	rm -rf $(SIGNOFF_OUT)/drop-$*
+	signoff run $< --only ir --out $(SIGNOFF_OUT)/drop-$* -j 4 -D layout=$(DROP_LAYOUT) \
 		> $(DROP)/run_$*.log 2>&1 || echo "drop $*: signoff exit code $$?"
 	tail -1 $(DROP)/run_$*.log
 
 drop_sensitivity: $(DROP_RUNS)
 	status=0; $(PYTHON) scripts/drop_table.py $(foreach case,$(DROP_CASES),\
-		--case $(case) $(DROP)/sources_$(case).toml build/signoff/drop-$(case)) > $(DROP)/table.txt || status=$$?; \
+		--case $(case) $(DROP)/sources_$(case).toml $(SIGNOFF_OUT)/drop-$(case)) > $(DROP)/table.txt || status=$$?; \
 	cat $(DROP)/table.txt; exit $$status
 
 test_drop_table:

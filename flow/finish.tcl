@@ -4,7 +4,7 @@ source $flow_dir/backend.tcl
 
 set ::clock_tree_built 1
 load_stage balance $func_sdc
-set_thread_count 8
+set_thread_count $threads
 
 # Fill cells only: the kit's decap cells break rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

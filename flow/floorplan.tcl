@@ -34,7 +34,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 # The outline was sized for the utilization target on the first synthesis and
 # is frozen since; a later netlist only changes the utilization it reports.
-lassign $core_size core_width core_height
+# A level without a frozen outline takes it from this netlist.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+  set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+  puts [format "floorplan: no frozen outline, core sized for %.0f%% at %.2f:1" \
+    [expr {100.0 * $utilization}] [expr {$core_width / $core_height}]]
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -99,26 +108,21 @@ proc place_column {insts x height channel pairs {edge -1}} {
   return $corridors
 }
 
-proc macros_of {master} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
-  }
-  return $found
-}
-
+# banks by their g_bank index, the hit buffer's macros by name
 set banks {}
-foreach inst [macros_of $bank_master] {
-  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-    error "bank macro [$inst getName] has no g_bank index"
+set rings {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^g_bank\[(\d+)\]\.} [unit_name [$inst getName]] -> index]} {
+    if {$master ne $bank_master} { error "bank macro [$inst getName] is a $master" }
+    lappend banks [list $index $inst]
+  } else {
+    if {$master ne $ring_master} { error "macro [$inst getName] is a $master and in no bank" }
+    lappend rings [list [$inst getName] $inst]
   }
-  lappend banks [list $index $inst]
 }
 set banks [lmap entry [lsort -integer -index 0 $banks] { lindex $entry 1 }]
-set rings {}
-foreach inst [macros_of $ring_master] {
-  lappend rings [list [$inst getName] $inst]
-}
 set rings [lmap entry [lsort -dictionary -index 0 $rings] { lindex $entry 1 }]
 if {[llength $banks] != 4 * $bank_pairs || [llength $rings] != 2 * $ring_pairs} {
   error "found [llength $banks] bank and [llength $rings] ring macros"

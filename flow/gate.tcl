@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
   }
   lappend macros [list $name $box]
 }
-if {[llength $macros] != 16} {
-  fault "[llength $macros] macros, 16 expected"
+if {[llength $macros] != $macro_count} {
+  fault "[llength $macros] macros, $macro_count expected"
 }
 
 # supply pins

@@ -18,8 +18,8 @@ repair_tie_fanout -separation $tie_separation $tie_low
 set halo [expr {round($macro_halo * $dbu)}]
 set bank_macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_master} continue
-  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} { error "bank macro [$inst getName] has no index" }
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {^g_bank\[(\d+)\]\.} [unit_name [$inst getName]] -> bank]} continue
   lappend bank_macros [list $bank $inst]
 }
 set corridors {}
@@ -46,7 +46,7 @@ proc hold_banks_to_channels {} {
   global corridors block
   set bank_cells {}
   foreach inst [$block getInsts] {
-    if {[regexp {^g_bank\[(\d+)\]\.u_bank[./]} [string map {\\ {}} [$inst getName]] -> bank]
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank[./]} [unit_name [$inst getName]] -> bank]
         && ![[$inst getMaster] isBlock]} {
       dict lappend bank_cells $bank $inst
     }

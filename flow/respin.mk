@@ -1,5 +1,4 @@
 # metal-only respin from spare cells on the routed base
-RESPIN ?= build/respin
 RESPIN_BASE ?= $(BACKEND)
 RESPIN_RTL_FROM ?= rtl
 RESPIN_PATCH := eco/htt_respin.patch
@@ -42,7 +41,7 @@ $(RESPIN_STAMPS)/synth.sum: $(RESPIN_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tool
 $(RESPIN)/synth/$(DESIGN).v: $(RESPIN_STAMPS)/synth.sum
 	@mkdir -p $(@D) $(RESPIN_LOGS)
 	rm -rf $(@D)/stages
-	$(SYNTH_RUN) $(@D) $(FUNC_SDC) $(RESPIN_RTL) > $(RESPIN_LOGS)/synth.log 2>&1 || { tail -20 $(RESPIN_LOGS)/synth.log; exit 1; }
+	$(SYNTH_RUN) $(@D) $(DESIGN) $(FUNC_SDC) $(RESPIN_RTL) > $(RESPIN_LOGS)/synth.log 2>&1 || { tail -20 $(RESPIN_LOGS)/synth.log; exit 1; }
 
 # spares chosen on the base's DEF, then the edit and the routing of the touched nets
 $(RESPIN_STAMPS)/eco.sum: $(RESPIN_BASE)/final.odb $(RESPIN_BASE)/final.def flow/respin.tcl scripts/respin_plan.py \

@@ -4,7 +4,7 @@ source $flow_dir/backend.tcl
 
 set ::clock_tree_built 1
 load_stage base $func_sdc
-set_thread_count 8
+set_thread_count $threads
 kit_via_resistance
 set block [ord::get_db_block]
 

@@ -4,7 +4,7 @@ source $flow_dir/backend.tcl
 
 set ::clock_tree_built 1
 load_stage cts $func_sdc
-set_thread_count 8
+set_thread_count $threads
 kit_via_resistance
 
 # Metal2 is kept for pin access and Metal3 half free, so the router's first
@@ -52,6 +52,16 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_corners global_route
 report_insertion global_route
+
+# ROUTE_STOP=global_route ends the stage here, for a look at the global routes.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global_route"} {
+  save_stage global_route
+  report_checks -path_delay max -scenes slow -group_path_count $path_count -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3 > $report_dir/global_route.paths.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $report_dir/global_route.hold.rpt
+  puts "global_route: stopped before detailed routing"
+  exit
+}
 
 # Global routes read setup about 0.6 ns worse than extracted wires.
 set setup_limit -0.6

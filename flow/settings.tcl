@@ -1,5 +1,7 @@
 # design
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "htt"}]
 set design htt
+set unit_prefix ""
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 if {[info exists ::env(FLOW_BUILD)]} {
@@ -21,6 +23,7 @@ set rc_script $platform_dir/setRC.tcl
 set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_masters [list $bank_master $ring_master]
+set macro_count 16
 set corners {slow fast}
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -99,6 +102,9 @@ set max_slew_margin 10
 set max_cap_margin 10
 
 # clock tree and routing
+# The release layouts were built on eight threads; FLOW_THREADS can lower that.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
 # Setup is repaired to this margin after the tree and at global route, so that
 # the routed layout keeps the specification's 0.6 ns.
 set setup_margin 0.75
@@ -106,3 +112,8 @@ set setup_margin 0.75
 # report
 set path_count 20
 set image_width 2400
+
+# The derivative keeps these values except where its own file sets them.
+if {$level ne "htt"} {
+  source $flow_dir/settings_$level.tcl
+}

@@ -61,7 +61,7 @@ proc place_spares {} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [spare_area $master]}]
-    set name [string map {\\ {}} [$inst getName]]
+    set name [unit_name [$inst getName]]
     if {[regexp {^g_bank\[(\d+)\]\.u_bank[./]} $name -> bank]} {
       dict lappend unit_cells bank$bank [list {*}[spare_centre $inst] $inst]
       continue

@@ -19,8 +19,11 @@ proc read_physical_libraries {} {
 }
 
 proc load_stage {name sdc} {
-  global build_dir rc_script dont_use
+  global build_dir rc_script dont_use design
   read_db $build_dir/$name.odb
+  if {[[ord::get_db_block] getName] ne $design} {
+    error "$build_dir/$name.odb holds [[ord::get_db_block] getName], not $design: check FLOW_LEVEL"
+  }
   read_timing_libraries
   read_sdc $sdc
   source $rc_script
@@ -42,4 +45,13 @@ proc report_stage {name} {
     -digits 3 > $report_dir/$name.setup.rpt
   report_wns -digits 3
   report_tns -digits 3
+}
+
+# instance name without escapes and without the wrapper's path, as the units name it
+proc unit_name {name} {
+  set name [string map {\\ {}} $name]
+  if {$::unit_prefix ne "" && [string first $::unit_prefix $name] == 0} {
+    set name [string range $name [string length $::unit_prefix] end]
+  }
+  return $name
 }

@@ -1,10 +1,9 @@
-VIEWS := build/views
 VIEWS_STAMPS = $(VIEWS)/stamps
 VIEWS_LOGS = $(VIEWS)/logs
 VIEWS_WORK = $(VIEWS)/work
 VIEW_REVISIONS := base respin
 VIEW_LAYOUT_base ?= $(BACKEND)
-VIEW_LAYOUT_respin ?= build/respin
+VIEW_LAYOUT_respin ?= $(RESPIN)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_SDC_func := $(FUNC_SDC)
@@ -27,7 +26,7 @@ view_files = $(addprefix $(VIEWS)/$(1)/$(DESIGN),.gds .lef .v $(foreach mode,$(V
 
 # Func mode holds scan_en at 0, and with it every scan output through its AND
 # gate, so those outputs have no arc in the func views.
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --settings flow/settings.tcl --no-arc 'scan_out*'
+VIEW_CHECK = $(PYTHON) scripts/check_views.py $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) --no-arc 'scan_out*'
 
 .PHONY: views $(addprefix views_,$(VIEW_REVISIONS)) test_views_check
 
@@ -90,7 +89,7 @@ $(VIEWS)/$(1)/$(DESIGN).lef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/$(1)
 
 $(VIEWS_STAMPS)/$(1)/check_views.sum: $(VIEWS)/$(1)/$(DESIGN).v $(VIEWS)/$(1)/$(DESIGN).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(DESIGN)_$(corner).lib) scripts/check_views.py \
-	scripts/check_floorplan.py flow/settings.tcl
+	scripts/check_floorplan.py flow/settings.tcl $(LEVEL_SETTINGS)
 $(VIEWS_STAMPS)/$(1)/check_views.done: $(VIEWS_STAMPS)/$(1)/check_views.sum
 	$(VIEW_CHECK) --netlist $(VIEWS)/$(1)/$(DESIGN).v --lef $(VIEWS)/$(1)/$(DESIGN).lef \
 		$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(1)/$(DESIGN)_$(corner).lib) \

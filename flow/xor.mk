@@ -1,7 +1,6 @@
-XOR := build/xor
 XOR_BASE ?= $(BACKEND)/final.gds
-XOR_RESPIN ?= build/respin/final.gds
-XOR_REPORT := build/respin/reports/xor.txt
+XOR_RESPIN ?= $(RESPIN)/final.gds
+XOR_REPORT := $(RESPIN)/reports/xor.txt
 XOR_RUN = $(STREAM_RUN) scripts/gds_xor.py -rd top=$(DESIGN) -rd threads=4
 
 .PHONY: xor test_gds_xor

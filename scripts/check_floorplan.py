@@ -11,10 +11,15 @@ LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 MIRRORED = {"N": False, "FS": True}
 
 
-def read_settings(path):
-    """The plain 'set NAME VALUE' lines; values with substitutions are left out."""
+def read_settings(paths):
+    """The plain 'set NAME VALUE' and 'unset NAME' lines, later files over earlier
+    ones; values with substitutions are left out."""
     settings = {}
-    for line in open(path, encoding="utf-8"):
+    for line in (line for path in paths for line in open(path, encoding="utf-8")):
+        match = re.match(r"^unset\s+(\w+)\s*$", line)
+        if match:
+            settings.pop(match.group(1), None)
+            continue
         match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
         if not match or "$" in match.group(2) or "[" in match.group(2).replace("\\[", ""):
             continue
@@ -238,11 +243,11 @@ class Checker:
         for name, component in self.macros(self.placed).items():
             box = box_of(component, self.sizes)
             columns.setdefault(round(box[0], 1), []).append((box, component[3], name, component[0]))
-        channels = {self.setting("bank_master"): self.setting("bank_channel"),
-                    self.setting("ring_master"): self.setting("ring_channel")}
+        # the hit buffer's column is the west one
         if len(columns) != 3:
             self.fault("pairs", f"macros stand in {len(columns)} columns, 3 wanted")
-        for x, members in sorted(columns.items()):
+        for column, (x, members) in enumerate(sorted(columns.items())):
+            want = self.setting("ring_channel" if column == 0 else "bank_channel")
             members.sort()
             if len(members) % 2:
                 self.fault("pairs", f"column at x {x} holds {len(members)} macros")
@@ -251,7 +256,6 @@ class Checker:
                 if lower[1] != "FS" or upper[1] != "N":
                     self.fault("pairs", f"{lower[2]} ({lower[1]}) and {upper[2]} ({upper[1]}) do not face each other")
                 gap = upper[0][1] - lower[0][3]
-                want = channels[lower[3]]
                 if abs(gap - want) > tolerance:
                     self.fault("pairs", f"channel of {gap:.1f} um between {lower[2]} and {upper[2]}, {want:g} wanted")
 
@@ -348,7 +352,8 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="the placed DEF")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings, repeatable, later files over earlier ones")
     parser.add_argument("--lef", action="append", default=[], help="LEF with cell and macro sizes, repeatable")
     parser.add_argument("--floorplan", help="the floorplan DEF, for utilization")
     parser.add_argument("--rules", default=",".join(RULES), help="rules to run, comma separated")

@@ -379,7 +379,8 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings, repeatable, later files over earlier ones")
     parser.add_argument("--netlist")
     parser.add_argument("--lef")
     parser.add_argument("--liberty", action="append", default=[],

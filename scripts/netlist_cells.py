@@ -25,8 +25,11 @@ def liberty_areas(paths):
     return areas
 
 
-def unit_of(name):
-    match = UNIT.match(name.lstrip("\\"))
+def unit_of(name, prefix=""):
+    name = name.lstrip("\\")
+    if prefix and name.startswith(prefix):
+        name = name[len(prefix):]
+    match = UNIT.match(name)
     if not match:
         return "htt"
     return match.group(1) + ("[*]" if match.group(2) else "")
@@ -37,6 +40,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeatable")
     parser.add_argument("--buffers", default=r"^sg13g2_buf_\d+$", help="masters counted as buffers")
+    parser.add_argument("--prefix", default="", help="instance path of the block inside a wrapper, such as u_htt.")
     args = parser.parse_args()
 
     areas = liberty_areas(args.lib)
@@ -51,7 +55,7 @@ def main():
         if master not in areas:
             unknown.add(master)
             continue
-        row = rows.setdefault(unit_of(name), collections.Counter())
+        row = rows.setdefault(unit_of(name, args.prefix), collections.Counter())
         is_macro = master.startswith("RM_")
         row["cells"] += 1
         row["area"] += areas[master]

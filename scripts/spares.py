@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--max-distance", type=float, default=40.0, help="um from a bank's pipeline to a group")
     parser.add_argument("--table", help="reStructuredText map of banks and groups")
     parser.add_argument("--picture", help="PNG map of banks and groups")
+    parser.add_argument("--prefix", default="", help="instance path of the block inside a wrapper, such as u_htt.")
     args = parser.parse_args()
 
     masters, _ = read_lefs(args.lef)
@@ -157,7 +158,7 @@ def main():
             spare_area += width * height
             group_points.setdefault(spare.group(1), []).append(point)
             group_area[spare.group(1)] = group_area.get(spare.group(1), 0.0) + width * height
-        bank = BANK.match(name)
+        bank = BANK.match(name[len(args.prefix):] if args.prefix and name.startswith(args.prefix) else name)
         if bank:
             bank_points.setdefault(f"bank{bank.group(1)}", []).append(point)
 

@@ -1,0 +1,21 @@
+# design
+set design htt8
+set unit_prefix u_htt.
+set netlist $build_dir/synth/$design.v
+
+# kit
+# Banks and hit buffer share one macro and are told apart by instance name.
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macro_count 12
+
+# floorplan
+# The core is sized from the netlist at the utilization and aspect targets
+# until the derivative's outline is frozen.
+unset core_size
+set bank_pairs 2
+# The east strip takes a fifth of the spare width, because at a tenth (19 um)
+# the candidate pins and the peak finder's output cells beside them left
+# Metal2 over capacity there at global route.
+set west_share 0.8

@@ -1,0 +1,38 @@
+include = ["signoff/htt8.limits.toml", "signoff/power_sources_htt8.toml"]
+name = "htt8"
+design = "design8.json"
+
+[vars]
+layout = "build/htt8/backend"
+
+[files]
+synth = "build/htt8/flow/synth/htt8.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# setup margin of release 1.3, kept for the derivative
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.60
+
+[[mode]]
+name = "func"
+sdc = ["constraints/htt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/htt_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"
+
+# The kit's extra DRC rules run on one core each and take over an hour at
+# this size; they are left out as a release run does over 10,000 cells.
+[decks]
+extra_rules = false
