@@ -1,15 +1,22 @@
 include tools/checks.mk
 
-DFT := build/dft
+DFT ?= build/dft
+DESIGN_JSON ?= design.json
+NUM_BANKS ?= 12
 NETLIST ?= $(BUILD)/place.v
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
-SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_GATE_RUN)'
-XCHECK_RTL = $(PYTHON) scripts/xcheck.py $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_RTL_RUN)'
-XCHECK_GATE = $(PYTHON) scripts/xcheck.py $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_GATE_RUN)'
+# The derivative's top holds the block as u_htt, so its instance names and
+# the benches' scopes gain that level.
+BLOCK_PATH := $(if $(filter htt,$(DESIGN)),,u_htt)
+LEVEL_DESIGN := --top $(DESIGN)
+LEVEL_BLOCK := $(LEVEL_DESIGN) --design $(DESIGN_JSON) --banks $(NUM_BANKS) $(if $(BLOCK_PATH),--block $(BLOCK_PATH))
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py $(LEVEL_DESIGN) $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_GATE_RUN)'
+XCHECK_RTL = $(PYTHON) scripts/xcheck.py $(LEVEL_BLOCK) $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_RTL_RUN)'
+XCHECK_GATE = $(PYTHON) scripts/xcheck.py $(LEVEL_BLOCK) $(addprefix --model ,$(SIM_MODELS)) --simulator '$(SIM_GATE_RUN)'
 XCHECK_SEQUENCE = --sequence-start='$(SIM_SEQUENCE_START)' --sequence-scope='$(SIM_SEQUENCE_SCOPE)'
 
 .PHONY: scan_shift xcheck random_starts random_starts_early reset_starts scan_enable_timing test_scan_shift test_xcheck \
@@ -40,7 +47,7 @@ BASE_FINAL_NETLIST ?= $(BACKEND)/final.v
 RESPIN_SYNTH_NETLIST ?= $(RESPIN)/synth/$(DESIGN).v
 RESPIN_FINAL_NETLIST ?= $(RESPIN)/final.v
 START_SEEDS := 6 12 15
-RANDOM_STARTS = $(PYTHON) scripts/random_starts.py $(addprefix --model ,$(SIM_MODELS)) \
+RANDOM_STARTS = $(PYTHON) scripts/random_starts.py --design $(DESIGN_JSON) $(addprefix --model ,$(SIM_MODELS)) \
 	--rtl-simulator '$(SIM_START_RTL_RUN)' --gate-simulator '$(SIM_START_GATE_RUN)' \
 	$(addprefix --start random:,$(START_SEEDS)) --start 1 --start 0 --jobs $(SIM_START_JOBS)
 RANDOM_STARTS_SIGNOFF = $(RANDOM_STARTS) --work $(DFT)/random_starts \
@@ -57,14 +64,14 @@ random_starts_early: $(BASE_SYNTH_NETLIST) $(NETLIST)
 		--netlist synth:base:$(BASE_SYNTH_NETLIST) --netlist place:base:$(NETLIST)
 
 # the reset control alone from every start state of its sequence registers,
-# with rst_n low for exactly 272 samples
-RESET_STARTS = $(PYTHON) scripts/reset_starts.py --simulator '$(SIM_RTL_RUN)'
+# with rst_n low for exactly the minimum reset (272 samples at 12 banks, 528 at 8)
+RESET_STARTS = $(PYTHON) scripts/reset_starts.py --banks $(NUM_BANKS) --simulator '$(SIM_RTL_RUN)'
 reset_starts:
 	$(RESET_STARTS) --work $(DFT)/reset_starts
 
 # scan_en from its port to every scan enable and test enable across the
-# change of mode, on a final layout: LAYOUT_DEF=$(RESPIN)/final.def
-# DFT=build/dft-respin for the respin
+# change of mode, on a final layout: LAYOUT_DEF=$(RESPIN)/final.def and a DFT
+# folder of its own (build/dft-respin) for the respin
 LAYOUT_DEF ?= $(BACKEND)/final.def
 SCAN_ENABLE_TIMING = $(VIEWER_RUN) -threads 4 scripts/scan_enable_timing.tcl
 SCAN_ENABLE_LINES := ^(scan_enable|  (setup|hold) )
@@ -114,12 +121,15 @@ test_reset_starts:
 	@$(call expect_failure,$(RESET_STARTS) --source $(RELEASE_1_0_RESET_CTRL) --registers $(RELEASE_1_0_REGISTERS) --work $(DFT)/cases/reset_starts,$(DFT)/cases/reset_starts.log,FAIL start rst_low=1 rst_low_last=1 ended=0 step=5: word 0 of bank 0 .* gets no clear slot)
 
 # The layout with three pins cut off scan_en, the layout without the scan_en
-# tree, and a protocol that changes scan_en with the last shift edge and
-# captures 0.5 ns later. The cases are made from a final layout, which the
-# landing checks do not build, so the target stands apart from
-# test_dft_checks.
+# tree, a register renamed into the spare groups with its scan enable tied,
+# a spare flip-flop whose scan enable has lost its tie, and a protocol that
+# changes scan_en with the last shift edge and captures 0.5 ns later. The
+# cases are made from a final layout, which the landing checks do not build,
+# so the target stands apart from test_dft_checks.
 SCAN_ENABLE_CASES := $(DFT)/cases/scan_enable
 SCAN_ENABLE_CUT := scan_enable setup slow: FAIL, 3 of [0-9]* pins have no arrival from scan_en
+SCAN_ENABLE_TIED := scan_enable: FAIL, 1 of [0-9]* tied pins are not on spare flip-flops, such as spare_tied_register/SCE
+SCAN_ENABLE_OPEN := scan_enable setup slow: FAIL, 1 of [0-9]* pins have no arrival from scan_en, such as spare_[a-z0-9_]*/SCE
 SCAN_ENABLE_LATE := scan_enable setup slow: FAIL, \([0-9]*\) of \1 pins miss the allowance
 SCAN_ENABLE_SETUP := scan_enable setup slow: FAIL, [0-9]* of [0-9]* pins miss the allowance
 SCAN_ENABLE_HOLD := scan_enable hold fast: FAIL, [0-9]* of [0-9]* pins miss the allowance
@@ -132,6 +142,8 @@ test_scan_enable_timing: $(LAYOUT_DEF)
 		> $(SCAN_ENABLE_CASES)/cases.log 2>&1 || { tail -5 $(SCAN_ENABLE_CASES)/cases.log; exit 1; }
 	@$(call expect_failure,$(call SCAN_ENABLE_CASE,cut),$(SCAN_ENABLE_CASES)/cut.log,$(SCAN_ENABLE_CUT))
 	@$(call expect_failure,$(call SCAN_ENABLE_CASE,no_tree),$(SCAN_ENABLE_CASES)/no_tree.log,$(SCAN_ENABLE_LATE))
+	@$(call expect_failure,$(call SCAN_ENABLE_CASE,tied),$(SCAN_ENABLE_CASES)/tied.log,$(SCAN_ENABLE_TIED))
+	@$(call expect_failure,$(call SCAN_ENABLE_CASE,spare_open),$(SCAN_ENABLE_CASES)/spare_open.log,$(SCAN_ENABLE_OPEN))
 	@$(call expect_failure,$(SCAN_ENABLE_WINDOWS),$(SCAN_ENABLE_CASES)/windows.log,$(SCAN_ENABLE_HOLD))
 	grep -e '$(SCAN_ENABLE_SETUP)' $(SCAN_ENABLE_CASES)/windows.log
 

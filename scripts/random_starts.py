@@ -45,8 +45,8 @@ def parse_source(text, kind):
     return Source(name, revision, patch=fields[2] if len(fields) == 3 else None)
 
 
-def design():
-    return json.load(open(os.path.join(ROOT, "design.json"), encoding="utf-8"))
+def design(path):
+    return json.load(open(os.path.join(ROOT, path), encoding="utf-8"))
 
 
 def patched_copy(files, patch, folder):
@@ -170,9 +170,10 @@ class Command:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", action="append", default=[], type=lambda text: parse_source(text, "rtl"),
-                        metavar="NAME:REVISION[:PATCH]", help="the RTL of design.json, with a patch on a copy if given")
+                        metavar="NAME:REVISION[:PATCH]", help="the RTL of the design file, with a patch on a copy if given")
     parser.add_argument("--netlist", action="append", default=[], type=lambda text: parse_source(text, "netlist"),
                         metavar="NAME:REVISION:NETLIST")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL, the top and the bench")
     parser.add_argument("--model", action="append", default=[], help="cell or SRAM model")
     parser.add_argument("--rtl-simulator", required=True,
                         help="simulation command for the RTL, with {files}, {top}, {design}, {start} and {seed} filled in")
@@ -196,7 +197,7 @@ def main():
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    setup = design()
+    setup = design(args.design)
     runs = []
     commands = {}
     missing = []

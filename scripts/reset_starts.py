@@ -15,63 +15,82 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "reset_ctrl", "reset_starts_tb.sv")
 BENCH_TOP = "reset_starts_tb"
 REGISTERS = ["rst_low", "rst_low_last", "ended", "swept", "step"]
-STEP_BITS = 9
-BANKS = 12
-WORDS = 256
 COPIES = ["rst_link", "rst_ring", "rst_vote", "rst_peak"]
 HEX = set("0123456789abcdef")
 
-# cycle n is the clock period after edge n; edges 1 to 272 sample rst_n low
-LOW_SAMPLES = 272
-HELD_FROM = 2
-LEAVE = LOW_SAMPLES + 2
-
-# rec_ready rises one edge after rst_vote clears, so the first vote is loaded
-# into the vote bus at edge LEAVE + 3 and reads its word at the edge after
-FIRST_READ = LEAVE + 4
+# bank depth by bank count, as the design sizes its macros
+ADDRESS_BITS = {12: 8, 8: 9}
 
 # a slot on the vote bus in cycle v enters the read stage at edge v + 1,
 # the update stage at v + 2 and is written to the macro at v + 3
 BUS_TO_WRITE = 3
 
 
+class Sequence:
+    """The reset sequence and the record's layout at one bank count."""
+
+    def __init__(self, banks):
+        self.banks = banks
+        self.address_bits = ADDRESS_BITS[banks]
+        self.words = 1 << self.address_bits
+        self.step_bits = self.address_bits + 1
+        # rst_bank and sweep_addr each fill whole hex digits of the recorded word
+        self.address_digits = (self.address_bits + 3) // 4
+        self.bank_shift = 4 * self.address_digits
+
+        # cycle n is the clock period after edge n; edges 1 to low_samples
+        # sample rst_n low, 272 of them with 12 banks
+        self.low_samples = self.words + 16
+        self.held_from = 2
+        self.leave = self.low_samples + 2
+
+        # rec_ready rises one edge after rst_vote clears, so the first vote is
+        # loaded into the vote bus at edge leave + 3 and reads its word at the
+        # edge after
+        self.first_read = self.leave + 4
+
+
 class CannotRun(Exception):
     pass
 
 
-def unknown_field(word, banks):
+def unknown_field(word, sequence):
     """Name of the first output with an unknown bit in a recorded word."""
     bits = []
     for digit in reversed(word):
         known = digit in HEX
         bits += [known] * 4
     fields = [(name, [31 - k]) for k, name in enumerate(COPIES)]
-    fields += [("rst_pipe", [25]), ("sweep_valid", [24]), ("rst_bank", range(8, 8 + banks)), ("sweep_addr", range(8))]
+    fields += [("rst_pipe", [25]), ("sweep_valid", [24]),
+               ("rst_bank", range(sequence.bank_shift, sequence.bank_shift + sequence.banks)),
+               ("sweep_addr", range(sequence.address_bits))]
     for name, positions in fields:
         if not all(bits[position] for position in positions):
             return name
     return "an unused bit"
 
 
-def start_state(index, registers):
-    state = {"step": index & ((1 << STEP_BITS) - 1)}
+def start_state(index, registers, sequence):
+    state = {"step": index & ((1 << sequence.step_bits) - 1)}
     flags = [name for name in reversed(registers) if name != "step"]
     for k, name in enumerate(flags):
-        state[name] = (index >> (STEP_BITS + k)) & 1
+        state[name] = (index >> (sequence.step_bits + k)) & 1
     return " ".join(f"{name}={state[name]}" for name in registers)
 
 
-def judge(words, banks):
+def judge(words, sequence):
     """Return what the outputs miss, or None when they meet the reset sequence's requirement.
 
     words[n] is the recorded word of cycle n; cycle 0, the power-up state, is not recorded."""
+    banks = sequence.banks
+    held_from, leave, first_read = sequence.held_from, sequence.leave, sequence.first_read
     last = len(words) - 1
     for cycle in range(1, last + 1):
         if not HEX.issuperset(words[cycle]):
-            name = unknown_field(words[cycle], banks)
+            name = unknown_field(words[cycle], sequence)
             # the address is read only with sweep_valid
             if name == "sweep_addr" and (int(words[cycle][1], 16) & 1) == 0:
-                words[cycle] = words[cycle][:-2] + "00"
+                words[cycle] = words[cycle][:-sequence.address_digits] + "0" * sequence.address_digits
             else:
                 return "unknown", f"{name} is unknown in cycle {cycle}"
     values = [None] + [int(word, 16) for word in words[1:]]
@@ -79,16 +98,16 @@ def judge(words, banks):
     rst_vote = [None] + [(value >> 29) & 1 for value in values[1:]]
     rst_pipe = [None] + [(value >> 25) & 1 for value in values[1:]]
     sweep_valid = [None] + [(value >> 24) & 1 for value in values[1:]]
-    rst_bank = [None] + [(value >> 8) & ((1 << banks) - 1) for value in values[1:]]
-    sweep_addr = [None] + [value & 0xFF for value in values[1:]]
+    rst_bank = [None] + [(value >> sequence.bank_shift) & ((1 << banks) - 1) for value in values[1:]]
+    sweep_addr = [None] + [value & (sequence.words - 1) for value in values[1:]]
 
     # units held through the reset and released at its end
-    for cycle in range(HELD_FROM, last + 1):
-        wanted = 0xF if cycle < LEAVE else 0
+    for cycle in range(held_from, last + 1):
+        wanted = 0xF if cycle < leave else 0
         if copies[cycle] != wanted:
             name = next(name for k, name in enumerate(COPIES) if (copies[cycle] >> (3 - k)) & 1 != (wanted & 1))
             state = "clear" if wanted else "set"
-            return "held", f"{name} is {state} in cycle {cycle}, held from {HELD_FROM} to {LEAVE - 1} expected"
+            return "held", f"{name} is {state} in cycle {cycle}, held from {held_from} to {leave - 1} expected"
 
     # neither clear slots nor pipeline resets while the vote generator runs
     for cycle in range(1, last + 1):
@@ -124,13 +143,13 @@ def judge(words, banks):
             return f"the slot sent in cycle {cycle} is dropped by the pipeline reset of cycle {dropped[0]}"
         if cycle + 1 <= stale:
             return f"the slot sent in cycle {cycle} is ahead of a stale vote on the bus in cycle {stale}"
-        if edge >= FIRST_READ:
-            return f"the slot sent in cycle {cycle} is written at edge {edge}, votes read from edge {FIRST_READ}"
+        if edge >= first_read:
+            return f"the slot sent in cycle {cycle} is written at edge {edge}, votes read from edge {first_read}"
         return None
 
     for column, members in columns.items():
         stale = max(bus for bus in voting if bus < 0 or (column[bus] != 1 and column[bus + 1] != 1))
-        for word in range(WORDS):
+        for word in range(sequence.words):
             faults = []
             for cycle in slots.get(word, []):
                 found = fault(cycle, column, stale)
@@ -147,20 +166,21 @@ def judge(words, banks):
     return None
 
 
-def read_record(path, count, banks):
+def read_record(path, count, sequence):
     try:
         handle = open(path, encoding="ascii", errors="replace")
     except OSError as error:
         raise CannotRun(f"no record: {error}")
     with handle:
         header = handle.readline().split()
-        if len(header) != 6 or header[0] != "starts":
+        if len(header) != 8 or header[0::2] != ["starts", "cycles", "banks", "words"]:
             raise CannotRun(f"{path}: the first line is not the bench's header")
-        starts, length, width = int(header[1]), int(header[3]), int(header[5])
-        if starts != count or width != banks:
-            raise CannotRun(f"{path}: {starts} starts of {width} banks recorded, {count} of {banks} expected")
-        if length < FIRST_READ:
-            raise CannotRun(f"{path}: {length} cycles recorded, at least {FIRST_READ} needed")
+        starts, length, width, depth = (int(number) for number in header[1::2])
+        if starts != count or width != sequence.banks or depth != sequence.words:
+            raise CannotRun(f"{path}: {starts} starts of {width} banks of {depth} words recorded, "
+                            f"{count} of {sequence.banks} banks of {sequence.words} words expected")
+        if length < sequence.first_read:
+            raise CannotRun(f"{path}: {length} cycles recorded, at least {sequence.first_read} needed")
         ended = False
         expected = 0
         for expected, line in enumerate(handle):
@@ -213,6 +233,8 @@ def main():
                         help="the reset control's RTL")
     parser.add_argument("--registers", default=",".join(REGISTERS),
                         help="its sequence registers, of " + ", ".join(REGISTERS) + " (swept may be left out)")
+    parser.add_argument("--banks", type=int, default=12, choices=sorted(ADDRESS_BITS),
+                        help="the design's bank count, which sets the sweep and the minimum reset")
     parser.add_argument("--simulator", required=True,
                         help="simulation command, with {files}, {top} and {seed} filled in")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "dft", "reset_starts"))
@@ -223,7 +245,8 @@ def main():
     if sorted(registers) not in (sorted(REGISTERS), sorted(name for name in REGISTERS if name != "swept")):
         parser.error(f"--registers must name {', '.join(REGISTERS)}, with or without swept")
     registers = [name for name in REGISTERS if name in registers]
-    count = 1 << (STEP_BITS + len(registers) - 1)
+    sequence = Sequence(args.banks)
+    count = 1 << (sequence.step_bits + len(registers) - 1)
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -240,6 +263,7 @@ def main():
         # the bench leaves swept alone where the control has no such register
         defines = os.path.join(work, "registers.sv")
         with open(defines, "w") as handle:
+            handle.write(f"`define RESET_BANKS {args.banks}\n")
             handle.write("" if "swept" in registers else "`define WITHOUT_SWEPT\n")
         files = os.path.join(work, "files.f")
         with open(files, "w") as handle:
@@ -248,7 +272,8 @@ def main():
         command.append(f"+record={record}")
         with open(os.path.join(work, "command.txt"), "w") as handle:
             handle.write(shlex.join(command) + "\n")
-        print(f"reset_starts: {count} start states of {', '.join(registers)} in {args.source}", flush=True)
+        print(f"reset_starts: {count} start states of {', '.join(registers)} in {args.source}, {args.banks} banks of "
+              f"{sequence.words} words, rst_n low for {sequence.low_samples} samples", flush=True)
         returncode = simulate(command, log, args.timeout)
         simulated = time.time() - started
 
@@ -256,8 +281,8 @@ def main():
         failures = []
         kinds = collections.Counter()
         try:
-            for index, words in read_record(record, count, BANKS):
-                verdict = judge(words, BANKS)
+            for index, words in read_record(record, count, sequence):
+                verdict = judge(words, sequence)
                 if verdict:
                     kinds[verdict[0]] += 1
                     failures.append((index, verdict[1]))
@@ -276,10 +301,10 @@ def main():
         print(f"reset_starts: {number} fail on {kind}")
     if failures:
         index, reason = failures[0]
-        print(f"FAIL start {start_state(index, registers)}: {reason}")
+        print(f"FAIL start {start_state(index, registers, sequence)}: {reason}")
     if returncode != 0:
         index, line = first_error(log)
-        where = f"start {start_state(index, registers)}" if index is not None else "simulation"
+        where = f"start {start_state(index, registers, sequence)}" if index is not None else "simulation"
         print(f"FAIL {where}: exit code {returncode}, {line or 'no error printed'} ({log})")
     if failures or returncode != 0:
         return 1

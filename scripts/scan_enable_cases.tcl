@@ -9,9 +9,12 @@ set block [ord::get_db_block]
 
 set flops {}
 set gates {}
+set spares {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] eq "NULL" || [string match spare_* [$inst getName]]} continue
-  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+  if {[$inst findITerm SCE] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst findITerm SCE]
+  } elseif {[string match *lgcp* [[$inst getMaster] getName]]} {
     lappend gates [$inst findITerm SCE]
   } else {
     lappend flops [$inst findITerm SCE]
@@ -29,6 +32,25 @@ write_def $folder/cut.def
 foreach iterm $cut net $nets {
   $iterm connect $net
 }
+
+# a register renamed into the spare groups, with its scan enable on a spare's tie
+set register [lindex $flops 0]
+set register_net [$register getNet]
+set register_name [[$register getInst] getName]
+[$register getInst] rename spare_tied_register
+$register disconnect
+$register connect [[lindex $spares 0] getNet]
+write_def $folder/tied.def
+$register disconnect
+$register connect $register_net
+[$register getInst] rename $register_name
+
+# a spare flip-flop whose scan enable has lost its tie
+set spare [lindex $spares 0]
+set spare_net [$spare getNet]
+$spare disconnect
+write_def $folder/spare_open.def
+$spare connect $spare_net
 
 # no buffer tree: every scan enable and test enable on the port's net, unrouted
 foreach iterm [concat $flops $gates] {

@@ -21,8 +21,6 @@ set change_cycles 1
 set capture_cycles 2
 set drive_window 5.0
 
-# Spare flip-flops are in no chain and have their scan enable tied low.
-set spare_prefix spare_
 set worst_count [env_or SCAN_ENABLE_WORST 5]
 
 read_physical_libraries
@@ -60,30 +58,57 @@ unset_case_analysis [get_ports scan_en]
 # scan enables and test enables
 # Every SCE pin of the netlist is taken, found once through the timing graph
 # and counted again in the database, so a name that a pattern misses fails.
+# A pin that the netlist ties to a constant has nothing to time and is left
+# out, but only a spare flip-flop may have one: a cell of the spare groups
+# whose output drives nothing. Any other tied pin fails, because its cell
+# would neither shift nor be timed.
+set block [ord::get_db_block]
 set netlist_pins 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst findITerm SCE] ne "NULL"} { incr netlist_pins }
 }
+
+proc spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { return 0 }
+  }
+  return 1
+}
+
 set flops {}
 set gates {}
 set spares {}
+set tied {}
 foreach pin [get_pins -quiet */SCE] {
   set cell [$pin instance]
-  if {[string match $spare_prefix* [get_full_name $cell]]} {
-    lappend spares $pin
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    if {[spare_flop [sta::sta_to_db_inst $cell]]} {
+      lappend spares $pin
+    } else {
+      lappend tied [get_full_name $pin]
+    }
   } elseif {[string match *lgcp* [get_property $cell ref_name]]} {
     lappend gates $pin
   } else {
     lappend flops $pin
   }
 }
-set listed [expr {[llength $flops] + [llength $gates] + [llength $spares]}]
+set listed [expr {[llength $flops] + [llength $gates] + [llength $spares] + [llength $tied]}]
 if {$listed != $netlist_pins} { fail "the netlist holds $netlist_pins SCE pins and the timing graph $listed" }
 set pins [concat $flops $gates]
 if {![llength $flops]} { fail "no scan flip-flop in $def" }
 if {![llength $gates]} { fail "no clock gate in $def" }
-puts [format "scan_enable: %d pins, %d scan flip-flops and %d clock gates; %d spare flip-flops left out" \
+puts [format "scan_enable: %d pins, %d scan flip-flops and %d clock gates; %d spare flip-flops with a tied scan enable left out" \
   [llength $pins] [llength $flops] [llength $gates] [llength $spares]]
+set failed 0
+if {[llength $tied]} {
+  puts [format "scan_enable: FAIL, %d of %d tied pins are not on spare flip-flops, such as %s" [llength $tied] \
+    [expr {[llength $tied] + [llength $spares]}] [join [lrange $tied 0 2] {, }]]
+  set failed 1
+}
 
 # Each search keeps the worst path to every pin. Arrivals are taken from the
 # launch at the port, the first point of a path, so the drive cell's delay
@@ -109,7 +134,6 @@ proc search {side corner direction} {
 # shift edge of the next load, and hold at the fast corner against the edge
 # before the change.
 set names [lmap pin $pins { get_full_name $pin }]
-set failed 0
 foreach {check side corner} {setup max slow hold min fast} {
   set rows {}
   set unread {}

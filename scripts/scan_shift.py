@@ -97,6 +97,7 @@ class Netlist:
         modules = re.findall(r"^\s*module\s+(\\\S+|\w+)", self.text, re.M)
         if len(modules) != 1:
             raise CannotRun(f"{path} holds {len(modules)} modules, a flat netlist with one module is needed")
+        self.module = plain(modules[0])
         self.ports = {}
         self.instances = {}
         self.aliases = {}
@@ -448,8 +449,11 @@ def simulate(args, netlist_path, streams, work):
         for cycle in range(len(streams[0])):
             word = sum(int(stream[cycle]) << chain for chain, stream in enumerate(streams))
             handle.write(f"{word:02x}\n")
+    defines = os.path.join(work, "defines.sv")
+    with open(defines, "w") as handle:
+        handle.write(f"`define DESIGN_TOP {args.top}\n")
     with open(files, "w") as handle:
-        for path in [BENCH, os.path.abspath(netlist_path)] + [os.path.abspath(model) for model in args.model]:
+        for path in [defines, BENCH, os.path.abspath(netlist_path)] + [os.path.abspath(model) for model in args.model]:
             handle.write(path + "\n")
     command = [word.format(files=files, top=BENCH_TOP, seed=args.seed) for word in shlex.split(args.simulator)]
     command += [f"+stimulus={stimulus}", f"+response={response}"]
@@ -524,6 +528,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="cell or SRAM model, read for pin directions and simulated")
     parser.add_argument("--simulator", help="simulation command, with {files}, {top} and {seed} filled in")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "dft", "scan_shift"), help="folder for generated files")
+    parser.add_argument("--top", default="htt", help="the netlist's top module")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--seed", type=int, default=1)
@@ -541,6 +546,8 @@ def main():
         started = time.time()
         masters = read_models(args.model)
         netlist = Netlist(args.netlist)
+        if netlist.module != args.top:
+            raise CannotRun(f"{args.netlist} holds the module {netlist.module}, not {args.top}")
         graph = Graph(netlist, masters)
         chains, owner = trace(graph, args.chains)
 

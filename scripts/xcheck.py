@@ -16,15 +16,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "xcheck_tb.sv")
 BENCH_TOP = "xcheck_tb"
 RESET_CONTROL = "u_reset_ctrl"
-SEQUENCE_REGISTERS = ["rst_low", "rst_low_last", "ended", "swept"] + [f"step[{bit}]" for bit in range(9)]
+
+# bank depth by bank count, as the design sizes its macros; the reset
+# sequence sweeps every word and adds 16 steps
+ADDRESS_BITS = {12: 8, 8: 9}
 
 
 class CannotRun(Exception):
     pass
 
 
-def design_files():
-    design = json.load(open(os.path.join(ROOT, "design.json"), encoding="utf-8"))
+def design_files(path):
+    design = json.load(open(os.path.join(ROOT, path), encoding="utf-8"))
     return design["files"]
 
 
@@ -42,12 +45,13 @@ def patched_copy(files, patch, work):
     return [os.path.join(source, name) for name in files]
 
 
-def sequence_flops(netlist):
+def sequence_flops(netlist, control, step_bits):
     """Instances of the reset control's sequence registers, found by name among the netlist's flip-flops."""
     text = open(netlist, encoding="utf-8", errors="replace").read()
-    instance = re.compile(r"^\s*\w+\s+\\?(" + RESET_CONTROL + r"\.\S+)\s*\(", re.M)
-    register = re.compile(RESET_CONTROL + r"\.(rst_low_last|rst_low|ended|swept|step)(?:_reg)?(\[\d+\])?(?=$|[^\w\[])")
-    found = {name: [] for name in SEQUENCE_REGISTERS}
+    instance = re.compile(r"^\s*\w+\s+\\?(" + re.escape(control) + r"\.\S+)\s*\(", re.M)
+    register = re.compile(re.escape(control) + r"\.(rst_low_last|rst_low|ended|swept|step)(?:_reg)?(\[\d+\])?(?=$|[^\w\[])")
+    names = ["rst_low", "rst_low_last", "ended", "swept"] + [f"step[{bit}]" for bit in range(step_bits)]
+    found = {name: [] for name in names}
     for match in instance.finditer(text):
         name = register.match(match.group(1))
         key = name.group(1) + (name.group(2) or "") if name else None
@@ -57,7 +61,7 @@ def sequence_flops(netlist):
         pins = text[match.end():text.find(";", match.end())]
         if re.search(r"\.CLK\s*\(", pins) and re.search(r"\.D\s*\(", pins):
             found[key].append(match.group(1))
-    missing = [RESET_CONTROL + "." + name for name, instances in found.items() if not instances]
+    missing = [control + "." + name for name, instances in found.items() if not instances]
     if missing:
         raise CannotRun(f"{netlist} has no flip-flop for {', '.join(missing)}")
     return [name for instances in found.values() for name in instances]
@@ -81,8 +85,14 @@ def run(command, log, timeout, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group()
-    source.add_argument("--netlist", help="simulate this netlist instead of the RTL of design.json")
+    source.add_argument("--netlist", help="simulate this netlist instead of the RTL of the design file")
     source.add_argument("--patch", help="simulate the RTL with this patch applied to a copy")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
+    parser.add_argument("--top", default="htt", help="the design's top module")
+    parser.add_argument("--block", default="",
+                        help="hierarchical name of the block below the top, where a wrapper holds it")
+    parser.add_argument("--banks", type=int, default=12, choices=sorted(ADDRESS_BITS),
+                        help="the design's bank count, which sets the minimum reset")
     parser.add_argument("--model", action="append", default=[], help="cell or SRAM model")
     parser.add_argument("--simulator", required=True, help="simulation command, with {files}, {top} and {seed} filled in")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "dft", "xcheck"), help="folder for generated files")
@@ -106,18 +116,24 @@ def main():
             sources = [os.path.abspath(args.netlist)]
             what = args.netlist
         elif args.patch:
-            sources = patched_copy(design_files(), args.patch, work)
+            sources = patched_copy(design_files(args.design), args.patch, work)
             what = f"RTL with {args.patch}"
         else:
-            sources = [os.path.join(ROOT, name) for name in design_files()]
+            sources = [os.path.join(ROOT, name) for name in design_files(args.design)]
             what = "RTL"
         for path in [BENCH] + sources + args.model:
             if not os.path.isfile(path):
                 raise CannotRun(f"{path} is missing")
 
+        # the minimum reset runs the whole sequence, 272 cycles with 12 banks
+        address_bits = ADDRESS_BITS[args.banks]
+        reset_cycles = (1 << address_bits) + 16
+        defines = os.path.join(work, "defines.sv")
+        with open(defines, "w") as handle:
+            handle.write(f"`define DESIGN_TOP {args.top}\n`define RESET_CYCLES {reset_cycles}\n")
         files = os.path.join(work, "files.f")
         with open(files, "w") as handle:
-            for path in [BENCH] + sources + [os.path.abspath(model) for model in args.model]:
+            for path in [defines, BENCH] + sources + [os.path.abspath(model) for model in args.model]:
                 handle.write(path + "\n")
         command = [word.format(files=files, top=BENCH_TOP, seed=args.seed) for word in shlex.split(args.simulator)]
 
@@ -125,7 +141,8 @@ def main():
         # never become known from an unknown start, because their only input
         # is constant. Those registers alone start from random binary values.
         if args.sequence_start:
-            scopes = sequence_flops(args.netlist) if args.netlist else [RESET_CONTROL]
+            control = f"{args.block}.{RESET_CONTROL}" if args.block else RESET_CONTROL
+            scopes = sequence_flops(args.netlist, control, address_bits + 1) if args.netlist else [control]
             command += [word.format(seed=args.seed) for word in shlex.split(args.sequence_start)]
             for scope in scopes:
                 command += [word.format(scope=f"{BENCH_TOP}.dut.{scope}") for word in shlex.split(args.sequence_scope)]

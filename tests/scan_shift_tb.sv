@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef DESIGN_TOP
+  `define DESIGN_TOP htt
+`endif
+
 module scan_shift_tb;
 
   localparam real PERIOD_NS = 20.0;
@@ -11,7 +15,7 @@ module scan_shift_tb;
   logic [47:0] cand_data;
 
   // The reset is synchronous and reaches no RESET_B pin. It is held inactive.
-  htt dut (
+  `DESIGN_TOP dut (
     .clk        (clk),
     .rst_n      (1'b1),
     .sync       (1'b0),

@@ -1,9 +1,16 @@
 `timescale 1ns / 1ps
 
+`ifndef DESIGN_TOP
+  `define DESIGN_TOP htt
+`endif
+`ifndef RESET_CYCLES
+  `define RESET_CYCLES 272
+`endif
+
 module xcheck_tb;
 
   localparam real PERIOD_NS = 8.3167;
-  localparam int RESET_CYCLES = 272;
+  localparam int RESET_CYCLES = `RESET_CYCLES;
   // outputs are judged from this cycle of the reset on
   localparam int KNOWN_FROM = 4;
   localparam int IDLE_CYCLES = 16;
@@ -22,7 +29,7 @@ module xcheck_tb;
   logic [7:0] scan_out;
 
   // func mode, with don't-care data driven unknown
-  htt dut (
+  `DESIGN_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .sync       (sync),

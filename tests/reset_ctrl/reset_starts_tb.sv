@@ -2,11 +2,17 @@
 
 module reset_starts_tb;
 
-  localparam int NUM_BANKS = 12;
-  localparam int ADDR_W = 8;
+`ifndef RESET_BANKS
+  `define RESET_BANKS 12
+`endif
+  localparam int NUM_BANKS = `RESET_BANKS;
+  localparam int ADDR_W = (NUM_BANKS == 12) ? 8 : 9;
   localparam int STEP_W = ADDR_W + 1;
-  localparam int LOW_SAMPLES = 272;
+  localparam int LOW_SAMPLES = (1 << ADDR_W) + 16;
   localparam int RECORDED = 2 * LOW_SAMPLES + 16;
+  // rst_bank and sweep_addr each fill whole hex digits of the record
+  localparam int BANK_FIELD = 4 * ((NUM_BANKS + 3) / 4);
+  localparam int ADDR_FIELD = 4 * ((ADDR_W + 3) / 4);
 `ifdef WITHOUT_SWEPT
   localparam int START_BITS = 3 + STEP_W;
 `else
@@ -81,7 +87,7 @@ module reset_starts_tb;
     if (handle == 0) begin
       $fatal(1, "cannot write %s", file);
     end
-    $fwrite(handle, "starts %0d cycles %0d banks %0d\n", 1 << START_BITS, RECORDED, NUM_BANKS);
+    $fwrite(handle, "starts %0d cycles %0d banks %0d words %0d\n", 1 << START_BITS, RECORDED, NUM_BANKS, 1 << ADDR_W);
     for (int index = 0; index < (1 << START_BITS); index++) begin
       @(negedge clk);
       load_start(index);
@@ -93,7 +99,8 @@ module reset_starts_tb;
         if (cycle == LOW_SAMPLES) begin
           rst_n = 1'b1;
         end
-        $fwrite(handle, " %h", {rst_link, rst_ring, rst_vote, rst_peak, 2'b00, rst_pipe, sweep_valid, 4'b0000, rst_bank, sweep_addr});
+        $fwrite(handle, " %h", {rst_link, rst_ring, rst_vote, rst_peak, 2'b00, rst_pipe, sweep_valid, 4'b0000,
+                                BANK_FIELD'(rst_bank), ADDR_FIELD'(sweep_addr)});
       end
       $fwrite(handle, "\n");
     end
