@@ -167,15 +167,14 @@ itself. The block's parasitic and timing views were extracted without
 fill, so the chip should time the block with its fill in. The block's
 worst setup slack is +0.771 ns at the slow corner (run W18).
 
-Alone, the block reaches the densities below (run D1, ``make density``
-on release 1.2's base, the kit's density deck through the sign-off
-command; it was not repeated on release 1.3's layout). Each
-global density is taken over the whole die of 4,975,068 um2, macros
-included. The windows are 800 x 800 um on a 400 um step, 24 in all. The
-block is below every minimum on Activ and the metals and above no
-maximum, so ``make density`` fails on it. LBE.i and the slit rules
-(Slt.i) pass, since the block draws no LBE and no metal plate that
-needs slits.
+Alone, the block reaches the densities below (run D2, ``make density``
+on release 1.3's base, the kit's density deck through the sign-off
+command). Each global density is taken over the whole die of
+4,975,068 um2, macros included. The windows are 800 x 800 um on a
+400 um step, 24 in all. The block is below every minimum on Activ and
+the metals and above no maximum, so ``make density`` fails on it.
+LBE.i and the slit rules (Slt.i) pass, since the block draws no LBE and
+no metal plate that needs slits.
 
 .. list-table::
    :header-rows: 1
@@ -186,39 +185,39 @@ needs slits.
      - 800 um windows
      - window rule
    * - Activ
-     - 32.54%
+     - 32.60%
      - 35 to 55% (AFil.g, AFil.g1)
      - all 24 within
      - 25 to 65% (AFil.g2, AFil.g3)
    * - GatPoly
-     - 21.43%
+     - 21.37%
      - at least 15% (GFil.g)
      -
      -
    * - Metal1
-     - 25.76%
+     - 25.85%
      - 35 to 60% (M1.j, M1.k)
-     - 22 within, 2 at 24.52% and 24.81%
+     - 23 within, 1 at 24.94%
      - 25 to 75% (M1Fil.h, M1Fil.k)
    * - Metal2
-     - 18.04%
+     - 18.03%
      - 35 to 60% (M2.j, M2.k)
-     - all 24 below, 13.95% to 21.77%
+     - all 24 below, 13.78% to 21.62%
      - 25 to 75% (M2Fil.h, M2Fil.k)
    * - Metal3
-     - 20.90%
+     - 20.66%
      - 35 to 60% (M3.j, M3.k)
-     - 1 within, 23 below, 16.64% to 24.26%
+     - all 24 below, 16.11% to 24.95%
      - 25 to 75% (M3Fil.h, M3Fil.k)
    * - Metal4
-     - 20.10%
+     - 20.00%
      - 35 to 60% (M4.j, M4.k)
-     - all 24 below, 16.12% to 23.52%
+     - all 24 below, 16.23% to 23.46%
      - 25 to 75% (M4Fil.h, M4Fil.k)
    * - Metal5
-     - 10.47%
+     - 10.71%
      - 35 to 60% (M5.j, M5.k)
-     - all 24 below, 8.11% to 14.09%
+     - all 24 below, 8.35% to 13.94%
      - 25 to 75% (M5Fil.h, M5Fil.k)
    * - TopMetal1
      - 5.86%
