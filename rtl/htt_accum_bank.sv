@@ -37,9 +37,6 @@ module htt_accum_bank #(
   logic [2:0]        read_thr;
   logic [ADDR_W-1:0] read_addr;
 
-  logic              near_match;
-  logic              far_match;
-
   logic              update_valid;
   logic              update_change;
   logic [7:0]        update_mask;
@@ -49,8 +46,6 @@ module htt_accum_bank #(
   logic [7:0]        update_tag;
   logic [ADDR_W-1:0] update_addr;
   logic [31:0]       read_word;
-  logic              take_recent;
-  logic              take_older;
   logic              take_memory;
 
   logic              memory_tag_match;
@@ -64,8 +59,16 @@ module htt_accum_bank #(
   logic              result_valid;
   logic [ADDR_W-1:0] result_addr;
   logic [7:0]        result_tag;
+
+  // forwarding, which eight banks leave out
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              near_match;
+  logic              far_match;
+  logic              take_recent;
+  logic              take_older;
   logic [23:0]       result_counts;
   logic [23:0]       older_counts;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // slot entry
   assign slot_valid = (vb_vote | vb_clear) & vb_in_range;
@@ -134,10 +137,6 @@ module htt_accum_bank #(
     read_addr <= slot_addr;
   end
 
-  // forwarding compares
-  assign near_match = update_valid & (read_addr == update_addr);
-  assign far_match = result_valid & (read_addr == result_addr);
-
   // update stage
   always_ff @(posedge pipe_clk) begin
     if (rst_pipe) begin
@@ -158,18 +157,39 @@ module htt_accum_bank #(
     update_tag <= read_tag;
     update_addr <= read_addr;
     read_word <= read_data;
-    take_recent <= read_valid & read_vote & near_match & (read_tag == update_tag);
-    take_older <= read_valid & read_vote & ~near_match & far_match & (read_tag == result_tag);
-    take_memory <= read_valid & read_vote & ~near_match & ~far_match;
   end
 
   // source select and tag check
   assign memory_tag_match = read_word[19:12] == update_tag;
   assign memory_counts = {read_word[31:20], read_word[11:0]};
 
-  assign old_counts = ({24{take_recent}} & result_counts)
-                    | ({24{take_older}} & older_counts)
-                    | ({24{take_memory & memory_tag_match}} & memory_counts);
+  if (ADDR_W == 8) begin : g_forward
+    assign near_match = update_valid & (read_addr == update_addr);
+    assign far_match = result_valid & (read_addr == result_addr);
+
+    always_ff @(posedge pipe_clk) begin
+      take_recent <= read_valid & read_vote & near_match & (read_tag == update_tag);
+      take_older <= read_valid & read_vote & ~near_match & far_match & (read_tag == result_tag);
+      take_memory <= read_valid & read_vote & ~near_match & ~far_match;
+    end
+
+    assign old_counts = ({24{take_recent}} & result_counts)
+                      | ({24{take_older}} & older_counts)
+                      | ({24{take_memory & memory_tag_match}} & memory_counts);
+
+    always_ff @(posedge pipe_clk) begin
+      result_counts <= new_counts;
+      older_counts <= result_counts;
+    end
+  end else begin : g_memory_source
+    // A vote takes the macro's word alone, because at eight banks no slot to that word is still
+    // in flight when it reads.
+    always_ff @(posedge pipe_clk) begin
+      take_memory <= read_vote;
+    end
+
+    assign old_counts = {24{take_memory & memory_tag_match}} & memory_counts;
+  end
 
   // counter update
   always_comb begin
@@ -203,8 +223,6 @@ module htt_accum_bank #(
   always_ff @(posedge pipe_clk) begin
     result_addr <= update_addr;
     result_tag <= update_tag;
-    result_counts <= new_counts;
-    older_counts <= result_counts;
     xr_cross <= crossing;
     xr_profile <= profile;
   end
@@ -214,22 +232,29 @@ module htt_accum_bank #(
   a_vote_or_clear : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !(vb_vote && vb_clear));
 
-  a_one_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
-    !(take_recent && take_older) && !(take_recent && take_memory) && !(take_older && take_memory));
+  if (ADDR_W == 8) begin : g_forward_check
+    a_one_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+      !(take_recent && take_older) && !(take_recent && take_memory) && !(take_older && take_memory));
 
-  a_source_in_flight : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
-    !(take_recent || take_older || take_memory) || update_valid);
+    a_source_in_flight : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+      !(take_recent || take_older || take_memory) || update_valid);
 
-  a_recent_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
-    !take_recent || (result_valid && result_addr == update_addr && result_tag == update_tag));
+    a_recent_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+      !take_recent || (result_valid && result_addr == update_addr && result_tag == update_tag));
 
-  a_older_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
-    !take_older || ($past(result_valid) && $past(result_addr) == update_addr && $past(result_tag) == update_tag
-                    && !(result_valid && result_addr == update_addr)));
+    a_older_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+      !take_older || ($past(result_valid) && $past(result_addr) == update_addr && $past(result_tag) == update_tag
+                      && !(result_valid && result_addr == update_addr)));
 
-  a_memory_fresh : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
-    !take_memory || (!(result_valid && result_addr == update_addr)
-                     && !($past(result_valid) && $past(result_addr) == update_addr)));
+    a_memory_fresh : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+      !take_memory || (!(result_valid && result_addr == update_addr)
+                       && !($past(result_valid) && $past(result_addr) == update_addr)));
+  end else begin : g_memory_check
+    // Clear slots are left out, since they ignore their source, and a marker's slot to w + 256 may
+    // follow a vote to that word.
+    a_no_vote_in_flight : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+      !(read_valid && read_vote && ((update_valid && read_addr == update_addr) || (result_valid && read_addr == result_addr))));
+  end
 
   a_record_kind : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
     !(xr_valid && xr_change));
