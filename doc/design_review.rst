@@ -15,7 +15,8 @@ same way (D1 to D7), as was the reset from power-up after release 1.0
 and a reading of release 1.1 gave the findings V6 to V8. A reading of
 release 1.2 gave the findings V9 to V12, and for release 1.3 the clock
 structure and the clock-gate table were reviewed again (K1 to K13), in
-place of the lost G12.
+place of the lost G12. For release 1.4 the specification of the
+eight-bank derivative was reviewed in the same way (E1 to E8).
 
 Each row names the bench run (``+test=NAME`` of the testbench, see
 doc/verification.rst) or the layout run that covers it.
@@ -501,8 +502,9 @@ all acted on in the text:
      - The specification gives 512 sweep steps and 528 for the sequence
        with 8 banks, as the reset control derives both from the bank
        depth.
-     - not run: the 8-bank build is not verified (verification plan,
-       section Not covered)
+     - reset of the derivative's testbench (tb/htt8_tb.sv), and the
+       reset control from all 16,384 start states at 8 banks
+       (verification plan, section Reset control start states)
    * - U8
      - The interface pointed a restarted short reset at the first low
        sample, held a queue rule in the wrong section, and required
@@ -915,3 +917,140 @@ ghost gates. The findings:
        section Vote generator, and step 1 lists its actions in order.
      - text
 
+Review of the eight-bank derivative
+-----------------------------------
+
+For release 1.4 the specification's section Derivative with eight banks
+and the interface specification's section Eight-bank derivative were
+reviewed from those two sections and the requirements alone. The review
+worked a lone hit with a record in every phase of one bank, a lone hit
+with 8 records in each of its last two phases, one track at
+``THRESHOLD`` 1, a marker's clear slot behind a hit's last phases, the
+bank's forwarding after a reset, the reset figures moved by 256 and the
+power-up classes, the read budget of the 512x32 macro, the rate at the
+shortest sync period, the size plan, the ghost example at layer 7 and
+the outline. The lone hits' edges and drops, the marker's two cleared
+words, the moved reset edges and class counts, the read budget and the
+rate held as written. Bench runs in this table are those of the
+derivative's testbench (tb/htt8_tb.sv), and S3 to S7 are its synthesis
+runs (runs/runs.rst). The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The size plan took the bank queues and order masks, 66% of the
+       peak finder's registers, at 8/12 of their 12-bank size. The
+       queues go from 12 x 5 = 60 entries to 8 x 7 = 56, each a bit
+       wider, so the peak finder was planned at 7,693 cells against about
+       9,300 to 9,600, and run S3 lay about 4% below a correct plan.
+     - low
+     - The plan takes each unit's cells in proportion to its registers,
+       counted group by group for the derivative (queues 1,456 registers
+       against 1,500, order masks 128 against 192), and comes to 29,058
+       cells and 604,000 um2. S7 holds the six-record queues, the port A
+       clear and the gain multiples, has exactly the planned registers
+       and lies 4.6% above the planned cells. S3 holds none of the three.
+     - synthesis runs S4 and S7, peak (the seventh entry of a bank
+       queue)
+   * - E2
+     - The bases and the two paths shortened for latency, the banks'
+       record registers straight into the arbiter across the macro field
+       and the arbitration through the ghost table into the output
+       register, had no figure with the 5% derate from a synthesis of
+       the RTL that holds them, only S3's 0.03 ns on release 1.3's RTL.
+     - medium
+     - Each path is synthesized from the current RTL with a margin on
+       its endpoints alone, raised until the estimate misses. With the
+       5% late derate on every cell the bases keep +4.60 ns, the take
+       into the arbitration register +5.07 ns and the output stage
+       +4.55 ns (+4.60 ns with the respin's change). The specification
+       states how the estimate counts wire, which leaves out where the
+       macros stand, and that 1.6 mm of wire across the macro field
+       takes a few tenths of a nanosecond. No register is added.
+     - synthesis run S7 and its margin runs, latency, and for the placed
+       and routed slack the layout runs of the derivative (runs/runs.rst)
+   * - E3
+     - After a reset no vote at 8 banks meets a slot in flight to its
+       word, and before the reset ends a forwarded word is a clear
+       slot's, which ignores its source, or one that the sweep rewrites.
+       The address compares and the three-way select never change an
+       output, a mutant there survives, and the select stays in the
+       one-cycle update loop.
+     - low
+     - At 8 banks the forwarding is generated out and the update takes
+       ``read_word``. The specification shows for each kind of slot why
+       none meets a vote within two cycles after a reset, and the
+       assertion ``a_no_vote_in_flight`` in each bank fails on a valid
+       vote whose word matches either result still to be written,
+       outside reset. Both 12-bank netlists are byte for byte release
+       1.3's, and both 8-bank netlists are proved equal to their RTL.
+     - synthesis run S7 (comparison and equivalence), alias (votes one,
+       two and three cycles after the clear slot of their word), reset,
+       and the assertion in every run
+   * - E4
+     - The reset text moved only the numbers from 259 on, so the cleared
+       rule still asked for word addresses 0 to 255 alone. A sweep of 0
+       to 255 would pass it, yet a power-up word 300 (phase 4) holding
+       tag 0 is read as counts by the first hit's phase 4 vote in window
+       0. The 540 states of a start at step 1 to 270 are 1,052 at 8
+       banks.
+     - medium
+     - The changes are listed one by one. The cleared rule covers word
+       addresses 0 to 511, written before edge e + 533, and a start at
+       step 1 to 526 counts 1,052 states, as the class table sums.
+     - reset (power-up words carrying the tag of their window, filled
+       in windows 1 to 4), and the reset control from all 16,384 start
+       states at 8 banks
+   * - E5
+     - The outline, spare-cell and clock subsections were placeholders,
+       while the opening sentence applied every section above, the
+       12-bank floorplan, spares and clock figures included, to
+       ``htt8``. The respin's first change now lands in the merged
+       suppression-to-output cycle, and the requirements' text of the
+       second names twelve banks.
+     - medium
+     - The opening says that the floorplan, spare and clock figures of
+       the sections above are the 12-bank block's and that the
+       derivative's stand in its own subsections, filled from its layout
+       runs. A subsection on the respin at 8 banks gives where each
+       change lands and its planned gates (22 and 8). The respin patch
+       applies unchanged, the 12-bank respin netlist stays release 1.3's
+       and the 8-bank respin netlist is proved equal to the patched RTL.
+     - layout runs of the derivative (runs/runs.rst), synthesis run S7,
+       and the respin's runs adjacent and tot
+   * - E6
+     - The ghost example, 6b + 5 suppressed by 6b + 6, holds only when
+       the two intercept bins are within one. At ``GAIN`` 4 and layer 7,
+       t = 4 and t = 32 give bins 0 and 2, and both are sent.
+     - low
+     - The condition is stated in the specification and, for both bank
+       counts, in the interface specification. The bins are within one
+       whenever L ``GAIN`` is at most 16.
+     - peak (a hit crossing in slope bins 5 and 6 at layer 4)
+   * - E7
+     - The 12-bank latency study table was not restated, so it read as
+       applying to ``htt8``. At 8 banks one track at ``THRESHOLD`` 1
+       gives 8 records a phase and keeps 13, dropping 35, not 37.
+     - low
+     - The 12-bank table is marked as such, and the study run at 8 banks
+       is tabled in the derivative's section: at most 48 records, 13
+       kept, 35 dropped and 17 candidates lost for one lone hit.
+     - latency, beyond
+   * - E8
+     - The requirements ask for one design, and the text plans a core,
+       die, spares and clock for ``htt8`` beside ``htt`` without saying
+       which is delivered.
+     - low
+     - None in the design: ``htt8`` is the same RTL at a bank count that
+       the requirements accept, released as a second product for
+       sectors under 20 Mhits/s beside the 12-bank block, which stays as
+       released. The section's opening says so.
+     - synthesis run S7 (both 12-bank netlists byte for byte release
+       1.3's)

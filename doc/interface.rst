@@ -145,9 +145,12 @@ cycle does not make room.
    * - crossings in several banks in one cycle
      - candidates leave in bank order, lowest first, one a cycle, and
        each is suppressed against the candidates already sent
-   * - a hit crossing in adjacent slope bins 4b+3 and 4b+4, same beta
+   * - a hit crossing in adjacent slope bins 4b+3 and 4b+4, same beta,
+       in intercept bins at most one apart (always when L ``GAIN`` is at
+       most 16)
      - slope 4b+4 (bank b+1, phase 0) is voted three cycles earlier, so
-       it is sent and slope 4b+3 is suppressed
+       it is sent and slope 4b+3 is suppressed. With the intercept bins
+       two or more apart neither suppresses the other.
    * - several beta bins of one word crossing in one vote
      - one candidate, beta bin the lowest, bins-sent lists them all
    * - adjacent beta bins crossing together (a tie)
@@ -379,7 +382,7 @@ it replaces the figure or rule of ``htt``.
      - phase ``k mod 4`` first, then bank ``k div 4``, lowest first
      - phase ``k mod 6`` first, then bank ``k div 6``, lowest first
    * - a hit crossing in adjacent slope bins at one beta bin, across two
-       banks
+       banks, in intercept bins at most one apart
      - 4b+4 (bank b+1, phase 0) is voted three cycles earlier and sent,
        4b+3 is suppressed
      - 6b+6 (bank b+1, phase 0) is voted five cycles earlier and sent,

@@ -548,7 +548,7 @@ every pair of slope and intercept bins, each with the layers crossed in
 ascending and in descending order, and repeated hits on every layer and
 strip. Each figure is the largest over its cases.
 
-.. list-table:: Records and candidates of one lone hit
+.. list-table:: Records and candidates of one lone hit, 12 banks
    :header-rows: 1
 
    * - hits of the window
@@ -1537,15 +1537,25 @@ Flattened per-bank buses put bank b at bits ``[b*W +: W]``.
 Derivative with eight banks
 ---------------------------
 
-The derivative ``htt8`` is the block with ``NUM_BANKS`` at 8. Its top,
-``htt8`` in ``rtl/htt8.sv``, has the ports of ``htt`` and holds one
-instance ``u_htt`` of ``htt`` with the parameter set. Each bank is one
+The derivative ``htt8`` is the same RTL with ``NUM_BANKS`` at 8, a bank
+count that the requirements accept. It is released as a second product,
+for sectors whose hit rate stays under 20 Mhits/s, beside the 12-bank
+block, which stays as released in release 1.3. The derivative's RTL
+leaves the 12-bank netlist byte for byte as released. Its top, ``htt8``
+in ``rtl/htt8.sv``, has the ports of ``htt`` and holds one instance
+``u_htt`` of ``htt`` with the parameter set. Each bank is one
 RM_IHPSG13_2P_512x32 macro holding six slope bins, so the block carries
 twelve macros of one type, the four of the ring and the eight banks.
-Everything in the sections above holds for ``htt8`` except what this
-section states. The link words, configuration registers, windows, hit
-buffer, candidate and status words, clock, modes, ports and their
-budgets are the same.
+
+The function and the rules of the sections above hold for ``htt8``
+except where this section states otherwise. The link words,
+configuration registers, windows, hit buffer, candidate and status
+words, clock, modes, ports and their budgets are the same. The figures
+of the sections Size, Floorplan, Clock structure, Power and Power grid,
+the spare cells and the flip-flop counts of section Clock gates are
+those of the 12-bank block. The derivative's own are given in the
+subsections Size, Outline and floorplan, Spare cells and Clock figures
+below, the last three from its layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -1565,6 +1575,9 @@ budgets are the same.
    * - vote bus cycles of a marker, words cleared in each bank
      - 1, 1
      - 1, 2
+   * - source of a vote's word in the bank update
+     - the previous result, the one before it, or the macro
+     - the macro
    * - sustained rate at the shortest sync period
      - 30.00 Mhits/s
      - 20.00 Mhits/s
@@ -1612,7 +1625,7 @@ number mod 256, and the new tag. The bank clears two words with it:
      - B, from the update stage, which also sends the window-change
        records
      - v + 3
-     - in pipeline order, with forwarding
+     - in pipeline order
 
 Only a hit's phases 4 and 5, or no slot, can stand on the vote bus in
 the two cycles before a marker's clear slot, because a marker is taken
@@ -1633,32 +1646,69 @@ rewritten within 256 windows and a stale tag cannot alias.
 Accumulator bank
 ~~~~~~~~~~~~~~~~
 
-The bank pipeline and its update loop are those of section Accumulator
-bank with a 512x32 macro. Its read takes 6.62 ns clock-to-output, 6.95
-ns with the 5% derate at the slow corner, which leaves 8.3167 - 6.95 -
-0.25 = 1.12 ns for the register's setup, the wire and the skew, plus the
-early macro clock. The read data is therefore registered at the macro
-pins (``read_word``, in the update stage, placed under the data pins),
-and the update loop closes from that register in one cycle: the source
-select among the previous result, the result before it and
-``read_word``, from the address compares registered one stage early,
-then the tag check, the saturating increment and the threshold compare,
-into the result register and port B's data input.
+The bank pipeline is that of section Accumulator bank with a 512x32
+macro and without forwarding. Its read takes 6.62 ns clock-to-output,
+6.95 ns with the 5% derate at the slow corner, which leaves 8.3167 -
+6.95 - 0.25 = 1.12 ns for the register's setup, the wire and the skew,
+plus the early macro clock. The read data is therefore registered at
+the macro pins (``read_word``, in the update stage, placed under the
+data pins), and the update loop closes from that register in one cycle:
+the tag check, the saturating increment and the threshold compare, into
+the result register and port B's data input.
 
 Port A's data and write enable come from the vote bus registers, as its
 address does. Port A writes only for a marker's clear slot, with
 ``A_WEN`` and ``A_MEN`` high and ``A_REN`` low. That slot's pipeline
 address is w + 256, formed from the bus address at the read stage.
 
-After a reset no vote follows a slot on the same word within two
-cycles in the derivative. Votes of hits are six cycles apart on one
-word. Word w of a marker is written ahead of every vote that reads it,
-and word w + 256 lies in phases 4 to 7 while the first hit after the
-marker votes phases 0 and 1 in the two cycles after the clear slot. The
-forwarding select therefore takes ``read_word`` for every vote. The
-forwarding paths stay as the 12-bank bank has them and keep the rule
-that every slot is seen by the next slot to the same word, in any
-cycle.
+A vote taken by the vote bus at edge v reads its word at edge v + 1.
+The slots taken at edges v - 1 and v - 2 are written at v + 2 and v + 1,
+so the 12-bank bank forwards their results, and the 8-bank bank instead
+relies on none of them addressing the vote's word. After a reset that
+holds for every slot that can stand there:
+
+.. list-table:: Slots at edges v - 1 and v - 2 ahead of a vote at edge v, 8 banks
+   :header-rows: 1
+
+   * - slot
+     - why it never addresses the vote's word
+   * - a vote of the same hit
+     - it belongs to another phase, which word address bits 8:6 hold
+   * - a vote of an earlier hit
+     - a hit is taken at the edge that ends the previous hit's phase 5
+       at the earliest, so the same phase of two hits is at least six
+       edges apart and closer votes differ in phase
+   * - a marker's clear slot at edge c
+     - its pipeline word w + 256 lies in 256 to 511, and no hit is active
+       when it is sent, so the votes at edges c + 1 and c + 2 are phases
+       0 and 1 of a hit taken at edge c or later, at words below 128.
+       Word w is written on port A at edge c + 1, before any vote reads
+       it.
+   * - a clear slot of the sweep
+     - the sweep runs while ``rst_vote`` stops the vote generator, and
+       the last slot of a dropped repeat reaches the vote bus at the edge
+       at which the reset copies clear, three edges ahead of the first
+       vote
+   * - a vote out of range, a configuration word, a marker run
+     - none of them puts a slot into the bank
+
+Before a reset has ended, a vote of the power-up state or of traffic cut
+by the reset can meet a slot in flight and read its word before that
+slot's write. The sweep then rewrites the word (section Clocks, modes
+and resets), and a clear slot behind such a vote ignores its source.
+The address compares and the three-way source select of the 12-bank
+bank therefore never change an output at 8 banks, and they are left out
+there (generate branch ``g_memory_source``). The update takes
+``read_word`` for every vote, and its source register ``take_memory``
+is the registered vote bit. The 12-bank bank is unchanged.
+
+Each bank of the derivative carries the assertion
+``a_no_vote_in_flight``. It fails in a cycle in which a valid vote in
+the read stage has the word address of a valid slot in the update or
+the result stage, while neither ``rst_n`` nor the bank's pipeline reset
+is asserted. Clear slots are left out of it, because they ignore their
+source and a marker's slot to w + 256 can follow a phase 4 or 5 vote to
+that word.
 
 Vote generator bases
 ~~~~~~~~~~~~~~~~~~~~
@@ -1819,11 +1869,89 @@ for its phase p or one edge after the record before it, whichever is
 later, and a record that is sent loads the output register one edge
 after its arbitration. The earliest candidate of a lone hit therefore
 leaves at edge 8. Within a hit, candidates leave in phase order and,
-within a phase, in bank order, so a hit that crosses in slope bins 6b +
-5 and 6b + 6 at one beta bin sends 6b + 6 (bank b + 1, phase 0), voted
-five cycles earlier, and suppresses 6b + 5. A hit taken while records of
-an earlier hit wait keeps the records that can be arbitrated by the 17th
-edge after its take.
+within a phase, in bank order. A hit that crosses in slope bins 6b + 5
+and 6b + 6 at one beta bin, in intercept bins at most one apart,
+therefore sends 6b + 6 (bank b + 1, phase 0), voted five cycles earlier,
+and suppresses 6b + 5. The intercept positions of the two slope bins
+differ by L ``GAIN``, so their bins are at most one apart whenever L
+``GAIN`` is at most 16. At layer 7 and ``GAIN`` 4 they can be two apart
+(t = 4 and t = 32 give bins 0 and 2), and both candidates are sent. A
+hit taken while records of an earlier hit wait keeps the records that
+can be arbitrated by the 17th edge after its take.
+
+The study of section Latency, run at 8 banks (``model/latency_study.py
+--banks 8``, whose fast figures matched the reference model on 300
+windows), gives the largest load of one lone hit on the derivative's
+peak finder:
+
+.. list-table:: Records and candidates of one lone hit, 8 banks
+   :header-rows: 1
+
+   * - hits of the window
+     - ``THRESHOLD``
+     - records
+     - candidates without the deadline
+     - records dropped
+     - candidates lost
+   * - one track
+     - 1
+     - 48
+     - 28
+     - 35
+     - 17
+   * - one track
+     - 2
+     - 5
+     - 4
+     - 0
+     - 0
+   * - one track
+     - 3 to 7
+     - 3
+     - 2
+     - 0
+     - 0
+   * - two tracks, different strips
+     - 1
+     - 48
+     - 28
+     - 35
+     - 16
+   * - two tracks, different strips
+     - 2
+     - 25
+     - 21
+     - 13
+     - 12
+   * - two tracks, different strips
+     - 3 to 7
+     - 6
+     - 4
+     - 0
+     - 0
+   * - two tracks sharing a strip
+     - 1 and 2
+     - 48
+     - 28
+     - 35
+     - 16
+   * - two tracks sharing a strip
+     - 3 to 7
+     - 8
+     - 8
+     - 0
+     - 0
+   * - n hits on one layer and strip, the n-th at threshold n
+     - 1 to 7
+     - 48
+     - 28
+     - 35
+     - 16
+
+One track at ``THRESHOLD`` 1 raises a record in every bank in each
+phase, 8 a phase. Its lone hit keeps 13 of its 48 records and drops 35.
+As at 12 banks, one track loses records only at ``THRESHOLD`` 1 and two
+tracks only at 1 and 2.
 
 A window change waits behind at most 8 x 6 crossing records, and a
 marker's clear slot reaches the arbiter six edges after the marker is
@@ -1887,13 +2015,26 @@ marker's clear slot from the power-up state reaches the vote bus by edge
 2 at the latest, before ``rst_vote`` has emptied ``clear_left`` or the
 pipeline reset has cleared the bus, so a port A write of the power-up
 state lands by edge 3, ahead of every write of the sweep. A reset of at
-least 528 cycles initializes the derivative from any state, and the
-rules, edges and power-up classes of that section hold with every step,
-cycle and edge number from 259 on increased by 256 (the sweep's last
-step 515, the copies clearing at e + 529, a repeat starting in cycle
-528 - s, for example). Lengths and the numbers below 259 stay. At
-power-up the 14 sequence registers, ``step`` having 10 bits, start in
-one of 16,384 states:
+least 528 cycles initializes the derivative from any state. The rules,
+edges and power-up classes of that section hold with these changes:
+
+- Every step, cycle and edge number from 259 on, and every length from
+  259 on, is increased by 256 (the sweep's last step 515, the sequence
+  of 528 steps, the copies clearing at e + 529, a repeat starting in
+  cycle 528 - s, for example).
+- Word addresses of the sweep run to 511. The cleared rule therefore
+  asks for a clear slot at every word address 0 to 511 of every bank,
+  written before edge e + 533.
+- The counts of power-up states are those of the table below. A start
+  at step 1 to 526 with both samples low and ``ended`` clear, the 540
+  states of the 12-bank text, is 1,052 states (526 steps, each with
+  either value of ``swept``).
+
+Every other number below 259 stays, such as the four steps of the
+pipeline reset, the edges of power-up up to edge 8 and the 13 cycles
+between a partial sweep and the repeat's pipeline reset. At power-up
+the 14 sequence registers, ``step`` having 10 bits, start in one of
+16,384 states:
 
 .. list-table:: Power-up classes of the reset control, 8 banks
    :header-rows: 1
@@ -1922,51 +2063,70 @@ Size
 
 The derivative's planned size follows from release 1.3's netlist
 (33,466 cells, 31,098 without synthesis buffers and ties, 695,847 um2
-of standard cells, run W18). The link receiver, the hit buffer, the
-reset control and the configuration registers do not depend on the
-bank count. The banks do, and so do the peak finder's bank queues and
-order masks, which hold 66% of its registers, and the vote generator's
-bases and vote addresses, 15% of its registers. Each of these shares is
-taken at 8/12 of its 12-bank size:
+of standard cells, run W18). Each unit's cells are taken in proportion
+to its registers, and the registers are counted group by group from
+this section:
+
+- Vote generator: the bases (192 registers) become 128, the vote
+  addresses (96) become 72 of 9 bits, the in-range bits (12) become 8,
+  the gain multiples add 16, and the phase counter gains a bit.
+- Accumulator banks: each bank drops the forwarding's 58 registers
+  (two source bits, two 24-bit result copies and the result tag, which
+  nothing else reads), and its three address registers gain a bit, so
+  a bank holds 131 registers in place of 186.
+- Peak finder: the bank queues go from 60 entries of 25 bits (1,500
+  registers) to 56 entries of 26 bits (1,456), the order masks from 192
+  to 128 and the fill and crossing counts from 72 to 48, and the
+  suppression register (49) goes.
+- The link receiver, the hit buffer, the reset control and the
+  configuration registers do not depend on the bank count.
 
 .. list-table:: Planned size (cells)
    :header-rows: 1
 
    * - unit
-     - release 1.3
-     - share that follows the bank count
+     - release 1.3 (W18)
+     - registers, release 1.3
+     - registers, ``htt8``
      - ``htt8``, planned
    * - link receiver
      - 7,661
-     - none
+     - 2,320
+     - 2,320
      - 7,661
    * - hit buffer
      - 1,626
-     - none
+     - 313
+     - 313
      - 1,626
    * - reset control and top
      - 181
-     - none
+     -
+     -
      - 181
    * - vote generator
      - 7,646
-     - 15%
-     - 7,264
+     - 2,016
+     - 1,941
+     - 7,362
    * - accumulator banks
      - 6,489
-     - all
-     - 4,326
+     - 2,235
+     - 1,051
+     - 3,051
    * - peak finder
      - 9,863
-     - 66%
-     - 7,693
+     - 2,602
+     - 2,421
+     - 9,177
    * - total
      - 33,466
      -
-     - 28,751
+     -
+     - 29,058
 
-The derivative is planned at about 28,750 cells, 26,720 without
-synthesis buffers and ties, and 598,000 um2 of standard cells, with
+The derivative is planned at about 29,060 cells, 27,000 without
+synthesis buffers and ties, and 604,000 um2 of standard cells, with
 1,807,800 um2 of macros. Nothing is added or removed to reach that
 size, and the locked limit of 56,000 cells is a ceiling against a
 synthesis gone wrong.
@@ -1974,85 +2134,197 @@ synthesis gone wrong.
 Synthesis of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis of release 1.3's RTL at 8 banks (run S3) gave
-29,114 cells (29,126 in the synthesis report, which counts the twelve
-macros), 27,033 without synthesis buffers and ties, 8,181 registers and
-601,537 um2 of standard cells, 2,409,339 um2 with the macros. That lies
-1.3% above the plan.
+The derivative as specified in this section was synthesized in run S7,
+from the RTL in which the 8-bank bank has no forwarding. The 12-bank
+netlists of that RTL, of the base and of the respin, are byte for byte
+release 1.3's, and the equivalence check proves the 8-bank netlists of
+both revisions equal to their RTL. Two earlier runs are kept for comparison: S3
+synthesized release 1.3's RTL at 8 banks, with four records a bank
+queue, no port A clear, no gain multiples and no direct take, and S4
+the derivative with the forwarding of the 12-bank bank.
 
-The derivative as specified in this section (run S4) has 31,099 cells
-(31,111 in the synthesis report), 29,026 without synthesis buffers and
-ties, 8,547 registers and 632,908 um2 of standard cells, 2,440,710 um2
-with the macros, 8.2% above the plan. The bank queues of seven slots in
-place of five add 351 registers to the peak finder, and the gain
-multiples 15 to the vote generator.
+.. list-table:: Syntheses at 8 banks, slow corner
+   :header-rows: 1
 
-.. list-table:: Cells by unit, synthesis at the slow corner
+   * - run
+     - RTL
+     - cells
+     - without buffers and ties
+     - registers
+     - standard cells, um2
+   * - S3
+     - release 1.3
+     - 29,114
+     - 27,033
+     - 8,181
+     - 601,537
+   * - S4
+     - with forwarding
+     - 31,099
+     - 29,026
+     - 8,547
+     - 632,908
+   * - S7
+     - as specified
+     - 30,405
+     - 28,200
+     - 8,083
+     - 605,180
+
+The synthesis report counts the twelve macros as cells too (30,417 in
+S7), and with them S7 has 2,412,982 um2. S7 holds exactly the planned
+registers, and lies 4.6% above the planned cells and 0.2% above the
+planned area. The same register count gives S4 2.3% above a plan with
+the forwarding (30,406 cells).
+
+.. list-table:: Cells by unit, S7
    :header-rows: 1
 
    * - unit
-     - S3, release 1.3's RTL
-     - S4, the derivative
-     - registers in S4
+     - planned
+     - S7
+     - registers
    * - link receiver
-     - 7,681
-     - 7,673
+     - 7,661
+     - 8,013
      - 2,320
    * - hit buffer
-     - 1,623
-     - 1,623
+     - 1,626
+     - 1,649
      - 313
    * - reset control and top
-     - 151
-     - 191
+     - 181
+     - 201
      - 37
    * - vote generator
-     - 7,260
-     - 7,414
+     - 7,362
+     - 7,448
      - 1,941
    * - accumulator banks
-     - 4,401
-     - 4,436
-     - 1,515
+     - 3,051
+     - 3,262
+     - 1,051
    * - peak finder
-     - 7,998
-     - 9,762
+     - 9,177
+     - 9,832
      - 2,421
    * - total
-     - 29,114
-     - 31,099
-     - 8,547
+     - 29,058
+     - 30,405
+     - 8,083
 
-Synthesis builds the netlist for the clock and spends any time to spare
-on area, so its estimate of the layout puts the latest paths just
-inside the clock whatever their depth: S4 meets the clock with 0.05 ns
-to spare, its latest path running from ``queue_held`` to
-``hit_mask[3]``, and release 1.3's netlist met it with 0.008 ns before
-its layout closed at +0.771 ns (run W18). The margin of a path is
-therefore taken from syntheses of the same RTL with a larger setup
-uncertainty (run S5):
+Synthesis builds every path for the clock and trades any time to spare
+for area, so its estimate puts the latest paths just inside the clock
+whatever their depth. S7 meets the clock with 0.003 ns to spare, its
+latest path running from the link receiver's ``rec0_data`` to the hit
+buffer's ``write_pointer``, and release 1.3's netlist met it with
+0.008 ns before its layout closed at +0.771 ns (run W18). The slack of
+a path is therefore measured by synthesizing the same RTL with a path
+margin on that path's endpoints alone, raised in steps of 0.5 ns until
+the estimate misses the clock. The slack at the specification's
+constraints is the largest margin met plus the path's own slack in that
+synthesis.
 
-.. list-table:: Synthesis of the derivative with a larger setup uncertainty (run S5)
+The estimate times every cell, the macros' clock-to-output included,
+with the constraints' late derate of 5% (a trial with a late derate of
+1.50 missed the clock by 1.98 ns at a bank macro's read). Wire delay is not
+derated. A net's wire is a load of 2.1 fF for each sink and 0.29 fF for
+each um of a rough placement, with 0.17 fF and 0.52 ohm per um from the
+technology LEF, and the clock tree counts as 0.64 ns of insertion delay
+without skew. The rough placement is made without a floorplan, so it
+does not know where the macros stand.
+
+.. list-table:: Slack of the paths that set the derivative's cycles, S7, slow corner with 5% derate
    :header-rows: 1
 
-   * - setup uncertainty
-     - estimate
-     - latest path
-   * - 0.75 ns, 0.5 ns more
-     - met, 0.04 ns to spare
-     - ``rec0_data`` to ``hit_base[7]``
-   * - 1.25 ns, 1.0 ns more
-     - missed by 0.02 ns
-     - ring macro 0's read data to ``pin_data[0]``
+   * - path
+     - latest path at the largest margin met
+     - largest margin met
+     - slack
+     - next margin
+   * - bases, hit buffer or link receiver record into ``hit_base``
+     - ``queue_held`` to ``hit_base[1][9]``, arriving at 3.31 ns
+     - 4.5 ns
+     - +4.60 ns
+     - 5.0 ns, missed by 0.06 ns
+   * - banks' record registers straight into the arbitration register
+     - bank 0's ``xr_valid`` to ``granted_slope_up[4]``, arriving at
+       2.78 ns
+     - 5.0 ns
+     - +5.07 ns
+     - 5.5 ns, missed by 0.05 ns
+   * - banks' record registers into the bank and order queues
+     - bank 2's ``xr_valid`` to a bank queue slot, arriving at 3.83 ns
+     - 4.0 ns
+     - +4.02 ns
+     - 5.0 ns, missed by 0.09 ns
+   * - arbitration register through the ghost compare into the
+       candidate output register
+     - ``granted_slope[1]`` to ``cand_data[21]``, arriving at 3.30 ns
+     - 4.5 ns
+     - +4.55 ns
+     - 5.0 ns, missed by 0.06 ns
+   * - the same with the respin's adjacent-beta rule
+     - ``granted_slope[1]`` to ``cand_data[19]``, arriving at 3.24 ns
+     - 4.5 ns
+     - +4.60 ns
+     - 5.0 ns, missed by 0.28 ns
 
-Every path of the derivative, those of this section included, can
-therefore be built with 1.0 ns to spare by the estimate, except the
-ring's read into its pin registers, which keeps 0.98 ns and is the same
-as in the 12-bank block. The vote generator synthesized alone, from
-registered inputs that stand in for the hit buffer's output, at the
-shortest period that synthesis can reach (run S6), has its latest path
-into ``hit_base`` at 3.48 ns with the bases formed in the take cycle and
-at 3.23 ns with the gain multiples.
+Every one of these paths can be built with more than 4 ns to spare. The
+record registers stand at the banks' pipelines and the arbiter in the
+channel between the bank columns, so their wire crosses the macro field,
+up to about 1.6 mm in an outline of the derivative's size. That much
+wire is about 0.27 pF and 0.8 kohm, a few tenths of a nanosecond behind
+a strong driver or repeaters, so the direct take and the output register
+loaded from the suppression stage keep their cycles. The placed and
+routed slack of these paths is given in section Clock figures, from the
+derivative's layout runs.
+
+An earlier run on S4's RTL measured the margin of the whole design
+instead, with the setup uncertainty raised for every path (run S5). It
+met the clock at 0.75 ns, and at 1.25 ns it missed it by 0.02 ns at the
+ring's read into its pin registers, which is the same as in the 12-bank
+block. The
+vote generator synthesized alone at the shortest period that synthesis
+can reach (run S6) has its latest path into ``hit_base`` at 3.48 ns
+with the bases formed in the take cycle and at 3.23 ns with the gain
+multiples.
+
+Respin at eight banks
+~~~~~~~~~~~~~~~~~~~~~
+
+The respin's two changes (section Respin changes) and their RTL patch,
+``eco/htt_respin.patch``, are those of the 12-bank block. The patch
+applies to the derivative's RTL with no fuzz, its two hunks 38 and 39
+lines further down, and run S7 proves the 8-bank respin netlist equal
+to the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it lands at 8 banks
+     - spare gates
+   * - adjacent-beta suppression
+     - the mask ``fresh`` of the peak finder, between the ghost compare
+       and the candidate output register, which loads from it directly
+       at 8 banks, and the ghost table's insert and gate enables, as at
+       12 banks
+     - 22 planned, the expression on the same 8-bit nets that took 8
+       inverters, 6 NAND and 8 NOR gates at 12 banks
+   * - TOT cut
+     - the D input of ``vb_vote``, the vote bus register that drives all
+       eight banks. A hit below the cut still takes six vote cycles, so
+       the rate does not change.
+     - 8 planned, as at 12 banks (1 inverter, 1 multiplexer, 2 NAND, 4
+       NOR)
+
+Both stay within the specification's 30 gates a change. The first
+change now lengthens the cycle that loads the candidate output register,
+which S7 builds with 4.60 ns to spare in the respin's RTL. A metal-only
+change cannot resize that path, so its slack after the change, and the
+spares that each change takes, come from the derivative's respin layout
+and are given in section Spare cells.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2066,11 +2338,13 @@ Spare cells
 
 This section will give the spare-cell groups of the derivative's layout,
 their share of the cell area and their distance to each of the eight
-banks, and the spares that the respin's two changes use.
+banks, and the spares that the respin's two changes use, with the slack
+of the nets that they change.
 
 Clock figures
 ~~~~~~~~~~~~~
 
 This section will give the derivative's clock roots, insertion delay,
 register skew, macro clock window and worst setup slack, measured on its
-layout with the clock structure above.
+layout with the clock structure above, and the placed and routed slack
+of the paths tabled in section Synthesis of the derivative.
