@@ -15,8 +15,9 @@ same way (D1 to D7), as was the reset from power-up after release 1.0
 and a reading of release 1.1 gave the findings V6 to V8. A reading of
 release 1.2 gave the findings V9 to V12, and for release 1.3 the clock
 structure and the clock-gate table were reviewed again (K1 to K13), in
-place of the lost G12. For release 1.4 the specification of the
-eight-bank derivative was reviewed in the same way (E1 to E8).
+place of the lost G12. A reading of release 1.3 gave the findings V13
+to V15, and for release 1.4 the specification of the eight-bank
+derivative was reviewed in the same way (E1 to E8).
 
 Each row names the bench run (``+test=NAME`` of the testbench, see
 doc/verification.rst) or the layout run that covers it.
@@ -758,6 +759,49 @@ Findings on release 1.2
      - The clock structure and the clock-gate table were reviewed again
        for release 1.3 (K1 to K13 below).
      - K1 to K13
+
+Findings on release 1.3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V13
+     - The ``scan_en`` timing check left spare flip-flops out by their
+       name prefix. A register whose name took that prefix would go
+       untimed, and a spare whose scan enable was not tied would not be
+       seen.
+     - low
+     - A flip-flop is left out only where the timer sees its scan
+       enable tied to a constant, and such a flip-flop must be a spare
+       (a spare group's name and an output that drives nothing); any
+       other tied pin fails, and an untied spare is timed. Two failing
+       cases hold the rule (``tied`` and ``spare_open``). The check runs
+       on every revision of both levels.
+     - T3, make test_scan_enable_timing, the sign-off record of release
+       1.4
+   * - V14
+     - The README said that four changes followed the RTL freeze and
+       listed five.
+     - low
+     - The README lists the changes after the freeze in a table with
+       their reasons, the derivative's changes of release 1.4 among
+       them.
+     - README (section Release 1.4)
+   * - V15
+     - The block's densities in the integration notes and run D1 were
+       release 1.2's.
+     - low
+     - ``make density`` ran on release 1.3's base, and the integration
+       notes give its figures. The derivative's final GDS is measured in
+       the same way.
+     - D2, and the derivative's density run of release 1.4
 
 Review of the clock tree
 ------------------------

@@ -781,6 +781,14 @@ incomplete.
      - 4,096 (no ``swept``)
      - 1,018
      - 8 s
+   * - present, 8 banks (``make LEVEL=htt8 reset_starts``)
+     - 16,384
+     - 0
+     - 40 s, 8 s of it simulation
+   * - release 1.0, 8 banks (``make LEVEL=htt8 test_reset_starts``)
+     - 8,192 (no ``swept``)
+     - 2,042
+     - 14 s
 
 ``make test_reset_starts`` takes release 1.0's reset control from
 commit 7d51a01 into ``build/dft/cases`` and passes only when the check
@@ -793,7 +801,18 @@ addresses, and the others get no clear slot (267 states). With the step
 at 272 to 510 the counter runs on through 511 and holds the copies past
 edge 274 (239 states).
 
-CI runs both targets, and ``make signoff`` runs ``make reset_starts``.
+At eight banks (``LEVEL=htt8``) the testbench takes the bank count as
+a define, and the sequence has 14 registers with a 10-bit ``step``, so
+the check runs 16,384 starts with ``rst_n`` low for 528 samples and
+records cycles 1 to 1,072. The rules are the same with the derivative's
+figures of the specification (section Derivative with eight banks,
+Reset): the copies are held in cycles 2 to 529, every word address
+from 0 to 511 of every bank gets its clear slot, and the first read is
+at edge 534. Release 1.0's control fails there in the same three ways,
+on 2,042 of its 8,192 starts.
+
+CI runs both targets at both levels, and ``make signoff`` runs ``make
+reset_starts`` at both levels.
 
 Clock gates
 -----------
@@ -850,8 +869,18 @@ two layouts from a final one, with three scan enables cut off
 ``scan_en`` and with its buffer tree removed, and times the final
 layout itself against a protocol with 0.5 ns from the change to the
 capture edge and the change at the last shift edge; each must fail.
-``make signoff`` runs the check on both revisions and the failing
-cases on the base.
+A scan enable that the timer sees tied to a constant is left out only
+on a spare flip-flop (a spare group's name and an output that drives
+nothing). Any other tied pin fails, and a spare whose scan enable is
+not tied is timed like every other pin (finding V13). Two more failing
+cases hold that rule: a chain register renamed into the spare groups
+with its scan enable moved onto a spare's tie (``tied``), and a spare
+whose scan enable was cut from its tie (``spare_open``). A spare that a
+later metal-only change takes into use keeps its tie only while its
+output drives nothing, so such a change must also reconnect its scan
+enable, or the check fails on it. ``make signoff`` runs the check on
+every revision of both levels and the failing cases on each level's
+base (runs T3 and the sign-off record of release 1.4).
 
 Extra testbench
 ---------------
