@@ -2,8 +2,6 @@ from collections import deque, namedtuple
 from dataclasses import dataclass
 
 NUM_BANKS = 12
-NUM_PHASES = 4
-WORDS = 256
 RING_ENTRIES = 2048
 RING_RESERVE = 16
 RING_CONFIG_RESERVE = 8
@@ -24,6 +22,15 @@ DELAY = 0x40
 HIT, EPOCH, CONFIG, BAD = 0, 1, 2, 3
 
 Output = namedtuple("Output", "edge word cause kind source")
+
+# what follows the bank count: vote phases, words a bank, reset length, arbitration slots of a lone
+# hit, crossing records a bank queue holds, arbitration straight from the record registers, and
+# edges from arbitration to the output register
+Size = namedtuple("Size", "banks phases words min_reset slots bank_queue straight output_delay")
+SIZES = {
+    12: Size(12, 4, 256, MIN_RESET, SLOTS, BANK_QUEUE, False, 2),
+    8: Size(8, 6, 512, 528, 13, 6, True, 1),
+}
 
 
 @dataclass(frozen=True)
@@ -165,9 +172,11 @@ class Record:
 
 
 class Model:
-    def __init__(self, timing=NOMINAL, guard=True, exact_resets=(), revision="base"):
+    def __init__(self, timing=NOMINAL, guard=True, exact_resets=(), revision="base",
+                 banks=NUM_BANKS):
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
+        self.size = SIZES[banks]
         self.timing = timing
         self.revision = revision
         self.guard = guard
@@ -221,13 +230,14 @@ class Model:
 
         self.pushes = {}
         self.order = deque()
-        self.bank_queue = [deque() for _ in range(NUM_BANKS)]
+        self.bank_queue = [deque() for _ in range(self.size.banks)]
         self.ghost = []
         self.peak_drops = 0
         self.peak_drops_next = 0
         self.peak_tag = 0
 
-        self.memory = [[(0, (0,) * 8) for _ in range(WORDS)] for _ in range(NUM_BANKS)]
+        self.memory = [[(0, (0,) * 8) for _ in range(self.size.words)]
+                       for _ in range(self.size.banks)]
 
     def busy(self):
         return (any(self.queues) or any(a is not None for a in self.arrivals)
@@ -378,29 +388,31 @@ class Model:
                 self.shadow[address] = record.word & mask
             return
 
+        size = self.size
         if record.kind == EPOCH:
             self.next_free = edge + 1
             self.working = dict(self.shadow)
             self.window_configs.append(dict(self.working))
             self.window += 1
             tag = self.window & 0xFF
-            address = self.window % WORDS
-            for bank in range(NUM_BANKS):
-                self.memory[bank][address] = (tag, (0,) * 8)
+            # a 512-word bank clears word w + 256 beside word w
+            for bank in range(size.banks):
+                for address in range(tag, size.words, 256):
+                    self.memory[bank][address] = (tag, (0,) * 8)
             counts = (record.ring_drops, record.link_errors[0], record.link_errors[1])
             self.pushes[edge + 5] = ("change", tag, counts, record.cause)
             self.change_pending = True
             return
 
-        self.next_free = edge + 4
+        self.next_free = edge + size.phases
         source = (record.cause, record.link)
         self.hit_take_edge[source] = edge
         regs = self.working
         word = record.word
-        # a hit below the cut still takes its four vote cycles
+        # a hit below the cut still takes its vote cycles
         if self.revision == "respin" and word & 0xFF < TOT_CUT:
             self.records_by_hit[source] = 0
-            self.phase_records_by_hit[source] = [0] * NUM_PHASES
+            self.phase_records_by_hit[source] = [0] * size.phases
             return
         layer = word >> 27 & 7
         strip = word >> 20 & 0x7F
@@ -414,10 +426,10 @@ class Model:
         step = layer * regs[GAIN]
         raised = 0
         by_phase = []
-        for phase in range(NUM_PHASES):
+        for phase in range(size.phases):
             crossings = []
-            for bank in range(NUM_BANKS):
-                slope = NUM_PHASES * bank + phase
+            for bank in range(size.banks):
+                slope = size.phases * bank + phase
                 position = base - (slope - 24) * step
                 if position < 0 or position > 1023:
                     continue
@@ -472,7 +484,8 @@ class Model:
             return
         self.ghost.append((slope, icpt, sent))
         self.sent_records.add(id(record))
-        self.emit(edge + 2, candidate_word(tag, slope, icpt, sent, profile), source, "candidate")
+        self.emit(edge + self.size.output_delay, candidate_word(tag, slope, icpt, sent, profile),
+                  source, "candidate")
 
     def count_drop(self, record):
         if record[5] == self.peak_tag:
@@ -481,20 +494,23 @@ class Model:
             self.peak_drops_next += 1
 
     def peak_step(self, edge):
+        size = self.size
         order_before = len(self.order)
         self.order_peak = max(self.order_peak, order_before)
         bank_before = [len(q) for q in self.bank_queue]
         change_queued = any(entry[1] == "change" for entry in self.order)
+        waiting = sum(bank_before) + change_queued
         popped = set()
 
         if self.order and self.order[0][0] < edge:
             entry = self.order[0]
             if entry[1] == "change":
-                popped = set(range(NUM_BANKS))
+                popped = set(range(size.banks))
                 self.order.popleft()
                 _, _, tag, counts, cause = entry
                 ring_drops, link0, link1 = counts
-                self.emit(edge + 2, status_word(tag, ring_drops, self.peak_drops, link0, link1),
+                self.emit(edge + size.output_delay,
+                          status_word(tag, ring_drops, self.peak_drops, link0, link1),
                           (cause, -1), "status")
                 self.ghost = []
                 self.peak_drops = self.peak_drops_next
@@ -518,23 +534,28 @@ class Model:
             self.order.append((edge, "change", item[1], item[2], item[3]))
             return
 
-        # one item leaves every cycle, so the records and changes still waiting after this edge's
-        # pop fix the edge at which an arriving record would be arbitrated
+        # one item leaves every cycle, so the records and changes still waiting fix the edge at
+        # which an arriving record would be arbitrated: counted after this edge's pop at 12 banks,
+        # and at the start of the cycle at 8 banks, where rank 0 is taken straight when none wait
         phase = item[2]
-        backlog = (sum(len(queue) for queue in self.bank_queue)
-                   + sum(1 for entry in self.order if entry[1] == "change"))
-        slots = max(0, SLOTS - phase - backlog)
+        if size.straight:
+            backlog = waiting
+        else:
+            backlog = (sum(len(queue) for queue in self.bank_queue)
+                       + sum(1 for entry in self.order if entry[1] == "change"))
+        slots = max(0, size.slots - phase - backlog)
+        straight = size.straight and not waiting
 
         # queues count as full at the start of the cycle, so this edge's pop makes no room
         accepted = []
         ranked = 0
         for record in item[1]:
             bank = record[0]
-            if order_before >= ORDER_QUEUE - 1 or bank_before[bank] >= BANK_QUEUE:
+            if order_before >= ORDER_QUEUE - 1 or bank_before[bank] >= size.bank_queue:
                 self.peak_queue_drops += 1
                 if order_before >= ORDER_QUEUE - 1:
                     self.order_full_drops += 1
-                    if bank_before[bank] < BANK_QUEUE:
+                    if bank_before[bank] < size.bank_queue:
                         self.order_only_drops.append(bank)
                 self.count_drop(record)
                 continue
@@ -543,6 +564,9 @@ class Model:
                 source = record[6]
                 self.deadline_drops[source] = self.deadline_drops.get(source, 0) + 1
                 self.count_drop(record)
+                continue
+            if straight and ranked == 1:
+                self.suppress(record, edge)
                 continue
             self.bank_queue[bank].append(record)
             accepted.append(bank)
@@ -593,7 +617,7 @@ class Model:
                     self.reset_start = edge
                     self.reset_rose = False
             elif self.in_reset:
-                if edge >= self.reset_start + MIN_RESET:
+                if edge >= self.reset_start + self.size.min_reset:
                     self.in_reset = False
                     self.window_configs.append(dict(self.working))
                 else:
@@ -619,10 +643,10 @@ class Model:
         return edge + 1
 
 
-def run_variants(events, variants=VARIANTS, exact_resets=(), revision="base"):
+def run_variants(events, variants=VARIANTS, exact_resets=(), revision="base", banks=NUM_BANKS):
     results = []
     for timing in variants:
-        model = Model(timing, exact_resets=exact_resets, revision=revision)
+        model = Model(timing, exact_resets=exact_resets, revision=revision, banks=banks)
         model.run(events)
         results.append(model)
     return results

@@ -13,6 +13,7 @@ QUEUE_EDGE = 7
 LAST_EDGE = 20
 SPACING = 40
 LAYERS = range(8)
+size = hm.SIZES[hm.NUM_BANKS]
 
 
 def track_hits(slope, position, layers, beta=0):
@@ -41,9 +42,9 @@ def counts_before(hits):
         base = 8 * strip
         step = 4 * layer
         row = []
-        for phase in range(hm.NUM_PHASES):
-            for bank in range(hm.NUM_BANKS):
-                slope = 4 * bank + phase
+        for phase in range(size.phases):
+            for bank in range(size.banks):
+                slope = size.phases * bank + phase
                 position = base - (slope - 24) * step
                 if 0 <= position <= 1023:
                     key = (bank, phase, position >> 4)
@@ -55,22 +56,26 @@ def counts_before(hits):
 
 
 def serve(records, ghost, deadline):
-    # one lone hit through the peak finder: records arrive by phase at edge 7 + p and leave one a
-    # cycle from edge 8; a record of rank r is kept when r < 11 - p - W
-    by_phase = [[r for r in records if r[0] == phase] for phase in range(hm.NUM_PHASES)]
+    # one lone hit through the peak finder: records arrive by phase at edge 7 + p. At 12 banks they
+    # leave one a cycle from edge 8, and a record of rank r is kept when r < 11 - p - W, with W
+    # counted after the edge's pop. At 8 banks the first leaves straight at edge 7, and a record is
+    # kept when r < 13 - p - W, with W counted before it
+    by_phase = [[r for r in records if r[0] == phase] for phase in range(size.phases)]
     queue = []
     served = []
     dropped = 0
     edge = QUEUE_EDGE
     phase = 0
-    while phase < hm.NUM_PHASES or queue:
-        if edge > QUEUE_EDGE and queue:
+    while phase < size.phases or queue:
+        if not size.straight and edge > QUEUE_EDGE and queue:
             served.append((edge, queue.pop(0)))
-        if phase < hm.NUM_PHASES:
-            slots = max(0, hm.SLOTS - phase - len(queue)) if deadline else len(by_phase[phase])
+        if phase < size.phases:
+            slots = max(0, size.slots - phase - len(queue)) if deadline else len(by_phase[phase])
             queue += by_phase[phase][:slots]
             dropped += len(by_phase[phase][slots:])
             phase += 1
+        if size.straight and queue:
+            served.append((edge, queue.pop(0)))
         edge += 1
 
     # a crossing that the ghost table has no room for is dropped
@@ -80,7 +85,7 @@ def serve(records, ghost, deadline):
             continue
         if len(ghost) < hm.GHOST_ENTRIES:
             ghost.append((slope, icpt))
-            sent.append((edge + 2, slope, icpt))
+            sent.append((edge + size.output_delay, slope, icpt))
     return sent, dropped
 
 
@@ -157,8 +162,14 @@ def repeated(task):
     return {"": best}
 
 
+def use_banks(banks):
+    global size
+    size = hm.SIZES[banks]
+
+
 def gather(function, tasks, workers):
-    with Pool(workers) as pool:
+    # workers may start from a fresh import, so each is given the bank count
+    with Pool(workers, initializer=use_banks, initargs=(size.banks,)) as pool:
         results = pool.map(function, tasks)
     best = {}
     for result in results:
@@ -174,16 +185,17 @@ def gather(function, tasks, workers):
 # check against the model
 
 def model_figures(hits, threshold):
-    events = [(0, 1, 0, 0, 0, 0, 0), (2, 0, 0, 0, 0, 0, 0), (300, 1, 0, 0, 0, 0, 0),
-              (320, 1, 0, 0, 0, 1, hm.config_word(hm.THRESHOLD, threshold)),
-              (400, 1, 1, 1, hm.epoch_word(1), 1, hm.epoch_word(1))]
-    cycle = 420
+    late = size.min_reset - hm.MIN_RESET
+    events = [(0, 1, 0, 0, 0, 0, 0), (2, 0, 0, 0, 0, 0, 0), (late + 300, 1, 0, 0, 0, 0, 0),
+              (late + 320, 1, 0, 0, 0, 1, hm.config_word(hm.THRESHOLD, threshold)),
+              (late + 400, 1, 1, 1, hm.epoch_word(1), 1, hm.epoch_word(1))]
+    cycle = late + 420
     sources = []
     for layer, strip, fine in hits:
         events.append((cycle, 1, 0, 1, hm.hit_word(layer, strip, fine), 0, 0))
         sources.append((cycle, 0))
         cycle += SPACING
-    model = hm.Model()
+    model = hm.Model(banks=size.banks)
     model.run(events)
     expected = hm.default_registers()
     expected[hm.THRESHOLD] = threshold
@@ -260,10 +272,12 @@ def table(title, best, thresholds):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--banks", type=int, choices=sorted(hm.SIZES), default=hm.NUM_BANKS)
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--sample", type=int, default=300)
     parser.add_argument("--skip-two", action="store_true")
     args = parser.parse_args()
+    use_banks(args.banks)
 
     checked, mismatches = check_sample(args.sample)
     print(f"fast figures against the model: {checked} windows, {mismatches} mismatches")
