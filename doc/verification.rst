@@ -927,6 +927,130 @@ RTL without its assertions. A run of the base RTL against the respin's
 bank_gaps vectors fails with 8 word errors, as a check of the
 testbench itself.
 
+Derivative with eight banks
+--------------------------
+
+The derivative ``htt8`` is verified by a testbench of its own,
+``htt8_tb`` (tb/htt8_tb.sv), which instantiates the ``htt8`` top as
+``dut`` and was written from the specification's section Derivative
+with eight banks and the interface specification's section Eight-bank
+derivative. It reads the vector format of ``htt_tb`` from
+``tests/cases/htt8/`` (``+revision=respin``: ``tests/cases/htt8/respin/``),
+which ``tests/cases/gen_cases.py --banks 8`` writes from the reference
+model at eight banks (with ``--revision respin`` for the respin). The
+model and the generator take the bank count as an option, and at 12
+banks they still write every locked vector file byte for byte.
+
+The rules of the checks are those of ``htt_tb`` with the derivative's
+figures. A reset lasts at least 528 cycles, so every run starts 256
+cycles later than at 12 banks and its power-up reset lasts 556 cycles.
+Nothing is judged before edge 2, and ``scan_out`` is not checked. The
+workload run measures the rate between two status words: the hits of
+the windows between them, counted on each link by its epoch words,
+divided by the cycles between the words. Bit 122 of an expected entry
+marks the status word that starts that interval. The workload runs at
+the shortest sync period, 85 hits and one marker every 511 cycles.
+
+The cases follow the twelve-bank ones, adapted to eight banks. The
+latency run sends lone hits with one record in each of the six phases,
+eight records in phase 5, and the most records that the deadline keeps
+in the last j phases (8 to 13), the last of them loading the output
+register at edge 20. The beyond run overruns the 13 slots, the peak run
+fills every bank queue from one to six records and reaches its seventh
+entry behind five records and a window change, and the alias run
+checks word w + 256 of the marker's clear. Four cases were added for
+mutants that the first draw left: pairs of hits held in both skew
+queues at four fills, a bank queue held full of six records for a
+cycle in every bank, a hit that must not pass a word still in the
+ring's read pipeline (28 spacings), and a ninth configuration word that
+finds eight free entries and is dropped.
+
+.. list-table:: Candidates of each run of ``htt8_tb``
+   :header-rows: 1
+
+   * - run
+     - base
+     - respin
+   * - latency
+     - 192
+     - 69
+   * - beyond
+     - 128
+     - 62
+   * - peak
+     - 931
+     - 772
+   * - links
+     - 144
+     - 144
+   * - order
+     - 352
+     - 352
+   * - config
+     - 327
+     - 324
+   * - reset
+     - 29
+     - 29
+   * - burst
+     - 120
+     - 119
+   * - alias
+     - 21
+     - 21
+   * - workload
+     - 429
+     - 429
+   * - adjacent
+     -
+     - 140
+   * - tot
+     -
+     - 98
+
+Both revisions print ``FIGURE latency_cycles 20`` and ``FIGURE
+throughput_mhits 20.001`` (6,800 hits of 80 windows in 40,880 cycles),
+against the specification's 20 cycles and 20.0 Mhits/s. The rate meets
+its limit with no margin, as the 12-bank block's does, because 85 hits
+in 511 cycles is exactly the rate at the shortest sync period.
+
+The sign-off command's coverage of both revisions' runs reaches 99.67%
+of lines (601 of 603) and 98.44% of branches (189 of 192), and its
+mutant check catches 26 of 30 general and 18 of 20 control mutants in
+both revisions. The first draw caught 22 of 30, and the four added
+cases raised it to 26. The survivors, none of which can be seen at the
+ports:
+
+* The change bit of order queue slot 15 stuck at 1. The deadline keeps
+  the order queue far below 16 entries, so the slot never loads (its
+  two lines are the uncovered ones).
+* The reset sweep starting at step 0. Those slots fall in the steps of
+  the pipeline reset and are dropped, and words 508 to 511 never hold
+  votes.
+* The clock enable of order queue slot 6 with the pop inverted. It
+  matters only with eight or more entries, or seven with a head of
+  several records. Random searches of the model over 10,000 sets of
+  back-to-back hits never passed seven entries at a pop, or six with
+  such a head, and the deadline bounds the backlog; this rests on the
+  search, not on a proof.
+* The reset value of the new window's drop count. A change would have
+  to arrive in the cycle in which the previous change ends, which the
+  marker hold prevents.
+* Slot 6 of bank 0's queue always written. It matters only when the
+  queue is full, and then no record is kept.
+* The reset value of ``vb_vote`` on the vote bus. The phantom vote is
+  reset off or swept clear before any read, while the peak finder is
+  held in reset.
+
+The three uncovered branches are those of the 12-bank block: the
+zero-slot arm of the deadline (W is at most 13 - p whenever records
+arrive), the saturation of the new window's drop count, and the branch
+of the shadow configuration reached in scan mode alone. At eight banks
+the bank has no forwarding (specification, section Derivative with
+eight banks, Accumulator bank), and the assertion
+``a_no_vote_in_flight`` checks in every run that no vote meets a slot
+in flight to its word.
+
 Not covered
 -----------
 
@@ -937,7 +1061,9 @@ Not covered
   checks the scrub with hits at or above the cut.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is
   not checked, because the netlist drives it from the stitched chains.
-* ``NUM_BANKS`` 8.
+* At eight banks, the clock enable of order queue slot 6 with its pop
+  inverted, whose unreachability rests on a random search of the model
+  (section Derivative with eight banks).
 * Forwarding from one vote to another. Votes of two hits on one word
   are at least four cycles apart, because the word address holds the
   phase, so the forwarding paths carry data only from clear slots (D7,
@@ -960,7 +1086,7 @@ Not covered
 * Faults that cannot be seen at the ports, which a mutant check leaves
   as survivors: a sweep address offset by one (the sweep still clears
   every word, in another order), the memory source chosen for a bank
-  slot that carries no vote or whose read is not valid (its update
+  slot that carries no vote or whose read is not valid, at 12 banks (its update
   writes nothing, and the result it computes is never selected as a
   later slot's source), the reset term
   in the link receiver's accept condition (the skew queue flags still
