@@ -18,6 +18,7 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 # equivalence
 EQUIV := eqcheck
 EQUIV_JOB := $(if $(filter htt,$(DESIGN)),tools/equiv.yaml,tools/equiv_$(DESIGN).yaml)
+EQUIV_RESPIN_JOB := $(if $(filter htt,$(DESIGN)),tools/equiv_respin.yaml,tools/equiv_respin_$(DESIGN).yaml)
 EQUIV_RUN = $(EQUIV) --config
 # its verdict on designs that differ
 EQUIV_UNEQUAL := NOT-EQUIVALENT
