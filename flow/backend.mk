@@ -108,7 +108,7 @@ $(BACKEND)/reports/clock_table.rst: $(BACKEND_STAMPS)/clock_table.sum
 		$(VIEWER_RUN) scripts/clock_tree_table.tcl > $(BACKEND_LOGS)/clock_table.log 2>&1 \
 		|| { tail -20 $(BACKEND_LOGS)/clock_table.log; exit 1; }
 	$(PYTHON) scripts/clock_tables.py $(BACKEND)/reports/clock_table.tsv \
-		--paths $(BACKEND)/reports/clock_table.tsv.setup.rpt --run "$(CLOCK_TABLE_RUN)" \
+		--paths $(BACKEND)/reports/clock_table.tsv.setup.rpt --run "$(CLOCK_TABLE_RUN)" $(UNIT_OPTION) \
 		--title "Clock tree of the final layout" > $@.new
 	mv $@.new $@
 
@@ -121,7 +121,7 @@ $(BACKEND_STAMPS)/check_utilization.done: $(BACKEND_STAMPS)/check_utilization.su
 $(BACKEND_STAMPS)/check_spares.sum: $(BACKEND)/final.def scripts/spares.py scripts/utilization.py
 $(BACKEND_STAMPS)/check_spares.done: $(BACKEND_STAMPS)/check_spares.sum
 	$(PYTHON) scripts/spares.py $(BACKEND)/final.def $(addprefix --lef ,$(BACKEND_LEFS)) \
-		$(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX)) --table $(SPARE_MAP).rst --picture $(SPARE_MAP).png
+		$(UNIT_OPTION) $(SPARE_MAP_LABELS) --table $(SPARE_MAP).rst --picture $(SPARE_MAP).png
 	touch $@
 
 # each check fails, with its own message, on a bad input

@@ -34,16 +34,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 # The outline was sized for the utilization target on the first synthesis and
 # is frozen since; a later netlist only changes the utilization it reports.
-# A level without a frozen outline takes it from this netlist.
-if {[info exists core_size]} {
-  lassign $core_size core_width core_height
-} else {
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-  set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-  puts [format "floorplan: no frozen outline, core sized for %.0f%% at %.2f:1" \
-    [expr {100.0 * $utilization}] [expr {$core_width / $core_height}]]
-}
+lassign $core_size core_width core_height
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -2,7 +2,7 @@
 RESPIN_BASE ?= $(BACKEND)
 RESPIN_RTL_FROM ?= rtl
 RESPIN_PATCH := eco/htt_respin.patch
-RESPIN_EQUIV_JOB := tools/equiv_respin.yaml
+RESPIN_EQUIV_JOB := $(EQUIV_RESPIN_JOB)
 RESPIN_STAMPS := $(RESPIN)/stamps
 RESPIN_LOGS := $(RESPIN)/logs
 RESPIN_REPORTS := $(RESPIN)/reports
@@ -48,7 +48,7 @@ $(RESPIN_STAMPS)/eco.sum: $(RESPIN_BASE)/final.odb $(RESPIN_BASE)/final.def flow
 	scripts/respin_gates.py scripts/utilization.py $(BACKEND_SETTINGS) $(FUNC_SDC)
 $(RESPIN)/final.odb: $(RESPIN_STAMPS)/eco.sum
 	@mkdir -p $(RESPIN_LOGS)
-	$(PYTHON) scripts/respin_plan.py $(RESPIN_BASE)/final.def $(addprefix --lef ,$(BACKEND_LEFS)) \
+	$(PYTHON) scripts/respin_plan.py $(RESPIN_BASE)/final.def $(addprefix --lef ,$(BACKEND_LEFS)) $(UNIT_OPTION) \
 		--edits $(RESPIN)/edits.txt > $(RESPIN_LOGS)/plan.log 2>&1 || { tail -5 $(RESPIN_LOGS)/plan.log; exit 1; }
 	grep -h -E 'free spares|takes' $(RESPIN_LOGS)/plan.log
 	cp $(RESPIN_BASE)/final.odb $(RESPIN)/base.odb
@@ -75,7 +75,8 @@ $(RESPIN)/final.png: $(RESPIN_STAMPS)/image.sum
 $(RESPIN_STAMPS)/gates.sum: $(RESPIN_BASE)/final.def $(RESPIN)/final.def scripts/respin_gates.py
 $(RESPIN_STAMPS)/gates.done: $(RESPIN_STAMPS)/gates.sum
 	@mkdir -p $(RESPIN_REPORTS)
-	$(PYTHON) scripts/respin_gates.py $(RESPIN_BASE)/final.def $(RESPIN)/final.def > $(RESPIN_REPORTS)/gates.txt 2>&1 \
+	$(PYTHON) scripts/respin_gates.py $(RESPIN_BASE)/final.def $(RESPIN)/final.def $(UNIT_OPTION) \
+		> $(RESPIN_REPORTS)/gates.txt 2>&1 \
 		|| { cat $(RESPIN_REPORTS)/gates.txt; exit 1; }
 	cat $(RESPIN_REPORTS)/gates.txt
 	touch $@
@@ -99,7 +100,7 @@ $(RESPIN_STAMPS)/map.sum: $(RESPIN_BASE)/final.def $(RESPIN)/final.def scripts/r
 	scripts/spares.py scripts/utilization.py
 $(RESPIN_STAMPS)/map.done: $(RESPIN_STAMPS)/map.sum
 	$(PYTHON) scripts/respin_map.py $(RESPIN_BASE)/final.def $(RESPIN)/final.def $(addprefix --lef ,$(BACKEND_LEFS)) \
-		--table runs/respin_spare_map.rst --picture runs/respin_spare_map.png
+		$(UNIT_OPTION) $(RESPIN_SPARE_MAP_LABELS) --table $(RESPIN_SPARE_MAP).rst --picture $(RESPIN_SPARE_MAP).png
 	touch $@
 
 # equivalence of the respin's netlist with the changed RTL, scan held off and its outputs left out

@@ -102,8 +102,10 @@ set max_slew_margin 10
 set max_cap_margin 10
 
 # clock tree and routing
-# The release layouts were built on eight threads; FLOW_THREADS can lower that.
-set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+# The stages run on four threads, so that a rebuild repeats them exactly.
+# Release 1.3's layouts were built on eight and are rebuilt on four to the
+# same DEF files.
+set threads 4
 
 # Setup is repaired to this margin after the tree and at global route, so that
 # the routed layout keeps the specification's 0.6 ns.

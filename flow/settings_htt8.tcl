@@ -11,9 +11,9 @@ set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set macro_count 12
 
 # floorplan
-# The core is sized from the netlist at the utilization and aspect targets
-# until the derivative's outline is frozen.
-unset core_size
+# The outline was sized for the utilization target on the first synthesis and
+# is frozen since; a later netlist only changes the utilization it reports.
+set core_size {2653.44 1769.04}
 set bank_pairs 2
 # The east strip takes a fifth of the spare width, because at a tenth (19 um)
 # the candidate pins and the peak finder's output cells beside them left

@@ -162,10 +162,6 @@ class Checker:
         target = 100 * self.setting("utilization")
         value = 100 * area / (width * height)
         print(f"utilization: {value:.1f}% of a {width:.2f} x {height:.2f} um core")
-        if "core_size" not in self.settings:
-            if abs(value - target) > self.tolerance:
-                self.fault("utilization", f"{value:.1f}% at the floorplan, {target:.0f}% wanted")
-            return
         # A frozen outline must be the floorplan's core exactly and hold its
         # netlist within the target; a netlist that shrank since leaves it
         # below the target, which is reported.

@@ -50,6 +50,17 @@ step reset-starts make reset_starts
 # the failing cases of the clock, utilization, spare-cell and respin gate-count checks
 step layout-checks make test_backend_checks test_views_check test_respin_gates
 
+# the eight-bank derivative
+step htt8-function signoff run signoff/htt8.toml --only lock,design,bench,mutants,coverage --out build/htt8/signoff/ci
+step htt8-respin-function bash -c 'make LEVEL=htt8 respin_rtl && signoff run signoff/htt8_respin.toml --only design,bench,mutants,coverage --out build/htt8/signoff/ci-respin'
+step htt8-flow make LEVEL=htt8 place report
+step htt8-gate make LEVEL=htt8 gate
+step htt8-equivalence make LEVEL=htt8 equiv equiv_place
+step htt8-early signoff run signoff/htt8.toml --early build/htt8/flow/place.def --out build/htt8/signoff/ci-early
+step htt8-floorplan make LEVEL=htt8 check_floorplan
+step htt8-scan make LEVEL=htt8 scan_shift xcheck
+step htt8-reset-starts make LEVEL=htt8 reset_starts
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"

@@ -8,10 +8,12 @@ import statistics
 import sys
 
 DELAYS = ("clock_delay_", "clock_balance_")
+PREFIX = ""
 
 
 def plain(name):
-    return name.replace("\\", "")
+    name = name.replace("\\", "")
+    return name[len(PREFIX):] if PREFIX and name.startswith(PREFIX) else name
 
 
 def kind_of(name):
@@ -122,7 +124,10 @@ def main():
     parser.add_argument("--paths", help="setup report of clock_tree_table.tcl")
     parser.add_argument("--title", default="Clock arrival at the slow corner")
     parser.add_argument("--run", required=True, help="run that made the table")
+    parser.add_argument("--prefix", default="", help="instance path of the block inside a wrapper, such as u_htt.")
     args = parser.parse_args()
+    global PREFIX
+    PREFIX = args.prefix
 
     registers = read_table(args.table)
     times = [register["time"] for register in registers]

@@ -99,8 +99,11 @@ def read_design(path):
             "components": components, "pins": pins, "nets": nets}
 
 
-def unit_of(name):
-    return unescape(name).split(".", 1)[0] if "." in name else ""
+def unit_of(name, prefix=""):
+    name = unescape(name)
+    if prefix and name.startswith(prefix):
+        name = name[len(prefix):]
+    return name.split(".", 1)[0] if "." in name else ""
 
 
 def place(component):
@@ -138,7 +141,7 @@ def compare(base, respin):
     return faults, spares, reconnected
 
 
-def attribute(spares, respin):
+def attribute(spares, respin, prefix=""):
     """Splits the changed spares into connected sets and names each set's change."""
     nets_of = {name: {net for _, net in changed.values() if net} for name, changed in spares.items()}
     parent = {name: name for name in spares}
@@ -171,7 +174,7 @@ def attribute(spares, respin):
             for net in nets_of[name]:
                 for instance, pin in respin["nets"].get(net, []):
                     if instance != "PIN" and pin != "SCD" and not SPARE.match(unescape(instance)):
-                        units.add(unit_of(instance))
+                        units.add(unit_of(instance, prefix))
         found = sorted(unit for unit in units if unit in CHANGES)
         if len(found) != 1:
             unknown.append((sorted(members), sorted(units)))
@@ -185,12 +188,13 @@ def main():
     parser.add_argument("base_def")
     parser.add_argument("respin_def")
     parser.add_argument("--limit", type=int, default=LIMIT, help="most spare gates for one change")
+    parser.add_argument("--prefix", default="", help="instance path of the block inside a wrapper, such as u_htt.")
     args = parser.parse_args()
 
     base = read_design(args.base_def)
     respin = read_design(args.respin_def)
     faults, spares, reconnected = compare(base, respin)
-    changes, unknown = attribute(spares, respin)
+    changes, unknown = attribute(spares, respin, args.prefix)
 
     rows = []
     for change in CHANGES.values():

@@ -61,7 +61,7 @@ def draw(path, design, masters, groups, used, loads, width=900):
     write_png(path, width, height, pixels)
 
 
-def write_table(path, picture, groups, group_use, used, spares):
+def write_table(path, picture, groups, group_use, used, spares, title="Spare cells of the respin", comment=None):
     names = list(CHANGES.values())
     takes = []
     for name in names:
@@ -77,7 +77,8 @@ def write_table(path, picture, groups, group_use, used, spares):
         colours = " and ".join(f"those of the {name} {colour}" for name, colour in zip(names, ("red", "green")))
         text += (" In the map the macros are grey, the cells pale blue and the spare groups dark grey. The used "
                  f"spares are larger dots, {colours}, each joined to the cells whose inputs it now drives.")
-    lines = ["Spare cells of the respin", "=========================", "", *textwrap.wrap(text, 90)]
+    lines = [f".. {comment}", ""] if comment else []
+    lines += [title, "=" * len(title), "", *textwrap.wrap(text, 90)]
     if picture:
         lines += ["", f".. image:: {os.path.relpath(picture, os.path.dirname(os.path.abspath(path)))}"]
     lines += ["", ".. list-table:: Spare groups", "   :header-rows: 1", "", "   * - group", "     - x (um)",
@@ -106,6 +107,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--table", required=True, help="reStructuredText map of the used spares")
     parser.add_argument("--picture", help="PNG map of the used spares")
+    parser.add_argument("--prefix", default="", help="instance path of the block inside a wrapper, such as u_htt.")
+    parser.add_argument("--title", default="Spare cells of the respin", help="title of the table")
+    parser.add_argument("--comment", help="comment line at the head of the table, such as its generator")
     args = parser.parse_args()
 
     masters, _ = read_lefs(args.lef)
@@ -114,7 +118,7 @@ def main():
     faults, spares, _ = compare(base, respin)
     if faults:
         fail("; ".join(faults[:5]))
-    used, unknown = attribute(spares, respin)
+    used, unknown = attribute(spares, respin, args.prefix)
     if unknown:
         fail(f"{len(unknown)} sets of spares join no single change")
 
@@ -138,7 +142,7 @@ def main():
                             base["pins"].get(instance) != respin["pins"].get(instance):
                         loads.setdefault(change, []).append((spare, instance))
 
-    write_table(args.table, args.picture, groups, group_use, used, spares)
+    write_table(args.table, args.picture, groups, group_use, used, spares, args.title, args.comment)
     if args.picture:
         draw(args.picture, respin, masters, groups, used, loads)
     for change in CHANGES.values():

@@ -20,8 +20,9 @@ LOW = ("low", None)
 
 
 class Design:
-    def __init__(self, path, lefs):
+    def __init__(self, path, lefs, prefix=""):
         data = read_design(path)
+        self.prefix = prefix
         self.components = data["components"]
         self.pins = data["pins"]
         self.nets = data["nets"]
@@ -45,7 +46,7 @@ class Design:
 
     def register(self, path, width=None):
         """Flip-flops of a register by its RTL name, {bit: instance}; a single bit has key None."""
-        pattern = re.compile(rf"^{re.escape(path)}(?:\[(\d+)\])?\$")
+        pattern = re.compile(rf"^{re.escape(self.prefix + path)}(?:\[(\d+)\])?\$")
         bits = {}
         for name, (master, *_) in self.components.items():
             match = pattern.match(unescape(name))
@@ -254,9 +255,10 @@ def main():
     parser.add_argument("def_file", help="routed base layout")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--edits", required=True, help="edit list for the layout stage")
+    parser.add_argument("--prefix", default="", help="instance path of the block inside a wrapper, such as u_htt.")
     args = parser.parse_args()
 
-    design = Design(args.def_file, args.lef)
+    design = Design(args.def_file, args.lef, args.prefix)
     free = free_spares(design)
     print("respin_plan: free spares " + ", ".join(f"{len(names)} {kind}" for kind, names in free.items()))
 

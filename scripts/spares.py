@@ -73,11 +73,12 @@ def draw_map(path, die, macros, cells, banks, groups, nearest, width=900):
     write_png(path, width, height, pixels)
 
 
-def write_table(path, picture, banks, groups, group_area, nearest, share):
+def write_table(path, picture, banks, groups, group_area, nearest, share, title="Spare cells", comment=None):
     farthest = max(distance for _, distance in nearest.values())
-    lines = [
-        "Spare cells",
-        "===========",
+    lines = [f".. {comment}", ""] if comment else []
+    lines += [
+        title,
+        "=" * len(title),
         "",
         f"The {len(groups)} spare groups take {share:.2f}% of the standard-cell area. The nearest",
         f"group lies at most {farthest:.1f} um from the centre of each bank's pipeline cells.",
@@ -130,6 +131,8 @@ def main():
     parser.add_argument("--table", help="reStructuredText map of banks and groups")
     parser.add_argument("--picture", help="PNG map of banks and groups")
     parser.add_argument("--prefix", default="", help="instance path of the block inside a wrapper, such as u_htt.")
+    parser.add_argument("--title", default="Spare cells", help="title of the table")
+    parser.add_argument("--comment", help="comment line at the head of the table, such as its generator")
     args = parser.parse_args()
 
     masters, _ = read_lefs(args.lef)
@@ -180,7 +183,7 @@ def main():
               f"group {nearest[bank][0]} {nearest[bank][1]:.1f} um away")
 
     if args.table:
-        write_table(args.table, args.picture, banks, groups, group_area, nearest, share)
+        write_table(args.table, args.picture, banks, groups, group_area, nearest, share, args.title, args.comment)
     if args.picture:
         draw_map(args.picture, layout["die"], macros, cells, banks, groups, nearest)
 
