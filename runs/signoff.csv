@@ -27,3 +27,31 @@ htt-respin,setup_slack_ns,0.771378
 htt-respin,synth_cells,33687
 htt-respin,timed_endpoints,40270
 htt-respin,wire_length_um,3.70549e+06
+htt8,bench_latency_cycles,20
+htt8,bench_throughput_mhits,20.001
+htt8,cell_area_um2,898591
+htt8,core_area_um2,4.69404e+06
+htt8,die_area_um2,4.79034e+06
+htt8,excepted_endpoints,0
+htt8,exceptions,2
+htt8,hold_slack_ns,0.068916
+htt8,period_ns,8.3167
+htt8,power_mw,78.0531
+htt8,setup_slack_ns,1.32829
+htt8,synth_cells,30405
+htt8,timed_endpoints,34242
+htt8,wire_length_um,3.10371e+06
+htt8-respin,bench_latency_cycles,20
+htt8-respin,bench_throughput_mhits,20.001
+htt8-respin,cell_area_um2,898591
+htt8-respin,core_area_um2,4.69404e+06
+htt8-respin,die_area_um2,4.79034e+06
+htt8-respin,excepted_endpoints,0
+htt8-respin,exceptions,2
+htt8-respin,hold_slack_ns,0.069034
+htt8-respin,period_ns,8.3167
+htt8-respin,power_mw,78.062
+htt8-respin,setup_slack_ns,1.32829
+htt8-respin,synth_cells,29711
+htt8-respin,timed_endpoints,34242
+htt8-respin,wire_length_um,3.11169e+06
