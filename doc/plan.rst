@@ -2329,22 +2329,92 @@ and are given in section Spare cells.
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-This section will give the derivative's core and die, sized for 52%
-starting utilization at 1.5:1 on its synthesized netlist, and the
-columns and channels of its twelve macros, from its first placement.
+The derivative's core was sized on its first full synthesis (run S4)
+for 52% utilization at 1.5:1: 632,908 um2 of cells and 1,807,802 um2 of
+macros give 4.694 mm2, a core of 2,653.44 x 1,769.04 um inside a die of
+2,673.60 x 1,791.72 um. The outline is frozen since, as the 12-bank
+block's is, and the bank without forwarding (run S7) fills the same
+core to 51.4% on its synthesized netlist.
+
+The twelve macros stand in three columns of facing pairs, as in section
+Floorplan, with two pairs in each bank column. Data flows west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um, die)
+     - contents
+   * - west strip
+     - 10 to 176
+     - link pins
+   * - hit buffer column
+     - 176 to 891
+     - four 512x32 macros in two facing pairs at the core's bottom and
+       top edges (y 30 to 590 and 1,202 to 1,762), channels of 120 um;
+       the link receiver in the 612 um gap between the pairs
+   * - vote channel
+     - 891 to 1,041
+     - vote generator, vote bus spine, clock trunk
+   * - bank column 1
+     - 1,041 to 1,756
+     - banks 0 to 3 in two facing pairs (y 189 to 806 and 983 to 1,603),
+       channels of 177 and 181 um
+   * - peak channel
+     - 1,756 to 1,906
+     - peak finder, candidate output register, clock trunk
+   * - bank column 2
+     - 1,906 to 2,622
+     - banks 4 to 7 in two facing pairs, at the heights of column 1
+   * - east strip
+     - 2,622 to 2,664
+     - candidate pins
+
+The 207 um of core width that the columns and channels leave go 80% to
+the west strip and 20% to the east strip. A tenth, as in the 12-bank
+block, left a 19 um east strip, where the candidate pins and 123 of the
+peak finder's output cells overflowed Metal2 at global route (run H1).
+The three gaps of each bank column are about 177 um, so that the bank
+pipelines stand near mid-height and the vote bus from the vote channel
+stays short. At global route the channels' cell density is 32 to 44%,
+and the bottom gaps of the bank columns are empty (run H2). Halos,
+mouth blockages, pin sides, pin layers and routing layers are those of
+section Floorplan.
 
 Spare cells
 ~~~~~~~~~~~
 
-This section will give the spare-cell groups of the derivative's layout,
-their share of the cell area and their distance to each of the eight
-banks, and the spares that the respin's two changes use, with the slack
-of the nets that they change.
+The spare groups of section Spare cells and the respin are placed in the
+same way on the derivative's layout. Run W22 has 89 groups of
+26,160 um2, 2.91% of the 898,591 um2 of placed cells, with the nearest
+group 0.7 to 20.3 um from each of the eight bank pipelines and groups
+through the vote generator and the peak finder (runs/htt8_spare_map.rst).
+The respin takes 22 spare gates for the adjacent-beta suppression (8
+inverters, 6 NAND and 8 NOR in three peak finder groups) and 8 for the
+TOT cut (1 inverter, 1 multiplexer, 2 NAND and 4 NOR in one vote
+generator group), as planned in section Respin at eight banks
+(runs/htt8_respin_spare_map.rst, run W23). The worst slack through a
+net that the respin touches is +3.49 ns of setup at the slow corner
+and +0.16 ns of hold at the fast corner, on ``granted_cross[5]``, whose
+base value was +0.20 ns.
 
 Clock figures
 ~~~~~~~~~~~~~
 
-This section will give the derivative's clock roots, insertion delay,
-register skew, macro clock window and worst setup slack, measured on its
-layout with the clock structure above, and the placed and routed slack
-of the paths tabled in section Synthesis of the derivative.
+The derivative's tree is built and balanced as section Clock structure
+states, with 191 clock gates and 14 taps of the ungated flip-flops as
+roots. On the final layout of run W22, at the slow corner, the 8,261
+registers are clocked 2.037 to 2.258 ns after the port (mean 2.119 ns,
+skew 0.221 ns), the widest gate kind (the bank pipelines) spreads by
+0.172 ns, and the 24 macro clock pins lead the mean register arrival by
+0.769 to 0.908 ns. At the fast corner the skew is 0.155 ns and the
+macros lead by 0.316 to 0.375 ns. runs/clock_release_1_4_htt8.rst
+tables the arrivals by channel, root and gate kind.
+
+Sign-off's worst setup slack is +1.328 ns at the slow corner (run W22),
+from the reset control's ``rst_link`` into the link receiver. The
+arbitration into ``granted_*`` keeps +1.349 ns and the banks' 512x32
+reads into ``read_word`` +1.391 ns. The bases and the merged
+suppression and output stage are not among the five worst paths, so
+they keep more than +1.39 ns. The worst hold slack is +0.069 ns at the
+fast corner.
