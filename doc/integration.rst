@@ -263,3 +263,82 @@ is suppressed, and a hit with a TOT field below 2 votes in no bank. The
 ports, their timing within the figures above, the reset, the status
 word and the scan chains are the same. doc/interface.rst, section
 Respin revision, lists the cases.
+
+Eight-bank derivative
+---------------------
+
+The derivative ``htt8`` is delivered as a hard macro of its own, 2,673.60
+x 1,791.72 um, in the same two revisions, for sectors whose hit rate
+stays under 20 Mhits/s. Its ports, their names, sides, layers and
+budgets, the supply pins, the scan test and the respin's changes are
+those of ``htt``, and everything above holds for it except what this
+section states. ``make LEVEL=htt8 views`` writes its views into
+``build/htt8/views/base`` and ``build/htt8/views/respin``. The figures
+come from the record run W22 on the base (runs/runs.rst); the respin's
+run W23 gave the same clock and port figures within 1 ps.
+
+.. image:: layout_htt8.png
+   :width: 500
+   :alt: routed layout of the derivative's base revision, run W22
+
+It carries twelve RM_IHPSG13_2P_512x32_c2_bm_bist macros and no
+256x32 macro: the ring's four in the west column and the eight banks in
+two columns of two facing pairs, with the vote generator and the peak
+finder in the channels between the columns. The layout shows the core
+of 2,653.44 x 1,769.04 um at 51.4% utilization on the synthesized
+netlist and 57.7% after routing.
+
+.. list-table:: Clock and port timing of ``htt8``
+   :header-rows: 1
+
+   * - corner
+     - mean register arrival (ns)
+     - output setup slack, ``cand_*`` (ns)
+     - output hold slack, ``cand_*`` (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.102
+     - 2.259
+     - 0.592
+   * - typical, 1.20 V, 25 C
+     - 1.348
+     - 2.909
+     - 0.344
+   * - fast, 1.32 V, -40 C
+     - 0.921
+     - 3.266
+     - 0.213
+
+The registers on the port paths lie within 0.138 ns of each other, all
+registers within 0.221 ns at the slow corner, and the macro clock pins
+lead the mean register arrival by 0.769 to 0.908 ns there. The worst
+internal setup slack is +1.328 ns at the slow corner and the worst hold
+slack +0.069 ns at the fast corner. The candidate output register is
+loaded straight from the peak finder's suppression stage, so the
+derivative's output setup slack is 0.78 ns below the 12-bank block's
+and still leaves 2.26 ns against the 4.2 ns budget.
+
+``rst_n`` must be low for at least 528 cycles, which clears the 512
+words of each bank. A hit that finds the block idle has all of its
+candidates out within 20 cycles, and a lone hit keeps up to 13 records,
+where the 12-bank block keeps 11 (interface specification, section
+Eight-bank derivative). The sustained rate is one hit every six cycles,
+20.00 Mhits/s at the shortest sync period of 512 cycles, with no
+margin, so a sector that sends hits faster fills the ring and drops
+hits, counted in the status word. The eight scan chains hold about
+1,011 flip-flops each.
+
+At its own workload (85 hits and one marker every 511 cycles, the
+derivative testbench's workload run) the derivative draws 78.05 mW
+(W22): 55.02 mW in the twelve macros, 12.40 mW in the flip-flops,
+7.48 mW in the clock tree and 3.16 mW in the other logic. By unit the
+banks take 62.15 mW with their macros, the link receiver 4.04 mW, the
+hit buffer 2.23 mW, the vote generator 1.87 mW and the peak finder
+1.62 mW (runs/power_release_1_4_htt8.rst). The 12-bank block draws
+96.92 mW at its own workload, at 30 Mhits/s. The static drop is
+0.117% (1.40 mV) with the supply fed at 848 points on the TopMetal1
+straps, which lie as in ``htt``: VSS first at x = 23.68 um and VDD
+37.8 um to its east, on a 75.6 um pitch.
+
+Fill and density are left to the chip as for ``htt``, with the same
+layers open to the chip's fill outside the outlines of the twelve
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` instances.
