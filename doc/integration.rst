@@ -341,4 +341,50 @@ straps, which lie as in ``htt``: VSS first at x = 23.68 um and VDD
 
 Fill and density are left to the chip as for ``htt``, with the same
 layers open to the chip's fill outside the outlines of the twelve
-``RM_IHPSG13_2P_512x32_c2_bm_bist`` instances.
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` instances. Alone, the derivative's
+base reaches these global densities (run D3), below every minimum on
+Activ and the metals and above no maximum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density of ``htt8``
+     - global rule
+     - 800 um windows below the window rule
+   * - Activ
+     - 32.72%
+     - 35 to 55%
+     - none
+   * - GatPoly
+     - 22.01%
+     - at least 15%
+     -
+   * - Metal1
+     - 25.77%
+     - 35 to 60%
+     - none
+   * - Metal2
+     - 18.73%
+     - 35 to 60%
+     - all 24
+   * - Metal3
+     - 21.41%
+     - 35 to 60%
+     - 19 of 24
+   * - Metal4
+     - 21.24%
+     - 35 to 60%
+     - 21 of 24
+   * - Metal5
+     - 10.26%
+     - 35 to 60%
+     - all 24
+   * - TopMetal1
+     - 5.81%
+     - 25 to 70%
+     -
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+     -
