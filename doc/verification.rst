@@ -928,7 +928,7 @@ bank_gaps vectors fails with 8 word errors, as a check of the
 testbench itself.
 
 Derivative with eight banks
---------------------------
+---------------------------
 
 The derivative ``htt8`` is verified by a testbench of its own,
 ``htt8_tb`` (tb/htt8_tb.sv), which instantiates the ``htt8`` top as
