@@ -349,6 +349,64 @@ revisions, so under the adjacent-beta rule it can differ from the
 lowest crossing bin. The peak-drop count of the status word counts no
 suppressed crossing in either revision.
 
+Memory test
+-----------
+
+The memory test (specification, section Memory test) is started by a
+configuration word to register address 0x20 whose data field carries
+the key 5'b10110 in bits 11:7 and the options in bits 6:0. A word to
+0x20 with another key is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - start word on link 0
+     - every word behind it is dropped and counted, link 1's word of
+       that cycle included
+   * - start word on link 1 with a word on link 0 in the same cycle
+     - link 0's word is merged and processed; every word behind the
+       start word is dropped and counted
+   * - start word in a window with hits, markers or configuration
+       words ahead of it
+     - those are processed and their candidates and status words sent
+       before the test begins
+   * - start word right behind an epoch word on its link, the other
+       link's epoch word not yet arrived
+     - the start word waits behind the epoch word as any word does; the
+       marker is formed when the other link's epoch word comes, and the
+       start word is merged after it
+   * - two configuration words in one cycle, one of them the start
+       word
+     - a word ahead of the start word is written as usual; a word
+       behind it is dropped and counted
+   * - a second start word during the test
+     - dropped and counted
+   * - words and sync pulses from the start word until the functional
+       phase ends
+     - dropped and counted (words) or ignored (sync pulses); the count
+       saturates at 65,535
+   * - ``rst_n`` low during the test or the restart
+     - the test stops, no result word is sent, and the block is reset
+       with its configuration registers at their defaults
+   * - ``scan_en`` high during the test
+     - the BIST enables are held low; shift and capture may leave any
+       content in the macros and in the sequencer, and a test running
+       then gives an undefined result
+
+The test ends with three result words of type 11 on the candidate
+port, on three consecutive cycles, after every candidate and status
+word of the words ahead of the start word. Their fields are those of
+the specification. The block then resets itself for 272 cycles (528 in
+``htt8``), ignoring link words as in a reset, and keeps its
+configuration registers. The epoch count is loaded from the first epoch
+word after that, and the first window is window 0 with tag 0.
+
+The test takes about 16,100 cycles in ``htt`` and 18,900 in ``htt8``
+from the start word to the last result word when the ring is empty at
+the start, plus the time the ring takes to drain.
+
 Eight-bank derivative
 ---------------------
 

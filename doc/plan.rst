@@ -2418,3 +2418,484 @@ reads into ``read_word`` +1.391 ns. The bases and the merged
 suppression and output stage are not among the five worst paths, so
 they keep more than +1.39 ns. The worst hold slack is +0.069 ns at the
 fast corner.
+
+Memory test
+-----------
+
+Release 1.5 adds a built-in test of every SRAM macro: the sixteen of
+``htt`` and the twelve of ``htt8``. The wrappers of earlier releases tied
+every BIST input low, and scan reaches only the logic around the arrays,
+so a defective array, or a stuck net whose only load is a macro pin,
+was not seen. The test is a functional change after the freeze, so
+release 1.5 is a new base revision of both products, and the respin is
+derived again on the new bases. Outside the test every port and every
+output stays as released.
+
+The test is started by a configuration word, runs at 120.24 MHz in func
+mode, and reports on the candidate port. It has two phases, all macros
+in parallel: a March test through the macros' BIST ports, and a
+functional phase that moves words through the functional pins as the
+design uses them. The block then restarts as after a reset, with its
+configuration kept.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+     - function
+   * - memory test sequencer
+     - ``htt_mem_test``
+     - ``u_mem_test``
+     - start, drain, test bus, March and functional sequences,
+       signature, result words, restart
+   * - test bus stage
+     - ``htt_mem_test_column``
+     - ``g_test_column[0..2].u_column``
+     - one register stage of the test bus and of the returning lane
+       chain for each column of macros
+   * - collar
+     - in ``htt_sram_2p_512x32`` and ``htt_sram_2p_256x32``
+     -
+     - drives the macro's BIST ports, compares the word read back,
+       keeps the macro's fail bit
+
+Each macro has an index, used in the fail bits, the first failing macro
+and the complement option:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - ``htt``
+     - ``htt8``
+   * - 0 to 3
+     - hit buffer macros ``g_macro[0..3]``, 512x32
+     - hit buffer macros ``g_macro[0..3]``, 512x32
+   * - 4 + b
+     - bank b, 0 to 11, 256x32
+     - bank b, 0 to 7, 512x32
+
+Column 0 holds the hit buffer's macros, column 1 the lower half of the
+banks and column 2 the upper half, as the floorplan places them.
+
+Start
+~~~~~
+
+The start word is a configuration word (type 10) to register address
+0x20 whose data field carries the key and the options:
+
+.. list-table:: Start word data field
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:7
+     - key, 5'b10110
+   * - 6:5
+     - complement lanes: 00 none, 01 even lanes, 10 odd lanes, 11 all
+       lanes
+   * - 4
+     - complement in every collar
+   * - 3:0
+     - index of the one collar that complements, when bit 4 is 0
+
+A word to 0x20 with any other key is ignored, as a write to an unused
+address is. No configuration register lies at 0x20.
+
+The link receiver recognizes the start word at its merge, in stream
+order. Words ahead of it are merged and processed as usual: in the cycle
+in which link 1's word is the start word, link 0's word of that cycle is
+merged. The start word itself goes no further. From then on every word
+is dropped at the receiver and counted: link 1's word of the start
+cycle when the start word came on link 0, every word held in the skew
+queues after that cycle, and every word sampled from either link, of
+any type, from the edge at which the start word is taken until the
+sequencer ends the functional phase. The count saturates at 65,535.
+Sync pulses are ignored until the restart.
+
+The ring, the vote generator, the banks and the peak finder then drain
+the words taken ahead of the start word, and their candidates and status
+words are sent. The sequencer waits until the hit buffer holds no word
+(ring, read pipeline, output queue) and the vote generator is idle (no
+hit phase, clear slot, held marker or pending window change), then
+counts a fixed drain of 64 cycles, which covers the bank pipelines and
+the deadline of every crossing record in the peak finder (section
+Latency). From then until the restart the vote generator takes no
+record, the peak finder is held in reset and only the sequencer drives
+the vote bus and the hit buffer.
+
+Test bus and collars
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer drives a 40-bit test bus through one register stage for
+each column to the collars of that column, so every macro sees an
+operation at the same edge. The bus carries the operation, the word
+address and two data classes, the compare flags with fourteen
+expected-data classes, the complement options and a clear.
+
+.. list-table:: Test bus
+   :header-rows: 1
+
+   * - field
+     - bits
+     - function
+   * - ``bist_en``
+     - 1
+     - BIST enable of both ports
+   * - ``op_read``, ``op_write``
+     - 2
+     - one March operation this cycle
+   * - ``op_port_a``
+     - 1
+     - the write goes through port A where the design writes port A
+       (the banks of ``htt8``)
+   * - ``op_addr``
+     - 9
+     - word address; a 256x32 macro skips every operation with bit 8
+       set
+   * - ``op_data``
+     - 2
+     - write data of even and odd lanes
+   * - ``cmp_march``, ``cmp_bank``
+     - 2
+     - compare this cycle, in every collar or in bank collars
+   * - ``cmp_high``
+     - 1
+     - the compared word lies at address 256 or above
+   * - ``cmp_class``
+     - 14
+     - expected data, by lane class
+   * - options
+     - 7
+     - the start word's bits 6:0
+   * - ``clear``
+     - 1
+     - clears the fail bits
+
+A collar drives its macro's BIST pins from the column register. Both
+BIST clock pins take the gated macro clock of their port's functional
+clock pin, so there is no new clock. The BIST bit masks are tied high at
+the pins and the 32 data pins are driven from the two data classes. A
+write goes through port B, or through port A where the design writes
+port A; a read goes through port A. While ``scan_en`` is high the
+collar holds both BIST enables and both BIST memory enables low.
+
+Port A's read data is compared one edge after the read, in the register
+that captures it at the macro pins for the design (``read_word`` in a
+bank, ``pin_data`` in the hit buffer). The collar opens that register's
+clock gate for the test, so the functional read nets gain no load.
+Port B's read data path is never used by the design and is not tested.
+
+Lane l of a word belongs to one of fourteen classes. Tag lanes 12 to 19
+are classes 6 to 13 (lane 12 + t is class 6 + t). Every other lane is
+bit j of a 3-bit counter (j = l mod 3 for l < 12, j = (l - 20) mod 3
+for l >= 20) and is class 2j + (l mod 2). The expected lane is its
+class bit, inverted where the complement option applies: in a chosen
+collar, on even lanes for option 01, odd lanes for 10 and every lane for
+11. A collar fails a compare when any lane differs, and keeps its fail
+bit until the next test.
+
+Each column returns a lane chain to the sequencer: in the cycle of a
+compare, the lowest-indexed failing collar of the column places its
+index and its 32 lane differences on the chain. At the first compare
+cycle in which any collar fails, the sequencer keeps the index and lanes
+of the lowest-indexed failing macro. They are the result's first
+failing macro and failing lanes.
+
+March phase
+~~~~~~~~~~~
+
+The sequencer sets ``bist_en`` and issues nothing for 4 cycles. It then
+runs March C- twice, first with the checkerboard background and then
+with the solid one, one operation a cycle over word addresses 0 to 511:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations at each address
+   * - M0
+     - ascending
+     - write 0
+   * - M1
+     - ascending
+     - read 0, write 1
+   * - M2
+     - ascending
+     - read 1, write 0
+   * - M3
+     - descending
+     - read 0, write 1
+   * - M4
+     - descending
+     - read 1, write 0
+   * - M5
+     - ascending
+     - read 0
+
+Value v at address a is written with lane l at v for the solid
+background and at v XOR (l mod 2) XOR (a mod 2) for the checkerboard.
+The read of a word expects the same value. Each background takes
+10 x 512 = 5,120 cycles. In ``htt8`` the writes of M3 and M4 go through
+port A of every bank macro, which the design writes through port A.
+After the second M5 the sequencer issues nothing for 4 cycles, clears
+``bist_en`` and waits 4 more cycles.
+
+The BIST enables are quasi-static. The macro datasheet forbids any
+operation in the cycle before and after a BIST enable changes, and the
+Liberty views have no timing arc on the BIST enables, so every memory
+enable, functional and BIST, is low for at least one cycle on both sides
+of a change: at the start, at the end and when a reset stops the test.
+On a reset during the March phase the sequencer stops its operations at
+once and clears ``bist_en`` two cycles later, so the BIST enables fall
+at the macros six edges after the first low sample of ``rst_n``, after
+the last BIST operation and before the clear sweep's first write. An
+assertion in each wrapper checks the rule in every run, from the first
+cycle out of reset with the BIST enable low.
+
+Functional phase
+~~~~~~~~~~~~~~~~
+
+The BIST ports enter each macro behind its own input select, so the
+March phase leaves the functional address, enable and data nets
+untested, and scan cannot observe a net whose only load is a macro pin.
+The functional phase moves address-unique words through those pins.
+
+Hit buffer. The sequencer resets the hit buffer's pointers for one cycle
+and runs two passes, p = 0 and 1. In each it loads 1,025 words through
+the link receiver's output registers, with no record taken, and then
+takes them back one a cycle at the output queue. Word n carries
+
+``P(n) = {n[10], n[10] & n[9], ~n[9:0], n[9:0], ~n[9:0]}``
+
+so every data bit takes both values over the words and no word is a
+marker. Pass p loads n = 1024p - 1 (mod 2048) alone in its first cycle,
+which enters the empty output queue and no macro, and then n = 1024p to
+1024p + 1023 at two words and one word a cycle in turn, so each of those
+is written into ring entry n, macro n mod 4, row n / 4, through either
+of the ring's write lanes. The words are read back in order through the
+ring's read port, the registers at the macro pins, the select and the
+output queue, and each is compared with ``P(n)`` at the queue's head. A
+difference sets the fail bit of macro n mod 4 (macro 3 for the word that
+stays in the queue) and counts as a compare for the first failing
+macro and lanes. The complement option applies to this compare as to a
+collar's.
+
+Banks. The sequencer then drives the vote bus with one slot a cycle to
+every bank, in range in every bank, at word address a, threshold 0 (no
+crossing records) and 4 idle cycles after each pass. With N = 256 word
+addresses in ``htt`` and 512 in ``htt8``, and T(a) = a[7:0] XOR
+{8{a[8]}}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - slots
+     - beta mask, tag
+     - word read, checked at ``read_word``
+     - word written
+   * - 1
+     - vote, a = 0 to N - 1
+     - 8'hFF, T(a)
+     - 0 (the solid M5 background)
+     - counters 1, tag T(a)
+   * - 2 to 8
+     - vote, a = 0 to N - 1
+     - 8'hFF, T(a)
+     - counters j - 1, tag T(a)
+     - counters min(j, 7), tag T(a)
+   * - 9, ``htt8`` only
+     - clear with window change, a = 0 to 255
+     - 0, a
+     - none
+     - port A: word a, counters 0, tag a; port B: word a + 256, the
+       same
+   * - 10, ``htt8`` only
+     - vote, a = 0 to 511
+     - 8'h00, a[7:0]
+     - counters 0, tag a[7:0]
+     - unchanged
+
+Each pass reads what the one before wrote, and each write differs from
+the word read. The window-change records of pass 9 go to the peak
+finder, which is held in reset.
+
+Signature and result
+~~~~~~~~~~~~~~~~~~~~
+
+The signature is a 16-bit register, set to 16'hFFFF when the start word
+is taken. In each cycle in which the sequencer issues an operation it
+becomes ``{s[14:0], 1'b0} ^ (s[15] ? 16'h1021 : 16'h0000) ^ w``, with
+the operation word w:
+
+.. list-table:: Operation words
+   :header-rows: 1
+
+   * - operation
+     - w
+   * - March read or write
+     - {2'b10, write, v, checkerboard, 2'b00, a[8:0]}
+   * - hit buffer load cycle
+     - {2'b01, two words, 2'b00, n[10:0] of the cycle's first word}
+   * - bank slot
+     - {2'b11, vote, clear, 3'b000, a[8:0]}
+
+After the last pass and 8 more cycles for the compares in flight, the
+block sends three result words on the candidate port, one a cycle, of
+type 11:
+
+.. list-table:: Result words (type 11)
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 47:44
+     - 4'b1100
+   * -
+     - 43:28
+     - fail bits, macro i at bit 28 + i (bits 40 to 43 are 0 in
+       ``htt8``)
+   * -
+     - 27:12
+     - signature
+   * -
+     - 11:8
+     - first failing macro, 0 when none failed
+   * -
+     - 7
+     - any macro failed
+   * -
+     - 6:0
+     - 0
+   * - 1
+     - 47:44
+     - 4'b1101
+   * -
+     - 43:28
+     - words dropped at the link receiver, saturating
+   * -
+     - 27:0
+     - 0
+   * - 2
+     - 47:44
+     - 4'b1110
+   * -
+     - 43:12
+     - failing lanes of the first failing macro, 0 when none failed
+   * -
+     - 11:0
+     - 0
+
+At the edge after the last result word the sequencer asks the reset
+control for a reset of the minimum length, and the block then starts as
+after ``rst_n``, except that the shadow and working configuration
+registers keep their values. The words and windows taken after the
+restart are those of a reset: the epoch count is loaded from the next
+epoch word, and the first window is window 0. A reset by ``rst_n``
+during the test, or during the restart, stops the test, sends no result
+word and returns the configuration registers to their defaults.
+
+With the kit's models and no complement option, every fail bit, the
+first failing macro and the lanes are 0, and the signature has one value
+for each product. The complement option on chosen collars and lanes
+makes those collars fail every compare, so the result shows their fail
+bits, the first of them and exactly the chosen lanes of it, and the
+testbench catches faults of the sequencer and of the compare without
+looking inside the design.
+
+Faults covered
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault class
+     - found by
+   * - cell stuck at 0 or 1
+     - M1 to M5 read both values in every cell, in both backgrounds
+   * - transition fault, either direction
+     - M1 and M2 (up then down), M3 and M4
+   * - coupling fault (inversion, idempotent, state) with the aggressor
+       above the victim
+     - the descending elements M3 and M4, read before write at the
+       victim after the aggressor's write
+   * - coupling fault with the aggressor below the victim
+     - the ascending elements M1 and M2
+   * - address decoder fault (no word, several words, an alias)
+     - March C- in both orders; an alias in the upper half of a 512x32
+       macro reads back the value of the other word
+   * - BIST port data and address pins
+     - the March phase
+   * - functional address pins (both ports), enables and data pins
+       into the macro, read data out
+     - the functional phase: an address pin stuck reads or writes the
+       aliased word, whose address-unique data differs
+   * - hit buffer write lanes and read select
+     - the functional phase, both lanes into every macro
+
+Nets that no phase reaches:
+
+- Port B's read data path (``B_DOUT``), which the design never uses.
+- Port A's functional data pins of the hit buffer macros and, in
+  ``htt``, of the banks. They are tied to 0 in the design, as are
+  port A's write enable there. In ``htt8`` the bank pins A_DIN[31:20]
+  and A_DIN[11:0] are tied to 0 too; A_DIN[19:12] carry the clear's tag
+  and are tested by pass 9.
+- The ``A_DLY``, ``B_DLY`` and bit-mask pins, which are tied high.
+- A fault of the BIST input select itself that passes the functional
+  inputs in BIST mode: it is seen only when the functional inputs then
+  differ from the BIST ones.
+
+Test time
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``htt``, cycles
+     - ``htt8``, cycles
+   * - drain of the words ahead of the start, after the link receiver's
+       merge
+     - as long as the ring takes to empty
+     - as long as the ring takes to empty
+   * - fixed drain
+     - 64
+     - 64
+   * - BIST entry, March C- twice, BIST exit
+     - 4 + 10,240 + 8
+     - 4 + 10,240 + 8
+   * - hit buffer, two passes
+     - 3,436
+     - 3,436
+   * - banks, passes with 4 idle cycles each
+     - 8 x 260 = 2,080
+     - 8 x 516 + 260 + 516 = 4,904
+   * - compares in flight, result words
+     - 8 + 3
+     - 8 + 3
+   * - restart
+     - 272
+     - 528
+
+With the ring empty at the start the test takes about 16,100 cycles in
+``htt`` and 18,900 in ``htt8`` up to its last result word, 134 and 157
+us at 120.24 MHz, and the block takes words again 272 or 528 cycles
+later.
+
+Size
+~~~~
+
+The plan gave about 60 cells a collar and 600 for the sequencer with its
+functional phase, signature and result, so about 1,600 cells in ``htt``
+and 1,300 in ``htt8``. Section Memory test size of runs/runs.rst gives
+the first synthesis against it.

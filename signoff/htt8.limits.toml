@@ -65,3 +65,7 @@ min = 20.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 4791000
