@@ -2,6 +2,9 @@
   "top": "htt",
   "files": [
     "rtl/htt_clock_gate.sv",
+    "rtl/htt_mem_collar.sv",
+    "rtl/htt_mem_test_column.sv",
+    "rtl/htt_mem_test.sv",
     "rtl/htt_sram_2p_256x32.sv",
     "rtl/htt_sram_2p_512x32.sv",
     "rtl/htt_reset_ctrl.sv",

@@ -1,6 +1,6 @@
 --- a/rtl/htt_peak_finder.sv
 +++ b/rtl/htt_peak_finder.sv
-@@ -337,8 +337,8 @@
+@@ -377,8 +377,8 @@
      end
    end
  
@@ -13,12 +13,12 @@
    assign ghost_lost = found & ghost_valid[GHOSTS-1];
 --- a/rtl/htt_vote_gen.sv
 +++ b/rtl/htt_vote_gen.sv
-@@ -329,7 +329,7 @@
+@@ -382,7 +382,7 @@
        vb_clear <= 1'b0;
        vb_change <= 1'b0;
      end else begin
--      vb_vote <= hit_active & ~sweep_valid;
-+      vb_vote <= hit_active & ~sweep_valid & (hit_tot >= 8'd2);
-       vb_clear <= sweep_valid | (clear_left != '0);
-       vb_change <= ~sweep_valid & (clear_left == CLEAR_W'(CLEAR_SLOTS));
+-      vb_vote <= (hit_active & ~sweep_valid) | (test_slot & test_vote);
++      vb_vote <= (hit_active & ~sweep_valid & (hit_tot >= 8'd2)) | (test_slot & test_vote);
+       vb_clear <= sweep_valid | (clear_left != '0) | (test_slot & ~test_vote);
+       vb_change <= (~sweep_valid & (clear_left == CLEAR_W'(CLEAR_SLOTS))) | (test_slot & ~test_vote);
      end

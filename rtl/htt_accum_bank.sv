@@ -1,6 +1,7 @@
 module htt_accum_bank #(
   parameter int NUM_BANKS = 12,
-  parameter int ADDR_W = $clog2(48 / NUM_BANKS) + 6
+  parameter int ADDR_W = $clog2(48 / NUM_BANKS) + 6,
+  parameter int INDEX = 4
 ) (
   input  logic              clk,
   input  logic              scan_en,
@@ -19,7 +20,11 @@ module htt_accum_bank #(
   output logic [7:0]        xr_tag,
   output logic [ADDR_W-1:0] xr_addr,
   output logic [7:0]        xr_cross,
-  output logic [7:0]        xr_profile
+  output logic [7:0]        xr_profile,
+  input  logic [39:0]       test_bus,
+  input  logic [36:0]       chain_in,
+  output logic [36:0]       chain_out,
+  output logic              macro_fail
 );
 
   logic              slot_valid;
@@ -28,6 +33,7 @@ module htt_accum_bank #(
   logic [31:0]       read_data;
   logic              pipe_enable;
   logic              pipe_clk;
+  logic              capture;
 
   logic              read_valid;
   logic              read_vote;
@@ -74,7 +80,7 @@ module htt_accum_bank #(
   assign slot_valid = (vb_vote | vb_clear) & vb_in_range;
   assign read_enable = vb_vote & vb_in_range;
 
-  assign pipe_enable = slot_valid | read_valid | update_valid | result_valid | rst_pipe;
+  assign pipe_enable = slot_valid | read_valid | update_valid | result_valid | rst_pipe | capture;
 
   htt_clock_gate u_pipe_gate (
     .clk       (clk),
@@ -86,14 +92,25 @@ module htt_accum_bank #(
   // word memory
   generate
     if (ADDR_W == 8) begin : g_sram_256
-      htt_sram_2p_256x32 u_sram (
+      htt_sram_2p_256x32 #(
+        .INDEX (INDEX),
+        .BANK  (1'b1)
+      ) u_sram (
         .clk          (clk),
+        .scan_en      (scan_en),
+        .rst_req      (rst_req),
         .read_enable  (read_enable),
         .read_addr    (vb_addr),
         .read_data    (read_data),
         .write_enable (update_valid),
         .write_addr   (update_addr),
-        .write_data   (write_data)
+        .write_data   (write_data),
+        .test_bus     (test_bus),
+        .compare_data (read_word),
+        .chain_in     (chain_in),
+        .chain_out    (chain_out),
+        .fail         (macro_fail),
+        .capture      (capture)
       );
       assign slot_addr = vb_addr;
     end else begin : g_sram_512
@@ -105,8 +122,14 @@ module htt_accum_bank #(
       assign low_clear = vb_clear & vb_change;
       assign slot_addr = {vb_addr[ADDR_W-1] | low_clear, vb_addr[ADDR_W-2:0]};
 
-      htt_sram_2p_512x32 u_sram (
+      htt_sram_2p_512x32 #(
+        .INDEX        (INDEX),
+        .PORT_A_WRITE (1'b1),
+        .BANK         (1'b1)
+      ) u_sram (
         .clk             (clk),
+        .scan_en         (scan_en),
+        .rst_req         (rst_req),
         .read_enable     (read_enable),
         .read_addr       (vb_addr),
         .read_data       (read_data),
@@ -114,7 +137,13 @@ module htt_accum_bank #(
         .write_addr      (update_addr),
         .write_data      (write_data),
         .read_port_write (low_clear),
-        .read_port_data  ({12'd0, vb_tag, 12'd0})
+        .read_port_data  ({12'd0, vb_tag, 12'd0}),
+        .test_bus        (test_bus),
+        .compare_data    (read_word),
+        .chain_in        (chain_in),
+        .chain_out       (chain_out),
+        .fail            (macro_fail),
+        .capture         (capture)
       );
     end
   endgenerate

@@ -9,7 +9,11 @@ module htt_hit_buffer (
   input  logic [31:0] rec1_data,
   output logic        rec_valid,
   output logic [31:0] rec_data,
-  input  logic        rec_ready
+  input  logic        rec_ready,
+  output logic        empty,
+  input  logic [39:0] test_bus,
+  output logic [36:0] chain_out,
+  output logic [3:0]  macro_fail
 );
 
   localparam int ENTRIES = 2048;
@@ -80,6 +84,8 @@ module htt_hit_buffer (
   logic [8:0]  macro_write_row [4];
   logic [31:0] macro_write_word [4];
   logic [31:0] macro_read_word [4];
+  logic [3:0]  capture;
+  logic [36:0] chain [5];
 
   // incoming records
   assign first_valid = rec0_valid & ~rst_ring;
@@ -91,6 +97,7 @@ module htt_hit_buffer (
 
   // bypass when nothing is stored or in flight
   assign idle = ~ring_stored & ~read_valid & ~select_valid & ~queue_held;
+  assign empty = idle;
 
   // ring admission, hits held off at 16 free entries and configuration words at 8
   // the near flags are one entry earlier and apply to a second record behind a written first
@@ -122,10 +129,17 @@ module htt_hit_buffer (
     end
   end
 
-  // ring macros
+  // ring macros, with the memory test's collars chained in index order
+  assign chain[0] = 37'd0;
+  assign chain_out = chain[4];
+
   for (genvar m = 0; m < 4; m++) begin : g_macro
-    htt_sram_2p_512x32 u_sram (
+    htt_sram_2p_512x32 #(
+      .INDEX (m)
+    ) u_sram (
       .clk             (clk),
+      .scan_en         (scan_en),
+      .rst_req         (rst_req),
       .read_enable     (macro_read[m]),
       .read_addr       (read_pointer[10:2]),
       .read_data       (macro_read_word[m]),
@@ -133,7 +147,13 @@ module htt_hit_buffer (
       .write_addr      (macro_write_row[m]),
       .write_data      (macro_write_word[m]),
       .read_port_write (1'b0),
-      .read_port_data  (32'd0)
+      .read_port_data  (32'd0),
+      .test_bus        (test_bus),
+      .compare_data    (pin_data[m]),
+      .chain_in        (chain[m]),
+      .chain_out       (chain[m + 1]),
+      .fail            (macro_fail[m]),
+      .capture         (capture[m])
     );
   end
 
@@ -226,7 +246,7 @@ module htt_hit_buffer (
 
   // read data registered at the macro pins
   for (genvar m = 0; m < 4; m++) begin : g_pin
-    assign pin_enable[m] = read_valid & (read_macro == 2'(m));
+    assign pin_enable[m] = (read_valid & (read_macro == 2'(m))) | capture[m];
 
     htt_clock_gate u_pin_gate (
       .clk       (clk),

@@ -11,7 +11,14 @@ module htt_link_rx (
   output logic        rec0_valid,
   output logic [31:0] rec0_data,
   output logic        rec1_valid,
-  output logic [31:0] rec1_data
+  output logic [31:0] rec1_data,
+  input  logic        inject_valid,
+  input  logic        inject_two,
+  input  logic [31:0] inject_first,
+  input  logic [31:0] inject_second,
+  output logic        test_start,
+  output logic [6:0]  test_options,
+  output logic [6:0]  drop_add
 );
 
   localparam int DEPTH = 32;
@@ -91,6 +98,11 @@ module htt_link_rx (
   logic [8:0]  total_discard [2];
   logic [7:0]  marker_errors [2];
   logic [7:0]  carried_next [2];
+  logic        stopped;
+  logic        flush;
+  logic        start_first;
+  logic        start_second;
+  logic        start_take;
 
   // link input registers
   always_ff @(posedge clk) begin
@@ -106,11 +118,14 @@ module htt_link_rx (
   assign epoch_now = rst_link ? 16'd0 : epoch_count;
   assign loaded_now = ~rst_link & epoch_loaded;
 
+  // after a memory test start the queues read as empty and take no word
+  assign flush = rst_link | stopped;
+
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      head_now[l] = rst_link ? 5'd0 : queue_head[l];
-      tail_now[l] = rst_link ? 5'd0 : queue_tail[l];
-      fill_now[l] = rst_link ? 6'd0 : queue_fill[l];
+      head_now[l] = flush ? 5'd0 : queue_head[l];
+      tail_now[l] = flush ? 5'd0 : queue_tail[l];
+      fill_now[l] = flush ? 6'd0 : queue_fill[l];
       errors_now[l] = rst_link ? 8'd0 : errors[l];
       carried_now[l] = rst_link ? 8'd0 : carried[l];
     end
@@ -124,7 +139,7 @@ module htt_link_rx (
       bad[l] = word_valid[l] & (word[l][31:30] == 2'b11);
       arrive[l] = word_valid[l] & (word[l][31:30] != 2'b11);
       blocked[l] = epoch[l] ? queue_full[l] : queue_reserve[l];
-      accept[l] = arrive[l] & ~(blocked[l] & ~rst_link);
+      accept[l] = arrive[l] & ~(blocked[l] & ~rst_link) & ~stopped;
       entry[l] = epoch[l] ? {2'b01, 6'd0, number[l], errors_now[l]} : word[l];
     end
   end
@@ -138,7 +153,7 @@ module htt_link_rx (
   // queue heads
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      stored[l] = queue_stored[l] & ~rst_link;
+      stored[l] = queue_stored[l] & ~flush;
       head_valid[l] = stored[l] | accept[l];
       head_entry[l] = stored[l] ? queue[l][queue_head[l]] : entry[l];
       head_epoch[l] = stored[l] ? queue_epoch[l] : epoch[l];
@@ -224,11 +239,45 @@ module htt_link_rx (
     end
   end
 
+  // memory test start, in stream order: link 0's word ahead of it still goes on
+  function automatic logic start_word(input logic [31:0] data);
+    return data[31:30] == 2'b10 && data[29:22] == 8'h20 && data[11:7] == 5'b10110;
+  endfunction
+
+  assign start_first = plain[0] & start_word(head_entry[0]);
+  assign start_second = plain[1] & start_word(head_entry[1]) & ~start_first;
+  assign start_take = (start_first | start_second) & ~flush;
+
   always_ff @(posedge clk) begin
-    rec0_valid <= marker | plain[0] | plain[1];
-    rec1_valid <= plain[0] & plain[1];
-    rec1_data <= head_entry[1];
-    if (marker) begin
+    stopped <= ~rst_link & (stopped | start_take);
+    test_start <= start_take;
+    test_options <= start_first ? head_entry[0][6:0] : head_entry[1][6:0];
+  end
+
+  // words behind the start, counted for the result
+  always_ff @(posedge clk) begin
+    if (start_take) begin
+      drop_add <= 7'(fill_next[0]) + 7'(fill_next[1]) + 7'(start_first & plain[1]);
+    end else if (stopped) begin
+      drop_add <= 7'(word_valid[0]) + 7'(word_valid[1]);
+    end else begin
+      drop_add <= 7'd0;
+    end
+  end
+
+  // merged records, or the memory test's loads once stopped
+  always_ff @(posedge clk) begin
+    if (stopped) begin
+      rec0_valid <= inject_valid;
+      rec1_valid <= inject_two;
+    end else begin
+      rec0_valid <= (marker | plain[0] | plain[1]) & ~(start_take & (start_first | ~plain[0]));
+      rec1_valid <= plain[0] & plain[1] & ~start_take;
+    end
+    rec1_data <= stopped ? inject_second : head_entry[1];
+    if (stopped) begin
+      rec0_data <= inject_first;
+    end else if (marker) begin
       rec0_data <= {2'b01, 6'd0, 8'd0, marker_errors[0], marker_errors[1]};
     end else if (plain[0]) begin
       rec0_data <= head_entry[0];

@@ -15,7 +15,9 @@ module htt_peak_finder #(
   input  logic [23:0]                 marker_counts,
   output logic                        window_done,
   output logic                        cand_valid,
-  output logic [47:0]                 cand_data
+  output logic [47:0]                 cand_data,
+  input  logic                        test_valid,
+  input  logic [47:0]                 test_word
 );
 
   localparam int PHASES = 48 / NUM_BANKS;
@@ -477,6 +479,9 @@ module htt_peak_finder #(
       end else if (!rst_peak && send) begin
         cand_valid <= 1'b1;
         cand_data <= {2'b01, window_tag, granted_slope, granted_intercept, fresh_beta, granted_profile, fresh, 7'd0};
+      end else if (test_valid) begin
+        cand_valid <= 1'b1;
+        cand_data <= test_word;
       end
     end
   end else begin : g_held_output
@@ -520,6 +525,9 @@ module htt_peak_finder #(
         if (held_word[47:46] == 2'b01) begin
           cand_data[25:23] <= beta;
         end
+      end else if (test_valid) begin
+        cand_valid <= 1'b1;
+        cand_data <= test_word;
       end
     end
   end

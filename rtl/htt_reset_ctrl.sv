@@ -4,9 +4,12 @@ module htt_reset_ctrl #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_restart,
   output logic                 rst_link,
   output logic                 rst_ring,
   output logic                 rst_vote,
+  output logic                 rst_config,
+  output logic                 rst_test,
   output logic                 rst_peak,
   output logic                 rst_pipe,
   output logic [NUM_BANKS-1:0] rst_bank,
@@ -21,6 +24,8 @@ module htt_reset_ctrl #(
   localparam int LAST_STEP = DRAIN_FIRST + 4 + 8 - 1;
 
   logic              rst_low;
+  logic              port_low;
+  logic              keep_config;
   logic              rst_low_last;
   logic              first_low;
   logic              restart;
@@ -32,10 +37,16 @@ module htt_reset_ctrl #(
   logic              pipe_reset;
   logic              sweep_step;
 
-  // rst_n sample
+  // rst_n sample, and the memory test's restart, which acts as one more low sample
   always_ff @(posedge clk) begin
-    rst_low <= ~rst_n;
+    rst_low <= ~rst_n | test_restart;
     rst_low_last <= rst_low;
+    port_low <= ~rst_n;
+  end
+
+  // a restart keeps the configuration until rst_n itself is sampled low
+  always_ff @(posedge clk) begin
+    keep_config <= ~port_low & (keep_config | rst_low);
   end
 
   // the sequence also starts again whenever it ends under a low sample, so that a reset held
@@ -74,6 +85,8 @@ module htt_reset_ctrl #(
     rst_link <= held;
     rst_ring <= held;
     rst_vote <= held;
+    rst_config <= held & (port_low | ~(keep_config | rst_low));
+    rst_test <= held;
     rst_peak <= held;
     rst_pipe <= pipe_reset;
     rst_bank <= {NUM_BANKS{pipe_reset}};

@@ -5,6 +5,7 @@ module htt_vote_gen #(
   input  logic                        clk,
   input  logic                        scan_en,
   input  logic                        rst_vote,
+  input  logic                        rst_config,
   input  logic                        rst_req,
   input  logic                        rst_pipe,
   input  logic                        sweep_valid,
@@ -22,7 +23,13 @@ module htt_vote_gen #(
   output logic [2:0]                  vb_thr,
   output logic [7:0]                  vb_tot,
   output logic [NUM_BANKS*ADDR_W-1:0] vb_addr,
-  output logic [NUM_BANKS-1:0]        vb_in_range
+  output logic [NUM_BANKS-1:0]        vb_in_range,
+  output logic                        idle,
+  input  logic                        test_slot,
+  input  logic                        test_vote,
+  input  logic                        test_mask_full,
+  input  logic [ADDR_W-1:0]           test_addr,
+  input  logic [7:0]                  test_tag
 );
 
   localparam int PHASES = 48 / NUM_BANKS;
@@ -89,6 +96,8 @@ module htt_vote_gen #(
   logic [NUM_BANKS*ADDR_W-1:0] vote_addr;
   logic [NUM_BANKS-1:0]        vote_in_range;
   logic [ADDR_W-1:0]           clear_addr;
+  logic                        forced;
+  logic [ADDR_W-1:0]           forced_addr;
 
   // record decode
   assign take = rec_valid & rec_ready;
@@ -103,7 +112,7 @@ module htt_vote_gen #(
   assign config_data = rec_data[11:0];
 
   // shadow configuration
-  assign shadow_enable = take_config | rst_vote;
+  assign shadow_enable = take_config | rst_config;
 
   htt_clock_gate u_shadow_gate (
     .clk       (clk),
@@ -113,7 +122,7 @@ module htt_vote_gen #(
   );
 
   always_ff @(posedge shadow_clk) begin
-    if (rst_vote) begin
+    if (rst_config) begin
       shadow_threshold <= 3'd4;
       shadow_beta_tol <= 12'd64;
       shadow_gain <= 4'd4;
@@ -143,7 +152,7 @@ module htt_vote_gen #(
   end
 
   // working configuration
-  assign working_enable = marker_run | rst_vote;
+  assign working_enable = marker_run | rst_config;
 
   htt_clock_gate u_working_gate (
     .clk       (clk),
@@ -154,7 +163,7 @@ module htt_vote_gen #(
 
   // loads at every edge of its gated clock, which runs only for a marker or a reset
   always_ff @(posedge working_clk) begin
-    if (rst_vote) begin
+    if (rst_config) begin
       working_threshold <= 3'd4;
       working_beta_tol <= 12'd64;
       working_gain <= 4'd4;
@@ -184,7 +193,7 @@ module htt_vote_gen #(
     // Bank b adds (24 - 6b) x GAIN x layer. The multiples of GAIN load with the working registers, so
     // that the take cycle only multiplies a registered magnitude by the layer.
     always_ff @(posedge working_clk) begin
-      if (rst_vote) begin
+      if (rst_config) begin
         gain_six <= 7'd24;
         gain_eighteen <= 9'd72;
       end else begin
@@ -362,25 +371,30 @@ module htt_vote_gen #(
   // with eight banks the bank also clears word 256 above this one in the same slot
   assign clear_addr = ADDR_W'(window_number[7:0]);
 
+  // the reset sweep and the memory test's slots reach every bank at one address
+  // a test clear slot carries the window change, so that eight banks also clear through port A
+  assign forced = sweep_valid | test_slot;
+  assign forced_addr = sweep_valid ? sweep_addr : test_addr;
+
   always_ff @(posedge clk) begin
     if (rst_pipe) begin
       vb_vote <= 1'b0;
       vb_clear <= 1'b0;
       vb_change <= 1'b0;
     end else begin
-      vb_vote <= hit_active & ~sweep_valid;
-      vb_clear <= sweep_valid | (clear_left != '0);
-      vb_change <= ~sweep_valid & (clear_left == CLEAR_W'(CLEAR_SLOTS));
+      vb_vote <= (hit_active & ~sweep_valid) | (test_slot & test_vote);
+      vb_clear <= sweep_valid | (clear_left != '0) | (test_slot & ~test_vote);
+      vb_change <= (~sweep_valid & (clear_left == CLEAR_W'(CLEAR_SLOTS))) | (test_slot & ~test_vote);
     end
   end
 
   always_ff @(posedge clk) begin
-    vb_mask <= hit_mask;
-    vb_thr <= working_threshold;
+    vb_mask <= test_slot ? {8{test_mask_full}} : hit_mask;
+    vb_thr <= test_slot ? 3'd0 : working_threshold;
     vb_tot <= hit_tot;
-    if (sweep_valid) begin
-      vb_tag <= 8'd0;
-      vb_addr <= {NUM_BANKS{sweep_addr}};
+    if (forced) begin
+      vb_tag <= sweep_valid ? 8'd0 : test_tag;
+      vb_addr <= {NUM_BANKS{forced_addr}};
       vb_in_range <= '1;
     end else if (clear_left != '0) begin
       vb_tag <= window_number[7:0];
@@ -392,6 +406,9 @@ module htt_vote_gen #(
       vb_in_range <= vote_in_range;
     end
   end
+
+  // quiet when no hit, clear slot, held marker or window change is left
+  assign idle = ~hit_active & (clear_left == '0) & ~hold_valid & ~change_pending;
 
   // assertions
   // rst_req holds the checks off until the reset copy is defined after power-up
