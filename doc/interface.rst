@@ -403,9 +403,10 @@ the specification. The block then resets itself for 272 cycles (528 in
 configuration registers. The epoch count is loaded from the first epoch
 word after that, and the first window is window 0 with tag 0.
 
-The test takes about 16,100 cycles in ``htt`` and 18,900 in ``htt8``
-from the start word to the last result word when the ring is empty at
-the start, plus the time the ring takes to drain.
+The first result word leaves 15,834 cycles after the start word is
+presented in ``htt`` and 18,658 in ``htt8`` when the block is empty at
+the start, plus the time that the words ahead of the start word take to
+drain.
 
 Eight-bank derivative
 ---------------------

@@ -2645,7 +2645,7 @@ The read of a word expects the same value. Each background takes
 10 x 512 = 5,120 cycles. In ``htt8`` the writes of M3 and M4 go through
 port A of every bank macro, which the design writes through port A.
 After the second M5 the sequencer issues nothing for 4 cycles, clears
-``bist_en`` and waits 4 more cycles.
+``bist_en`` and waits 8 more cycles.
 
 The BIST enables are quasi-static. The macro datasheet forbids any
 operation in the cycle before and after a BIST enable changes, and the
@@ -2871,12 +2871,16 @@ Test time
    * - fixed drain
      - 64
      - 64
+   * - start word from the port to the sequencer, and its first drain
+       cycle
+     - 4
+     - 4
    * - BIST entry, March C- twice, BIST exit
-     - 4 + 10,240 + 8
-     - 4 + 10,240 + 8
-   * - hit buffer, two passes
-     - 3,436
-     - 3,436
+     - 4 + 10,240 + 12
+     - 4 + 10,240 + 12
+   * - hit buffer reset, two passes of 684 load and 1,025 read cycles
+     - 1 + 3,418
+     - 1 + 3,418
    * - banks, passes with 4 idle cycles each
      - 8 x 260 = 2,080
      - 8 x 516 + 260 + 516 = 4,904
@@ -2887,10 +2891,11 @@ Test time
      - 272
      - 528
 
-With the ring empty at the start the test takes about 16,100 cycles in
-``htt`` and 18,900 in ``htt8`` up to its last result word, 134 and 157
-us at 120.24 MHz, and the block takes words again 272 or 528 cycles
-later.
+With the ring, vote generator and peak finder empty at the start, the
+first result word leaves 15,834 cycles after the start word is presented
+at the port in ``htt`` and 18,658 in ``htt8`` (131.7 and 155.2 us at
+120.24 MHz). The block takes link words again after the restart's 272
+or 528 cycles.
 
 Size
 ~~~~

@@ -276,8 +276,10 @@ foreach net [concat $tap_nets $gated_nets] {
   puts "cts: [$net getName] drove [llength $first_level] buffers, now split under $parts"
 }
 
-# macro branch, one buffer to each facing pair of macros
+# macro branch, one buffer to each facing pair of macros and its eight clock pins, the BIST ones
+# included
 set macro_buffer sg13g2_buf_8
+set pins_per_pair 8
 set pairs {}
 foreach iterm $macro_pins {
   set inst [$iterm getInst]
@@ -288,8 +290,8 @@ set macro_loads(peak) {}
 set pair 0
 foreach column [dict keys $pairs] {
   set pins [lsort -real -index 1 [lmap iterm [dict get $pairs $column] { list {*}[iterm_xy $iterm] $iterm }]]
-  for {set first 0} {$first < [llength $pins]} {incr first 4} {
-    set group [lrange $pins $first [expr {$first + 3}]]
+  for {set first 0} {$first < [llength $pins]} {incr first $pins_per_pair} {
+    set group [lrange $pins $first [expr {$first + $pins_per_pair - 1}]]
     lassign [centroid $group] x y
     set inst [odb::dbInst_create $block [$db findMaster $macro_buffer] clock_macro_$pair]
     set net [odb::dbNet_create $block clk_macro_$pair]
