@@ -71,12 +71,12 @@ module htt #(
   logic                        window_done;
 
   logic                        test_start;
-  logic [6:0]                  test_options;
+  logic [7:0]                  test_options;
   logic [6:0]                  drop_add;
   logic                        test_hold;
   logic                        test_restart;
-  logic [39:0]                 test_bus;
-  logic [39:0]                 column_bus [3];
+  logic [40:0]                 test_bus;
+  logic [40:0]                 column_bus [3];
   logic [36:0]                 column_last [3];
   logic [3*37-1:0]             column_chain;
   logic [NUM_MACROS-1:0]       macro_fail;
@@ -264,6 +264,7 @@ module htt #(
     .window_done   (window_done),
     .cand_valid    (cand_valid),
     .cand_data     (cand_data),
+    .test_stop     (rst_peak),
     .test_valid    (result_valid),
     .test_word     (result_word)
   );
@@ -272,6 +273,7 @@ module htt #(
   for (genvar c = 0; c < 3; c++) begin : g_test_column
     htt_mem_test_column u_column (
       .clk       (clk),
+      .rst_test  (rst_test),
       .bus_in    (test_bus),
       .bus_out   (column_bus[c]),
       .chain_in  (column_last[c]),

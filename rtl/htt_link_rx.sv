@@ -17,7 +17,7 @@ module htt_link_rx (
   input  logic [31:0] inject_first,
   input  logic [31:0] inject_second,
   output logic        test_start,
-  output logic [6:0]  test_options,
+  output logic [7:0]  test_options,
   output logic [6:0]  drop_add
 );
 
@@ -241,7 +241,7 @@ module htt_link_rx (
 
   // memory test start, in stream order: link 0's word ahead of it still goes on
   function automatic logic start_word(input logic [31:0] data);
-    return data[31:30] == 2'b10 && data[29:22] == 8'h20 && data[11:7] == 5'b10110;
+    return data[31:30] == 2'b10 && data[29:22] == 8'h20 && data[11:8] == 4'b1011;
   endfunction
 
   assign start_first = plain[0] & start_word(head_entry[0]);
@@ -251,7 +251,7 @@ module htt_link_rx (
   always_ff @(posedge clk) begin
     stopped <= ~rst_link & (stopped | start_take);
     test_start <= start_take;
-    test_options <= start_first ? head_entry[0][6:0] : head_entry[1][6:0];
+    test_options <= start_first ? head_entry[0][7:0] : head_entry[1][7:0];
   end
 
   // words behind the start, counted for the result

@@ -6,7 +6,7 @@ module htt_mem_collar #(
 ) (
   input  logic              clk,
   input  logic              scan_en,
-  input  logic [39:0]       test_bus,
+  input  logic [40:0]       test_bus,
   input  logic [31:0]       compare_data,
   input  logic [36:0]       chain_in,
   output logic [36:0]       chain_out,
@@ -34,6 +34,7 @@ module htt_mem_collar #(
   logic [3:0]  option_index;
   logic        option_all;
   logic [1:0]  option_lanes;
+  logic        option_functional;
   logic        clear;
 
   logic        in_range;
@@ -52,14 +53,19 @@ module htt_mem_collar #(
   assign op_port_a = test_bus[3];
   assign op_addr = test_bus[12:4];
   assign op_data = test_bus[14:13];
-  assign cmp_march = test_bus[15];
-  assign cmp_bank = test_bus[16];
-  assign cmp_high = test_bus[17];
-  assign cmp_class = test_bus[31:18];
   assign option_index = test_bus[35:32];
   assign option_all = test_bus[36];
   assign option_lanes = test_bus[38:37];
-  assign clear = test_bus[39];
+  assign option_functional = test_bus[39];
+  assign clear = test_bus[40];
+
+  // compare fields are registered here, so that the compare and the lane chain start at the macro
+  always_ff @(posedge clk) begin
+    cmp_march <= test_bus[15];
+    cmp_bank <= test_bus[16];
+    cmp_high <= test_bus[17];
+    cmp_class <= test_bus[31:18];
+  end
 
   // a 256-word macro skips the upper half
   assign in_range = (ADDR_W == 9) | ~op_addr[8];
@@ -88,7 +94,7 @@ module htt_mem_collar #(
 
   // expected word by lane class, with the complement option
   assign chosen = option_all | (option_index == 4'(INDEX));
-  assign invert = {2{chosen}} & option_lanes;
+  assign invert = {2{chosen & (cmp_bank | ~option_functional)}} & option_lanes;
 
   always_comb begin
     for (int l = 0; l < 32; l++) begin

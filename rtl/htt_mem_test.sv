@@ -6,11 +6,11 @@ module htt_mem_test #(
   input  logic                  clk,
   input  logic                  rst_test,
   input  logic                  test_start,
-  input  logic [6:0]            test_options,
+  input  logic [7:0]            test_options,
   input  logic [6:0]            drop_add,
   input  logic                  quiet,
   output logic                  test_hold,
-  output logic [39:0]           test_bus,
+  output logic [40:0]           test_bus,
   input  logic [3*37-1:0]       column_chain,
   input  logic [NUM_MACROS-1:0] macro_fail,
   output logic                  ring_reset,
@@ -56,7 +56,7 @@ module htt_mem_test #(
   logic        second_op;
   logic [3:0]  pass;
   logic        gap;
-  logic [6:0]  options;
+  logic [7:0]  options;
 
   logic [10:0] load_index;
   logic [10:0] load_left;
@@ -72,10 +72,10 @@ module htt_mem_test #(
   logic        first_seen;
   logic [3:0]  first_index;
   logic [31:0] first_lanes;
+  logic [1:0]  first_phase;
+  logic [1:0]  compare_phase;
 
   logic        bist_request;
-  logic        bist_last;
-  logic        bist_before;
 
   // march operation of this cycle
   logic        march_read;
@@ -100,7 +100,7 @@ module htt_mem_test #(
   logic [15:0] operation;
   logic        operation_valid;
   logic [16:0] compare_now;
-  logic [16:0] compare_delay [2];
+  logic [16:0] compare_delay;
 
   logic        popped;
   logic [31:0] popped_word;
@@ -115,8 +115,11 @@ module htt_mem_test #(
   logic [31:0] chain_lanes;
   logic [16:0] dropped_sum;
 
+  // the low field bits mix n[3:2] in, so that every data pin of every macro sees both values
   function automatic logic [31:0] pattern(input logic [10:0] n);
-    return {n[10], n[10] & n[9], ~n[9:0], n[9:0], ~n[9:0]};
+    logic [9:0] field;
+    field = {n[9:2], n[1:0] ^ n[3:2]};
+    return {n[10], n[10] & n[9], ~field, field, ~field};
   endfunction
 
   function automatic logic [13:0] march_classes(input logic value, input logic checkerboard, input logic low);
@@ -164,7 +167,8 @@ module htt_mem_test #(
     end
   end
 
-  // compare fields of this cycle, sent two edges after the operation
+  // compare fields of this cycle, sent one edge after the operation and registered again in the
+  // collars
   always_comb begin
     compare_now = 17'd0;
     if (march_read) begin
@@ -346,6 +350,7 @@ module htt_mem_test #(
 
   assign ring_invert = {2{options[4] | (options[3:0] == {2'b00, popped_index[1:0]})}} & options[6:5];
 
+
   logic [31:0] popped_expected;
 
   assign popped_expected = pattern(popped_index);
@@ -375,32 +380,30 @@ module htt_mem_test #(
   end
 
   // test bus
-  // the BIST enable falls two cycles after the request, so that a reset, which stops the
-  // operations at once, leaves quiet cycles before the change
   assign bist_request = state == ENTRY || state == MARCH || (state == EXIT && count < 10'd4);
 
   always_ff @(posedge clk) begin
-    bist_last <= bist_request;
-    bist_before <= bist_last;
+    compare_delay <= rst_test ? 17'd0 : compare_now;
   end
 
   always_ff @(posedge clk) begin
-    compare_delay[0] <= rst_test ? 17'd0 : compare_now;
-    compare_delay[1] <= compare_delay[0];
-  end
-
-  always_ff @(posedge clk) begin
-    test_bus[0] <= bist_request | bist_last | bist_before;
+    test_bus[0] <= ~rst_test & bist_request;
     test_bus[1] <= ~rst_test & march_read;
     test_bus[2] <= ~rst_test & march_write;
     test_bus[3] <= descending;
     test_bus[12:4] <= march_addr;
     test_bus[13] <= march_value ^ (~solid & march_addr[0]);
     test_bus[14] <= march_value ^ (~solid & ~march_addr[0]);
-    test_bus[31:15] <= compare_delay[1];
-    test_bus[38:32] <= options;
-    test_bus[39] <= state == ENTRY;
+    test_bus[31:15] <= compare_delay;
+    test_bus[39:32] <= options;
+    test_bus[40] <= state == ENTRY;
   end
+
+  // phase of a failing compare as the lane chains bring it, the last ones within the exit or tail
+  assign compare_phase = ring_fail_now ? 2'd2
+                       : (state == MARCH || state == EXIT) ? 2'd1
+                       : (state == BANK || state == TAIL) ? 2'd3
+                       : 2'd0;
 
   // first failing compare, lowest column first, the hit buffer's queue compare in its phase
   always_comb begin
@@ -435,6 +438,7 @@ module htt_mem_test #(
       first_seen <= 1'b0;
       first_index <= 4'd0;
       first_lanes <= 32'd0;
+      first_phase <= 2'd0;
     end else begin
       if (operation_valid) begin
         signature <= {signature[14:0], 1'b0} ^ (signature[15] ? POLYNOMIAL : 16'd0) ^ operation;
@@ -449,6 +453,7 @@ module htt_mem_test #(
         first_seen <= 1'b1;
         first_index <= chain_index;
         first_lanes <= chain_lanes;
+        first_phase <= compare_phase;
       end
     end
   end
@@ -469,7 +474,7 @@ module htt_mem_test #(
       result_word <= 48'd0;
       if (state == RESULT) begin
         case (count[1:0])
-          2'd0: result_word <= {4'b1100, fail_bits, signature, first_index, first_seen, 7'd0};
+          2'd0: result_word <= {4'b1100, fail_bits, signature, first_index, first_seen, first_phase, 5'd0};
           2'd1: result_word <= {4'b1101, dropped, 28'd0};
           default: result_word <= {4'b1110, first_lanes, 12'd0};
         endcase

@@ -16,6 +16,7 @@ module htt_peak_finder #(
   output logic                        window_done,
   output logic                        cand_valid,
   output logic [47:0]                 cand_data,
+  input  logic                        test_stop,
   input  logic                        test_valid,
   input  logic [47:0]                 test_word
 );
@@ -479,7 +480,7 @@ module htt_peak_finder #(
       end else if (!rst_peak && send) begin
         cand_valid <= 1'b1;
         cand_data <= {2'b01, window_tag, granted_slope, granted_intercept, fresh_beta, granted_profile, fresh, 7'd0};
-      end else if (test_valid) begin
+      end else if (!test_stop && test_valid) begin
         cand_valid <= 1'b1;
         cand_data <= test_word;
       end
@@ -525,7 +526,7 @@ module htt_peak_finder #(
         if (held_word[47:46] == 2'b01) begin
           cand_data[25:23] <= beta;
         end
-      end else if (test_valid) begin
+      end else if (!test_stop && test_valid) begin
         cand_valid <= 1'b1;
         cand_data <= test_word;
       end

@@ -37,7 +37,7 @@ module htt_reset_ctrl #(
   logic              pipe_reset;
   logic              sweep_step;
 
-  // rst_n sample, and the memory test's restart, which acts as one more low sample
+  // rst_n sample, and the memory test's restart as one more low sample
   always_ff @(posedge clk) begin
     rst_low <= ~rst_n | test_restart;
     rst_low_last <= rst_low;

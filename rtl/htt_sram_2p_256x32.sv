@@ -12,7 +12,7 @@ module htt_sram_2p_256x32 #(
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
-  input  logic [39:0] test_bus,
+  input  logic [40:0] test_bus,
   input  logic [31:0] compare_data,
   input  logic [36:0] chain_in,
   output logic [36:0] chain_out,
@@ -101,7 +101,8 @@ module htt_sram_2p_256x32 #(
   // assertions
   // Every memory enable must be low at the edge before, at and after a change of the BIST enable,
   // as the datasheet asks. The check starts once the block has been out of reset with the BIST
-  // enable low, since a power-up state may break it before the first reset takes hold.
+  // enable low, since a power-up state may break it before the first reset takes hold, and stops
+  // while scan_en is high, since a scan load may leave any state.
   logic any_enable;
   bit   armed;
 
@@ -110,7 +111,9 @@ module htt_sram_2p_256x32 #(
   initial armed = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_req === 1'b0 && bist_enable === 1'b0) begin
+    if (scan_en !== 1'b0) begin
+      armed <= 1'b0;
+    end else if (rst_req === 1'b0 && bist_enable === 1'b0) begin
       armed <= 1'b1;
     end
   end

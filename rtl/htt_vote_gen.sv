@@ -152,7 +152,8 @@ module htt_vote_gen #(
   end
 
   // working configuration
-  assign working_enable = marker_run | rst_config;
+  // a restart by the memory test loads the working registers from the kept shadow ones
+  assign working_enable = marker_run | rst_vote;
 
   htt_clock_gate u_working_gate (
     .clk       (clk),
