@@ -354,7 +354,7 @@ Memory test
 
 The memory test (specification, section Memory test) is started by a
 configuration word to register address 0x20 whose data field carries
-the key 5'b10110 in bits 11:7 and the options in bits 6:0. A word to
+the key 4'b1011 in bits 11:8 and the options in bits 7:0. A word to
 0x20 with another key is ignored.
 
 .. list-table::
@@ -365,9 +365,13 @@ the key 5'b10110 in bits 11:7 and the options in bits 6:0. A word to
    * - start word on link 0
      - every word behind it is dropped and counted, link 1's word of
        that cycle included
-   * - start word on link 1 with a word on link 0 in the same cycle
+   * - start word on link 1 with a hit or configuration word at link
+       0's head in the same cycle
      - link 0's word is merged and processed; every word behind the
        start word is dropped and counted
+   * - start word on link 1 with an epoch word at link 0's head
+     - the start word is merged alone; the epoch word stays in its
+       queue and is dropped and counted, so no marker is formed for it
    * - start word in a window with hits, markers or configuration
        words ahead of it
      - those are processed and their candidates and status words sent
@@ -379,34 +383,40 @@ the key 5'b10110 in bits 11:7 and the options in bits 6:0. A word to
        start word is merged after it
    * - two configuration words in one cycle, one of them the start
        word
-     - a word ahead of the start word is written as usual; a word
-       behind it is dropped and counted
+     - a word ahead of the start word is written as usual and holds
+       from the first window after the restart; a word behind it is
+       dropped and counted
    * - a second start word during the test
      - dropped and counted
-   * - words and sync pulses from the start word until the functional
-       phase ends
+   * - words and sync pulses from the start word until 12 edges before
+       the first result word
      - dropped and counted (words) or ignored (sync pulses); the count
        saturates at 65,535
-   * - ``rst_n`` low during the test or the restart
-     - the test stops, no result word is sent, and the block is reset
-       with its configuration registers at their defaults
+   * - ``rst_n`` low during the test or the restart, first low sample
+       at edge e
+     - the test stops; result words loaded by edge e + 1 are sent and
+       none after; the block is reset with its configuration registers
+       at their defaults
    * - ``scan_en`` high during the test
      - the BIST enables are held low; shift and capture may leave any
-       content in the macros and in the sequencer, and a test running
-       then gives an undefined result
+       content in the macros and in the sequencer, and the test then
+       gives an undefined result
 
 The test ends with three result words of type 11 on the candidate
 port, on three consecutive cycles, after every candidate and status
-word of the words ahead of the start word. Their fields are those of
-the specification. The block then resets itself for 272 cycles (528 in
-``htt8``), ignoring link words as in a reset, and keeps its
-configuration registers. The epoch count is loaded from the first epoch
-word after that, and the first window is window 0 with tag 0.
+word of the words merged ahead of the start word. Their fields are those
+of the specification. The block then resets itself for 272 cycles (528
+in ``htt8``) from a first low sample three edges after the first result
+word is loaded, ignoring link words as in a reset. The configuration
+registers keep their values, and window 0 after the restart runs on the
+last configuration written before the start word. The epoch count is
+loaded from the first epoch word after the restart, and the first
+window is window 0 with tag 0.
 
-The first result word leaves 15,834 cycles after the start word is
-presented in ``htt`` and 18,658 in ``htt8`` when the block is empty at
-the start, plus the time that the words ahead of the start word take to
-drain.
+The last result word is loaded 15,834 cycles after the start word is
+sampled in ``htt`` and 18,658 in ``htt8`` when the block is empty at
+the start, plus the time that the words merged ahead of the start word
+take to drain.
 
 Eight-bank derivative
 ---------------------

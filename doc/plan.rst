@@ -2459,8 +2459,9 @@ Units
      - one register stage of the test bus and of the returning lane
        chain for each column of macros
    * - collar
-     - in ``htt_sram_2p_512x32`` and ``htt_sram_2p_256x32``
-     -
+     - ``htt_mem_collar``
+     - ``u_collar`` in each ``htt_sram_2p_512x32`` and
+       ``htt_sram_2p_256x32``
      - drives the macro's BIST ports, compares the word read back,
        keeps the macro's fail bit
 
@@ -2494,8 +2495,10 @@ The start word is a configuration word (type 10) to register address
 
    * - bits
      - field
-   * - 11:7
-     - key, 5'b10110
+   * - 11:8
+     - key, 4'b1011
+   * - 7
+     - complement in the functional phase only
    * - 6:5
      - complement lanes: 00 none, 01 even lanes, 10 odd lanes, 11 all
        lanes
@@ -2508,82 +2511,99 @@ A word to 0x20 with any other key is ignored, as a write to an unused
 address is. No configuration register lies at 0x20.
 
 The link receiver recognizes the start word at its merge, in stream
-order. Words ahead of it are merged and processed as usual: in the cycle
-in which link 1's word is the start word, link 0's word of that cycle is
-merged. The start word itself goes no further. From then on every word
-is dropped at the receiver and counted: link 1's word of the start
-cycle when the start word came on link 0, every word held in the skew
-queues after that cycle, and every word sampled from either link, of
-any type, from the edge at which the start word is taken until the
-sequencer ends the functional phase. The count saturates at 65,535.
-Sync pulses are ignored until the restart.
+order, at the edge S at which the merge takes it. Words merged ahead of
+it are processed as usual. In the cycle in which the start word comes
+from link 1, link 0's head is merged ahead of it if it is a hit or a
+configuration word; an epoch word at link 0's head stays in its queue.
+The start word itself goes no further. The receiver then drops and
+counts:
+
+- link 1's word merged in the same cycle when the start word came from
+  link 0,
+- every word held in either skew queue after edge S,
+- every word sampled from either link with its valid high, of any type,
+  from edge S on, up to and including the edge 12 edges before the one
+  that loads the first result word into the candidate output register.
+
+A word dropped as a link error before edge S (type 11, or at a full
+queue) is not counted. The count saturates at 65,535. Sync pulses are
+ignored until the restart.
 
 The ring, the vote generator, the banks and the peak finder then drain
-the words taken ahead of the start word, and their candidates and status
-words are sent. The sequencer waits until the hit buffer holds no word
-(ring, read pipeline, output queue) and the vote generator is idle (no
-hit phase, clear slot, held marker or pending window change), then
-counts a fixed drain of 64 cycles, which covers the bank pipelines and
-the deadline of every crossing record in the peak finder (section
+the words merged ahead of the start word, and their candidates and
+status words are sent. The sequencer waits until the link receiver's
+record registers hold no word, the hit buffer holds none (ring, read
+pipeline, output queue) and the vote generator is idle (no hit phase,
+clear slot, held marker or pending window change). It then counts a
+fixed drain of 64 cycles, which covers the bank pipelines and the
+deadline of every crossing record in the peak finder (section
 Latency). From then until the restart the vote generator takes no
 record, the peak finder is held in reset and only the sequencer drives
-the vote bus and the hit buffer.
+the vote bus and the hit buffer. The candidate output register is kept
+out of that reset and sends the result words.
 
 Test bus and collars
 ~~~~~~~~~~~~~~~~~~~~
 
-The sequencer drives a 40-bit test bus through one register stage for
+The sequencer drives a 41-bit test bus through one register stage for
 each column to the collars of that column, so every macro sees an
 operation at the same edge. The bus carries the operation, the word
 address and two data classes, the compare flags with fourteen
-expected-data classes, the complement options and a clear.
+expected-data classes, the options and a clear.
 
 .. list-table:: Test bus
    :header-rows: 1
 
-   * - field
-     - bits
+   * - bits
+     - field
      - function
-   * - ``bist_en``
-     - 1
+   * - 0
+     - ``bist_en``
      - BIST enable of both ports
-   * - ``op_read``, ``op_write``
-     - 2
+   * - 2:1
+     - ``op_write``, ``op_read``
      - one March operation this cycle
-   * - ``op_port_a``
-     - 1
+   * - 3
+     - ``op_port_a``
      - the write goes through port A where the design writes port A
        (the banks of ``htt8``)
-   * - ``op_addr``
-     - 9
+   * - 12:4
+     - ``op_addr``
      - word address; a 256x32 macro skips every operation with bit 8
        set
-   * - ``op_data``
-     - 2
-     - write data of even and odd lanes
-   * - ``cmp_march``, ``cmp_bank``
-     - 2
-     - compare this cycle, in every collar or in bank collars
-   * - ``cmp_high``
-     - 1
+   * - 14:13
+     - ``op_data``
+     - write data of odd and even lanes
+   * - 16:15
+     - ``cmp_bank``, ``cmp_march``
+     - compare in bank collars, or in every collar
+   * - 17
+     - ``cmp_high``
      - the compared word lies at address 256 or above
-   * - ``cmp_class``
-     - 14
+   * - 31:18
+     - ``cmp_class``
      - expected data, by lane class
-   * - options
-     - 7
-     - the start word's bits 6:0
-   * - ``clear``
-     - 1
+   * - 39:32
+     - options
+     - the start word's bits 7:0
+   * - 40
+     - ``clear``
      - clears the fail bits
 
-A collar drives its macro's BIST pins from the column register. Both
-BIST clock pins take the gated macro clock of their port's functional
-clock pin, so there is no new clock. The BIST bit masks are tied high at
-the pins and the 32 data pins are driven from the two data classes. A
-write goes through port B, or through port A where the design writes
-port A; a read goes through port A. While ``scan_en`` is high the
-collar holds both BIST enables and both BIST memory enables low.
+The operation fields reach the macro pins from the column register. The
+compare fields are sent one edge after their read and are registered
+once more in the collar, so that the compare and the lane chain start at
+the macro. On a reset the column stage clears the operation fields at
+the edge after the reset copy rises and the BIST enable one edge later,
+whatever the sequencer holds.
+
+A collar drives its macro's BIST pins. Both BIST clock pins are on the
+net of their port's functional clock pin, the macro branch of the clock
+tree, so there is no new clock. The BIST bit masks are tied high at the
+pins and the 32 data pins are driven from the two data classes. A write
+goes through port B, or through port A where the design writes port A;
+a read goes through port A. While ``scan_en`` is high the collar holds
+both BIST enables and both BIST memory enables low.
 
 Port A's read data is compared one edge after the read, in the register
 that captures it at the macro pins for the design (``read_word`` in a
@@ -2596,16 +2616,17 @@ are classes 6 to 13 (lane 12 + t is class 6 + t). Every other lane is
 bit j of a 3-bit counter (j = l mod 3 for l < 12, j = (l - 20) mod 3
 for l >= 20) and is class 2j + (l mod 2). The expected lane is its
 class bit, inverted where the complement option applies: in a chosen
-collar, on even lanes for option 01, odd lanes for 10 and every lane for
-11. A collar fails a compare when any lane differs, and keeps its fail
-bit until the next test.
+collar, on even lanes for option 01, odd lanes for 10 and every lane
+for 11, and with option bit 7 only in the functional phase. A collar
+fails a compare when any lane differs, and keeps its fail bit, which
+reaches the sequencer on a wire of its own, until the next test.
 
 Each column returns a lane chain to the sequencer: in the cycle of a
 compare, the lowest-indexed failing collar of the column places its
 index and its 32 lane differences on the chain. At the first compare
 cycle in which any collar fails, the sequencer keeps the index and lanes
-of the lowest-indexed failing macro. They are the result's first
-failing macro and failing lanes.
+of the lowest-indexed failing macro, and the phase. They are the
+result's first failing macro, failing lanes and phase.
 
 March phase
 ~~~~~~~~~~~
@@ -2648,16 +2669,20 @@ After the second M5 the sequencer issues nothing for 4 cycles, clears
 ``bist_en`` and waits 8 more cycles.
 
 The BIST enables are quasi-static. The macro datasheet forbids any
-operation in the cycle before and after a BIST enable changes, and the
-Liberty views have no timing arc on the BIST enables, so every memory
-enable, functional and BIST, is low for at least one cycle on both sides
-of a change: at the start, at the end and when a reset stops the test.
-On a reset during the March phase the sequencer stops its operations at
-once and clears ``bist_en`` two cycles later, so the BIST enables fall
-at the macros six edges after the first low sample of ``rst_n``, after
-the last BIST operation and before the clear sweep's first write. An
-assertion in each wrapper checks the rule in every run, from the first
-cycle out of reset with the BIST enable low.
+operation in the cycle before and after a BIST enable changes, so every
+memory enable, functional and BIST, is low at the macro edge before, at
+and after each change: at the start, at the end and on a reset. With
+the first low sample of ``rst_n`` at edge e, the last BIST operation
+reaches the macros at edge e + 2 and the BIST enables are low from edge
+e + 4, from any state of the sequencer and the column stages, power-up
+included. The clear sweep's first write comes at edge e + 9, and no
+clear slot of the sweep enables port A. An assertion in each wrapper
+checks the rule in every run, through every reset after the block has
+once been out of reset with the BIST enable low, and pauses while
+``scan_en`` is high, since a scan load may leave any state. The Liberty
+views have no timing arc on the BIST enables, so static timing does not
+bound their arrival; the two quiet cycles on each side of a change are
+the margin.
 
 Functional phase
 ~~~~~~~~~~~~~~~~
@@ -2672,20 +2697,22 @@ and runs two passes, p = 0 and 1. In each it loads 1,025 words through
 the link receiver's output registers, with no record taken, and then
 takes them back one a cycle at the output queue. Word n carries
 
-``P(n) = {n[10], n[10] & n[9], ~n[9:0], n[9:0], ~n[9:0]}``
+``P(n) = {n[10], n[10] & n[9], ~f, f, ~f}``, with
+``f = {n[9:2], n[1:0] ^ n[3:2]}``
 
-so every data bit takes both values over the words and no word is a
-marker. Pass p loads n = 1024p - 1 (mod 2048) alone in its first cycle,
-which enters the empty output queue and no macro, and then n = 1024p to
-1024p + 1023 at two words and one word a cycle in turn, so each of those
-is written into ring entry n, macro n mod 4, row n / 4, through either
-of the ring's write lanes. The words are read back in order through the
-ring's read port, the registers at the macro pins, the select and the
-output queue, and each is compared with ``P(n)`` at the queue's head. A
-difference sets the fail bit of macro n mod 4 (macro 3 for the word that
-stays in the queue) and counts as a compare for the first failing
-macro and lanes. The complement option applies to this compare as to a
-collar's.
+so every data bit of every macro takes both values over the words, and
+no word is a marker. Pass p loads n = 1024p - 1 (mod 2048) alone in its
+first cycle, which enters the empty output queue and no macro, and then
+n = 1024p to 1024p + 1023 at two words and one word a cycle in turn (684
+load cycles), so each of those is written into ring entry n, macro n
+mod 4, row n / 4, through either of the ring's write lanes. The words
+are read back in order, one a cycle (1,025 cycles), through the ring's
+read port, the registers at the macro pins, the select and the output
+queue, and each is compared with ``P(n)`` at the queue's head. A
+difference sets the sequencer's own fail bit of macro n mod 4 (macro 3
+for the word that stays in the queue) and counts as a compare for the
+first failing macro and lanes. The complement option applies to this
+compare as to a collar's.
 
 Banks. The sequencer then drives the vote bus with one slot a cycle to
 every bank, in range in every bank, at word address a, threshold 0 (no
@@ -2706,7 +2733,7 @@ addresses in ``htt`` and 512 in ``htt8``, and T(a) = a[7:0] XOR
      - 8'hFF, T(a)
      - 0 (the solid M5 background)
      - counters 1, tag T(a)
-   * - 2 to 8
+   * - j = 2 to 8
      - vote, a = 0 to N - 1
      - 8'hFF, T(a)
      - counters j - 1, tag T(a)
@@ -2723,17 +2750,19 @@ addresses in ``htt`` and 512 in ``htt8``, and T(a) = a[7:0] XOR
      - counters 0, tag a[7:0]
      - unchanged
 
-Each pass reads what the one before wrote, and each write differs from
-the word read. The window-change records of pass 9 go to the peak
+Passes 2 to 8 read what the pass before wrote, and pass 10 reads what
+pass 9 wrote, so every counter bit and tag bit takes both values at the
+functional pins. The writes of pass 8 repeat the saturated counters and
+are not read back. The window-change records of pass 9 go to the peak
 finder, which is held in reset.
 
 Signature and result
 ~~~~~~~~~~~~~~~~~~~~
 
-The signature is a 16-bit register, set to 16'hFFFF when the start word
-is taken. In each cycle in which the sequencer issues an operation it
-becomes ``{s[14:0], 1'b0} ^ (s[15] ? 16'h1021 : 16'h0000) ^ w``, with
-the operation word w:
+The signature is a 16-bit register, set to 16'hFFFF while the sequencer
+waits for a start. In each cycle in which the sequencer issues an
+operation it becomes ``{s[14:0], 1'b0} ^ (s[15] ? 16'h1021 : 16'h0000) ^
+w``, with the operation word w:
 
 .. list-table:: Operation words
    :header-rows: 1
@@ -2743,13 +2772,14 @@ the operation word w:
    * - March read or write
      - {2'b10, write, v, checkerboard, 2'b00, a[8:0]}
    * - hit buffer load cycle
-     - {2'b01, two words, 2'b00, n[10:0] of the cycle's first word}
+     - {2'b01, two words, 2'b00, n[10:0] of the cycle's first word};
+       the first cycle of a pass loads one word
    * - bank slot
      - {2'b11, vote, clear, 3'b000, a[8:0]}
 
-After the last pass and 8 more cycles for the compares in flight, the
-block sends three result words on the candidate port, one a cycle, of
-type 11:
+After the last pass, 4 idle cycles and 8 more cycles for the compares
+in flight, the sequencer loads three result words, of type 11, into the
+candidate output register on three consecutive edges r, r + 1 and r + 2:
 
 .. list-table:: Result words (type 11)
    :header-rows: 1
@@ -2774,7 +2804,11 @@ type 11:
      - 7
      - any macro failed
    * -
-     - 6:0
+     - 6:5
+     - phase of the first failure: 01 March, 10 hit buffer, 11 banks,
+       00 none
+   * -
+     - 4:0
      - 0
    * - 1
      - 47:44
@@ -2795,22 +2829,28 @@ type 11:
      - 11:0
      - 0
 
-At the edge after the last result word the sequencer asks the reset
-control for a reset of the minimum length, and the block then starts as
-after ``rst_n``, except that the shadow and working configuration
-registers keep their values. The words and windows taken after the
-restart are those of a reset: the epoch count is loaded from the next
-epoch word, and the first window is window 0. A reset by ``rst_n``
-during the test, or during the restart, stops the test, sends no result
-word and returns the configuration registers to their defaults.
+The sequencer then asks the reset control for a reset of the minimum
+length, which takes its first low sample at edge r + 3, and the block
+starts as after ``rst_n``: the window number returns to 0, the epoch
+count is loaded from the next epoch word and link words are taken again
+from the end of the reset. The shadow configuration registers keep
+their values, and the reset loads the working registers (with the gain
+multiples of ``htt8``) from them, as a marker run does, so window 0
+after the restart runs on the last configuration written before the
+start word. A reset by ``rst_n`` during the test or the restart stops
+the test and returns the configuration registers to their defaults.
+With its first low sample at edge e, the result words loaded by edge
+e + 1 are still sent and none after.
 
 With the kit's models and no complement option, every fail bit, the
-first failing macro and the lanes are 0, and the signature has one value
-for each product. The complement option on chosen collars and lanes
-makes those collars fail every compare, so the result shows their fail
-bits, the first of them and exactly the chosen lanes of it, and the
-testbench catches faults of the sequencer and of the compare without
-looking inside the design.
+first failing macro, the phase and the lanes are 0, and the signature
+has one value for each product (16'h755E in ``htt`` and 16'h21DD in
+``htt8``). The complement option on chosen collars and lanes makes those
+collars fail every compare of the chosen phases, so the result shows
+their fail bits, the first of them with its phase, and exactly the
+chosen lanes of it. The testbench thereby catches faults of the
+sequencer and of the compare of each phase without looking inside the
+design.
 
 Faults covered
 ~~~~~~~~~~~~~~
@@ -2845,12 +2885,13 @@ Faults covered
 Nets that no phase reaches:
 
 - Port B's read data path (``B_DOUT``), which the design never uses.
-- Port A's functional data pins of the hit buffer macros and, in
-  ``htt``, of the banks. They are tied to 0 in the design, as are
-  port A's write enable there. In ``htt8`` the bank pins A_DIN[31:20]
-  and A_DIN[11:0] are tied to 0 too; A_DIN[19:12] carry the clear's tag
-  and are tested by pass 9.
+- Port A's functional data pins and write enable of the hit buffer
+  macros and, in ``htt``, of the banks, which are tied low in the
+  design. In ``htt8`` the bank pins A_DIN[31:20] and A_DIN[11:0] are
+  tied low too; A_DIN[19:12] carry the clear's tag and are tested by
+  passes 9 and 10.
 - The ``A_DLY``, ``B_DLY`` and bit-mask pins, which are tied high.
+- The counter writes at saturation (pass 8), which are not read back.
 - A fault of the BIST input select itself that passes the functional
   inputs in BIST mode: it is seen only when the functional inputs then
   differ from the BIST ones.
@@ -2864,17 +2905,16 @@ Test time
    * - step
      - ``htt``, cycles
      - ``htt8``, cycles
-   * - drain of the words ahead of the start, after the link receiver's
-       merge
-     - as long as the ring takes to empty
-     - as long as the ring takes to empty
-   * - fixed drain
-     - 64
-     - 64
    * - start word from the port to the sequencer, and its first drain
        cycle
      - 4
      - 4
+   * - drain of the words merged ahead of the start word
+     - as long as they take
+     - as long as they take
+   * - fixed drain
+     - 64
+     - 64
    * - BIST entry, March C- twice, BIST exit
      - 4 + 10,240 + 12
      - 4 + 10,240 + 12
@@ -2891,16 +2931,19 @@ Test time
      - 272
      - 528
 
-With the ring, vote generator and peak finder empty at the start, the
-first result word leaves 15,834 cycles after the start word is presented
-at the port in ``htt`` and 18,658 in ``htt8`` (131.7 and 155.2 us at
-120.24 MHz). The block takes link words again after the restart's 272
-or 528 cycles.
+With the block empty at the start, the last result word leaves 15,834
+cycles after the edge that samples the start word at the port in
+``htt`` and 18,658 in ``htt8`` (131.7 and 155.2 us at 120.24 MHz). The
+block takes link words again after the restart's 272 or 528 cycles.
 
 Size
 ~~~~
 
 The plan gave about 60 cells a collar and 600 for the sequencer with its
 functional phase, signature and result, so about 1,600 cells in ``htt``
-and 1,300 in ``htt8``. Section Memory test size of runs/runs.rst gives
-the first synthesis against it.
+and 1,300 in ``htt8``. The first synthesis gave far more (run S8 in
+runs/runs.rst): the 32 compare lanes, the lane chain and the fourteen
+class inputs make a collar about 100 cells, the three column stages add
+about 250 registers, and the sequencer keeps the hit buffer's load
+words, the queue-head compare and the lanes of the first failure.
+Nothing was removed to meet the plan.
