@@ -46,6 +46,8 @@ module htt_mem_collar #(
   logic [31:0] difference;
   logic        compare;
   logic        fail_now;
+  logic        failed;
+  logic [31:0] failed_lanes;
 
   assign bus_enable = test_bus[0];
   assign op_read = test_bus[1];
@@ -123,8 +125,14 @@ module htt_mem_collar #(
   end
 
   // lane chain, the lowest failing index of the column wins
+  // the lanes are registered first, so that the chain across the column starts from flip-flops
+  always_ff @(posedge clk) begin
+    failed_lanes <= fail_now ? difference : 32'd0;
+    failed <= fail_now;
+  end
+
   assign chain_out = chain_in[0] ? chain_in
-                   : fail_now ? {difference, 4'(INDEX), 1'b1}
+                   : failed ? {failed_lanes, 4'(INDEX), 1'b1}
                    : 37'd0;
 
 endmodule
