@@ -58,6 +58,17 @@ proc clock_arrival {pin scene} {
   expr {($early + $late) / 2.0}
 }
 
+# clock pins of registers and macros; the macros' BIST clock pins only have checks of their own
+# inputs, so all_registers leaves them out
+proc clock_sink_pins {} {
+  set macros [get_cells -filter "ref_name == $::bank_master || ref_name == $::ring_master"]
+  set pins {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $macros -filter "name =~ *_BIST_CLK"]] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  dict values $pins
+}
+
 # Prints the insertion delay of each corner and returns the latest arrival and
 # the macro offsets (mean register arrival less macro arrival) of the slow one.
 proc report_insertion {stage} {
@@ -67,7 +78,7 @@ proc report_insertion {stage} {
   foreach corner $corners {
     set times {}
     set macro_times {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [clock_sink_pins] {
       set time [clock_arrival $pin $corner]
       if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} {
         lappend macro_times $time

@@ -343,7 +343,7 @@ proc hold_trunk {state} {
 }
 
 set clock_pins {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [clock_sink_pins] {
   dict set clock_pins [get_full_name $pin] 1
 }
 
