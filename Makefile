@@ -192,6 +192,7 @@ include flow/respin.mk
 include flow/xor.mk
 include flow/drop.mk
 include flow/drc.mk
+include tests/memfault/memfault.mk
 
 # Whole sign-off of every level from the committed files, one level after
 # the other: every stage of both revisions to GDS, the respin on the routed

@@ -11,7 +11,7 @@ module memfault_tb;
 `endif
   localparam int START_CYCLE = MIN_RESET + 8;
   localparam int WATCHDOG = 25000;
-  localparam logic [31:0] START_WORD = {2'b10, 8'h20, 10'd0, 5'b10110, 7'd0};
+  localparam logic [31:0] START_WORD = {2'b10, 8'h20, 10'd0, 4'b1011, 8'd0};
   // no word may leave the block while it restarts
   localparam int QUIET_AFTER = MIN_RESET + 16;
 
@@ -49,7 +49,7 @@ module memfault_tb;
 
   int cycle = -1;
   int errors = 0;
-  logic [6:0] options = '0;
+  logic [7:0] options = '0;
   logic [47:0] results [3];
   int result_count = 0;
   int result_cycle = -1;
@@ -66,6 +66,19 @@ module memfault_tb;
   always #(8.3167 / 2.0) clk = ~clk;
 
   // checks
+
+  // phase field of result word 0: a complement on every phase fails in the March first
+  function automatic logic [1:0] expected_result_phase();
+    if (expect_fail == 0) begin
+      return 2'd0;
+    end else if (options[6:5] != 2'd0 && !options[7]) begin
+      return 2'd1;
+    end else if (expect_phase == "march") begin
+      return 2'd1;
+    end else begin
+      return (expect_first < 4) ? 2'd2 : 2'd3;
+    end
+  endfunction
 
   task automatic mismatch(input string text);
     errors++;
@@ -157,8 +170,11 @@ module memfault_tb;
     if ($isunknown({results[0], results[1], results[2]})) begin
       mismatch("unknown bits in the result words");
     end
-    if (results[0][6:0] !== '0 || results[1][27:0] !== '0 || results[2][11:0] !== '0) begin
+    if (results[0][4:0] !== '0 || results[1][27:0] !== '0 || results[2][11:0] !== '0) begin
       mismatch("reserved bits of the result words set");
+    end
+    if (results[0][6:5] !== expected_result_phase()) begin
+      mismatch($sformatf("phase of the first failure %0d, expected %0d", results[0][6:5], expected_result_phase()));
     end
     if (fail !== expect_fail) begin
       mismatch($sformatf("fail bits %04h, expected %04h", fail, expect_fail));
