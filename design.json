@@ -48,7 +48,9 @@
       "+test=reset",
       "+test=burst",
       "+test=alias",
-      "+test=workload"
+      "+test=workload",
+      "+test=memtest",
+      "+test=memoptions"
     ]
   },
   "spec": "doc/plan.rst",

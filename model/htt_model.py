@@ -1,5 +1,6 @@
 from collections import deque, namedtuple
 from dataclasses import dataclass
+from functools import lru_cache
 
 NUM_BANKS = 12
 RING_ENTRIES = 2048
@@ -24,13 +25,39 @@ HIT, EPOCH, CONFIG, BAD = 0, 1, 2, 3
 Output = namedtuple("Output", "edge word cause kind source")
 
 # what follows the bank count: vote phases, words a bank, reset length, arbitration slots of a lone
-# hit, crossing records a bank queue holds, arbitration straight from the record registers, and
-# edges from arbitration to the output register
-Size = namedtuple("Size", "banks phases words min_reset slots bank_queue straight output_delay")
+# hit, crossing records a bank queue holds, arbitration straight from the record registers, edges
+# from arbitration to the output register, and SRAM macros
+Size = namedtuple("Size",
+                  "banks phases words min_reset slots bank_queue straight output_delay macros")
 SIZES = {
-    12: Size(12, 4, 256, MIN_RESET, SLOTS, BANK_QUEUE, False, 2),
-    8: Size(8, 6, 512, 528, 13, 6, True, 1),
+    12: Size(12, 4, 256, MIN_RESET, SLOTS, BANK_QUEUE, False, 2, 16),
+    8: Size(8, 6, 512, 528, 13, 6, True, 1, 12),
 }
+
+# memory test
+MEMTEST_ADDRESS = 0x20
+MEMTEST_KEY = 0b1011
+MEMTEST_DRAIN = 64
+# edges from the start word's sample to the sequencer's first drain cycle
+SEQUENCER_DELAY = 4
+# BIST entry, March C- in both backgrounds, BIST exit
+MARCH_CYCLES = 4 + 2 * 10 * 512 + 12
+# pointer reset, then two passes of 684 load and 1,025 read cycles
+HIT_BUFFER_CYCLES = 1 + 2 * (684 + 1025)
+COMPARES_IN_FLIGHT = 8
+# edges from the end of the compares to the load of the first result word
+RESULT_PATH = 1
+# the last edge whose link words count lies this many edges before the first result word
+DROP_WINDOW_END = 12
+DROP_LIMIT = 0xFFFF
+LANE_MASKS = (0, 0x55555555, 0xAAAAAAAA, 0xFFFFFFFF)
+RESULT = 3
+RESULT_CODES = (0b1100, 0b1101, 0b1110)
+MARCH_PHASE, HIT_BUFFER_PHASE, BANK_PHASE = 1, 2, 3
+# direction and (write, value) steps of March C-
+MARCH = [(1, [(1, 0)]), (1, [(0, 0), (1, 1)]), (1, [(0, 1), (1, 0)]),
+         (-1, [(0, 0), (1, 1)]), (-1, [(0, 1), (1, 0)]), (1, [(0, 0)])]
+BANK_PASS_IDLE = 4
 
 
 @dataclass(frozen=True)
@@ -137,8 +164,99 @@ def status_word(tag, ring_drops, peak_drops, link0_errors, link1_errors):
             | min(link1_errors, 255) << 6)
 
 
+def start_word(options, filler=0):
+    return config_word(MEMTEST_ADDRESS, MEMTEST_KEY << 8 | (options & 0xFF), filler)
+
+
+def is_start(record):
+    return (record.kind == CONFIG and record.word >> 22 & 0xFF == MEMTEST_ADDRESS
+            and record.word >> 8 & 0xF == MEMTEST_KEY)
+
+
+def bank_passes(words):
+    # (vote, clear, slots) of each pass of the bank phase
+    passes = [(1, 0, words)] * 8
+    if words == 512:
+        passes += [(0, 1, 256), (1, 0, 512)]
+    return passes
+
+
+def memtest_cycles(size):
+    banks = sum(slots + BANK_PASS_IDLE for _, _, slots in bank_passes(size.words))
+    return MEMTEST_DRAIN + MARCH_CYCLES + HIT_BUFFER_CYCLES + banks
+
+
+def operation_words(size):
+    for checkerboard in (1, 0):
+        for direction, steps in MARCH:
+            addresses = range(512) if direction > 0 else range(511, -1, -1)
+            for address in addresses:
+                for write, value in steps:
+                    yield 2 << 14 | write << 13 | value << 12 | checkerboard << 11 | address
+    for p in (0, 1):
+        yield 1 << 14 | (1024 * p - 1) % 2048
+        n = 1024 * p
+        pair = True
+        while n < 1024 * p + 1024:
+            two = int(pair and n + 1 < 1024 * p + 1024)
+            yield 1 << 14 | two << 13 | n
+            n += 1 + two
+            pair = not pair
+    for vote, clear, slots in bank_passes(size.words):
+        for address in range(slots):
+            yield 3 << 14 | vote << 13 | clear << 12 | address
+
+
+@lru_cache(maxsize=None)
+def memtest_signature(banks):
+    signature = 0xFFFF
+    for word in operation_words(SIZES[banks]):
+        feedback = 0x1021 if signature & 0x8000 else 0
+        signature = (signature << 1 & 0xFFFF) ^ feedback ^ word
+    return signature
+
+
+def complement_outcome(options, macros):
+    # fail bits, first failing macro, its failing lanes and the phase of the first failure, with
+    # fault-free macros
+    lanes = LANE_MASKS[options >> 5 & 3]
+    if options >> 4 & 1:
+        chosen = list(range(macros))
+    else:
+        chosen = [options & 15] if (options & 15) < macros else []
+    if not lanes or not chosen:
+        return 0, 0, 0, 0
+    fail = sum(1 << index for index in chosen)
+    if not options >> 7 & 1:
+        return fail, min(chosen), lanes, MARCH_PHASE
+    # the hit buffer's first compare is the word that stays in the queue, counted to macro 3, and
+    # then words 0, 1 and 2 of macros 0, 1 and 2
+    buffered = [index for index in chosen if index < 4]
+    if buffered:
+        first = 3 if 3 in buffered else min(buffered)
+        return fail, first, lanes, HIT_BUFFER_PHASE
+    return fail, min(chosen), lanes, BANK_PHASE
+
+
+def result_words(banks, options, dropped):
+    fail, first, lanes, phase = complement_outcome(options, SIZES[banks].macros)
+    head = (RESULT_CODES[0] << 44 | fail << 28 | memtest_signature(banks) << 12 | first << 8
+            | int(fail != 0) << 7 | phase << 5)
+    return [head, RESULT_CODES[1] << 44 | min(dropped, DROP_LIMIT) << 28,
+            RESULT_CODES[2] << 44 | lanes << 12]
+
+
 def decode_output(word):
     kind = word >> 46
+    if kind == RESULT:
+        code = word >> 44
+        if code == RESULT_CODES[0]:
+            return dict(kind="result", code=code, fail=word >> 28 & 0xFFFF,
+                        signature=word >> 12 & 0xFFFF, first=word >> 8 & 15, failed=word >> 7 & 1,
+                        phase=word >> 5 & 3)
+        if code == RESULT_CODES[1]:
+            return dict(kind="result", code=code, dropped=word >> 28 & 0xFFFF)
+        return dict(kind="result", code=code, lanes=word >> 12 & 0xFFFFFFFF)
     if kind == 1:
         return dict(kind="candidate", tag=word >> 38 & 0xFF, slope=word >> 32 & 0x3F,
                     icpt=word >> 26 & 0x3F, beta=word >> 23 & 7,
@@ -169,6 +287,35 @@ class Record:
         self.link = link
         self.ring_drops = 0
         self.link_errors = (0, 0)
+
+
+class MemoryTest:
+    def __init__(self, cause, taken, options, dropped):
+        self.cause = cause
+        self.taken = taken
+        self.options = options
+        self.dropped = dropped
+        self.dropped_edges = []
+        self.idle = None
+        self.end = None
+        self.result = None
+        self.restart_end = None
+        self.stopped = None
+        self.words = []
+
+    def phase(self, edge):
+        if self.idle is None or edge < self.idle + MEMTEST_DRAIN:
+            return "drain"
+        if self.result is not None and edge > self.result + 2:
+            return "restart"
+        if edge >= self.end:
+            return "result"
+        offset = edge - self.idle - MEMTEST_DRAIN
+        if offset < MARCH_CYCLES:
+            return "march"
+        if offset < MARCH_CYCLES + HIT_BUFFER_CYCLES:
+            return "hit buffer"
+        return "banks"
 
 
 class Model:
@@ -203,11 +350,15 @@ class Model:
         self.in_reset = True
         self.reset_start = 0
         self.reset_rose = False
+        self.memtests = []
         self.clear_state()
+        self.restarting = None
 
     # state
 
-    def clear_state(self):
+    def clear_state(self, keep_config=False):
+        kept = (self.shadow, self.working) if keep_config else None
+        self.test = None
         self.epoch_count = None
         self.queues = [[], []]
         self.arrivals = [None, None]
@@ -238,6 +389,8 @@ class Model:
 
         self.memory = [[(0, (0,) * 8) for _ in range(self.size.words)]
                        for _ in range(self.size.banks)]
+        if kept:
+            self.shadow, self.working = kept
 
     def busy(self):
         return (any(self.queues) or any(a is not None for a in self.arrivals)
@@ -296,7 +449,20 @@ class Model:
                 if queue and queue[0].kind != EPOCH:
                     word = queue.pop(0)
                     records.append(Record(word.kind, word.word, word.edge, word.link))
+        starts = [index for index, record in enumerate(records) if is_start(record)]
+        if starts and self.test is None:
+            first = starts[0]
+            held = len(records) - first - 1 + len(q0) + len(q1)
+            self.begin_memtest(edge, records[first], held)
+            records = records[:first]
         self.record_reg = records
+
+        if self.test is not None:
+            self.arrivals = [None, None]
+            for word in links:
+                if word is not None:
+                    self.count_dropped(edge)
+            return
 
         for link in (0, 1):
             self.arrivals[link] = None
@@ -575,6 +741,58 @@ class Model:
         if accepted:
             self.order.append((edge, "cross", accepted))
 
+    # memory test
+
+    def begin_memtest(self, edge, record, held):
+        self.test = MemoryTest(record.cause, edge, record.word & 0xFF, held)
+        self.memtests.append(self.test)
+        self.queues = [[], []]
+
+    def count_dropped(self, edge):
+        test = self.test
+        if test.result is not None and edge > test.result - DROP_WINDOW_END:
+            raise TimingHazard(f"link word at edge {edge}, after the dropped-word window of the "
+                               f"test whose result is loaded at edge {test.result}")
+        test.dropped += 1
+        test.dropped_edges.append(edge)
+
+    def memtest_step(self, edge):
+        test = self.test
+        if test.idle is None:
+            if edge < test.cause + SEQUENCER_DELAY:
+                return
+            drained = not self.ring and not self.record_reg and not self.change_pending
+            if drained and edge >= self.next_free:
+                test.idle = edge
+                test.end = edge + memtest_cycles(self.size)
+                test.result = test.end + COMPARES_IN_FLIGHT + RESULT_PATH
+            return
+        if edge >= test.idle + MEMTEST_DRAIN and (self.pushes or self.order):
+            raise TimingHazard(f"peak finder still busy at edge {edge}, after the fixed drain")
+        if edge < test.result:
+            return
+        test.words = result_words(self.size.banks, test.options, test.dropped)
+        for offset, word in enumerate(test.words):
+            self.emit(edge + offset, word, (test.cause, -2), "result")
+        # the restart's first low sample is three edges after the first result word, and it loads
+        # the working registers from the shadow ones
+        self.clear_state(keep_config=True)
+        self.working = dict(self.shadow)
+        self.in_reset = True
+        self.reset_start = edge + 3
+        self.reset_rose = False
+        self.restarting = test
+        test.restart_end = self.reset_start + self.size.min_reset
+
+    def memtest_next(self, edge, events, index):
+        test = self.test
+        if test.idle is None:
+            return edge + 1
+        marks = [mark for mark in (test.idle + MEMTEST_DRAIN, test.result) if mark > edge]
+        if index < len(events):
+            marks.append(events[index][0])
+        return max(edge + 1, min(marks))
+
     # reset
 
     def start_reset(self, edge):
@@ -587,10 +805,18 @@ class Model:
                 if edge <= out.edge < silent or near[0] <= out.edge < near[1]:
                     raise TimingHazard(f"output at edge {out.edge} beside reset at {edge}")
         self.outputs = [out for out in self.outputs if out.edge < silent]
+        # a reset beside the result words would send some of them
+        test = self.test
+        if self.guard and test is not None and test.result is not None and edge >= test.result - 10:
+            raise TimingHazard(f"reset at edge {edge} beside the result words at {test.result}")
+        stopped = self.test or self.restarting
+        if stopped is not None:
+            stopped.stopped = (edge, stopped.phase(edge))
         self.in_reset = True
         self.reset_start = edge
         self.reset_rose = False
         self.clear_state()
+        self.restarting = None
 
     # main loop
 
@@ -603,15 +829,16 @@ class Model:
         index = 0
         level = 0
         edge = 0
-        while edge < end or self.busy():
+        while edge < end or self.busy() or self.test is not None:
             if index < len(events) and events[index][0] == edge:
                 _, level, sync, v0, d0, v1, d1 = events[index]
                 index += 1
             else:
                 sync, v0, v1, d0, d1 = 0, 0, 0, 0, 0
 
+            # rst_n during the restart resets the configuration too
             if not level:
-                if not self.in_reset:
+                if not self.in_reset or self.restarting is not None:
                     self.start_reset(edge)
                 elif self.reset_rose:
                     self.reset_start = edge
@@ -619,6 +846,7 @@ class Model:
             elif self.in_reset:
                 if edge >= self.reset_start + self.size.min_reset:
                     self.in_reset = False
+                    self.restarting = None
                     self.window_configs.append(dict(self.working))
                 else:
                     self.reset_rose = True
@@ -630,7 +858,14 @@ class Model:
             self.peak_step(edge)
             self.vote_step(edge)
             self.link_step(edge, sync, (d0 if v0 else None, d1 if v1 else None))
-            edge = self.next_edge(edge, events, index) if not self.busy() else edge + 1
+            if self.test is not None:
+                self.memtest_step(edge)
+            if self.busy():
+                edge += 1
+            elif self.test is not None:
+                edge = self.memtest_next(edge, events, index)
+            else:
+                edge = self.next_edge(edge, events, index)
         self.outputs.sort(key=lambda out: out.edge)
         edges = [out.edge for out in self.outputs]
         if len(set(edges)) != len(edges):

@@ -44,6 +44,9 @@ module htt8_tb;
   logic [127:0] expected [EXPECT_WORDS];
 
   string test_name = "";
+  string folder = "";
+  string continuation = "";
+  logic continued = 1'b0;
   string revision = "base";
   real period_ns = 8.3167;
 
@@ -114,23 +117,13 @@ module htt8_tb;
     $fclose(handle);
   endtask
 
-  task automatic load_vectors();
-    string folder;
+  task automatic read_pair(input string stem);
     int index;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      stop("no +test=NAME");
-    end
-    void'($value$plusargs("revision=%s", revision));
-    case (revision)
-      "base": folder = "tests/cases/htt8/";
-      "respin": folder = "tests/cases/htt8/respin/";
-      default: stop({"unknown revision ", revision});
-    endcase
-    need_file({folder, test_name, ".stim.hex"});
-    need_file({folder, test_name, ".exp.hex"});
-    $readmemh({folder, test_name, ".stim.hex"}, stimulus);
-    $readmemh({folder, test_name, ".exp.hex"}, expected);
+    need_file({folder, stem, ".stim.hex"});
+    need_file({folder, stem, ".exp.hex"});
+    $readmemh({folder, stem, ".stim.hex"}, stimulus);
+    $readmemh({folder, stem, ".exp.hex"}, expected);
 
     index = 0;
     while (index < STIM_WORDS && stimulus[index][95:72] !== LAST_ENTRY) begin
@@ -145,9 +138,6 @@ module htt8_tb;
     end
     if (index == STIM_WORDS) begin
       stop("stimulus has no last entry");
-    end
-    if (stimulus[0][95:72] !== 24'd0 || stimulus[0][71] !== 1'b0) begin
-      stop("stimulus must hold rst_n low from cycle 0");
     end
 
     if (kind(0) !== 4'h1) begin
@@ -167,7 +157,42 @@ module htt8_tb;
       stop("expected file has no last entry");
     end
     $display("run %s, revision %s: stimulus to cycle %0d, %0d expected entries, period %0.4f ns",
-             test_name, revision, last_stimulus, index - 1, period_ns);
+             stem, revision, last_stimulus, index - 1, period_ns);
+  endtask
+
+  task automatic load_vectors();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      stop("no +test=NAME");
+    end
+    void'($value$plusargs("revision=%s", revision));
+    void'($value$plusargs("append=%s", continuation));
+    case (revision)
+      "base": folder = "tests/cases/htt8/";
+      "respin": folder = "tests/cases/htt8/respin/";
+      default: stop({"unknown revision ", revision});
+    endcase
+    read_pair(test_name);
+    if (stimulus[0][95:72] !== 24'd0 || stimulus[0][71] !== 1'b0) begin
+      stop("stimulus must hold rst_n low from cycle 0");
+    end
+  endtask
+
+  // +append=NAME goes on from TEST.NAME.stim.hex and TEST.NAME.exp.hex once the run's own words
+  // are done. Their cycles follow the run's, and the design is not reset in between.
+
+  task automatic continue_run();
+    read_pair({test_name, ".", continuation});
+    if (int'(stimulus[0][95:72]) <= edge_count) begin
+      stop($sformatf("continuation starts at cycle %0d, not after edge %0d", stimulus[0][95:72],
+                     edge_count));
+    end
+    if (print_latency || print_rate) begin
+      stop("continuation asks for a figure");
+    end
+    continued = 1'b1;
+    next_entry = 0;
+    next_word = 1;
+    finished_at = -1;
   endtask
 
   // stimulus, applied at the falling edge ahead of the rising edge that samples it
@@ -252,9 +277,37 @@ module htt8_tb;
       if (word[5:0] != 6'd0) begin
         complain($sformatf("status word %012h has bits 5:0 set", word));
       end
+    end else if (word[47:46] == 2'b11) begin
+      check_result(word);
     end else begin
       complain($sformatf("word %012h of type %0d", word, word[47:46]));
     end
+  endtask
+
+  // result words of the memory test, which counts twelve macros
+  task automatic check_result(input logic [47:0] word);
+    case (word[45:44])
+      2'b00: begin
+        if (word[4:0] != 5'd0 || word[43:40] != 4'd0 || word[11:8] > 4'd11) begin
+          complain($sformatf("result word %012h sets a bit that must be 0", word));
+        end else if (word[7] != (word[39:28] != 12'd0) || word[7] != (word[6:5] != 2'b00)) begin
+          complain($sformatf("result word %012h: failed flag against fail bits or phase", word));
+        end else if (word[7] ? !word[6'd28 + 6'(word[11:8])] : word[11:8] != 4'd0) begin
+          complain($sformatf("result word %012h: first failing macro without its fail bit", word));
+        end
+      end
+      2'b01: begin
+        if (word[27:0] != 28'd0) begin
+          complain($sformatf("result word %012h sets a bit that must be 0", word));
+        end
+      end
+      2'b10: begin
+        if (word[11:0] != 12'd0) begin
+          complain($sformatf("result word %012h sets a bit that must be 0", word));
+        end
+      end
+      default: complain($sformatf("result word %012h has code 4'b1111", word));
+    endcase
   endtask
 
   task automatic check_word(input logic [47:0] word);
@@ -368,6 +421,12 @@ module htt8_tb;
     end
     if (print_rate) begin
       report_rate();
+    end
+    if (continuation != "" && !continued) begin
+      print_latency = 1'b0;
+      print_rate = 1'b0;
+      continue_run();
+      return;
     end
     $display("BENCH PASS");
     $finish(0);

@@ -44,6 +44,9 @@ module htt_tb;
 
   string test = "";
   string revision = "base";
+  string folder = "";
+  string append = "";
+  logic appended = 1'b0;
   real period_ns = 8.3167;
   int cycle = -1;
   int stim_index = 0;
@@ -104,26 +107,14 @@ module htt_tb;
     end
   endtask
 
-  task automatic setup();
-    string folder;
+  task automatic read_files(input string stem);
     string stim_file;
     string expect_file;
     logic ok;
     int index;
 
-    if (!$value$plusargs("test=%s", test)) begin
-      fail_now("no +test=NAME given");
-    end
-    void'($value$plusargs("revision=%s", revision));
-    if (revision == "base") begin
-      folder = "tests/cases/";
-    end else if (revision == "respin") begin
-      folder = "tests/cases/respin/";
-    end else begin
-      fail_now({"unknown revision ", revision});
-    end
-    stim_file = {folder, test, ".stim.hex"};
-    expect_file = {folder, test, ".exp.hex"};
+    stim_file = {folder, stem, ".stim.hex"};
+    expect_file = {folder, stem, ".exp.hex"};
     file_exists(stim_file, ok);
     if (!ok) begin
       fail_now({"cannot read ", stim_file});
@@ -143,9 +134,6 @@ module htt_tb;
     if (index == STIM_DEPTH) begin
       fail_now("stimulus has no end entry");
     end
-    if (stim[0][95:72] !== 24'd0 || stim[0][71] !== 1'b0) begin
-      fail_now("stimulus does not hold rst_n low from cycle 0");
-    end
 
     if (kind_of(0) !== 4'h1) begin
       fail_now("expected file has no header");
@@ -163,8 +151,47 @@ module htt_tb;
     if (index == EXPECT_DEPTH) begin
       fail_now("expected file has no end entry");
     end
+  endtask
+
+  task automatic setup();
+    if (!$value$plusargs("test=%s", test)) begin
+      fail_now("no +test=NAME given");
+    end
+    void'($value$plusargs("revision=%s", revision));
+    void'($value$plusargs("append=%s", append));
+    if (revision == "base") begin
+      folder = "tests/cases/";
+    end else if (revision == "respin") begin
+      folder = "tests/cases/respin/";
+    end else begin
+      fail_now({"unknown revision ", revision});
+    end
+    read_files(test);
+    if (stim[0][95:72] !== 24'd0 || stim[0][71] !== 1'b0) begin
+      fail_now("stimulus does not hold rst_n low from cycle 0");
+    end
     $display("run %s, revision %s: stimulus to cycle %0d, period %0.4f ns", test, revision, stim_last,
              period_ns);
+  endtask
+
+  // +append=NAME continues the run from TEST.NAME.stim.hex and TEST.NAME.exp.hex once its own
+  // words are done. Their cycles follow the run's, and the design is not reset in between.
+
+  task automatic continue_run();
+    read_files({test, ".", append});
+    if (int'(stim[0][95:72]) <= cycle) begin
+      fail_now($sformatf("continuation starts at cycle %0d, not after cycle %0d", stim[0][95:72],
+                         cycle));
+    end
+    if (latency_figure || throughput_figure) begin
+      fail_now("continuation asks for a figure");
+    end
+    appended = 1'b1;
+    stim_index = 0;
+    expect_index = 1;
+    done_at = -1;
+    $display("run %s continued from %s.%s: stimulus from cycle %0d to %0d", test, test, append,
+             stim[0][95:72], stim_last);
   endtask
 
   // stimulus, applied half a cycle ahead of the edge that samples it
@@ -304,6 +331,12 @@ module htt_tb;
       end
       mhits = real'(hits) / (real'(throughput_end - first_hit) * period_ns * 1.0e-3);
       $display("FIGURE throughput_mhits %0.2f", mhits);
+      throughput_figure = 1'b0;
+    end
+    latency_figure = 1'b0;
+    if (append != "" && !appended) begin
+      continue_run();
+      return;
     end
     $display("BENCH PASS");
     $finish(0);

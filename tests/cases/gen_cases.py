@@ -2197,6 +2197,396 @@ def run_tot():
     return write_run("tot_base", stim, check=check, model_revision="base")
 
 
+# memory test
+
+# The dropped count takes link words up to 12 edges before the first result word, whose edge the
+# model knows only to within a few cycles once words ahead of the start word drain. Links therefore
+# carry words during a test only in the first MEMTEST_TRAFFIC cycles after its start word, and stay
+# quiet from then until MEMTEST_QUIET cycles after the model's end of the restart, so that the
+# count is exact and the words after the restart are taken whatever those edges are in the RTL
+MEMTEST_TRAFFIC = 3000
+MEMTEST_QUIET = 1000
+# the testbench ends a run 300 cycles after its last word, before a continuation may start
+APPEND_GAP = 1000
+APPEND_SUFFIX = "mem"
+
+MEMTEST_SETTING = [(THRESHOLD, 2), (BETA_TOL, 300), (GAIN, 4), (OFFSET, 0)]
+RESET_SETTING = [(THRESHOLD, 3), (BETA_TOL, 200), (GAIN, 5), (OFFSET, 16)]
+STOP_PHASES = ["drain", "march", "hit buffer", "banks", "restart"]
+# a start word with the complement off: bit 4 or an index alone complements nothing
+PASS_OPTIONS = [0x00, 0x15, 0x0F]
+
+
+class Continued:
+    # a stimulus whose events follow those of a released run, which the model runs first
+    def __init__(self, stim, before=(), begin=0, model_revision=None):
+        self.stim = stim
+        self.before = list(before)
+        self.begin = begin
+        self.revision = model_revision or revision
+
+    def events(self):
+        return self.before + [event for event in self.stim.events() if event[0] >= self.begin]
+
+    def probe(self):
+        model = hm.Model(guard=False, revision=self.revision, banks=size.banks)
+        model.run(self.events())
+        return model
+
+
+def voting(regs, slope, position, layers, rng):
+    # beta bin 3, whose DELAY registers no run ahead of a continuation changes, and a TOT at or
+    # above the respin's cut
+    hits = track(regs, slope, position, 3, layers, rng)
+    return [hit | 2 if hit & 0xFF < hm.TOT_CUT else hit for hit in hits]
+
+
+def dropped_words(rng, count):
+    # words of every type, a second start word and a THRESHOLD write among them
+    makers = [lambda: noise(rng, 1)[0], lambda: config_word(THRESHOLD, 7),
+              lambda: hm.start_word(0x70), lambda: bad_word(rng.below(1 << 30)),
+              lambda: epoch_word(rng.below(1 << 16)),
+              lambda: config_word(hm.MEMTEST_ADDRESS, 0x0A5)]
+    return [makers[index % len(makers)]() for index in range(count)]
+
+
+def during_test(stim, rng, start, count):
+    # dropped words on both links and a sync pulse, all before the quiet part of the test
+    stim.sync(start + 600)
+    placed, cycle = stream(stim, start + 200, dropped_words(rng, count))
+    assert cycle < start + MEMTEST_TRAFFIC
+    return len(placed)
+
+
+def latest_test(run):
+    return run.probe().memtests[-1]
+
+
+def resume(test):
+    return test.restart_end + MEMTEST_QUIET
+
+
+def kept_windows(stim, rng, cycle, regs):
+    # a track in window 0, which runs on the shadow registers kept over the restart, and one in
+    # window 1
+    for hit in voting(regs, 25, 600, range(8), rng):
+        cycle = stim.place(cycle, 0, hit) + 9
+    sync = cycle + 40
+    stim.boundary(sync)
+    cycle = sync + 30
+    for hit in voting(regs, 15, 420, range(8), rng):
+        cycle = stim.place(cycle, 1, hit) + 9
+    return sync
+
+
+def check_quiet(run, model):
+    cycles = sorted(cycle for cycle, _ in run.stim.words)
+    for test in model.memtests:
+        if test.stopped is not None:
+            continue
+        late = [cycle for cycle in cycles if test.taken + MEMTEST_TRAFFIC <= cycle < resume(test)]
+        assert not late, (test.cause, late[:4])
+
+
+def memtest_part(run, begin, rng):
+    stim = run.stim
+    working = hm.default_registers()
+    working.update(MEMTEST_SETTING)
+    counts = []
+
+    configure(stim, begin, MEMTEST_SETTING)
+    sync = begin + 100
+    stim.boundary(sync)
+    cycle = sync + 30
+    for hit in voting(working, 20, 500, range(8), rng):
+        cycle = stim.place(cycle, 0, hit) + 9
+    # shadow writes that no marker copies before the start; window 0 after the restart runs on them
+    shadow = dict(working)
+    shadow.update([(BETA_TOL, 64), (GAIN, 6)])
+    stim.put(cycle + 10, 1, config_word(BETA_TOL, 64))
+
+    # test 1: the start word on link 1 closes a burst whose track waits in the ring behind silent
+    # hits and a word to 0x20 with another key, and link 0's GAIN write of that cycle is merged
+    words = silent(rng, 24) + voting(working, 33, 300, range(8), rng)
+    words.append(config_word(hm.MEMTEST_ADDRESS, 0x0A5))
+    _, cycle = stream(stim, cycle + 40, words)
+    stim.put(cycle, 0, config_word(GAIN, 6))
+    start = stim.put(cycle, 1, hm.start_word(PASS_OPTIONS[0]))
+    counts.append(during_test(stim, rng, start, 30))
+    cycle = resume(latest_test(run))
+    working = shadow
+    sync = kept_windows(stim, rng, cycle, working)
+
+    # test 2: the start word right behind link 0's epoch word, with link 1's hits merged ahead of
+    # the marker and its GAIN write merged beside the start word and dropped
+    sync += 512
+    stim.sync(sync)
+    number = stim.next_epoch
+    stim.next_epoch += 1
+    ahead = voting(working, 28, 700, range(8), rng)
+    assert len(ahead) == 8
+    cycle = sync - 60
+    for hit in ahead[:3]:
+        cycle = stim.place(cycle, 1, hit) + 9
+    epoch = sync + 4
+    stim.put(epoch, 0, epoch_word(number))
+    start = stim.put(epoch + 1, 0, hm.start_word(PASS_OPTIONS[1], 0x2AA))
+    for index, hit in enumerate(ahead[3:8]):
+        stim.put(epoch + index, 1, hit)
+    stim.put(epoch + 5, 1, epoch_word(number))
+    stim.put(epoch + 6, 1, config_word(GAIN, 9))
+    stim.put(epoch + 7, 1, hit_word(2, 40, 1536, 0x33))
+    counts.append(2 + during_test(stim, rng, start, 40))
+    cycle = resume(latest_test(run))
+    sync = kept_windows(stim, rng, cycle, working)
+
+    # test 3: the start word on link 1 while link 0's epoch word waits at its head with three words
+    # behind it, so no marker is formed; one more arrives as the start word is merged
+    sync += 512
+    stim.sync(sync)
+    number = stim.next_epoch
+    stim.next_epoch += 1
+    epoch = sync + 4
+    stim.put(epoch, 0, epoch_word(number))
+    behind = voting(working, 36, 200, range(4), rng)
+    assert len(behind) == 4
+    for index, hit in enumerate(behind):
+        stim.put(epoch + 1 + index, 0, hit)
+    ahead = voting(working, 10, 820, range(6), rng)
+    cycle = sync - 60
+    for hit in ahead[:3]:
+        cycle = stim.place(cycle, 1, hit) + 9
+    for index, hit in enumerate(ahead[3:6]):
+        stim.put(epoch + index, 1, hit)
+    start = stim.put(epoch + 3, 1, hm.start_word(PASS_OPTIONS[2]))
+    counts.append(5 + during_test(stim, rng, start, 50))
+    cycle = resume(latest_test(run))
+    sync = kept_windows(stim, rng, cycle, working)
+    stim.boundary(sync + 512)
+
+    def check(model):
+        check_quiet(run, model)
+        tests = model.memtests
+        dropped = [test.dropped for test in tests]
+        assert dropped == counts, (dropped, counts)
+        for test in tests:
+            assert test.stopped is None and test.words, test.cause
+            fields = hm.decode_output(test.words[0])
+            assert not fields["fail"] and not fields["failed"] and not fields["phase"], test.cause
+            assert fields["signature"] == hm.memtest_signature(size.banks)
+        # candidates before each test and after each restart
+        for test in tests:
+            assert any(out.kind == "candidate" and test.taken < out.edge < test.idle
+                       for out in model.outputs), test.cause
+            assert any(out.kind == "candidate" and out.edge > test.restart_end
+                       for out in model.outputs), test.cause
+
+    return check
+
+
+def memoptions_part(run, begin, rng):
+    stim = run.stim
+    macros = size.macros
+    # every collar on all lanes, single collars on even, odd and all lanes, then in the functional
+    # phase only every collar, a bank's collar and a hit buffer macro
+    options = [0x70, 0x20 | 6, 0x40 | 3, 0x60 | (macros - 1), 0xF0, 0xA0 | 9, 0xC0 | 1]
+    working = hm.default_registers()
+    working.update(RESET_SETTING)
+    counts = []
+
+    configure(stim, begin, RESET_SETTING)
+    sync = begin + 100
+    stim.boundary(sync)
+    cycle = sync + 30
+
+    # complement options, each test on its own, with the configuration kept over the restarts
+    for index, value in enumerate(options):
+        start = stim.put(cycle, index & 1, hm.start_word(value, rng.below(1024)))
+        counts.append(during_test(stim, rng, start, 10 + index))
+        cycle = resume(latest_test(run))
+        for hit in voting(working, 12 + 6 * index, 300 + 100 * index, range(8), rng):
+            cycle = stim.place(cycle, index & 1, hit) + 9
+        sync = cycle + 40
+        stim.boundary(sync)
+        cycle = sync + 30
+
+    # a reset by rst_n in each phase, ahead of which the setting is written again
+    stopped = []
+    defaults = hm.default_registers()
+    for phase in STOP_PHASES:
+        configure(stim, cycle, RESET_SETTING)
+        sync = max(sync + 512, cycle + 60)
+        stim.boundary(sync)
+        cycle = sync + 30
+        if phase == "drain":
+            # silent hits keep the ring draining for about 1,600 cycles
+            _, cycle = stream(stim, cycle, silent(rng, 400))
+        start = stim.put(cycle, 0, hm.start_word(0x70, rng.below(1024)))
+        stim.put(cycle, 1, silent(rng, 1)[0])
+        test = latest_test(run)
+        if phase == "drain":
+            low = start + 400
+        elif phase == "march":
+            low = test.idle + hm.MEMTEST_DRAIN + 2000
+        elif phase == "hit buffer":
+            low = test.idle + hm.MEMTEST_DRAIN + hm.MARCH_CYCLES + hm.HIT_BUFFER_CYCLES // 2
+        elif phase == "banks":
+            low = (test.end + test.idle + hm.MEMTEST_DRAIN + hm.MARCH_CYCLES
+                   + hm.HIT_BUFFER_CYCLES) // 2
+        else:
+            low = test.result + 3 + size.min_reset // 2
+        stim.reset(low, size.min_reset)
+        stopped.append(start)
+        cycle = low + size.min_reset + 20
+        # the defaults hold in window 0 and after the first marker
+        for hit in voting(defaults, 30, 520, range(8), rng):
+            cycle = stim.place(cycle, 1, hit) + 9
+        sync = cycle + 40
+        stim.boundary(sync)
+        cycle = sync + 30
+        for hit in voting(defaults, 22, 380, range(8), rng):
+            cycle = stim.place(cycle, 0, hit) + 9
+
+    # a normal test after them
+    sync = max(sync + 512, cycle + 60)
+    stim.boundary(sync)
+    start = stim.put(sync + 60, 1, hm.start_word(0))
+    counts.append(during_test(stim, rng, start, 20))
+    cycle = resume(latest_test(run))
+    for hit in voting(defaults, 40, 250, range(8), rng):
+        cycle = stim.place(cycle, 0, hit) + 9
+    stim.boundary(cycle + 40)
+    stim.boundary(cycle + 552)
+
+    def check(model):
+        check_quiet(run, model)
+        finished = [test for test in model.memtests if test.words]
+        halted = [test for test in model.memtests if test.stopped is not None]
+        assert [test.cause for test in halted] == stopped, [test.cause for test in halted]
+        assert [test.stopped[1] for test in halted] == STOP_PHASES, [t.stopped for t in halted]
+        # the start word of each stopped test drops link 1's word of its cycle
+        want = counts[:len(options)] + [1] + counts[len(options):]
+        assert [test.dropped for test in finished] == want, [test.dropped for test in finished]
+        seen_fail = 0
+        seen_lanes = 0
+        firsts = []
+        for test in finished:
+            head, _, tail = (hm.decode_output(word) for word in test.words)
+            seen_fail |= head["fail"]
+            seen_lanes |= tail["lanes"]
+            firsts.append((head["first"], head["phase"]))
+            assert head["signature"] == hm.memtest_signature(size.banks)
+        assert seen_fail == (1 << macros) - 1 and seen_lanes == 0xFFFFFFFF, (seen_fail, seen_lanes)
+        march, buffer, banks = hm.MARCH_PHASE, hm.HIT_BUFFER_PHASE, hm.BANK_PHASE
+        assert firsts == [(0, march), (6, march), (3, march), (macros - 1, march), (3, buffer),
+                          (9, banks), (1, buffer), (0, march), (0, 0)], firsts
+
+    return check
+
+
+def run_memtest():
+    stim = Stimulus()
+    stim.power_up()
+    run = Continued(stim)
+    check = memtest_part(run, origin + 330, Random(167))
+    return write_run("memtest", stim, check=check)
+
+
+def run_memoptions():
+    stim = Stimulus()
+    stim.power_up()
+    run = Continued(stim)
+    check = memoptions_part(run, origin + 330, Random(173))
+    return write_run("memoptions", stim, check=check)
+
+
+# the respin's runs that a memory test continues, by the part that each one takes
+APPENDED = {"adjacent": memtest_part, "tot": memoptions_part}
+
+
+def read_stimulus(path):
+    events = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("//"):
+                continue
+            cycle = int(line[:6], 16)
+            if cycle == END_CYCLE:
+                break
+            flags = int(line[6:8], 16) >> 4
+            events.append((cycle, flags >> 3 & 1, flags >> 2 & 1, flags >> 1 & 1,
+                           int(line[8:16], 16), flags & 1, int(line[16:24], 16)))
+    return events
+
+
+def read_expected(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("//"):
+                continue
+            value = int(line, 16)
+            if value >> 124 == 0x2:
+                words.append(value >> 72 & (1 << 48) - 1)
+    return words
+
+
+def write_appended(name):
+    folder = os.path.join(output_root, BANK_FOLDERS[size.banks], REVISION_FOLDERS[revision])
+    before = read_stimulus(os.path.join(folder, f"{name}.stim.hex"))
+    released = read_expected(os.path.join(folder, f"{name}.exp.hex"))
+    probe = hm.Model(revision=revision, banks=size.banks)
+    probe.run(before)
+    assert [out.word for out in probe.outputs] == released, name
+    last = max([before[-1][0]] + [out.edge for out in probe.outputs])
+    begin = (last + APPEND_GAP + 99) // 100 * 100
+
+    stim = Stimulus()
+    numbers = [word & 0xFFFF for event in before for word, valid in ((event[4], event[3]),
+               (event[6], event[5])) if valid and word >> 30 == hm.EPOCH]
+    stim.next_epoch = numbers[-1] + 1
+    run = Continued(stim, before, begin)
+    check = APPENDED[name](run, begin, Random(179 + len(name)))
+    events = run.events()
+    models = hm.run_variants(events, revision=revision, banks=size.banks)
+    nominal = models[0]
+    check(nominal)
+    outputs = nominal.outputs
+    assert [out.word for out in outputs[:len(released)]] == released, name
+    ranges = status_ranges(models)
+    added = events[len(before):]
+
+    generator = f"{GENERATOR} --banks {size.banks} --revision {revision}"
+    if size.banks == hm.NUM_BANKS:
+        generator = f"{GENERATOR} --revision {revision}"
+    last_event = added[-1][0]
+    last_output = max(o.edge for model in models for o in model.outputs)
+    drain = last_output - last_event + 2000
+    lines = [f"// generated by {generator}", entry(0x1, (drain & 0xFFFFFF) << 96)]
+    for index in range(len(released), len(outputs)):
+        out = outputs[index]
+        lines.append(entry(0x2, out.word << 72 | (out.cause & 0xFFFFFF) << 48))
+        for lsb in STATUS_FIELDS.values():
+            rule = ranges.get((index, lsb))
+            if rule is not None:
+                low, high = rule
+                lines.append(entry(0x3, lsb << 66 | low << 58 | high << 50))
+    lines.append(entry(0xF, 0))
+    expected = lines
+
+    lines = [f"// generated by {generator}"]
+    for cycle, level, sync, v0, d0, v1, d1 in added:
+        flags = (level << 3 | sync << 2 | v0 << 1 | v1) << 4
+        lines.append(f"{cycle:06x}{flags:02x}{d0:08x}{d1:08x}")
+    lines.append(f"{END_CYCLE:06x}{0:018x}")
+    write(f"{name}.{APPEND_SUFFIX}.stim.hex", lines)
+    write(f"{name}.{APPEND_SUFFIX}.exp.hex", expected)
+    words = len(outputs) - len(released)
+    print(f"{name}.{APPEND_SUFFIX}: from cycle {begin}, {len(added)} events, {words} words, "
+          f"{len(nominal.memtests)} memory tests, last edge {last_output}")
+    return nominal
+
+
 RUNS = {
     "latency": run_latency,
     "beyond": run_beyond,
@@ -2216,6 +2606,12 @@ RESPIN_RUNS = {
     "tot": run_tot,
 }
 
+# the memory test's runs of the base; the respin takes them as continuations of two of its runs
+MEMORY_RUNS = {
+    "memtest": run_memtest,
+    "memoptions": run_memoptions,
+}
+
 
 def main(arguments):
     global revision, size, origin, output_root
@@ -2232,6 +2628,10 @@ def main(arguments):
     runs = dict(RUNS)
     if revision == "respin":
         runs.update(RESPIN_RUNS)
+        for name in APPENDED:
+            runs[f"{name}.{APPEND_SUFFIX}"] = lambda name=name: write_appended(name)
+    else:
+        runs.update(MEMORY_RUNS)
     for name in options.runs or runs:
         if name not in runs:
             parser.error(f"no run {name} in revision {revision}")
