@@ -1051,6 +1051,264 @@ eight banks, Accumulator bank), and the assertion
 ``a_no_vote_in_flight`` checks in every run that no vote meets a slot
 in flight to its word.
 
+Memory test
+-----------
+
+The memory test of release 1.5 (specification, section Memory test, and
+the interface specification, section Memory test) is checked at the
+ports like the rest of the block. Two runs of each base testbench,
+``memtest`` and ``memoptions``, start it from the links and compare the
+candidates, status words and result words with the reference model. The
+respin's testbenches run the same cases as continuations of two of their
+runs. No run looks inside the design, and the macros are the kit's
+fault-free models, so a chosen complement option is what makes a collar
+fail.
+
+Model
+~~~~~
+
+The model recognizes the start word among the records that the link
+receiver merges in a cycle, in stream order, so a hit or configuration
+word of link 0 merged in the same cycle goes on and an epoch word at
+link 0's head stays in its queue. From the merge edge on, the model
+counts the word merged behind the start word, every word left in the
+skew queues and every word sampled from either link, and it ignores sync
+pulses. The words merged ahead of the start word drain through the ring,
+the vote generator and the peak finder as usual.
+
+The sequencer's timeline follows the test time table of the
+specification. Its first drain cycle is four edges after the start
+word's sample, or the first edge after that with the record registers,
+ring and output queue empty and the vote generator idle. The first
+result word is loaded 15,828 edges later in ``htt`` and 18,652 in
+``htt8`` (64, 10,256, 3,419 and the bank phase's 2,080 or 4,904 cycles,
+then 9 more), which is 15,832 and 18,656 edges after the start word's
+sample for a block that is empty at the start, so that the last result
+word is loaded at 15,834 and 18,658 as the specification states. The dropped-word window
+ends 12 edges before that load. The restart's first low sample follows
+three edges after it, and the model then clears the block as a reset
+does, keeps the shadow registers and loads the working registers from
+them. A low ``rst_n`` during the test or the restart ends the test with
+no result, and the configuration returns to its defaults.
+
+The signature is computed from the operation words of the
+specification's table over the sequencer's operations: March C- in the
+checkerboard and then the solid background over word addresses 0 to
+511, the 684 load cycles of each hit buffer pass, and every bank slot.
+It is 16'h755E in ``htt`` and 16'h21DD in ``htt8``, as the
+specification states. With fault-free macros a chosen collar fails every
+compare of the chosen phases, so the result follows from the options
+alone.
+
+.. list-table:: Result of a test with fault-free macros
+   :header-rows: 1
+
+   * - options
+     - fail bits
+     - first failing macro
+     - phase
+     - lanes
+   * - lanes 00, or no collar chosen
+     - 0
+     - 0
+     - 00
+     - 0
+   * - bit 7 clear
+     - the chosen collars
+     - the lowest chosen
+     - 01 (March)
+     - the chosen lanes
+   * - bit 7 set, a hit buffer macro chosen
+     - the chosen collars
+     - 3 if chosen, else the lowest chosen of 0 to 2
+     - 10 (hit buffer)
+     - the chosen lanes
+   * - bit 7 set, bank collars only
+     - the chosen collars
+     - the lowest chosen
+     - 11 (banks)
+     - the chosen lanes
+
+With bit 7 set, the first compare of the hit buffer phase is the word
+that stays in the output queue, which counts for macro 3, and then words
+0, 1 and 2 of macros 0, 1 and 2.
+
+Dropped words
+~~~~~~~~~~~~~
+
+The end of the dropped-word window depends on the edge of the first
+result word, which the model knows only to within a few cycles when
+words ahead of the start word drain. The generator therefore places
+words during a test only in the first 3,000 cycles after its start word
+and keeps both links quiet from then until 1,000 cycles after the
+model's end of the restart. The count is then exact, and the words after
+the restart are taken whatever those edges are in the RTL. The generator
+checks the rule on every finished test and compares the model's count
+with the number of words it placed. The words of a test are of every
+kind: hits, ``THRESHOLD`` writes of 7, a second start word with
+complement options, type-11 words, epoch words with any number and
+words to 0x20 with another key, with a sync pulse among them.
+
+Runs
+~~~~
+
+``tests/cases/gen_cases.py`` writes both runs for the base (``python3
+tests/cases/gen_cases.py memtest memoptions``, with ``--banks 8`` into
+``tests/cases/htt8/``). They are the eleventh and twelfth runs of
+``design.json`` and ``design8.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it checks
+     - rule
+   * - memtest
+     - Three tests with a pass result and the exact signature. The first
+       start word comes on link 1 at the end of a burst whose 24 silent
+       hits, track and word to 0x20 with another key still wait in the
+       ring, so the track's candidates are sent during the drain. Link
+       0's ``GAIN`` write of the same cycle is merged and written. The
+       second start word follows link 0's epoch word, so it is merged
+       after the marker and the status word of the closed window is
+       sent, and link 1's ``GAIN`` write merged beside it is dropped and
+       counted. The third comes on link 1 while link 0's epoch word
+       waits at its head with three hits behind it, which are counted,
+       and no marker is formed. After each restart, a track in window 0
+       and one in window 1 vote with the last configuration written
+       before the start word, which was partly in the shadow registers
+       only. Dropped counts 30, 42 and 55.
+     - Specification, section Memory test (Start, Signature and
+       result). Interface rows on start words, on two configuration
+       words in one cycle and on words during the test
+   * - memoptions
+     - Seven tests with complement options, each followed by a track
+       in window 0 on the kept configuration: every collar on all lanes
+       (0x70), collar 6 on even lanes (0x26), collar 3 on odd lanes
+       (0x43), the last bank's collar on all lanes (0x6F, at 8 banks
+       0x6B), and in the functional phase only every collar on all lanes
+       (0xF0), collar 9 on even lanes (0xA9) and collar 1 on odd lanes
+       (0xC1). Every fail bit and every lane is set in some result, and
+       every phase code is seen. Then a reset by ``rst_n`` in each phase,
+       each after ``THRESHOLD`` 3, ``BETA_TOL`` 200, ``GAIN`` 5 and
+       ``OFFSET`` 16 have been written and copied: 400 cycles into the
+       drain of 400 silent hits, 2,000 cycles into the March phase, in
+       the middle of the hit buffer phase and of the bank phase, and in
+       the middle of the restart, after the result words. Tracks in
+       windows 0 and 1 after each reset vote with the defaults, and no
+       result word comes from the four tests stopped before their
+       results. Last, a normal test with a pass result.
+     - Specification, section Memory test (Test bus and collars,
+       Signature and result). Interface row on ``rst_n`` during the
+       test or the restart
+
+Every result word is checked exactly. ``htt8_tb`` also checks the
+layout of a result word: the zero fields, the fail bits of macros 12 to
+15 at 0, the failed flag against the fail bits and the phase, and the
+fail bit of the first failing macro.
+
+Respin continuations
+~~~~~~~~~~~~~~~~~~~~
+
+The respin's testbenches have twelve runs, so the memory test continues
+two of them. With ``+append=NAME`` the testbench finishes the run as
+usual, 300 cycles after its last word, and then reads
+``TEST.NAME.stim.hex`` and ``TEST.NAME.exp.hex`` from the same folder
+and goes on without a reset. The continuation's cycles follow the run's,
+and a continuation that starts before the run ends, or asks for a
+figure, fails. ``design_respin.json`` and ``design8_respin.json`` run
+``+test=adjacent +revision=respin +append=mem``, which continues with
+the cases of ``memtest``, and ``+test=tot +revision=respin +append=mem``,
+which continues with those of ``memoptions``. ``python3
+tests/cases/gen_cases.py --revision respin adjacent.mem tot.mem`` (and
+``--banks 8``) writes them. The generator reads the released run's
+files, checks that the model gives its expected words again, and places
+the continuation from 1,000 cycles after its last word, at cycle 16,400
+and 10,000 at 12 banks and 16,700 and 11,000 at 8 banks. The expected
+words come from the respin model, and every hit of a continuation that
+votes has a TOT at or above the cut. The released runs' files are
+unchanged, so the first part of each continued run is the released run.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 7508364 every released run passes at both bank
+counts and in both revisions, adjacent and tot of the respin up to the
+end of their released part. All eight memory-test runs fail in the
+link receiver's assertion ``a_epoch_kept``, which expects every epoch
+word sampled from a link to be written into its skew queue, at the first
+epoch word that a test drops (edge 792 of memtest at 12 banks, from link
+0's word 0x40005658 sampled at edge 791). The specification drops and
+counts epoch words during the test, so the runs stay in as listed
+misses. With that one assertion held off while the test is running,
+all eight pass, and the result words come at the model's edges, to
+the cycle with an empty block and one to three cycles later after a
+drain.
+
+.. list-table:: Memory-test runs, Verilator 5.046, on a copy of commit 7508364 with ``a_epoch_kept`` held off during the test
+   :header-rows: 1
+
+   * - run
+     - last stimulus cycle
+     - memory-test words
+     - seconds, whole run
+   * - memtest
+     - 53,942
+     - 115
+     - 0.8
+   * - memoptions
+     - 189,521
+     - 70
+     - 1.6
+   * - memtest, 8 banks
+     - 63,515
+     - 116
+     - 0.4
+   * - memoptions, 8 banks
+     - 220,061
+     - 69
+     - 1.5
+   * - adjacent continued, respin
+     - 70,012
+     - 115
+     - 0.6
+   * - tot continued, respin
+     - 199,191
+     - 70
+     - 1.6
+   * - adjacent continued, respin, 8 banks
+     - 79,629
+     - 116
+     - 0.5
+   * - tot continued, respin, 8 banks
+     - 230,475
+     - 69
+     - 1.6
+
+Not covered by the memory-test runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Saturation of the dropped count at 65,535. Two links deliver at most
+  two words a cycle for the test's 15,800 to 18,700 cycles and the
+  drain of a full ring, fewer than 65,535 words.
+* Link words between the end of the dropped-word window and the end of
+  the restart, which the quiet rule keeps away.
+* A reset whose first low sample falls beside the result words, where
+  the specification sends the words loaded by edge e + 1. The model
+  refuses such a run.
+* ``scan_en`` during the test, whose result the specification leaves
+  undefined.
+* A single collar index of 12 to 15 in ``htt8``, which names no macro.
+  The specification does not say what it complements, and the model
+  takes it to complement nothing.
+* Faults in the macros. The kit's models hold no fault, so the fail
+  bits, first failing macro and lanes are checked only through the
+  complement options.
+* The BIST enable's edges on a reset and the quiet cycles around them,
+  which reach no port and are checked by the wrappers' assertions in
+  every run.
+
 Not covered
 -----------
 
