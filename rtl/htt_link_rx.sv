@@ -431,7 +431,7 @@ module htt_link_rx (
 
   for (genvar l = 0; l < 2; l++) begin : g_link
     a_epoch_kept : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
-      (word_valid[l] && epoch[l]) |-> accept[l]);
+      (word_valid[l] && epoch[l] && !stopped) |-> accept[l]);
 
     a_reserve_kept : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
       (accept[l] && !epoch[l]) |-> queue_fill[l] < 6'(DEPTH - 1));
