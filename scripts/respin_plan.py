@@ -142,10 +142,17 @@ def adjacent_beta(design):
 
 
 def tot_cut(design):
-    """vote_valid is loaded only for a hit whose TOT is 2 or more, so any of bits 7 to 1."""
+    """vote_valid is loaded only for a hit whose TOT is 2 or more, so any of bits 7 to 1.
+
+    The memory test's vote slots stay ungated: below the cut the register takes the test slot
+    alone, held off by the pipeline reset as the whole term is.
+    """
     patch = Patch("tot", design)
     tot = design.register("u_vote_gen.hit_tot", 8)
     vote = design.register("u_vote_gen.vb_vote")[None]
+    slot = design.register("u_mem_test.slot_valid")[None]
+    slot_vote = design.register("u_mem_test.slot_vote")[None]
+    pipe_reset = design.register("u_reset_ctrl.rst_pipe")[None]
     bits = {bit: ("net", design.output(tot[bit])) for bit in range(1, 8)}
     low_12 = patch.gate("tot_low_12", "nor", bits[1], bits[2])
     low_34 = patch.gate("tot_low_34", "nor", bits[3], bits[4])
@@ -154,8 +161,10 @@ def tot_cut(design):
     high_14 = patch.gate("tot_high_1to4", "nand", low_12, low_34)
     high_57 = patch.gate("tot_high_5to7", "nand", low_56, low_7)
     below = patch.gate("tot_below_two", "nor", high_14, high_57)
+    test_n = patch.gate("tot_test_n", "nand", ("net", design.output(slot)), ("net", design.output(slot_vote)))
+    test = patch.gate("tot_test", "nor", test_n, ("net", design.output(pipe_reset)))
     data = ("net", design.output(vote, "D"))
-    result = patch.gate("tot_vote", "mux", data, LOW, below)
+    result = patch.gate("tot_vote", "mux", data, test, below)
     patch.move(vote, "D", result)
     return patch
 
