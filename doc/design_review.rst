@@ -17,7 +17,11 @@ release 1.2 gave the findings V9 to V12, and for release 1.3 the clock
 structure and the clock-gate table were reviewed again (K1 to K13), in
 place of the lost G12. A reading of release 1.3 gave the findings V13
 to V15, and for release 1.4 the specification of the eight-bank
-derivative was reviewed in the same way (E1 to E8).
+derivative was reviewed in the same way (E1 to E8). For release 1.5 the
+plan's section Memory test came with five findings of its own review
+(B1 to B5), a reading of release 1.4 gave V16 to V19, and the
+specification's section Memory test was reviewed by one reviewer with
+only the requirements and that text (M1 to M15).
 
 Each row names the bench run (``+test=NAME`` of the testbench, see
 doc/verification.rst) or the layout run that covers it.
@@ -1098,3 +1102,226 @@ runs (runs/runs.rst). The findings:
        released. The section's opening says so.
      - synthesis run S7 (both 12-bank netlists byte for byte release
        1.3's)
+
+Memory test
+-----------
+
+The plan's review of its section Memory test (B1 to B5) and the reading
+of release 1.4 (V16 to V19) are given with the fix that the
+specification or the flow made and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - A start taken in a hit's last phase left port A and port B
+       accesses in flight, and a reset or scan changed a BIST enable
+       beside a functional access, which no timing arc checks.
+     - high
+     - The start drains the ring, vote bus, banks and peak finder, then
+       waits 64 cycles. Every memory enable is low at the edge before,
+       at and after a BIST enable change, on a reset too (column stages
+       clear the operations, then the enable). The collars hold the
+       BIST enables low while ``scan_en`` is high. An assertion in each
+       wrapper checks the rule in every run.
+     - memtest (start after traffic and beside a marker), memoptions
+       (reset in every phase), the wrappers' assertion in every run
+   * - B2
+     - A stuck functional address pin (bank 7's A_ADDR[6]) passed the
+       March test, which reads through the BIST pins.
+     - high
+     - Functional phase: two hit buffer passes and the bank passes move
+       address-unique words through the functional pins and check them
+       at the pin registers or the queue head. The nets that it cannot
+       reach are listed in the specification.
+     - memfault cases hb_pin and bank_pin at both bank counts
+   * - B3
+     - A start acting at the vote generator lost link 1's word of the
+       same cycle and queued words without a count, and the restart
+       disagreed with the reset rule.
+     - medium
+     - The start acts in stream order at the merge; words behind it are
+       dropped and counted in result word 1. The restart is a reset of
+       the minimum length that keeps the configuration registers.
+     - memtest (start beside a link 1 word, exact dropped counts, traffic
+       after the restart)
+   * - B4
+     - The change alters shared RTL, the base benches had ten runs and
+       the respin benches twelve.
+     - medium
+     - Release 1.5 is a new base revision of both products. The base
+       benches take memtest and memoptions (twelve runs); the respin
+       benches continue adjacent and tot from vector files of their own
+       (+append=mem), and every released vector file stays locked.
+     - record and release runs of all four levels; lock check
+   * - B5
+     - Mutants that run an element in the wrong order, repeat a
+       background or skip the upper half pass on fault-free macros.
+     - medium
+     - The result carries a signature of the operation words, the first
+       failing macro with its phase and lanes, and the complement option
+       takes a set of lanes and a phase.
+     - mutants of the sign-off benches; memoptions; memfault coupling and
+       alias cases
+   * - V16
+     - No production test of the macros.
+     - high
+     - The memory test of this release.
+     - memtest, memoptions, memfault, record and release runs
+   * - V17
+     - ``make signoff`` ran the project's clock check on the base
+       layouts only.
+     - low
+     - The clock check runs on every final layout, the respins
+       included, at both bank counts.
+     - runs/checks_release_1_5.rst; release run
+   * - V18
+     - At eight banks the random-start check's failing case passed, so
+       the check was not seen to fail there.
+     - medium
+     - A reset control that sweeps words 0 to 255 only is the failing
+       case at eight banks, beside release 1.0's; CI runs the failing
+       cases at both bank counts.
+     - ``make LEVEL=htt8 test_random_starts``; runs/checks_release_1_5.rst
+   * - V19
+     - A sign-off run of release 1.4 ran out of memory beside other
+       jobs.
+     - low
+     - The release run was made with nothing else on the machine, and its
+       peak memory is stated in the README's build section.
+     - release run of release 1.5
+
+Review of the memory-test specification
+---------------------------------------
+
+One reviewer read only the requirements and the specification's section
+Memory test with the sections it depends on, and worked the start beside
+bursts, markers and link 1 words, a reset in each phase, scan during the
+test and the derivative's port A clear through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The restart kept the working registers, so a configuration word
+       taken ahead of the start word held only from window 1, and the
+       derivative's gain multiples had no stated rule.
+     - high
+     - The restart loads the working registers and gain multiples from
+       the kept shadow registers, as a marker run does.
+     - memtest (tracks in windows 0 and 1 after each restart)
+   * - M2
+     - From a power-up state with the sequencer in the March, the
+       clear sweep's first writes could meet a BIST enable still high.
+     - high
+     - The column stages clear the operation fields at the edge after the
+       reset copy rises and the BIST enable one edge later, from any
+       state, so the enables are low at the macros from edge e + 4 and
+       the sweep writes from e + 9.
+     - random_starts, whose all-ones start holds the BIST enables and
+       operations high at power-up, on the RTL and the netlists
+   * - M3
+     - The dropped-word window was not defined by edges, at its start
+       or its end, and the restart's edge was open.
+     - medium
+     - The specification counts by the merge edge S and ends the window
+       12 edges before the first result word; the restart's first low
+       sample is at r + 3. The phase lengths are derived exactly.
+     - memtest (exact counts 30, 42 and 55); the generator keeps the links
+       quiet at the end of each test
+   * - M4
+     - With the start word on link 1, an epoch word at link 0's head is
+       not merged, contrary to the interface table.
+     - medium
+     - The interface table has a row for it: the epoch word stays in its
+       queue and is dropped and counted.
+     - memtest (third test)
+   * - M5
+     - A reset around the result words did not state which words
+       leave.
+     - medium
+     - Result words loaded by edge e + 1 are sent and none after; the
+       output register takes them only while the reset copy is low.
+     - none: no bench case resets at the result words' edges (memoptions
+       resets in the restart that follows them)
+   * - M6
+     - Six data bits of each ring macro never changed in the hit
+       buffer passes.
+     - medium
+     - The pattern's low field bits take n[1:0] XOR n[3:2].
+     - memfault hb_pin; model of the passes
+   * - M7
+     - The complement option could not show the functional compares,
+       since the chosen collar always failed first in the March.
+     - medium
+     - Option bit 7 applies the complement in the functional phase only,
+       and result word 0 gives the phase of the first failure.
+     - memoptions (0xF0, 0xA9, 0xC1); memfault late_ring and late_bank
+   * - M8
+     - How the collars' fail bits reach the result was not stated.
+     - low
+     - Each fail bit reaches the sequencer on a wire of its own; the hit
+       buffer's queue-head fail bits are the sequencer's own.
+     - memoptions (complement in every collar)
+   * - M9
+     - Pass 8 writes the word that it reads, and its writes are never
+       read back; pass 9 reads nothing.
+     - low
+     - The text says so, and the saturated writes are listed among the
+       nets that no phase reaches.
+     - specification only
+   * - M10
+     - The BIST enable's edges on a reset were ambiguous, nothing times
+       its arrival, and "gated macro clock" contradicted the clock
+       structure.
+     - low
+     - The edges are stated (last operation e + 2, enables low from
+       e + 4, sweep writes from e + 9), the BIST clocks are on the
+       functional clock pins' net, and the missing arc is stated with
+       the two quiet cycles as the margin. No exception was added, as
+       the test is timed with none.
+     - the wrappers' assertion; clock check of every final layout
+   * - M11
+     - A scan capture breaks the BIST enable rule by design.
+     - low
+     - The assertion pauses while ``scan_en`` is high and resumes after
+       the next cycle out of reset with the enable low.
+     - none: the RTL benches do not shift scan
+   * - M12
+     - The drain condition left out the link receiver's record
+       registers.
+     - low
+     - They are part of the condition.
+     - memtest (start on link 1 with link 0's word merged)
+   * - M13
+     - How the result words reach ``cand_data`` while the peak finder
+       is held in reset was not stated.
+     - low
+     - They are loaded into the candidate output register, which the
+       hold leaves out.
+     - memtest, memoptions
+   * - M14
+     - The test-time totals did not match the table.
+     - low
+     - The table and totals are derived from the RTL: 15,834 and 18,658
+       cycles to the last result word.
+     - memtest (result cycles equal the model's)
+   * - M15
+     - The size estimate left out the column stages, the lane chain and
+       the sequencer's multiplexers.
+     - low
+     - The specification compares the plan with the first synthesis (run
+       S8) and keeps the design as it is.
+     - run S8
