@@ -16,6 +16,7 @@ BENCH = os.path.join(ROOT, "tests", "reset_ctrl", "reset_starts_tb.sv")
 BENCH_TOP = "reset_starts_tb"
 REGISTERS = ["rst_low", "rst_low_last", "ended", "swept", "step"]
 COPIES = ["rst_link", "rst_ring", "rst_vote", "rst_peak"]
+TEST_COPIES = ["rst_config", "rst_test"]
 HEX = set("0123456789abcdef")
 
 # bank depth by bank count, as the design sizes its macros
@@ -29,8 +30,9 @@ BUS_TO_WRITE = 3
 class Sequence:
     """The reset sequence and the record's layout at one bank count."""
 
-    def __init__(self, banks):
+    def __init__(self, banks, copies):
         self.banks = banks
+        self.copies = copies
         self.address_bits = ADDRESS_BITS[banks]
         self.words = 1 << self.address_bits
         self.step_bits = self.address_bits + 1
@@ -60,7 +62,7 @@ def unknown_field(word, sequence):
     for digit in reversed(word):
         known = digit in HEX
         bits += [known] * 4
-    fields = [(name, [31 - k]) for k, name in enumerate(COPIES)]
+    fields = [(name, [31 - k]) for k, name in enumerate(sequence.copies)]
     fields += [("rst_pipe", [25]), ("sweep_valid", [24]),
                ("rst_bank", range(sequence.bank_shift, sequence.bank_shift + sequence.banks)),
                ("sweep_addr", range(sequence.address_bits))]
@@ -94,7 +96,9 @@ def judge(words, sequence):
             else:
                 return "unknown", f"{name} is unknown in cycle {cycle}"
     values = [None] + [int(word, 16) for word in words[1:]]
-    copies = [None] + [value >> 28 for value in values[1:]]
+    count = len(sequence.copies)
+    all_set = (1 << count) - 1
+    copies = [None] + [value >> (32 - count) for value in values[1:]]
     rst_vote = [None] + [(value >> 29) & 1 for value in values[1:]]
     rst_pipe = [None] + [(value >> 25) & 1 for value in values[1:]]
     sweep_valid = [None] + [(value >> 24) & 1 for value in values[1:]]
@@ -103,9 +107,10 @@ def judge(words, sequence):
 
     # units held through the reset and released at its end
     for cycle in range(held_from, last + 1):
-        wanted = 0xF if cycle < leave else 0
+        wanted = all_set if cycle < leave else 0
         if copies[cycle] != wanted:
-            name = next(name for k, name in enumerate(COPIES) if (copies[cycle] >> (3 - k)) & 1 != (wanted & 1))
+            name = next(name for k, name in enumerate(sequence.copies)
+                        if (copies[cycle] >> (count - 1 - k)) & 1 != (wanted & 1))
             state = "clear" if wanted else "set"
             return "held", f"{name} is {state} in cycle {cycle}, held from {held_from} to {leave - 1} expected"
 
@@ -245,7 +250,9 @@ def main():
     if sorted(registers) not in (sorted(REGISTERS), sorted(name for name in REGISTERS if name != "swept")):
         parser.error(f"--registers must name {', '.join(REGISTERS)}, with or without swept")
     registers = [name for name in REGISTERS if name in registers]
-    sequence = Sequence(args.banks)
+    source = open(args.source, errors="replace").read() if os.path.isfile(args.source) else ""
+    memory_test = re.search(r"\btest_restart\b", source) is not None
+    sequence = Sequence(args.banks, COPIES + TEST_COPIES if memory_test else COPIES)
     count = 1 << (sequence.step_bits + len(registers) - 1)
 
     work = os.path.abspath(args.work)
@@ -260,11 +267,12 @@ def main():
         if os.path.exists(record):
             os.remove(record)
 
-        # the bench leaves swept alone where the control has no such register
+        # the bench leaves swept and the memory test's ports alone where the control has none
         defines = os.path.join(work, "registers.sv")
         with open(defines, "w") as handle:
             handle.write(f"`define RESET_BANKS {args.banks}\n")
             handle.write("" if "swept" in registers else "`define WITHOUT_SWEPT\n")
+            handle.write("`define WITH_MEMORY_TEST\n" if memory_test else "")
         files = os.path.join(work, "files.f")
         with open(files, "w") as handle:
             handle.write("".join(path + "\n" for path in (defines, BENCH, os.path.abspath(args.source))))

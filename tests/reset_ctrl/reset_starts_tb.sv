@@ -30,6 +30,14 @@ module reset_starts_tb;
   logic sweep_valid;
   logic [ADDR_W-1:0] sweep_addr;
   logic [START_BITS-1:0] start;
+`ifdef WITH_MEMORY_TEST
+  logic test_restart = 1'b0;
+  logic rst_config;
+  logic rst_test;
+`else
+  logic rst_config = 1'b0;
+  logic rst_test = 1'b0;
+`endif
 
   htt_reset_ctrl #(
     .NUM_BANKS (NUM_BANKS),
@@ -37,6 +45,11 @@ module reset_starts_tb;
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+`ifdef WITH_MEMORY_TEST
+    .test_restart (test_restart),
+    .rst_config  (rst_config),
+    .rst_test    (rst_test),
+`endif
     .rst_link    (rst_link),
     .rst_ring    (rst_ring),
     .rst_vote    (rst_vote),
@@ -64,6 +77,12 @@ module reset_starts_tb;
     force dut.rst_low_last = start[STEP_W+2];
     force dut.rst_low = start[STEP_W+3];
 `endif
+`ifdef WITH_MEMORY_TEST
+    // These two reach rst_config alone, and only at edge 1, so they take the
+    // step's two low bits instead of quadrupling the starts.
+    force dut.port_low = start[0];
+    force dut.keep_config = start[1];
+`endif
     #1;
     release dut.step;
     release dut.ended;
@@ -71,6 +90,10 @@ module reset_starts_tb;
     release dut.rst_low;
 `ifndef WITHOUT_SWEPT
     release dut.swept;
+`endif
+`ifdef WITH_MEMORY_TEST
+    release dut.port_low;
+    release dut.keep_config;
 `endif
   endtask
 
@@ -99,7 +122,7 @@ module reset_starts_tb;
         if (cycle == LOW_SAMPLES) begin
           rst_n = 1'b1;
         end
-        $fwrite(handle, " %h", {rst_link, rst_ring, rst_vote, rst_peak, 2'b00, rst_pipe, sweep_valid, 4'b0000,
+        $fwrite(handle, " %h", {rst_link, rst_ring, rst_vote, rst_peak, rst_config, rst_test, rst_pipe, sweep_valid, 4'b0000,
                                 BANK_FIELD'(rst_bank), ADDR_FIELD'(sweep_addr)});
       end
       $fwrite(handle, "\n");
