@@ -120,6 +120,29 @@ test_reset_starts:
 	git show $(RELEASE_1_0):rtl/htt_reset_ctrl.sv > $(RELEASE_1_0_RESET_CTRL)
 	@$(call expect_failure,$(RESET_STARTS) --source $(RELEASE_1_0_RESET_CTRL) --registers $(RELEASE_1_0_REGISTERS) --work $(DFT)/cases/reset_starts,$(DFT)/cases/reset_starts.log,FAIL start rst_low=1 rst_low_last=1 ended=0 step=5: word 0 of bank 0 .* gets no clear slot)
 
+# the base's clock check on the respin's final layout, whose router may move
+# clock wires
+.PHONY: check_clock_respin test_check_clock_respin
+check_clock_respin: $(RESPIN)/stamps/check_clock.done
+signoff_level: check_clock_respin
+$(RESPIN)/stamps/check_clock.sum: $(RESPIN)/final.def scripts/clock_insertion.tcl $(BACKEND_SETTINGS) \
+	$(FUNC_SDC) $(SHIFT_SDC)
+$(RESPIN)/stamps/check_clock.done: $(RESPIN)/stamps/check_clock.sum
+	@mkdir -p $(RESPIN_LOGS)
+	CLOCK_DEF=$(RESPIN)/final.def FLOW_BUILD=$(RESPIN) $(VIEWER_RUN) scripts/clock_insertion.tcl \
+		> $(RESPIN_LOGS)/check_clock.log 2>&1 || { grep '^clock' $(RESPIN_LOGS)/check_clock.log; exit 1; }
+	grep '^clock' $(RESPIN_LOGS)/check_clock.log
+	touch $@
+
+# The respin's layout with the longest Metal5 wire of the vote macros' clock
+# sent 1,400 um out and back, timed in func mode alone.
+RESPIN_CLOCK_CASE := $(RESPIN)/cases/clock_detour
+RESPIN_CLOCK_DETOUR := clock func slow: FAIL, [0-9]* macro pins outside 0.6 to 1.0 ns ahead of the mean
+test_check_clock_respin: $(RESPIN)/final.def
+	mkdir -p $(RESPIN_CLOCK_CASE)
+	$(PYTHON) tests/layout/clock_detour.py $< --net clk_vote_macros --length 1400 --output $(RESPIN_CLOCK_CASE)/final.def
+	@$(call expect_failure,CLOCK_DEF=$(RESPIN_CLOCK_CASE)/final.def CLOCK_MODES="func $(FUNC_SDC)" FLOW_BUILD=$(RESPIN_CLOCK_CASE) $(VIEWER_RUN) scripts/clock_insertion.tcl,$(RESPIN_CLOCK_CASE)/check_clock.log,$(RESPIN_CLOCK_DETOUR))
+
 # The layout with three pins cut off scan_en, the layout without the scan_en
 # tree, a register renamed into the spare groups with its scan enable tied,
 # a spare flip-flop whose scan enable has lost its tie, and a protocol that
