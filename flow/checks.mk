@@ -101,13 +101,19 @@ test_xcheck:
 	@$(call expect_failure,$(XCHECK_RTL) --patch tests/cases/xcheck_window_tag.patch --work $(DFT)/cases/xcheck_window_tag,$(DFT)/cases/xcheck_window_tag.log,ERROR cand_data with cand_valid high)
 
 # Release 1.0's reset control never starts its sequence from a start in which
-# the previous rst_n sample is held low, so the sweep does not run. The patch
-# was made with
-#   git show 7d51a01:rtl/htt_reset_ctrl.sv > old.sv
-#   diff -u --label a/rtl/htt_reset_ctrl.sv --label b/rtl/htt_reset_ctrl.sv rtl/htt_reset_ctrl.sv old.sv
+# the previous rst_n sample is held low, so the sweep does not run. The copy
+# is the control of 7d51a01 given the present ports: the memory test's restart
+# counts as one more low sample, and rst_config and rst_test follow the other
+# reset copies. At eight banks that control passes, so the case there is the
+# present control with the sweep cut to words 0 to 255, which leaves words 256
+# to 511 as they powered up.
+RANDOM_STARTS_CASE_12 := release-1.0:base:tests/reset_ctrl/htt_reset_ctrl_release_1_0.sv
+RANDOM_STARTS_FAIL_12 := FAIL base release-1.0 from random:12
+RANDOM_STARTS_CASE_8 := sweep-256:base:tests/reset_ctrl/htt_reset_ctrl_sweep_256.sv
+RANDOM_STARTS_FAIL_8 := FAIL base sweep-256 from random:12
 test_random_starts:
 	mkdir -p $(DFT)/cases
-	@$(call expect_failure,$(RANDOM_STARTS) --rtl release-1.0:base:tests/cases/random_starts_release_1_0.patch --work $(DFT)/cases/random_starts,$(DFT)/cases/random_starts.log,FAIL base release-1.0 from random:12)
+	@$(call expect_failure,$(RANDOM_STARTS) --rtl $(RANDOM_STARTS_CASE_$(NUM_BANKS)) --work $(DFT)/cases/random_starts,$(DFT)/cases/random_starts.log,$(RANDOM_STARTS_FAIL_$(NUM_BANKS)))
 
 # Release 1.0's reset control starts its sequence only at a low rst_n sample
 # after a high one, so from a start with both samples low part or all of the

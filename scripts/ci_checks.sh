@@ -58,7 +58,7 @@ step htt8-gate make LEVEL=htt8 gate
 step htt8-equivalence make LEVEL=htt8 equiv equiv_place
 step htt8-early signoff run signoff/htt8.toml --early build/htt8/flow/place.def --out build/htt8/signoff/ci-early
 step htt8-floorplan make LEVEL=htt8 check_floorplan
-step htt8-scan make LEVEL=htt8 scan_shift xcheck
+step htt8-scan make LEVEL=htt8 scan_shift xcheck test_dft_checks
 step htt8-reset-starts make LEVEL=htt8 reset_starts
 
 echo

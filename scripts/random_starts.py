@@ -23,11 +23,11 @@ class CannotRun(Exception):
 
 
 class Source:
-    def __init__(self, name, revision, netlist=None, patch=None):
+    def __init__(self, name, revision, netlist=None, change=None):
         self.name = name
         self.revision = revision
         self.netlist = netlist
-        self.patch = patch
+        self.change = change
         self.label = f"{revision} {name}"
 
 
@@ -36,13 +36,13 @@ def parse_source(text, kind):
     if kind == "netlist" and len(fields) != 3:
         raise argparse.ArgumentTypeError(f"'{text}' is not NAME:REVISION:NETLIST")
     if kind == "rtl" and len(fields) not in (2, 3):
-        raise argparse.ArgumentTypeError(f"'{text}' is not NAME:REVISION or NAME:REVISION:PATCH")
+        raise argparse.ArgumentTypeError(f"'{text}' is not NAME:REVISION or NAME:REVISION:CHANGE")
     name, revision = fields[0], fields[1]
     if revision not in ("base", "respin"):
         raise argparse.ArgumentTypeError(f"'{text}': the revision is base or respin")
     if kind == "netlist":
         return Source(name, revision, netlist=fields[2])
-    return Source(name, revision, patch=fields[2] if len(fields) == 3 else None)
+    return Source(name, revision, change=fields[2] if len(fields) == 3 else None)
 
 
 def design(path):
@@ -61,14 +61,34 @@ def patched_copy(files, patch, folder):
     return [os.path.join(folder, name) for name in files]
 
 
+def modules(path):
+    text = open(path, encoding="utf-8", errors="replace").read()
+    return set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+
+
+def replaced(files, source):
+    """The design files with the one that declares the source's module swapped for it."""
+    if not os.path.isfile(source):
+        raise CannotRun(f"{source} is missing")
+    wanted = modules(source)
+    paths = [os.path.join(ROOT, name) for name in files]
+    matches = [path for path in paths if os.path.isfile(path) and modules(path) & wanted]
+    if len(matches) != 1:
+        raise CannotRun(f"{source} declares {', '.join(sorted(wanted)) or 'no module'}, "
+                        f"which {len(matches)} design files declare, 1 expected")
+    return [os.path.abspath(source) if path == matches[0] else path for path in paths]
+
+
 def file_list(source, setup, models, work):
     """Write the file list of one source and return its path."""
     folder = os.path.join(work, source.label.replace(" ", "_"))
     os.makedirs(folder, exist_ok=True)
     if source.netlist:
         design_files = [os.path.abspath(source.netlist)]
-    elif source.patch:
-        design_files = patched_copy(setup["files"], source.patch, os.path.join(folder, "rtl_patched"))
+    elif source.change and source.change.endswith((".sv", ".v")):
+        design_files = replaced(setup["files"], source.change)
+    elif source.change:
+        design_files = patched_copy(setup["files"], source.change, os.path.join(folder, "rtl_patched"))
     else:
         design_files = [os.path.join(ROOT, name) for name in setup["files"]]
     bench = [os.path.join(ROOT, name) for name in setup["bench"]["files"]]
@@ -170,7 +190,9 @@ class Command:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", action="append", default=[], type=lambda text: parse_source(text, "rtl"),
-                        metavar="NAME:REVISION[:PATCH]", help="the RTL of the design file, with a patch on a copy if given")
+                        metavar="NAME:REVISION[:CHANGE]",
+                        help="the RTL of the design file, changed by a patch on a copy or by a source (.sv) "
+                             "that stands in for the design file of its module")
     parser.add_argument("--netlist", action="append", default=[], type=lambda text: parse_source(text, "netlist"),
                         metavar="NAME:REVISION:NETLIST")
     parser.add_argument("--design", default="design.json", help="design file that lists the RTL, the top and the bench")
