@@ -2941,9 +2941,38 @@ Size
 
 The plan gave about 60 cells a collar and 600 for the sequencer with its
 functional phase, signature and result, so about 1,600 cells in ``htt``
-and 1,300 in ``htt8``. The first synthesis gave far more (run S8 in
-runs/runs.rst): the 32 compare lanes, the lane chain and the fourteen
-class inputs make a collar about 100 cells, the three column stages add
-about 250 registers, and the sequencer keeps the hit buffer's load
-words, the queue-head compare and the lanes of the first failure.
-Nothing was removed to meet the plan.
+and 1,300 in ``htt8``. The synthesis of the reviewed RTL (run S9 in
+runs/runs.rst) gives about three times that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - plan, ``htt``
+     - S9, ``htt``
+     - S9, ``htt8``
+   * - collars
+     - 16 x 60
+     - 2,552 (160 each)
+     - 1,913 (159 each)
+   * - sequencer ``u_mem_test``
+     - 600
+     - 1,523
+     - 1,566
+   * - column stages
+     -
+     - 845
+     - 619
+   * - whole block
+     -
+     - 38,500 (release 1.4: 33,466)
+     - 33,762 (release 1.4: 30,405)
+
+A collar holds 32 XOR lanes with their OR tree, the lane chain's 37
+multiplexers, and 52 registers: the compare fields, registered at the
+macro after layout run L1 missed timing by 1.37 ns through a column,
+and the failing lanes, registered before the chain after run L2 kept
+only +0.11 ns. The sequencer keeps the hit buffer's load words, the
+queue-head compare and the lanes of the first failure, and the three
+column stages hold 233 registers. Nothing was removed to meet the plan,
+and the outlines stay frozen.
