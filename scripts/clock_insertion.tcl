@@ -98,7 +98,9 @@ proc gate_kind {pin} {
 }
 
 set db [ord::get_db]
-set pins [all_registers -clock_pins]
+# the macros' BIST clock pins have checks but no register arcs, so all_registers leaves them out
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+set pins [concat [all_registers -clock_pins] [get_pins -of_objects $macros -filter "name =~ *_BIST_CLK"]]
 if {![llength $pins]} { fail "no register clock pin in $def" }
 set failed 0
 foreach corner $corners {

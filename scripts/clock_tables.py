@@ -104,7 +104,7 @@ def worst_paths(report):
         end = re.search(r"Endpoint: (\S+)", chunk).group(1)
         slack = re.search(r"([-0-9.]+)\s+slack \((MET|VIOLATED)\)", chunk)
         edges = re.findall(r"([-0-9.]+)\s+([-0-9.]+)\s+clock \S+ \(rise edge\)", chunk)
-        clocks = re.findall(r"([-0-9.]+) \^ (\S+/(?:CLK|A_CLK|B_CLK)) \(", chunk)
+        clocks = re.findall(r"([-0-9.]+) \^ (\S+/(?:CLK|A_CLK|B_CLK|A_BIST_CLK|B_BIST_CLK)) \(", chunk)
         if not slack or len(edges) != 2 or len(clocks) < 2:
             sys.exit(f"clock tables: a path in {report} has no slack, clock edges or launch and capture clock pins")
         period = float(edges[1][1])

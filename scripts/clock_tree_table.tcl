@@ -62,7 +62,8 @@ set stream [open $out w]
 puts $stream "pin\tarrival_ns\tpath"
 set count 0
 set missing 0
-foreach pin [all_registers -clock_pins] {
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $macros -filter "name =~ *_BIST_CLK"]] {
   set name [get_full_name $pin]
   set time [arrival $pin]
   if {$time eq ""} {
