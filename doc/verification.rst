@@ -694,6 +694,19 @@ hold a low sample the sweep never runs. From seeds 12 and 15 the reset
 run gets wrong candidates, and from seed 6 and all ones a bank
 assertion fires on the unreset pipeline. From all ones its alias run
 also fails at window 255, where word address 0 still holds tag 255.
+The case takes release 1.0's start rule on the present ports
+(``tests/reset_ctrl/htt_reset_ctrl_release_1_0.sv``) and fails 4 of the
+5 starts.
+
+At eight banks that control passes all five starts, so the check was not
+seen to fail there. The failing case at eight banks is the present reset
+control with its sweep cut to 256 steps
+(``tests/reset_ctrl/htt_reset_ctrl_sweep_256.sv``), so that words 256
+to 511 of every bank keep their power-up contents. The check fails it
+from all five starts (``make LEVEL=htt8 test_random_starts``), without
+a run of its own: the reset run's fills vote the upper words in phases
+4 and 5. CI runs ``test_dft_checks`` at both bank counts, with the
+scan-shift, four-state, random-start and reset-start failing cases.
 
 The four-state check (``make xcheck``) holds ``rst_n`` low from cycle 0
 for exactly 272 cycles, then sends a few hits and checks that no control
@@ -721,7 +734,12 @@ Reset control start states
 ``make reset_starts`` runs the reset control alone, the unchanged
 ``rtl/htt_reset_ctrl.sv`` in the testbench
 ``tests/reset_ctrl/reset_starts_tb.sv``, from each of the 8,192 states
-of its 13 sequence registers. The testbench forces and releases the
+of its 13 sequence registers. The memory test's restart input is held
+low, and the registers ``port_low`` and ``keep_config`` of release 1.5,
+which act only on ``rst_config`` at edge 1, take the step's two low
+bits, so that their four states are covered without four times the
+starts. ``rst_config`` and ``rst_test`` are held to the rule of the
+other reset copies. The testbench forces and releases the
 registers before edge 1, holds ``rst_n`` low for exactly 272 samples
 and high after them, and records every output of cycles 1 to 560. The
 starts follow one another in one simulation, with the assertions of
