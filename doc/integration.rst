@@ -242,7 +242,60 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with
 ``scan_en`` high, about 1,190 flip-flops each. Outside shift mode the
 scan outputs read 0. The clock gates' test enable is ``scan_en``. The
 spare flip-flops are in no chain. The respin adds no flip-flop and
-changes no chain.
+changes no chain. The memory test's registers are in the chains like
+every other flip-flop.
+
+Memory test
+-----------
+
+From release 1.5 every SRAM macro has a built-in test (specification,
+section Memory test). The chip starts it by sending, on either link, a
+configuration word to register address 0x20 with data 0xB00 (key
+4'b1011, no option). The block processes every word merged ahead of it,
+drops and counts every word behind it, tests all macros in parallel and
+sends three words of type 11 on the candidate port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``cand_data[47:44]``
+     - what the chip reads
+   * - 0
+     - 4'b1100
+     - fail bit of each macro in bits 43:28, signature in 27:12 (16'h755E
+       in ``htt``, 16'h21DD in ``htt8``), first failing macro in 11:8,
+       any failure in bit 7, its phase in 6:5
+   * - 1
+     - 4'b1101
+     - words dropped at the link receiver in bits 43:28
+   * - 2
+     - 4'b1110
+     - failing lanes of the first failing macro in bits 43:12
+
+A macro passes when its fail bit is 0 and the signature has the
+product's value; a signature that differs means the test itself did not
+run as designed. The last result word is loaded 15,834 cycles (131.7
+us) after the start word in ``htt`` and 18,658 cycles (155.2 us) in
+``htt8``, plus the drain of the words ahead of it. The block then
+resets itself for 272 (528) cycles, ignoring link words, keeps its
+configuration and opens window 0 at the next epoch pair, so the chip
+can run the test between runs without reloading the configuration. The
+links should be quiet from the start word until the restart ends, since
+every word in that time is lost; the count in word 1 says how many
+were. A reset by ``rst_n`` stops the test without a result.
+
+The test covers the arrays (stuck, transition, coupling and address
+faults) through the BIST ports and the functional address, enable and
+data pins as the design uses them. It does not cover port B's read
+path, the pins tied in the design (port A's data pins of the hit buffer
+and, in ``htt``, of the banks), the delay and bit-mask pins, or the
+BIST input select passing the functional inputs in BIST mode. Scan
+does not reach the macros; while ``scan_en`` is high the BIST enables
+are held low, and a scan load leaves the macros' contents undefined.
+The option bits 7:0 of the start word make chosen collars expect the
+complement of the data, for a check of the test logic itself on a good
+part; they are not needed in production.
 
 Spare cells and the respin
 --------------------------
