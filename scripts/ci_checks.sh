@@ -50,6 +50,9 @@ step reset-starts make reset_starts
 # the failing cases of the clock, utilization, spare-cell and respin gate-count checks
 step layout-checks make test_backend_checks test_views_check test_respin_gates
 
+# the memory test with faulty macros at both bank counts, and its failing case
+step memfault make memfault test_memfault
+
 # the eight-bank derivative
 step htt8-function signoff run signoff/htt8.toml --only lock,design,bench,mutants,coverage --out build/htt8/signoff/ci
 step htt8-respin-function bash -c 'make LEVEL=htt8 respin_rtl && signoff run signoff/htt8_respin.toml --only design,bench,mutants,coverage --out build/htt8/signoff/ci-respin'
