@@ -75,8 +75,8 @@ module htt #(
   logic [6:0]                  drop_add;
   logic                        test_hold;
   logic                        test_restart;
-  logic [40:0]                 test_bus;
-  logic [40:0]                 column_bus [3];
+  logic [41:0]                 test_bus;
+  logic [41:0]                 column_bus [3];
   logic [36:0]                 column_last [3];
   logic [3*37-1:0]             column_chain;
   logic [NUM_MACROS-1:0]       macro_fail;
@@ -273,6 +273,7 @@ module htt #(
   for (genvar c = 0; c < 3; c++) begin : g_test_column
     htt_mem_test_column u_column (
       .clk       (clk),
+      .scan_en   (scan_en),
       .rst_test  (rst_test),
       .bus_in    (test_bus),
       .bus_out   (column_bus[c]),
@@ -286,6 +287,7 @@ module htt #(
     .ADDR_W    (ADDR_W)
   ) u_mem_test (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_test       (rst_test),
     .test_start     (test_start),
     .test_options   (test_options),

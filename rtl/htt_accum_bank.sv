@@ -21,7 +21,7 @@ module htt_accum_bank #(
   output logic [ADDR_W-1:0] xr_addr,
   output logic [7:0]        xr_cross,
   output logic [7:0]        xr_profile,
-  input  logic [40:0]       test_bus,
+  input  logic [41:0]       test_bus,
   input  logic [36:0]       chain_in,
   output logic [36:0]       chain_out,
   output logic              macro_fail

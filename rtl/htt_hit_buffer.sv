@@ -11,7 +11,7 @@ module htt_hit_buffer (
   output logic [31:0] rec_data,
   input  logic        rec_ready,
   output logic        empty,
-  input  logic [40:0] test_bus,
+  input  logic [41:0] test_bus,
   output logic [36:0] chain_out,
   output logic [3:0]  macro_fail
 );

@@ -6,7 +6,7 @@ module htt_mem_collar #(
 ) (
   input  logic              clk,
   input  logic              scan_en,
-  input  logic [40:0]       test_bus,
+  input  logic [41:0]       test_bus,
   input  logic [31:0]       compare_data,
   input  logic [36:0]       chain_in,
   output logic [36:0]       chain_out,
@@ -48,6 +48,9 @@ module htt_mem_collar #(
   logic        fail_now;
   logic        failed;
   logic [31:0] failed_lanes;
+  logic        active;
+  logic        collar_enable;
+  logic        collar_clk;
 
   assign bus_enable = test_bus[0];
   assign op_read = test_bus[1];
@@ -60,9 +63,21 @@ module htt_mem_collar #(
   assign option_lanes = test_bus[38:37];
   assign option_functional = test_bus[39];
   assign clear = test_bus[40];
+  assign active = test_bus[41];
+
+  // The collar is clocked only while the test runs and until its registers have returned to
+  // zero, so that it draws no clock power in operation.
+  assign collar_enable = active | capture | cmp_march | cmp_bank | failed;
+
+  htt_clock_gate u_collar_gate (
+    .clk       (clk),
+    .enable    (collar_enable),
+    .scan_en   (scan_en),
+    .gated_clk (collar_clk)
+  );
 
   // compare fields are registered here, so that the compare and the lane chain start at the macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     cmp_march <= test_bus[15];
     cmp_bank <= test_bus[16];
     cmp_high <= test_bus[17];
@@ -90,7 +105,7 @@ module htt_mem_collar #(
   end
 
   // opens the clock gate of the read data register for the edge after a read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     capture <= op_read & in_range;
   end
 
@@ -116,7 +131,7 @@ module htt_mem_collar #(
   assign compare = (cmp_march & ((ADDR_W == 9) | ~cmp_high)) | (cmp_bank & BANK);
   assign fail_now = compare & (|difference);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     if (clear) begin
       fail <= 1'b0;
     end else if (fail_now) begin
@@ -126,7 +141,7 @@ module htt_mem_collar #(
 
   // lane chain, the lowest failing index of the column wins
   // the lanes are registered first, so that the chain across the column starts from flip-flops
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     failed_lanes <= fail_now ? difference : 32'd0;
     failed <= fail_now;
   end

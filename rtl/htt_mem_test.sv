@@ -4,13 +4,14 @@ module htt_mem_test #(
   parameter int NUM_MACROS = 4 + NUM_BANKS
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_test,
   input  logic                  test_start,
   input  logic [7:0]            test_options,
   input  logic [6:0]            drop_add,
   input  logic                  quiet,
   output logic                  test_hold,
-  output logic [40:0]           test_bus,
+  output logic [41:0]           test_bus,
   input  logic [3*37-1:0]       column_chain,
   input  logic [NUM_MACROS-1:0] macro_fail,
   output logic                  ring_reset,
@@ -130,6 +131,19 @@ module htt_mem_test #(
             lane[1], lane[0], lane[1], lane[0], lane[1], lane[0]};
   endfunction
 
+  // clocked only from the start word to the end of the restart
+  logic sequence_enable;
+  logic sequence_clk;
+
+  assign sequence_enable = (state != IDLE) | test_start | rst_test;
+
+  htt_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (sequence_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
   // march element decode
   assign descending = element == 3'd3 || element == 3'd4;
   assign march_read = state == MARCH && element != 3'd0 && !second_op;
@@ -179,7 +193,7 @@ module htt_mem_test #(
   end
 
   // sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (rst_test) begin
       state <= IDLE;
       count <= 10'd0;
@@ -301,7 +315,7 @@ module htt_mem_test #(
   end
 
   // hit buffer pass counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (state == RING_RESET || (state == RING_READ && read_left == 11'd1 && rec_valid && ring_ready)) begin
       load_index <= ring_pass || state == RING_READ ? 11'd1023 : 11'd2047;
       load_left <= 11'd1025;
@@ -321,7 +335,7 @@ module htt_mem_test #(
   end
 
   // hit buffer loads and takes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (rst_test) begin
       ring_reset <= 1'b0;
       inject_valid <= 1'b0;
@@ -336,13 +350,13 @@ module htt_mem_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     inject_first <= pattern(load_index);
     inject_second <= pattern(load_index + 11'd1);
   end
 
   // hit buffer compare at the queue head
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     popped <= ~rst_test & (state == RING_READ) & rec_valid & ring_ready;
     popped_word <= rec_data;
     popped_index <= read_index;
@@ -364,7 +378,7 @@ module htt_mem_test #(
   assign ring_fail_now = popped & (|ring_difference);
 
   // bank slots
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (rst_test) begin
       slot_valid <= 1'b0;
     end else begin
@@ -372,7 +386,7 @@ module htt_mem_test #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     slot_vote <= bank_vote;
     slot_mask_full <= pass <= 4'd8;
     slot_addr <= bank_addr[ADDR_W-1:0];
@@ -382,11 +396,11 @@ module htt_mem_test #(
   // test bus
   assign bist_request = state == ENTRY || state == MARCH || (state == EXIT && count < 10'd4);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     compare_delay <= rst_test ? 17'd0 : compare_now;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     test_bus[0] <= ~rst_test & bist_request;
     test_bus[1] <= ~rst_test & march_read;
     test_bus[2] <= ~rst_test & march_write;
@@ -397,6 +411,7 @@ module htt_mem_test #(
     test_bus[31:15] <= compare_delay;
     test_bus[39:32] <= options;
     test_bus[40] <= state == ENTRY;
+    test_bus[41] <= ~rst_test & (state >= ENTRY) & (state <= RESULT);
   end
 
   // phase of a failing compare as the lane chains bring it, the last ones within the exit or tail
@@ -429,7 +444,7 @@ module htt_mem_test #(
 
   assign dropped_sum = {1'b0, dropped} + {10'd0, drop_add};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (state == IDLE) begin
       options <= test_options;
       signature <= 16'hffff;
@@ -463,7 +478,7 @@ module htt_mem_test #(
 
   assign fail_bits = 16'(macro_fail) | {12'd0, ring_fail};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (rst_test) begin
       result_valid <= 1'b0;
       result_word <= 48'd0;

@@ -12,7 +12,7 @@ module htt_sram_2p_256x32 #(
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
-  input  logic [40:0] test_bus,
+  input  logic [41:0] test_bus,
   input  logic [31:0] compare_data,
   input  logic [36:0] chain_in,
   output logic [36:0] chain_out,

@@ -14,7 +14,7 @@ module htt_sram_2p_512x32 #(
   input  logic [31:0] write_data,
   input  logic        read_port_write,
   input  logic [31:0] read_port_data,
-  input  logic [40:0] test_bus,
+  input  logic [41:0] test_bus,
   input  logic [31:0] compare_data,
   input  logic [36:0] chain_in,
   output logic [36:0] chain_out,
