@@ -2545,7 +2545,7 @@ out of that reset and sends the result words.
 Test bus and collars
 ~~~~~~~~~~~~~~~~~~~~
 
-The sequencer drives a 41-bit test bus through one register stage for
+The sequencer drives a 42-bit test bus through one register stage for
 each column to the collars of that column, so every macro sees an
 operation at the same edge. The bus carries the operation, the word
 address and two data classes, the compare flags with fourteen
@@ -2589,6 +2589,9 @@ expected-data classes, the options and a clear.
    * - 40
      - ``clear``
      - clears the fail bits
+   * - 41
+     - ``active``
+     - the test runs, from BIST entry to the last result word
 
 The operation fields reach the macro pins from the column register. The
 compare fields are sent one edge after their read and are registered
@@ -2596,6 +2599,14 @@ once more in the collar, so that the compare and the lane chain start at
 the macro. On a reset the column stage clears the operation fields at
 the edge after the reset copy rises and the BIST enable one edge later,
 whatever the sequencer holds.
+
+The collars, the column stages and the sequencer run on clocks gated
+by the kit's clock-gate cell, with ``scan_en`` as its test enable. A
+collar's gate is open while ``active`` is set and until its own
+registers are back at zero, a column stage's while ``active`` is set at
+its input or output or the reset copy is high, and the sequencer's from
+the start word to the end of the restart. With the test idle the test
+logic therefore draws no clock power.
 
 A collar drives its macro's BIST pins. Both BIST clock pins are on the
 net of their port's functional clock pin, the macro branch of the clock
