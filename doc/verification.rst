@@ -594,7 +594,7 @@ respin's bench is run as::
 Run times
 ---------
 
-.. list-table:: Run times with Verilator 5.046 (``--binary --timing``), 4.1 s together
+.. list-table:: Run times with Verilator 5.046 (``--binary --timing``), 7.3 s together
    :header-rows: 1
 
    * - run
@@ -641,6 +641,14 @@ Run times
      - 12,780
      - 178
      - 0.1
+   * - memtest
+     - 53,942
+     - 115
+     - 0.5
+   * - memoptions
+     - 189,521
+     - 70
+     - 2.7
    * - adjacent (respin)
      - 15,340
      - 163
@@ -650,7 +658,11 @@ Run times
      - 147
      - 0.1
 
-The respin's twelve runs take 4.4 s together.
+The memory-test rows are the 12-bank runs of the bench on the RTL of
+commit 34dd077 (``signoff run --only bench``, 15 s with the build). The
+respin's twelve runs took 4.4 s together before ``adjacent`` and ``tot``
+were continued by the memory-test cases; their time since was not
+measured.
 
 The testbench is built with the RTL, the kit's two-port SRAM models
 (``RM_IHPSG13_2P_256x32_c2_bm_bist``, ``RM_IHPSG13_2P_512x32_c2_bm_bist``
