@@ -1393,7 +1393,10 @@ made later from spare cells by a metal-only change.
    other bin remains no candidate is sent.
 #. TOT cut, in the vote generator: a hit whose TOT field is below 2
    (one TOT bin is one unit of the field) sets no ``vote_valid``.
-   Clear slots are not gated.
+   Clear slots and the memory test's vote slots are not gated. From
+   release 1.5 the spare gates take the test slot alone below the cut,
+   so the cut needs 10 gates (2 more than release 1.4's, a NAND and a
+   NOR for the test slot).
 
 Kept registers
 --------------

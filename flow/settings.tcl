@@ -97,6 +97,14 @@ set macro_strap_offset 5.0
 # bank queues' head slots, which all feed the peak finder's pick, packed the
 # peak channel to 117% of routing capacity at a target of 0.60 (run R9).
 set place_density 0.55
+
+# global route
+# One gcell at bank 2's west corner stays two tracks over in htt: the memory
+# test's column bus and clock nets run down the halo beside the macro, where
+# only part of the gcell can carry Metal2 and Metal4. Neither more Metal2 nor
+# more rounds of the router cleared it (runs L5, L6), and the detailed router
+# resolves it, so detailed routing goes on with that one gcell.
+set allowed_congested_gcells 1
 set tie_separation 2.0
 set max_slew_margin 10
 set max_cap_margin 10

@@ -19,3 +19,6 @@ set bank_pairs 2
 # the candidate pins and the peak finder's output cells beside them left
 # Metal2 over capacity there at global route.
 set west_share 0.8
+
+# global route: the derivative routes with no congested gcell
+set allowed_congested_gcells 0
