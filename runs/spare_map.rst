@@ -1,8 +1,8 @@
 Spare cells
 ===========
 
-The 107 spare groups take 2.99% of the standard-cell area. The nearest
-group lies at most 25.7 um from the centre of each bank's pipeline cells.
+The 123 spare groups take 2.97% of the standard-cell area. The nearest
+group lies at most 17.3 um from the centre of each bank's pipeline cells.
 In the map the macros are grey, the cells pale blue, the spare groups red and
 the bank pipelines blue, each joined to its nearest group.
 
@@ -17,65 +17,65 @@ the bank pipelines blue, each joined to its nearest group.
      - nearest group
      - distance (um)
    * - bank0
-     - 1489.0
-     - 303.3
+     - 1314.5
+     - 305.8
      - bank0_0
-     - 4.8
-   * - bank1
-     - 1484.6
-     - 397.8
-     - bank1_0
-     - 5.3
-   * - bank2
-     - 1476.4
-     - 856.6
-     - bank2_0
-     - 5.7
-   * - bank3
-     - 1458.7
-     - 954.7
-     - bank3_0
-     - 1.2
-   * - bank4
-     - 1373.3
-     - 1430.8
-     - bank4_0
-     - 11.6
-   * - bank5
-     - 1374.9
-     - 1524.1
-     - bank5_0
      - 2.2
+   * - bank1
+     - 1331.2
+     - 389.3
+     - bank1_0
+     - 7.4
+   * - bank2
+     - 1324.7
+     - 860.4
+     - bank2_0
+     - 17.3
+   * - bank3
+     - 1369.2
+     - 941.8
+     - bank3_0
+     - 0.9
+   * - bank4
+     - 1359.1
+     - 1436.9
+     - bank4_0
+     - 3.5
+   * - bank5
+     - 1340.9
+     - 1516.4
+     - bank5_0
+     - 3.9
    * - bank6
-     - 2301.7
-     - 304.0
+     - 2401.3
+     - 310.4
      - bank6_0
-     - 0.7
+     - 2.4
    * - bank7
-     - 2317.7
-     - 399.4
+     - 2418.5
+     - 379.7
      - bank7_0
-     - 1.7
+     - 2.7
    * - bank8
-     - 2428.2
-     - 857.6
+     - 2460.2
+     - 868.0
      - bank8_0
-     - 25.7
+     - 16.2
    * - bank9
-     - 2450.5
-     - 953.2
+     - 2443.0
+     - 953.9
      - bank9_0
-     - 2.5
+     - 3.3
    * - bank10
-     - 2401.0
-     - 1432.4
+     - 2446.7
+     - 1443.1
      - bank10_0
-     - 0.5
+     - 13.4
    * - bank11
-     - 2363.0
-     - 1524.2
+     - 2355.1
+     - 1507.9
      - bank11_0
-     - 4.7
+     - 6.1
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -85,430 +85,494 @@ the bank pipelines blue, each joined to its nearest group.
      - y (um)
      - area (um2)
    * - bank0_0
-     - 1489.4
-     - 298.5
+     - 1312.8
+     - 307.2
      - 293.9
    * - bank0_1
-     - 1346.9
-     - 301.8
+     - 1157.9
+     - 311.9
      - 293.9
    * - bank0_2
-     - 1630.1
-     - 304.6
+     - 1293.3
+     - 309.2
+     - 293.9
+   * - bank0_3
+     - 1526.9
+     - 298.5
      - 293.9
    * - bank10_0
-     - 2401.4
-     - 1432.4
+     - 2458.2
+     - 1450.0
      - 293.9
    * - bank10_1
-     - 2271.2
-     - 1427.8
+     - 2260.7
+     - 1425.5
      - 293.9
    * - bank10_2
-     - 2528.2
-     - 1433.4
+     - 2497.3
+     - 1459.3
+     - 293.9
+   * - bank10_3
+     - 2595.3
+     - 1455.2
      - 293.9
    * - bank11_0
-     - 2358.4
-     - 1525.2
+     - 2357.7
+     - 1502.4
      - 293.9
    * - bank11_1
-     - 2224.8
-     - 1522.9
+     - 2204.4
+     - 1515.5
      - 293.9
    * - bank11_2
-     - 2500.1
-     - 1526.1
+     - 2370.6
+     - 1501.1
+     - 293.9
+   * - bank11_3
+     - 2510.4
+     - 1511.4
      - 293.9
    * - bank1_0
-     - 1481.7
-     - 402.2
+     - 1328.8
+     - 396.3
      - 293.9
    * - bank1_1
-     - 1342.9
-     - 405.4
+     - 1172.6
+     - 384.0
      - 293.9
    * - bank1_2
-     - 1626.7
-     - 395.5
+     - 1323.6
+     - 385.5
+     - 293.9
+   * - bank1_3
+     - 1533.2
+     - 393.7
      - 293.9
    * - bank2_0
-     - 1470.8
-     - 857.5
+     - 1329.3
+     - 877.0
      - 293.9
    * - bank2_1
-     - 1311.4
-     - 854.0
+     - 1174.8
+     - 863.6
      - 293.9
    * - bank2_2
-     - 1640.1
-     - 861.9
+     - 1311.8
+     - 879.8
+     - 293.9
+   * - bank2_3
+     - 1523.4
+     - 860.9
      - 293.9
    * - bank3_0
-     - 1458.4
-     - 953.5
+     - 1369.9
+     - 942.5
      - 293.9
    * - bank3_1
-     - 1332.6
-     - 964.8
+     - 1202.9
+     - 950.2
      - 293.9
    * - bank3_2
-     - 1593.8
-     - 948.7
+     - 1356.3
+     - 936.5
+     - 293.9
+   * - bank3_3
+     - 1553.8
+     - 917.0
      - 293.9
    * - bank4_0
-     - 1373.3
-     - 1442.4
+     - 1355.7
+     - 1437.8
      - 293.9
    * - bank4_1
-     - 1256.3
-     - 1433.5
+     - 1170.8
+     - 1453.9
      - 293.9
    * - bank4_2
-     - 1493.7
-     - 1423.2
+     - 1334.1
+     - 1436.3
+     - 293.9
+   * - bank4_3
+     - 1584.1
+     - 1427.4
      - 293.9
    * - bank5_0
-     - 1372.9
-     - 1524.9
+     - 1337.2
+     - 1517.5
      - 293.9
    * - bank5_1
-     - 1245.1
-     - 1526.7
+     - 1170.4
+     - 1518.0
      - 293.9
    * - bank5_2
-     - 1502.1
-     - 1526.9
+     - 1322.9
+     - 1512.2
+     - 293.9
+   * - bank5_3
+     - 1521.3
+     - 1512.1
      - 293.9
    * - bank6_0
-     - 2301.0
-     - 304.0
+     - 2399.0
+     - 310.9
      - 293.9
    * - bank6_1
-     - 2173.2
-     - 308.2
+     - 2204.3
+     - 309.9
      - 293.9
    * - bank6_2
-     - 2428.7
-     - 306.1
+     - 2422.3
+     - 319.1
+     - 293.9
+   * - bank6_3
+     - 2579.2
+     - 310.5
      - 293.9
    * - bank7_0
-     - 2317.1
-     - 400.9
+     - 2416.6
+     - 377.8
      - 293.9
    * - bank7_1
-     - 2173.8
-     - 404.0
+     - 2210.9
+     - 392.1
      - 293.9
    * - bank7_2
-     - 2461.2
-     - 400.9
+     - 2441.5
+     - 381.5
+     - 293.9
+   * - bank7_3
+     - 2602.0
+     - 378.2
      - 293.9
    * - bank8_0
-     - 2425.3
-     - 883.1
+     - 2447.9
+     - 878.5
      - 293.9
    * - bank8_1
-     - 2298.6
-     - 852.7
+     - 2268.8
+     - 861.4
      - 293.9
    * - bank8_2
-     - 2561.2
-     - 859.3
+     - 2493.5
+     - 885.9
+     - 293.9
+   * - bank8_3
+     - 2601.1
+     - 890.5
      - 293.9
    * - bank9_0
-     - 2452.0
-     - 951.2
+     - 2443.4
+     - 950.7
      - 293.9
    * - bank9_1
-     - 2326.6
-     - 965.1
+     - 2265.4
+     - 962.2
      - 293.9
    * - bank9_2
-     - 2580.8
-     - 941.5
+     - 2471.2
+     - 945.7
+     - 293.9
+   * - bank9_3
+     - 2594.8
+     - 954.1
      - 293.9
    * - peak_0
-     - 1860.9
-     - 255.5
+     - 1804.2
+     - 51.2
      - 293.9
    * - peak_1
-     - 1849.5
-     - 365.4
+     - 1838.2
+     - 127.1
      - 293.9
    * - peak_2
-     - 1856.3
-     - 474.6
+     - 1629.8
+     - 349.8
      - 293.9
    * - peak_3
-     - 1855.5
-     - 594.9
+     - 1820.4
+     - 265.2
      - 293.9
    * - peak_4
-     - 1866.8
-     - 701.2
+     - 1766.1
+     - 351.3
      - 293.9
    * - peak_5
-     - 1719.2
-     - 888.4
+     - 1820.3
+     - 505.0
      - 293.9
    * - peak_6
-     - 1719.5
-     - 962.0
+     - 1862.5
+     - 506.8
      - 293.9
    * - peak_7
-     - 1869.7
-     - 793.4
+     - 1618.3
+     - 637.9
      - 293.9
    * - peak_8
-     - 1867.3
-     - 909.6
+     - 1785.4
+     - 634.3
      - 293.9
    * - peak_9
-     - 1866.3
-     - 1048.9
+     - 1846.1
+     - 746.2
      - 293.9
    * - peak_10
-     - 2004.9
-     - 312.8
+     - 1944.9
+     - 54.8
      - 293.9
    * - peak_11
-     - 1949.4
-     - 418.7
+     - 1918.8
+     - 151.3
      - 293.9
    * - peak_12
-     - 1949.2
-     - 654.5
+     - 1909.6
+     - 309.5
      - 293.9
    * - peak_13
-     - 2096.1
-     - 629.4
+     - 1997.1
+     - 338.0
      - 293.9
    * - peak_14
-     - 2265.4
-     - 620.8
+     - 2096.0
+     - 351.5
      - 293.9
    * - peak_15
-     - 1935.6
-     - 818.7
+     - 1909.4
+     - 487.5
      - 293.9
    * - peak_16
-     - 1933.8
-     - 1002.4
+     - 1916.9
+     - 610.3
      - 293.9
    * - peak_17
-     - 2078.5
-     - 889.2
+     - 1916.0
+     - 750.0
      - 293.9
    * - peak_18
-     - 2231.6
-     - 920.4
+     - 2032.9
+     - 616.1
      - 293.9
    * - peak_19
-     - 2412.3
-     - 934.2
+     - 2203.7
+     - 634.0
      - 293.9
    * - peak_20
-     - 1492.5
-     - 1205.4
+     - 2378.7
+     - 631.7
      - 293.9
    * - peak_21
-     - 1672.3
-     - 1232.4
+     - 1693.7
+     - 896.9
      - 293.9
    * - peak_22
-     - 1633.5
-     - 1466.4
+     - 1840.9
+     - 885.8
      - 293.9
    * - peak_23
-     - 1667.7
-     - 1548.4
+     - 1822.4
+     - 972.9
      - 293.9
    * - peak_24
-     - 1711.3
-     - 1786.2
+     - 1862.8
+     - 1111.6
      - 293.9
    * - peak_25
-     - 1871.4
-     - 1344.0
+     - 1768.6
+     - 1438.3
      - 293.9
    * - peak_26
-     - 1853.7
-     - 1454.4
+     - 1684.1
+     - 1511.3
      - 293.9
    * - peak_27
-     - 1857.5
-     - 1561.2
+     - 1849.5
+     - 1514.5
      - 293.9
    * - peak_28
-     - 1849.6
-     - 1690.1
+     - 1862.5
+     - 1615.3
      - 293.9
    * - peak_29
-     - 1840.5
-     - 1771.1
+     - 1674.2
+     - 1765.3
      - 293.9
    * - peak_30
-     - 1973.2
-     - 1199.8
+     - 1777.0
+     - 1768.3
      - 293.9
    * - peak_31
-     - 1952.6
-     - 1399.3
+     - 1866.2
+     - 1744.1
      - 293.9
    * - peak_32
-     - 1975.3
-     - 1510.1
+     - 2007.6
+     - 897.1
      - 293.9
    * - peak_33
-     - 1945.6
-     - 1684.2
+     - 1944.1
+     - 1098.3
      - 293.9
    * - peak_34
-     - 1982.2
-     - 1781.4
+     - 2100.0
+     - 981.2
      - 293.9
    * - peak_35
-     - 2100.6
-     - 1230.2
+     - 2175.0
+     - 969.7
      - 293.9
    * - peak_36
-     - 2088.7
-     - 1545.3
+     - 2318.9
+     - 1164.0
      - 293.9
    * - peak_37
-     - 2406.0
-     - 1175.0
+     - 1929.1
+     - 1509.8
      - 293.9
    * - peak_38
-     - 2410.1
-     - 1196.5
+     - 2029.7
+     - 1493.5
      - 293.9
    * - peak_39
-     - 2392.6
-     - 1230.4
+     - 2097.4
+     - 1497.8
+     - 293.9
+   * - peak_40
+     - 1924.9
+     - 1682.2
+     - 293.9
+   * - peak_41
+     - 2019.0
+     - 1729.2
+     - 293.9
+   * - peak_42
+     - 2026.7
+     - 1782.4
      - 293.9
    * - vote_0
-     - 935.2
-     - 477.5
+     - 513.5
+     - 966.1
      - 293.9
    * - vote_1
-     - 764.3
-     - 676.0
+     - 506.8
+     - 1045.5
      - 293.9
    * - vote_2
-     - 895.8
-     - 662.1
+     - 638.7
+     - 928.0
      - 293.9
    * - vote_3
-     - 724.5
-     - 789.1
+     - 642.8
+     - 1032.8
      - 293.9
    * - vote_4
-     - 799.6
-     - 796.8
+     - 750.4
+     - 932.3
      - 293.9
    * - vote_5
-     - 900.9
-     - 764.8
+     - 844.2
+     - 932.4
      - 293.9
    * - vote_6
-     - 903.2
-     - 845.0
+     - 757.8
+     - 1036.1
      - 293.9
    * - vote_7
-     - 755.2
-     - 944.6
+     - 860.5
+     - 1044.8
      - 293.9
    * - vote_8
-     - 750.6
-     - 1014.8
+     - 502.2
+     - 1131.9
      - 293.9
    * - vote_9
-     - 888.8
-     - 919.9
+     - 625.4
+     - 1129.2
      - 293.9
    * - vote_10
-     - 893.4
-     - 1015.6
+     - 748.9
+     - 1128.2
      - 293.9
    * - vote_11
-     - 749.9
-     - 1101.0
+     - 847.7
+     - 1128.8
      - 293.9
    * - vote_12
-     - 892.9
-     - 1093.3
+     - 583.8
+     - 1215.8
      - 293.9
    * - vote_13
-     - 797.6
-     - 1181.6
+     - 554.2
+     - 1526.1
      - 293.9
    * - vote_14
-     - 933.9
-     - 1227.8
+     - 770.3
+     - 1217.6
      - 293.9
    * - vote_15
-     - 1000.6
-     - 368.1
+     - 778.7
+     - 1522.1
      - 293.9
    * - vote_16
-     - 1007.4
-     - 495.9
+     - 994.9
+     - 920.9
      - 293.9
    * - vote_17
-     - 1003.1
-     - 629.9
+     - 959.8
+     - 1035.0
      - 293.9
    * - vote_18
-     - 995.2
-     - 754.8
+     - 949.6
+     - 1143.8
      - 293.9
    * - vote_19
-     - 992.6
-     - 864.4
+     - 1100.7
+     - 1161.4
      - 293.9
    * - vote_20
-     - 1002.7
-     - 1028.1
+     - 1544.4
+     - 982.2
      - 293.9
    * - vote_21
-     - 1002.7
-     - 1175.7
+     - 1886.9
+     - 1128.8
      - 293.9
    * - vote_22
-     - 1002.1
-     - 1304.7
+     - 1559.0
+     - 1189.0
      - 293.9
    * - vote_23
-     - 1064.4
-     - 548.5
+     - 1839.4
+     - 1190.1
      - 293.9
    * - vote_24
-     - 1134.8
-     - 870.8
+     - 969.6
+     - 1264.4
      - 293.9
    * - vote_25
-     - 1147.3
-     - 917.1
+     - 971.2
+     - 1385.0
      - 293.9
    * - vote_26
-     - 1105.2
-     - 1164.3
+     - 968.2
+     - 1529.2
      - 293.9
    * - vote_27
-     - 1309.6
-     - 869.5
+     - 972.2
+     - 1659.7
      - 293.9
    * - vote_28
-     - 1494.0
-     - 665.0
+     - 1042.5
+     - 1293.8
      - 293.9
    * - vote_29
-     - 1293.8
-     - 931.3
+     - 1039.8
+     - 1609.0
      - 293.9
    * - vote_30
-     - 1471.2
-     - 961.8
+     - 1575.4
+     - 1224.5
+     - 293.9
+   * - vote_31
+     - 1867.6
+     - 1235.5
      - 293.9
