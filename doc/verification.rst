@@ -1384,6 +1384,13 @@ Not covered
   then), the masks of order queue
   entries 12 to 15 (at most 12 records and window changes wait in the
   peak finder, so those entries are never filled).
+* In the memory test's sequencer, bit 1 of ``load_left`` stuck at 0 in
+  the compare that ends a hit buffer pass (``load_left == load_step``,
+  a survivor of the mutant check on commit 120c818). In a pass the words
+  left before a two-word cycle are 1024 - 3k and before a one-word cycle
+  1022 - 3k, so the compare with bit 1 cleared could only match a count
+  of 3 with one word to load, which never occurs, and no run can tell
+  the two apart.
 * A word sampled at the edge before the first low sample of a reset
   that the link receiver refuses. The RTL counts it as a link error
   and the model does not, but the reset clears the count before any
