@@ -67,7 +67,7 @@ module htt_mem_collar #(
 
   // The collar is clocked only while the test runs and until its registers have returned to
   // zero, so that it draws no clock power in operation.
-  assign collar_enable = active | capture | cmp_march | cmp_bank | failed;
+  assign collar_enable = active | clear | capture | cmp_march | cmp_bank | failed;
 
   htt_clock_gate u_collar_gate (
     .clk       (clk),
@@ -78,10 +78,17 @@ module htt_mem_collar #(
 
   // compare fields are registered here, so that the compare and the lane chain start at the macro
   always_ff @(posedge collar_clk) begin
-    cmp_march <= test_bus[15];
-    cmp_bank <= test_bus[16];
-    cmp_high <= test_bus[17];
-    cmp_class <= test_bus[31:18];
+    if (clear) begin
+      cmp_march <= 1'b0;
+      cmp_bank <= 1'b0;
+      cmp_high <= 1'b0;
+      cmp_class <= 14'd0;
+    end else begin
+      cmp_march <= test_bus[15];
+      cmp_bank <= test_bus[16];
+      cmp_high <= test_bus[17];
+      cmp_class <= test_bus[31:18];
+    end
   end
 
   // a 256-word macro skips the upper half
@@ -106,7 +113,7 @@ module htt_mem_collar #(
 
   // opens the clock gate of the read data register for the edge after a read
   always_ff @(posedge collar_clk) begin
-    capture <= op_read & in_range;
+    capture <= op_read & in_range & ~clear;
   end
 
   // expected word by lane class, with the complement option
@@ -142,8 +149,8 @@ module htt_mem_collar #(
   // lane chain, the lowest failing index of the column wins
   // the lanes are registered first, so that the chain across the column starts from flip-flops
   always_ff @(posedge collar_clk) begin
-    failed_lanes <= fail_now ? difference : 32'd0;
-    failed <= fail_now;
+    failed_lanes <= (fail_now && !clear) ? difference : 32'd0;
+    failed <= fail_now & ~clear;
   end
 
   assign chain_out = chain_in[0] ? chain_in

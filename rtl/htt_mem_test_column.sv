@@ -23,12 +23,14 @@ module htt_mem_test_column (
   );
 
   // On a reset the operations stop at once and the BIST enable falls one edge later, so that the
-  // macros see no operation on either side of the change, from any state of the sequencer.
+  // macros see no operation on either side of the change, from any state of the sequencer. The
+  // clear is held through the reset, which brings every collar's registers to zero.
   always_ff @(posedge stage_clk) begin
     stopped <= rst_test;
     bus_out[0] <= bus_in[0] & ~stopped;
     bus_out[31:1] <= rst_test ? 31'd0 : bus_in[31:1];
-    bus_out[40:32] <= bus_in[40:32];
+    bus_out[39:32] <= bus_in[39:32];
+    bus_out[40] <= bus_in[40] | rst_test;
     bus_out[41] <= bus_in[41] & ~rst_test;
     chain_out <= chain_in;
   end
