@@ -28,14 +28,19 @@ file delete $report_dir/congestion.rpt
 set failed [catch {global_route -congestion_report_file $report_dir/congestion.rpt \
   -guide_file $build_dir/route.guide -verbose} message]
 set overflow 0
+set congested 0
 if {[file exists $report_dir/congestion.rpt]} {
   set report [open $report_dir/congestion.rpt]
-  set overflow [regexp -all -line {^violation type} [read $report]]
+  set text [read $report]
   close $report
+  set congested [regexp -all -line {^violation type} $text]
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] {
+    incr overflow $tracks
+  }
 }
 write_def $build_dir/global_route.def
-if {$failed || $overflow > $allowed_congested_gcells} {
-  error "global routing left [expr {$failed ? $message : "$overflow congested gcells"}]: see\
+if {$failed || $overflow > $allowed_overflow_tracks} {
+  error "global routing left [expr {$failed ? $message : "$congested congested gcells, $overflow tracks over"}]: see\
     $report_dir/congestion.rpt and $build_dir/global_route.def; detailed routing not started"
 }
 estimate_parasitics -global_routing

@@ -99,12 +99,13 @@ set macro_strap_offset 5.0
 set place_density 0.55
 
 # global route
-# One gcell at bank 2's west corner stays two tracks over in htt: the memory
-# test's column bus and clock nets run down the halo beside the macro, where
-# only part of the gcell can carry Metal2 and Metal4. Neither more Metal2 nor
-# more rounds of the router cleared it (runs L5, L6), and the detailed router
-# resolves it, so detailed routing goes on with that one gcell.
-set allowed_congested_gcells 1
+# In htt one or two gcells at the west corners of bank column 1 stay one or two
+# tracks over: the vote channel's nets and the memory test's bus run down the
+# halo beside the macros, where a gcell over the macro edge carries only part
+# of Metal2 and Metal4. Neither more Metal2 nor more rounds of the router
+# cleared them (runs L5, L6), and the detailed router resolves them (L7), so
+# detailed routing goes on with up to four tracks over in all.
+set allowed_overflow_tracks 4
 set tie_separation 2.0
 set max_slew_margin 10
 set max_cap_margin 10

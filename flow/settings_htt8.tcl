@@ -21,4 +21,4 @@ set bank_pairs 2
 set west_share 0.8
 
 # global route: the derivative routes with no congested gcell
-set allowed_congested_gcells 0
+set allowed_overflow_tracks 0
