@@ -2508,7 +2508,9 @@ The start word is a configuration word (type 10) to register address
    * - 4
      - complement in every collar
    * - 3:0
-     - index of the one collar that complements, when bit 4 is 0
+     - index of the one collar that complements, when bit 4 is 0; an
+       index that names no macro (12 to 15 in ``htt8``) makes none
+       complement
 
 A word to 0x20 with any other key is ignored, as a write to an unused
 address is. No configuration register lies at 0x20.
@@ -2706,8 +2708,9 @@ March phase leaves the functional address, enable and data nets
 untested, and scan cannot observe a net whose only load is a macro pin.
 The functional phase moves address-unique words through those pins.
 
-Hit buffer. The sequencer resets the hit buffer's pointers for one cycle
-and runs two passes, p = 0 and 1. In each it loads 1,025 words through
+Hit buffer. The sequencer resets the hit buffer's pointers for one cycle,
+so that the first pass starts at ring entry 0, and runs two passes, p = 0
+and 1. In each it loads 1,025 words through
 the link receiver's output registers, with no record taken, and then
 takes them back one a cycle at the output queue. Word n carries
 

@@ -315,4 +315,11 @@ module htt #(
     .restart        (test_restart)
   );
 
+  // assertions
+  // The hit buffer's first pass must start at ring entry 0, so that word n lies in macro n mod 4,
+  // the macro whose fail bit a difference in word n sets.
+  a_ring_pass_aligned : assert property (@(posedge clk) disable iff (rst_test !== 1'b0 || rst_req !== 1'b0)
+    (u_mem_test.state == 4'd7 && u_mem_test.load_first && !u_mem_test.ring_pass)
+    |-> u_hit_buffer.write_pointer == 11'd0 && u_hit_buffer.read_pointer == 11'd0);
+
 endmodule
