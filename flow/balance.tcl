@@ -226,6 +226,17 @@ extract_routed
 report_insertion balance
 report_corners balance
 
+# Setup is mended by sizing alone where the extracted wires leave less than the
+# routed margin, since the sign-off command read the worst path 0.23 ns below
+# this extraction (rec0_data into hit_mask, first record attempt of 53e91fd).
+if {$routed_setup_margin > 0 && [worst_slack -max -scene slow] < $routed_setup_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $routed_setup_margin -sequence size -skip_size_down
+  route_change
+  extract_routed
+  report_corners balance
+}
+
 # The moved arrivals can take hold margin from paths between branches. The
 # few ends that fall under the margin each get a delay cell in front of the
 # pin, since the resizer's hold repair strung 1,472 buffers for two such ends.

@@ -117,8 +117,10 @@ set max_cap_margin 10
 set threads 4
 
 # Setup is repaired to this margin after the tree and at global route, so that
-# the routed layout keeps the specification's 0.6 ns.
+# the routed layout keeps the specification's 0.6 ns, and by sizing to the
+# routed margin after the clock balance, on the extracted wires.
 set setup_margin 0.75
+set routed_setup_margin 0.9
 
 # report
 set path_count 20
