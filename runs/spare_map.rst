@@ -1,8 +1,8 @@
 Spare cells
 ===========
 
-The 123 spare groups take 2.97% of the standard-cell area. The nearest
-group lies at most 17.3 um from the centre of each bank's pipeline cells.
+The 123 spare groups take 2.96% of the standard-cell area. The nearest
+group lies at most 21.0 um from the centre of each bank's pipeline cells.
 In the map the macros are grey, the cells pale blue, the spare groups red and
 the bank pipelines blue, each joined to its nearest group.
 
@@ -17,65 +17,65 @@ the bank pipelines blue, each joined to its nearest group.
      - nearest group
      - distance (um)
    * - bank0
-     - 1314.5
-     - 305.8
+     - 1478.1
+     - 307.5
      - bank0_0
-     - 2.2
+     - 7.7
    * - bank1
-     - 1331.2
-     - 389.3
+     - 1474.0
+     - 389.1
      - bank1_0
-     - 7.4
+     - 3.6
    * - bank2
-     - 1324.7
-     - 860.4
+     - 1465.8
+     - 865.3
      - bank2_0
-     - 17.3
+     - 17.4
    * - bank3
-     - 1369.2
-     - 941.8
+     - 1520.2
+     - 948.6
      - bank3_0
-     - 0.9
+     - 2.8
    * - bank4
-     - 1359.1
-     - 1436.9
+     - 1528.4
+     - 1431.8
      - bank4_0
-     - 3.5
+     - 6.8
    * - bank5
-     - 1340.9
-     - 1516.4
+     - 1537.6
+     - 1509.7
      - bank5_0
-     - 3.9
+     - 4.0
    * - bank6
-     - 2401.3
-     - 310.4
+     - 2426.7
+     - 309.3
      - bank6_0
-     - 2.4
+     - 5.3
    * - bank7
-     - 2418.5
-     - 379.7
+     - 2453.7
+     - 376.4
      - bank7_0
-     - 2.7
+     - 15.4
    * - bank8
-     - 2460.2
-     - 868.0
+     - 2452.0
+     - 869.0
      - bank8_0
-     - 16.2
+     - 8.5
    * - bank9
-     - 2443.0
-     - 953.9
+     - 2414.0
+     - 954.5
      - bank9_0
-     - 3.3
+     - 3.6
    * - bank10
-     - 2446.7
-     - 1443.1
+     - 2434.2
+     - 1444.0
      - bank10_0
-     - 13.4
+     - 21.0
    * - bank11
-     - 2355.1
-     - 1507.9
+     - 2317.7
+     - 1510.5
      - bank11_0
-     - 6.1
+     - 4.0
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -85,494 +85,494 @@ the bank pipelines blue, each joined to its nearest group.
      - y (um)
      - area (um2)
    * - bank0_0
-     - 1312.8
-     - 307.2
+     - 1477.9
+     - 315.1
      - 293.9
    * - bank0_1
-     - 1157.9
-     - 311.9
+     - 1268.8
+     - 312.2
      - 293.9
    * - bank0_2
-     - 1293.3
-     - 309.2
+     - 1485.9
+     - 314.0
      - 293.9
    * - bank0_3
-     - 1526.9
-     - 298.5
+     - 1683.3
+     - 298.9
      - 293.9
    * - bank10_0
-     - 2458.2
-     - 1450.0
+     - 2425.8
+     - 1463.3
      - 293.9
    * - bank10_1
-     - 2260.7
-     - 1425.5
+     - 2266.7
+     - 1429.1
      - 293.9
    * - bank10_2
-     - 2497.3
-     - 1459.3
+     - 2461.0
+     - 1464.8
      - 293.9
    * - bank10_3
-     - 2595.3
-     - 1455.2
+     - 2573.9
+     - 1449.0
      - 293.9
    * - bank11_0
-     - 2357.7
-     - 1502.4
+     - 2320.7
+     - 1507.8
      - 293.9
    * - bank11_1
-     - 2204.4
-     - 1515.5
+     - 2154.8
+     - 1515.7
      - 293.9
    * - bank11_2
-     - 2370.6
-     - 1501.1
+     - 2320.1
+     - 1494.2
      - 293.9
    * - bank11_3
-     - 2510.4
-     - 1511.4
+     - 2477.9
+     - 1513.4
      - 293.9
    * - bank1_0
-     - 1328.8
-     - 396.3
+     - 1473.6
+     - 392.7
      - 293.9
    * - bank1_1
-     - 1172.6
-     - 384.0
+     - 1270.5
+     - 395.3
      - 293.9
    * - bank1_2
-     - 1323.6
-     - 385.5
+     - 1474.2
+     - 383.2
      - 293.9
    * - bank1_3
-     - 1533.2
-     - 393.7
+     - 1678.3
+     - 389.9
      - 293.9
    * - bank2_0
-     - 1329.3
-     - 877.0
-     - 293.9
-   * - bank2_1
-     - 1174.8
-     - 863.6
-     - 293.9
-   * - bank2_2
-     - 1311.8
+     - 1456.2
      - 879.8
      - 293.9
+   * - bank2_1
+     - 1282.7
+     - 870.1
+     - 293.9
+   * - bank2_2
+     - 1485.8
+     - 883.9
+     - 293.9
    * - bank2_3
-     - 1523.4
-     - 860.9
+     - 1639.4
+     - 860.3
      - 293.9
    * - bank3_0
-     - 1369.9
-     - 942.5
+     - 1519.6
+     - 945.9
      - 293.9
    * - bank3_1
-     - 1202.9
-     - 950.2
+     - 1296.3
+     - 957.1
      - 293.9
    * - bank3_2
-     - 1356.3
-     - 936.5
+     - 1554.4
+     - 951.0
      - 293.9
    * - bank3_3
-     - 1553.8
-     - 917.0
+     - 1716.3
+     - 943.6
      - 293.9
    * - bank4_0
-     - 1355.7
-     - 1437.8
+     - 1524.5
+     - 1426.3
      - 293.9
    * - bank4_1
-     - 1170.8
-     - 1453.9
+     - 1303.5
+     - 1444.7
      - 293.9
    * - bank4_2
-     - 1334.1
-     - 1436.3
+     - 1551.0
+     - 1435.5
      - 293.9
    * - bank4_3
-     - 1584.1
-     - 1427.4
+     - 1701.9
+     - 1439.3
      - 293.9
    * - bank5_0
-     - 1337.2
-     - 1517.5
+     - 1538.4
+     - 1505.8
      - 293.9
    * - bank5_1
-     - 1170.4
-     - 1518.0
+     - 1309.0
+     - 1481.7
      - 293.9
    * - bank5_2
-     - 1322.9
-     - 1512.2
+     - 1574.3
+     - 1523.9
      - 293.9
    * - bank5_3
-     - 1521.3
-     - 1512.1
+     - 1722.2
+     - 1513.7
      - 293.9
    * - bank6_0
-     - 2399.0
-     - 310.9
+     - 2423.9
+     - 304.8
      - 293.9
    * - bank6_1
-     - 2204.3
-     - 309.9
+     - 2238.2
+     - 304.3
      - 293.9
    * - bank6_2
-     - 2422.3
-     - 319.1
+     - 2444.4
+     - 308.9
      - 293.9
    * - bank6_3
-     - 2579.2
-     - 310.5
+     - 2584.9
+     - 304.9
      - 293.9
    * - bank7_0
-     - 2416.6
-     - 377.8
+     - 2468.7
+     - 379.7
      - 293.9
    * - bank7_1
-     - 2210.9
-     - 392.1
+     - 2263.7
+     - 396.2
      - 293.9
    * - bank7_2
-     - 2441.5
-     - 381.5
+     - 2469.4
+     - 380.5
      - 293.9
    * - bank7_3
-     - 2602.0
-     - 378.2
+     - 2623.0
+     - 361.0
      - 293.9
    * - bank8_0
-     - 2447.9
-     - 878.5
+     - 2446.3
+     - 862.7
      - 293.9
    * - bank8_1
-     - 2268.8
-     - 861.4
+     - 2250.0
+     - 856.8
      - 293.9
    * - bank8_2
-     - 2493.5
-     - 885.9
+     - 2491.5
+     - 873.8
      - 293.9
    * - bank8_3
-     - 2601.1
-     - 890.5
+     - 2598.7
+     - 885.9
      - 293.9
    * - bank9_0
-     - 2443.4
-     - 950.7
+     - 2417.2
+     - 956.1
      - 293.9
    * - bank9_1
-     - 2265.4
-     - 962.2
+     - 2212.7
+     - 957.6
      - 293.9
    * - bank9_2
-     - 2471.2
-     - 945.7
+     - 2423.3
+     - 940.2
      - 293.9
    * - bank9_3
-     - 2594.8
-     - 954.1
+     - 2592.8
+     - 962.5
      - 293.9
    * - peak_0
-     - 1804.2
-     - 51.2
+     - 986.7
+     - 61.5
      - 293.9
    * - peak_1
-     - 1838.2
-     - 127.1
+     - 994.2
+     - 127.8
      - 293.9
    * - peak_2
-     - 1629.8
-     - 349.8
+     - 846.1
+     - 308.9
      - 293.9
    * - peak_3
-     - 1820.4
-     - 265.2
+     - 993.7
+     - 239.2
      - 293.9
    * - peak_4
-     - 1766.1
-     - 351.3
+     - 987.8
+     - 342.1
      - 293.9
    * - peak_5
-     - 1820.3
-     - 505.0
+     - 1121.4
+     - 60.6
      - 293.9
    * - peak_6
-     - 1862.5
-     - 506.8
+     - 1058.8
+     - 221.8
      - 293.9
    * - peak_7
-     - 1618.3
-     - 637.9
+     - 1236.4
+     - 68.3
      - 293.9
    * - peak_8
-     - 1785.4
-     - 634.3
+     - 1737.0
+     - 99.8
      - 293.9
    * - peak_9
-     - 1846.1
-     - 746.2
+     - 1840.1
+     - 196.6
      - 293.9
    * - peak_10
-     - 1944.9
-     - 54.8
+     - 988.5
+     - 417.0
      - 293.9
    * - peak_11
-     - 1918.8
-     - 151.3
+     - 983.9
+     - 493.5
      - 293.9
    * - peak_12
-     - 1909.6
-     - 309.5
+     - 990.9
+     - 565.8
      - 293.9
    * - peak_13
-     - 1997.1
-     - 338.0
+     - 983.1
+     - 634.3
      - 293.9
    * - peak_14
-     - 2096.0
-     - 351.5
+     - 1006.1
+     - 748.9
      - 293.9
    * - peak_15
-     - 1909.4
-     - 487.5
+     - 1154.7
+     - 602.3
      - 293.9
    * - peak_16
-     - 1916.9
-     - 610.3
+     - 1818.0
+     - 493.3
      - 293.9
    * - peak_17
-     - 1916.0
-     - 750.0
+     - 1740.2
+     - 633.0
      - 293.9
    * - peak_18
-     - 2032.9
-     - 616.1
+     - 1313.9
+     - 847.0
      - 293.9
    * - peak_19
-     - 2203.7
-     - 634.0
+     - 1834.9
+     - 796.7
      - 293.9
    * - peak_20
-     - 2378.7
-     - 631.7
+     - 1827.9
+     - 1143.0
      - 293.9
    * - peak_21
-     - 1693.7
-     - 896.9
+     - 1893.2
+     - 79.8
      - 293.9
    * - peak_22
-     - 1840.9
-     - 885.8
+     - 1889.8
+     - 223.6
      - 293.9
    * - peak_23
-     - 1822.4
-     - 972.9
+     - 1903.7
+     - 343.1
      - 293.9
    * - peak_24
-     - 1862.8
-     - 1111.6
+     - 1898.3
+     - 472.6
      - 293.9
    * - peak_25
-     - 1768.6
-     - 1438.3
+     - 1893.9
+     - 564.0
      - 293.9
    * - peak_26
-     - 1684.1
-     - 1511.3
+     - 2014.9
+     - 46.1
      - 293.9
    * - peak_27
-     - 1849.5
-     - 1514.5
+     - 1950.7
+     - 208.3
      - 293.9
    * - peak_28
-     - 1862.5
-     - 1615.3
+     - 2089.2
+     - 283.7
      - 293.9
    * - peak_29
-     - 1674.2
-     - 1765.3
+     - 1947.8
+     - 490.0
      - 293.9
    * - peak_30
-     - 1777.0
-     - 1768.3
+     - 2087.8
+     - 414.6
      - 293.9
    * - peak_31
-     - 1866.2
-     - 1744.1
+     - 2205.8
+     - 403.1
      - 293.9
    * - peak_32
-     - 2007.6
-     - 897.1
+     - 1902.3
+     - 735.9
      - 293.9
    * - peak_33
-     - 1944.1
-     - 1098.3
+     - 1903.4
+     - 879.5
      - 293.9
    * - peak_34
-     - 2100.0
-     - 981.2
+     - 2025.9
+     - 864.6
      - 293.9
    * - peak_35
-     - 2175.0
-     - 969.7
+     - 2119.7
+     - 859.8
      - 293.9
    * - peak_36
-     - 2318.9
-     - 1164.0
+     - 2341.8
+     - 651.2
      - 293.9
    * - peak_37
-     - 1929.1
-     - 1509.8
+     - 1884.7
+     - 1087.4
      - 293.9
    * - peak_38
-     - 2029.7
-     - 1493.5
+     - 1940.2
+     - 1094.1
      - 293.9
    * - peak_39
-     - 2097.4
-     - 1497.8
+     - 2204.0
+     - 1167.9
      - 293.9
    * - peak_40
-     - 1924.9
-     - 1682.2
+     - 1944.5
+     - 1311.6
      - 293.9
    * - peak_41
-     - 2019.0
-     - 1729.2
+     - 2177.0
+     - 1230.4
      - 293.9
    * - peak_42
-     - 2026.7
-     - 1782.4
+     - 2071.1
+     - 1480.9
      - 293.9
    * - vote_0
-     - 513.5
-     - 966.1
+     - 825.3
+     - 1070.0
      - 293.9
    * - vote_1
-     - 506.8
-     - 1045.5
+     - 970.0
+     - 993.1
      - 293.9
    * - vote_2
-     - 638.7
-     - 928.0
+     - 754.7
+     - 1127.3
      - 293.9
    * - vote_3
-     - 642.8
-     - 1032.8
+     - 942.2
+     - 1123.4
      - 293.9
    * - vote_4
-     - 750.4
-     - 932.3
+     - 755.9
+     - 1187.5
      - 293.9
    * - vote_5
-     - 844.2
-     - 932.4
-     - 293.9
-   * - vote_6
-     - 757.8
-     - 1036.1
-     - 293.9
-   * - vote_7
-     - 860.5
-     - 1044.8
-     - 293.9
-   * - vote_8
-     - 502.2
-     - 1131.9
-     - 293.9
-   * - vote_9
-     - 625.4
-     - 1129.2
-     - 293.9
-   * - vote_10
-     - 748.9
-     - 1128.2
-     - 293.9
-   * - vote_11
-     - 847.7
-     - 1128.8
-     - 293.9
-   * - vote_12
-     - 583.8
+     - 909.9
      - 1215.8
      - 293.9
+   * - vote_6
+     - 996.1
+     - 1215.4
+     - 293.9
+   * - vote_7
+     - 998.4
+     - 1339.4
+     - 293.9
+   * - vote_8
+     - 369.3
+     - 1517.3
+     - 293.9
+   * - vote_9
+     - 564.2
+     - 1524.1
+     - 293.9
+   * - vote_10
+     - 816.0
+     - 1492.2
+     - 293.9
+   * - vote_11
+     - 842.1
+     - 1548.1
+     - 293.9
+   * - vote_12
+     - 998.7
+     - 1412.7
+     - 293.9
    * - vote_13
-     - 554.2
-     - 1526.1
+     - 997.7
+     - 1491.0
      - 293.9
    * - vote_14
-     - 770.3
-     - 1217.6
+     - 999.9
+     - 1614.8
      - 293.9
    * - vote_15
-     - 778.7
-     - 1522.1
+     - 994.5
+     - 1737.6
      - 293.9
    * - vote_16
-     - 994.9
-     - 920.9
+     - 1104.0
+     - 1192.8
      - 293.9
    * - vote_17
-     - 959.8
-     - 1035.0
+     - 1121.9
+     - 1411.3
      - 293.9
    * - vote_18
-     - 949.6
-     - 1143.8
+     - 1156.9
+     - 1483.5
      - 293.9
    * - vote_19
-     - 1100.7
-     - 1161.4
+     - 1352.5
+     - 1489.2
      - 293.9
    * - vote_20
-     - 1544.4
-     - 982.2
+     - 1841.8
+     - 1084.6
      - 293.9
    * - vote_21
-     - 1886.9
-     - 1128.8
+     - 1886.3
+     - 1296.6
      - 293.9
    * - vote_22
-     - 1559.0
-     - 1189.0
+     - 1842.4
+     - 1459.0
      - 293.9
    * - vote_23
-     - 1839.4
-     - 1190.1
+     - 1925.2
+     - 1456.7
      - 293.9
    * - vote_24
-     - 969.6
-     - 1264.4
+     - 1070.9
+     - 1602.5
      - 293.9
    * - vote_25
-     - 971.2
-     - 1385.0
+     - 1121.5
+     - 1774.9
      - 293.9
    * - vote_26
-     - 968.2
-     - 1529.2
+     - 1289.0
+     - 1732.0
      - 293.9
    * - vote_27
-     - 972.2
-     - 1659.7
+     - 1293.2
+     - 1783.1
      - 293.9
    * - vote_28
-     - 1042.5
-     - 1293.8
+     - 1461.1
+     - 1764.0
      - 293.9
    * - vote_29
-     - 1039.8
-     - 1609.0
+     - 1818.1
+     - 1692.7
      - 293.9
    * - vote_30
-     - 1575.4
-     - 1224.5
+     - 1871.9
+     - 1609.4
      - 293.9
    * - vote_31
-     - 1867.6
-     - 1235.5
+     - 1922.4
+     - 1602.6
      - 293.9

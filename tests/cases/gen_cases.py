@@ -2388,9 +2388,9 @@ def memoptions_part(run, begin, rng):
     stim = run.stim
     macros = size.macros
     # every collar on all lanes, single collars on even, odd and all lanes, then in the functional
-    # phase only every collar, a bank's collar and a hit buffer macro, and last collar 13, which
-    # names bank 9 at 12 banks and no macro at 8
-    options = [0x70, 0x20 | 6, 0x40 | 3, 0x60 | (macros - 1), 0xF0, 0xA0 | 9, 0xC0 | 1, 0x60 | 13]
+    # phase only every collar, a bank's collar and a hit buffer macro, and last collars 13 and 12,
+    # which name banks 9 and 8 at 12 banks and no macro at 8
+    options = [0x70, 0x20 | 6, 0x40 | 3, 0x60 | (macros - 1), 0xF0, 0xA0 | 9, 0xC0 | 1, 0x60 | 13, 0x60 | 12]
     working = hm.default_registers()
     working.update(RESET_SETTING)
     counts = []
@@ -2479,9 +2479,9 @@ def memoptions_part(run, begin, rng):
             assert head["signature"] == hm.memtest_signature(size.banks)
         assert seen_fail == (1 << macros) - 1 and seen_lanes == 0xFFFFFFFF, (seen_fail, seen_lanes)
         march, buffer, banks = hm.MARCH_PHASE, hm.HIT_BUFFER_PHASE, hm.BANK_PHASE
-        last = (13, march) if macros > 13 else (0, 0)
+        named = [(13, march), (12, march)] if macros > 13 else [(0, 0), (0, 0)]
         assert firsts == [(0, march), (6, march), (3, march), (macros - 1, march), (3, buffer),
-                          (9, banks), (1, buffer), last, (0, march), (0, 0)], firsts
+                          (9, banks), (1, buffer)] + named + [(0, march), (0, 0)], firsts
 
     return check
 
