@@ -301,14 +301,13 @@ Spare cells and the respin
 --------------------------
 
 Spare cell groups (flip-flops, NAND, NOR, multiplexers, inverters and
-ties, 106 groups and 3.01% of the cell area in release 1.2) lie in
-every bank channel and through the vote generator and peak finder;
-runs/spare_map.rst lists them. The respin takes 30 of them
-(runs/respin_spare_map.rst): 22 in three peak finder groups for the
-adjacent-beta suppression and 8 in one group for the TOT cut. The other
-1,454 spare gates and all 212 spare flip-flops are free for a later
-metal-only change. The spare flip-flops are on the free-running clock
-and draw 1.1 mW at the workload.
+ties, 123 groups and 2.96% of the cell area in release 1.5, run W28) lie
+in every bank channel and through the vote generator and peak finder;
+runs/spare_map.rst lists them. The respin takes 32 of them
+(runs/respin_spare_map.rst): 22 for the adjacent-beta suppression and
+10 for the TOT cut, which leaves the memory test's vote slots ungated.
+The others are free for a later metal-only change. The spare
+flip-flops are on the free-running clock.
 
 The respin differs at the ports only in which candidates it sends: a
 crossing bin whose neighbouring beta bin holds an equal or higher count
