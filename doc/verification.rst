@@ -1263,20 +1263,17 @@ unchanged, so the first part of each continued run is the released run.
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-On the RTL of commit 7508364 every released run passes at both bank
-counts and in both revisions, adjacent and tot of the respin up to the
-end of their released part. All eight memory-test runs fail in the
-link receiver's assertion ``a_epoch_kept``, which expects every epoch
-word sampled from a link to be written into its skew queue, at the first
-epoch word that a test drops (edge 792 of memtest at 12 banks, from link
-0's word 0x40005658 sampled at edge 791). The specification drops and
-counts epoch words during the test, so the runs stay in as listed
-misses. With that one assertion held off while the test is running,
-all eight pass, and the result words come at the model's edges, to
-the cycle with an empty block and one to three cycles later after a
-drain.
+Every run passes at both bank counts and in both revisions, on the RTL
+and, in the sign-off command's gate simulation, on the synthesized and
+routed netlists (record runs W28 to W31). The first version of the
+runs stopped in the link receiver's assertion ``a_epoch_kept``, which
+expected every sampled epoch word to enter its skew queue; its condition
+now leaves the test out (commit 120c818). The result words come at the
+model's edges, to the cycle with an empty block and one to three cycles
+later after a drain. memoptions has two more tests since the times below
+were taken, naming collars 13 and 12 (no macro at eight banks).
 
-.. list-table:: Memory-test runs, Verilator 5.046, on a copy of commit 7508364 with ``a_epoch_kept`` held off during the test
+.. list-table:: Memory-test runs, Verilator 5.046, on a copy of commit 7508364 with ``a_epoch_kept`` held off during the test, before the tests of collars 13 and 12
    :header-rows: 1
 
    * - run
