@@ -1325,7 +1325,14 @@ Not covered by the memory-test runs
   the specification sends the words loaded by edge e + 1. The model
   refuses such a run.
 * ``scan_en`` during the test, whose result the specification leaves
-  undefined.
+  undefined, and with it the branch of the wrappers' assertion flag
+  that scan clears.
+* The sequencer's idle branch without a start word: its clock gate
+  opens in the idle state only for a start word or a reset, so the
+  branch is never clocked, and coverage lists it.
+* At eight banks, the pointer reset of the hit buffer before the passes
+  and a column stage's ``stopped`` flag, which reach no port (mutant
+  survivors of W30; the README lists them with the pending row).
 * A single collar index of 12 to 15 in ``htt8``, which names no macro.
   The specification does not say what it complements, and the model
   takes it to complement nothing.
@@ -1383,7 +1390,7 @@ Not covered
   peak finder, so those entries are never filled).
 * In the memory test's sequencer, bit 1 of ``load_left`` stuck at 0 in
   the compare that ends a hit buffer pass (``load_left == load_step``,
-  a survivor of the mutant check on commit 120c818). In a pass the words
+  survivor 28 of W28). In a pass the words
   left before a two-word cycle are 1024 - 3k and before a one-word cycle
   1022 - 3k, so the compare with bit 1 cleared could only match a count
   of 3 with one word to load, which never occurs, and no run can tell
