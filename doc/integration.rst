@@ -331,7 +331,7 @@ run W23 gave the same clock and port figures within 1 ps.
 
 .. image:: layout_htt8.png
    :width: 500
-   :alt: routed layout of the derivative's base revision, run W22
+   :alt: routed layout of the derivative's base revision, run W30
 
 It carries twelve RM_IHPSG13_2P_512x32_c2_bm_bist macros and no
 256x32 macro: the ring's four in the west column and the eight banks in
