@@ -11,9 +11,16 @@ Liberty for the slow, typical and fast corners (each written in a
 session of its own), the final netlist, SPEF for each corner, and the
 SDC of the func and shift modes. The port budgets that the block was
 closed to are those of the specification's Ports table, counted from
-the mean clock arrival at the block's registers. The figures below come
-from the record run W18 of release 1.3 on the base (runs/runs.rst);
-the respin's run W19 gave the same clock and port figures within 1 ps.
+the mean clock arrival at the block's registers. The clock and port
+tables below come from the record run W18 of release 1.3 on the base
+(runs/runs.rst); the respin's run W19 gave the same figures within 1
+ps. Release 1.5 adds the memory test's clock gates, and its record run
+W28 puts the mean register arrival at 2.432 ns at the slow corner and
+1.032 ns at the fast one, with 0.226 ns of skew and the 64 macro clock
+pins, the BIST ones included, 0.774 to 0.929 ns ahead
+(runs/clock_release_1_5.rst). Its port timing was not tabled again;
+the views that ``make views`` writes carry its port arcs at each
+corner.
 
 Clock and port timing
 ---------------------
@@ -326,8 +333,13 @@ budgets, the supply pins, the scan test and the respin's changes are
 those of ``htt``, and everything above holds for it except what this
 section states. ``make LEVEL=htt8 views`` writes its views into
 ``build/htt8/views/base`` and ``build/htt8/views/respin``. The figures
-come from the record run W22 on the base (runs/runs.rst); the respin's
-run W23 gave the same clock and port figures within 1 ps.
+come from the record run W22 of release 1.4 on the base (runs/runs.rst);
+the respin's run W23 gave the same clock and port figures within 1 ps.
+In release 1.5 (record run W30) the mean register arrival is 2.059 ns
+at the slow corner and 0.877 ns at the fast one, with 0.242 ns of skew
+and the 48 macro clock pins 0.836 to 0.908 ns ahead
+(runs/clock_release_1_5_htt8.rst); the port timing was not tabled
+again.
 
 .. image:: layout_htt8.png
    :width: 500
