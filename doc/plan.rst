@@ -2959,9 +2959,10 @@ Size
 The plan gave about 60 cells a collar and 600 for the sequencer with its
 functional phase, signature and result, so about 1,600 cells in ``htt``
 and 1,300 in ``htt8``. The first synthesis (run S8 in runs/runs.rst,
-before the review) gave about 3,400 cells in ``htt`` (sequencer 1,514,
-column stages 755, collars about 1,140) and 2,240 more cells in
-``htt8`` than release 1.4. The synthesis of the reviewed RTL (run S9)
+before the review) gave 3,413 cells more than release 1.4 in ``htt``
+(sequencer 1,514, column stages 755, and 1,142 more cells that
+synthesis named at the top level rather than in a unit) and 2,241 more
+in ``htt8``. The synthesis of the reviewed RTL (run S9)
 gives about three times the plan:
 
 .. list-table::
