@@ -11,6 +11,11 @@ SYNTH_REF = $(SYNTH) ref --threads 4 --top $(1) $(addprefix --lib ,$(2)) --remov
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
 
+# parasitic extraction of routed layouts, called by the layout stages
+EXTRACTOR := openroad
+EXTRACT_RUN = $(EXTRACTOR) -no_init -no_splash -threads 4 -exit
+export EXTRACT_RUN
+
 # layout pictures
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
