@@ -1,6 +1,7 @@
 BACKEND_STAMPS := $(BACKEND)/stamps
 BACKEND_LOGS := $(BACKEND)/logs
-BACKEND_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS) flow/stage.tcl flow/backend.tcl tools/tools.mk $(STAMPS)/tools.txt
+BACKEND_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS) flow/stage.tcl flow/backend.tcl flow/extract.tcl tools/tools.mk \
+	$(STAMPS)/tools.txt
 BACKEND_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
@@ -29,8 +30,8 @@ clock_table: $(BACKEND)/reports/clock_table.rst
 
 $(BACKEND_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # placed database from the front of the flow
 $(BACKEND_STAMPS)/place.sum: $(BUILD)/place.odb

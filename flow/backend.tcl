@@ -40,6 +40,30 @@ proc kit_via_resistance {} {
   close $lef
 }
 
+# Both corners' parasitics from a DEF of the layout as it stands, written
+# apart so that the stage's own database and DEF stay as saved.
+proc extract_corners {name {folder ""} {read_corners {slow fast}}} {
+  global build_dir flow_dir
+  if {![info exists ::env(EXTRACT_RUN)]} {
+    error "extract: EXTRACT_RUN names no extraction command"
+  }
+  if {$folder eq ""} { set folder $build_dir/extract }
+  file mkdir $folder
+  write_def $folder/$name.def
+  set ::env(EXTRACT_DEF) $folder/$name.def
+  set ::env(EXTRACT_OUT) $folder/$name
+  set status [catch {exec {*}$::env(EXTRACT_RUN) $flow_dir/extract.tcl > $folder/$name.log 2>@1}]
+  set log [open $folder/$name.log]
+  set text [read $log]
+  close $log
+  if {$status || ![regexp {extract: \S+ at } $text]} {
+    error "extract: no parasitics of $name, see $folder/$name.log"
+  }
+  foreach corner $read_corners {
+    read_spef -corner $corner $folder/$name.$corner.spef
+  }
+}
+
 proc report_corners {stage} {
   global corners
   foreach corner $corners {

@@ -181,10 +181,7 @@ proc route_change {} {
 }
 
 proc extract_routed {} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/balance.spef
-  read_spef $build_dir/balance.spef
+  extract_corners balance
 }
 
 # metal and placement change
@@ -227,8 +224,7 @@ report_insertion balance
 report_corners balance
 
 # Setup is mended by sizing alone where the extracted wires leave less than the
-# routed margin, since the sign-off command read the worst path 0.23 ns below
-# this extraction (rec0_data into hit_mask, first record attempt of 53e91fd).
+# routed margin.
 if {$routed_setup_margin > 0 && [worst_slack -max -scene slow] < $routed_setup_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $routed_setup_margin -sequence size -skip_size_down

@@ -32,8 +32,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "finish: $cells cells and macros, $fill fill cells"
 
-read_spef $build_dir/balance.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/extract/balance.$corner.spef
+}
 report_stage final
+report_ends final
 report_corners final
 save_stage final
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v

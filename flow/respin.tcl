@@ -154,14 +154,12 @@ if {$violations || $antennas} {
 }
 if {[llength $faults]} { error "respin: [join $faults {; }]" }
 
-# The database is saved ahead of extraction, which drops the router's patches.
 save_stage final
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_corners final
 report_stage final
+report_ends final
 report_corners final
 set missed {}
 foreach corner $corners {

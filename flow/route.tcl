@@ -91,13 +91,9 @@ proc route_and_check {} {
   puts "route: $antennas nets over the antenna rules"
 }
 
-# The database is saved ahead of each extraction, which drops the router's patches.
 proc extract {name} {
-  global build_dir platform_dir
   save_stage $name
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  read_spef $build_dir/$name.spef
+  extract_corners $name
   report_corners $name
   report_insertion $name
 }

@@ -25,6 +25,10 @@ set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_masters [list $bank_master $ring_master]
 set macro_count 16
 set corners {slow fast}
+# Capacitance of each corner over the nominal extraction, as sign-off times
+# them (its SPEF files of release 1.5 scale every ground and coupling
+# capacitance by exactly these, and no resistance).
+set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_corner(slow) slow_1p08V_125C
@@ -118,9 +122,11 @@ set threads 4
 
 # Setup is repaired to this margin after the tree and at global route, so that
 # the routed layout keeps the specification's 0.6 ns, and by sizing to the
-# routed margin after the clock balance, on the extracted wires.
+# routed margin after the clock balance, on the extracted wires. The routed
+# margin is the goal and the 50 ps within which the flow's worst endpoints
+# read as sign-off reads them.
 set setup_margin 0.75
-set routed_setup_margin 0.9
+set routed_setup_margin 0.65
 
 # report
 set path_count 20

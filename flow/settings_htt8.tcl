@@ -22,7 +22,3 @@ set west_share 0.8
 
 # global route: the derivative routes with no congested gcell
 set allowed_overflow_tracks 0
-
-# clock balance: the derivative keeps more than the goal at sign-off without the
-# sizing round after the balance
-set routed_setup_margin 0.0

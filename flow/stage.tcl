@@ -47,6 +47,15 @@ proc report_stage {name} {
   report_tns -digits 3
 }
 
+# worst endpoints, for the comparison with sign-off
+proc report_ends {name} {
+  global report_dir
+  report_checks -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -format end \
+    -digits 4 > $report_dir/$name.setup_ends.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 -format end \
+    -digits 4 > $report_dir/$name.hold_ends.rpt
+}
+
 # instance name without escapes and without the wrapper's path, as the units name it
 proc unit_name {name} {
   set name [string map {\\ {}} $name]

@@ -17,9 +17,8 @@ read_sdc $::env(VIEWS_SDC)
 # extraction as at the route stage
 source $rc_script
 kit_via_resistance
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/$design.spef
-read_spef $views_dir/$design.spef
+extract_corners $design $views_dir [list $corner]
+file copy -force $views_dir/$design.$corner.spef $views_dir/$design.spef
 puts [format "views %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef

@@ -48,7 +48,7 @@ step random-starts make random_starts_early
 step reset-starts make reset_starts
 
 # the failing cases of the clock, utilization, spare-cell and respin gate-count checks
-step layout-checks make test_backend_checks test_views_check test_respin_gates
+step layout-checks make test_backend_checks test_views_check test_respin_gates test_timing_correlation
 
 # the memory test with faulty macros at both bank counts, and its failing case
 step memfault make memfault test_memfault

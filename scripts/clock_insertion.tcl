@@ -48,17 +48,14 @@ read_def $def
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
-# Parasitics are extracted once and scaled to the slow corner's high and the
-# fast corner's low RC, about 11% either side of the rules.
-set rc_scale {slow 1.11 typical 1.0 fast 0.89}
+# Parasitics are extracted once and scaled to each corner's capacitance. Each
+# adjustment scales the extracted values, not the last adjustment's.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set folder [file join $build_dir clock_insertion]
 file mkdir $folder
-set scale 1.0
 foreach corner $corners {
-  set factor [expr {[dict get $rc_scale $corner] / $scale}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  set scale [dict get $rc_scale $corner]
+  set factor [dict get $corner_capacitance $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $folder/$mode.$corner.spef
 }
 foreach corner $corners {

@@ -19,7 +19,8 @@ read_def $def
 set ::clock_tree_built 1
 read_sdc $func_sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+set factor [dict get $corner_capacitance slow]
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 file mkdir [file dirname $out]
 write_spef $out.spef
 read_spef -corner slow $out.spef

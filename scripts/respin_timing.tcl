@@ -13,9 +13,7 @@ set block [ord::get_db_block]
 
 # parasitics as the route stage extracts them
 file mkdir $report_dir
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/timing_$label.spef
-read_spef $report_dir/timing_$label.spef
+extract_corners timing_$label $report_dir
 
 # Every net that the edit list names, with the change of the spare gate or
 # load on its line; the new nets are named respin_CHANGE_*.

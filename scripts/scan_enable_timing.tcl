@@ -34,17 +34,13 @@ set setup_window [env_or SCAN_ENABLE_SETUP_WINDOW [expr {($capture_cycles - $cha
 set hold_window [env_or SCAN_ENABLE_HOLD_WINDOW [expr {$change_cycles * $period}]]
 
 # parasitics
-# Extracted once and scaled to the slow corner's high and the fast corner's
-# low RC, about 11% either side of the rules, as for the clock insertion.
-set rc_scale {slow 1.11 fast 0.89}
+# extracted once and scaled to each corner's capacitance, as for the clock insertion
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set folder [file join $build_dir scan_enable_timing]
 file mkdir $folder
-set scale 1.0
 foreach corner $corners {
-  set factor [expr {[dict get $rc_scale $corner] / $scale}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  set scale [dict get $rc_scale $corner]
+  set factor [dict get $corner_capacitance $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $folder/$corner.spef
 }
 foreach corner $corners {
