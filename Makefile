@@ -231,4 +231,25 @@ signoff_level: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend clock_tab
 		cat $(SIGNOFF_OUT)/$$run.log; \
 		grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$run.log || status=1; \
 	done; \
+	$(MAKE) timing_correlation || status=1; \
 	exit $$status
+
+# The flow's worst endpoints against the sign-off command's, on both final
+# layouts, from the command's slack tables in func mode.
+.PHONY: timing_correlation test_timing_correlation
+CORRELATION_RUNS := $(DESIGN):$(BACKEND) $(DESIGN)-respin:$(RESPIN)
+timing_correlation:
+	status=0; \
+	for pair in $(CORRELATION_RUNS); do \
+		run=$${pair%%:*}; layout=$${pair#*:}; \
+		$(PYTHON) scripts/timing_correlation.py --label $$run \
+			--flow-setup $$layout/reports/final.setup_ends.rpt --flow-hold $$layout/reports/final.hold_ends.rpt \
+			--signoff-setup $(SIGNOFF_OUT)/$$run/timing/func/slow_1p08V_125C/sta.tsv \
+			--signoff-hold $(SIGNOFF_OUT)/$$run/timing/func/fast_1p32V_m40C/sta.tsv \
+			> $(SIGNOFF_OUT)/$$run.correlation.txt || status=1; \
+		cat $(SIGNOFF_OUT)/$$run.correlation.txt; \
+	done; \
+	exit $$status
+
+test_timing_correlation:
+	$(PYTHON) -m unittest discover -s tests -p 'test_timing_correlation.py' -v
