@@ -88,15 +88,17 @@ check_floorplan: $(STAMPS)/check_floorplan.done
 # content stamps
 # A stamp lists the checksums of a step's inputs and is rewritten only when
 # they change, so a step is redone on content and never on dates alone.
+# Each call writes its own temporary file: two calls in one build once
+# compared each other's half-written stamps and redid the floorplan.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STAMPS)/tools.txt: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' "$(TOOL_VERSIONS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' "$(TOOL_VERSIONS)" > $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # synthesis
 $(STAMPS)/synth.sum: $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(STAMPS)/tools.txt

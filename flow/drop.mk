@@ -12,8 +12,8 @@ drop_configs: $(foreach case,$(DROP_CASES),$(DROP)/$(LEVEL)_drop_$(case).toml)
 # feed points of each chip grid
 $(DROP)/sources_%.toml: $(DROP_LAYOUT)/final.def scripts/power_sources.py FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/power_sources.py $< $(DROP_FEED_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(PYTHON) scripts/power_sources.py $< $(DROP_FEED_$*) > $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # The sign-off configuration with the case's feed points in place of the
 # plan's, and a name of its own.

@@ -22,8 +22,8 @@ equiv_respin: $(RESPIN_STAMPS)/equiv.done
 
 $(RESPIN_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # changed RTL, patched on a copy
 $(RESPIN_STAMPS)/rtl.sum: $(addprefix $(RESPIN_RTL_FROM)/,$(notdir $(RTL))) $(RESPIN_PATCH)

@@ -34,8 +34,8 @@ views: $(addprefix views_,$(VIEW_REVISIONS))
 
 $(VIEWS_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # The timing views are written without the input driving cell, which would
 # otherwise be counted into every arc of the model, the clock's too.
