@@ -72,7 +72,8 @@ proc hold_banks_to_channels {} {
 }
 
 # first placement, for the chain order
-global_placement -density $place_density
+set routability [expr {$place_routability ? "-routability_driven" : ""}]
+global_placement -density $place_density {*}$routability
 
 hold_banks_to_channels
 estimate_parasitics -placement
@@ -172,7 +173,7 @@ global_connect
 set_dont_touch [get_nets $scan_enable]
 
 # placement with the chains
-global_placement -density $place_density -timing_driven -incremental
+global_placement -density $place_density -timing_driven {*}$routability -incremental
 hold_banks_to_channels
 estimate_parasitics -placement
 save_stage global_place

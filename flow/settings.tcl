@@ -101,15 +101,14 @@ set macro_strap_offset 5.0
 # bank queues' head slots, which all feed the peak finder's pick, packed the
 # peak channel to 117% of routing capacity at a target of 0.60 (run R9).
 set place_density 0.55
+# In htt the vote generator fills the vote channel, and the channel beside
+# bank 4's west corner carried 551 vertical routes where Metal2 and Metal4
+# hold 531; routability-driven placement spreads the cells where the routes
+# crowd and ends global routing with no overflow (run L8).
+set place_routability 1
 
 # global route
-# In htt one or two gcells at the west corners of bank column 1 stay one or two
-# tracks over: the vote channel's nets and the memory test's bus run down the
-# halo beside the macros, where a gcell over the macro edge carries only part
-# of Metal2 and Metal4. Neither more Metal2 nor more rounds of the router
-# cleared them (runs L5, L6), and the detailed router resolves them (L7), so
-# detailed routing goes on with up to four tracks over in all.
-set allowed_overflow_tracks 4
+set allowed_overflow_tracks 0
 set tie_separation 2.0
 set max_slew_margin 10
 set max_cap_margin 10

@@ -20,5 +20,7 @@ set bank_pairs 2
 # Metal2 over capacity there at global route.
 set west_share 0.8
 
-# global route: the derivative routes with no congested gcell
-set allowed_overflow_tracks 0
+# The derivative routes with no overflow as placed for wire length and
+# timing alone, and with one track over at a link receiver corner when
+# placed for routability too (run L9).
+set place_routability 0
