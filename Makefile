@@ -255,3 +255,34 @@ timing_correlation:
 
 test_timing_correlation:
 	$(PYTHON) -m unittest discover -s tests -p 'test_timing_correlation.py' -v
+
+# Worst setup and hold slack of each port group, on both final layouts, in
+# each mode at each corner, for the integration notes.
+.PHONY: port_timing
+PORT_TIMING := $(LEVEL_DIR)/port_timing
+PORT_LAYOUTS := base:$(BACKEND):balance respin:$(RESPIN):final
+port_timing: $(BACKEND)/final.def $(RESPIN)/final.def
+	@mkdir -p $(PORT_TIMING)
+	for layout in $(PORT_LAYOUTS); do \
+		for mode in func shift; do \
+			for corner in slow typical fast; do echo $$layout $$mode $$corner; done; \
+		done; \
+	done | xargs -P 4 -L 1 sh -c 'set -- $$(echo $$0 | tr : " ") $$1 $$2; \
+		PORT_DEF=$$2/final.def PORT_SPEF=$$2/extract/$$3.$$5.spef PORT_SDC=constraints/htt_$$4.sdc \
+		PORT_MODE=$$4 PORT_CORNER=$$5 PORT_OUT=$(PORT_TIMING)/$$1.$$4.$$5.tsv FLOW_BUILD=$$2 \
+		$(VIEWER_RUN) scripts/port_timing.tcl > $(PORT_TIMING)/$$1.$$4.$$5.log 2>&1 \
+		|| { tail -5 $(PORT_TIMING)/$$1.$$4.$$5.log; exit 255; }'
+	cat $(PORT_TIMING)/*.tsv | wc -l
+
+# runs/port_timing_release_1_6.rst from both levels' port timing;
+# PORT_TABLE_RUN names the run whose layouts they are.
+.PHONY: port_tables
+PORT_TABLE_RUN ?= unnamed
+port_tables:
+	$(MAKE) LEVEL=htt port_timing
+	$(MAKE) LEVEL=htt8 port_timing
+	$(PYTHON) scripts/port_tables.py --limits signoff/htt.limits.toml --run "$(PORT_TABLE_RUN)" \
+		--layout '``htt``=build/port_timing:base' --layout '``htt-respin``=build/port_timing:respin' \
+		--layout '``htt8``=build/htt8/port_timing:base' --layout '``htt8-respin``=build/htt8/port_timing:respin' \
+		> runs/port_timing_release_1_6.rst.new
+	mv runs/port_timing_release_1_6.rst.new runs/port_timing_release_1_6.rst
