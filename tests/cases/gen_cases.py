@@ -2506,6 +2506,37 @@ def run_memoptions():
 APPENDED = {"adjacent": memtest_part, "tot": memoptions_part}
 
 
+def repeat_part(run, begin, rng):
+    # A reset held past the minimum runs the sequence again, and the high sample drops the repeat
+    # after its first sweep words. The first low sample stops a hit in mid-vote, so the vote
+    # registers still hold a word of one of its phases when the repeat's pipeline reset ends. The
+    # short sweep leaves that word alone, and the hit sent four more times after the reset must
+    # cross there with its fourth vote, as everywhere else
+    stim = run.stim
+    stopped = hit_word(3, 60, 1024, 0x31)
+    source = (stim.put(begin, 0, stopped), 0)
+    start = run.probe().hit_take_edge[source] + 2
+    length = size.min_reset + 40
+    stim.reset(start, length)
+
+    cycle = start + length + 100
+    for _ in range(4):
+        stim.put(cycle, 0, stopped)
+        cycle += 40
+    stim.boundary(cycle + 100)
+    stim.boundary(cycle + 612)
+
+    def check(model):
+        causes = {out.cause for out in model.outputs if out.kind == "candidate" and out.cause >= begin}
+        assert causes == {cycle - 40}, sorted(causes)
+
+    return check
+
+
+# the derivative's runs that a part continues, by the suffix of the continuation and the part
+DERIVATIVE_APPENDED = {"reset": ("repeat", repeat_part)}
+
+
 def read_stimulus(path):
     events = []
     with open(path) as handle:
@@ -2533,7 +2564,8 @@ def read_expected(path):
     return words
 
 
-def write_appended(name):
+def write_appended(name, suffix=APPEND_SUFFIX, part=None):
+    part = part or APPENDED[name]
     folder = os.path.join(output_root, BANK_FOLDERS[size.banks], REVISION_FOLDERS[revision])
     before = read_stimulus(os.path.join(folder, f"{name}.stim.hex"))
     released = read_expected(os.path.join(folder, f"{name}.exp.hex"))
@@ -2548,7 +2580,7 @@ def write_appended(name):
                (event[6], event[5])) if valid and word >> 30 == hm.EPOCH]
     stim.next_epoch = numbers[-1] + 1
     run = Continued(stim, before, begin)
-    check = APPENDED[name](run, begin, Random(179 + len(name)))
+    check = part(run, begin, Random(179 + len(name)))
     events = run.events()
     models = hm.run_variants(events, revision=revision, banks=size.banks)
     nominal = models[0]
@@ -2558,9 +2590,12 @@ def write_appended(name):
     ranges = status_ranges(models)
     added = events[len(before):]
 
-    generator = f"{GENERATOR} --banks {size.banks} --revision {revision}"
-    if size.banks == hm.NUM_BANKS:
+    if revision == "base":
+        generator = f"{GENERATOR} --banks {size.banks}"
+    elif size.banks == hm.NUM_BANKS:
         generator = f"{GENERATOR} --revision {revision}"
+    else:
+        generator = f"{GENERATOR} --banks {size.banks} --revision {revision}"
     last_event = added[-1][0]
     last_output = max(o.edge for model in models for o in model.outputs)
     drain = last_output - last_event + 2000
@@ -2581,10 +2616,10 @@ def write_appended(name):
         flags = (level << 3 | sync << 2 | v0 << 1 | v1) << 4
         lines.append(f"{cycle:06x}{flags:02x}{d0:08x}{d1:08x}")
     lines.append(f"{END_CYCLE:06x}{0:018x}")
-    write(f"{name}.{APPEND_SUFFIX}.stim.hex", lines)
-    write(f"{name}.{APPEND_SUFFIX}.exp.hex", expected)
+    write(f"{name}.{suffix}.stim.hex", lines)
+    write(f"{name}.{suffix}.exp.hex", expected)
     words = len(outputs) - len(released)
-    print(f"{name}.{APPEND_SUFFIX}: from cycle {begin}, {len(added)} events, {words} words, "
+    print(f"{name}.{suffix}: from cycle {begin}, {len(added)} events, {words} words, "
           f"{len(nominal.memtests)} memory tests, last edge {last_output}")
     return nominal
 
@@ -2634,6 +2669,9 @@ def main(arguments):
             runs[f"{name}.{APPEND_SUFFIX}"] = lambda name=name: write_appended(name)
     else:
         runs.update(MEMORY_RUNS)
+        if size.banks == 8:
+            for name, (suffix, _) in DERIVATIVE_APPENDED.items():
+                runs[f"{name}.{suffix}"] = lambda name=name: write_appended(name, *DERIVATIVE_APPENDED[name])
     for name in options.runs or runs:
         if name not in runs:
             parser.error(f"no run {name} in revision {revision}")
