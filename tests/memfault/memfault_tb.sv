@@ -10,6 +10,9 @@ module memfault_tb;
   localparam logic [15:0] MACROS = 16'hFFFF;
 `endif
   localparam int START_CYCLE = MIN_RESET + 8;
+  // hits that fill the hit buffer's ring ahead of the start word, so that its pointers no longer
+  // stand at entry 0 when the test begins
+  localparam int BURST_START = MIN_RESET + 8;
   localparam int WATCHDOG = 25000;
   localparam logic [31:0] START_WORD = {2'b10, 8'h20, 10'd0, 4'b1011, 8'd0};
   // no word may leave the block while it restarts
@@ -48,6 +51,8 @@ module memfault_tb;
   );
 
   int cycle = -1;
+  int burst = 0;
+  int start_cycle = START_CYCLE;
   int errors = 0;
   logic [7:0] options = '0;
   logic [47:0] results [3];
@@ -108,6 +113,9 @@ module memfault_tb;
     signature_given = $value$plusargs("expect_signature=%h", expect_signature);
     void'($value$plusargs("expect_phase=%s", expect_phase));
     void'($value$plusargs("memfault_path=%s", fault_path));
+    if ($value$plusargs("burst=%d", burst) && burst > 0) begin
+      start_cycle = BURST_START + burst + 8;
+    end
     if ((expect_fail & ~MACROS) != 0) begin
       mismatch($sformatf("expected fail bits %04h name a macro that the block does not have", expect_fail));
       finish_run();
@@ -116,10 +124,23 @@ module memfault_tb;
 
   // stimulus, half a cycle ahead of the edge that samples it
 
+  // a hit at fine time 256 lies 256 away from every default delay, so it votes with an empty mask
+  function automatic logic [31:0] silent_hit(input int number);
+    return {2'b00, 3'(number), 7'(number), 12'd256, 8'd0};
+  endfunction
+
   task automatic drive(input int next);
     rst_n = next >= MIN_RESET;
-    link0_valid = next == START_CYCLE;
-    link0_data = next == START_CYCLE ? START_WORD | 32'(options) : '0;
+    link0_valid = next == start_cycle;
+    link0_data = next == start_cycle ? START_WORD | 32'(options) : '0;
+    link1_valid = 1'b0;
+    link1_data = '0;
+    if (next >= BURST_START && next < BURST_START + burst) begin
+      link0_valid = 1'b1;
+      link0_data = silent_hit(2 * next);
+      link1_valid = 1'b1;
+      link1_data = silent_hit(2 * next + 1);
+    end
   endtask
 
   // candidate port
@@ -166,7 +187,7 @@ module memfault_tb;
     $display("result: fail bits %04h, first failing macro %0d, any %0d, lanes %08h, signature %04h, dropped %0d",
              fail, first, any, lanes, signature, dropped);
     $display("result: words loaded at edges %0d to %0d, %0d to %0d edges after the start word's", result_cycle,
-             result_cycle + 2, result_cycle - START_CYCLE, result_cycle + 2 - START_CYCLE);
+             result_cycle + 2, result_cycle - start_cycle, result_cycle + 2 - start_cycle);
     if ($isunknown({results[0], results[1], results[2]})) begin
       mismatch("unknown bits in the result words");
     end
@@ -217,7 +238,7 @@ module memfault_tb;
       if (result_count == 3 && cycle >= result_cycle + 2 + QUIET_AFTER) begin
         finish_run();
       end
-      if (result_count < 3 && cycle > START_CYCLE + WATCHDOG) begin
+      if (result_count < 3 && cycle > start_cycle + WATCHDOG) begin
         mismatch($sformatf("timeout, %0d of 3 result words %0d cycles after the start word", result_count, WATCHDOG));
         finish_run();
       end

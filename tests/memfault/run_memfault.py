@@ -48,7 +48,7 @@ class Case:
         if self.expect != "-":
             for setting in self.expect.split(","):
                 name = setting.split("=")[0]
-                self.plusargs.append(f"+{setting}" if name == "options" else f"+expect_{setting}")
+                self.plusargs.append(f"+{setting}" if name in ("options", "burst") else f"+expect_{setting}")
         self.verdict = None
         self.reason = ""
         self.summary = ""
