@@ -195,6 +195,7 @@ include flow/xor.mk
 include flow/drop.mk
 include flow/drc.mk
 include tests/memfault/memfault.mk
+include tests/formal/order_queue/order_queue.mk
 
 # Whole sign-off of every level from the committed files, one level after
 # the other: every stage of both revisions to GDS, the respin on the routed
