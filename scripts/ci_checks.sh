@@ -52,6 +52,7 @@ step layout-checks make test_backend_checks test_views_check test_respin_gates t
 
 # the memory test with faulty macros at both bank counts, and its failing case
 step memfault make memfault test_memfault
+step order-queue make order_queue_bound test_order_queue_bound
 
 # the eight-bank derivative
 step htt8-function signoff run signoff/htt8.toml --only lock,design,bench,mutants,coverage --out build/htt8/signoff/ci
