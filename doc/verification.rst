@@ -912,6 +912,25 @@ enable, or the check fails on it. ``make signoff`` runs the check on
 every revision of both levels and the failing cases on each level's
 base (runs T3 and the sign-off record of release 1.4).
 
+Flow timing against sign-off
+----------------------------
+
+The layout stages extract their routed wires with OpenROAD and read one
+SPEF for each corner, the capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one, as sign-off scales it. After the sign-off
+runs, ``make signoff`` compares each final layout's 20 worst setup
+endpoints (func mode, slow corner) and 20 worst hold endpoints (fast
+corner) in the flow with the command's slack tables, in both
+directions, and fails where an endpoint differs by more than 50 ps or
+is missing on one side (``make timing_correlation``). ``make
+test_timing_correlation`` runs the comparison on small tables: equal
+readings pass, and a flow 0.23 ns optimistic, a missing endpoint, an
+empty table and an unparsed line each fail.
+
+``make port_tables`` times every port group of both final layouts of
+both products in each mode at each corner, one session each, and writes
+runs/port_timing_release_1_6.rst, the tables of the integration notes.
+
 Extra testbench
 ---------------
 
