@@ -21,7 +21,9 @@ derivative was reviewed in the same way (E1 to E8). For release 1.5 the
 plan's section Memory test came with five findings of its own review
 (B1 to B5), a reading of release 1.4 gave V16 to V19, and the
 specification's section Memory test was reviewed by one reviewer with
-only the requirements and that text (M1 to M15).
+only the requirements and that text (M1 to M15). A reading of release
+1.5 gave V20 to V24, which release 1.6 answers with a new layout of the
+same RTL.
 
 Each row names the bench run (``+test=NAME`` of the testbench, see
 doc/verification.rst) or the layout run that covers it.
@@ -1325,3 +1327,69 @@ test and the derivative's port A clear through it.
      - The specification compares the plan with the first synthesis (run
        S8) and keeps the design as it is.
      - run S8
+
+Reading of release 1.5
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V20
+     - The derivative's mutant check caught 25 of 30 general mutants,
+       under the bar of 26.
+     - high
+     - Three attempts, none of which changes the design or the draw.
+       The command's proof limits are fixed (``patience`` leaves them
+       as they are), so no setting was made. A bounded proof shows the
+       order queue never holds the seven records without a pop, or the
+       sixteen, that survivors 15 and 4 need. The faulty-macro bench
+       catches survivor 26 behind a burst (``hb_pin_moved``), and the
+       derivative's reset run catches control survivor 103. The check
+       stays at 25 of 30, a pending row that names each survivor.
+     - V20a to V20c; ``make order_queue_bound``, ``make memfault``,
+       reset (+append=repeat)
+   * - V21
+     - ``htt`` entered detailed routing with up to four tracks over, at
+       the west corners of bank column 1.
+     - medium
+     - The vote generator's own nets crossed the vote channel beside
+       bank 4 with 551 routes where Metal2 and Metal4 hold 531. Both
+       placement rounds of ``htt`` are now routability-driven, and no
+       overflow is allowed at either bank count; the derivative keeps
+       its placement, which routes clean.
+     - L8, L9; the route stage's log of every later run
+   * - V22
+     - The flow read ``htt``'s worst path 0.23 ns more optimistic than
+       sign-off, and a sizing round to +0.9 ns covered the difference.
+     - medium
+     - The router's own extraction gave 6% more capacitance a net and
+       the flow timed both corners on nominal wires. The layout stages
+       now extract with OpenROAD and scale capacitance by sign-off's
+       1.12 and 0.88; ``make signoff`` compares the 20 worst setup and
+       hold endpoints of each final layout with sign-off's and fails
+       beyond 50 ps. The sizing round aims at the goal and those 50 ps.
+     - X1, X2; ``timing_correlation`` in every ``make signoff``
+   * - V23
+     - The floorplan stage was redone in the release build of 1.5 for
+       no reason found.
+     - low
+     - Two ``make`` calls in one build wrote the same temporary stamp
+       file. Each call now writes its own, in the shell that compares
+       it.
+     - ST1; the record run, which redid no stage in the same build
+   * - V24
+     - The integration notes tabled the port timing of releases 1.3 and
+       1.4 only.
+     - low
+     - ``make port_timing`` times every port group of both final
+       layouts in each mode at each corner, and
+       runs/port_timing_release_1_6.rst, which it generates, holds the
+       tables that the integration notes give.
+     - record run of release 1.6
+

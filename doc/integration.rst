@@ -18,9 +18,12 @@ ps. Release 1.5 adds the memory test's clock gates, and its record run
 W28 puts the mean register arrival at 2.432 ns at the slow corner and
 1.032 ns at the fast one, with 0.226 ns of skew and the 64 macro clock
 pins, the BIST ones included, 0.774 to 0.929 ns ahead
-(runs/clock_release_1_5.rst). Its port timing was not tabled again;
-the views that ``make views`` writes carry its port arcs at each
-corner.
+(runs/clock_release_1_5.rst). Release 1.6 is a new layout of the same
+RTL. Its record run W36 puts the mean register arrival at 2.478 ns at
+the slow corner and 1.075 ns at the fast one, with 0.225 ns of skew and
+the macro clock pins 0.781 to 0.924 ns ahead (runs/clock_release_1_6.rst),
+and the section Port timing of release 1.6 below gives its ports in
+both modes. The older tables in this section stay for comparison.
 
 Clock and port timing
 ---------------------
@@ -338,12 +341,15 @@ the respin's run W23 gave the same clock and port figures within 1 ps.
 In release 1.5 (record run W30) the mean register arrival is 2.059 ns
 at the slow corner and 0.877 ns at the fast one, with 0.242 ns of skew
 and the 48 macro clock pins 0.836 to 0.908 ns ahead
-(runs/clock_release_1_5_htt8.rst); the port timing was not tabled
-again.
+(runs/clock_release_1_5_htt8.rst). In release 1.6 (record run W38) the
+mean register arrival is 2.036 ns at the slow corner, with 0.237 ns of
+skew and the 48 macro clock pins 0.833 to 0.902 ns ahead
+(runs/clock_release_1_6_htt8.rst), and its ports are tabled in the
+section Port timing of release 1.6.
 
 .. image:: layout_htt8.png
    :width: 500
-   :alt: routed layout of the derivative's base revision, run W30
+   :alt: routed layout of the derivative's base revision, run W38
 
 It carries twelve RM_IHPSG13_2P_512x32_c2_bm_bist macros and no
 256x32 macro: the ring's four in the west column and the eight banks in
@@ -452,3 +458,19 @@ Activ and the metals and above no maximum:
      - 0%
      - 25 to 70%
      -
+
+Port timing of release 1.6
+--------------------------
+
+Each port group of the four final layouts of release 1.6 was timed in
+func and shift mode at the slow, typical and fast corners, one mode and
+corner a session, on the layout's extracted wires (``make port_tables``,
+record layouts W36 to W39). The budget is the external delay of the
+specification's Ports table against the mean register arrival, and the
+slack is the worst over the three corners, with that corner named.
+``scan_en`` is held constant in both modes, and ``scan_out`` in func
+mode, so they have no timed path there ("held"); ``make
+scan_enable_timing`` times ``scan_en`` across the change of mode.
+
+.. include:: ../runs/port_timing_release_1_6.rst
+

@@ -1,13 +1,13 @@
 Spare cells of the respin
 =========================
 
-The respin takes 22 spare gates for the adjacent-beta suppression, from groups bank1_1,
-peak_10, peak_23 and peak_4, and 10 spare gates for the TOT cut, from groups bank3_0 and
-bank3_2. The first table lists every spare group with the spares that each change uses in
-it, and the second each used spare with the nets that its pins join in the respin. In the
-map the macros are grey, the cells pale blue and the spare groups dark grey. The used
-spares are larger dots, those of the adjacent-beta suppression red and those of the TOT
-cut green, each joined to the cells whose inputs it now drives.
+The respin takes 22 spare gates for the adjacent-beta suppression, from groups bank0_1,
+peak_15, peak_18, peak_23, peak_4 and peak_6, and 10 spare gates for the TOT cut, from
+groups peak_20 and vote_20. The first table lists every spare group with the spares that
+each change uses in it, and the second each used spare with the nets that its pins join in
+the respin. In the map the macros are grey, the cells pale blue and the spare groups dark
+grey. The used spares are larger dots, those of the adjacent-beta suppression red and
+those of the TOT cut green, each joined to the cells whose inputs it now drives.
 
 .. image:: respin_spare_map.png
 
@@ -20,618 +20,618 @@ cut green, each joined to the cells whose inputs it now drives.
      - adjacent-beta suppression
      - TOT cut
    * - bank0_0
-     - 1477.9
-     - 315.1
+     - 1488.8
+     - 307.9
      -
      -
    * - bank0_1
-     - 1268.8
-     - 312.2
-     -
+     - 1273.6
+     - 328.0
+     - inv0, inv3, nand1, nor0, nor3
      -
    * - bank0_2
-     - 1485.9
-     - 314.0
+     - 1496.8
+     - 307.1
      -
      -
    * - bank0_3
-     - 1683.3
-     - 298.9
+     - 1701.9
+     - 293.9
      -
      -
    * - bank1_0
-     - 1473.6
-     - 392.7
+     - 1473.3
+     - 395.7
      -
      -
    * - bank1_1
-     - 1270.5
-     - 395.3
-     - inv3, nor0
+     - 1261.8
+     - 400.3
+     -
      -
    * - bank1_2
-     - 1474.2
-     - 383.2
+     - 1489.9
+     - 390.1
      -
      -
    * - bank1_3
-     - 1678.3
-     - 389.9
+     - 1673.0
+     - 387.9
      -
      -
    * - bank10_0
-     - 2425.8
-     - 1463.3
-     -
-     -
-   * - bank10_1
-     - 2266.7
-     - 1429.1
-     -
-     -
-   * - bank10_2
-     - 2461.0
+     - 2421.6
      - 1464.8
      -
      -
+   * - bank10_1
+     - 2256.9
+     - 1434.5
+     -
+     -
+   * - bank10_2
+     - 2476.3
+     - 1461.1
+     -
+     -
    * - bank10_3
-     - 2573.9
-     - 1449.0
+     - 2591.7
+     - 1453.4
      -
      -
    * - bank11_0
-     - 2320.7
-     - 1507.8
+     - 2332.0
+     - 1509.0
      -
      -
    * - bank11_1
-     - 2154.8
-     - 1515.7
+     - 2160.0
+     - 1528.8
      -
      -
    * - bank11_2
-     - 2320.1
-     - 1494.2
+     - 2351.2
+     - 1497.8
      -
      -
    * - bank11_3
-     - 2477.9
-     - 1513.4
+     - 2494.2
+     - 1507.6
      -
      -
    * - bank2_0
-     - 1456.2
-     - 879.8
+     - 1439.8
+     - 883.5
      -
      -
    * - bank2_1
-     - 1282.7
-     - 870.1
+     - 1266.0
+     - 869.8
      -
      -
    * - bank2_2
-     - 1485.8
-     - 883.9
+     - 1458.5
+     - 880.5
      -
      -
    * - bank2_3
-     - 1639.4
-     - 860.3
+     - 1614.3
+     - 863.2
      -
      -
    * - bank3_0
-     - 1519.6
-     - 945.9
+     - 1509.2
+     - 949.5
      -
-     - nor3
+     -
    * - bank3_1
-     - 1296.3
-     - 957.1
+     - 1282.4
+     - 951.0
      -
      -
    * - bank3_2
-     - 1554.4
-     - 951.0
+     - 1543.9
+     - 950.2
      -
-     - inv0, mux0, nand1, nand2, nand3, nor0, nor1, nor2, nor3
+     -
    * - bank3_3
-     - 1716.3
-     - 943.6
+     - 1708.1
+     - 941.6
      -
      -
    * - bank4_0
-     - 1524.5
-     - 1426.3
+     - 1506.9
+     - 1422.7
      -
      -
    * - bank4_1
-     - 1303.5
-     - 1444.7
+     - 1301.3
+     - 1450.8
      -
      -
    * - bank4_2
-     - 1551.0
-     - 1435.5
-     -
-     -
-   * - bank4_3
-     - 1701.9
+     - 1515.4
      - 1439.3
      -
      -
+   * - bank4_3
+     - 1700.3
+     - 1426.5
+     -
+     -
    * - bank5_0
-     - 1538.4
-     - 1505.8
+     - 1525.9
+     - 1500.6
      -
      -
    * - bank5_1
-     - 1309.0
-     - 1481.7
+     - 1292.5
+     - 1462.4
      -
      -
    * - bank5_2
-     - 1574.3
-     - 1523.9
+     - 1558.4
+     - 1522.3
      -
      -
    * - bank5_3
-     - 1722.2
-     - 1513.7
+     - 1726.8
+     - 1512.7
      -
      -
    * - bank6_0
-     - 2423.9
-     - 304.8
+     - 2422.1
+     - 308.4
      -
      -
    * - bank6_1
-     - 2238.2
-     - 304.3
+     - 2226.9
+     - 304.6
      -
      -
    * - bank6_2
-     - 2444.4
-     - 308.9
+     - 2447.5
+     - 308.7
      -
      -
    * - bank6_3
-     - 2584.9
-     - 304.9
+     - 2594.1
+     - 305.1
      -
      -
    * - bank7_0
-     - 2468.7
-     - 379.7
+     - 2457.7
+     - 384.3
      -
      -
    * - bank7_1
-     - 2263.7
-     - 396.2
+     - 2245.6
+     - 394.5
      -
      -
    * - bank7_2
-     - 2469.4
-     - 380.5
+     - 2482.2
+     - 387.8
      -
      -
    * - bank7_3
-     - 2623.0
-     - 361.0
+     - 2622.3
+     - 351.5
      -
      -
    * - bank8_0
-     - 2446.3
-     - 862.7
+     - 2438.0
+     - 866.7
      -
      -
    * - bank8_1
-     - 2250.0
-     - 856.8
+     - 2236.0
+     - 859.5
      -
      -
    * - bank8_2
-     - 2491.5
-     - 873.8
+     - 2474.7
+     - 877.0
      -
      -
    * - bank8_3
-     - 2598.7
-     - 885.9
+     - 2596.1
+     - 875.4
      -
      -
    * - bank9_0
-     - 2417.2
-     - 956.1
+     - 2411.7
+     - 951.3
      -
      -
    * - bank9_1
-     - 2212.7
-     - 957.6
+     - 2201.5
+     - 961.0
      -
      -
    * - bank9_2
-     - 2423.3
-     - 940.2
+     - 2426.1
+     - 957.1
      -
      -
    * - bank9_3
-     - 2592.8
-     - 962.5
+     - 2596.2
+     - 952.6
      -
      -
    * - peak_0
-     - 986.7
-     - 61.5
+     - 743.8
+     - 307.6
      -
      -
    * - peak_1
-     - 994.2
-     - 127.8
+     - 942.9
+     - 205.2
      -
      -
    * - peak_2
-     - 846.1
-     - 308.9
+     - 1004.7
+     - 80.3
      -
      -
    * - peak_3
-     - 993.7
-     - 239.2
+     - 1001.4
+     - 164.3
      -
      -
    * - peak_4
-     - 987.8
-     - 342.1
-     - inv0, inv1, inv2, inv3, nand0, nand1, nand2, nand3, nor0, nor1, nor2, nor3
+     - 1013.4
+     - 283.9
+     - inv3, nand3, nor0
      -
    * - peak_5
-     - 1121.4
-     - 60.6
+     - 934.9
+     - 396.3
      -
      -
    * - peak_6
-     - 1058.8
-     - 221.8
-     -
+     - 1012.7
+     - 423.8
+     - inv2, inv3, nand2, nand3, nor0, nor1
      -
    * - peak_7
-     - 1236.4
-     - 68.3
+     - 992.5
+     - 527.5
      -
      -
    * - peak_8
-     - 1737.0
-     - 99.8
+     - 990.5
+     - 594.4
      -
      -
    * - peak_9
-     - 1840.1
-     - 196.6
+     - 1018.2
+     - 738.0
      -
      -
    * - peak_10
-     - 988.5
-     - 417.0
-     - inv2, inv3, nand3, nor0, nor1
+     - 1114.3
+     - 51.4
+     -
      -
    * - peak_11
-     - 983.9
-     - 493.5
+     - 1065.8
+     - 233.1
      -
      -
    * - peak_12
-     - 990.9
-     - 565.8
+     - 1218.7
+     - 82.7
      -
      -
    * - peak_13
-     - 983.1
-     - 634.3
+     - 1422.0
+     - 102.1
      -
      -
    * - peak_14
-     - 1006.1
-     - 748.9
+     - 1830.7
+     - 175.4
      -
      -
    * - peak_15
-     - 1154.7
-     - 602.3
-     -
+     - 1218.4
+     - 636.4
+     - inv2, nor0
      -
    * - peak_16
-     - 1818.0
-     - 493.3
+     - 1819.9
+     - 464.5
      -
      -
    * - peak_17
-     - 1740.2
-     - 633.0
+     - 1733.1
+     - 621.5
      -
      -
    * - peak_18
-     - 1313.9
-     - 847.0
-     -
+     - 1280.3
+     - 665.7
+     - inv2, nand3, nor0
      -
    * - peak_19
-     - 1834.9
-     - 796.7
+     - 1817.4
+     - 788.8
      -
      -
    * - peak_20
-     - 1827.9
-     - 1143.0
+     - 1819.1
+     - 1132.8
      -
-     -
+     - inv0, mux1, nand1, nand2, nand3, nor0, nor1, nor2, nor3
    * - peak_21
-     - 1893.2
-     - 79.8
+     - 1892.2
+     - 77.0
      -
      -
    * - peak_22
-     - 1889.8
-     - 223.6
+     - 1889.4
+     - 208.0
      -
      -
    * - peak_23
-     - 1903.7
-     - 343.1
-     - inv1, nand2, nor0
+     - 1892.7
+     - 329.9
+     - inv0, nand3, nor0
      -
    * - peak_24
-     - 1898.3
-     - 472.6
+     - 1883.5
+     - 470.4
      -
      -
    * - peak_25
-     - 1893.9
-     - 564.0
+     - 1893.7
+     - 576.0
      -
      -
    * - peak_26
-     - 2014.9
-     - 46.1
+     - 2026.6
+     - 38.9
      -
      -
    * - peak_27
-     - 1950.7
-     - 208.3
+     - 1951.1
+     - 199.4
      -
      -
    * - peak_28
-     - 2089.2
-     - 283.7
+     - 2089.6
+     - 293.1
      -
      -
    * - peak_29
-     - 1947.8
-     - 490.0
+     - 1955.1
+     - 476.2
      -
      -
    * - peak_30
-     - 2087.8
-     - 414.6
+     - 2087.7
+     - 417.9
      -
      -
    * - peak_31
-     - 2205.8
-     - 403.1
+     - 2267.5
+     - 601.8
      -
      -
    * - peak_32
-     - 1902.3
-     - 735.9
+     - 1895.0
+     - 716.8
      -
      -
    * - peak_33
-     - 1903.4
-     - 879.5
+     - 1895.8
+     - 868.8
      -
      -
    * - peak_34
-     - 2025.9
-     - 864.6
+     - 1955.4
+     - 773.8
      -
      -
    * - peak_35
-     - 2119.7
-     - 859.8
+     - 2109.2
+     - 872.1
      -
      -
    * - peak_36
-     - 2341.8
-     - 651.2
+     - 2320.1
+     - 650.4
      -
      -
    * - peak_37
-     - 1884.7
-     - 1087.4
+     - 1882.2
+     - 1087.1
      -
      -
    * - peak_38
-     - 1940.2
-     - 1094.1
+     - 1947.8
+     - 1095.0
      -
      -
    * - peak_39
-     - 2204.0
-     - 1167.9
+     - 2241.1
+     - 1167.4
      -
      -
    * - peak_40
-     - 1944.5
-     - 1311.6
+     - 1918.5
+     - 1280.8
      -
      -
    * - peak_41
-     - 2177.0
-     - 1230.4
+     - 2078.7
+     - 1458.8
      -
      -
    * - peak_42
-     - 2071.1
-     - 1480.9
+     - 2223.5
+     - 1215.9
      -
      -
    * - vote_0
-     - 825.3
-     - 1070.0
+     - 934.2
+     - 994.7
      -
      -
    * - vote_1
-     - 970.0
-     - 993.1
+     - 892.5
+     - 1107.8
      -
      -
    * - vote_2
-     - 754.7
-     - 1127.3
+     - 727.8
+     - 1153.3
      -
      -
    * - vote_3
-     - 942.2
-     - 1123.4
+     - 939.0
+     - 1153.1
      -
      -
    * - vote_4
-     - 755.9
-     - 1187.5
+     - 782.6
+     - 1193.2
      -
      -
    * - vote_5
-     - 909.9
-     - 1215.8
+     - 944.9
+     - 1302.5
      -
      -
    * - vote_6
-     - 996.1
-     - 1215.4
+     - 1002.8
+     - 1252.4
      -
      -
    * - vote_7
-     - 998.4
-     - 1339.4
+     - 1002.1
+     - 1382.2
      -
      -
    * - vote_8
-     - 369.3
-     - 1517.3
+     - 276.9
+     - 1520.1
      -
      -
    * - vote_9
-     - 564.2
-     - 1524.1
+     - 466.0
+     - 1523.4
      -
      -
    * - vote_10
-     - 816.0
-     - 1492.2
+     - 650.4
+     - 1522.9
      -
      -
    * - vote_11
-     - 842.1
-     - 1548.1
+     - 840.2
+     - 1539.7
      -
      -
    * - vote_12
-     - 998.7
-     - 1412.7
+     - 982.0
+     - 1457.5
      -
      -
    * - vote_13
-     - 997.7
-     - 1491.0
+     - 987.8
+     - 1545.9
      -
      -
    * - vote_14
-     - 999.9
-     - 1614.8
+     - 986.6
+     - 1646.2
      -
      -
    * - vote_15
-     - 994.5
-     - 1737.6
+     - 989.8
+     - 1756.6
      -
      -
    * - vote_16
-     - 1104.0
-     - 1192.8
+     - 1259.2
+     - 1229.7
      -
      -
    * - vote_17
-     - 1121.9
-     - 1411.3
+     - 1120.9
+     - 1405.1
      -
      -
    * - vote_18
-     - 1156.9
-     - 1483.5
+     - 1165.4
+     - 1475.1
      -
      -
    * - vote_19
-     - 1352.5
-     - 1489.2
+     - 1370.9
+     - 1485.8
      -
      -
    * - vote_20
-     - 1841.8
-     - 1084.6
+     - 1838.2
+     - 1123.7
      -
-     -
+     - nor1
    * - vote_21
-     - 1886.3
-     - 1296.6
+     - 1884.2
+     - 1323.1
      -
      -
    * - vote_22
-     - 1842.4
-     - 1459.0
+     - 1844.1
+     - 1463.3
      -
      -
    * - vote_23
-     - 1925.2
-     - 1456.7
+     - 1947.0
+     - 1456.9
      -
      -
    * - vote_24
-     - 1070.9
-     - 1602.5
+     - 1066.6
+     - 1589.5
      -
      -
    * - vote_25
-     - 1121.5
-     - 1774.9
+     - 1122.1
+     - 1771.8
      -
      -
    * - vote_26
-     - 1289.0
-     - 1732.0
+     - 1294.7
+     - 1731.2
      -
      -
    * - vote_27
-     - 1293.2
-     - 1783.1
+     - 1303.7
+     - 1779.0
      -
      -
    * - vote_28
-     - 1461.1
-     - 1764.0
+     - 1472.2
+     - 1754.8
      -
      -
    * - vote_29
-     - 1818.1
-     - 1692.7
+     - 1630.1
+     - 1731.0
      -
      -
    * - vote_30
-     - 1871.9
-     - 1609.4
+     - 1868.3
+     - 1589.2
      -
      -
    * - vote_31
-     - 1922.4
-     - 1602.6
+     - 1935.0
+     - 1584.9
      -
      -
 
@@ -641,99 +641,99 @@ cut green, each joined to the cells whose inputs it now drives.
    * - spare
      - change
      - pins and nets
-   * - spare_bank1_1_inv3
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[0], Y respin_adjacent_b0_cross_n
-   * - spare_bank1_1_nor0
-     - adjacent-beta suppression
-     - A respin_adjacent_b0_cross_n, B u_peak_finder.granted_profile[1], Y respin_adjacent_b0_kept
-   * - spare_peak_10_inv2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[7], Y respin_adjacent_b7_cross_n
-   * - spare_peak_10_inv3
-     - adjacent-beta suppression
-     - A respin_adjacent_b6_kept_n, Y respin_adjacent_b6_kept
-   * - spare_peak_10_nand3
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[6], B respin_adjacent_b6_clear, Y respin_adjacent_b6_kept_n
-   * - spare_peak_10_nor0
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[4], B u_peak_finder.granted_profile[6], Y respin_adjacent_b5_clear
-   * - spare_peak_10_nor1
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[5], B u_peak_finder.granted_profile[7], Y respin_adjacent_b6_clear
-   * - spare_peak_23_inv1
+   * - spare_bank0_1_inv0
      - adjacent-beta suppression
      - A respin_adjacent_b3_kept_n, Y respin_adjacent_b3_kept
-   * - spare_peak_23_nand2
+   * - spare_bank0_1_inv3
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[0], Y respin_adjacent_b0_cross_n
+   * - spare_bank0_1_nand1
      - adjacent-beta suppression
      - A u_peak_finder.granted_cross[3], B respin_adjacent_b3_clear, Y respin_adjacent_b3_kept_n
-   * - spare_peak_23_nor0
+   * - spare_bank0_1_nor0
      - adjacent-beta suppression
      - A u_peak_finder.granted_profile[2], B u_peak_finder.granted_profile[4], Y respin_adjacent_b3_clear
-   * - spare_peak_4_inv0
+   * - spare_bank0_1_nor3
      - adjacent-beta suppression
-     - A respin_adjacent_b5_kept_n, Y respin_adjacent_b5_kept
-   * - spare_peak_4_inv1
+     - A respin_adjacent_b0_cross_n, B u_peak_finder.granted_profile[1], Y respin_adjacent_b0_kept
+   * - spare_peak_15_inv2
      - adjacent-beta suppression
-     - A respin_adjacent_b4_kept_n, Y respin_adjacent_b4_kept
-   * - spare_peak_4_inv2
+     - A u_peak_finder.granted_cross[7], Y respin_adjacent_b7_cross_n
+   * - spare_peak_15_nor0
+     - adjacent-beta suppression
+     - A respin_adjacent_b7_cross_n, B u_peak_finder.granted_profile[6], Y respin_adjacent_b7_kept
+   * - spare_peak_18_inv2
      - adjacent-beta suppression
      - A respin_adjacent_b2_kept_n, Y respin_adjacent_b2_kept
+   * - spare_peak_18_nand3
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[2], B respin_adjacent_b2_clear, Y respin_adjacent_b2_kept_n
+   * - spare_peak_18_nor0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[1], B u_peak_finder.granted_profile[3], Y respin_adjacent_b2_clear
+   * - spare_peak_23_inv0
+     - adjacent-beta suppression
+     - A respin_adjacent_b4_kept_n, Y respin_adjacent_b4_kept
+   * - spare_peak_23_nand3
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[4], B respin_adjacent_b4_clear, Y respin_adjacent_b4_kept_n
+   * - spare_peak_23_nor0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[3], B u_peak_finder.granted_profile[5], Y respin_adjacent_b4_clear
    * - spare_peak_4_inv3
      - adjacent-beta suppression
      - A respin_adjacent_b1_kept_n, Y respin_adjacent_b1_kept
-   * - spare_peak_4_nand0
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[5], B respin_adjacent_b5_clear, Y respin_adjacent_b5_kept_n
-   * - spare_peak_4_nand1
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[4], B respin_adjacent_b4_clear, Y respin_adjacent_b4_kept_n
-   * - spare_peak_4_nand2
-     - adjacent-beta suppression
-     - A u_peak_finder.granted_cross[2], B respin_adjacent_b2_clear, Y respin_adjacent_b2_kept_n
    * - spare_peak_4_nand3
      - adjacent-beta suppression
      - A u_peak_finder.granted_cross[1], B respin_adjacent_b1_clear, Y respin_adjacent_b1_kept_n
    * - spare_peak_4_nor0
      - adjacent-beta suppression
      - A u_peak_finder.granted_profile[0], B u_peak_finder.granted_profile[2], Y respin_adjacent_b1_clear
-   * - spare_peak_4_nor1
+   * - spare_peak_6_inv2
      - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[1], B u_peak_finder.granted_profile[3], Y respin_adjacent_b2_clear
-   * - spare_peak_4_nor2
+     - A respin_adjacent_b5_kept_n, Y respin_adjacent_b5_kept
+   * - spare_peak_6_inv3
      - adjacent-beta suppression
-     - A u_peak_finder.granted_profile[3], B u_peak_finder.granted_profile[5], Y respin_adjacent_b4_clear
-   * - spare_peak_4_nor3
+     - A respin_adjacent_b6_kept_n, Y respin_adjacent_b6_kept
+   * - spare_peak_6_nand2
      - adjacent-beta suppression
-     - A respin_adjacent_b7_cross_n, B u_peak_finder.granted_profile[6], Y respin_adjacent_b7_kept
-   * - spare_bank3_0_nor3
-     - TOT cut
-     - A u_vote_gen.hit_tot[5], B u_vote_gen.hit_tot[6], Y respin_tot_low_56
-   * - spare_bank3_2_inv0
+     - A u_peak_finder.granted_cross[6], B respin_adjacent_b6_clear, Y respin_adjacent_b6_kept_n
+   * - spare_peak_6_nand3
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_cross[5], B respin_adjacent_b5_clear, Y respin_adjacent_b5_kept_n
+   * - spare_peak_6_nor0
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[4], B u_peak_finder.granted_profile[6], Y respin_adjacent_b5_clear
+   * - spare_peak_6_nor1
+     - adjacent-beta suppression
+     - A u_peak_finder.granted_profile[5], B u_peak_finder.granted_profile[7], Y respin_adjacent_b6_clear
+   * - spare_peak_20_inv0
      - TOT cut
      - A u_vote_gen.hit_tot[7], Y respin_tot_low_7
-   * - spare_bank3_2_mux0
+   * - spare_peak_20_mux1
      - TOT cut
      - A0 u_vote_gen._05475_, A1 respin_tot_test, S respin_tot_below_two, X respin_tot_vote
-   * - spare_bank3_2_nand1
-     - TOT cut
-     - A _1555_, B _1569_, Y respin_tot_test_n
-   * - spare_bank3_2_nand2
+   * - spare_peak_20_nand1
      - TOT cut
      - A respin_tot_low_56, B respin_tot_low_7, Y respin_tot_high_5to7
-   * - spare_bank3_2_nand3
+   * - spare_peak_20_nand2
      - TOT cut
      - A respin_tot_low_12, B respin_tot_low_34, Y respin_tot_high_1to4
-   * - spare_bank3_2_nor0
+   * - spare_peak_20_nand3
      - TOT cut
-     - A u_vote_gen.hit_tot[1], B u_vote_gen.hit_tot[2], Y respin_tot_low_12
-   * - spare_bank3_2_nor1
-     - TOT cut
-     - A u_vote_gen.hit_tot[3], B u_vote_gen.hit_tot[4], Y respin_tot_low_34
-   * - spare_bank3_2_nor2
+     - A _1555_, B _1569_, Y respin_tot_test_n
+   * - spare_peak_20_nor0
      - TOT cut
      - A respin_tot_test_n, B _1568_, Y respin_tot_test
-   * - spare_bank3_2_nor3
+   * - spare_peak_20_nor1
      - TOT cut
      - A respin_tot_high_1to4, B respin_tot_high_5to7, Y respin_tot_below_two
+   * - spare_peak_20_nor2
+     - TOT cut
+     - A u_vote_gen.hit_tot[1], B u_vote_gen.hit_tot[2], Y respin_tot_low_12
+   * - spare_peak_20_nor3
+     - TOT cut
+     - A u_vote_gen.hit_tot[3], B u_vote_gen.hit_tot[4], Y respin_tot_low_34
+   * - spare_vote_20_nor1
+     - TOT cut
+     - A u_vote_gen.hit_tot[5], B u_vote_gen.hit_tot[6], Y respin_tot_low_56
