@@ -18,6 +18,15 @@ proc centroid {items} {
     [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / $count}]
 }
 
+# routing layers and global-route capacity of the route stage, which every
+# later reroute keeps, so that an incremental route sees the same tracks
+proc routing_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock Metal4-$::max_routing_layer
+  dict for {layers adjustment} $::layer_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
+
 # The platform's RC script gives a via 2 ohm, and the database keeps that, while
 # sign-off counts the kit's 20 ohm a cut from the technology LEF. On the clock
 # trunk's via stacks that moves arrivals by a tenth of a nanosecond, so the

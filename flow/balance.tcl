@@ -7,10 +7,7 @@ load_stage route $func_sdc
 set_thread_count $threads
 kit_via_resistance
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
+routing_layers
 
 # Arrivals come from the layout check's extraction of the routed wires, at the
 # slow corner, in a table written from route.def, since the tree's estimates

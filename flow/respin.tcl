@@ -35,11 +35,7 @@ proc wire_shapes {} {
 set cells_before [cell_places]
 set wires_before [wire_shapes]
 
-# routing settings of the route stage
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
+routing_layers
 
 global_route -start_incremental
 

@@ -7,18 +7,7 @@ load_stage cts $func_sdc
 set_thread_count $threads
 kit_via_resistance
 
-# Metal2 is kept for pin access and Metal3 partly free, so the router's first
-# passes finish at this size; the upper layers are whole, since even a 5%
-# cut left a Metal4 gcell over in the channel east of the peak finder. Metal2 keeps
-# a little more than the usual 0.65 because the wires between the link
-# receiver and the ring channels turn at the ring macros' west corners. Metal3
-# keeps 60%, not half, since the memory test's bus and lane chains enter every
-# bank channel at its west mouth, which half left one track short (run L4).
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.0
-
+routing_layers
 
 # global route, stopped by any overflow beyond the level's allowance
 # The router may end with edges over their adjusted capacity and no error, so

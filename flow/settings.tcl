@@ -108,6 +108,14 @@ set place_density 0.55
 set place_routability 1
 
 # global route
+# Metal2 is kept for pin access and Metal3 partly free, so the router's first
+# passes finish at this size; the upper layers are whole, since even a 5%
+# cut left a Metal4 gcell over in the channel east of the peak finder. Metal2 keeps
+# a little more than the usual 0.65 because the wires between the link
+# receiver and the ring channels turn at the ring macros' west corners. Metal3
+# keeps 60%, not half, since the memory test's bus and lane chains enter every
+# bank channel at its west mouth, which half left one track short (run L4).
+set layer_adjustment [dict create Metal2 0.3 Metal3 0.4 Metal4-$max_routing_layer 0.0]
 set allowed_overflow_tracks 0
 set tie_separation 2.0
 set max_slew_margin 10
