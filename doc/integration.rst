@@ -89,9 +89,13 @@ Links
 
 Each link must deliver epoch word N between 2 and 64 cycles after sync
 pulse N, the two links' epoch words N within 8 cycles of each other, and
-at most eight configuration words a window. Within these rules no word
-is dropped at the link receiver, and markers are at least 448 cycles
-apart. The sync period must be at least 512 cycles. A hit that finds the
+at most eight configuration words a window. Within these rules, and
+with both links sending in every cycle for at most 1,024 cycles at a
+time, with idle cycles enough between such bursts for each link's
+backlog to drain, no word is dropped at the link receiver, and markers
+are at least 448 cycles apart. Longer traffic at that rate can fill a
+skew queue, whose link then loses hits and configuration words, counted
+as its errors. The sync period must be at least 512 cycles. A hit that finds the
 block idle has all of its candidates out within 20 cycles; candidates
 that cannot leave by then are dropped and counted in the status word
 (specification, section Latency).
@@ -289,11 +293,15 @@ run as designed. The last result word is loaded 15,834 cycles (131.7
 us) after the start word in ``htt`` and 18,658 cycles (155.2 us) in
 ``htt8``, plus the drain of the words ahead of it. The block then
 resets itself for 272 (528) cycles, ignoring link words, keeps its
-configuration and opens window 0 at the next epoch pair, so the chip
-can run the test between runs without reloading the configuration. The
-links should be quiet from the start word until the restart ends, since
-every word in that time is lost; the count in word 1 says how many
-were. A reset by ``rst_n`` stops the test without a result.
+configuration and starts again at window 0, as after a reset, so the
+chip can run the test between runs without reloading the configuration.
+The links should be quiet from the start word until the restart ends,
+since every word in that time is lost. The count in word 1 covers the
+words sampled up to 12 edges before the first result word is loaded,
+and words after that and during the restart are lost without being
+counted. A reset by ``rst_n`` stops the test. Result words already
+loaded by the edge after its first low sample are sent, and none
+after.
 
 The test covers the arrays (stuck, transition, coupling and address
 faults) through the BIST ports and the functional address, enable and

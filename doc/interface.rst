@@ -118,7 +118,10 @@ cycle does not make room.
        and counted as that link's error; an epoch word is written
    * - epoch words with different numbers at both queue heads
      - the lower number is discarded and counted as an error of its
-       link; the other waits for its match
+       link; the other waits for its match. The pair stays one cycle
+       for the compare, and the lower word leaves at the end of the
+       next cycle, so its link's next word can merge two cycles after
+       the heads met
    * - first epoch word after reset
      - loads the epoch count; no error is counted for it
    * - two configuration words to one register in one cycle

@@ -251,12 +251,18 @@ register, only when the ring is empty, no word is in the ring's write,
 read, data-register or select stages or its output queue, and the vote
 generator takes a record in that cycle. If the vote generator is busy
 then, the record is loaded straight into the empty output queue instead
-of the ring. Otherwise it is queued in the ring.
+of the ring. Otherwise it is queued in the ring. Both records of such a
+cycle skip the ring: the first takes the bypass, or the output queue
+when the vote generator is busy, and the second enters the output queue
+behind it.
 
 Sixteen entries are kept back from hits. Hits are written only while
 more than sixteen entries are free, configuration words while more than
 eight are free, and markers always; a word that is not written is
-dropped and counted. Markers come at least 448 cycles apart (each epoch
+dropped and counted. An entry is free from the edge at which its read
+is issued. A read is issued in each cycle in which the ring holds a
+record and the output queue and the read pipeline together hold fewer
+than four records. Markers come at least 448 cycles apart (each epoch
 pair lies within 64 cycles after its sync pulse), the vote generator
 holds a marker for at most 54 cycles (see Peak finder), and otherwise
 the ring drains an entry at least every four cycles. With at most eight
@@ -314,8 +320,11 @@ register. A marker is taken in one cycle and starts its window change
 in a marker run: in the cycle in which it is taken when no earlier
 window change is pending, and otherwise, held back with its counts in
 ``hold_counts``, in the cycle in which the peak finder finishes the
-earlier change (see Peak finder). At the edge that ends the marker run
-the working registers are loaded from the shadow registers and the
+earlier change (see Peak finder), that is, the cycle that ends at the
+second edge after the change is arbitrated. That edge loads the
+change's status word into the candidate output register in ``htt``,
+and follows the edge that loads it in ``htt8``. At the edge that ends
+the marker run the working registers are loaded from the shadow registers and the
 window number increments, so a hit taken at the next edge already uses
 the new setting. In the next cycle one clear slot is issued to every
 bank at word address (new window mod 256) with the new tag.
@@ -2539,7 +2548,9 @@ the words merged ahead of the start word, and their candidates and
 status words are sent. The sequencer waits until the link receiver's
 record registers hold no word, the hit buffer holds none (ring, read
 pipeline, output queue) and the vote generator is idle (no hit phase,
-clear slot, held marker or pending window change). It then counts a
+clear slot, held marker or pending window change). A window change
+stops being pending at the edge at which the peak finder finishes it
+(section Vote generator). The sequencer then counts a
 fixed drain of 64 cycles, which covers the bank pipelines and the
 deadline of every crossing record in the peak finder (section
 Latency). From then until the restart the vote generator takes no
@@ -2721,7 +2732,8 @@ so every data bit of every macro takes both values over the words, and
 no word is a marker. Pass p loads n = 1024p - 1 (mod 2048) alone in its
 first cycle, which enters the empty output queue and no macro, and then
 n = 1024p to 1024p + 1023 at two words and one word a cycle in turn (684
-load cycles), so each of those is written into ring entry n, macro n
+load cycles), two words in the first of those cycles and one word in
+each of the last two, so each of those is written into ring entry n, macro n
 mod 4, row n / 4, through either of the ring's write lanes. The words
 are read back in order, one a cycle (1,025 cycles), through the ring's
 read port, the registers at the macro pins, the select and the output
@@ -2950,7 +2962,12 @@ Test time
 
 With the block empty at the start, the last result word leaves 15,834
 cycles after the edge that samples the start word at the port in
-``htt`` and 18,658 in ``htt8`` (131.7 and 155.2 us at 120.24 MHz). The
+``htt`` and 18,658 in ``htt8`` (131.7 and 155.2 us at 120.24 MHz).
+In general the last result word is loaded at edge D + 15,831 in
+``htt`` and D + 18,655 in ``htt8``, where cycle D is the first cycle in
+which the drain condition of section Start holds, counted from the
+sequencer's first drain cycle on (cycle S + 3, with S the edge that
+samples the start word at the port). The
 block takes link words again after the restart's 272 or 528 cycles.
 
 Size
