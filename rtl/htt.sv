@@ -316,10 +316,37 @@ module htt #(
   );
 
   // assertions
+`ifndef SYNTHESIS
+  // A scan load may leave any state, so the checks pause from the first shift edge until a port
+  // reset sampled after it has set the memory test's reset copy.
+  bit   port_low;
+  bit   port_reset_seen;
+  bit   scan_loaded;
+  logic checks_off;
+
+  initial scan_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    port_low <= scan_en === 1'b0 && rst_req === 1'b1;
+    if (scan_en !== 1'b0) begin
+      port_reset_seen <= 1'b0;
+      scan_loaded <= 1'b1;
+    end else begin
+      port_reset_seen <= port_reset_seen | port_low;
+      if (port_reset_seen && rst_test === 1'b1) begin
+        scan_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign checks_off = rst_test !== 1'b0 || rst_req !== 1'b0 || scan_en !== 1'b0 || scan_loaded;
+
   // The hit buffer's first pass must start at ring entry 0, so that word n lies in macro n mod 4,
   // the macro whose fail bit a difference in word n sets.
-  a_ring_pass_aligned : assert property (@(posedge clk) disable iff (rst_test !== 1'b0 || rst_req !== 1'b0)
+  a_ring_pass_aligned : assert property (@(posedge clk) disable iff (checks_off)
     (u_mem_test.state == 4'd7 && u_mem_test.load_first && !u_mem_test.ring_pass)
     |-> u_hit_buffer.write_pointer == 11'd0 && u_hit_buffer.read_pointer == 11'd0);
+
+`endif
 
 endmodule

@@ -257,35 +257,62 @@ module htt_accum_bank #(
   end
 
   // assertions
-  // rst_req holds the checks off until the reset copy is defined after power-up
-  a_vote_or_clear : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+`ifndef SYNTHESIS
+  // A scan load may leave any state, so the checks pause from the first shift edge until a port
+  // reset sampled after it has set the reset copy. rst_req holds them off until the copy is
+  // defined after power-up.
+  bit   port_low;
+  bit   port_reset_seen;
+  bit   scan_loaded;
+  logic checks_off;
+
+  initial scan_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    port_low <= scan_en === 1'b0 && rst_req === 1'b1;
+    if (scan_en !== 1'b0) begin
+      port_reset_seen <= 1'b0;
+      scan_loaded <= 1'b1;
+    end else begin
+      port_reset_seen <= port_reset_seen | port_low;
+      if (port_reset_seen && rst_pipe === 1'b1) begin
+        scan_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign checks_off = rst_pipe !== 1'b0 || rst_req !== 1'b0 || scan_en !== 1'b0 || scan_loaded;
+
+  a_vote_or_clear : assert property (@(posedge clk) disable iff (checks_off)
     !(vb_vote && vb_clear));
 
   if (ADDR_W == 8) begin : g_forward_check
-    a_one_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+    a_one_source : assert property (@(posedge clk) disable iff (checks_off)
       !(take_recent && take_older) && !(take_recent && take_memory) && !(take_older && take_memory));
 
-    a_source_in_flight : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+    a_source_in_flight : assert property (@(posedge clk) disable iff (checks_off)
       !(take_recent || take_older || take_memory) || update_valid);
 
-    a_recent_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+    a_recent_source : assert property (@(posedge clk) disable iff (checks_off)
       !take_recent || (result_valid && result_addr == update_addr && result_tag == update_tag));
 
-    a_older_source : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+    a_older_source : assert property (@(posedge clk) disable iff (checks_off)
       !take_older || ($past(result_valid) && $past(result_addr) == update_addr && $past(result_tag) == update_tag
                       && !(result_valid && result_addr == update_addr)));
 
-    a_memory_fresh : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+    a_memory_fresh : assert property (@(posedge clk) disable iff (checks_off)
       !take_memory || (!(result_valid && result_addr == update_addr)
                        && !($past(result_valid) && $past(result_addr) == update_addr)));
   end else begin : g_memory_check
     // Clear slots are left out, since they ignore their source, and a marker's slot to w + 256 may
     // follow a vote to that word.
-    a_no_vote_in_flight : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+    a_no_vote_in_flight : assert property (@(posedge clk) disable iff (checks_off)
       !(read_valid && read_vote && ((update_valid && read_addr == update_addr) || (result_valid && read_addr == result_addr))));
   end
 
-  a_record_kind : assert property (@(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_req !== 1'b0)
+  a_record_kind : assert property (@(posedge clk) disable iff (checks_off)
     !(xr_valid && xr_change));
+
+`endif
 
 endmodule

@@ -320,62 +320,89 @@ module htt_hit_buffer (
   end
 
   // assertions
-  // rst_req holds the checks off until the reset copy is defined after power-up
-  a_ring_no_overwrite : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+`ifndef SYNTHESIS
+  // A scan load may leave any state, so the checks pause from the first shift edge until a port
+  // reset sampled after it has set the reset copy. rst_req holds them off until the copy is
+  // defined after power-up.
+  bit   port_low;
+  bit   port_reset_seen;
+  bit   scan_loaded;
+  logic checks_off;
+
+  initial scan_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    port_low <= scan_en === 1'b0 && rst_req === 1'b1;
+    if (scan_en !== 1'b0) begin
+      port_reset_seen <= 1'b0;
+      scan_loaded <= 1'b1;
+    end else begin
+      port_reset_seen <= port_reset_seen | port_low;
+      if (port_reset_seen && rst_ring === 1'b1) begin
+        scan_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign checks_off = rst_ring !== 1'b0 || rst_req !== 1'b0 || scan_en !== 1'b0 || scan_loaded;
+
+  a_ring_no_overwrite : assert property (@(posedge clk) disable iff (checks_off)
     used + 12'(write_first) + 12'(write_second) <= 12'(ENTRIES));
 
-  a_marker_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_marker_room : assert property (@(posedge clk) disable iff (checks_off)
     (first_valid && first_marker && !idle) |-> used < 12'(ENTRIES));
 
-  a_marker_written : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_marker_written : assert property (@(posedge clk) disable iff (checks_off)
     (first_valid && first_marker) |-> write_first || idle);
 
-  a_read_after_write : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_read_after_write : assert property (@(posedge clk) disable iff (checks_off)
     fetch |-> used != 12'd0);
 
-  a_ring_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_ring_flags : assert property (@(posedge clk) disable iff (checks_off)
     ring_stored == (used != 12'd0) && reserve_only == (used >= 12'(ENTRIES - RESERVE)) && reserve_near == (used >= 12'(ENTRIES - RESERVE - 1)));
 
-  a_config_flags : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_config_flags : assert property (@(posedge clk) disable iff (checks_off)
     config_only == (used >= 12'(ENTRIES - CONFIG_RESERVE)) && config_near == (used >= 12'(ENTRIES - CONFIG_RESERVE - 1)));
 
-  a_hit_room_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_hit_room_first : assert property (@(posedge clk) disable iff (checks_off)
     (write_first && rec0_data[31:30] == 2'b00) |-> used < 12'(ENTRIES - RESERVE));
 
-  a_hit_room_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_hit_room_second : assert property (@(posedge clk) disable iff (checks_off)
     (write_second && rec1_data[31:30] == 2'b00) |-> used + 12'(write_first) < 12'(ENTRIES - RESERVE));
 
-  a_config_room_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_config_room_first : assert property (@(posedge clk) disable iff (checks_off)
     (write_first && first_config) |-> used < 12'(ENTRIES - CONFIG_RESERVE));
 
-  a_config_room_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_config_room_second : assert property (@(posedge clk) disable iff (checks_off)
     (write_second && second_config) |-> used + 12'(write_first) < 12'(ENTRIES - CONFIG_RESERVE));
 
-  a_drop_at_limit_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_drop_at_limit_first : assert property (@(posedge clk) disable iff (checks_off)
     (!idle && first_valid && !write_first) |-> used >= 12'(ENTRIES - (first_config ? CONFIG_RESERVE : RESERVE)));
 
-  a_drop_at_limit_second : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_drop_at_limit_second : assert property (@(posedge clk) disable iff (checks_off)
     (!idle && second_valid && !write_second)
     |-> used + 12'(write_first) >= 12'(ENTRIES - (second_config ? CONFIG_RESERVE : RESERVE)));
 
-  a_queue_room : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_queue_room : assert property (@(posedge clk) disable iff (checks_off)
     queue_fill + 3'(push_one) + 3'(push_two) <= 3'(QUEUE_DEPTH) + 3'(pop));
 
-  a_direct_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_direct_alone : assert property (@(posedge clk) disable iff (checks_off)
     (idle && first_valid) |-> queue_fill == 3'd0 && push_one == !rec_ready);
 
-  a_held_flag : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_held_flag : assert property (@(posedge clk) disable iff (checks_off)
     queue_held == (queue_fill != 3'd0));
 
-  a_second_after_first : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_second_after_first : assert property (@(posedge clk) disable iff (checks_off)
     rec1_valid |-> rec0_valid);
 
-  a_marker_alone : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+  a_marker_alone : assert property (@(posedge clk) disable iff (checks_off)
     (rec0_valid && first_marker) |-> !rec1_valid);
 
   for (genvar m = 0; m < 4; m++) begin : g_write_place
-    a_write_place : assert property (@(posedge clk) disable iff (rst_ring !== 1'b0 || rst_req !== 1'b0)
+    a_write_place : assert property (@(posedge clk) disable iff (checks_off)
       macro_write[m] == ((grow != 2'd0 && write_pointer[1:0] == 2'(m)) || (grow == 2'd2 && write_next[1:0] == 2'(m))));
   end
+
+`endif
 
 endmodule

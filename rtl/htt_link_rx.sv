@@ -390,58 +390,85 @@ module htt_link_rx (
   end
 
   // assertions
-  // rst_req holds the checks off until the reset copy is defined after power-up
-  a_second_after_first : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0) rec1_valid |-> rec0_valid);
+`ifndef SYNTHESIS
+  // A scan load may leave any state, so the checks pause from the first shift edge until a port
+  // reset sampled after it has set the reset copy. rst_req holds them off until the copy is
+  // defined after power-up.
+  bit   port_low;
+  bit   port_reset_seen;
+  bit   scan_loaded;
+  logic checks_off;
 
-  a_marker_alone : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  initial scan_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    port_low <= scan_en === 1'b0 && rst_req === 1'b1;
+    if (scan_en !== 1'b0) begin
+      port_reset_seen <= 1'b0;
+      scan_loaded <= 1'b1;
+    end else begin
+      port_reset_seen <= port_reset_seen | port_low;
+      if (port_reset_seen && rst_link === 1'b1) begin
+        scan_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign checks_off = rst_link !== 1'b0 || rst_req !== 1'b0 || scan_en !== 1'b0 || scan_loaded;
+
+  a_second_after_first : assert property (@(posedge clk) disable iff (checks_off) rec1_valid |-> rec0_valid);
+
+  a_marker_alone : assert property (@(posedge clk) disable iff (checks_off)
     (rec0_valid && rec0_data[31:30] == 2'b01) |-> !rec1_valid);
 
-  a_fill_bound_0 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0) queue_fill[0] <= 6'(DEPTH));
+  a_fill_bound_0 : assert property (@(posedge clk) disable iff (checks_off) queue_fill[0] <= 6'(DEPTH));
 
-  a_fill_bound_1 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0) queue_fill[1] <= 6'(DEPTH));
+  a_fill_bound_1 : assert property (@(posedge clk) disable iff (checks_off) queue_fill[1] <= 6'(DEPTH));
 
-  a_flags_0 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_flags_0 : assert property (@(posedge clk) disable iff (checks_off)
     queue_stored[0] == (queue_fill[0] != 6'd0) && queue_reserve[0] == (queue_fill[0] >= 6'(DEPTH - 1))
     && queue_full[0] == (queue_fill[0] == 6'(DEPTH)));
 
-  a_flags_1 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_flags_1 : assert property (@(posedge clk) disable iff (checks_off)
     queue_stored[1] == (queue_fill[1] != 6'd0) && queue_reserve[1] == (queue_fill[1] >= 6'(DEPTH - 1))
     && queue_full[1] == (queue_fill[1] == 6'(DEPTH)));
 
-  a_epoch_waits : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_epoch_waits : assert property (@(posedge clk) disable iff (checks_off)
     (head_valid[0] && head_epoch[0] && !marker && !discard[0]) |-> !pop[0]);
 
-  a_one_outcome : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_one_outcome : assert property (@(posedge clk) disable iff (checks_off)
     $onehot0({marker, discard[0], discard[1]}));
 
-  a_marker_same : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_marker_same : assert property (@(posedge clk) disable iff (checks_off)
     marker |-> head_entry[0][23:8] == head_entry[1][23:8]);
 
-  a_discard_lower_0 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_discard_lower_0 : assert property (@(posedge clk) disable iff (checks_off)
     discard[0] |-> $signed(head_entry[1][23:8] - head_entry[0][23:8]) > 16'sd0);
 
-  a_discard_lower_1 : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_discard_lower_1 : assert property (@(posedge clk) disable iff (checks_off)
     discard[1] |-> $signed(head_entry[1][23:8] - head_entry[0][23:8]) < 16'sd0);
 
-  a_count_stays_loaded : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_count_stays_loaded : assert property (@(posedge clk) disable iff (checks_off)
     epoch_loaded |=> epoch_loaded);
 
-  a_count_load : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+  a_count_load : assert property (@(posedge clk) disable iff (checks_off)
     (!epoch_loaded && epoch_taken) |=> epoch_count == $past(epoch[0] && word_valid[0] ? number[0] : number[1]) + 16'($past(sync_seen)));
 
   for (genvar l = 0; l < 2; l++) begin : g_link
-    a_epoch_kept : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+    a_epoch_kept : assert property (@(posedge clk) disable iff (checks_off)
       (word_valid[l] && epoch[l] && !stopped) |-> accept[l]);
 
-    a_reserve_kept : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+    a_reserve_kept : assert property (@(posedge clk) disable iff (checks_off)
       (accept[l] && !epoch[l]) |-> queue_fill[l] < 6'(DEPTH - 1));
 
-    a_first_clean : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+    a_first_clean : assert property (@(posedge clk) disable iff (checks_off)
       (!epoch_loaded && word_valid[l] && epoch[l] && !(l == 1 && word_valid[0] && epoch[0])) |-> !mismatch[l]);
 
-    a_head_copy : assert property (@(posedge clk) disable iff (rst_link !== 1'b0 || rst_req !== 1'b0)
+    a_head_copy : assert property (@(posedge clk) disable iff (checks_off)
       queue_stored[l] |-> queue_epoch[l] == (queue[l][queue_head[l]][31:30] == 2'b01)
       && (!queue_epoch[l] || queue[l][queue_head[l]][23:0] == {queue_number[l], queue_errors[l]}));
   end
+
+`endif
 
 endmodule

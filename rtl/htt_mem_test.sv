@@ -499,10 +499,31 @@ module htt_mem_test #(
     end
   end
 
-  a_one_operation : assert property (@(posedge clk) disable iff (rst_test !== 1'b0)
+  // assertions
+`ifndef SYNTHESIS
+  // A scan load may leave any state, so the checks pause from the first shift edge until the
+  // reset copy has been set after it.
+  bit   scan_loaded;
+  logic checks_off;
+
+  initial scan_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) begin
+      scan_loaded <= 1'b1;
+    end else if (rst_test === 1'b1) begin
+      scan_loaded <= 1'b0;
+    end
+  end
+
+  assign checks_off = rst_test !== 1'b0 || scan_en !== 1'b0 || scan_loaded;
+
+  a_one_operation : assert property (@(posedge clk) disable iff (checks_off)
     !(march_read && march_write));
 
-  a_hold_quiet : assert property (@(posedge clk) disable iff (rst_test !== 1'b0)
+  a_hold_quiet : assert property (@(posedge clk) disable iff (checks_off)
     test_hold |-> !test_start);
+
+`endif
 
 endmodule

@@ -534,57 +534,84 @@ module htt_peak_finder #(
   end
 
   // assertions
-  // rst_req holds the checks off until the reset copy is defined after power-up
-  a_change_everywhere : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+`ifndef SYNTHESIS
+  // A scan load may leave any state, so the checks pause from the first shift edge until a port
+  // reset sampled after it has set the reset copy. rst_req holds them off until the copy is
+  // defined after power-up.
+  bit   port_low;
+  bit   port_reset_seen;
+  bit   scan_loaded;
+  logic checks_off;
+
+  initial scan_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    port_low <= scan_en === 1'b0 && rst_req === 1'b1;
+    if (scan_en !== 1'b0) begin
+      port_reset_seen <= 1'b0;
+      scan_loaded <= 1'b1;
+    end else begin
+      port_reset_seen <= port_reset_seen | port_low;
+      if (port_reset_seen && rst_peak === 1'b1) begin
+        scan_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign checks_off = rst_peak !== 1'b0 || rst_req !== 1'b0 || scan_en !== 1'b0 || scan_loaded;
+
+  a_change_everywhere : assert property (@(posedge clk) disable iff (checks_off)
     (|xr_change) |-> (&xr_change) && xr_valid == '0);
 
-  a_one_change : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_one_change : assert property (@(posedge clk) disable iff (checks_off)
     change_in |-> !change_pending);
 
-  a_change_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_change_room : assert property (@(posedge clk) disable iff (checks_off)
     change_in |-> order_fill < 5'(ORDER_DEPTH));
 
-  a_barrier : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_barrier : assert property (@(posedge clk) disable iff (checks_off)
     take_change |-> remaining == '1 && served == '0);
 
-  a_waiting : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_waiting : assert property (@(posedge clk) disable iff (checks_off)
     waiting <= 6'(SLOTS + 1) && (waiting == 6'd0) == (order_fill == 5'd0));
 
-  a_pick_exists : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_pick_exists : assert property (@(posedge clk) disable iff (checks_off)
     take_record |-> remaining != '0);
 
-  a_push_from_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_push_from_room : assert property (@(posedge clk) disable iff (checks_off)
     order_push == (change_in | (|keep)));
 
-  a_direct_keeps_all : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_direct_keeps_all : assert property (@(posedge clk) disable iff (checks_off)
     direct |-> lost == '0 && (keep | direct_pick) == xr_valid);
 
-  a_order_bound : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_order_bound : assert property (@(posedge clk) disable iff (checks_off)
     order_fill <= 5'(ORDER_DEPTH));
 
-  a_ghost_order : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+  a_ghost_order : assert property (@(posedge clk) disable iff (checks_off)
     (ghost_valid & (ghost_valid + GHOSTS'(1))) == '0);
 
-  a_idle_zero : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0) !cand_valid |-> cand_data == 48'd0);
+  a_idle_zero : assert property (@(posedge clk) disable iff (checks_off) !cand_valid |-> cand_data == 48'd0);
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
-    a_bank_room : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+    a_bank_room : assert property (@(posedge clk) disable iff (checks_off)
       bank_fill[b] <= 3'(BANK_DEPTH) && bank_crossings[b] <= 3'(CROSSINGS) && bank_crossings[b] <= bank_fill[b]);
 
-    a_change_kept : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+    a_change_kept : assert property (@(posedge clk) disable iff (checks_off)
       change_in |-> bank_fill[b] < 3'(BANK_DEPTH));
 
-    a_barrier_head : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+    a_barrier_head : assert property (@(posedge clk) disable iff (checks_off)
       take_change |-> bank_fill[b] != 3'd0 && slot_change[b][0]);
 
-    a_record_head : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+    a_record_head : assert property (@(posedge clk) disable iff (checks_off)
       (take_record && pick[b]) |-> bank_fill[b] != 3'd0 && !slot_change[b][0]);
 
-    a_record_tag : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+    a_record_tag : assert property (@(posedge clk) disable iff (checks_off)
       xr_valid[b] |-> xr_tag[b*8 +: 8] == window_tag + 8'(change_pending));
 
-    a_change_tag : assert property (@(posedge clk) disable iff (rst_peak !== 1'b0 || rst_req !== 1'b0)
+    a_change_tag : assert property (@(posedge clk) disable iff (checks_off)
       xr_change[b] |-> xr_tag[b*8 +: 8] == window_tag + 8'd1);
   end
+
+`endif
 
 endmodule

@@ -99,29 +99,40 @@ module htt_sram_2p_256x32 #(
   );
 
   // assertions
+`ifndef SYNTHESIS
   // Every memory enable must be low at the edge before, at and after a change of the BIST enable,
   // as the datasheet asks. The check starts once the block has been out of reset with the BIST
-  // enable low, since a power-up state may break it before the first reset takes hold, and stops
-  // while scan_en is high, since a scan load may leave any state.
+  // enable low, since a power-up state may break it before the first reset takes hold. A scan load
+  // may leave any state too, so the check stops at the first edge with scan_en high and starts
+  // again in the same way after the next port reset.
   logic any_enable;
   bit   armed;
+  bit   scan_loaded;
 
   assign any_enable = a_memory_enable | write_enable | a_bist_memory_enable | b_bist_memory_enable;
 
-  initial armed = 1'b0;
+  initial begin
+    armed = 1'b0;
+    scan_loaded = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (scan_en !== 1'b0) begin
       armed <= 1'b0;
-    end else if (rst_req === 1'b0 && bist_enable === 1'b0) begin
+      scan_loaded <= 1'b1;
+    end else if (rst_req === 1'b1) begin
+      scan_loaded <= 1'b0;
+    end else if (!scan_loaded && rst_req === 1'b0 && bist_enable === 1'b0) begin
       armed <= 1'b1;
     end
   end
 
-  a_bist_enable_quiet : assert property (@(posedge clk) disable iff (!armed)
+  a_bist_enable_quiet : assert property (@(posedge clk) disable iff (!armed || scan_en !== 1'b0)
     ($past(bist_enable) !== bist_enable) |-> !any_enable && !$past(any_enable));
 
-  a_bist_enable_after : assert property (@(posedge clk) disable iff (!armed)
+  a_bist_enable_after : assert property (@(posedge clk) disable iff (!armed || scan_en !== 1'b0)
     $past($past(bist_enable) !== $past(bist_enable, 2)) |-> !any_enable);
+
+`endif
 
 endmodule

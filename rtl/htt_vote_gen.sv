@@ -412,17 +412,44 @@ module htt_vote_gen #(
   assign idle = ~hit_active & (clear_left == '0) & ~hold_valid & ~change_pending;
 
   // assertions
-  // rst_req holds the checks off until the reset copy is defined after power-up
-  a_bus_free : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0 || rst_req !== 1'b0)
+`ifndef SYNTHESIS
+  // A scan load may leave any state, so the checks pause from the first shift edge until a port
+  // reset sampled after it has set the reset copy. rst_req holds them off until the copy is
+  // defined after power-up.
+  bit   port_low;
+  bit   port_reset_seen;
+  bit   scan_loaded;
+  logic checks_off;
+
+  initial scan_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    port_low <= scan_en === 1'b0 && rst_req === 1'b1;
+    if (scan_en !== 1'b0) begin
+      port_reset_seen <= 1'b0;
+      scan_loaded <= 1'b1;
+    end else begin
+      port_reset_seen <= port_reset_seen | port_low;
+      if (port_reset_seen && rst_vote === 1'b1) begin
+        scan_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign checks_off = rst_vote !== 1'b0 || rst_req !== 1'b0 || scan_en !== 1'b0 || scan_loaded;
+
+  a_bus_free : assert property (@(posedge clk) disable iff (checks_off)
     !(hit_active && clear_left != '0));
 
-  a_hold_blocks : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0 || rst_req !== 1'b0)
+  a_hold_blocks : assert property (@(posedge clk) disable iff (checks_off)
     !(hold_valid && rec_ready));
 
-  a_held_marker_alone : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0 || rst_req !== 1'b0)
+  a_held_marker_alone : assert property (@(posedge clk) disable iff (checks_off)
     !(hold_valid && marker_run) || (clear_left == '0 && !hit_active));
 
-  a_done_when_pending : assert property (@(posedge clk) disable iff (rst_vote !== 1'b0 || rst_req !== 1'b0)
+  a_done_when_pending : assert property (@(posedge clk) disable iff (checks_off)
     !window_done || change_pending);
+
+`endif
 
 endmodule
