@@ -126,6 +126,23 @@ test_reset_starts:
 	git show $(RELEASE_1_0):rtl/htt_reset_ctrl.sv > $(RELEASE_1_0_RESET_CTRL)
 	@$(call expect_failure,$(RESET_STARTS) --source $(RELEASE_1_0_RESET_CTRL) --registers $(RELEASE_1_0_REGISTERS) --work $(DFT)/cases/reset_starts,$(DFT)/cases/reset_starts.log,FAIL start rst_low=1 rst_low_last=1 ended=0 step=5: word 0 of bank 0 .* gets no clear slot)
 
+# Release 1.6's reset control also sweeps in the last cycle of a repeat that
+# the first high sample cuts. After a start in the sweep with both samples
+# low, that repeat's last slot, which rewrites a word the partial sweep
+# cleared, is written at the edge at which the first vote reads its word, and
+# eight banks do not forward it. Twelve banks do, so the case runs at eight.
+RELEASE_1_6 := 07dc982
+RELEASE_1_6_RESET_CTRL := $(DFT)/cases/htt_reset_ctrl_release_1_6.sv
+RELEASE_1_6_LATE := FAIL start rst_low=1 rst_low_last=1 ended=0 swept=0 step=4: the slot sent in cycle 529 is written at edge 533, votes read from edge 533
+.PHONY: test_reset_starts_late
+test_reset_starts_late:
+	mkdir -p $(DFT)/cases
+	git show $(RELEASE_1_6):rtl/htt_reset_ctrl.sv > $(RELEASE_1_6_RESET_CTRL)
+	@$(call expect_failure,$(RESET_STARTS) --source $(RELEASE_1_6_RESET_CTRL) --work $(DFT)/cases/reset_starts_late,$(DFT)/cases/reset_starts_late.log,$(RELEASE_1_6_LATE))
+ifeq ($(NUM_BANKS),8)
+test_reset_starts: test_reset_starts_late
+endif
+
 # the base's clock check on the respin's final layout, whose router may move
 # clock wires
 .PHONY: check_clock_respin test_check_clock_respin

@@ -351,8 +351,9 @@ module htt_vote_gen #(
   end
 
   // record acceptance
-  assign ready_next = ~rst_vote
-                    & ~((hold_valid | take_marker) & ~marker_run)
+  // rec_ready ignores rst_vote, so that a record taken at the first high sample loses no cycle. In
+  // reset the hit buffer, on the same copy, offers no record.
+  assign ready_next = ~((hold_valid | take_marker) & ~marker_run)
                     & (~hit_active_next | hit_phase_next == PHASE_W'(PHASES - 1));
 
   always_ff @(posedge clk) begin

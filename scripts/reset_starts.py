@@ -46,10 +46,15 @@ class Sequence:
         self.held_from = 2
         self.leave = self.low_samples + 2
 
-        # rec_ready rises one edge after rst_vote clears, so the first vote is
-        # loaded into the vote bus at edge leave + 3 and reads its word at the
-        # edge after
-        self.first_read = self.leave + 4
+        # rec_ready is high at the edge at which rst_vote clears, so the record
+        # taken at the first high sample enters the vote generator at edge
+        # leave + 1, its first vote is loaded into the vote bus at edge
+        # leave + 2 and reads its word at the edge after
+        self.first_read = self.leave + 3
+        # Twelve banks forward a slot written at the edge at which a vote
+        # reads its word, so a clear slot may be written up to the first
+        # read. Eight banks have no forwarding, so it must be written before.
+        self.last_write = self.first_read if banks == 12 else self.first_read - 1
 
 
 class CannotRun(Exception):
@@ -119,6 +124,16 @@ def judge(words, sequence):
         if rst_vote[cycle] == 0 and (rst_pipe[cycle] or sweep_valid[cycle] or rst_bank[cycle]):
             return "quiet", f"clear slot or pipeline reset in cycle {cycle} with rst_vote clear"
 
+    # Every clear slot, a repeat's that only rewrites a clear word included,
+    # is written by the last edge that the first vote's read allows, so that
+    # no slot in flight meets that vote's word without forwarding.
+    for cycle in range(1, last + 1):
+        edge = cycle + 1 + BUS_TO_WRITE
+        if sweep_valid[cycle] and edge > sequence.last_write:
+            forwarded = ", and a write at that edge is not forwarded" if sequence.last_write < first_read else ""
+            return "late", (f"the slot sent in cycle {cycle} is written at edge {edge}, votes read from edge "
+                            f"{first_read}{forwarded}")
+
     # Votes that the vote generator may put on the bus until rst_vote has
     # reset it. Cycle 0 is the power-up state, so the bus and the read and
     # update stages may hold a vote there (bus cycles 0, -1 and -2).
@@ -148,8 +163,10 @@ def judge(words, sequence):
             return f"the slot sent in cycle {cycle} is dropped by the pipeline reset of cycle {dropped[0]}"
         if cycle + 1 <= stale:
             return f"the slot sent in cycle {cycle} is ahead of a stale vote on the bus in cycle {stale}"
-        if edge >= first_read:
-            return f"the slot sent in cycle {cycle} is written at edge {edge}, votes read from edge {first_read}"
+        if edge > sequence.last_write:
+            forwarded = " and a write at that edge is not forwarded" if sequence.last_write < first_read else ""
+            return (f"the slot sent in cycle {cycle} is written at edge {edge}, votes read from edge {first_read}"
+                    f"{forwarded}")
         return None
 
     for column, members in columns.items():

@@ -36,6 +36,7 @@ module htt_reset_ctrl #(
   logic [STEP_W-1:0] step;
   logic [STEP_W-1:0] position;
   logic              pipe_reset;
+  logic              held_on;
   logic              sweep_step;
 
   // rst_n sample, and the memory test's restart as one more low sample
@@ -78,8 +79,16 @@ module htt_reset_ctrl #(
     end
   end
 
+  // Eight banks do not forward a write to a read of the same edge, so a repeat's step after which
+  // the block leaves reset sends no slot, which would be written as the first vote reads its word.
+  if (NUM_BANKS == 8) begin : g_sweep_held_on
+    assign held_on = ~rst_n | test_restart | ~swept;
+  end else begin : g_sweep_every_step
+    assign held_on = 1'b1;
+  end
+
   assign pipe_reset = held & (position < STEP_W'(SWEEP_FIRST));
-  assign sweep_step = held & (position >= STEP_W'(SWEEP_FIRST)) & (position < STEP_W'(DRAIN_FIRST));
+  assign sweep_step = held & held_on & (position >= STEP_W'(SWEEP_FIRST)) & (position < STEP_W'(DRAIN_FIRST));
 
   // reset copies
   always_ff @(posedge clk) begin
