@@ -51,6 +51,7 @@ module htt_link_rx (
   logic [7:0]  queue_errors [2];
   logic [7:0]  errors [2];
   logic [7:0]  carried [2];
+  logic [7:0]  kept_errors [2];
 
   logic [4:0]  head_now [2];
   logic [4:0]  tail_now [2];
@@ -68,6 +69,8 @@ module htt_link_rx (
   logic        arrive [2];
   logic        blocked [2];
   logic        accept [2];
+  logic        replace [2];
+  logic [8:0]  replace_total [2];
   logic        bad [2];
   logic [31:0] entry [2];
   logic [31:0] entry_data [2];
@@ -99,6 +102,7 @@ module htt_link_rx (
   logic [7:0]  marker_errors [2];
   logic [7:0]  carried_next [2];
   logic        stopped;
+  logic        halted;
   logic        flush;
   logic        start_first;
   logic        start_second;
@@ -118,8 +122,10 @@ module htt_link_rx (
   assign epoch_now = rst_link ? 16'd0 : epoch_count;
   assign loaded_now = ~rst_link & epoch_loaded;
 
-  // after a memory test start the queues read as empty and take no word
-  assign flush = rst_link | stopped;
+  // after a memory test start the queues read as empty and take no word. A start word in the last
+  // reset cycle must set stopped, so one taken earlier in the reset is ignored while rst_link is set.
+  assign halted = stopped & ~rst_link;
+  assign flush = rst_link | halted;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -132,15 +138,26 @@ module htt_link_rx (
   end
 
   // decode
+  // only an epoch word can fill the kept entry, so a full queue ends in an epoch word. A later one
+  // overwrites it and takes over its error count plus one, as the merge would discard the older word.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       epoch[l] = word[l][31:30] == 2'b01;
       number[l] = word[l][15:0];
       bad[l] = word_valid[l] & (word[l][31:30] == 2'b11);
       arrive[l] = word_valid[l] & (word[l][31:30] != 2'b11);
-      blocked[l] = epoch[l] ? queue_full[l] : queue_reserve[l];
-      accept[l] = arrive[l] & ~(blocked[l] & ~rst_link) & ~stopped;
-      entry[l] = epoch[l] ? {2'b01, 6'd0, number[l], errors_now[l]} : word[l];
+      blocked[l] = ~epoch[l] & queue_reserve[l];
+      accept[l] = arrive[l] & ~(blocked[l] & ~rst_link) & ~halted;
+      replace[l] = accept[l] & epoch[l] & queue_full[l] & ~rst_link;
+      replace_total[l] = {1'b0, kept_errors[l]} + {1'b0, errors_now[l]} + 9'd1;
+      entry[l][31:8] = epoch[l] ? {2'b01, 6'd0, number[l]} : word[l][31:8];
+      if (!epoch[l]) begin
+        entry[l][7:0] = word[l][7:0];
+      end else if (replace[l]) begin
+        entry[l][7:0] = replace_total[l][8] ? 8'hff : replace_total[l][7:0];
+      end else begin
+        entry[l][7:0] = errors_now[l];
+      end
     end
   end
 
@@ -190,18 +207,19 @@ module htt_link_rx (
 
   // an unequal pair waits one cycle, so that the modular compare comes from a register; both heads
   // are epoch words then and stay where they are until one is discarded
-  assign discard[0] = unequal_seen & pair & ~same & ~unequal_lower;
-  assign discard[1] = unequal_seen & pair & ~same & unequal_lower;
+  // a pair that arrives in the last reset cycle is compared there, as one arriving a cycle later is
+  assign discard[0] = unequal_seen & ~rst_link & pair & ~same & ~unequal_lower;
+  assign discard[1] = unequal_seen & ~rst_link & pair & ~same & unequal_lower;
 
   always_ff @(posedge clk) begin
-    unequal_seen <= ~rst_link & pair & ~same & ~discard[0] & ~discard[1];
+    unequal_seen <= pair & ~same & ~discard[0] & ~discard[1];
     unequal_lower <= link1_lower;
   end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       pop[l] = plain[l] | marker | discard[l];
-      push[l] = accept[l] & (stored[l] | ~pop[l]);
+      push[l] = accept[l] & ~replace[l] & (stored[l] | ~pop[l]);
       drain[l] = pop[l] & stored[l];
     end
   end
@@ -246,10 +264,10 @@ module htt_link_rx (
 
   assign start_first = plain[0] & start_word(head_entry[0]);
   assign start_second = plain[1] & start_word(head_entry[1]) & ~start_first;
-  assign start_take = (start_first | start_second) & ~flush;
+  assign start_take = start_first | start_second;
 
   always_ff @(posedge clk) begin
-    stopped <= ~rst_link & (stopped | start_take);
+    stopped <= start_take | halted;
     test_start <= start_take;
     test_options <= start_first ? head_entry[0][7:0] : head_entry[1][7:0];
   end
@@ -258,7 +276,7 @@ module htt_link_rx (
   always_ff @(posedge clk) begin
     if (start_take) begin
       drop_add <= 7'(fill_next[0]) + 7'(fill_next[1]) + 7'(start_first & plain[1]);
-    end else if (stopped) begin
+    end else if (halted) begin
       drop_add <= 7'(word_valid[0]) + 7'(word_valid[1]);
     end else begin
       drop_add <= 7'd0;
@@ -267,15 +285,15 @@ module htt_link_rx (
 
   // merged records, or the memory test's loads once stopped
   always_ff @(posedge clk) begin
-    if (stopped) begin
+    if (halted) begin
       rec0_valid <= inject_valid;
       rec1_valid <= inject_two;
     end else begin
       rec0_valid <= (marker | plain[0] | plain[1]) & ~(start_take & (start_first | ~plain[0]));
       rec1_valid <= plain[0] & plain[1] & ~start_take;
     end
-    rec1_data <= stopped ? inject_second : head_entry[1];
-    if (stopped) begin
+    rec1_data <= halted ? inject_second : head_entry[1];
+    if (halted) begin
       rec0_data <= inject_first;
     end else if (marker) begin
       rec0_data <= {2'b01, 6'd0, 8'd0, marker_errors[0], marker_errors[1]};
@@ -295,7 +313,7 @@ module htt_link_rx (
     assign entry_data[l] = entry[l] & {32{accept[l]}};
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-      assign entry_enable[l][e] = accept[l] & (tail_now[l] == 5'(e));
+      assign entry_enable[l][e] = accept[l] & (replace[l] ? queue_tail[l] == 5'(e + 1) : tail_now[l] == 5'(e));
 
       htt_clock_gate u_entry_gate (
         .clk       (clk),
@@ -349,6 +367,10 @@ module htt_link_rx (
         errors[l] <= {7'd0, mismatch[l]};
       end else begin
         errors[l] <= errors_now[l];
+      end
+
+      if (accept[l] && epoch[l]) begin
+        kept_errors[l] <= entry[l][7:0];
       end
 
       if (discard[l]) begin
