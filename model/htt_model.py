@@ -335,6 +335,7 @@ class Model:
         self.ring_peak = 0
         self.ring_dropped = []
         self.skew_dropped = []
+        self.replaced = []
         self.discarded = []
         self.peak_queue_drops = 0
         self.order_full_drops = 0
@@ -410,7 +411,13 @@ class Model:
             queue = self.queues[link]
             if arrival.kind == EPOCH:
                 if len(queue) >= SKEW_DEPTH:
-                    raise TimingHazard(f"epoch word lost at edge {edge}")
+                    # a newer epoch word replaces the one in the kept entry, which counts as
+                    # discarded, so the older word's errors go to the next marker of its link
+                    if queue[-1].kind != EPOCH:
+                        raise TimingHazard(f"epoch word lost at edge {edge}")
+                    older = queue.pop()
+                    self.add_error(link, older.segment)
+                    self.replaced.append((link, older.edge))
             elif len(queue) >= SKEW_DEPTH - 1:
                 self.add_error(link, arrival.segment)
                 self.skew_dropped.append((link, arrival.edge))

@@ -11,6 +11,10 @@ module htt8_tb;
   // cand_valid is low from the second edge after the first low sample of a reset
   localparam int RESET_DELAY = 2;
   localparam logic [23:0] LAST_ENTRY = 24'hFFFFFF;
+  localparam real SCAN_PERIOD = 20.0;
+  // a tester changes the inputs this long after the start of a scan clock cycle
+  localparam real SCAN_CHANGE = 2.0;
+  localparam int SHIFT_WINDOWS = 64;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -78,10 +82,45 @@ module htt8_tb;
   int worst_latency = 0;
   logic [31:0] noise = 32'hC0DE_5A17;
 
+  // shift windows of the stimulus, from the first edge with scan_en high to the edge after the last
+  int shift_first [SHIFT_WINDOWS];
+  int shift_end [SHIFT_WINDOWS];
+  int shift_count = 0;
+  // outputs are not judged from the first shift edge until a later reset has acted
+  logic scan_hold = 1'b0;
+  int hold_until = -1;
+
+  function automatic logic shifting(input int cycle);
+    for (int index = 0; index < shift_count; index++) begin
+      if (cycle >= shift_first[index] && cycle < shift_end[index]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // shift edges come at the scan clock's period, and a change between func and shift leaves one
+  // scan clock cycle without a pulse, in which scan_en changes
+  function automatic real clock_step(input int cycle);
+    if (shifting(cycle) != shifting(cycle + 1)) begin
+      return 2.0 * SCAN_PERIOD;
+    end
+    return shifting(cycle) ? SCAN_PERIOD : period_ns;
+  endfunction
+
   initial begin
+    int rising;
+    real high;
+
     void'($value$plusargs("period_ns=%f", period_ns));
+    rising = -1;
+    #(period_ns / 2.0);
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      clk = 1'b1;
+      rising++;
+      high = shifting(rising) ? SCAN_PERIOD / 2.0 : period_ns / 2.0;
+      #(high) clk = 1'b0;
+      #(clock_step(rising) - high);
     end
   end
 
@@ -139,6 +178,7 @@ module htt8_tb;
     if (index == STIM_WORDS) begin
       stop("stimulus has no last entry");
     end
+    find_shifts();
 
     if (kind(0) !== 4'h1) begin
       stop("expected file has no header");
@@ -158,6 +198,31 @@ module htt8_tb;
     end
     $display("run %s, revision %s: stimulus to cycle %0d, %0d expected entries, period %0.4f ns",
              stem, revision, last_stimulus, index - 1, period_ns);
+  endtask
+
+  // scan_en (flag bit 3) holds from one entry to the next, like rst_n
+  task automatic find_shifts();
+    logic level;
+
+    level = 1'b0;
+    shift_count = 0;
+    for (int index = 0; stimulus[index][95:72] !== LAST_ENTRY; index++) begin
+      if (stimulus[index][67] !== level) begin
+        if (!level) begin
+          if (shift_count == SHIFT_WINDOWS) begin
+            stop("too many shift windows");
+          end
+          shift_first[shift_count] = int'(stimulus[index][95:72]);
+        end else begin
+          shift_end[shift_count] = int'(stimulus[index][95:72]);
+          shift_count++;
+        end
+        level = stimulus[index][67];
+      end
+    end
+    if (level) begin
+      stop("stimulus ends in shift");
+    end
   endtask
 
   task automatic load_vectors();
@@ -230,8 +295,10 @@ module htt8_tb;
       if (entry[68]) begin
         link1_data = entry[31:0];
       end
+      scan_en = entry[67];
       next_entry++;
     end
+    scan_in = scan_en ? noise[7:0] : '0;
 
     // a low sample at cycle 0, or after a high one, starts a reset that ends at the first high
     // sample at least MIN_RESET cycles later
@@ -246,6 +313,13 @@ module htt8_tb;
       reset_start = -1;
     end
     rst_n_last = rst_n;
+
+    if (scan_en) begin
+      scan_hold = 1'b1;
+      hold_until = -1;
+    end else if (scan_hold && !rst_n && hold_until < 0) begin
+      hold_until = cycle + RESET_DELAY;
+    end
 
     if (reset_start < 0) begin
       if (link0_valid) begin
@@ -346,6 +420,10 @@ module htt8_tb;
       complain($sformatf("word %0d after %0d cycles, bound %0d (cause cycle %0d)", words_seen,
                          latency, item[47:40], item[71:48]));
     end
+    if (item[23:8] != 16'd0 && (latency < int'(item[39:24]) || latency > int'(item[23:8]))) begin
+      complain($sformatf("word %0d after %0d cycles, expected %0d to %0d (cause cycle %0d)",
+                         words_seen, latency, item[39:24], item[23:8], item[71:48]));
+    end
     if (item[120] && latency > worst_latency) begin
       worst_latency = latency;
     end
@@ -368,6 +446,12 @@ module htt8_tb;
 
   // scan_out is left unchecked, because the chains drive it in the netlists
   task automatic observe();
+    if (scan_hold) begin
+      if (hold_until < 0 || edge_count < hold_until) begin
+        return;
+      end
+      scan_hold = 1'b0;
+    end
     if ($isunknown(cand_valid)) begin
       complain("cand_valid unknown");
       return;
@@ -438,10 +522,20 @@ module htt8_tb;
     forever begin
       @(posedge clk);
       edge_count++;
-      @(negedge clk);
-      // judge nothing before the power-up reset has acted
-      if (edge_count >= RESET_DELAY) begin
-        observe();
+      if (shifting(edge_count)) begin
+        #(SCAN_CHANGE);
+        if (!shifting(edge_count + 1)) begin
+          #(SCAN_PERIOD);
+        end
+      end else begin
+        @(negedge clk);
+        // judge nothing before the power-up reset has acted
+        if (edge_count >= RESET_DELAY) begin
+          observe();
+        end
+        if (shifting(edge_count + 1)) begin
+          #(SCAN_PERIOD + SCAN_CHANGE - period_ns / 2.0);
+        end
       end
       if (stimulus[next_entry][95:72] === LAST_ENTRY && edge_count >= last_stimulus) begin
         if (kind(next_word) === 4'h2) begin

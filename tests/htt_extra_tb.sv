@@ -11,6 +11,10 @@ module htt_extra_tb;
   localparam int RESET_QUIET = 2;
   localparam logic [23:0] END_CYCLE = 24'hFFFFFF;
   localparam int CYCLE_LIMIT = 200000;
+  localparam real SCAN_PERIOD = 20.0;
+  // a tester changes the inputs this long after the start of a scan clock cycle
+  localparam real SCAN_CHANGE = 2.0;
+  localparam int SHIFT_WINDOWS = 64;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -58,10 +62,45 @@ module htt_extra_tb;
   int all_seen_at = -1;
   logic [31:0] pattern = 32'hA5C3_0F19;
 
+  // shift windows of the stimulus, from the first edge with scan_en high to the edge after the last
+  int shift_first [SHIFT_WINDOWS];
+  int shift_end [SHIFT_WINDOWS];
+  int shift_count = 0;
+  // outputs are not judged from the first shift edge until a later reset has acted
+  logic scan_hold = 1'b0;
+  int hold_until = -1;
+
+  function automatic logic shifting(input int at);
+    for (int index = 0; index < shift_count; index++) begin
+      if (at >= shift_first[index] && at < shift_end[index]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // shift edges come at the scan clock's period, and a change between func and shift leaves one
+  // scan clock cycle without a pulse, in which scan_en changes
+  function automatic real clock_step(input int at);
+    if (shifting(at) != shifting(at + 1)) begin
+      return 2.0 * SCAN_PERIOD;
+    end
+    return shifting(at) ? SCAN_PERIOD : period_ns;
+  endfunction
+
   initial begin
+    int rising;
+    real high;
+
     void'($value$plusargs("period_ns=%f", period_ns));
+    rising = -1;
+    #(period_ns / 2.0);
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      clk = 1'b1;
+      rising++;
+      high = shifting(rising) ? SCAN_PERIOD / 2.0 : period_ns / 2.0;
+      #(high) clk = 1'b0;
+      #(clock_step(rising) - high);
     end
   end
 
@@ -124,6 +163,7 @@ module htt_extra_tb;
     if (index == STIM_DEPTH) begin
       stop_fail("stimulus has no end entry");
     end
+    find_shifts();
     if (stimulus[0][95:72] !== 24'd0 || stimulus[0][71] !== 1'b0) begin
       stop_fail("stimulus must hold rst_n low from cycle 0");
     end
@@ -147,7 +187,32 @@ module htt_extra_tb;
              period_ns);
   endtask
 
-  // inputs for the edge that ends cycle at, applied at the falling edge before it
+  // scan_en (flag bit 3) holds from one entry to the next, like rst_n
+  task automatic find_shifts();
+    logic level;
+
+    level = 1'b0;
+    for (int index = 0; stimulus[index][95:72] !== END_CYCLE; index++) begin
+      if (stimulus[index][67] !== level) begin
+        if (!level) begin
+          if (shift_count == SHIFT_WINDOWS) begin
+            stop_fail("too many shift windows");
+          end
+          shift_first[shift_count] = int'(stimulus[index][95:72]);
+        end else begin
+          shift_end[shift_count] = int'(stimulus[index][95:72]);
+          shift_count++;
+        end
+        level = stimulus[index][67];
+      end
+    end
+    if (level) begin
+      stop_fail("stimulus ends in shift");
+    end
+  endtask
+
+  // inputs for the edge that ends cycle at, applied at the falling edge before it, or early in
+  // the scan clock cycle before it
 
   task automatic apply(input int at);
     logic [95:0] item;
@@ -161,6 +226,7 @@ module htt_extra_tb;
       link1_valid = item[68];
       link0_data = item[69] ? item[63:32] : pattern;
       link1_data = item[68] ? item[31:0] : ~pattern;
+      scan_en = item[67];
       next_event++;
     end else begin
       sync = 1'b0;
@@ -179,6 +245,14 @@ module htt_extra_tb;
       reset_start = -1;
     end
     low_before = !rst_n;
+
+    scan_in = scan_en ? pattern[7:0] : '0;
+    if (scan_en) begin
+      scan_hold = 1'b1;
+      hold_until = -1;
+    end else if (scan_hold && !rst_n && hold_until < 0) begin
+      hold_until = at + RESET_QUIET;
+    end
   endtask
 
   // output checks
@@ -216,6 +290,10 @@ module htt_extra_tb;
     if (item[47:40] != 0 && latency > int'(item[47:40])) begin
       report($sformatf("word %0d took %0d cycles, bound %0d", words_seen, latency, item[47:40]));
     end
+    if (item[23:8] != 0 && (latency < int'(item[39:24]) || latency > int'(item[23:8]))) begin
+      report($sformatf("word %0d took %0d cycles, expected %0d to %0d", words_seen, latency,
+                       item[39:24], item[23:8]));
+    end
     words_seen++;
     next_word = index;
   endtask
@@ -223,6 +301,12 @@ module htt_extra_tb;
   task automatic check_outputs();
     if (cycle < RESET_QUIET) begin
       return;
+    end
+    if (scan_hold) begin
+      if (hold_until < 0 || cycle < hold_until) begin
+        return;
+      end
+      scan_hold = 1'b0;
     end
     if ($isunknown(cand_valid)) begin
       report("cand_valid unknown");
@@ -245,8 +329,19 @@ module htt_extra_tb;
     forever begin
       @(posedge clk);
       cycle++;
-      @(negedge clk);
-      check_outputs();
+      if (shifting(cycle)) begin
+        #(SCAN_CHANGE);
+        if (!shifting(cycle + 1)) begin
+          #(SCAN_PERIOD);
+        end
+      end else if (shifting(cycle + 1)) begin
+        @(negedge clk);
+        check_outputs();
+        #(SCAN_PERIOD + SCAN_CHANGE - period_ns / 2.0);
+      end else begin
+        @(negedge clk);
+        check_outputs();
+      end
       if (cycle > CYCLE_LIMIT) begin
         stop_fail("watchdog: cycle limit");
       end

@@ -15,6 +15,7 @@ from htt_model import (BETA_TOL, GAIN, OFFSET, THRESHOLD, bad_word, epoch_word, 
 
 # the helpers of the locked generator write to its folder, so they are pointed at this one
 gc.HERE = HERE
+gc.output_root = HERE
 gc.GENERATOR = "tests/extra/gen_extra.py"
 
 PERIOD = 512
@@ -195,6 +196,16 @@ RUNS = {
     "reset_full": run_reset_full,
     "bank_gaps": run_bank_gaps,
 }
+
+
+def run_alone(name, build):
+    stim, check = build()
+    return write_run(name, stim, check=check)
+
+
+# the cases that the derivative's bench takes as continuations run here alone
+for name, (_, build) in gc.SEQUELS.items():
+    RUNS[name] = lambda name=name, build=build: run_alone(name, build)
 
 
 def main(arguments):
