@@ -116,6 +116,11 @@ cycle does not make room.
    * - skew queue with one free entry
      - an arriving hit or configuration word of that link is dropped
        and counted as that link's error; an epoch word is written
+   * - epoch word at a full skew queue (the kept entry holds an earlier
+       epoch word of that link)
+     - the new word replaces it, and the earlier word is counted as a
+       discarded epoch word of its link in the status word of the new
+       word's window
    * - epoch words with different numbers at both queue heads
      - the lower number is discarded and counted as an error of its
        link; the other waits for its match. The pair stays one cycle
@@ -232,7 +237,8 @@ the sweep is repeated.
 
 A reset of at least 272 cycles ends at the first edge at which
 ``rst_n`` is sampled high, and a word presented on a link in the cycle
-that ends at that edge, with ``rst_n`` high, is taken. If ``rst_n``
+that ends at that edge, with ``rst_n`` high, is taken as at any later
+edge, and a start word there starts the memory test. If ``rst_n``
 rises earlier, the block stays in reset and ignores link words until
 272 cycles after the last low sample that followed a high one, exactly
 as if the reset had had the minimum length. Taking ``rst_n`` low again
@@ -389,6 +395,12 @@ the key 4'b1011 in bits 11:8 and the options in bits 7:0. A word to
      - a word ahead of the start word is written as usual and holds
        from the first window after the restart; a word behind it is
        dropped and counted
+   * - start word sampled at the first high sample of a reset or of
+       the restart
+     - the test runs, its result words at the same edges after the
+       start word as for a later start word
+   * - start word sampled while ``rst_n`` is low or during the restart
+     - ignored, as every link word is in reset
    * - a second start word during the test
      - dropped and counted
    * - words and sync pulses from the start word until 12 edges before

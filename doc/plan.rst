@@ -203,7 +203,11 @@ entry.
 
 One entry of each skew queue is kept for an epoch word, so an epoch word
 is never dropped. A hit or configuration word that finds only that
-entry free is dropped and counted as an error of its link. A link's
+entry free is dropped and counted as an error of its link. An epoch
+word that finds its queue full takes the kept entry from the earlier
+epoch word held there. The earlier word counts as discarded, and its
+error count, plus one for the discard, passes to the new word, as the
+merge would have done. A link's
 backlog grows by one word for each cycle in which it sends a word while
 its head waits, and shrinks by one for each cycle in which it sends
 none. Each link must deliver epoch word N between 2 and 64 cycles after sync
@@ -236,7 +240,8 @@ of its link. When both links deliver their first epoch words after
 reset in one cycle, link 0's loads the epoch count and link 1's is
 compared with it. An error is a word of type 11,
 a word dropped at a full skew queue, an epoch word with the wrong
-number, or an epoch word discarded at the merge.
+number, or an epoch word discarded at the merge or replaced in the kept
+entry.
 
 Hit buffer
 ----------
@@ -520,7 +525,9 @@ Every candidate of a hit must load the output register by the 18th edge
 after the vote generator takes the hit, which is edge 20 for a lone hit.
 A hit is lone when, at the edge at which the link input register takes
 it, the ring and its read pipeline are empty, the vote generator is idle
-and the peak finder's queues are empty. In a stream in which both links
+and the peak finder's queues are empty. A hit taken at the first high
+sample of a reset or of the memory test's restart is lone too. In a
+stream in which both links
 send each pair of epoch words in one cycle, and every other word comes
 at least 20 cycles after the previous word on either link, every hit is
 lone.
@@ -707,7 +714,8 @@ vote bus and the bank pipelines run. With ``NUM_BANKS`` 8 the sweep has
    * - ``rst_pipe``, ``rst_bank``
      - held and at step 0 to 3
    * - ``sweep_valid``, ``sweep_addr``
-     - held and at step 4 to 259, and the step less 4
+     - held and at step 4 to 259, and the step less 4 (with eight banks,
+       in a repeat, only when the block is held in the next cycle too)
 
 A cycle is a restart cycle, at step 0, when ``rst_low`` is set and
 either ``rst_low_last`` is clear (a low sample after a high one) or
@@ -750,17 +758,24 @@ vote bus from a vote in the same cycle. The edges of a reset of exactly
      - first high sample, which samples a link word presented in the
        cycle before it; ``ended`` and ``swept`` set
    * - e + 273
-     - reset copies clear; the link receiver has stored that word
-   * - e + 276
+     - reset copies clear, ``rec_ready`` high; the link receiver has
+       stored that word
+   * - e + 274
+     - the vote generator takes that word when the ring is empty
+   * - e + 275
      - earliest first vote taken by the vote bus, which reads its word
-       at e + 277
+       at e + 276
 
 The link receiver reads its queues and counters as empty while
 ``rst_link`` is set and stores a word that arrives in the last such
-cycle, so the word sampled with the first high sample is taken. A
+cycle, so the word sampled with the first high sample is taken as at
+any later edge, and a memory test start word there starts the test. A
+start word sampled earlier in the reset starts none. A
 dropped repeat's last clear slot reaches the vote bus at the edge at
-which the copies clear and is written three edges later, one edge
-before the first vote can read.
+which the copies clear and is written three edges later, at the edge at
+which the first vote reads its word, and the bank forwards it to that
+vote. With eight banks that slot is not sent (section Derivative with
+eight banks).
 
 The sweep covers every word of every bank, because the macros power up
 with random contents. What the block needs from the sequence follows
@@ -775,9 +790,11 @@ slots on one word the later one is written last. Until ``rst_vote``
 has reset it, the vote generator can put a vote on the bus at every
 edge that follows a cycle without ``rst_pipe`` and ``sweep_valid``,
 and at power-up the bus and both stages may hold votes already. After a
-reset ``rec_ready`` rises one edge after the copies clear. The first
-vote then reaches the bus three edges after them and reads its word at
-the fourth.
+reset ``rec_ready`` is high from the edge at which the copies clear, so
+the word taken at the first high sample reaches the vote generator's
+input register one edge after them, as in an idle block. The first vote
+then reaches the bus two edges after them and reads its word at the
+third.
 
 For a reset of exactly 272 low samples whose first low sample is taken
 at edge e, the reset control must meet the rules below from any state
@@ -801,8 +818,13 @@ unknown.
      - Every word address 0 to 255 of every bank gets a clear slot
        that no pipeline reset drops, that follows on the vote bus every
        vote that can still be written from before the vote generator
-       was reset, and that is written before edge e + 277, at which the
-       first vote after the reset can read.
+       was reset, and that is written by edge e + 276, at which the
+       first vote after the reset can read its word and the bank
+       forwards a write of the same edge.
+   * - late
+     - Every clear slot, one that rewrites a word already cleared
+       included, is written by edge e + 276, so that no slot meets the
+       first vote's word in flight without forwarding.
 
 These rules settle the order of pipeline reset and sweep. A pipeline
 reset is needed only to drop votes that would be written after a clear
@@ -813,7 +835,8 @@ pipeline reset must not come in the cycle of the last clear slot of a
 word that is not cleared again, nor in the two cycles after it. No
 drain is needed before
 the copies clear, since a clear slot sent while they are set is taken
-by the vote bus at edge e + 273 at the latest and written at e + 276.
+by the vote bus at edge e + 273 at the latest and written at e + 276,
+where the bank forwards it to a first vote reading at that edge.
 
 At power-up edge 1 takes the first sample of ``rst_n``, and the 13
 sequence registers (``rst_low``, ``rst_low_last``, ``ended``,
@@ -892,9 +915,10 @@ reaches the bus at edge 8 or later. The repeat's pipeline reset comes
 of them. The repeat clears the word addresses that the partial sweep
 left (0 to s - 5), or all of them after a start in the drain, and its
 slots of those addresses are sent by cycle 272 and written at edge 276
-at the latest, before the first vote reads at edge 278. Its slot of
+at the latest, before the first vote reads at edge 277. Its slot of
 word address s - 4, sent in cycle 273, repeats a clear that the
-partial sweep made.
+partial sweep made and is written at edge 277, where the bank forwards
+it to the first vote.
 
 A reset shorter than 272 cycles after a high sample ends where the
 minimum one does. From power-up, only a reset of at least 272 cycles
@@ -1698,9 +1722,11 @@ holds for every slot that can stand there:
        it.
    * - a clear slot of the sweep
      - the sweep runs while ``rst_vote`` stops the vote generator, and
-       the last slot of a dropped repeat reaches the vote bus at the edge
-       at which the reset copies clear, three edges ahead of the first
-       vote
+       sends no slot in a step after which the block leaves reset, so the
+       last slot of a dropped repeat reaches the vote bus at the first
+       high sample, one edge before the copies clear and three edges
+       ahead of the first vote, which the vote bus takes two edges after
+       the copies clear
    * - a vote out of range, a configuration word, a marker run
      - none of them puts a slot into the bank
 
@@ -2018,8 +2044,8 @@ register has 10 bits, and the figures that depend on the sweep become:
      - e + 272, e + 273
      - e + 528, e + 529
    * - earliest first vote on the vote bus, and its read
-     - e + 276, e + 277
-     - e + 532, e + 533
+     - e + 275, e + 276
+     - e + 531, e + 532
 
 The sweep's clear slots carry ``vb_clear`` without ``vb_change`` and
 clear one word each, through the pipeline. In every power-up class a
@@ -2036,7 +2062,16 @@ edges and power-up classes of that section hold with these changes:
   cycle 528 - s, for example).
 - Word addresses of the sweep run to 511. The cleared rule therefore
   asks for a clear slot at every word address 0 to 511 of every bank,
-  written before edge e + 533.
+  written before edge e + 532, since eight banks do not forward a write
+  at the edge of the read.
+- A sweep step sends its slot only when the block is also held in the
+  next cycle, that is when ``rst_n`` is low at the edge that ends the
+  step, the memory test's restart is raised, or ``swept`` is clear. The
+  step that a first high sample cuts from a repeat therefore sends
+  none, and the last clear slot is taken by the vote bus at edge e + 528
+  at the latest and written at e + 531, before the first vote reads at
+  e + 532. ``rst_n`` reaches ``sweep_valid`` through this logic besides
+  its sample registers.
 - The counts of power-up states are those of the table below. A start
   at step 1 to 526 with both samples low and ``ended`` clear, the 540
   states of the 12-bank text, is 1,052 states (526 steps, each with
@@ -2525,7 +2560,9 @@ A word to 0x20 with any other key is ignored, as a write to an unused
 address is. No configuration register lies at 0x20.
 
 The link receiver recognizes the start word at its merge, in stream
-order, at the edge S at which the merge takes it. Words merged ahead of
+order, at the edge S at which the merge takes it, a start word sampled
+at the first high sample of a reset or of the test's own restart
+included. Words merged ahead of
 it are processed as usual. In the cycle in which the start word comes
 from link 1, link 0's head is merged ahead of it if it is a hit or a
 configuration word; an epoch word at link 0's head stays in its queue.
@@ -2705,8 +2742,10 @@ e + 4, from any state of the sequencer and the column stages, power-up
 included. The clear sweep's first write comes at edge e + 9, and no
 clear slot of the sweep enables port A. An assertion in each wrapper
 checks the rule in every run, through every reset after the block has
-once been out of reset with the BIST enable low, and pauses while
-``scan_en`` is high, since a scan load may leave any state. The Liberty
+once been out of reset with the BIST enable low. A scan load may leave
+any state, so the assertion stops at the first edge with ``scan_en``
+high and starts again only after the block has been out of a reset that
+followed the load with the BIST enable low, as after power-up. The Liberty
 views have no timing arc on the BIST enables, so static timing does not
 bound their arrival; the two quiet cycles on each side of a change are
 the margin.

@@ -738,7 +738,10 @@ by the check of the next section.
 The units' assertions are held off while ``rst_n`` is low at the port,
 because a unit's reset copy is undefined in the first two cycles after
 power-up; the reset control's assertions relate each edge to the state
-before it and hold from the first edge of any start.
+before it and hold from the first edge of any start. The units'
+assertions are also held off from the first edge with ``scan_en`` high
+until a low sample of ``rst_n`` taken after the scan load has set the
+unit's reset copy, because a scan load may leave any state.
 
 Reset control start states
 --------------------------
@@ -779,7 +782,10 @@ from the RTL:
        set in some cycle t, with ``rst_pipe`` clear in cycle t and the
        bank's bit of ``rst_bank`` clear in cycles t + 1 and t + 2,
        taken by the vote bus after the last stale vote that the bank
-       can write, and written at edge t + 4, before edge 278
+       can write, and written at edge t + 4, by edge 277, the first
+       vote's read, which the bank forwards
+   * - late
+     - every slot with ``sweep_valid`` set written by edge 277
 
 A stale vote is one that the vote bus or a bank's read or update stage
 can hold in cycle 0, or that the vote bus can take at an edge that
@@ -796,7 +802,7 @@ exits with 1. A failed assertion in the simulation also fails it. It
 exits with 2 when the simulation cannot run or its record is
 incomplete.
 
-.. list-table:: Reset control from every start state
+.. list-table:: Reset control from every start state (runs F2 and F3)
    :header-rows: 1
 
    * - reset control
@@ -819,6 +825,10 @@ incomplete.
      - 8,192 (no ``swept``)
      - 2,042
      - 14 s
+   * - release 1.6, 8 banks (``make LEVEL=htt8 test_reset_starts``)
+     - 16,384
+     - 1,024
+     - about 75 s
 
 ``make test_reset_starts`` takes release 1.0's reset control from
 commit 7d51a01 into ``build/dft/cases`` and passes only when the check
@@ -837,9 +847,14 @@ the check runs 16,384 starts with ``rst_n`` low for 528 samples and
 records cycles 1 to 1,072. The rules are the same with the derivative's
 figures of the specification (section Derivative with eight banks,
 Reset): the copies are held in cycles 2 to 529, every word address
-from 0 to 511 of every bank gets its clear slot, and the first read is
-at edge 534. Release 1.0's control fails there in the same three ways,
-on 2,042 of its 8,192 starts.
+from 0 to 511 of every bank gets its clear slot, the first read is at
+edge 533, and every slot must be written before it, by edge 532, since
+eight banks do not forward. Release 1.0's control fails there in the
+same three ways, on 2,042 of its 8,192 starts. Release 1.6's control,
+whose first vote read one edge later, fails the rule late on 1,024 of
+16,384 starts: after a start in the sweep with both samples low, the
+repeat that the first high sample cuts sends its last slot, which is
+written at edge 533, where the first vote reads without forwarding.
 
 CI runs both targets at both levels, and ``make signoff`` runs ``make
 reset_starts`` at both levels.
@@ -975,6 +990,64 @@ below. The source select's mutant does trip the bank's own assertion
 RTL without its assertions. A run of the base RTL against the respin's
 bank_gaps vectors fails with 8 word errors, as a check of the
 testbench itself.
+
+Five more runs test the mends of release 1.7 at twelve banks. The
+derivative's testbench runs the same cases, built for eight banks, as
+continuations of five of its twelve runs (``+append=``), since the
+sign-off command takes at most twelve. Each case starts with its own
+reset, 1,000 cycles after the run it follows has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - after
+     - stimulus and check
+   * - lone_restart
+     - latency
+     - ``THRESHOLD`` 1 and a memory test into an idle block, then a lone
+       hit sampled at the restart's first high sample, on link 0 and
+       then on link 1. Every candidate within 20 cycles, the result
+       words at exactly 15,832 to 15,834 edges (18,656 to 18,658) after
+       the start word.
+   * - first_sample
+     - config
+     - the start word at the first high sample after power-up (link 0),
+       after that test's restart (link 1), after a reset of exactly the
+       minimum length (link 1) and after that test's restart (link 0).
+       Every result word at its exact edge, then traffic.
+   * - epoch_skip
+     - links
+     - sync pulses 517 cycles apart, link 1 missing epoch words 1 and 2,
+       60 hits a period on alternate links, and tracks. The marker forms
+       at N + 3, link 0 counts 32 errors, and five status words with
+       their windows' candidates follow.
+   * - scan_shift
+     - burst
+     - after a reset, 200 shift cycles, a capture edge and 60 more shift
+       cycles with both links' valids and data changing in every cycle,
+       then a reset, traffic and a whole memory test
+   * - scan_test
+     - alias
+     - a shift of 300 cycles during a memory test's March phase with
+       ``rst_n`` high, a reset, then a second test shifted 8,000 cycles
+       after its start word with ``rst_n`` low from the same edge, and a
+       whole test and traffic
+
+Both testbenches take ``scan_en`` from bit 67 of a stimulus entry, which
+holds between entries as ``rst_n`` does. Shift cycles run at the scan
+clock's 20 ns, with one cycle without a pulse on each change of mode,
+and outputs are not judged from the first shift edge until two edges
+after the first low sample of ``rst_n`` that follows it. An expected
+word may carry an earliest and a latest load edge (bits 39:24 and
+23:8), which the result words use. On release 1.6's RTL every case
+fails for its own reason at both bank counts and in both revisions (a
+candidate after 21 cycles, no test at the first start word,
+``a_epoch_kept``, ``a_head_copy``, ``a_bist_enable_quiet``), and on
+release 1.7's all pass (run F4). A hit sampled at the first high sample
+after a reset by ``rst_n`` cannot cross alone, because the reset
+returns ``THRESHOLD`` to 4 and clears every count, so the latency of a
+hit at the first high sample is tested after the restart only.
 
 Derivative with eight banks
 ---------------------------
@@ -1343,9 +1416,10 @@ Not covered by the memory-test runs
 * A reset whose first low sample falls beside the result words, where
   the specification sends the words loaded by edge e + 1. The model
   refuses such a run.
-* ``scan_en`` during the test, whose result the specification leaves
-  undefined, and with it the branch of the wrappers' assertion flag
-  that scan clears.
+* The result of a test during which ``scan_en`` rose, which the
+  specification leaves undefined. The scan_test run shifts during the
+  March phase and checks only that no assertion fires and that a reset
+  and a later test are correct.
 * The sequencer's idle branch without a start word: its clock gate
   opens in the idle state only for a start word or a reset, so the
   branch is never clocked, and coverage lists it.
