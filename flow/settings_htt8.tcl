@@ -24,3 +24,8 @@ set west_share 0.8
 # timing alone, and with one track over at a link receiver corner when
 # placed for routability too (run L9).
 set place_routability 0
+# At 0.55 release 1.7's netlist packed the mouth of the bank 4 and 5
+# channel beside the peak finder to 120% of routing capacity, 695 tracks
+# over; placed for routability it was 867 over. A lower density spreads
+# that channel's cells and ends global routing clean (run L12).
+set place_density 0.50
