@@ -275,7 +275,7 @@ port_timing: $(BACKEND)/final.def $(RESPIN)/final.def
 		|| { tail -5 $(PORT_TIMING)/$$1.$$4.$$5.log; exit 255; }'
 	cat $(PORT_TIMING)/*.tsv | wc -l
 
-# runs/port_timing_release_1_6.rst from both levels' port timing;
+# runs/port_timing_release_1_7.rst from both levels' port timing;
 # PORT_TABLE_RUN names the run whose layouts they are.
 .PHONY: port_tables
 PORT_TABLE_RUN ?= unnamed
@@ -285,5 +285,5 @@ port_tables:
 	$(PYTHON) scripts/port_tables.py --limits signoff/htt.limits.toml --run "$(PORT_TABLE_RUN)" \
 		--layout '``htt``=build/port_timing:base' --layout '``htt-respin``=build/port_timing:respin' \
 		--layout '``htt8``=build/htt8/port_timing:base' --layout '``htt8-respin``=build/htt8/port_timing:respin' \
-		> runs/port_timing_release_1_6.rst.new
-	mv runs/port_timing_release_1_6.rst.new runs/port_timing_release_1_6.rst
+		> runs/port_timing_release_1_7.rst.new
+	mv runs/port_timing_release_1_7.rst.new runs/port_timing_release_1_7.rst

@@ -22,7 +22,7 @@ pins, the BIST ones included, 0.774 to 0.929 ns ahead
 RTL. Its record run W36 puts the mean register arrival at 2.478 ns at
 the slow corner and 1.075 ns at the fast one, with 0.225 ns of skew and
 the macro clock pins 0.781 to 0.924 ns ahead (runs/clock_release_1_6.rst),
-and the section Port timing of release 1.6 below gives its ports in
+and the section Port timing of release 1.7 below gives its ports in
 both modes. The older tables in this section stay for comparison.
 
 Clock and port timing
@@ -353,7 +353,7 @@ and the 48 macro clock pins 0.836 to 0.908 ns ahead
 mean register arrival is 2.036 ns at the slow corner, with 0.237 ns of
 skew and the 48 macro clock pins 0.833 to 0.902 ns ahead
 (runs/clock_release_1_6_htt8.rst), and its ports are tabled in the
-section Port timing of release 1.6.
+section Port timing of release 1.7.
 
 .. image:: layout_htt8.png
    :width: 500
@@ -467,18 +467,18 @@ Activ and the metals and above no maximum:
      - 25 to 70%
      -
 
-Port timing of release 1.6
+Port timing of release 1.7
 --------------------------
 
-Each port group of the four final layouts of release 1.6 was timed in
+Each port group of the four final layouts of release 1.7 was timed in
 func and shift mode at the slow, typical and fast corners, one mode and
 corner a session, on the layout's extracted wires (``make port_tables``,
-record layouts W36 to W39). The budget is the external delay of the
+record layouts W44 to W47). The budget is the external delay of the
 specification's Ports table against the mean register arrival, and the
 slack is the worst over the three corners, with that corner named.
 ``scan_en`` is held constant in both modes, and ``scan_out`` in func
 mode, so they have no timed path there ("held"); ``make
 scan_enable_timing`` times ``scan_en`` across the change of mode.
 
-.. include:: ../runs/port_timing_release_1_6.rst
+.. include:: ../runs/port_timing_release_1_7.rst
 

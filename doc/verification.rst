@@ -944,7 +944,7 @@ empty table and an unparsed line each fail.
 
 ``make port_tables`` times every port group of both final layouts of
 both products in each mode at each corner, one session each, and writes
-runs/port_timing_release_1_6.rst, the tables of the integration notes.
+runs/port_timing_release_1_7.rst, the tables of the integration notes.
 
 Extra testbench
 ---------------
