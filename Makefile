@@ -238,15 +238,22 @@ signoff_level: $(BACKEND)/final.gds $(BACKEND)/final.png check_backend clock_tab
 	exit $$status
 
 # The flow's worst endpoints against the sign-off command's, on both final
-# layouts, from the command's slack tables in func mode.
+# layouts, from the command's slack tables in func mode. The flow's side is
+# timed one corner a session on the layout's own extraction.
 .PHONY: timing_correlation test_timing_correlation
-CORRELATION_RUNS := $(DESIGN):$(BACKEND) $(DESIGN)-respin:$(RESPIN)
+CORRELATION_RUNS := $(DESIGN):$(BACKEND):balance $(DESIGN)-respin:$(RESPIN):final
 timing_correlation:
 	status=0; \
-	for pair in $(CORRELATION_RUNS); do \
-		run=$${pair%%:*}; layout=$${pair#*:}; \
+	for entry in $(CORRELATION_RUNS); do \
+		set -- $$(echo $$entry | tr : " "); run=$$1; layout=$$2; extraction=$$3; \
+		for corner in slow fast; do \
+			ENDS_DEF=$$layout/final.def ENDS_SPEF=$$layout/extract/$$extraction.$$corner.spef \
+			ENDS_SDC=$(FUNC_SDC) ENDS_CORNER=$$corner ENDS_OUT=$$layout/reports/corner.$$corner.ends.rpt \
+			FLOW_BUILD=$$layout $(VIEWER_RUN) scripts/corner_ends.tcl > $$layout/logs/corner_ends.$$corner.log 2>&1 \
+				|| { tail -5 $$layout/logs/corner_ends.$$corner.log; exit 1; }; \
+		done; \
 		$(PYTHON) scripts/timing_correlation.py --label $$run \
-			--flow-setup $$layout/reports/final.setup_ends.rpt --flow-hold $$layout/reports/final.hold_ends.rpt \
+			--flow-setup $$layout/reports/corner.slow.ends.rpt --flow-hold $$layout/reports/corner.fast.ends.rpt \
 			--signoff-setup $(SIGNOFF_OUT)/$$run/timing/func/slow_1p08V_125C/sta.tsv \
 			--signoff-hold $(SIGNOFF_OUT)/$$run/timing/func/fast_1p32V_m40C/sta.tsv \
 			> $(SIGNOFF_OUT)/$$run.correlation.txt || status=1; \
