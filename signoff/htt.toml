@@ -34,7 +34,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 top = "htt_extra_tb"
 files = ["tests/htt_extra_tb.sv"]
 plusargs = ["+test=reset_full", "+test=bank_gaps", "+test=lone_restart", "+test=first_sample",
-            "+test=epoch_skip", "+test=scan_shift", "+test=scan_test"]
+            "+test=epoch_skip", "+test=epoch_skip_long", "+test=scan_shift", "+test=scan_test"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -37,8 +37,8 @@ top = "htt_extra_tb"
 files = ["tests/htt_extra_tb.sv"]
 plusargs = ["+test=reset_full +revision=respin", "+test=bank_gaps +revision=respin",
             "+test=lone_restart +revision=respin", "+test=first_sample +revision=respin",
-            "+test=epoch_skip +revision=respin", "+test=scan_shift +revision=respin",
-            "+test=scan_test +revision=respin"]
+            "+test=epoch_skip +revision=respin", "+test=epoch_skip_long +revision=respin",
+            "+test=scan_shift +revision=respin", "+test=scan_test +revision=respin"]
 
 [[inserted]]
 hold = { scan_en = 0 }

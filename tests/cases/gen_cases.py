@@ -2763,6 +2763,29 @@ def build_first(begin=0):
     return stim, check
 
 
+def skip_pulses(stim, rng, regs, number, first, pulses, missed, tracks):
+    # sync pulses with an epoch word on link 0 at each and on link 1 at those not missed, and 30
+    # slots a link between them. Tracks are given as (pulse, link or None for both, slots of the
+    # link skipped, slope, position, layers)
+    for pulse in range(pulses):
+        sync = first + SYNC_PERIOD * pulse
+        stim.sync(sync)
+        stim.put(sync + 20, 0, epoch_word(number + pulse))
+        if pulse not in missed:
+            stim.put(sync + 24, 1, epoch_word(number + pulse))
+        slots = [(sync + 30 + 7 * index, index & 1) for index in range(60)]
+        words = {slot: silent(rng, 1)[0] for slot in slots}
+        for at, link, skipped, slope, position, layers in tracks:
+            if at != pulse:
+                continue
+            chosen = [slot for slot in slots if link is None or slot[1] == link][skipped:]
+            for slot, hit in zip(chosen, voting(regs, slope, position, layers, rng)):
+                words[slot] = hit
+        for (cycle, link), word in words.items():
+            stim.put(cycle, link, word)
+    stim.next_epoch = number + pulses
+
+
 def build_skip(begin=0):
     # link 1 sends no epoch word at sync pulses 1 and 2, so link 0's queue fills behind its epoch
     # word N + 1 and takes N + 2 in the entry kept for it, which N + 3 then finds taken
@@ -2772,25 +2795,9 @@ def build_skip(begin=0):
     number = 0x2A0
     first = begin + origin + 400
     pulses = 7
-    # tracks as (pulse, link or None for both, slots of the link skipped, slope, position)
-    tracks = [(1, 0, 0, 20, 400), (3, 0, 0, 34, 640), (3, 1, 15, 12, 300), (5, None, 0, 26, 520)]
-    for pulse in range(pulses):
-        sync = first + SYNC_PERIOD * pulse
-        stim.sync(sync)
-        stim.put(sync + 20, 0, epoch_word(number + pulse))
-        if pulse not in (1, 2):
-            stim.put(sync + 24, 1, epoch_word(number + pulse))
-        slots = [(sync + 30 + 7 * index, index & 1) for index in range(60)]
-        words = {slot: silent(rng, 1)[0] for slot in slots}
-        for at, link, skipped, slope, position in tracks:
-            if at != pulse:
-                continue
-            chosen = [slot for slot in slots if link is None or slot[1] == link][skipped:]
-            for slot, hit in zip(chosen, voting(regs, slope, position, range(8), rng)):
-                words[slot] = hit
-        for (cycle, link), word in words.items():
-            stim.put(cycle, link, word)
-    stim.next_epoch = number + pulses
+    tracks = [(1, 0, 0, 20, 400, range(8)), (3, 0, 0, 34, 640, range(8)), (3, 1, 15, 12, 300, range(8)),
+              (5, None, 0, 26, 520, range(8))]
+    skip_pulses(stim, rng, regs, number, first, pulses, (1, 2), tracks)
 
     def check(model):
         kept = first + 2 * SYNC_PERIOD + 20
@@ -2801,6 +2808,42 @@ def build_skip(begin=0):
         assert len(statuses) == pulses - 2, len(statuses)
         tags = {hm.decode_output(out.word)["tag"] for out in model.outputs if out.kind == "candidate"}
         assert len(tags) >= 3, tags
+
+    return stim, check
+
+
+def candidates(events):
+    model = hm.Model(guard=False, revision=revision, banks=size.banks)
+    model.run(events)
+    return [out.word for out in model.outputs if out.kind == "candidate"]
+
+
+def build_skip_long(begin=0):
+    # link 1 sends no epoch word at sync pulses 1 to 3, so the kept entry of link 0's queue takes
+    # N + 2 and is replaced twice, by N + 3 and N + 4. The track that link 0 starts behind N + 1
+    # has no layer to spare, so its candidate needs the hit in the entry after the head
+    stim = fresh(begin)
+    rng = Random(337)
+    regs = hm.default_registers()
+    number = 0x3C0
+    first = begin + origin + 400
+    pulses = 8
+    needed = range(regs[THRESHOLD])
+    tracks = [(1, 0, 0, 22, 460, needed), (4, 1, 10, 14, 340, range(8)), (6, None, 0, 30, 580, range(8))]
+    skip_pulses(stim, rng, regs, number, first, pulses, (1, 2, 3), tracks)
+    behind = (first + SYNC_PERIOD + 30, 0)
+
+    def check(model):
+        kept = [first + SYNC_PERIOD * pulse + 20 for pulse in (2, 3)]
+        assert model.replaced == [(0, edge) for edge in kept], model.replaced
+        assert model.skew_dropped and all(link == 0 for link, _ in model.skew_dropped)
+        assert behind not in model.skew_dropped
+        statuses = [hm.decode_output(out.word) for out in model.outputs if out.kind == "status"]
+        # markers at N, N + 4 to N + 7
+        assert len(statuses) == pulses - 3, len(statuses)
+        events = stim.events()
+        without = [event[:3] + (0, 0) + event[5:] if event[0] == behind[0] else event for event in events]
+        assert candidates(without) != candidates(events)
 
     return stim, check
 
@@ -2883,13 +2926,20 @@ SEQUELS = {
     "lone_restart": ("latency", build_restart),
     "first_sample": ("config", build_first),
     "epoch_skip": ("links", build_skip),
+    # the base's reset run goes on with repeat already, and the respin has no memtest run
+    "epoch_skip_long": ({"base": "memtest", "respin": "reset"}, build_skip_long),
     "scan_shift": ("burst", build_scan),
     "scan_test": ("alias", build_scan_test),
 }
 
 
+def host(name):
+    return name if isinstance(name, str) else name[revision]
+
+
 def write_sequel(suffix):
     name, build = SEQUELS[suffix]
+    name = host(name)
     folder = os.path.join(output_root, BANK_FOLDERS[size.banks], REVISION_FOLDERS[revision])
     before = read_stimulus(os.path.join(folder, f"{name}.stim.hex"))
     probe = hm.Model(revision=revision, banks=size.banks)
@@ -2950,7 +3000,7 @@ def main(arguments):
                 runs[f"{name}.{suffix}"] = lambda name=name: write_appended(name, *DERIVATIVE_APPENDED[name])
     if size.banks == 8:
         for suffix, (name, _) in SEQUELS.items():
-            runs[f"{name}.{suffix}"] = lambda suffix=suffix: write_sequel(suffix)
+            runs[f"{host(name)}.{suffix}"] = lambda suffix=suffix: write_sequel(suffix)
     for name in options.runs or runs:
         if name not in runs:
             parser.error(f"no run {name} in revision {revision}")
