@@ -935,9 +935,14 @@ SPEF for each corner, the capacitance scaled by 1.12 at the slow corner
 and 0.88 at the fast one, as sign-off scales it. After the sign-off
 runs, ``make signoff`` compares each final layout's 20 worst setup
 endpoints (func mode, slow corner) and 20 worst hold endpoints (fast
-corner) in the flow with the command's slack tables, in both
+corner) with the command's slack tables, in both
 directions, and fails where an endpoint differs by more than 50 ps or
-is missing on one side (``make timing_correlation``). ``make
+is missing on one side (``make timing_correlation``). The flow's side
+is timed one corner a session (scripts/corner_ends.tcl) on the layout's
+own extraction. A session that holds both corners, as the layout
+stages do, chooses the port budgets' reference register for the two
+corners together, and read the candidate outputs' hold 0.13 ns below
+the command in run W44. ``make
 test_timing_correlation`` runs the comparison on small tables: equal
 readings pass, and a flow 0.23 ns optimistic, a missing endpoint, an
 empty table and an unparsed line each fail.
@@ -991,9 +996,9 @@ RTL without its assertions. A run of the base RTL against the respin's
 bank_gaps vectors fails with 8 word errors, as a check of the
 testbench itself.
 
-Five more runs test the mends of release 1.7 at twelve banks. The
+Six more runs test the mends of release 1.7 at twelve banks. The
 derivative's testbench runs the same cases, built for eight banks, as
-continuations of five of its twelve runs (``+append=``), since the
+continuations of six of its twelve runs (``+append=``), since the
 sign-off command takes at most twelve. Each case starts with its own
 reset, 1,000 cycles after the run it follows has ended.
 
@@ -1022,6 +1027,14 @@ reset, 1,000 cycles after the run it follows has ended.
        60 hits a period on alternate links, and tracks. The marker forms
        at N + 3, link 0 counts 32 errors, and five status words with
        their windows' candidates follow.
+   * - epoch_skip_long
+     - memtest (respin: reset)
+     - link 1 missing epoch words 1 to 3, so link 0's kept entry is
+       replaced twice, with a track of exactly ``THRESHOLD`` layers right
+       behind link 0's waiting head. The replacement's reset term
+       inverted, a survivor of run W44, pushes the second word over
+       that track's first hit, loses its candidate and counts 31 link 0
+       errors for 63.
    * - scan_shift
      - burst
      - after a reset, 200 shift cycles, a capture edge and 60 more shift
@@ -1040,11 +1053,12 @@ clock's 20 ns, with one cycle without a pulse on each change of mode,
 and outputs are not judged from the first shift edge until two edges
 after the first low sample of ``rst_n`` that follows it. An expected
 word may carry an earliest and a latest load edge (bits 39:24 and
-23:8), which the result words use. On release 1.6's RTL every case
-fails for its own reason at both bank counts and in both revisions (a
-candidate after 21 cycles, no test at the first start word,
-``a_epoch_kept``, ``a_head_copy``, ``a_bist_enable_quiet``), and on
-release 1.7's all pass (run F4). A hit sampled at the first high sample
+23:8), which the result words use. On release 1.6's RTL each of the
+first five cases fails for its own reason at both bank counts and in
+both revisions (a candidate after 21 cycles, no test at the first start
+word, ``a_epoch_kept``, ``a_head_copy``, ``a_bist_enable_quiet``), and
+on release 1.7's all six pass (runs F4 and F6). epoch_skip_long was not
+run on release 1.6's RTL. A hit sampled at the first high sample
 after a reset by ``rst_n`` cannot cross alone, because the reset
 returns ``THRESHOLD`` to 4 and clears every count, so the latency of a
 hit at the first high sample is tested after the restart only.
