@@ -1,8 +1,8 @@
 Spare cells
 ===========
 
-The 123 spare groups take 2.96% of the standard-cell area. The nearest
-group lies at most 26.1 um from the centre of each bank's pipeline cells.
+The 124 spare groups take 2.93% of the standard-cell area. The nearest
+group lies at most 19.5 um from the centre of each bank's pipeline cells.
 In the map the macros are grey, the cells pale blue, the spare groups red and
 the bank pipelines blue, each joined to its nearest group.
 
@@ -17,65 +17,65 @@ the bank pipelines blue, each joined to its nearest group.
      - nearest group
      - distance (um)
    * - bank0
-     - 1490.5
-     - 308.4
+     - 1547.1
+     - 310.2
      - bank0_0
-     - 1.8
+     - 3.6
    * - bank1
-     - 1474.0
-     - 391.5
+     - 1525.3
+     - 387.6
      - bank1_0
-     - 4.3
+     - 4.1
    * - bank2
-     - 1446.1
-     - 865.1
+     - 1517.8
+     - 869.0
      - bank2_0
-     - 19.4
+     - 1.7
    * - bank3
-     - 1509.3
-     - 946.5
+     - 1504.6
+     - 961.5
      - bank3_0
-     - 3.0
+     - 6.3
    * - bank4
-     - 1510.3
-     - 1430.9
+     - 1507.6
+     - 1435.2
      - bank4_0
-     - 8.9
+     - 7.4
    * - bank5
-     - 1529.9
-     - 1505.2
+     - 1536.0
+     - 1516.1
      - bank5_0
-     - 6.1
+     - 3.8
    * - bank6
-     - 2424.0
+     - 2395.1
      - 308.5
      - bank6_0
      - 1.9
    * - bank7
-     - 2450.7
-     - 377.9
+     - 2404.2
+     - 382.9
      - bank7_0
-     - 9.5
+     - 2.7
    * - bank8
-     - 2437.2
-     - 867.5
+     - 2433.5
+     - 865.2
      - bank8_0
-     - 1.2
+     - 16.0
    * - bank9
-     - 2411.5
-     - 955.3
+     - 2397.9
+     - 960.4
      - bank9_0
-     - 4.0
+     - 8.0
    * - bank10
-     - 2436.9
-     - 1443.7
+     - 2478.8
+     - 1447.0
      - bank10_0
-     - 26.1
+     - 19.5
    * - bank11
-     - 2332.3
-     - 1511.5
+     - 2405.1
+     - 1516.9
      - bank11_0
-     - 2.6
+     - 5.1
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -85,494 +85,498 @@ the bank pipelines blue, each joined to its nearest group.
      - y (um)
      - area (um2)
    * - bank0_0
-     - 1488.8
-     - 307.9
+     - 1544.0
+     - 308.2
      - 293.9
    * - bank0_1
-     - 1273.6
-     - 328.0
+     - 1335.3
+     - 316.3
      - 293.9
    * - bank0_2
-     - 1496.8
-     - 307.1
+     - 1563.2
+     - 308.1
      - 293.9
    * - bank0_3
-     - 1701.9
-     - 293.9
+     - 1737.1
+     - 305.8
      - 293.9
    * - bank10_0
-     - 2421.6
-     - 1464.8
+     - 2494.0
+     - 1459.2
      - 293.9
    * - bank10_1
-     - 2256.9
-     - 1434.5
+     - 2305.8
+     - 1431.6
      - 293.9
    * - bank10_2
-     - 2476.3
-     - 1461.1
+     - 2510.9
+     - 1472.5
      - 293.9
    * - bank10_3
-     - 2591.7
-     - 1453.4
+     - 2612.8
+     - 1465.2
      - 293.9
    * - bank11_0
-     - 2332.0
-     - 1509.0
+     - 2410.0
+     - 1515.2
      - 293.9
    * - bank11_1
-     - 2160.0
-     - 1528.8
+     - 2200.6
+     - 1533.6
      - 293.9
    * - bank11_2
-     - 2351.2
-     - 1497.8
+     - 2428.0
+     - 1493.0
      - 293.9
    * - bank11_3
-     - 2494.2
-     - 1507.6
+     - 2578.6
+     - 1520.1
      - 293.9
    * - bank1_0
-     - 1473.3
-     - 395.7
+     - 1523.0
+     - 391.1
      - 293.9
    * - bank1_1
-     - 1261.8
-     - 400.3
+     - 1322.8
+     - 392.9
      - 293.9
    * - bank1_2
-     - 1489.9
-     - 390.1
+     - 1549.4
+     - 380.9
      - 293.9
    * - bank1_3
-     - 1673.0
-     - 387.9
+     - 1697.5
+     - 386.6
      - 293.9
    * - bank2_0
-     - 1439.8
-     - 883.5
+     - 1516.9
+     - 870.5
      - 293.9
    * - bank2_1
-     - 1266.0
-     - 869.8
+     - 1293.9
+     - 863.6
      - 293.9
    * - bank2_2
-     - 1458.5
-     - 880.5
+     - 1543.2
+     - 872.3
      - 293.9
    * - bank2_3
-     - 1614.3
-     - 863.2
+     - 1711.0
+     - 873.9
      - 293.9
    * - bank3_0
-     - 1509.2
-     - 949.5
+     - 1504.1
+     - 967.8
      - 293.9
    * - bank3_1
-     - 1282.4
-     - 951.0
+     - 1288.9
+     - 964.3
      - 293.9
    * - bank3_2
-     - 1543.9
-     - 950.2
+     - 1517.6
+     - 958.4
      - 293.9
    * - bank3_3
-     - 1708.1
-     - 941.6
+     - 1697.4
+     - 963.5
      - 293.9
    * - bank4_0
-     - 1506.9
-     - 1422.7
+     - 1508.5
+     - 1442.6
      - 293.9
    * - bank4_1
-     - 1301.3
-     - 1450.8
+     - 1308.9
+     - 1437.3
      - 293.9
    * - bank4_2
-     - 1515.4
-     - 1439.3
+     - 1510.8
+     - 1442.7
      - 293.9
    * - bank4_3
-     - 1700.3
-     - 1426.5
+     - 1693.3
+     - 1438.5
      - 293.9
    * - bank5_0
-     - 1525.9
-     - 1500.6
+     - 1539.6
+     - 1514.9
      - 293.9
    * - bank5_1
-     - 1292.5
-     - 1462.4
+     - 1332.9
+     - 1484.1
      - 293.9
    * - bank5_2
-     - 1558.4
-     - 1522.3
+     - 1544.5
+     - 1520.0
      - 293.9
    * - bank5_3
-     - 1726.8
-     - 1512.7
+     - 1716.6
+     - 1522.8
      - 293.9
    * - bank6_0
-     - 2422.1
-     - 308.4
+     - 2393.3
+     - 308.1
      - 293.9
    * - bank6_1
-     - 2226.9
-     - 304.6
+     - 2174.4
+     - 300.8
      - 293.9
    * - bank6_2
-     - 2447.5
-     - 308.7
+     - 2415.2
+     - 316.8
      - 293.9
    * - bank6_3
-     - 2594.1
-     - 305.1
+     - 2592.4
+     - 300.7
      - 293.9
    * - bank7_0
-     - 2457.7
-     - 384.3
+     - 2401.9
+     - 384.2
      - 293.9
    * - bank7_1
-     - 2245.6
-     - 394.5
+     - 2205.1
+     - 398.8
      - 293.9
    * - bank7_2
-     - 2482.2
-     - 387.8
+     - 2410.1
+     - 373.5
      - 293.9
    * - bank7_3
-     - 2622.3
-     - 351.5
+     - 2600.5
+     - 380.7
      - 293.9
    * - bank8_0
-     - 2438.0
-     - 866.7
+     - 2424.7
+     - 878.5
      - 293.9
    * - bank8_1
-     - 2236.0
-     - 859.5
+     - 2236.9
+     - 854.7
      - 293.9
    * - bank8_2
-     - 2474.7
-     - 877.0
+     - 2465.3
+     - 884.9
      - 293.9
    * - bank8_3
      - 2596.1
-     - 875.4
+     - 879.2
      - 293.9
    * - bank9_0
-     - 2411.7
-     - 951.3
+     - 2395.5
+     - 968.1
      - 293.9
    * - bank9_1
-     - 2201.5
-     - 961.0
+     - 2190.5
+     - 969.7
      - 293.9
    * - bank9_2
-     - 2426.1
-     - 957.1
+     - 2416.7
+     - 956.8
      - 293.9
    * - bank9_3
-     - 2596.2
-     - 952.6
+     - 2584.6
+     - 960.2
      - 293.9
    * - peak_0
-     - 743.8
-     - 307.6
+     - 1047.2
+     - 1142.1
      - 293.9
    * - peak_1
-     - 942.9
-     - 205.2
+     - 1039.0
+     - 1234.8
      - 293.9
    * - peak_2
-     - 1004.7
-     - 80.3
+     - 960.3
+     - 1383.2
      - 293.9
    * - peak_3
-     - 1001.4
-     - 164.3
+     - 1022.7
+     - 1385.0
      - 293.9
    * - peak_4
-     - 1013.4
-     - 283.9
+     - 1126.4
+     - 1432.9
      - 293.9
    * - peak_5
-     - 934.9
-     - 396.3
+     - 1769.8
+     - 662.2
      - 293.9
    * - peak_6
-     - 1012.7
-     - 423.8
+     - 1845.8
+     - 780.4
      - 293.9
    * - peak_7
-     - 992.5
-     - 527.5
+     - 1510.0
+     - 1164.3
      - 293.9
    * - peak_8
-     - 990.5
-     - 594.4
+     - 1805.1
+     - 1174.7
      - 293.9
    * - peak_9
-     - 1018.2
-     - 738.0
+     - 1831.0
+     - 1325.9
      - 293.9
    * - peak_10
-     - 1114.3
-     - 51.4
+     - 796.1
+     - 1502.6
      - 293.9
    * - peak_11
-     - 1065.8
-     - 233.1
+     - 854.8
+     - 1549.7
      - 293.9
    * - peak_12
-     - 1218.7
-     - 82.7
+     - 990.7
+     - 1528.5
      - 293.9
    * - peak_13
-     - 1422.0
-     - 102.1
+     - 992.6
+     - 1633.0
      - 293.9
    * - peak_14
-     - 1830.7
-     - 175.4
+     - 1001.7
+     - 1732.1
      - 293.9
    * - peak_15
-     - 1218.4
-     - 636.4
+     - 1135.7
+     - 1497.1
      - 293.9
    * - peak_16
-     - 1819.9
-     - 464.5
+     - 1066.0
+     - 1615.1
      - 293.9
    * - peak_17
-     - 1733.1
-     - 621.5
+     - 1131.5
+     - 1773.9
      - 293.9
    * - peak_18
-     - 1280.3
-     - 665.7
+     - 1238.2
+     - 1729.0
      - 293.9
    * - peak_19
-     - 1817.4
-     - 788.8
+     - 1464.0
+     - 1730.3
      - 293.9
    * - peak_20
-     - 1819.1
-     - 1132.8
+     - 1843.4
+     - 1671.0
      - 293.9
    * - peak_21
-     - 1892.2
-     - 77.0
+     - 1950.7
+     - 584.5
      - 293.9
    * - peak_22
-     - 1889.4
-     - 208.0
+     - 1915.2
+     - 674.6
      - 293.9
    * - peak_23
-     - 1892.7
-     - 329.9
+     - 2049.0
+     - 412.6
      - 293.9
    * - peak_24
-     - 1883.5
-     - 470.4
+     - 2117.0
+     - 412.4
      - 293.9
    * - peak_25
-     - 1893.7
-     - 576.0
+     - 2302.5
+     - 632.8
      - 293.9
    * - peak_26
-     - 2026.6
-     - 38.9
+     - 1926.2
+     - 840.6
      - 293.9
    * - peak_27
-     - 1951.1
-     - 199.4
+     - 1933.7
+     - 945.2
      - 293.9
    * - peak_28
-     - 2089.6
-     - 293.1
+     - 1947.1
+     - 1181.9
      - 293.9
    * - peak_29
-     - 1955.1
-     - 476.2
+     - 2121.9
+     - 951.3
      - 293.9
    * - peak_30
-     - 2087.7
-     - 417.9
+     - 2252.0
+     - 1164.0
      - 293.9
    * - peak_31
-     - 2267.5
-     - 601.8
+     - 2527.3
+     - 928.5
      - 293.9
    * - peak_32
-     - 1895.0
-     - 716.8
+     - 1889.7
+     - 1267.9
      - 293.9
    * - peak_33
-     - 1895.8
-     - 868.8
+     - 1891.1
+     - 1378.1
      - 293.9
    * - peak_34
-     - 1955.4
-     - 773.8
+     - 1937.2
+     - 1331.6
      - 293.9
    * - peak_35
-     - 2109.2
-     - 872.1
+     - 2047.9
+     - 1415.6
      - 293.9
    * - peak_36
-     - 2320.1
-     - 650.4
+     - 2218.6
+     - 1418.9
      - 293.9
    * - peak_37
-     - 1882.2
-     - 1087.1
+     - 1913.2
+     - 1525.6
      - 293.9
    * - peak_38
-     - 1947.8
-     - 1095.0
+     - 1908.9
+     - 1650.1
      - 293.9
    * - peak_39
-     - 2241.1
-     - 1167.4
+     - 1909.0
+     - 1755.5
      - 293.9
    * - peak_40
-     - 1918.5
-     - 1280.8
+     - 1950.4
+     - 1680.9
      - 293.9
    * - peak_41
-     - 2078.7
-     - 1458.8
+     - 2164.6
+     - 1484.1
      - 293.9
    * - peak_42
-     - 2223.5
-     - 1215.9
+     - 2085.6
+     - 1731.7
      - 293.9
    * - vote_0
-     - 934.2
-     - 994.7
+     - 651.9
+     - 301.5
      - 293.9
    * - vote_1
-     - 892.5
-     - 1107.8
+     - 859.2
+     - 285.7
      - 293.9
    * - vote_2
-     - 727.8
-     - 1153.3
+     - 969.4
+     - 93.6
      - 293.9
    * - vote_3
-     - 939.0
-     - 1153.1
+     - 978.0
+     - 252.2
      - 293.9
    * - vote_4
-     - 782.6
-     - 1193.2
+     - 670.7
+     - 617.7
      - 293.9
    * - vote_5
-     - 944.9
-     - 1302.5
+     - 935.3
+     - 539.0
      - 293.9
    * - vote_6
-     - 1002.8
-     - 1252.4
+     - 979.7
+     - 429.2
      - 293.9
    * - vote_7
-     - 1002.1
-     - 1382.2
+     - 976.9
+     - 589.1
      - 293.9
    * - vote_8
-     - 276.9
-     - 1520.1
+     - 588.3
+     - 688.2
      - 293.9
    * - vote_9
-     - 466.0
-     - 1523.4
+     - 713.9
+     - 693.1
      - 293.9
    * - vote_10
-     - 650.4
-     - 1522.9
+     - 840.9
+     - 689.7
      - 293.9
    * - vote_11
-     - 840.2
-     - 1539.7
+     - 962.0
+     - 687.2
      - 293.9
    * - vote_12
-     - 982.0
-     - 1457.5
+     - 675.1
+     - 756.1
      - 293.9
    * - vote_13
-     - 987.8
-     - 1545.9
+     - 902.7
+     - 758.9
      - 293.9
    * - vote_14
-     - 986.6
-     - 1646.2
+     - 830.4
+     - 800.1
      - 293.9
    * - vote_15
-     - 989.8
-     - 1756.6
+     - 892.0
+     - 925.2
      - 293.9
    * - vote_16
-     - 1259.2
-     - 1229.7
+     - 1068.3
+     - 63.5
      - 293.9
    * - vote_17
-     - 1120.9
-     - 1405.1
+     - 1190.8
+     - 61.2
      - 293.9
    * - vote_18
-     - 1165.4
-     - 1475.1
+     - 1030.6
+     - 213.4
      - 293.9
    * - vote_19
-     - 1370.9
-     - 1485.8
+     - 1147.1
+     - 284.4
      - 293.9
    * - vote_20
-     - 1838.2
-     - 1123.7
+     - 1310.8
+     - 96.4
      - 293.9
    * - vote_21
-     - 1884.2
-     - 1323.1
+     - 1455.9
+     - 98.0
      - 293.9
    * - vote_22
-     - 1844.1
-     - 1463.3
+     - 1872.6
+     - 231.0
      - 293.9
    * - vote_23
-     - 1947.0
-     - 1456.9
+     - 1931.5
+     - 222.4
      - 293.9
    * - vote_24
-     - 1066.6
-     - 1589.5
+     - 1069.3
+     - 379.7
      - 293.9
    * - vote_25
-     - 1122.1
-     - 1771.8
+     - 1043.6
+     - 536.5
      - 293.9
    * - vote_26
-     - 1294.7
-     - 1731.2
+     - 1074.0
+     - 638.2
      - 293.9
    * - vote_27
-     - 1303.7
-     - 1779.0
+     - 1042.5
+     - 751.3
      - 293.9
    * - vote_28
-     - 1472.2
-     - 1754.8
+     - 1435.7
+     - 330.6
      - 293.9
    * - vote_29
-     - 1630.1
-     - 1731.0
+     - 1903.5
+     - 368.9
      - 293.9
    * - vote_30
-     - 1868.3
-     - 1589.2
+     - 1505.7
+     - 610.0
      - 293.9
    * - vote_31
-     - 1935.0
-     - 1584.9
+     - 1899.5
+     - 443.8
+     - 293.9
+   * - vote_32
+     - 1936.8
+     - 547.7
      - 293.9
