@@ -18,12 +18,13 @@ ps. Release 1.5 adds the memory test's clock gates, and its record run
 W28 puts the mean register arrival at 2.432 ns at the slow corner and
 1.032 ns at the fast one, with 0.226 ns of skew and the 64 macro clock
 pins, the BIST ones included, 0.774 to 0.929 ns ahead
-(runs/clock_release_1_5.rst). Release 1.6 is a new layout of the same
-RTL. Its record run W36 puts the mean register arrival at 2.478 ns at
-the slow corner and 1.075 ns at the fast one, with 0.225 ns of skew and
-the macro clock pins 0.781 to 0.924 ns ahead (runs/clock_release_1_6.rst),
-and the section Port timing of release 1.7 below gives its ports in
-both modes. The older tables in this section stay for comparison.
+(runs/clock_release_1_5.rst). Release 1.6 put it at 2.478 ns with
+0.225 ns of skew (runs/clock_release_1_6.rst). Release 1.7 is a new
+layout of the mended RTL. Its record run W44 puts the mean register
+arrival at 2.507 ns at the slow corner and 1.084 ns at the fast one,
+with 0.214 ns of skew and the macro clock pins 0.833 to 0.939 ns ahead
+(runs/clock_release_1_7.rst), and the section Port timing of release
+1.7 below gives its ports in both modes. The older tables in this section stay for comparison.
 
 Clock and port timing
 ---------------------
@@ -349,11 +350,14 @@ the respin's run W23 gave the same clock and port figures within 1 ps.
 In release 1.5 (record run W30) the mean register arrival is 2.059 ns
 at the slow corner and 0.877 ns at the fast one, with 0.242 ns of skew
 and the 48 macro clock pins 0.836 to 0.908 ns ahead
-(runs/clock_release_1_5_htt8.rst). In release 1.6 (record run W38) the
-mean register arrival is 2.036 ns at the slow corner, with 0.237 ns of
-skew and the 48 macro clock pins 0.833 to 0.902 ns ahead
-(runs/clock_release_1_6_htt8.rst), and its ports are tabled in the
-section Port timing of release 1.7.
+(runs/clock_release_1_5_htt8.rst), and 2.036 ns in release 1.6
+(runs/clock_release_1_6_htt8.rst). In release 1.7 (record run W46) the
+mean register arrival is 2.163 ns at the slow corner, with 0.231 ns of
+skew and the 48 macro clock pins 0.749 to 0.856 ns ahead
+(runs/clock_release_1_7_htt8.rst), and its ports are tabled in the
+section Port timing of release 1.7. ``rst_n`` also reaches the reset
+control's ``sweep_valid`` register through two gates, within the same
+input budget of 3.3 ns.
 
 .. image:: layout_htt8.png
    :width: 500
