@@ -28,6 +28,7 @@ class Design:
         self.nets = data["nets"]
         self.directions = read_pin_directions(lefs)
         self.sizes, _ = read_lefs(lefs)
+        self.buffered = {}
 
     def master(self, instance):
         return self.components[instance][0]
@@ -73,7 +74,8 @@ class Design:
         """Input pins that read a net, leaving out scan data pins, and whether scan reads it.
 
         A buffer that feeds logic alone moves whole; behind one that also
-        feeds scan, only its logic loads move.
+        feeds scan, only its logic loads move, and buffered keeps the first
+        such buffer from the net for each of them.
         """
         loads = []
         scan = False
@@ -90,6 +92,8 @@ class Design:
                 below, below_scan = self.functional_loads(self.output(instance, "X"))
                 if below and below_scan:
                     loads += below
+                    for load in below:
+                        self.buffered[load] = instance
                 elif below:
                     loads.append((instance, pin))
                 scan = scan or below_scan
@@ -106,10 +110,16 @@ class Patch:
         self.design = design
         self.gates = {}
         self.moves = []
+        self.notes = []
 
-    def gate(self, label, kind, *inputs):
-        self.gates[label] = {"kind": kind, "inputs": dict(zip(KINDS[kind][1], inputs))}
+    def gate(self, label, kind, *inputs, at=None):
+        self.gates[label] = {"kind": kind, "inputs": dict(zip(KINDS[kind][1], inputs)), "at": at}
         return ("gate", label)
+
+    def repeater(self, label, signal, start, end):
+        """Two spare inverters, a third and two thirds of the way from start to end."""
+        first = self.gate(f"{label}_n", "inv", signal, at=between(start, end, 1 / 3))
+        return self.gate(label, "inv", first, at=between(start, end, 2 / 3))
 
     def move(self, instance, pin, signal):
         old = self.design.pins.get(instance, {}).get(pin)
@@ -125,17 +135,32 @@ def adjacent_beta(design):
     profile = design.register("u_peak_finder.granted_profile", 8)
     for bit in range(8):
         crossing = ("net", design.output(cross[bit]))
+        loads, _ = design.functional_loads(crossing[1])
+        if not loads:
+            fail(f"{unescape(crossing[1])} has no load but scan")
+
+        # Loads that the base reaches only through a repair buffer, which
+        # stays for scan, lie a long wire away from the registers. The gates
+        # then stand at that buffer, where the registers' wires ended in the
+        # base, and two spare inverters carry the result down the long wire.
+        head = None
+        buffers = [design.buffered.get(load) for load in loads]
+        if None not in buffers:
+            head = centroid([design.centre(buffer) for buffer in buffers])
+            patch.notes.append(f"bit {bit} loads behind {', '.join(sorted({unescape(b) for b in buffers}))}: "
+                               f"gates at ({head[0]:.1f}, {head[1]:.1f}) um, repeated to the loads")
+
         neighbours = [("net", design.output(profile[other])) for other in (bit - 1, bit + 1) if 0 <= other < 8]
         if len(neighbours) == 2:
             clear = patch.gate(f"adjacent_b{bit}_clear", "nor", *neighbours)
             kept = patch.gate(f"adjacent_b{bit}_kept_n", "nand", crossing, clear)
-            result = patch.gate(f"adjacent_b{bit}_kept", "inv", kept)
+            result = patch.gate(f"adjacent_b{bit}_kept", "inv", kept, at=head)
         else:
             inverted = patch.gate(f"adjacent_b{bit}_cross_n", "inv", crossing)
-            result = patch.gate(f"adjacent_b{bit}_kept", "nor", inverted, neighbours[0])
-        loads, _ = design.functional_loads(crossing[1])
-        if not loads:
-            fail(f"{unescape(crossing[1])} has no load but scan")
+            result = patch.gate(f"adjacent_b{bit}_kept", "nor", inverted, neighbours[0], at=head)
+        if head:
+            end = centroid([design.centre(instance) for instance, _ in loads])
+            result = patch.repeater(f"adjacent_b{bit}_repeat", result, head, end)
         for instance, pin in loads:
             patch.move(instance, pin, result)
     return patch
@@ -195,12 +220,21 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
+def centroid(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def between(start, end, share):
+    return (start[0] + share * (end[0] - start[0]), start[1] + share * (end[1] - start[1]))
+
+
 def assign(design, patch, free):
     """Takes the nearest free spare for each gate, from the loads back to the inputs.
 
-    Each gate goes next to what it drives, so that the gates of a change stand
-    together at its loads and the long wires from the registers are driven by
-    the registers themselves, not by the weak spare gates.
+    Each gate goes to the place that its change set, or else next to what it
+    drives, so that the gates of a change stand together and a long wire is
+    driven by a register, a buffer of the base or a spare inverter, not by a
+    spare nand or nor, whose rising edge is the slowest.
     """
     readers = {label: [] for label in patch.gates}
     for label, gate in patch.gates.items():
@@ -226,7 +260,7 @@ def assign(design, patch, free):
         points += [design.centre(chosen[reader]) for reader in readers[label]]
         if not points:
             fail(f"gate {label} of {patch.change} drives nothing")
-        target = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        target = patch.gates[label]["at"] or centroid(points)
         kind = patch.gates[label]["kind"]
         if not free[kind]:
             fail(f"no free {kind} spare is left for {label}")
@@ -278,6 +312,8 @@ def main():
         for label, kind, spare, target, away in rows:
             print(f"respin_plan: {patch.change} {label:<22} {kind:<4} {unescape(spare):<20} "
                   f"target ({target[0]:.1f}, {target[1]:.1f}) um, {away:.1f} um away")
+        for note in patch.notes:
+            print(f"respin_plan: {patch.change} {note}")
         for instance, pin, old, signal in patch.moves:
             print(f"respin_plan: {patch.change} load {unescape(instance)}/{pin} from {unescape(old)} "
                   f"to respin_{signal[1]}")
