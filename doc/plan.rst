@@ -2436,14 +2436,19 @@ same way on the derivative's layout. Run W22 has 89 groups of
 26,160 um2, 2.91% of the 898,591 um2 of placed cells, with the nearest
 group 0.7 to 20.3 um from each of the eight bank pipelines and groups
 through the vote generator and the peak finder (runs/htt8_spare_map.rst).
-The respin takes 22 spare gates for the adjacent-beta suppression (8
-inverters, 6 NAND and 8 NOR in three peak finder groups) and 8 for the
-TOT cut (1 inverter, 1 multiplexer, 2 NAND and 4 NOR in one vote
-generator group), as planned in section Respin at eight banks
-(runs/htt8_respin_spare_map.rst, run W23). The worst slack through a
-net that the respin touches is +3.49 ns of setup at the slow corner
-and +0.16 ns of hold at the fast corner, on ``granted_cross[5]``, whose
-base value was +0.20 ns.
+In release 1.7 (run W50) the respin takes 26 spare gates for the
+adjacent-beta suppression (12 inverters, 6 NAND and 8 NOR in seven
+groups) and 10 for the TOT cut (1 inverter, 1 multiplexer, 3 NAND and 5
+NOR in two groups, with the memory test's vote slots left ungated), as
+planned in section Respin at eight banks
+(runs/htt8_respin_spare_map.rst). In the derivative's layout the base
+reaches the loads of crossing bits 1 and 4 only through repair buffers
+that also feed scan, about 1,100 um from the arbitration registers. The
+planner builds those bits' gates at the repair buffer and carries each
+result to its loads through a pair of spare inverters, a third and two
+thirds of the way, so that no 1x register or spare NAND or NOR drives
+the long wire. The worst setup slack of the respin, +0.664 ns at the
+slow corner, runs from ``granted_cross[1]`` through that repeater.
 
 Clock figures
 ~~~~~~~~~~~~~

@@ -48,10 +48,10 @@ htt8-respin,core_area_um2,4.69404e+06
 htt8-respin,die_area_um2,4.79034e+06
 htt8-respin,excepted_endpoints,0
 htt8-respin,exceptions,2
-htt8-respin,hold_slack_ns,0.080278
+htt8-respin,hold_slack_ns,0.080604
 htt8-respin,period_ns,8.3167
-htt8-respin,power_mw,79.7627
-htt8-respin,setup_slack_ns,0.864075
+htt8-respin,power_mw,79.7602
+htt8-respin,setup_slack_ns,0.664308
 htt8-respin,synth_cells,35458
 htt8-respin,timed_endpoints,40296
-htt8-respin,wire_length_um,4.22152e+06
+htt8-respin,wire_length_um,4.21806e+06
